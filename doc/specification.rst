@@ -1,0 +1,398 @@
+Amur-ACQ specification
+======================
+
+Amur-ACQ is the common-code FFT acquisition engine of a GLONASS G1 timing
+receiver. It captures a 2 ms snapshot of 2-bit I and Q samples at 8.192 Msps,
+transforms it once in a 16,384-point forward FFT at 500 Hz a bin, and then
+searches up to 294 frequency hypotheses. For each hypothesis it multiplies the
+1,024 band bins that lie on the code's 1 kHz lines by the stored conjugate code
+spectrum, runs a streaming 1,024-point inverse FFT, and reports the best and
+second-best correlation peak with its code phase.
+
+The block is one flat level, ``amur_acq``, in IHP SG13G2 at 122.88 MHz, with
+14 kit SRAMs. This document is the plan: arithmetic, memories, timing,
+clocking, test, floorplan and budgets. Ports and registers are specified in
+the interface document (Amur-ACQ interface), which is the reference for
+verification.
+
+Sizes and throughput
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - main clock ``clk``
+     - 122.88 MHz, 8.138 ns
+   * - sample clock ``smp_clk``
+     - 8.192 MHz, 122.07 ns, asynchronous to ``clk``
+   * - snapshot
+     - 16,384 samples, 1,024 words of 16 samples, 245,760 ``clk`` cycles
+   * - forward transform
+     - radix-2 DIF, 14 stages of 8,192 butterflies, 114,688/B cycles
+   * - search
+     - up to 294 hypotheses of 1,024 cycles
+   * - snapshot period, 294 hypotheses, B = 2
+     - 57,344 + 14 hand-overs + 301,056 cycles, at most 358,810 (2.92 ms)
+
+``FFT_BUTTERFLIES`` (B) is the number of forward butterflies a cycle. The RTL
+accepts 1, 2 and 4. The value is set from the measured cell count (see
+Sizing below).
+
+Sample format
+-------------
+
+A sample is two 2-bit codes, ``smp_i`` and ``smp_q``, taken on the rising
+edge of ``smp_clk``. Bit 1 of a code is the sign and bit 0 the magnitude:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - 00
+     - 01
+     - 10
+     - 11
+   * - value
+     - +1
+     - +3
+     - -1
+     - -3
+
+A capture word holds 16 consecutive samples. Sample ``n`` of the word lies in
+bits ``4n+3:4n`` as ``{q[1:0], i[1:0]}``. Samples are counted in the sample
+domain from the release of ``smp_rst_n``: the first sample taken after the
+release has count 0, and the count wraps at 2^32. A word always starts at a
+count that is a multiple of 16.
+
+Capture
+-------
+
+A capture fills capture buffer 0 with words 0 to 511 of the snapshot
+(samples 0 to 8,191) and capture buffer 1 with words 512 to 1,023. Sample 0
+of a snapshot is the first sample of the first word that completes after the
+capture starts. While no capture runs, the main domain pops and discards every
+FIFO word. The sample count of sample 0 is kept with the snapshot and is
+readable (register ``SAMPLE0``) while the snapshot's reports leave, so the
+reported code phases have a time reference on the receiver's sample count.
+
+The words cross into ``clk`` through a four-word FIFO in flops, with Gray
+pointers through two-flop synchronizers. Each FIFO entry carries the 64-bit
+word and bits 31:4 of its first sample's count.
+
+A sample-domain reset (``smp_rst_n``) aborts a capture in progress. The abort
+is flagged (``STATUS.CAPTURE_ABORTED``) and the capture starts again. The
+reset request reaches the main domain through its own synchronizer. The
+synchronized write pointer passes two more flops than the reset request, and
+the request blocks both pops and capture completion, so a stale pointer
+comparison during a sample reset can never complete a capture.
+
+Forward transform
+-----------------
+
+Data and memory layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+The band memory holds 16,384 complex bins of 8-bit signed I and Q. A word
+holds four bins: bin lane ``l`` lies in bits ``16l+15:16l``, with I in the low
+byte and Q in the high byte. Position ``p`` (14 bits) lies in word ``p >> 2``,
+lane ``p & 3``. The 4,096 words are spread over the eight band macros by the
+bank mapping below.
+
+The transform works in place. Stage ``s`` (0 to 13) pairs positions ``p`` and
+``p + D`` with ``D = 2^(13-s)`` and bit ``13-s`` of ``p`` clear. For stages 0
+to 11 the two inputs of a butterfly lie in different words with the same
+lane, so a pair of words (X, Y) gives four butterflies. For stages 12 and 13
+they lie in one word (lanes 0 and 2, 1 and 3 in stage 12; lanes 0 and 1, 2
+and 3 in stage 13).
+
+Stage 0 reads the capture buffers: X from buffer 0 and Y from buffer 1, at
+the same address. Its input values are the sample values of the table above,
+unscaled. It writes the band memory.
+
+Butterfly
+~~~~~~~~~
+
+For inputs ``a`` and ``b`` (complex, integer components) after block-floating
+scaling, and twiddle ``W = c + j s``:
+
+* ``a' = a + b`` (each component)
+* ``d = a - b``
+* ``b'.re = (d.re * c - d.im * s) >>> 8``
+* ``b'.im = (d.re * s + d.im * c) >>> 8``
+
+``>>>`` is an arithmetic right shift (rounding towards minus infinity). Both
+outputs are written as 8-bit signed components. The scaling rule below keeps
+every output within -91 to +90, so no output saturates or wraps.
+
+The twiddle of the butterfly at position ``p`` in stage ``s`` is
+``exp(-j 2 pi i 2^s / 16384)`` with ``i = p mod D``. Its angle, as a 14-bit
+binary fraction of a turn, is ``phi = (-(i << s)) mod 16384``.
+
+Block floating
+~~~~~~~~~~~~~~
+
+Each stage records whether any output component it writes has an absolute
+value of 64 or more (flag ``ge64``) or of 32 or more (flag ``ge32``). The next
+stage shifts every input component right on read by
+
+* 2 bits if ``ge64`` was recorded,
+* 1 bit if only ``ge32`` was recorded,
+* 0 bits otherwise,
+
+with ``>>>``. After scaling, every component lies within -32 to +31, so the
+butterfly outputs fit in 8 bits with margin (``|a'| <= 64`` and
+``|b'| <= 91``). Stage 0 is not scaled. The block exponent of the snapshot is
+the sum of the shifts of stages 1 to 13 (0 to 26, five bits). A band bin
+therefore holds the transform divided by ``2^E``. The exponent is reported
+with every peak of the snapshot.
+
+After stage 13 the bins lie in bit-reversed order: position ``p`` holds
+frequency bin ``bitrev14(p)``.
+
+Twiddle CORDIC
+~~~~~~~~~~~~~~
+
+Each butterfly has its own pipelined rotation-mode CORDIC (``acq_cordic``)
+after the radix-2 CORDIC processor of Bi and Dai (Datapath Design and Full
+Custom Implementation of Radix-2 CORDIC Processor, section 2, the conventional
+CORDIC iteration) and the pipelined structure of Raj and Kumar (Design and
+implementation of an Adaptive Pipelined CORDIC Architecture for Wireless
+Communication System on FPGA Platform, section 3, the proposed architecture),
+with a fixed number of iterations. It maps a 14-bit angle ``phi`` (a fraction
+of a turn) to a 10-bit cosine and sine of amplitude 256:
+
+* quadrant ``q = phi[13:12]``, residual ``r = phi[11:0]``;
+* ``x0 = 622``, ``y0 = 0``, ``z0 = r << 2`` (units of 2^-16 turn), with x and
+  y 13-bit signed and z 17-bit signed;
+* for ``k = 0 .. 11``: ``d = +1`` if ``z >= 0`` else ``-1``;
+  ``x' = x - d (y >>> k)``, ``y' = y + d (x >>> k)``,
+  ``z' = z - d ATAN[k]``;
+* ``ATAN[k] = round(atan(2^-k) / (2 pi) * 65536)``: 8192, 4836, 2555, 1297,
+  651, 326, 163, 81, 41, 20, 10, 5;
+* ``c0 = (x12 + 2) >>> 2``, ``s0 = (y12 + 2) >>> 2``;
+* quadrant: q = 0 gives ``(c0, s0)``, 1 gives ``(-s0, c0)``, 2 gives
+  ``(-c0, -s0)``, 3 gives ``(s0, -c0)``.
+
+The result ``(c, s)`` stands for ``exp(+j 2 pi phi / 16384)`` at a scale of
+256. ``x0 = 622`` is ``1024 / K`` for the 12-iteration gain ``K = 1.64676``.
+The inverse pipeline uses the same unit for its twiddles.
+
+Bank mapping
+~~~~~~~~~~~~
+
+Every cycle of a stage at B = 2 reads one band word and writes one band word,
+in different banks (at B = 4, two reads and two writes in four different
+banks; at B = 1, one read or one write a cycle). The mapping of word address
+``w`` (12 bits) to bank and row, the read order of each stage, and the proof
+that reads and writes never meet in one bank in any of the 14 stages and their
+hand-overs, are given in the bank-mapping section below, with the script that
+enumerates every cycle of every stage for B = 1, 2 and 4.
+
+Read data is registered at each macro, and the crossbar has one register
+stage in each direction across the central channel. The pipeline from read
+to write is drained between stages, because stage ``s + 1`` reads what stage
+``s`` wrote and needs its block-floating flags. Each hand-over takes at most
+20 cycles.
+
+Search
+------
+
+Bin selection
+~~~~~~~~~~~~~
+
+Hypothesis ``h`` (0 to 293) stands for frequency slot ``k = h div 21 - 7``
+(-7 to +6) and Doppler step ``d = h mod 21 - 10`` (-10 to +10, 500 Hz a
+step). Its carrier lies at bin ``c = 1125 k + d`` (a slot spacing of
+562.5 kHz). The inverse-FFT input element ``j`` (0 to 1,023) is frequency bin
+
+``b(j) = (c + 2 m) mod 16384``, with ``m = j`` for ``j < 512`` and
+``m = j - 1024`` otherwise,
+
+so the 1,024 lines of 1 kHz lie symmetrically about the carrier. The bin is
+read at position ``bitrev14(b(j))``. One band word is read each cycle.
+
+Spectral multiply
+~~~~~~~~~~~~~~~~~
+
+The code memory holds 1,024 code bins, four a word, in the layout of the band
+memory: element ``j`` lies in word ``j >> 2``, lane ``j & 3``. The host loads
+the conjugate of the code spectrum, so the product is a plain complex
+multiply:
+
+``P(j).re = B.re C.re - B.im C.im``, ``P(j).im = B.re C.im + B.im C.re``
+
+with ``B`` the band bin (components -91 to +90) and ``C`` the code element
+(-128 to +127). ``|P|`` stays below 23,296, so ``P`` is exact in 16 bits.
+
+Inverse pipeline
+~~~~~~~~~~~~~~~~
+
+A radix-2² single-path delay-feedback pipeline of five stage pairs computes
+the 1,024-point inverse transform of each frame of ``P``, taken in natural
+order ``j = 0 .. 1023``, with 16-bit I and Q throughout. Its result equals ten
+radix-2 DIF stages on the frame in place. In stage ``t`` (0 to 9) the
+distance is ``L/2`` with ``L = 2^(10-t)``; for each pair ``(a, b)``:
+
+* ``a' = (a + b) >>> 1`` and ``e = (a - b) >>> 1`` (each component);
+* for even ``t`` (the first stage of a pair): ``b' = e`` times ``+j`` when
+  bit ``(8-t)`` of the position of ``b`` is set, else ``b' = e``
+  (``+j`` maps ``(re, im)`` to ``(-im, re)``);
+* for odd ``t``: ``b' = e``.
+
+After each odd stage ``t < 9``, every element is multiplied by the twiddle of
+its position. With ``L = 2^(11-t)`` the group size of the stage pair, and the
+position's offset within its group written as ``n1 L/2 + n2 L/4 + n3``, the
+twiddle is ``exp(+j 2 pi n3 (n1 + 2 n2) / L)``, taken from ``acq_cordic``
+with ``phi = (n3 (n1 + 2 n2) (16384 / L)) mod 16384`` and applied as
+``re' = (re c - im s) >>> 8``, ``im' = (re s + im c) >>> 8``. Magnitudes stay
+below 24,000, so no stage saturates. The output leaves in bit-reversed order:
+the element ``p``-th out of a frame is code phase ``bitrev10(p)``.
+
+The delay of 512 lies in the two-port 512x32 macro, that of 256 in the
+two-port 256x32 macro, and that of 128 in the single-port 64x64 macro with two
+samples a word, written on even and read on odd cycles. Delays 64 to 1 are
+flops, in coarse-gated groups.
+
+The pipeline streams frames without a gap within a search. After the last
+hypothesis of a snapshot it runs one more frame with zero input and no
+report (the drain frame), so that the last report leaves on time while the
+next transform runs.
+
+Peak selection
+~~~~~~~~~~~~~~
+
+The magnitude of an output ``(re, im)`` is
+``max(|re|, |im|) + (min(|re|, |im|) >> 1)``, 16 bits unsigned. The peak
+unit keeps the six largest magnitudes of the frame with their code phases in
+a list sorted by magnitude, inserting one output every cycle. A new output
+goes behind every entry of equal magnitude, so ties go to the earlier output.
+After the last output the best is the first entry, and the second-best is the
+first later entry whose code phase lies more than two phases from the best,
+the distance taken modulo 1,024 (``min(|a-b|, 1024-|a-b|) > 2``). At most
+four other phases lie within two of the best, so the second-best is always in
+the list.
+
+Report timing
+~~~~~~~~~~~~~
+
+Each hypothesis gives exactly one report, in the order of ascending ``h``,
+which leaves the east edge exactly 6 cycles after the last inverse-FFT output
+of its frame. Within a search, reports leave exactly 1,024 cycles apart. The
+first report of a snapshot leaves at a fixed number of cycles after the
+snapshot's transform starts (see the interface document), because the search
+controller next door matches reports to hypotheses by cycle count and the
+port has no backpressure. The drain frame gives no report. An RTL assertion
+checks the 6-cycle latency.
+
+Snapshot sequencing
+-------------------
+
+* Capture of snapshot n+1 starts as soon as stage 0 of transform n has read
+  the capture buffers (4,096 cycles at B = 2).
+* Transform n+1 starts when the search of n has read its last band bins and
+  capture n+1 is complete and was not aborted. An aborted capture starts
+  again.
+* The hypothesis list that the host has committed becomes active as a whole
+  at the start of the next search. An empty list gives a search that
+  finishes at once, with no frame and no report.
+* At B = 2 the period is the larger of ``57,344 + 1,024 H`` and ``249,856``
+  cycles, plus the hand-overs and a few cycles of start-up.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - used by
+     - modes
+   * - ``clk``, 8.138 ns
+     - everything but the sample front end
+     - func, mbist
+   * - ``clk``, 40 ns
+     - every flop, the sample front end too
+     - shift, capture
+   * - ``smp_clk``, 122.07 ns
+     - sample register, packer, sample counter, FIFO write side
+     - func, mbist
+
+In test mode the sample domain is clocked by ``clk`` through the test clock
+mux. Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, which ``test_mode`` bypasses (holds
+inactive).
+
+* ``rst_n`` resets the main domain. It aborts capture, transform and search,
+  returns the registers to their defaults and marks the memory contents
+  invalid. Its minimum length is 500 ns (four ``smp_clk`` periods), so that
+  the reset request reaches the sample side of the FIFO.
+* ``smp_rst_n`` resets the sample domain and the sample counter. It aborts a
+  capture in progress, which is flagged and started again. A transform or a
+  search in progress goes on. Its minimum length is 500 ns.
+* A reset of either domain clears both sides of the FIFO through a reset
+  request synchronized into the other domain.
+* No port accepts a transfer while the logic behind it is in reset. A
+  register request that is already high when ``rst_n`` ends is acknowledged
+  without being performed, and ``STATUS.LOST`` records it.
+
+Crossings: the FIFO's Gray pointers and the cross-reset requests (two-flop
+synchronizers); the FIFO words (qualified by the pointers); the register
+request (synchronized) with its address and data (qualified); the
+acknowledge and read data back to the host; ``mbist_en`` (synchronized).
+Each is bounded by ``set_max_delay`` of 8 ns.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - ``clk``
+   * - func
+     - 0
+     - 0
+     - 0
+     - 8.138 ns
+   * - shift
+     - 1
+     - 1
+     - 0
+     - 40 ns
+   * - capture
+     - 1
+     - 0
+     - 0
+     - 40 ns
+   * - mbist
+     - 0
+     - 0
+     - 1
+     - 8.138 ns
+
+Staggered shift
+~~~~~~~~~~~~~~~
+
+The flops form four shift-clock groups. The root of group ``g`` is a clock
+mux that selects ``clk`` delayed by ``g`` steps of nine
+``sg13g2_dlygate4sd3_1`` while ``scan_en`` is high, and ``clk`` itself
+otherwise. Unit clock gates hang on group roots, chosen so that the groups
+hold equal shares of the flops within 10% and each lies in one region of the
+floorplan.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- runs on all 14 macros in parallel through their BIST ports: first
+through port A of every macro, then through port B of the two-port macros.
+The rise of the synchronized ``mbist_en`` aborts the engine. Each collar then
+forces the functional memory enables low, raises the BIST enable two cycles
+later, and keeps the functional enables low for one cycle after the BIST
+enable falls. Addresses beyond a macro's depth are skipped by its collar.
+The test ends with ``mbist_done``, ``mbist_fail`` and the failing-macro map
+in ``MBIST_MAP``. Every memory's contents are then marked invalid.

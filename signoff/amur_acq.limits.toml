@@ -1,0 +1,88 @@
+# Amur-ACQ, the specification's limits for the level amur_acq (the whole block, flat)
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size about 33,000 cells; this ceiling is twice that, since synthesis settings alone move the count by half
+cells = 66000
+
+[limits]
+# 2% per rail at 1.25 times the search phase's power; static drop is linear in the load current,
+# so the bar at the search phase's own power is 2 / 1.25 = 1.6%
+ir_drop_pct = 1.6
+
+[power]
+# the search phase of the workload run
+from_ns = "search_start_ns"
+to_ns = "search_end_ns"
+
+[routing]
+# TopMetal2 belongs to the chip
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+[timing]
+# longest bound on a clock-domain crossing or an asynchronous input
+max_delay_ns = 8.0
+
+# CLOCKS
+
+# main clock, 122.88 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 8.138
+uncertainty_ns = [0.05, 0.25]
+
+# scan shift and capture at 25 MHz on the main clock pin
+[[timing.clock]]
+name = "clk"
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# sample clock from the RF front end, 8.192 MHz
+[[timing.clock]]
+name = "smp_clk"
+modes = ["func", "mbist"]
+period_ns = 122.07
+uncertainty_ns = [0.05, 0.25]
+
+# any other clock
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.25]
+
+# PORTS
+
+# sample port, west
+[[timing.port]]
+name = ["smp_i*", "smp_q*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 50.0]
+
+# report port, east
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.7]
+
+# in shift and capture the tester drives and strobes every pin, so the scan pins' budget holds for all
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# THROUGHPUT
+
+# sustained snapshot period with 294 hypotheses at B = 2: 301,056 + 114,688 / 2 cycles, 2.92 ms at 122.88 MHz
+[[goal]]
+figure = "bench_snapshot_cycles"
+max = 358810
