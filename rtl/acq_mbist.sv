@@ -1,0 +1,207 @@
+// March C- controller driving the BIST bus of all fourteen collars.
+module acq_mbist (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                mbist_en,          // synchronized
+  input  logic                test_mode,
+  output logic                engine_abort,
+  output acq_pkg::mbist_bus_t mbist,
+  input  logic [13:0]         fail,
+  output logic                mbist_done,
+  output logic                mbist_fail,
+  output logic [13:0]         map,
+  output logic                memories_invalid   // pulse at the end of a test
+);
+
+  localparam int ENTRY_CYCLES = 2;
+  localparam int EXIT_CYCLES = 3;
+  localparam int SETTLE_CYCLES = 6;  // last read to the collars' fail flags
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ENTRY,
+    MARCH,
+    EXIT,
+    SETTLE,
+    DONE
+  } state_t;
+
+  state_t state;
+  logic mbist_en_last;
+  logic start;
+  logic stop;
+  logic stopped;                     // the test was cut short
+  logic [2:0] wait_count;
+  logic [2:0] element;
+  logic op;                          // second operation of the address
+  logic [8:0] address;
+  logic port_b;
+  logic two_ops;
+  logic descending;
+  logic is_write;
+  logic op_data;
+  logic last_op;
+  logic last_address;
+
+  // MARCH C- ELEMENTS
+  // 0: any order w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1,
+  // 4: down r1 w0, 5: any order r0
+  assign two_ops = element != 3'd0 && element != LAST_ELEMENT;
+  assign descending = element == 3'd3 || element == 3'd4;
+  assign is_write = element == 3'd0 || (two_ops && op);
+  assign op_data = two_ops && (op ^ (element == 3'd2 || element == 3'd4));
+  assign last_op = !two_ops || op;
+  assign last_address = descending ? address == 9'd0 : address == 9'd511;
+
+  // CONTROL
+  assign start = mbist_en && !mbist_en_last && !test_mode;
+  assign stop = !mbist_en || test_mode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_en_last <= 1'b0;
+    end else begin
+      mbist_en_last <= mbist_en;
+    end
+  end
+
+  // SEQUENCER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      stopped <= 1'b0;
+      wait_count <= '0;
+      element <= '0;
+      op <= 1'b0;
+      address <= '0;
+      port_b <= 1'b0;
+      mbist <= '0;
+      engine_abort <= 1'b0;
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+      map <= '0;
+      memories_invalid <= 1'b0;
+    end else begin
+      memories_invalid <= 1'b0;
+      mbist.clear <= 1'b0;
+      mbist.men <= 1'b0;
+      mbist.wen <= 1'b0;
+      mbist.ren <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= ENTRY;
+            stopped <= 1'b0;
+            wait_count <= 3'(ENTRY_CYCLES - 1);
+            element <= '0;
+            op <= 1'b0;
+            address <= '0;
+            port_b <= 1'b0;
+            engine_abort <= 1'b1;
+            map <= '0;
+            mbist.block <= 1'b1;
+            mbist.clear <= 1'b1;
+            mbist.port_b <= 1'b0;
+          end
+        end
+
+        ENTRY: begin
+          if (stop) begin
+            state <= EXIT;
+            stopped <= 1'b1;
+            wait_count <= 3'(EXIT_CYCLES - 1);
+          end else if (wait_count != '0) begin
+            wait_count <= wait_count - 3'd1;
+          end else begin
+            state <= MARCH;
+            mbist.en <= 1'b1;
+          end
+        end
+
+        MARCH: begin
+          if (stop) begin
+            state <= EXIT;
+            stopped <= 1'b1;
+            wait_count <= 3'(EXIT_CYCLES - 1);
+            mbist.en <= 1'b0;
+          end else begin
+            // issue the current operation
+            mbist.men <= 1'b1;
+            mbist.wen <= is_write;
+            mbist.ren <= !is_write;
+            mbist.addr <= address;
+            mbist.data <= op_data;
+            mbist.port_b <= port_b;
+
+            // step to the next one
+            if (!last_op) begin
+              op <= 1'b1;
+            end else if (!last_address) begin
+              op <= 1'b0;
+              address <= descending ? address - 9'd1 : address + 9'd1;
+            end else if (element != LAST_ELEMENT) begin
+              op <= 1'b0;
+              element <= element + 3'd1;
+              address <= (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
+            end else if (!port_b) begin
+              op <= 1'b0;
+              element <= '0;
+              address <= '0;
+              port_b <= 1'b1;
+            end else begin
+              state <= EXIT;
+              wait_count <= 3'(EXIT_CYCLES - 1);
+            end
+          end
+        end
+
+        EXIT: begin
+          // the functional enables stay blocked for two cycles after the
+          // BIST enable falls, because the macros sample both one cycle
+          // behind the bus
+          mbist.en <= 1'b0;
+          if (wait_count != '0) begin
+            wait_count <= wait_count - 3'd1;
+          end else begin
+            state <= SETTLE;
+            wait_count <= 3'(SETTLE_CYCLES - 1);
+            mbist.block <= 1'b0;
+            mbist.port_b <= 1'b0;
+          end
+        end
+
+        SETTLE: begin
+          if (wait_count != '0) begin
+            wait_count <= wait_count - 3'd1;
+          end else if (stopped || stop) begin
+            state <= IDLE;
+            engine_abort <= 1'b0;
+            memories_invalid <= 1'b1;
+          end else begin
+            state <= DONE;
+            map <= fail;
+            mbist_done <= 1'b1;
+            mbist_fail <= |fail;
+            memories_invalid <= 1'b1;
+          end
+        end
+
+        DONE: begin
+          if (stop) begin
+            state <= IDLE;
+            engine_abort <= 1'b0;
+            mbist_done <= 1'b0;
+            mbist_fail <= 1'b0;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
