@@ -1,0 +1,182 @@
+TOP := amur_acq
+THREADS := 4
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+# BUILD FOLDER
+# In a working tree build/ is a link into the shared cache. A clean checkout
+# has no link, so build/ is then made as a plain folder.
+BUILD := build
+BUILD_STATE := $(shell \
+  if [ -L $(BUILD) ] && [ ! -d $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; \
+  elif [ ! -e $(BUILD) ]; then mkdir $(BUILD); fi; \
+  [ -d $(BUILD) ] && [ -w $(BUILD) ] && echo ready)
+ifneq ($(BUILD_STATE),ready)
+$(error $(BUILD)/ is not a writable folder or a link to one)
+endif
+STAMPS := $(BUILD)/stamps
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYPICAL := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+  RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_LIBS_TYPICAL := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Cells that the kit bars, delay cells (hold repair and the shift stagger
+# only) and scan flops, which the scan step puts in.
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd* sg13g2_sdf*
+# Kit cells that the wrappers place and nothing may remove or resize.
+WRAPPER_CELLS := sg13g2_slgcp_1 sg13g2_mux2_2 sg13g2_dlygate4sd3_1
+
+# DESIGN
+RTL_FILES := rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/$(TOP).sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SIGNOFF_SDC_DIR := /opt/signoff
+CLOCK_PORTS := clk smp_clk
+SCAN_OUTPUTS := scan_out
+UNITS := u_capture u_fft u_specmul u_ifft u_peak u_ctrl u_regs u_mbist
+
+# Empty keeps the package's value; 1, 2 or 4 overrides it.
+FFT_BUTTERFLIES ?=
+SYNTH_PARAMETERS := $(if $(FFT_BUTTERFLIES),FFT_BUTTERFLIES=$(FFT_BUTTERFLIES))
+
+.PHONY: all synth sizes eqcheck eqcheck-place floorplan place cts route final gds versions clean FORCE
+all: synth
+
+# INPUT HASHES
+# A stage reruns only when the hash of its inputs changes: the hash file is
+# rewritten, and so gets a new time, only when its content differs.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+SYNTH_SETTINGS = '$(DONT_USE_CELLS)' '$(WRAPPER_CELLS)' '$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF)'
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_DIR)/cells.txt
+
+$(STAMPS)/synth.sha256: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS),'$(SYNTH_PARAMETERS)' $(SYNTH_SETTINGS))
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
+
+$(SYNTH_DIR)/cells.txt: $(NETLIST) scripts/cell_count.py
+	python3 scripts/cell_count.py $< $(foreach lib,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW),--lib $(lib)) \
+	  --units '$(UNITS)' > $@.new && mv $@.new $@
+	cat $@
+
+# SIZING
+# One flat synthesis for each number of forward butterflies.
+SIZES := 1 2 4
+sizes: $(foreach size,$(SIZES),$(BUILD)/sizes/b$(size)/cells.txt)
+	@for size in $(SIZES); do echo "FFT_BUTTERFLIES = $$size"; cat $(BUILD)/sizes/b$$size/cells.txt; \
+	  grep -E '^(worst slack|area)' $(BUILD)/sizes/b$$size/synth.log; done
+
+$(STAMPS)/sizes-b%.sha256: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS),FFT_BUTTERFLIES=$* $(SYNTH_SETTINGS))
+
+$(BUILD)/sizes/b%/$(TOP).v: $(STAMPS)/sizes-b%.sha256
+	$(call synthesize,$(BUILD)/sizes/b$*,FFT_BUTTERFLIES=$*)
+
+$(BUILD)/sizes/b%/cells.txt: $(BUILD)/sizes/b%/$(TOP).v scripts/cell_count.py
+	python3 scripts/cell_count.py $< $(foreach lib,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW),--lib $(lib)) \
+	  --units '$(UNITS)' > $@.new && mv $@.new $@
+
+# LAYOUT
+# Each stage runs flow/STAGE.tcl in the layout tool and writes its database to
+# build/STAGE/$(TOP).odb. Its inputs are the database of the stage before,
+# the constraints and all of flow/, so an edit anywhere there reruns the
+# stages from the floorplan on.
+FLOW_FILES := $(sort $(wildcard flow/*))
+LAYOUT_STAGES := floorplan place cts route final
+LAYOUT_INPUT_floorplan := $(NETLIST)
+LAYOUT_INPUT_place := $(BUILD)/floorplan/$(TOP).odb
+LAYOUT_INPUT_cts := $(BUILD)/place/$(TOP).odb
+LAYOUT_INPUT_route := $(BUILD)/cts/$(TOP).odb
+LAYOUT_INPUT_final := $(BUILD)/route/$(TOP).odb
+
+export TOP THREADS TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW CELL_LIB_TYPICAL CELL_LIB_FAST
+export MACRO_LIBS_SLOW MACRO_LIBS_TYPICAL MACRO_LIBS_FAST DONT_USE_CELLS WRAPPER_CELLS
+export NETLIST SDC SIGNOFF_SDC_DIR
+
+define layout_stage
+$(1): $(BUILD)/$(1)/$(TOP).odb
+
+$(STAMPS)/$(1).sha256: $(LAYOUT_INPUT_$(1)) FORCE
+	$$(call hash_inputs,$(LAYOUT_INPUT_$(1)) $(SDC_FILES) $(FLOW_FILES) tools/tools.mk,'$(THREADS)')
+
+$(BUILD)/$(1)/$(TOP).odb: $(STAMPS)/$(1).sha256
+	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl is missing: the $(1) stage has no script yet"; exit 1; }
+	rm -f $$@
+	mkdir -p $(BUILD)/$(1)
+	STAGE=$(1) STAGE_INPUT=$(LAYOUT_INPUT_$(1)) STAGE_DIR=$(BUILD)/$(1) \
+	  $$(call layout_run,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
+	@test -f $$@ || { echo "flow/$(1).tcl wrote no $$@"; exit 1; }
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+# The GDS merge runs in KLayout on the DEF of the final stage.
+GDS := $(BUILD)/gds/$(TOP).gds
+GDS_COMMAND ?= klayout -b -r flow/gds.py
+gds: $(GDS)
+
+$(STAMPS)/gds.sha256: $(BUILD)/final/$(TOP).odb FORCE
+	$(call hash_inputs,$(BUILD)/final/$(TOP).def $(FLOW_FILES),'$(GDS_COMMAND)')
+
+$(GDS): $(STAMPS)/gds.sha256
+	@test -f flow/gds.py || { echo "flow/gds.py is missing: the gds stage has no script yet"; exit 1; }
+	mkdir -p $(@D)
+	STAGE=gds STAGE_INPUT=$(BUILD)/final/$(TOP).def STAGE_DIR=$(@D) \
+	  $(GDS_COMMAND) > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; exit 1; }
+
+# EQUIVALENCE
+# Synthesized and placed netlists against the RTL. The placed netlist is
+# written by flow/place.tcl beside its database.
+EQUIVALENCE_BUDGET := 3600
+
+EQUIVALENCE_INPUTS := $(RTL_FILES) tools/equivalence_job.py tools/tools.mk
+
+eqcheck: $(BUILD)/eqcheck/synth/passed
+eqcheck-place: $(BUILD)/eqcheck/place/passed
+
+$(STAMPS)/eqcheck-synth.sha256: $(NETLIST) FORCE
+	$(call hash_inputs,$(NETLIST) $(EQUIVALENCE_INPUTS),'$(SYNTH_PARAMETERS)')
+
+$(BUILD)/eqcheck/synth/passed: $(STAMPS)/eqcheck-synth.sha256
+	$(call prove_equivalence,$(@D),$(NETLIST),$(SYNTH_DIR)/stages)
+	touch $@
+
+$(STAMPS)/eqcheck-place.sha256: $(BUILD)/place/$(TOP).odb FORCE
+	@test -f $(BUILD)/place/$(TOP).v || { echo "flow/place.tcl wrote no $(BUILD)/place/$(TOP).v"; exit 1; }
+	$(call hash_inputs,$(BUILD)/place/$(TOP).v $(EQUIVALENCE_INPUTS),'$(SYNTH_PARAMETERS)')
+
+$(BUILD)/eqcheck/place/passed: $(STAMPS)/eqcheck-place.sha256
+	$(call prove_equivalence,$(@D),$(BUILD)/place/$(TOP).v,$(SYNTH_DIR)/stages)
+	touch $@
+
+# HOUSEKEEPING
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/sizes $(BUILD)/eqcheck $(STAMPS) \
+	  $(foreach stage,$(LAYOUT_STAGES) gds,$(BUILD)/$(stage))
