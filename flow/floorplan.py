@@ -1,0 +1,371 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import os
+import re
+import subprocess
+import sys
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+TRACK_PITCH = 0.48                  # Metal2 and Metal4, from the die origin
+GRID = 0.005
+
+# MACRO ROWS
+# Each slot names the wrapper's unit, the master and the order of the slot within
+# that unit; instances of one unit and master are taken in the natural order of
+# the indices in their paths.
+SLOTS = {
+    'capture0': ('u_capture', 'RM_IHPSG13_1P_512x64_c2_bm_bist', 0),
+    'capture1': ('u_capture', 'RM_IHPSG13_1P_512x64_c2_bm_bist', 1),
+    'code': ('u_specmul', 'RM_IHPSG13_1P_256x64_c2_bm_bist', 0),
+    'delay512': ('u_ifft', 'RM_IHPSG13_2P_512x32_c2_bm_bist', 0),
+    'delay256': ('u_ifft', 'RM_IHPSG13_2P_256x32_c2_bm_bist', 0),
+    'delay128': ('u_ifft', 'RM_IHPSG13_1P_64x64_c2_bm_bist', 0),
+}
+for band in range(8):
+    SLOTS['band%d' % band] = ('u_fft', 'RM_IHPSG13_1P_512x64_c2_bm_bist', band)
+
+NORTH_ROW = ['capture0', 'capture1', 'code', 'delay512']
+BAND_ROW_A = ['band0', 'band1', 'band2', 'band3']
+BAND_ROW_B = ['band4', 'band5', 'band6', 'band7']
+SOUTH_ROW = ['delay256', 'delay128']
+
+SAMPLE_PINS = ['smp_clk', 'smp_rst_n', 'smp_i*', 'smp_q*']
+REPORT_PINS = ['rpt_*']
+REGISTER_PINS = ['rst_n', 'reg_*']
+TEST_PINS = ['test_mode', 'scan_en', 'scan_in*', 'scan_out*', 'mbist_*']
+
+
+def snap(value, step=GRID):
+    return round(round(value / step) * step, 6)
+
+
+def read_settings(path):
+    script = ('source {%s}\n'
+              'foreach name [info vars] {\n'
+              '  if {[string match tcl* $name] || [string match env $name] || [array exists $name]} continue\n'
+              '  puts "$name\\t[set $name]"\n'
+              '}\n') % path
+    result = subprocess.run(['tclsh'], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit('floorplan: cannot read %s: %s' % (path, result.stderr.strip()))
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition('\t')
+        settings[name] = value
+    return settings
+
+
+def read_liberty_areas(paths):
+    areas = {}
+    for path in paths:
+        cell = None
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r'\s*area\s*:\s*([\d.eE+-]+)', line)
+                if match and cell and cell not in areas:
+                    areas[cell] = float(match.group(1))
+    return areas
+
+
+def read_macro_lef(path):
+    text = open(path).read()
+    name = re.search(r'^MACRO\s+(\S+)', text, re.M).group(1)
+    width, height = map(float, re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', text).groups())
+    centres = []
+    for pin in re.finditer(r'PIN\s+(\S+)(.*?)END\s+\1', text, re.S):
+        if 'USE SIGNAL' not in pin.group(2):
+            continue
+        for layer_block in re.finditer(r'LAYER\s+Metal2\s*;(.*?)(?=LAYER|END)', pin.group(2), re.S):
+            for rect in re.finditer(r'RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)', layer_block.group(1)):
+                x0, _, x1, _ = map(float, rect.groups())
+                centres.append((x0 + x1) / 2)
+    return name, {'width': width, 'height': height, 'pin_x': centres}
+
+
+def best_residue(pin_x):
+    """Offset of the macro's origin, modulo the track pitch, that puts most Metal2 pins on tracks."""
+    steps = int(round(TRACK_PITCH / GRID))
+    counts = [0] * steps
+    for x in pin_x:
+        residue = int(round((-x % TRACK_PITCH) / GRID)) % steps
+        counts[residue] += 1
+    best = max(range(steps), key=lambda r: counts[r])
+    return best * GRID, counts[best]
+
+
+def aligned(x, residue, direction):
+    """Moves x by less than one track pitch, east (+1) or west (-1), onto the residue."""
+    shift = (residue - x) % TRACK_PITCH
+    if direction < 0 and shift > 1e-9:
+        shift -= TRACK_PITCH
+    return snap(x + shift)
+
+
+def parse_netlist(path):
+    text = open(path).read()
+    text = re.sub(r'//[^\n]*', '', text)
+    text = re.sub(r'/\*.*?\*/', '', text, flags=re.S)
+    modules = {}
+    for match in re.finditer(r'\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule', text, re.S):
+        body = match.group(2)
+        instances = []
+        for statement in body.split(';'):
+            statement = statement.strip()
+            found = re.match(r'(\\\S+|[A-Za-z_][\w$]*)\s*(#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)\s*\(', statement, re.S)
+            if not found:
+                continue
+            master = found.group(1)
+            if master in ('input', 'output', 'inout', 'wire', 'assign', 'reg', 'logic', 'parameter', 'localparam', 'supply0', 'supply1', 'tri'):
+                continue
+            instances.append((master.lstrip('\\'), found.group(3).lstrip('\\').replace(' ', '')))
+        modules[match.group(1).lstrip('\\')] = instances
+    return modules
+
+
+def flatten(modules, top):
+    leaves = []
+
+    def walk(module, prefix):
+        for master, name in modules[module]:
+            path = prefix + name
+            if master in modules:
+                walk(master, path + '.')
+            else:
+                leaves.append((master, path))
+
+    if top not in modules:
+        sys.exit('floorplan: module %s is not in the netlist' % top)
+    walk(top, '')
+    return leaves
+
+
+def natural_key(path):
+    return re.sub(r'\d+', '#', path), [int(number) for number in re.findall(r'\d+', path)]
+
+
+def find_macros(leaves, masters):
+    found = {}
+    for slot, (unit, master, order) in SLOTS.items():
+        candidates = sorted((path for cell, path in leaves
+                             if cell == master and re.split(r'[./]', path)[0] == unit), key=natural_key)
+        if order >= len(candidates):
+            sys.exit('floorplan: no instance of %s under %s for %s' % (master, unit, slot))
+        found[slot] = {'name': candidates[order], 'master': master}
+    expected = len(SLOTS)
+    present = [path for cell, path in leaves if cell in masters]
+    if len(present) != expected:
+        sys.exit('floorplan: %d kit SRAMs in the netlist, the floorplan has %d slots' % (len(present), expected))
+    return found
+
+
+def outline(settings, macro_area, cell_area):
+    utilization = float(settings['CORE_UTILIZATION']) / 100
+    aspect = float(settings['DIE_ASPECT_RATIO'])
+    margin_x, margin_y = map(float, settings['CORE_MARGIN'].split())
+    target = (macro_area + cell_area) / utilization
+    # The die is exactly 2:1 when its height in rows and its width in sites keep this ratio.
+    best = None
+    margin_rows = math.ceil(margin_y / ROW_HEIGHT - 1e-9)
+    margin_sites = math.ceil(margin_x / SITE_WIDTH - 1e-9)
+    for rows in range(int(math.sqrt(target / aspect) / ROW_HEIGHT) - 40, int(math.sqrt(target / aspect) / ROW_HEIGHT) + 40):
+        die_height = (rows + 2 * margin_rows) * ROW_HEIGHT
+        die_sites = aspect * die_height / SITE_WIDTH
+        if abs(die_sites - round(die_sites)) > 1e-6:
+            continue
+        extra_sites = round(die_sites) - 2 * margin_sites
+        core_area = rows * ROW_HEIGHT * extra_sites * SITE_WIDTH
+        error = abs(core_area - target)
+        if best is None or error < best[0]:
+            best = (error, rows, int(round(die_sites)))
+    _, rows, die_sites = best
+    die_width = snap(die_sites * SITE_WIDTH)
+    die_height = snap((rows + 2 * margin_rows) * ROW_HEIGHT)
+    core = (snap(margin_sites * SITE_WIDTH), snap(margin_rows * ROW_HEIGHT),
+            snap(die_width - margin_sites * SITE_WIDTH), snap(die_height - margin_rows * ROW_HEIGHT))
+    return (0.0, 0.0, die_width, die_height), core, target
+
+
+def plan(settings, lefs, macros, cell_area, planned_cells):
+    macro_area = sum(lefs[m['master']]['width'] * lefs[m['master']]['height'] for m in macros.values())
+    die, core, target = outline(settings, macro_area, planned_cells)
+    core_x0, core_y0, core_x1, core_y1 = core
+    width = core_x1 - core_x0
+    height = core_y1 - core_y0
+
+    def size(slot):
+        lef = lefs[macros[slot]['master']]
+        return lef['width'], lef['height']
+
+    def residue(slot):
+        return best_residue(lefs[macros[slot]['master']]['pin_x'])[0]
+
+    place = {}
+
+    # BAND ROWS
+    band_width = sum(size(s)[0] for s in BAND_ROW_A)
+    band_gap = (width - band_width) / 3
+    if band_gap < float(settings['BAND_GAP_MIN']):
+        sys.exit('floorplan: core of %.1f um leaves band gaps of %.1f um; the floorplan needs redesign' % (width, band_gap))
+    north_height = max(size(s)[1] for s in NORTH_ROW)
+    south_height = max(size(s)[1] for s in SOUTH_ROW)
+    band_height = max(size(s)[1] for s in BAND_ROW_A + BAND_ROW_B)
+    free = height - north_height - south_height - 2 * band_height
+    shares = dict(zip(settings['CHANNEL_SHARES'].split()[0::2], map(float, settings['CHANNEL_SHARES'].split()[1::2])))
+    channels = {name: free * share / sum(shares.values()) for name, share in shares.items()}
+    row_b_y = snap(core_y0 + south_height + channels['south'])
+    row_a_y = snap(row_b_y + band_height + channels['central'])
+    for row, y, orient in ((BAND_ROW_A, row_a_y, 'R0'), (BAND_ROW_B, row_b_y, 'MX')):
+        x = core_x0
+        for index, slot in enumerate(row):
+            if index == 0:
+                x_placed = aligned(core_x0, residue(slot), +1)
+            elif index == len(row) - 1:
+                x_placed = aligned(core_x1 - size(slot)[0], residue(slot), -1)
+            else:
+                x_placed = aligned(x, residue(slot), +1)
+            place[slot] = (x_placed, y, orient)
+            x = x_placed + size(slot)[0] + band_gap
+
+    # NORTH ROW
+    # Tops flush with the north edge, capture 0 flush west, and a gap at the centre
+    # of the edge that brings the register port down to the north channel.
+    gap = float(settings['MACRO_ROW_GAP'])
+    centre = (core_x0 + core_x1) / 2
+    x = aligned(core_x0, residue('capture0'), +1)
+    place['capture0'] = (x, snap(core_y1 - size('capture0')[1]), 'R0')
+    x = aligned(x + size('capture0')[0] + gap, residue('capture1'), +1)
+    place['capture1'] = (x, snap(core_y1 - size('capture1')[1]), 'R0')
+    west_of_centre = x + size('capture1')[0]
+    centre_gap = 2 * (centre - west_of_centre)
+    x = aligned(centre + centre_gap / 2, residue('code'), +1)
+    place['code'] = (x, snap(core_y1 - size('code')[1]), 'R0')
+    x = aligned(x + size('code')[0] + gap, residue('delay512'), +1)
+    if x + size('delay512')[0] > core_x1:
+        sys.exit('floorplan: the north row does not fit the core')
+    place['delay512'] = (x, snap(core_y1 - size('delay512')[1]), 'R0')
+
+    # SOUTH ROW
+    x = aligned(core_x1 - size('delay128')[0], residue('delay128'), -1)
+    place['delay128'] = (x, core_y0, 'MX')
+    x = aligned(x - gap - size('delay256')[0], residue('delay256'), -1)
+    place['delay256'] = (x, core_y0, 'MX')
+
+    # PIN REGIONS
+    halo_x, halo_y = map(float, settings['MACRO_HALO'].split())
+    north_channel = (row_a_y + band_height, core_y1 - north_height)
+    south_channel = (core_y0 + south_height, row_b_y)
+    register_span = (west_of_centre + halo_x, place['code'][0] - halo_x)
+    pins = {
+        'left': (SAMPLE_PINS, north_channel[0] + halo_y, north_channel[1] - halo_y),
+        'right': (REPORT_PINS, south_channel[0] + halo_y, south_channel[1] - halo_y),
+        'top': (REGISTER_PINS, register_span[0], register_span[1]),
+        'bottom': (TEST_PINS, core_x0 + 0.30 * width, core_x0 + 0.50 * width),
+    }
+    return {
+        'die': die, 'core': core, 'target_core_area': target, 'macro_area': macro_area,
+        'cell_area': cell_area, 'planned_cell_area': planned_cells,
+        'band_gap': band_gap, 'centre_gap': centre_gap, 'channels': channels,
+        'north_channel': north_channel, 'south_channel': south_channel,
+        'central_channel': (row_b_y + band_height, row_a_y),
+        'place': place, 'pins': pins, 'clock_pin': (snap((die[0] + die[2]) / 2), die[3]),
+    }
+
+
+def write_tcl(path, layout, macros):
+    lines = ['# Generated by flow/floorplan.py from the netlist and the kit views; do not edit.', '']
+    lines.append('# OUTLINE')
+    lines.append('set DIE_AREA {%s}' % ' '.join('%.3f' % v for v in layout['die']))
+    lines.append('set CORE_AREA {%s}' % ' '.join('%.3f' % v for v in layout['core']))
+    lines.append('')
+    lines.append('# MACROS')
+    lines.append('set MACRO_PLACEMENT {')
+    for slot in NORTH_ROW + BAND_ROW_A + BAND_ROW_B + SOUTH_ROW:
+        x, y, orient = layout['place'][slot]
+        lines.append('  {%s} %.3f %.3f %s' % (macros[slot]['name'], x, y, orient))
+    lines.append('}')
+    lines.append('')
+    lines.append('# PINS')
+    lines.append('set PIN_REGIONS {')
+    for edge, (patterns, begin, end) in layout['pins'].items():
+        lines.append('  %s:%.2f-%.2f {%s}' % (edge, begin, end, ' '.join(patterns)))
+    lines.append('}')
+    lines.append('set CLOCK_PIN_LOCATION {%.3f %.3f}' % layout['clock_pin'])
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Floorplan commands of amur_acq from its netlist.')
+    parser.add_argument('netlist')
+    parser.add_argument('--top', default='amur_acq')
+    parser.add_argument('--settings', default=os.path.join(os.path.dirname(os.path.abspath(__file__)), 'settings.tcl'))
+    parser.add_argument('--output', required=True, help='Tcl file to write')
+    parser.add_argument('--summary', help='JSON file with the derived figures')
+    parser.add_argument('--estimate', action='store_true', help='size the core from CELL_AREA_ESTIMATE, not the netlist')
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    lef_paths = settings['ADDITIONAL_LEFS'].split()
+    lefs = dict(read_macro_lef(path) for path in lef_paths)
+    areas = read_liberty_areas(settings['SLOW_LIB_FILES'].split()[:1])
+
+    leaves = flatten(parse_netlist(args.netlist), args.top)
+    macros = find_macros(leaves, set(lefs))
+    cells = [master for master, _ in leaves if master not in lefs]
+    unknown = sorted({master for master in cells if master not in areas})
+    if unknown:
+        sys.exit('floorplan: cells without a Liberty area: %s' % ' '.join(unknown[:10]))
+    cell_area = sum(areas[master] for master in cells)
+
+    # Scan swaps every plain flop for the scan flop, and the tree and repairs add a share.
+    scan_area = areas[settings['SCAN_FLOP_CELL']]
+    flops = [master for master in cells if re.match(r'sg13g2_dfrbp', master)]
+    scan_delta = sum(max(0.0, scan_area - areas[master]) for master in flops)
+    if not args.estimate:
+        planned = (cell_area + scan_delta) * (1 + float(settings['CTS_AREA_ALLOWANCE']))
+        basis = 'netlist'
+    else:
+        planned = float(settings['CELL_AREA_ESTIMATE'])
+        basis = 'estimate'
+
+    layout = plan(settings, lefs, macros, cell_area, planned)
+    write_tcl(args.output, layout, macros)
+
+    die = layout['die']
+    core = layout['core']
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    summary = {
+        'cell_area_basis': basis,
+        'synthesized_cell_area_um2': round(cell_area, 1),
+        'cells': len(cells),
+        'flops': len(flops),
+        'scan_allowance_um2': round(scan_delta, 1),
+        'planned_cell_area_um2': round(planned, 1),
+        'macro_area_um2': round(layout['macro_area'], 1),
+        'die_um': [die[2] - die[0], die[3] - die[1]],
+        'core_um': list(core),
+        'core_area_um2': round(core_area, 1),
+        'planned_utilization_pct': round(100 * (layout['macro_area'] + planned) / core_area, 2),
+        'band_gap_um': round(layout['band_gap'], 2),
+        'register_gap_um': round(layout['centre_gap'], 2),
+        'channels_um': {name: round(value, 1) for name, value in layout['channels'].items()},
+        'macros': {slot: {'name': macros[slot]['name'], 'master': macros[slot]['master'],
+                          'x': place[0], 'y': place[1], 'orient': place[2]}
+                   for slot, place in layout['place'].items()},
+    }
+    if args.summary:
+        with open(args.summary, 'w') as handle:
+            json.dump(summary, handle, indent=2)
+    print('floorplan: die %.2f x %.2f um, core %.1f um2, planned utilization %.2f%% (%s cell area %.0f um2)' % (
+        summary['die_um'][0], summary['die_um'][1], core_area, summary['planned_utilization_pct'], basis, planned))
+
+
+if __name__ == '__main__':
+    main()

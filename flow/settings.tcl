@@ -1,0 +1,71 @@
+# KIT
+set PDK_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set TECH_LEF $PDK_DIR/sg13g2_stdcell/lef/sg13g2_tech.lef
+set SC_LEF $PDK_DIR/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set SRAM_MASTERS {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set ADDITIONAL_LEFS {}
+set SLOW_LIB_FILES [list $PDK_DIR/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $SRAM_MASTERS {
+  lappend ADDITIONAL_LEFS $PDK_DIR/sg13g2_sram/lef/$master.lef
+  lappend SLOW_LIB_FILES $PDK_DIR/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set SET_RC_TCL $PLATFORM_DIR/setRC.tcl
+set PLACE_SITE CoreSite
+set NUM_CORES 4
+
+# FLOORPLAN
+set CORE_UTILIZATION 52          ;# cells and macros over the core, percent
+set UTILIZATION_TOLERANCE 1.0    ;# percentage points
+set DIE_ASPECT_RATIO 2.0         ;# width over height
+set CORE_MARGIN {9.6 3.78}       ;# least die-to-core space, x y
+set CELL_AREA_ESTIMATE 900000    ;# um2 after scan and tree, used while the netlist has no cells
+set SCAN_FLOP_CELL sg13g2_sdfrbpq_1
+set CTS_AREA_ALLOWANCE 0.15      ;# tree and repair buffers over the synthesized cell area
+set CHANNEL_SHARES {north 0.27 central 0.46 south 0.27}
+set BAND_GAP_MIN 40.0
+set MACRO_ROW_GAP 20.0            ;# between neighbours in the north and south rows
+set MACRO_HALO {24.0 5.0}        ;# rows cut this far from every macro, x y; no rows in the band gaps
+set CHANNEL_DENSITY_MAX 0.75     ;# placed cells over free row area in any channel
+
+# PINS
+set IO_PLACER_H Metal3
+set IO_PLACER_V Metal4
+set PIN_MIN_DISTANCE 2           ;# tracks
+
+# POWER GRID
+set PDN_RAIL_WIDTH 0.44
+set PDN_M4_WIDTH 2.0             ;# under each TopMetal1 strap, joins the rails
+set PDN_M5_WIDTH 2.4             ;# centred between rails, clear of the rail vias
+set PDN_M5_PITCH 37.8            ;# ten rows
+set PDN_SRAM_M5_WIDTH 2.0
+set PDN_SRAM_M5_PITCH 20.0
+set PDN_TM1_WIDTH 10.0
+set PDN_TM1_PITCH 100.0
+set PDN_TM1_EDGE_MIN 5.0         ;# least space from a TopMetal1 strap to the core edge
+set PDN_VIA_MAX_COLUMNS 4        ;# rail vias, to keep Metal2 and Metal3 open
+set PDN_FEEDS {0.1667 0.5 0.8333}
+set PDN_FEED_INSET 5.0           ;# feed points this far inside the north and south edges
+
+# ROUTING
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER TopMetal1
+set TOP_ALLOWED_LAYER TopMetal1
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# PLACEMENT
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set PLACE_DENSITY 0.55
+set TIMING_DERATE 0.05
+set GPL_TIMING_DRIVEN 1
+set GPL_ROUTABILITY_DRIVEN 1
+
+# SCAN
+set SCAN_CHAINS 8
+set SCAN_CHAIN_BALANCE 1         ;# longest minus shortest chain, flops
