@@ -24,8 +24,8 @@ module acq_ifft (
   localparam int STAGES = 10;
   localparam int TWIDDLE_LATENCY = 2;
 
-  // Cycle, counted from the port cycle of element 0, in which element q of a
-  // frame reaches stage s (STAGES gives the output register) at cycle ARRIVAL + q.
+  // Element q of a frame reaches stage s, or the output register for
+  // s = STAGES, arrival(s) + q cycles after element 0 was on the ports.
   function automatic int arrival(int stage);
     int cycle;
     cycle = 1;
@@ -138,11 +138,12 @@ module acq_ifft (
 
     if (s % 2 == 1 && s < STAGES - 1) begin : g_twiddle
       localparam int GROUP_BITS = 11 - s;
-      localparam int ANGLE_ARRIVAL = arrival(s) + DELAY + 1 - 9;
+      localparam int LEAD = acq_pkg::CORDIC_LATENCY + 1;   // angle register and CORDIC
+      localparam int MULTIPLY_ARRIVAL = ARRIVAL + DELAY + 1;
 
       acq_ifft_twiddle #(
         .GROUP_BITS(GROUP_BITS),
-        .START     ((1 - ANGLE_ARRIVAL) & ((1 << GROUP_BITS) - 1))
+        .START     ((1 + LEAD - MULTIPLY_ARRIVAL) & ((1 << GROUP_BITS) - 1))
       ) u_twiddle (
         .clk   (clk),
         .rst_n (rst_n),
@@ -162,8 +163,8 @@ module acq_ifft (
   assign out_im = stage_out_im[STAGES-1];
 
   // FRAMES ENTERING
-  // A frame waits in the second register from the end of its input until
-  // its output begins.
+  // A frame's tag moves to the waiting register when its input ends and to
+  // out_tag when its output begins, so two frames are tracked at a time.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_position <= '0;
@@ -222,7 +223,7 @@ module acq_ifft (
       out_valid <= out_valid_next;
       out_first <= out_valid_next & frame_begins;
       out_last <= out_valid_next & output_position_next == 10'd1023;
-      if (frame_begins) begin
+      if (frame_begins && waiting_valid) begin
         out_tag <= waiting_tag;
       end
       active <= in_valid | entering_valid | waiting_valid | out_valid;

@@ -14,18 +14,24 @@ module acq_ifft_twiddle #(
 
   localparam int OFFSET_BITS = GROUP_BITS - 2;
 
-  logic [GROUP_BITS-1:0]  count;      // position nine cycles ahead of the data
+  logic [GROUP_BITS-1:0]  count;      // position CORDIC_LATENCY + 1 cycles ahead of the data
   logic [OFFSET_BITS-1:0] offset;
   logic [GROUP_BITS-1:0]  step;
   logic [13:0]            angle;
   logic signed [9:0]      cosine;
   logic signed [9:0]      sine;
-  logic signed [25:0]     re_cos;
-  logic signed [25:0]     im_sin;
-  logic signed [25:0]     re_sin;
-  logic signed [25:0]     im_cos;
-  logic signed [26:0]     product_re;
-  logic signed [26:0]     product_im;
+  logic signed [8:0]      re_low;
+  logic signed [8:0]      im_low;
+  logic [15:0]            re_high_cos;   // products of the high bytes, modulo 2^16
+  logic [15:0]            im_high_sin;
+  logic [15:0]            re_high_sin;
+  logic [15:0]            im_high_cos;
+  logic signed [17:0]     re_low_cos;    // products of the unsigned low bytes
+  logic signed [17:0]     im_low_sin;
+  logic signed [17:0]     re_low_sin;
+  logic signed [17:0]     im_low_cos;
+  logic signed [18:0]     low_re;
+  logic signed [18:0]     low_im;
 
   // POSITION COUNT
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,21 +67,32 @@ module acq_ifft_twiddle #(
     .sine  (sine)
   );
 
-  // PRODUCTS
+  // PARTIAL PRODUCTS
+  // Each product is split at the low byte of the data, so that neither
+  // pipeline stage holds a whole multiplier. The high-byte products are kept
+  // modulo 2^16 because the result fits in 16 bits.
+  assign re_low = $signed({1'b0, in_re[7:0]});
+  assign im_low = $signed({1'b0, in_im[7:0]});
+
   always_ff @(posedge clk) begin
-    re_cos <= $signed(in_re) * cosine;
-    im_sin <= $signed(in_im) * sine;
-    re_sin <= $signed(in_re) * sine;
-    im_cos <= $signed(in_im) * cosine;
+    re_high_cos <= 16'($signed(in_re[15:8]) * cosine);
+    im_high_sin <= 16'($signed(in_im[15:8]) * sine);
+    re_high_sin <= 16'($signed(in_re[15:8]) * sine);
+    im_high_cos <= 16'($signed(in_im[15:8]) * cosine);
+    re_low_cos <= 18'(re_low * cosine);
+    im_low_sin <= 18'(im_low * sine);
+    re_low_sin <= 18'(re_low * sine);
+    im_low_cos <= 18'(im_low * cosine);
   end
 
   // SUMS
-  assign product_re = 27'(re_cos) - 27'(im_sin);
-  assign product_im = 27'(re_sin) + 27'(im_cos);
+  // (high * 256 + low) >>> 8 equals high + (low >>> 8) exactly.
+  assign low_re = 19'(re_low_cos) - 19'(im_low_sin);
+  assign low_im = 19'(re_low_sin) + 19'(im_low_cos);
 
   always_ff @(posedge clk) begin
-    out_re <= product_re[23:8];
-    out_im <= product_im[23:8];
+    out_re <= re_high_cos - im_high_sin + 16'(low_re >>> 8);
+    out_im <= re_high_sin + im_high_cos + 16'(low_im >>> 8);
   end
 
 endmodule
