@@ -261,7 +261,7 @@ def plan(settings, lefs, macros, cell_area, planned_cells):
     halo_x, halo_y = map(float, settings['MACRO_HALO'].split())
     north_channel = (row_a_y + band_height, core_y1 - north_height)
     south_channel = (core_y0 + south_height, row_b_y)
-    register_span = (west_of_centre + halo_x, place['code'][0] - halo_x)
+    register_span = (west_of_centre, place['code'][0])
     pins = {
         'left': (SAMPLE_PINS, north_channel[0] + halo_y, north_channel[1] - halo_y),
         'right': (REPORT_PINS, south_channel[0] + halo_y, south_channel[1] - halo_y),

@@ -1,6 +1,7 @@
-source [file join [file dirname [info script]] settings.tcl]
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
+set flow [file dirname [file normalize [info script]]]
+source $flow/settings.tcl
+set stage_dir $::env(STAGE_DIR)
+set top $::env(TOP)
 set_thread_count $NUM_CORES
 
 # DESIGN
@@ -9,11 +10,16 @@ read_lef $SC_LEF
 foreach lef $ADDITIONAL_LEFS { read_lef $lef }
 foreach lib $SLOW_LIB_FILES { read_liberty $lib }
 read_verilog $::env(NETLIST)
-link_design amur_acq
-read_sdc $::env(SDC_FILE)
+link_design $top
+read_sdc $::env(SDC)
 
 # OUTLINE
-source $::env(FLOORPLAN_TCL)
+# The generator finds the macros in the netlist and sizes the core from its cell area.
+set generator [list python3 $flow/floorplan.py $::env(NETLIST) --top $top \
+  --output $stage_dir/macros.tcl --summary $stage_dir/floorplan.json]
+if {[info exists ::env(FLOORPLAN_ESTIMATE)]} { lappend generator --estimate }
+puts [exec {*}$generator]
+source $stage_dir/macros.tcl
 initialize_floorplan -site $PLACE_SITE -die_area $DIE_AREA -core_area $CORE_AREA
 
 # TRACKS
@@ -34,7 +40,7 @@ lassign $MACRO_HALO halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # POWER GRID
-source [file join [file dirname [info script]] pdn.tcl]
+source $flow/pdn.tcl
 
 # PINS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -43,7 +49,7 @@ foreach {region ports} $PIN_REGIONS {
 }
 place_pin -pin_name clk -layer $IO_PLACER_V -location $CLOCK_PIN_LOCATION -force_to_die_boundary
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance $PIN_MIN_DISTANCE -min_distance_in_tracks
-report_design_area > $reports/floorplan_area.rpt
+report_design_area > $stage_dir/area.rpt
 
-write_db $results/floorplan.odb
-write_def $results/floorplan.def
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def

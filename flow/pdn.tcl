@@ -48,7 +48,7 @@ pdngen
 set die [$block getDieArea]
 set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
 set die_height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
-set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
+set sources [open $::env(STAGE_DIR)/power_sources.toml w]
 foreach net_name {VDD VSS} {
   set centres {}
   foreach swire [[$block findNet $net_name] getSWires] {

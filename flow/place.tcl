@@ -1,6 +1,6 @@
-source [file join [file dirname [info script]] settings.tcl]
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set stage_dir $::env(STAGE_DIR)
+set top $::env(TOP)
 set_thread_count $NUM_CORES
 
 # DESIGN
@@ -8,14 +8,23 @@ read_lef $TECH_LEF
 read_lef $SC_LEF
 foreach lef $ADDITIONAL_LEFS { read_lef $lef }
 foreach lib $SLOW_LIB_FILES { read_liberty $lib }
-read_db $results/floorplan.odb
-read_sdc $::env(SDC_FILE)
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(SDC)
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
 
-# SLOW CORNER WITH DERATES
-set_timing_derate -late [expr {1 + $TIMING_DERATE}]
-set_timing_derate -early [expr {1 - $TIMING_DERATE}]
+# FLOW CHECKS
+# The run stops on an unconstrained endpoint or a supply net with a loose part,
+# and after placement on an illegal cell or macro.
+check_setup -verbose -unconstrained_endpoints > $stage_dir/unconstrained.rpt
+set handle [open $stage_dir/unconstrained.rpt]
+set unconstrained [string trim [read $handle]]
+close $handle
+if {$unconstrained ne ""} {
+  error "unconstrained endpoints, see $stage_dir/unconstrained.rpt"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # ROUTING LAYERS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -32,12 +41,14 @@ detailed_placement
 check_placement -verbose
 
 # TIMING AND CONGESTION
+# Slow corner, with the constraints' derates.
 estimate_parasitics -placement
-report_wns > $reports/place_wns.rpt
-report_tns >> $reports/place_wns.rpt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/place_setup.rpt
-report_design_area > $reports/place_area.rpt
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+report_wns > $stage_dir/timing.rpt
+report_tns >> $stage_dir/timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $stage_dir/setup.rpt
+report_design_area > $stage_dir/area.rpt
+global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 
-write_db $results/place.odb
-write_def $results/place.def
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def
+write_verilog $stage_dir/$top.v
