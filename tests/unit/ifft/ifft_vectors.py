@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the cycle-by-cycle stimulus and expected output of the acq_ifft testbench."""
-
 import argparse
 import random
 import sys
