@@ -119,12 +119,14 @@ scaling, and twiddle ``W = c + j s``:
 
 * ``a' = a + b`` (each component)
 * ``d = a - b``
-* ``b'.re = (d.re * c - d.im * s) >>> 8``
-* ``b'.im = (d.re * s + d.im * c) >>> 8``
+* ``b'.re = (d.re * c - d.im * s + 128) >>> 8``
+* ``b'.im = (d.re * s + d.im * c + 128) >>> 8``
 
-``>>>`` is an arithmetic right shift (rounding towards minus infinity). Both
-outputs are written as 8-bit signed components. The scaling rule below keeps
-every output within -91 to +90, so no output saturates or wraps.
+``>>>`` is an arithmetic right shift. The twiddle product is rounded to
+nearest, half up, because plain truncation leaves a bias that adds up
+coherently in the lowest bins. Both outputs are written as 8-bit signed
+components. The scaling rule below keeps every output within -91 to +91, so
+no output saturates or wraps.
 
 The twiddle of the butterfly at position ``p`` in stage ``s`` is
 ``exp(-j 2 pi i 2^s / 16384)`` with ``i = p mod D``. Its angle, as a 14-bit
@@ -141,7 +143,8 @@ stage shifts every input component right on read by
 * 1 bit if only ``ge32`` was recorded,
 * 0 bits otherwise,
 
-with ``>>>``. After scaling, every component lies within -32 to +31, so the
+rounded to nearest, half up: ``x' = (x + 2^(n-1)) >>> n`` for a shift of
+``n > 0``. After scaling, every component lies within -32 to +32, so the
 butterfly outputs fit in 8 bits with margin (``|a'| <= 64`` and
 ``|b'| <= 91``). Stage 0 is not scaled. The block exponent of the snapshot is
 the sum of the shifts of stages 1 to 13 (0 to 26, five bits). A band bin

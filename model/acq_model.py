@@ -116,9 +116,10 @@ def forward_transform(i_values, q_values, table=None, keep_stages=False):
     for stage in range(STAGES):
         distance = 1 << (STAGES - 1 - stage)
 
-        # block-floating input scaling
-        re = re >> shift
-        im = im >> shift
+        # block-floating input scaling, rounded
+        half = (1 << shift) >> 1
+        re = (re + half) >> shift
+        im = (im + half) >> shift
         shifts.append(shift)
 
         # butterflies
@@ -133,8 +134,8 @@ def forward_transform(i_values, q_values, table=None, keep_stages=False):
         out_im = np.empty_like(im)
         out_re[:, 0] = re[:, 0] + re[:, 1]
         out_im[:, 0] = im[:, 0] + im[:, 1]
-        out_re[:, 1] = (d_re * c - d_im * s) >> 8
-        out_im[:, 1] = (d_re * s + d_im * c) >> 8
+        out_re[:, 1] = (d_re * c - d_im * s + 128) >> 8
+        out_im[:, 1] = (d_re * s + d_im * c + 128) >> 8
         re = out_re.reshape(-1)
         im = out_im.reshape(-1)
         check_range(re, -128, 127, f"forward stage {stage} I")
