@@ -111,24 +111,26 @@ module acq_fft #(
     endcase
   endfunction
 
-  // Band word to four lanes of scaled I and Q
-  function automatic logic [47:0] scale_word(logic [63:0] word, logic [1:0] shift);
-    logic [47:0] lanes;
+  // Band word to four lanes of I and Q, scaled with rounding to nearest
+  function automatic logic [55:0] scale_word(logic [63:0] word, logic [1:0] shift_now);
+    logic [55:0] lanes;
+    logic signed [8:0] half;
+    half = (shift_now == 2'd2) ? 9'sd2 : ((shift_now == 2'd1) ? 9'sd1 : 9'sd0);
     for (int lane = 0; lane < 4; lane++) begin
-      lanes[12 * lane +: 6] = 6'($signed(word[16 * lane +: 8]) >>> shift);
-      lanes[12 * lane + 6 +: 6] = 6'($signed(word[16 * lane + 8 +: 8]) >>> shift);
+      lanes[14 * lane +: 7] = 7'((9'($signed(word[16 * lane +: 8])) + half) >>> shift_now);
+      lanes[14 * lane + 7 +: 7] = 7'((9'($signed(word[16 * lane + 8 +: 8])) + half) >>> shift_now);
     end
     return lanes;
   endfunction
 
   // Four samples of a capture word to lanes
-  function automatic logic [47:0] sample_lanes(logic [63:0] word, logic [1:0] quarter);
-    logic [47:0] lanes;
+  function automatic logic [55:0] sample_lanes(logic [63:0] word, logic [1:0] quarter);
+    logic [55:0] lanes;
     logic [15:0] codes;
     codes = word[16 * quarter +: 16];
     for (int lane = 0; lane < 4; lane++) begin
-      lanes[12 * lane +: 6] = {{4{codes[4 * lane + 1]}}, codes[4 * lane] ^ codes[4 * lane + 1], 1'b1};
-      lanes[12 * lane + 6 +: 6] = {{4{codes[4 * lane + 3]}}, codes[4 * lane + 2] ^ codes[4 * lane + 3], 1'b1};
+      lanes[14 * lane +: 7] = {{5{codes[4 * lane + 1]}}, codes[4 * lane] ^ codes[4 * lane + 1], 1'b1};
+      lanes[14 * lane + 7 +: 7] = {{5{codes[4 * lane + 3]}}, codes[4 * lane + 2] ^ codes[4 * lane + 3], 1'b1};
     end
     return lanes;
   endfunction
@@ -464,10 +466,10 @@ module acq_fft #(
   logic        load_valid;
   logic        load_swap;
   logic [1:0]  load_quarter;
-  logic [47:0] first_lanes;
-  logic [47:0] second_lanes;
-  logic [47:0] pair_x;
-  logic [47:0] pair_y;
+  logic [55:0] first_lanes;
+  logic [55:0] second_lanes;
+  logic [55:0] pair_x;
+  logic [55:0] pair_y;
 
   assign load_since = since(tick, 14'(LOAD_OFFSET));
 
@@ -533,7 +535,7 @@ module acq_fft #(
   logic [13:0] group_since;
   logic        group_valid;
   logic [1:0]  group;
-  logic [11:0] pair_lane [8];
+  logic [13:0] pair_lane [8];
   logic        stage_valid [4];
   logic [1:0]  stage_group [4];
   logic signed [7:0] sum_re [B];
@@ -565,14 +567,14 @@ module acq_fft #(
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_pair_lane
-    assign pair_lane[lane] = pair_x[12 * lane +: 12];
-    assign pair_lane[lane + 4] = pair_y[12 * lane +: 12];
+    assign pair_lane[lane] = pair_x[14 * lane +: 14];
+    assign pair_lane[lane + 4] = pair_y[14 * lane +: 14];
   end
 
   for (genvar index = 0; index < B; index++) begin : g_butterfly
     logic [1:0]  slot;
-    logic [11:0] input_a;
-    logic [11:0] input_b;
+    logic [13:0] input_a;
+    logic [13:0] input_b;
 
     assign slot = 2'(group * B + index);
     assign input_a = pair_lane[position_a(kind, slot)];
@@ -581,10 +583,10 @@ module acq_fft #(
     acq_fft_butterfly u_butterfly (
       .clk       (clk),
       .angle     (angle[index]),
-      .a_re      (input_a[5:0]),
-      .a_im      (input_a[11:6]),
-      .b_re      (input_b[5:0]),
-      .b_im      (input_b[11:6]),
+      .a_re      (input_a[6:0]),
+      .a_im      (input_a[13:7]),
+      .b_re      (input_b[6:0]),
+      .b_im      (input_b[13:7]),
       .sum_re    (sum_re[index]),
       .sum_im    (sum_im[index]),
       .product_re(product_re[index]),

@@ -6,7 +6,7 @@ module tb_acq_fft;
   parameter int BUTTERFLIES = acq_pkg::FFT_BUTTERFLIES;
 
   localparam real PERIOD = 8.138;
-  localparam int CASES = 2;
+  localparam int CASES = 3;
   localparam int WORDS = 1024;
   localparam int BINS = 16384;
   localparam int LATENCY = acq_pkg::SEARCH_READ_LATENCY;
@@ -185,6 +185,10 @@ module tb_acq_fft;
 
     active_case = 1;
     transform(20000);
+    transform(0);
+    search_all();
+
+    active_case = 2;
     transform(0);
     search_all();
 
