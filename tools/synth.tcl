@@ -33,9 +33,10 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # KIT CELLS OF THE WRAPPERS
 # Clock gates, clock muxes and delay steps stay as placed, also where an
-# enable is tied or a delay chain looks like a plain buffer.
+# enable is tied or a delay chain looks like a plain buffer. The wrappers name
+# each such cell u_cell.
 set placed {}
-foreach cell [get_cells *] {
+foreach cell [get_cells *u_cell] {
     if {[get_property $cell ref_name] in $::env(SYNTH_KEEP_CELLS)} {
         lappend placed $cell
     }

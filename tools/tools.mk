@@ -26,7 +26,7 @@ define synthesize
 	  || { tail -n 30 $(1)/synth.log; rm -f $(1)/$(TOP).v; exit 1; }
 	@! grep -n 'SDC-002' $(1)/synth.log \
 	  || { echo "$(SDC): a constraint failed or matched nothing"; rm -f $(1)/$(TOP).v; exit 1; }
-	grep -E '^(cells|registers|area|worst slack|total negative slack)' $(1)/synth.log
+	grep -E 'FLOW-04[026]' $(1)/synth.log
 endef
 
 # LAYOUT
