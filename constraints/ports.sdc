@@ -27,15 +27,10 @@ if {$mode in {func mbist}} {
     set_output_delay 0.0 -clock clk [get_ports {reg_ack reg_rdata* mbist_done mbist_fail}]
 
     # SCAN PORTS
+    # Their budget holds in shift and capture. Here scan_en is low and the
+    # chains carry nothing, so a zero delay only keeps them in the checks.
     set_input_delay 0.0 -clock clk [get_ports scan_in*]
     set_output_delay 0.0 -clock clk [get_ports scan_out*]
-
-    # Scan enable is held low in this mode, so no chain carries data from
-    # scan_in or to scan_out. The scan pins are timed in shift and capture.
-    set_false_path -from [get_ports scan_in*]
-
-    # As above, for the chain ends.
-    set_false_path -to [get_ports scan_out*]
 } else {
     # TESTER
     # The tester drives and strobes every pin on the main clock.
