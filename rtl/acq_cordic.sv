@@ -71,11 +71,17 @@ module acq_cordic (
   end
 
   // ROUNDING AND QUADRANT
+  // A negated result is rounded from the complement, (~x + 2) >>> 2 being
+  // -((x + 2) >>> 2), so that no negation follows the rounding adder.
   logic signed [9:0] c0;
   logic signed [9:0] s0;
+  logic signed [9:0] c0_negated;
+  logic signed [9:0] s0_negated;
 
   assign c0 = 10'((x_pipe[STAGES] + 13'sd2) >>> 2);
   assign s0 = 10'((y_pipe[STAGES] + 13'sd2) >>> 2);
+  assign c0_negated = 10'((~x_pipe[STAGES] + 13'sd2) >>> 2);
+  assign s0_negated = 10'((~y_pipe[STAGES] + 13'sd2) >>> 2);
 
   always_ff @(posedge clk) begin
     case (quadrant_pipe[STAGES])
@@ -84,16 +90,16 @@ module acq_cordic (
         sine <= s0;
       end
       2'd1: begin
-        cosine <= -s0;
+        cosine <= s0_negated;
         sine <= c0;
       end
       2'd2: begin
-        cosine <= -c0;
-        sine <= -s0;
+        cosine <= c0_negated;
+        sine <= s0_negated;
       end
       default: begin
         cosine <= s0;
-        sine <= -c0;
+        sine <= c0_negated;
       end
     endcase
   end
