@@ -89,7 +89,7 @@ $(SYNTH_DIR)/cells.txt: $(NETLIST) scripts/cell_count.py
 SIZES := 1 2 4
 sizes: $(foreach size,$(SIZES),$(BUILD)/sizes/b$(size)/cells.txt)
 	@for size in $(SIZES); do echo "FFT_BUTTERFLIES = $$size"; cat $(BUILD)/sizes/b$$size/cells.txt; \
-	  grep -E '^(worst slack|area)' $(BUILD)/sizes/b$$size/synth.log; done
+	  grep -h 'FLOW-040' $(BUILD)/sizes/b$$size/synth.log; done
 
 $(STAMPS)/sizes-b%.sha256: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS),FFT_BUTTERFLIES=$* $(SYNTH_SETTINGS))
