@@ -43,7 +43,8 @@ check_placement -verbose
 # TIMING AND CONGESTION
 # Slow corner, with the constraints' derates.
 estimate_parasitics -placement
-report_wns > $stage_dir/timing.rpt
+report_worst_slack -max > $stage_dir/timing.rpt
+report_wns >> $stage_dir/timing.rpt
 report_tns >> $stage_dir/timing.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $stage_dir/setup.rpt
 report_design_area > $stage_dir/area.rpt

@@ -124,9 +124,9 @@ def find_slots(macros):
 
 
 def check_utilization(design, settings, sizes, classes, scale):
-    macros = cells = 0.0
-    flops = 0
+    macros = cells = scan_delta = 0.0
     scan_cell = settings['SCAN_FLOP_CELL']
+    scan_area = sizes[scan_cell][0] * sizes[scan_cell][1]
     for entry in design['components'].values():
         width, height = sizes[entry['master']]
         if classes.get(entry['master']) == 'BLOCK':
@@ -134,8 +134,7 @@ def check_utilization(design, settings, sizes, classes, scale):
         elif not re.search(r'(fill|decap|antenna)', entry['master']):
             cells += width * height
             if re.match(r'sg13g2_dfrbp', entry['master']):
-                flops += 1
-    scan_delta = flops * max(0.0, sizes[scan_cell][0] * sizes[scan_cell][1] - sizes['sg13g2_dfrbp_1'][0] * sizes['sg13g2_dfrbp_1'][1])
+                scan_delta += max(0.0, scan_area - width * height)
     planned = (cells + scan_delta) * (1 + float(settings['CTS_AREA_ALLOWANCE']))
     core = design['core']
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / scale ** 2

@@ -11,9 +11,9 @@ SCAN_FLOP = 'sg13g2_sdfrbpq_1'
 
 
 def component(text, pattern):
-    match = re.search(r'^(\s*- (%s) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;)' % pattern, text, re.M)
+    match = re.search(r'^(\s*- (%s) (RM_IHPSG13\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;)' % pattern, text, re.M)
     if not match:
-        raise SystemExit('bad_inputs: no component matches %s' % pattern)
+        raise SystemExit('bad_inputs: no macro matches %s' % pattern)
     return match
 
 
