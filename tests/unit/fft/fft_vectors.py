@@ -65,6 +65,11 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     natural = model.bitrev(np.arange(model.SNAPSHOT), model.STAGES)
 
+    cosine, sine = model.cordic(np.arange(model.SNAPSHOT))
+    with open(args.out / "cordic.hex", "w") as cordic:
+        for pair in zip(cosine, sine):
+            cordic.write(f"{int(pair[0]) & 0x3FF:03x}{int(pair[1]) & 0x3FF:03x}\n")
+
     with open(args.out / "capture.hex", "w") as capture, \
          open(args.out / "bins.hex", "w") as bins, \
          open(args.out / "exponent.hex", "w") as exponent:

@@ -28,10 +28,14 @@ module tb_acq_fft;
   logic [13:0] srch_rd_bin = '0;
   logic [15:0] srch_rd_data;
   logic [7:0]  mbist_fail;
+  logic [13:0] angle = '0;
+  logic signed [9:0] cosine;
+  logic signed [9:0] sine;
 
   logic [63:0] capture [CASES * WORDS];
   logic [15:0] expected_bins [CASES * BINS];
   logic [7:0]  exponents [CASES];
+  logic [23:0] twiddles [BINS];
   logic        read_valid;
   logic [8:0]  cap_addr_q;
   logic        search_valid [LATENCY];
@@ -66,6 +70,13 @@ module tb_acq_fft;
     .srch_rd_data(srch_rd_data),
     .mbist       ('0),
     .mbist_fail  (mbist_fail)
+  );
+
+  acq_cordic u_cordic (
+    .clk   (clk),
+    .angle (angle),
+    .cosine(cosine),
+    .sine  (sine)
   );
 
   task automatic fail(string message);
@@ -155,6 +166,20 @@ module tb_acq_fft;
     $display("case %0d: %0d cycles from start to done, exponent %0d", active_case, count, exponent);
   endtask
 
+  // Every angle of the CORDIC against the model's table
+  task automatic sweep_cordic();
+    for (int index = 0; index < BINS + acq_pkg::CORDIC_LATENCY; index++) begin
+      angle = 14'(index);
+      if (index >= acq_pkg::CORDIC_LATENCY) begin
+        checks++;
+        if ({2'd0, cosine, 2'd0, sine} !== twiddles[index - acq_pkg::CORDIC_LATENCY]) begin
+          fail($sformatf("CORDIC angle %0d: %0d %0d", index - acq_pkg::CORDIC_LATENCY, cosine, sine));
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
   task automatic search_all();
     for (int index = 0; index < BINS; index++) begin
       srch_rd_en = 1'b1;
@@ -173,11 +198,14 @@ module tb_acq_fft;
     $readmemh({vectors, "/capture.hex"}, capture);
     $readmemh({vectors, "/bins.hex"}, expected_bins);
     $readmemh({vectors, "/exponent.hex"}, exponents);
+    $readmemh({vectors, "/cordic.hex"}, twiddles);
     search_valid = '{default: 1'b0};
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
+
+    sweep_cordic();
 
     active_case = 0;
     transform(0);
@@ -195,7 +223,7 @@ module tb_acq_fft;
     if (mbist_fail !== '0) begin
       fail("BIST fail flag set");
     end
-    $display("B = %0d: %0d bins checked", BUTTERFLIES, checks);
+    $display("B = %0d: %0d bins and angles checked", BUTTERFLIES, checks);
     $display("%0d passed, %0d failed", (errors == 0) ? 1 : 0, (errors == 0) ? 0 : 1);
     $finish;
   end
