@@ -48,7 +48,7 @@ report_wns >> $stage_dir/timing.rpt
 report_tns >> $stage_dir/timing.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $stage_dir/setup.rpt
 report_design_area > $stage_dir/area.rpt
-global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt
 
 write_db $stage_dir/$top.odb
 write_def $stage_dir/$top.def

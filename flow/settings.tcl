@@ -43,10 +43,10 @@ set PIN_MIN_DISTANCE 2           ;# tracks
 set PDN_RAIL_WIDTH 0.44
 set PDN_M4_WIDTH 2.0             ;# under each TopMetal1 strap, joins the rails
 set PDN_M5_WIDTH 2.4             ;# centred between rails, clear of the rail vias
-set PDN_M5_PITCH 37.8            ;# ten rows
+set PDN_M5_PITCH 18.9            ;# five rows
 set PDN_SRAM_M5_WIDTH 2.0
 set PDN_SRAM_M5_PITCH 20.0
-set PDN_TM1_WIDTH 10.0
+set PDN_TM1_WIDTH 20.0
 set PDN_TM1_PITCH 100.0
 set PDN_TM1_EDGE_MIN 5.0         ;# least space from a TopMetal1 strap to the core edge
 set PDN_VIA_MAX_COLUMNS 4        ;# rail vias, to keep Metal2 and Metal3 open
