@@ -1,8 +1,10 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
 read_lef $TECH_LEF
 read_lef $SC_LEF
 foreach lef $ADDITIONAL_LEFS { read_lef $lef }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution 2 $::env(IMAGE_FILE)
+# Cells and macros only, since the supply straps hide the placement.
+save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $::env(IMAGE_FILE)
