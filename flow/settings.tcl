@@ -32,7 +32,6 @@ set CHANNEL_SHARES {north 0.27 central 0.46 south 0.27}
 set BAND_GAP_MIN 40.0
 set MACRO_ROW_GAP 20.0            ;# between neighbours in the north and south rows
 set MACRO_HALO {24.0 5.0}        ;# rows cut this far from every macro, x y; no rows in the band gaps
-set CHANNEL_DENSITY_MAX 0.75     ;# placed cells over free row area in any channel
 
 # PINS
 set IO_PLACER_H Metal3
