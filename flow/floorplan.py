@@ -258,7 +258,7 @@ def plan(settings, lefs, macros, cell_area, planned_cells):
     place['delay256'] = (x, core_y0, 'MX')
 
     # PIN REGIONS
-    halo_x, halo_y = map(float, settings['MACRO_HALO'].split())
+    halo_y = float(settings['MACRO_HALO'].split()[1])
     north_channel = (row_a_y + band_height, core_y1 - north_height)
     south_channel = (core_y0 + south_height, row_b_y)
     register_span = (west_of_centre, place['code'][0])
