@@ -91,6 +91,8 @@ sizes: $(foreach size,$(SIZES),$(BUILD)/sizes/b$(size)/cells.txt)
 	@for size in $(SIZES); do echo "FFT_BUTTERFLIES = $$size"; cat $(BUILD)/sizes/b$$size/cells.txt; \
 	  grep -h 'FLOW-040' $(BUILD)/sizes/b$$size/synth.log; done
 
+.PRECIOUS: $(STAMPS)/sizes-b%.sha256 $(BUILD)/sizes/b%/$(TOP).v
+
 $(STAMPS)/sizes-b%.sha256: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS),FFT_BUTTERFLIES=$* $(SYNTH_SETTINGS))
 
