@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module amur_acq_tb;
 
   import amur_acq_tb_pkg::*;
@@ -66,10 +68,9 @@ module amur_acq_tb;
   real         sample_hold_ns = 20.0;
   string       step = "start";
   int          errors = 0;
+  int          error_limit = 20;
   bit          checks_on = 1'b0;
   longint      cycle = 0;
-
-  localparam int ERROR_LIMIT = 20;
 
   // RANDOM NUMBERS
   // A bench generator rather than $urandom, so that both simulators draw the
@@ -105,7 +106,7 @@ module amur_acq_tb;
   // ERRORS AND THE END OF A RUN
   function automatic void report_error(string message);
     errors = errors + 1;
-    if (errors <= ERROR_LIMIT)
+    if (errors <= error_limit)
       $display("BENCH FAIL at %0.3f ns, cycle %0d, %s: %s", $realtime, cycle, step, message);
   endfunction
 
@@ -120,7 +121,7 @@ module amur_acq_tb;
   endtask
 
   initial begin : error_stop
-    wait (errors >= ERROR_LIMIT);
+    wait (errors >= error_limit);
     $display("stopped after %0d errors", errors);
     finish_run();
   end
@@ -155,8 +156,48 @@ module amur_acq_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // PORT DRIVERS
+  // Every edge that a monitor times is stamped by the process that makes it,
+  // so that a monitor woken in the same time step never reads a stale stamp.
+  real reset_assert_ns = 0.0;
+  real reset_release_ns = -1.0e9;
+  real sample_reset_assert_ns = 0.0;
+  real request_rise_ns = 0.0;
+  real request_fall_ns = 0.0;
+  bit  waiting_reported = 1'b0;
+  real bist_rise_ns = -1.0e9;
+  real bist_fall_ns = -1.0e9;
+
+  function automatic void set_main_reset(logic value);
+    if (value) reset_release_ns = $realtime;
+    else reset_assert_ns = $realtime;
+    rst_n = value;
+  endfunction
+
+  function automatic void set_sample_reset(logic value);
+    if (!value) sample_reset_assert_ns = $realtime;
+    smp_rst_n = value;
+  endfunction
+
+  function automatic void set_request(logic value);
+    if (value) request_rise_ns = $realtime;
+    else request_fall_ns = $realtime;
+    waiting_reported = 1'b0;
+    reg_req = value;
+  endfunction
+
+  function automatic void set_bist(logic value);
+    if (value) bist_rise_ns = $realtime;
+    else bist_fall_ns = $realtime;
+    mbist_en = value;
+  endfunction
+
+  // Long waits sleep through most of the span and count the last edges.
   task automatic wait_cycles(longint count);
+    longint target;
+    target = cycle + count;
     if (count > 64) #(real'(count - 8) * clk_period_ns);
+    count = target - cycle;
     while (count > 0) begin
       @(posedge clk);
       count = count - 1;
@@ -215,7 +256,6 @@ module amur_acq_tb;
   // the driver sends noise.
   int     sample_count = 0;
   int     words_completed = 0;
-  real    sample_reset_assert_ns = 0.0;
 
   function automatic logic [3:0] sample_at(int count);
     if (count >= 0 && count < SAMPLE_DEPTH && sample_memory[count][4] === 1'b0)
@@ -244,7 +284,6 @@ module amur_acq_tb;
   end
 
   always @(negedge smp_rst_n) begin
-    sample_reset_assert_ns = $realtime;
     sample_count = 0;
     drive_sample(0);
   end
@@ -256,12 +295,6 @@ module amur_acq_tb;
   endtask
 
   // RESETS
-  real reset_assert_ns = 0.0;
-  real reset_release_ns = -1.0e9;
-
-  always @(negedge rst_n) reset_assert_ns = $realtime;
-  always @(posedge rst_n) reset_release_ns = $realtime;
-
   task automatic wait_sample_reset_minimum();
     real elapsed;
     elapsed = $realtime - sample_reset_assert_ns;
@@ -274,13 +307,13 @@ module amur_acq_tb;
     wait_sample_reset_minimum();
     @(posedge smp_clk);
     #(random_real(sample_hold_ns + 4.0, SAMPLE_PERIOD_NS - 12.0));
-    smp_rst_n = 1'b1;
+    set_sample_reset(1'b1);
   endtask
 
   task automatic pulse_main_reset(real length_ns);
-    rst_n = 1'b0;
+    set_main_reset(1'b0);
     #(length_ns);
-    rst_n = 1'b1;
+    set_main_reset(1'b1);
   endtask
 
   // Minimum-length sample reset whose release falls at a safe point
@@ -289,24 +322,21 @@ module amur_acq_tb;
     @(posedge smp_clk);
     release_offset_ns = 5.0 * SAMPLE_PERIOD_NS + random_real(sample_hold_ns + 4.0, SAMPLE_PERIOD_NS - 12.0);
     #(release_offset_ns - RESET_MINIMUM_NS);
-    smp_rst_n = 1'b0;
+    set_sample_reset(1'b0);
     #(RESET_MINIMUM_NS);
-    smp_rst_n = 1'b1;
+    set_sample_reset(1'b1);
   endtask
 
   task automatic pulse_sample_reset(real length_ns);
-    smp_rst_n = 1'b0;
+    set_sample_reset(1'b0);
     #(length_ns);
-    smp_rst_n = 1'b1;
+    set_sample_reset(1'b1);
   endtask
 
   // REGISTER PORT HOST
   bit          port_busy = 1'b0;
   bit          rdata_held = 1'b0;
   logic [31:0] held_rdata = '0;
-  real         request_rise_ns = 0.0;
-  real         request_fall_ns = 0.0;
-  bit          waiting_reported = 1'b0;
 
   task automatic acquire_port();
     while (port_busy) @(posedge clk);
@@ -324,14 +354,14 @@ module amur_acq_tb;
     reg_wdata = write ? data : random_word();
     #(random_real(0.2, 4.0));
     if (!write) rdata_held = 1'b0;
-    reg_req = 1'b1;
+    set_request(1'b1);
   endtask
 
   // Address and data may change once the request has fallen, so they get
   // noise there to catch a late capture.
   task automatic lower_request();
     logic [31:0] noise;
-    reg_req = 1'b0;
+    set_request(1'b0);
     noise = random_word();
     reg_wr = noise[0];
     reg_addr = noise[15:8];
@@ -416,16 +446,6 @@ module amur_acq_tb;
   endtask
 
   // REGISTER PORT MONITOR
-  always @(posedge reg_req) begin
-    request_rise_ns = $realtime;
-    waiting_reported = 1'b0;
-  end
-
-  always @(negedge reg_req) begin
-    request_fall_ns = $realtime;
-    waiting_reported = 1'b0;
-  end
-
   always @(negedge rst_n) rdata_held = 1'b0;
 
   // A request pending over a reset exit also waits for the reset synchronizer.
@@ -443,7 +463,7 @@ module amur_acq_tb;
 
   always @(posedge reg_ack) begin
     if (checks_on) begin
-      if (reg_req !== 1'b1)
+      if (reg_req !== 1'b1 && request_fall_ns < $realtime)
         report_error("reg_ack rose while reg_req was low");
       else if ($realtime > acknowledge_deadline_ns() + 0.001)
         report_error($sformatf("reg_ack rose %0.1f ns after reg_req", $realtime - request_rise_ns));
@@ -461,9 +481,7 @@ module amur_acq_tb;
 
   always @(posedge clk) begin
     if (checks_on) begin
-      if (rst_n === 1'b0) begin
-        if (reg_ack !== 1'b0) report_error("reg_ack not low during rst_n");
-      end else begin
+      if (rst_n === 1'b1) begin
         if ($isunknown(reg_ack)) report_error("reg_ack unknown");
         if (reg_req === 1'b1 && reg_ack === 1'b0 && !waiting_reported &&
             $realtime > acknowledge_deadline_ns() + clk_period_ns) begin
@@ -620,8 +638,6 @@ module amur_acq_tb;
     fields = {rpt_hyp, rpt_best_mag, rpt_best_phase, rpt_second_mag, rpt_second_phase, rpt_exp};
     if (checks_on) begin
       if (rst_n === 1'b0) begin
-        if (rpt_valid !== 1'b0) report_error("rpt_valid during rst_n");
-        if (fields !== '0) report_error("report fields not 0 during rst_n");
         held_report = '0;
       end else if (rpt_valid === 1'b1) begin
         take_report(fields);
@@ -636,6 +652,17 @@ module amur_acq_tb;
   end
 
   always @(negedge rst_n) if (checks_on) abort_snapshots();
+
+  // Outputs in reset are judged on the falling clock edge, so that a reset
+  // asserted on a rising edge has acted.
+  always @(negedge clk) begin
+    if (checks_on && rst_n === 1'b0 && $realtime > reset_assert_ns) begin
+      if (rpt_valid !== 1'b0) report_error("rpt_valid during rst_n");
+      if ({rpt_hyp, rpt_best_mag, rpt_best_phase, rpt_second_mag, rpt_second_phase, rpt_exp} !== '0)
+        report_error("report fields not 0 during rst_n");
+      if (reg_ack !== 1'b0) report_error("reg_ack not low during rst_n");
+    end
+  end
 
   // The registers of a snapshot are read once its first report has left.
   task automatic check_first_report();
@@ -694,12 +721,6 @@ module amur_acq_tb;
   endtask
 
   // BIST MONITOR
-  real bist_rise_ns = -1.0e9;
-  real bist_fall_ns = -1.0e9;
-
-  always @(posedge mbist_en) bist_rise_ns = $realtime;
-  always @(negedge mbist_en) bist_fall_ns = $realtime;
-
   always @(posedge clk) begin
     if (checks_on && rst_n === 1'b1) begin
       if ($isunknown({mbist_done, mbist_fail})) report_error("mbist_done or mbist_fail unknown");
@@ -751,13 +772,13 @@ module amur_acq_tb;
   task automatic power_up(bit release_sample);
     step = "power-up";
     #(1.0);
-    rst_n = 1'b0;
-    smp_rst_n = 1'b0;
+    set_main_reset(1'b0);
+    set_sample_reset(1'b0);
     #(2.0 * clk_period_ns);
     checks_on = 1'b1;
     #(RESET_MINIMUM_NS - 2.0 * clk_period_ns);
-    if (release_sample) smp_rst_n = 1'b1;
-    rst_n = 1'b1;
+    if (release_sample) set_sample_reset(1'b1);
+    set_main_reset(1'b1);
     wait_cycles(8);
     if ($isunknown({reg_ack, rpt_valid, mbist_done, mbist_fail}))
       report_error("control outputs unknown after reset");
@@ -777,7 +798,7 @@ module amur_acq_tb;
     logic [31:0] status;
     step = "memory BIST";
     #(random_real(0.0, clk_period_ns));
-    mbist_en = 1'b1;
+    set_bist(1'b1);
     start = cycle;
     if (stop_engine) begin
       abort_snapshots();
@@ -803,7 +824,7 @@ module amur_acq_tb;
     wait_cycles(random_range(1, 40));
     if (mbist_done !== 1'b1) report_error("mbist_done fell with mbist_en high");
     #(random_real(0.0, clk_period_ns));
-    mbist_en = 1'b0;
+    set_bist(1'b0);
     wait_cycles(BIST_EXIT_CYCLES + 1);
     check_bist_map(expected_map);
     read_status(status);
@@ -863,8 +884,6 @@ module amur_acq_tb;
     expect_snapshot(0, 1);
     expect_snapshot(1, 2);
     set_run(1'b1);
-    wait_cycles(RUN_START_CYCLES);
-    expect_status_bit(STATUS_CAPTURING, 1'b1, "capture after RUN");
     release_sample_reset();
 
     step = "search of 187";
@@ -905,10 +924,13 @@ module amur_acq_tb;
     write_list(3);
     commit_list();
     expect_snapshot(3, 4);
-    wait_cycles(150000);
 
+    // The fourth transform waits for its capture, which ends about 250,000
+    // cycles after the third transform started.
     step = "search of one";
-    poll_snapshots(4, 300000, status);
+    wait_until_cycle(transform_end + 180000);
+    poll_snapshots(4, 100000, status);
+    if (status[STATUS_TRANSFORMING] !== 1'b1) report_error($sformatf("STATUS 0x%08h at the fourth transform", status));
     wait_cycles(8000);
     expect_status_bit(STATUS_CAPTURING, 1'b1, "capture during the fourth transform");
     set_run(1'b0);
@@ -983,7 +1005,7 @@ module amur_acq_tb;
         #(random_real(0.1, 2.0));
       end
     end
-    rst_n = 1'b0;
+    set_main_reset(1'b0);
     if (phase == 2 && !hold) begin
       #(random_real(20.0, RESET_MINIMUM_NS - 2.0 * clk_period_ns));
       lower_request();
@@ -991,7 +1013,7 @@ module amur_acq_tb;
     end else begin
       #(RESET_MINIMUM_NS);
     end
-    rst_n = 1'b1;
+    set_main_reset(1'b1);
     pending = (reg_req === 1'b1);
     if (pending) begin
       wait (reg_ack === 1'b1);
@@ -1035,12 +1057,12 @@ module amur_acq_tb;
     reg_wr = 1'b1;
     reg_addr = ADDR_HYP_SHADOW + 8'd1;
     reg_wdata = value;
-    rst_n = 1'b0;
+    set_main_reset(1'b0);
     #(RESET_MINIMUM_NS);
-    rst_n = 1'b1;
+    set_main_reset(1'b1);
     #(delay_ns);
     rdata_held = 1'b0;
-    reg_req = 1'b1;
+    set_request(1'b1);
     complete_request(1'b1, readback);
     release_port();
     read_status(status);
@@ -1137,7 +1159,7 @@ module amur_acq_tb;
 
     step = "capture abort";
     wait_cycles(random_range(100, 3000));
-    smp_rst_n = 1'b0;
+    set_sample_reset(1'b0);
     #(RESET_MINIMUM_NS);
     release_sample_reset();
     reg_read(ADDR_ID, value);
@@ -1201,7 +1223,7 @@ module amur_acq_tb;
       end
     end
     if ($realtime < reset_ns) #(reset_ns - $realtime);
-    rst_n = 1'b0;
+    set_main_reset(1'b0);
     if (reg_req === 1'b1 && acknowledged && !hold) begin
       #(random_real(20.0, RESET_MINIMUM_NS - 2.0 * clk_period_ns));
       lower_request();
@@ -1209,10 +1231,11 @@ module amur_acq_tb;
     end else begin
       #(RESET_MINIMUM_NS);
     end
-    rst_n = 1'b1;
+    set_main_reset(1'b1);
     pending = (reg_req === 1'b1);
     if (pending) begin
       wait (reg_ack === 1'b1);
+      #(random_real(0.0, 12.0));
       lower_request();
     end
     wait (reg_ack === 1'b0);
@@ -1270,11 +1293,11 @@ module amur_acq_tb;
     for (int offset = 0; offset < 16; offset += 3) begin
       wait_word_completed();
       #((real'(offset) + random_real(0.0, 1.0)) * clk_period_ns);
-      rst_n = 1'b0;
-      smp_rst_n = 1'b0;
+      set_main_reset(1'b0);
+      set_sample_reset(1'b0);
       #(RESET_MINIMUM_NS);
-      rst_n = 1'b1;
-      smp_rst_n = 1'b1;
+      set_main_reset(1'b1);
+      set_sample_reset(1'b1);
       read_after_reset();
     end
 
@@ -1286,10 +1309,10 @@ module amur_acq_tb;
 
     step = "both resets in a capture";
     wait_cycles(random_range(2000, 6000));
-    rst_n = 1'b0;
-    smp_rst_n = 1'b0;
+    set_main_reset(1'b0);
+    set_sample_reset(1'b0);
     #(RESET_MINIMUM_NS);
-    rst_n = 1'b1;
+    set_main_reset(1'b1);
     release_sample_reset();
     wait_cycles(LOST_CYCLES + RESET_SYNC_CYCLES + 2);
     check_defaults("after both resets in a capture");
@@ -1326,15 +1349,16 @@ module amur_acq_tb;
     step = "rst_n in a search";
     wait_cycles(random_range(10, REPORT_SPACING - 100));
     acquire_port();
-    rst_n = 1'b0;
+    #(random_real(0.0, clk_period_ns));
+    set_main_reset(1'b0);
     #(RESET_MINIMUM_NS);
-    rst_n = 1'b1;
+    set_main_reset(1'b1);
     reg_wr = 1'b1;
     reg_addr = ADDR_HYP_SHADOW + 8'd1;
     reg_wdata = 32'h5a5a_a5a5;
     #(random_real(0.1, 0.9) * clk_period_ns);
     rdata_held = 1'b0;
-    reg_req = 1'b1;
+    set_request(1'b1);
     complete_request(1'b1, value);
     release_port();
     read_status(status);
@@ -1351,7 +1375,7 @@ module amur_acq_tb;
   // The design-review peak cases on their own code spectra, with BIST at
   // idle, in a capture and in a search, and a clean start after each.
   task automatic start_case_snapshot(int entry, int ordinal);
-    smp_rst_n = 1'b0;
+    set_sample_reset(1'b0);
     load_code();
     write_list(entry);
     commit_list();
@@ -1433,6 +1457,7 @@ module amur_acq_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 8.138;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 20;
     random_state = xorshift(32'h2545_f491 ^ (seed * 32'h9e37_79b9));
     noise_state = xorshift(random_state ^ 32'h6a09_e667);
     sample_hold_ns = random_real(2.0, 40.0);

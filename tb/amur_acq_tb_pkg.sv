@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 package amur_acq_tb_pkg;
 
   // REGISTER ADDRESSES

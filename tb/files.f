@@ -1,3 +1,4 @@
+--timescale 1ns/1ps
 +define+FUNCTIONAL
 rtl/acq_pkg.sv
 rtl/acq_sync.sv
@@ -34,14 +35,13 @@ rtl/acq_ctrl_next_hyp.sv
 rtl/acq_ctrl.sv
 rtl/acq_regs.sv
 rtl/amur_acq.sv
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+tb/amur_acq_sram_model.sv
+tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
+tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
+tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv
+tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
+tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
 tb/amur_acq_tb_pkg.sv
 tb/amur_acq_tb.sv
