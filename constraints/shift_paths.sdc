@@ -8,7 +8,9 @@
 # pins would match nothing.
 
 # COARSE CLOCK GATES
-# The unit gates and the flop delay-line gates of the inverse pipeline have
-# their test enable on scan_en, which holds them open through shift whatever
-# their functional enable does.
-set_false_path -to [get_pins {u_capture_gate.u_cell/GATE u_fft_gate.u_cell/GATE u_specmul_gate.u_cell/GATE u_ifft_gate.u_cell/GATE u_peak_gate.u_cell/GATE u_ifft.*g_flops.u_delay.u_clock_gate.u_cell/GATE}]
+# The unit gates of the top and the flop delay-line gates of the inverse
+# pipeline have their test enable on scan_en, which holds them open through
+# shift whatever their functional enable does.
+set coarse_enables [get_pins -regexp {u_[a-z_]+_gate\.u_cell/GATE}]
+lappend coarse_enables {*}[get_pins {u_ifft.*g_flops.u_delay.u_clock_gate.u_cell/GATE}]
+set_false_path -to $coarse_enables
