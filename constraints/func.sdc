@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] clocks_mission.sdc]
 
 # CASE ANALYSIS
-# Mission mode: no test, no shift.
+# Functional mode: no test, no shift.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
