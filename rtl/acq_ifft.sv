@@ -1,6 +1,8 @@
 // Streaming 1,024-point inverse FFT, radix-2 squared single-path delay feedback.
 module acq_ifft (
-  input  logic                clk,
+  input  logic                clk,         // input, frames and stage 0
+  input  logic                middle_clk,  // stages 1 to 3
+  input  logic                late_clk,    // stages 4 to 9
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
@@ -23,6 +25,8 @@ module acq_ifft (
 
   localparam int STAGES = 10;
   localparam int TWIDDLE_LATENCY = 2;
+  localparam int MIDDLE_STAGE = 1;   // first stage on middle_clk
+  localparam int LATE_STAGE = 4;     // first stage on late_clk
 
   // Element q of a frame reaches stage s, or the output register for
   // s = STAGES, arrival(s) + q cycles after element 0 was on the ports.
@@ -71,9 +75,20 @@ module acq_ifft (
     localparam int DELAY = 512 >> s;
     localparam int ARRIVAL = arrival(s);
 
+    logic        stage_clk;
     logic [15:0] feedback_re;
     logic [15:0] feedback_im;
     logic [31:0] delayed;
+
+    // The stages are split over three clocks, so that the pipeline's flops
+    // fall into the shift groups of the regions where they are placed.
+    if (s < MIDDLE_STAGE) begin : g_early_clock
+      assign stage_clk = clk;
+    end else if (s < LATE_STAGE) begin : g_middle_clock
+      assign stage_clk = middle_clk;
+    end else begin : g_late_clock
+      assign stage_clk = late_clk;
+    end
 
     if (s == 0) begin : g_input
       assign stage_in_re[s] = input_re;
@@ -85,7 +100,7 @@ module acq_ifft (
       .ROTATE(s % 2 == 0),
       .START ((1 - ARRIVAL) & (2 * DELAY - 1))
     ) u_stage (
-      .clk        (clk),
+      .clk        (stage_clk),
       .rst_n      (rst_n),
       .start      (start),
       .in_re      (stage_in_re[s]),
@@ -102,7 +117,7 @@ module acq_ifft (
       acq_ifft_delay_ram #(
         .DELAY(DELAY)
       ) u_delay (
-        .clk       (clk),
+        .clk       (stage_clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -114,7 +129,7 @@ module acq_ifft (
       );
     end else if (DELAY == 128) begin : g_pair
       acq_ifft_delay_pair u_delay (
-        .clk       (clk),
+        .clk       (stage_clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -128,7 +143,7 @@ module acq_ifft (
       acq_ifft_delay_flops #(
         .DELAY(DELAY)
       ) u_delay (
-        .clk     (clk),
+        .clk     (stage_clk),
         .scan_en (scan_en),
         .enable  (active),
         .in_data ({feedback_im, feedback_re}),
@@ -145,7 +160,7 @@ module acq_ifft (
         .GROUP_BITS(GROUP_BITS),
         .START     ((1 + LEAD - MULTIPLY_ARRIVAL) & ((1 << GROUP_BITS) - 1))
       ) u_twiddle (
-        .clk   (clk),
+        .clk   (stage_clk),
         .rst_n (rst_n),
         .start (start),
         .in_re (stage_out_re[s]),

@@ -38,12 +38,15 @@ module amur_acq (
 );
 
   // SHIFT GROUPS OF THE UNIT CLOCK GATES
+  // Each group holds a quarter of the flops in one region of the floorplan.
   localparam int CAPTURE_GROUP = 0;
-  localparam int CONTROL_GROUP = 0;  // registers, control and BIST controller
+  localparam int CONTROL_GROUP = 0;      // registers, control and BIST controller
+  localparam int SPECMUL_GROUP = 0;
+  localparam int IFFT_GROUP = 0;         // inverse input, frames and stage 0
   localparam int FFT_GROUP = 1;
-  localparam int SPECMUL_GROUP = 2;
-  localparam int PEAK_GROUP = 2;
-  localparam int IFFT_GROUP = 3;
+  localparam int IFFT_MIDDLE_GROUP = 2;  // inverse stages 1 to 3
+  localparam int IFFT_LATE_GROUP = 3;    // inverse stages 4 to 9
+  localparam int PEAK_GROUP = 3;
 
   logic [3:0] group_clk;
   logic smp_clock;
@@ -54,6 +57,8 @@ module amur_acq (
   logic fft_clk;
   logic specmul_clk;
   logic ifft_clk;
+  logic ifft_middle_clk;
+  logic ifft_late_clk;
   logic peak_clk;
 
   // control
@@ -194,6 +199,20 @@ module amur_acq (
     .gated_clk  (ifft_clk)
   );
 
+  acq_clock_gate u_ifft_middle_gate (
+    .clk        (group_clk[IFFT_MIDDLE_GROUP]),
+    .enable     (search_enable),
+    .test_enable(scan_en),
+    .gated_clk  (ifft_middle_clk)
+  );
+
+  acq_clock_gate u_ifft_late_gate (
+    .clk        (group_clk[IFFT_LATE_GROUP]),
+    .enable     (search_enable),
+    .test_enable(scan_en),
+    .gated_clk  (ifft_late_clk)
+  );
+
   acq_clock_gate u_peak_gate (
     .clk        (group_clk[PEAK_GROUP]),
     .enable     (search_enable),
@@ -286,6 +305,8 @@ module amur_acq (
   // INVERSE PIPELINE
   acq_ifft u_ifft (
     .clk       (ifft_clk),
+    .middle_clk(ifft_middle_clk),
+    .late_clk  (ifft_late_clk),
     .rst_n     (main_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
