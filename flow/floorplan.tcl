@@ -11,7 +11,6 @@ foreach lef $ADDITIONAL_LEFS { read_lef $lef }
 foreach lib $SLOW_LIB_FILES { read_liberty $lib }
 read_verilog $::env(NETLIST)
 link_design $top
-read_sdc $::env(SDC)
 
 # OUTLINE
 # The generator finds the macros in the netlist and sizes the core from its cell area.
@@ -38,6 +37,12 @@ foreach {name x y orient} $MACRO_PLACEMENT {
 # KEEP-OUTS
 lassign $MACRO_HALO halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# SCAN FLOPS
+# Swapped ahead of the power grid and of the constraints, since a rebuilt
+# flop would drop the exceptions that name it.
+source $flow/scan_replace.tcl
+read_sdc $::env(SDC)
 
 # POWER GRID
 source $flow/pdn.tcl

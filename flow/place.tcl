@@ -13,6 +13,13 @@ read_sdc $::env(SDC)
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
 
+# SCAN CHAINS
+# Stitched by location after a first, plain global placement, and ahead of
+# the checks, which would find every scan input open. The chain order
+# changes the wires, so the timing-driven placement below starts again.
+global_placement -density $PLACE_DENSITY
+source [file join [file dirname [file normalize [info script]]] scan_stitch.tcl]
+
 # FLOW CHECKS
 # The run stops on an unconstrained endpoint or a supply net with a loose part,
 # and after placement on an illegal cell or macro.
