@@ -683,7 +683,9 @@ module amur_acq_tb;
       report_error($sformatf("EXPONENT reads %0d, the report gave %0d", exponent[4:0], seen_reports[0][4:0]));
     if (capture0 !== sample0)
       report_error($sformatf("CAPTURE0 reads %0d, SAMPLE0 %0d", capture0, sample0));
-    if (status[STATUS_RUNNING] !== 1'b1 || status[STATUS_BAND_VALID] !== 1'b1 || status[STATUS_CODE_VALID] !== 1'b1)
+    if (status[STATUS_RUNNING] !== 1'b1 || status[STATUS_TRANSFORMING] !== 1'b0 ||
+        status[STATUS_BAND_VALID] !== 1'b1 || status[STATUS_CODE_VALID] !== 1'b1 ||
+        (active_size > 2 && status[STATUS_SEARCHING] !== 1'b1))
       report_error($sformatf("STATUS 0x%08h during a search", status));
     if (status[31:16] !== active_ordinal[15:0])
       report_error($sformatf("SNAPSHOTS reads %0d in snapshot %0d", status[31:16], active_ordinal));
@@ -1024,8 +1026,14 @@ module amur_acq_tb;
     wait_cycles(4);
     release_port();
     read_status(status);
-    if (code_write) reg_read(ADDR_CODE_ADDR, readback);
-    else reg_read(ADDR_HYP_SHADOW, readback);
+    if (code_write) begin
+      reg_read(ADDR_CODE_ADDR, readback);
+      readback = readback & 32'h0000_00ff;
+    end else begin
+      reg_read(ADDR_HYP_SHADOW, readback);
+    end
+    $display("%s: acknowledged before %b, pending after %b, LOST %b, register 0x%08h", step, acknowledged, pending,
+             status[STATUS_LOST], readback);
     if (pending && acknowledged) begin
       if (status[STATUS_LOST] !== 1'b1 || readback !== 32'h0)
         report_error($sformatf("request held over the reset: LOST %b, register 0x%08h", status[STATUS_LOST], readback));
@@ -1067,6 +1075,7 @@ module amur_acq_tb;
     release_port();
     read_status(status);
     reg_read(ADDR_HYP_SHADOW + 8'd1, readback);
+    $display("request %0.1f ns after rst_n: LOST %b, register 0x%08h", delay_ns, status[STATUS_LOST], readback);
     if (delay_ns > real'(LOST_CYCLES) * clk_period_ns) begin
       if (status[STATUS_LOST] !== 1'b0 || readback !== value)
         report_error($sformatf("request %0.1f ns after the reset: LOST %b, register 0x%08h", delay_ns,
@@ -1243,6 +1252,8 @@ module amur_acq_tb;
     release_port();
     read_status(status);
     reg_read(ADDR_HYP_SHADOW + 8'd2, readback);
+    $display("%s: acknowledged before %b, pending after %b, LOST %b, register 0x%08h", step, acknowledged, pending,
+             status[STATUS_LOST], readback);
     if (pending && acknowledged) begin
       if (status[STATUS_LOST] !== 1'b1 || readback !== 32'h0)
         report_error($sformatf("acknowledged request held over the reset: LOST %b, register 0x%08h",
@@ -1269,6 +1280,8 @@ module amur_acq_tb;
     if ((status & ~(32'h1 << STATUS_LOST)) !== 32'h0)
       report_error($sformatf("STATUS 0x%08h after rst_n", status));
   endtask
+
+  localparam logic [7:0] search_registers [0:3] = '{ADDR_CTRL, ADDR_EXPONENT, ADDR_SAMPLE0, ADDR_CAPTURE0};
 
   task automatic test_resets();
     logic [31:0] status;
@@ -1366,8 +1379,10 @@ module amur_acq_tb;
     if (!((status[STATUS_LOST] === 1'b1 && value === 32'h0) ||
           (status[STATUS_LOST] === 1'b0 && value === 32'h5a5a_a5a5)))
       report_error($sformatf("write in the first cycle after rst_n: LOST %b, register 0x%08h", status[STATUS_LOST], value));
-    if (status[STATUS_RUNNING] !== 1'b0 || status[31:16] !== 16'd0)
+    if (status[STATUS_RUNNING] !== 1'b0 || status[STATUS_BAND_VALID] !== 1'b0 ||
+        status[STATUS_CODE_VALID] !== 1'b0 || status[31:16] !== 16'd0)
       report_error($sformatf("STATUS 0x%08h after rst_n in a search", status));
+    foreach (search_registers[k]) expect_register(search_registers[k], 32'h0, '1, "after rst_n in a search");
     wait_cycles(3 * REPORT_SPACING);
   endtask
 
