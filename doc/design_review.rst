@@ -1,0 +1,175 @@
+Amur-ACQ design review
+======================
+
+The plan was reviewed twice before design work, by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. Each finding below is entered with the fix that
+the plan took and the test or run that covers it. A run row names the make
+target or bench run, and the run record in runs/ gives its figures.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - OP-1
+     - high
+     - Second-best chosen against the best held at each compare. With
+       bit-reversed arrival, phase 4 (50) becomes best, phases 2 (50) and 6
+       (45) are dropped near it, phase 3 (100) takes over and phase 7 (22) is
+       reported second instead of phase 6. A peak at phase 0 reports its own
+       shoulder at 1023.
+     - Six largest (magnitude, phase) pairs kept in a sorted list; after the
+       last output the largest more than two phases (modulo 1,024) from the
+       best is the second; ties to the earlier output.
+     - Bench run ``test=peaks`` (designed code spectra that show both
+       cases, against the model); unit bench of ``acq_peak``; model tests.
+   * - OP-2
+     - medium
+     - The last hypothesis of a snapshot has no following frame to push it
+       out of the delay-feedback pipeline; the exponent is rewritten when
+       the next transform starts.
+     - One drain frame with zero input and no report after the last
+       hypothesis; the exponent travels with each frame's tag.
+     - Bench run ``test=workload``: report count, spacing and ``rpt_exp`` of
+       the last hypotheses of two snapshots; no report during the transform.
+   * - OP-3
+     - medium
+     - While capture is idle the FIFO holds four stale words, so the next
+       snapshot starts with 64 old samples.
+     - The main side discards FIFO words while idle; sample 0 is the first
+       sample of the first word completed after the start.
+     - Bench run ``test=workload`` (second snapshot on a contiguous stream,
+       against the model at the sample count read from ``SAMPLE0``); unit
+       bench of ``acq_capture``.
+   * - LM-1
+     - high
+     - Seven delay cells give 1.75 ns a step at the fast corner (1.66 ns with
+       the early derate), under the required 2 ns; ten leave no setup margin
+       for a chain crossing from group 3 back to group 0.
+     - Nine ``sg13g2_dlygate4sd3_1`` a step; every chain starts in group 0
+       and ends in group 3.
+     - The stagger check on the routed design at both corners; shift timing
+       at sign-off.
+   * - LM-2
+     - high
+     - In shift the timer propagates clocks through stopped SRAM gates and
+       through coarse gates held open, and times hold paths that never
+       switch.
+     - The SRAM wrapper's gate takes ``!scan_en`` as its enable, so the
+       timer stops the macro clocks by case analysis in shift and no false
+       path is needed there; the coarse gates' functional enables get a
+       false path in shift, with its reason.
+     - Shift timing at sign-off (exceptions check); the scan shift
+       simulation asserts that no macro clock pulses in shift.
+   * - LM-3
+     - high
+     - The next transform could start while its capture is still running,
+       or on an aborted capture.
+     - The transform starts only when the search has read its last bins and
+       the capture is complete and not aborted; an aborted capture starts
+       again.
+     - Bench run ``test=lists`` (H = 0, 1, 187, 188 and 294); bench run
+       ``test=resets`` (``smp_rst_n`` during a capture).
+   * - LM-4
+     - medium
+     - A request acknowledged and then caught by ``rst_n`` before the host
+       lowers it is performed again after the reset.
+     - A request already high at reset exit is acknowledged without being
+       performed; ``STATUS.LOST`` records it.
+     - Bench run ``test=registers`` (``rst_n`` in each of the four handshake
+       phases); unit bench of ``acq_regs``.
+   * - LM-5
+     - medium
+     - ``mbist_en`` rising during a search or a capture breaks the macros'
+       rule of no access in the cycle before and after a change of the BIST
+       enable; memories read as valid after the test.
+     - ``mbist_en`` synchronized; engine aborted; functional enables forced
+       low, BIST enable two cycles later, functional enables low one cycle
+       after it falls; memories marked invalid; ``test_mode`` holds both
+       enables low; the wrapper asserts the rule.
+     - Bench run ``test=resets`` (BIST entry during a search and a capture);
+       the wrapper's assertion in every run.
+   * - BU-1
+     - high
+     - Band rows with 40 um gaps at both ends need more width than the
+       planned core.
+     - Rows flush with the core's west and east edges with three inner
+       gaps; the outline was redesigned from the synthesized area.
+     - The floorplan check in CI (``scripts/check_floorplan.py``) and the
+       placement run.
+   * - BU-2
+     - high
+     - Same as LM-1.
+     - See LM-1.
+     - See LM-1.
+   * - BU-3
+     - medium
+     - In shift, registers on port paths lie in groups 5 to 16 ns apart,
+       against 0.8 ns allowed around the mean arrival.
+     - Chains start in group 0 and end in group 3; shift-mode port
+       registers listed as deliberate offsets with the stagger as reason.
+     - Shift timing at sign-off (clocks check).
+   * - BU-4
+     - medium
+     - A 50 ns input delay on the sample port in shift and capture, where
+       ``clk`` has a 40 ns period, fails setup.
+     - The 50 ns budget holds in func and mbist only; test modes use the
+       tester's 16 ns.
+     - Capture-mode timing at sign-off.
+   * - BU-5
+     - high
+     - The two-port 512x32 read path leaves about 0.4 ns; SRAM input hold
+       would take about 4,000 delay cells.
+     - Macro clock pins taken about 0.5 ns ahead of the registers around
+       them; read registers beside the pins.
+     - Placed and routed timing at both corners; hold buffer count in the
+       run records.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R2-1
+     - high
+     - The reported code phase counts from an internal capture start that no
+       port shows, so the same signal can be reported at any of 512 phase
+       offsets.
+     - Samples are counted in the sample domain from the release of
+       ``smp_rst_n``; each FIFO word carries its count, and ``SAMPLE0`` gives
+       sample 0's count for the snapshot of the latest report.
+     - Bench run ``test=workload`` selects the model's expectation by the
+       ``SAMPLE0`` value and fails on any other.
+   * - R2-2
+     - high
+     - A hypothesis list rewritten while the engine runs can be taken half
+       written; an empty list stopped the engine.
+     - Shadow list, committed as a whole by ``HYP_COMMIT`` and taken at the
+       next search start; an empty list gives a search that ends at once.
+     - Bench runs ``test=lists`` (commit during a search, H = 0) and
+       ``test=registers``; unit bench of ``acq_ctrl``.
+   * - R2-3
+     - high
+     - A sample reset near the end of a capture lets a stale pointer
+       comparison pop an old word as word 1,024 and complete the capture
+       without an abort flag.
+     - The synchronized write pointer passes two more flops than the reset
+       request, and the request blocks pops and completion.
+     - Unit bench of ``acq_capture`` with random synchronizer delays (the
+       case set up exactly: 1,023 words, both pointers at 5); bench run
+       ``test=resets``.
