@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import os
+import statistics
+
+from check_layout_run import ROOT, fail, parasitics_note, run_layout_script
+
+NAME = 'stagger'
+GROUPS = 4
+MIN_OFFSET_NS = 2.0        # between neighbouring groups, both corners
+MAX_SPREAD_NS = 0.15       # within a group, fast corner
+
+
+def read_arrivals(path, corner):
+    groups = {group: [] for group in range(GROUPS)}
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter='\t'):
+            if row['role'] != 'flop':
+                continue
+            if row['early_ns'] == '-' or row['late_ns'] == '-':
+                fail(NAME, '%s: no rising clk arrival at %s at the %s corner' % (path, row['pin'], corner))
+            groups[int(row['group'])].append((float(row['early_ns']), float(row['late_ns']), row['pin']))
+    for group, flops in groups.items():
+        if not flops:
+            fail(NAME, 'group %d has no flop at the %s corner' % (group, corner))
+    return groups
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Clock arrival of each shift group, and the offsets between groups.')
+    parser.add_argument('--def', dest='def_file', default=os.path.join(ROOT, 'build', 'final', 'amur_acq.def'))
+    parser.add_argument('--spef-slow', default='')
+    parser.add_argument('--spef-fast', default='')
+    parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'checks', NAME))
+    parser.add_argument('--tool', default='openroad')
+    args = parser.parse_args()
+
+    # ARRIVALS
+    results = {}
+    notes = set()
+    for corner, spef in (('slow', args.spef_slow), ('fast', args.spef_fast)):
+        table = os.path.join(args.work, 'arrivals_%s.tsv' % corner)
+        if os.path.exists(table):
+            os.remove(table)
+        text = run_layout_script(NAME, args.tool, 'clock_arrivals.tcl', os.path.join(args.work, '%s.log' % corner), {
+            'CHECK_DEF': os.path.abspath(args.def_file), 'CHECK_SPEF': spef, 'CHECK_CORNER': corner,
+            'CHECK_OUTPUT': table, 'SIGNOFF_MODE': 'shift'})
+        notes.add(parasitics_note(text))
+        if not os.path.exists(table):
+            fail(NAME, 'no arrival table at the %s corner' % corner)
+        results[corner] = read_arrivals(table, corner)
+
+    # GROUPS AND OFFSETS
+    problems = []
+    figures = []
+    for corner, groups in results.items():
+        means = {}
+        for group, flops in groups.items():
+            lates = [late for early, late, pin in flops]
+            means[group] = statistics.mean(lates)
+            spread = max(lates) - min(lates)
+            print('%s group %d: %d flops, mean %.3f ns, earliest %.3f, latest %.3f, spread %.3f ns'
+                  % (corner, group, len(flops), means[group], min(early for early, late, pin in flops), max(lates), spread))
+            if corner == 'fast' and spread > MAX_SPREAD_NS:
+                problems.append('fast group %d spread %.3f ns' % (group, spread))
+            if corner == 'fast':
+                figures.append('spread%d %.3f' % (group, spread))
+        for group in range(GROUPS - 1):
+            latest = max(groups[group], key=lambda flop: flop[1])
+            earliest = min(groups[group + 1], key=lambda flop: flop[0])
+            mean_offset = means[group + 1] - means[group]
+            worst_offset = earliest[0] - latest[1]
+            print('%s groups %d-%d: mean offset %.3f ns, worst pair %.3f ns (%s to %s)'
+                  % (corner, group, group + 1, mean_offset, worst_offset, latest[2], earliest[2]))
+            figures.append('%s %d-%d mean %.3f worst %.3f' % (corner, group, group + 1, mean_offset, worst_offset))
+            if min(mean_offset, worst_offset) < MIN_OFFSET_NS:
+                problems.append('%s groups %d-%d offset %.3f ns' % (corner, group, group + 1, min(mean_offset, worst_offset)))
+
+    summary = '; '.join(figures)
+    basis = 'parasitics %s' % ', '.join(sorted(notes))
+    if problems:
+        print('FAIL %s: %s (limits: offset >= %.2f ns, fast spread <= %.2f ns; %s; %s)'
+              % (NAME, ', '.join(problems), MIN_OFFSET_NS, MAX_SPREAD_NS, summary, basis))
+        raise SystemExit(1)
+    print('PASS %s: %s (limits: offset >= %.2f ns, fast spread <= %.2f ns; %s)'
+          % (NAME, summary, MIN_OFFSET_NS, MAX_SPREAD_NS, basis))
+
+
+if __name__ == '__main__':
+    main()
