@@ -165,12 +165,17 @@ module amur_acq_tb;
   real request_rise_ns = 0.0;
   real request_fall_ns = 0.0;
   bit  waiting_reported = 1'b0;
+  bit  rdata_held = 1'b0;
   real bist_rise_ns = -1.0e9;
   real bist_fall_ns = -1.0e9;
 
   function automatic void set_main_reset(logic value);
-    if (value) reset_release_ns = $realtime;
-    else reset_assert_ns = $realtime;
+    if (value) begin
+      reset_release_ns = $realtime;
+    end else begin
+      reset_assert_ns = $realtime;
+      rdata_held = 1'b0;
+    end
     rst_n = value;
   endfunction
 
@@ -218,7 +223,6 @@ module amur_acq_tb;
   logic [31:0]  hyp_memory [0:10*ENTRIES-1];
   logic [127:0] expected_memory [0:EXPECTED_DEPTH-1];
   int           entry_size [0:ENTRIES-1];
-  string        case_name = "";
 
   function automatic int list_size(int entry);
     int count;
@@ -232,7 +236,6 @@ module amur_acq_tb;
     string folder;
     int records;
     folder = {"tests/cases/", name, "/"};
-    case_name = name;
     for (int k = 0; k < SAMPLE_DEPTH; k++) sample_memory[k] = 5'h10;
     for (int k = 0; k < CODE_WORDS; k++) code_memory[k] = 'x;
     for (int k = 0; k < 10*ENTRIES; k++) hyp_memory[k] = '0;
@@ -335,7 +338,6 @@ module amur_acq_tb;
 
   // REGISTER PORT HOST
   bit          port_busy = 1'b0;
-  bit          rdata_held = 1'b0;
   logic [31:0] held_rdata = '0;
 
   task automatic acquire_port();
@@ -446,8 +448,6 @@ module amur_acq_tb;
   endtask
 
   // REGISTER PORT MONITOR
-  always @(negedge rst_n) rdata_held = 1'b0;
-
   // A request pending over a reset exit also waits for the reset synchronizer.
   function automatic real acknowledge_deadline_ns();
     if (request_rise_ns < reset_release_ns + real'(RESET_SYNC_CYCLES) * clk_period_ns)
@@ -1347,10 +1347,22 @@ module amur_acq_tb;
       reg_write(ADDR_STATUS, 32'h1 << STATUS_CAPTURE_ABORTED);
     end
     pulse_sample_reset_safe();
-    reg_read(ADDR_STATUS, status);
     wait_cycles(128);
     reg_write(ADDR_STATUS, 32'h1 << STATUS_CAPTURE_ABORTED);
     expect_snapshot(0, 1);
+
+    // The transform must go on through a sample reset, which aborts the next
+    // capture that started behind it.
+    step = "transform with smp_rst_n";
+    wait_cycles(longint'(real'(SNAPSHOT_SAMPLES) * SAMPLE_PERIOD_NS / clk_period_ns) - 2000);
+    poll_snapshots(1, 20000, status);
+    wait_cycles(10000);
+    pulse_sample_reset_safe();
+    wait_cycles(128);
+    read_status(status);
+    if (status[STATUS_TRANSFORMING] !== 1'b1 || status[STATUS_CAPTURE_ABORTED] !== 1'b1)
+      report_error($sformatf("STATUS 0x%08h after smp_rst_n in a transform", status));
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_CAPTURE_ABORTED);
 
     step = "search with smp_rst_n";
     wait_reports(2);
