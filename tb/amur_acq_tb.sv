@@ -255,8 +255,8 @@ module amur_acq_tb;
 
   // SAMPLE DRIVER
   // Line k of samples.hex goes to the rising edge that takes count k, the
-  // first edge after smp_rst_n rises taking count 0. Past the end of the file
-  // the driver sends noise.
+  // first edge after smp_rst_n rises taking count 0 (SAMPLE_ZERO_EDGE later
+  // edges skipped). Past the end of the file the driver sends noise.
   int     sample_count = 0;
   int     words_completed = 0;
 
@@ -278,7 +278,7 @@ module amur_acq_tb;
     forever begin
       @(posedge smp_clk);
       if (smp_rst_n === 1'b1) begin
-        if (sample_count % 16 == 15) words_completed = words_completed + 1;
+        if (sample_count >= 0 && sample_count % 16 == 15) words_completed = words_completed + 1;
         sample_count = sample_count + 1;
         #(sample_hold_ns);
         if (smp_rst_n === 1'b1) drive_sample(sample_count);
@@ -287,8 +287,8 @@ module amur_acq_tb;
   end
 
   always @(negedge smp_rst_n) begin
-    sample_count = 0;
-    drive_sample(0);
+    sample_count = -SAMPLE_ZERO_EDGE;
+    drive_sample(sample_count);
   end
 
   task automatic wait_word_completed();
