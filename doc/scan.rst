@@ -1,0 +1,295 @@
+Amur-ACQ scan
+=============
+
+Every one of the 14,205 flops of ``amur_acq`` is a scan flop
+(``sg13g2_sdfrbpq_1``) on one of eight chains, from ``scan_in[k]`` to
+``scan_out[k]``. The chains shift at 40 ns with ``test_mode`` and ``scan_en``
+high. To spread the shift current, the flops are clocked in four groups whose
+roots are one delay step apart, and each chain runs through the groups in
+order, with a lockup latch at every change of group.
+
+The scan cells are put in by the layout flow, not by synthesis:
+
+* the floorplan stage rebuilds every flop on the scan flop under its own name
+  and nets, and drives every SE pin from ``scan_en``
+  (``flow/scan_replace.tcl``),
+* the place stage runs a first global placement, stitches the chains by
+  location (``flow/scan_stitch.tcl``) and then places the design again,
+  timing-driven, since the chain order changes the wires.
+
+A repair step later builds the buffer tree of ``scan_en``.
+
+Shift groups
+------------
+
+Group ``g`` is clocked from ``u_stagger.g_root[g]``, which gives ``clk``
+delayed by ``g`` steps of nine ``sg13g2_dlygate4sd3_1`` while ``scan_en`` is
+high. A unit joins a group through the root that its clock gate hangs on, set
+by the group parameters in ``amur_acq``. The inverse pipeline has half of all
+flops, so its stages are split over three gates (``u_ifft_gate``,
+``u_ifft_middle_gate``, ``u_ifft_late_gate``), each with the search enable of
+the old single gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - units
+     - flops
+     - share
+   * - 0
+     - capture with its sample domain (943), register file (784), control
+       (843), BIST controller (57), spectral multiply with code loading (427),
+       inverse input, frame tracking and stage 0 (379), ``mbist_en`` and reset
+       synchronizers (4)
+     - 3,437
+     - 24.2%
+   * - 1
+     - forward transform
+     - 3,531
+     - 24.9%
+   * - 2
+     - inverse stages 1 to 3, with the 256 and 128 delay memories and the
+       64-deep flop delay line
+     - 3,535
+     - 24.9%
+   * - 3
+     - inverse stages 4 to 9 and peak selection
+     - 3,702
+     - 26.1%
+
+The largest group is 7.7% above the smallest, within the 10% allowed.
+
+We chose the split from where the first placement put each unit's flops,
+because the units land where their macros and data flow pull them rather
+than where the floorplan names them:
+
+* Capture, registers, control and the spectral multiply sit in the north
+  channel, and so do the inverse pipeline's input and its stage 0 beside the
+  delay 512 macro in the north-east. Together they make 3,437 flops, which is
+  group 0.
+* The forward transform fills the central channel west of about x = 3.0 mm
+  and is group 1 on its own.
+* Stages 1 to 3 of the inverse pipeline follow the delay 256 and 128 macros
+  into the south-east. The 64-deep delay line (2,048 flops) lies there too,
+  and with the twiddle multipliers of stages 1 and 3 they make group 2.
+* Stages 4 and 5 (the 32- and 16-deep delay lines) land in the middle of the
+  south channel, and stages 6 to 9 and the peak selection come back north
+  through the gap between band 5 and band 6 into the east end of the central
+  channel. This tail is group 3.
+
+The BIST controller shares the control gate, so it is in group 0 wherever it
+is placed. After the second placement the flops of each group lie as
+follows (north, central and south channel by rows, west, middle and east by
+thirds of the width):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - where its flops lie
+   * - 0
+     - north middle 65%, north west 20%, north east 13%
+   * - 1
+     - central west 50%, central middle 29%, central east 17%
+   * - 2
+     - south east 45%, central east 40%, south middle 15%
+   * - 3
+     - south middle 34%, central middle 27%, central east 21%, south west 15%
+
+Groups 2 and 3 meet at the east end of the central channel, where the
+twiddle multipliers of stages 1, 3 and 7 lie side by side. A finer split
+would need a gate per stage and would not change the shares much.
+
+Chains
+------
+
+The stitch gives each chain an eighth of every group. A group's flops are
+sorted from west to east and cut into eight strips, and chain ``k`` takes
+strip ``k`` of each group, so that the long wires between groups run mostly
+north and south. A strip is walked in rows, each row the other way round,
+and it is entered and left on the sides nearest the strips before and after
+it. Where a group's count does not divide by eight, its odd flops go to the
+chains that are shortest so far, which keeps every chain within one flop of
+the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - group 0
+     - group 1
+     - group 2
+     - group 3
+     - lockup latches
+   * - 0 to 4
+     - 1,776
+     - 430
+     - 441
+     - 442
+     - 463
+     - 3
+   * - 5, 6
+     - 1,775
+     - 429
+     - 442
+     - 442
+     - 462
+     - 3
+   * - 7
+     - 1,775
+     - 429
+     - 442
+     - 441
+     - 463
+     - 3
+
+Every chain starts in group 0 and ends in group 3. No chain ends on a
+synchronizer's first stage (``sync_stage1``): the stitch moves such a flop
+away from the end, and the chain report fails if one is there. The port
+buffers that synthesis left behind the tied-off ``scan_out`` now take the
+last flop of each chain.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+Between its last flop in group ``g`` and its first in group ``g + 1`` each
+chain has a ``sg13g2_dllrq_1`` (``scan_lockup_K_G``) with ``GATE_N`` on the
+clock of the launching flop and ``RESET_B`` on its own tie cell. The latch is
+open while the launching group's clock is low. A latch adds no shift cycle,
+so a chain's length in cycles is its number of flops.
+
+Shift timing
+------------
+
+A step of the stagger is about 2.25 ns at the fast corner (2.14 ns with the
+early derate) and 5.2 ns at the slow corner, so group 3 is 6.4 to 15.6 ns
+behind group 0 in a 40 ns cycle that is high for the first 20 ns.
+
+* Inside a group, launch and capture share a root, and hold rests on the
+  flop's clock-to-output against the group's own tree skew, as in the
+  capture and functional modes.
+* At a crossing, group ``g`` launches at ``t`` and its latch closes at the
+  same edge. Group ``g + 1`` captures at ``t`` plus one step, while the
+  latch still holds the bit of the cycle before, so the hold margin is the
+  20 ns high phase less one step and the skew between the trees. The latch
+  opens at ``t + 20`` ns and the next capture is at ``t + 40`` ns plus one
+  step, which leaves about 18 ns of setup.
+* No chain returns from group 3 to group 0, where the capture would come
+  three steps early.
+* ``scan_in`` enters group 0, which is the undelayed clock. ``scan_out``
+  leaves group 3 up to about 16.5 ns late at the slow corner, against the
+  tester's 16 ns output budget in a 40 ns cycle.
+
+With the clocks ideal and each group's flops given their stagger as clock
+latency, the placed design (slow corner cells, before the clock tree) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check in shift
+     - step 2.14 ns
+     - step 5.2 ns
+   * - hold, scan input inside a group
+     - +0.48 ns
+     - +0.48 ns
+   * - hold, flop into its lockup latch
+     - +0.37 ns
+     - +0.37 ns
+   * - hold, lockup latch into the next group
+     - +18.3 ns
+     - +15.2 ns
+   * - setup, lockup latch into the next group
+     - +20.1 ns
+     - +23.2 ns
+   * - setup, worst path
+     - +14.3 ns (``scan_out``)
+     - +5.1 ns (``scan_out``)
+   * - hold, functional D inputs between groups
+     - 671 endpoints, worst -5.9 ns
+     - 797 endpoints, worst -15.1 ns
+
+The functional D inputs are not captured while ``scan_en`` is high, but the
+scan flop's D checks carry no condition on SE, so the timer still checks
+them against the stagger. The shift constraints need a false path to the D
+pins of the scan flops, with that reason, or sign-off and hold repair will
+see these paths.
+
+Chain file
+----------
+
+``make scan-chains`` writes ``build/place/scan_chains.txt`` from the placed
+database (and the same file under ``build/final`` from the final one) with
+``scripts/scan_chains.py``. The script traces each chain from ``scan_in[k]``
+through buffers and inverter pairs to ``scan_out[k]``, finds each flop's
+group by tracing its clock back to a stagger root, and fails when:
+
+* the largest group is more than 10% above the smallest,
+* two chains differ by more than one flop, or a scan flop is on no chain,
+* a chain starts outside group 0 or ends outside group 3,
+* a crossing skips a group or lacks its lockup latch, or the latch is clocked
+  by the wrong group,
+* a chain ends on a synchronizer's first stage, or inverts its data.
+
+The file starts with the group and chain summary as comments, then holds one
+line for each element in shift order, from ``scan_in`` to ``scan_out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - chain
+     - 0 to 7
+   * - position
+     - flop count from ``scan_in``, 1 for the first flop; a lockup latch
+       carries the position of the flop before it
+   * - group
+     - shift group, for a latch the group that clocks it
+   * - kind
+     - ``flop`` or ``lockup``
+   * - instance
+     - instance name in the netlist and the database
+
+A chain of ``L`` flops shifts a bit from ``scan_in`` into position ``p``
+after ``p`` rising edges. After a load of ``L`` cycles, the first bit shifted
+in sits at position ``L``, next to ``scan_out``, and the last at position 1.
+On unload, position ``L`` is on ``scan_out`` before the first edge, and
+position ``p`` after ``L - p`` edges.
+
+Verification
+------------
+
+``tests/scan`` holds the shift testbench. It runs the netlist written by the
+place stage in Verilator, with cell models read from the kit's Liberty, a
+model of the clock gate, the delay cell at 0.25 ns so that the groups are
+really staggered, and the kit's SRAM models. With ``test_mode`` and
+``scan_en`` high and ``clk`` at 40 ns, it shifts a pseudo-random pattern, a
+walking one and a walking zero through all eight chains, and checks that
+every bit strobed at ``scan_out[k]`` is the bit driven exactly ``L`` cycles
+before, with ``L`` the chain's flop count from the chain file. A monitor on
+every SRAM macro's ``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK``
+counts any rising edge in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - placed netlist, 8,962 cycles
+     - every chain passes the pattern, the walking one and the walking zero
+       after exactly its length (1,775 or 1,776); no SRAM clock edge
+   * - one length in the expected file off by one
+     - fails
+   * - one chain cut in the netlist (an SCD pin tied low)
+     - fails
+   * - one lockup latch replaced by a buffer
+     - fails, since the bit races into group 1 a cycle early
+   * - ``scan_en`` low for one cycle
+     - fails on the SRAM clock monitor
+
+``tests/scan/bad_chains.py`` shows the chain report failing on six faulty
+copies of the placed DEF: a unit gate moved to another group, a flop moved
+from one chain to another, a chain that starts in group 1, one that ends in
+group 2, a bypassed lockup latch and a chain that ends on a synchronizer.

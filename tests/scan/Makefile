@@ -1,0 +1,57 @@
+ROOT := ../..
+BUILD ?= $(ROOT)/build/scan
+NETLIST ?= $(ROOT)/build/place/amur_acq.v
+CHAIN_FILE ?= $(ROOT)/build/place/scan_chains.txt
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+  RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_MODELS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH := sg13g2_slgcp_1.v sg13g2_dlygate4sd3_1.v macro_clock_monitor.sv scan_shift_tb.sv
+LINT_OFF := -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
+VERILATE = verilator --binary --timing -j 4 --build-jobs 4 --timescale 1ns/1ps $(LINT_OFF) \
+  --x-initial unique --x-assign unique +define+FUNCTIONAL --top-module scan_shift_tb
+RUN_OPTIONS := +verilator+rand+reset+2 +verilator+seed+1
+
+.PHONY: run bad
+
+run: $(BUILD)/tb $(BUILD)/lengths.txt
+	$(BUILD)/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths.txt
+
+# CELL MODELS
+# Read from the kit's Liberty. The clock gate has no function there and the
+# stagger's delay cell needs its delay, so both come from this folder.
+$(BUILD)/cells.v: $(CELL_LIB)
+	mkdir -p $(BUILD)
+	TMPDIR=/tmp yosys -q -p 'read_liberty -ignore_miss_func $(CELL_LIB); delete sg13g2_dlygate4sd3_1; write_verilog -noattr $@'
+
+# EXPECTED LENGTHS
+$(BUILD)/lengths.txt: $(CHAIN_FILE)
+	mkdir -p $(BUILD)
+	awk '!/^#/ && $$4 == "flop" { count[$$1]++ } END { for (k = 0; k < 8; k++) print count[k] + 0 }' $< > $@
+
+$(BUILD)/tb: $(BUILD)/cells.v $(BENCH) $(NETLIST)
+	$(VERILATE) --Mdir $(BUILD)/obj -o ../tb $(BUILD)/cells.v $(BENCH) $(MACRO_MODELS) $(NETLIST)
+
+# BAD INPUTS
+# Each run must fail: a length off by one, a chain cut in the netlist, a
+# lockup latch replaced by a buffer, so that a bit races across the stagger,
+# and scan enable dropped for one cycle, which lets the SRAM clocks through.
+FAULTS := cut bypass
+
+bad: $(BUILD)/tb $(BUILD)/lengths.txt $(foreach fault,$(FAULTS),$(BUILD)/$(fault)/tb)
+	awk 'NR == 4 { $$1 += 1 } { print }' $(BUILD)/lengths.txt > $(BUILD)/lengths_off.txt
+	! $(BUILD)/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths_off.txt
+	$(foreach fault,$(FAULTS),! $(BUILD)/$(fault)/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths.txt;)
+	! $(BUILD)/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths.txt +glitch=100
+	@echo "every bad input failed"
+
+$(BUILD)/%/amur_acq.v: $(NETLIST) $(CHAIN_FILE) break_chain.py
+	mkdir -p $(@D)
+	python3 break_chain.py $(NETLIST) $(CHAIN_FILE) --chain 5 --fault $* -o $@
+
+$(BUILD)/%/tb: $(BUILD)/cells.v $(BENCH) $(BUILD)/%/amur_acq.v
+	$(VERILATE) --Mdir $(BUILD)/$*/obj -o ../tb $(BUILD)/cells.v $(BENCH) $(MACRO_MODELS) $(BUILD)/$*/amur_acq.v
