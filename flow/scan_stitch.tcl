@@ -169,12 +169,12 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
       set name "scan_lockup_${chain}_$group"
       set latch [odb::dbInst_create $block $lockup_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-      set tie_net [odb::dbNet_create $block "${name}_tie"]
+      set tie_net [odb::dbNet_create $block "${name}_high"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
       [$latch findITerm D] connect $net
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "${name}_out"]
       [$latch findITerm Q] connect $net
     }
     set from [lrange [lindex $order end] 0 1]
