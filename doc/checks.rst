@@ -1,0 +1,144 @@
+Own checks
+==========
+
+The sign-off command covers timing, the grid, DRC and LVS, but some targets
+of Amur-ACQ are not among its checks. Each of these has a short script of
+our own in ``scripts/``, which prints one ``PASS`` or ``FAIL`` line with its
+figure and exits non-zero on a fail. A script that cannot run (a missing
+layout, configuration or report, or a tool that stops early) also fails. The
+layout scripts read the DEF in OpenROAD at one corner a session, with four
+threads. They extract parasitics from a routed DEF, read a SPEF where one is
+given, and estimate them from placement otherwise. The line says which basis
+was used, and estimated figures must not be taken as final.
+
+Every check was seen to fail on a bad input. These inputs are kept in
+``tests/checks/`` or are made there from a good layout or from the RTL.
+
+Shift stagger
+-------------
+
+``scripts/check_stagger.py`` times the layout in shift mode at the slow and
+the fast corner. The clock network is traced forward from each group root
+(the mux of ``u_stagger.g_root[g]``) through buffers, muxes and clock gates
+to the flops, and the arrival of the rising ``clk`` edge is read at each flop
+clock pin, early and late.
+
+* The mean late arrival of group ``g + 1`` must be at least 2 ns after that
+  of group ``g``.
+* The earliest flop of group ``g + 1`` (early arrival) must be at least 2 ns
+  after the latest flop of group ``g`` (late arrival).
+* At the fast corner, the late arrivals within a group must lie within
+  0.15 ns.
+
+Latches and macros are left out. Group 3 against group 0 is not a
+neighbouring pair and is left to shift timing.
+
+Bad input: ``short_delay_step.tcl`` copies a layout with the third delay step
+cut to three cells. On a trial clock tree the mean offset from group 1 to
+group 2 then fell from 2.63 ns to 1.14 ns at the fast corner, and the check
+failed.
+
+Clock-path slew
+---------------
+
+``scripts/check_clock_slew.py`` reads the constraints in every mode. Every
+``set_max_transition`` that they run is recorded on its way to the timer, and
+the files are also searched for the command with ``-clock_path``. Where no
+mode sets a clock-path limit, and no file contains one, the check passes and
+says so. Otherwise the slew of every pin of each limited clock's network
+(ports, buffers, delay cells, muxes, clock gates and clock pins) is read at
+the slow, typical and fast corners in that mode, and every pin over its limit
+is listed.
+
+Bad input: ``clock_slew_limit.sdc`` adds a limit of 0.05 ns on every clock to
+the constraints, which no pin meets.
+
+TopMetal2
+---------
+
+TopMetal2 belongs to the chip. ``scripts/check_topmetal2.py`` reads the
+kit's KLayout layer map and fails unless it gives TopMetal2 as 134/0 with
+pins on 134/2. The final DEF is read through that map, and every shape on a
+TopMetal2 or TopVia2 layer, in the DEF or in the GDS, fails the check. So
+does a DEF line outside its track statements that names either layer.
+
+We also measure the kit's recommended rule TM2.bR on the drawn TopMetal2 of
+both layouts: two lines less than 5 um apart, where one is wider than 5 um
+and they face each other for more than 50 um. The wide parts are what is
+left after shrinking and growing by 2.5 um. A pair counts where one of its
+two facing edges lies on a wide part, and the run is taken along the whole
+facing edges, so a narrow line beside a short wide stub can be counted too.
+With no TopMetal2 the measure finds nothing, but it still runs.
+
+Bad input: ``topmetal2_inputs.py`` writes a GDS with two lines 10 um wide,
+200 um long and 4 um apart, and a copy of a DEF with the same two lines as
+power stripes. Both fail, on the shapes and on TM2.bR (4.0 um). Lines 6 um
+apart, or two lines 3 um wide, give no TM2.bR place.
+
+Utilization
+-----------
+
+``scripts/check_utilization.py`` divides the LEF area of every placed
+standard cell and macro by the core, which is the bounding box of the rows.
+Fill and decap cells are left out. The outline was frozen for 52%, and the
+placed design must lie within 2 percentage points of that. The floorplan
+check holds the planned figure (with the scan and tree allowances) within
+1 point, and this one holds what was built.
+
+Bad input: ``wide_rows.py`` copies a DEF with rows a fifth longer.
+
+Shift IR drop
+-------------
+
+``scripts/check_ir_drop.py`` takes the power sources of each rail from
+``[power]`` of ``signoff/amur_acq.toml`` (six taps a rail, three over each
+long edge) and runs ``analyze_power_grid`` on the layout at the typical
+corner in shift mode. Every flop output is given an activity of 0.5 on the
+40 ns shift clock, and so are the inputs. The clock network toggles at the
+clock's rate, and other nets take the rate that the timer propagates. The
+worst static drop of each rail must be at most 2% of 1.2 V (24 mV).
+
+Each source is a 10 um square at its point, at 1.2 V on ``VDD`` and 0 V on
+``VSS``. The SRAMs draw what their Liberty gives with their clocks stopped.
+
+Bad input: ``one_tap.toml`` feeds each rail at one tap. On a trial clock tree
+the drop rose from 7.8 mV (``VDD``) and 10.5 mV (``VSS``) to 36.2 mV and
+43.4 mV.
+
+Report latency
+--------------
+
+``scripts/check_report_latency.py`` builds ``report_latency_tb.sv`` with the
+RTL in Verilator and runs one snapshot with hypotheses 0, 1 and 2 and random
+samples. The bench watches the last output of each reporting frame at the
+inverse pipeline's output (``ifft_last`` with the tag's ``report`` bit, inside
+the top) and ``rpt_valid`` at the port. Every report must come exactly 6
+cycles after its frame's last output, every reporting frame must have its
+report, and no report may come in the following 1,100 cycles (the drain
+frame). The bench has no reach into a netlist, since it needs the top's
+internal names.
+
+Bad input: ``late_report.py`` copies the RTL with one more register before
+``rpt_valid`` (and the RTL's own reference moved along, so its assertion
+agrees). The check then reads 7 cycles for each report.
+
+Four-state start
+----------------
+
+``four_state_tb.sv`` runs the netlist in the four-state simulator with the
+kit's cell models and the kit's SRAM models (``FUNCTIONAL``), without timing.
+Every flop starts unknown. Both resets are held for 500 ns from the start with
+the clocks running. From their release on, ``reg_ack``, ``rpt_valid``,
+``mbist_done`` and ``mbist_fail`` are sampled on every falling clock edge and
+must never be unknown. The bench writes a hypothesis register and reads it
+back, reads ``ID`` and ``STATUS``, sets ``RUN`` and runs 3,000 cycles more.
+The reads must give known and correct values. The file list is
+``four_state.f``, with the netlist added on the command line.
+
+``scan_out`` is counted but not judged. Each chain ends on a delay-line flop
+of the inverse pipeline, which has no reset, so the scan outputs stay unknown
+until a chain is flushed.
+
+Bad input: ``unreset_registers.py`` copies a netlist with the reset of every
+flop in ``u_regs`` tied off. The reads then give unknown data and
+``rpt_valid`` turns unknown once ``RUN`` is written.
