@@ -996,7 +996,7 @@ module amur_acq_tb;
     acknowledged = 1'b0;
     if (phase == 1) begin
       #(random_real(0.1, 0.9) * clk_period_ns);
-      if (reg_ack !== 1'b0) report_error("bench: acknowledge before the reset");
+      if (reg_ack !== 1'b0) report_error("acknowledge came within a cycle of the request");
     end else begin
       wait (reg_ack === 1'b1);
       acknowledged = 1'b1;

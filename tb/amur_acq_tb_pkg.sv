@@ -31,13 +31,10 @@ package amur_acq_tb_pkg;
   localparam int STATUS_MBIST_DONE      = 12;
   localparam int STATUS_MBIST_FAIL      = 13;
 
-  localparam logic [31:0] STATUS_STICKY = 32'h0000_0700;
-
   // SIZES
   localparam int HYPOTHESES       = 294;
   localparam int SNAPSHOT_SAMPLES = 16384;
   localparam int CODE_WORDS       = 256;
-  localparam int MACROS           = 14;
 
   // TIMING OF THE PORTS
   localparam real SAMPLE_PERIOD_NS  = 122.07;
