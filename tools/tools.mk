@@ -31,8 +31,10 @@ endef
 
 # LAYOUT
 # $(call layout_run,SCRIPT,LOG): one stage script of flow/, with the settings
-# of the Makefile in its environment.
+# of the Makefile in its environment. The stages from the clock tree on reach
+# the layout tool's own commands and options through the hooks.
 layout_run = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # EQUIVALENCE
 # $(call prove_equivalence,FOLDER,NETLIST,STAGES): the netlist against the RTL.

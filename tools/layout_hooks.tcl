@@ -1,0 +1,29 @@
+# PLACEMENT REPAIR
+# The nets of ports under case analysis (scan_en, test_mode) get buffer
+# trees too, which laypnr otherwise leaves with all their loads.
+proc layout_repair_design {} {
+  repair_design -case_ports
+}
+
+# CLOCK TREE
+# A skew limit of 0 builds a balanced tree without skew on purpose, and later
+# repairs leave the tree as it is.
+proc layout_clock_tree {args} {
+  clock_tree_synthesis {*}$args -max_skew 0
+}
+
+# ESTIMATES
+proc layout_estimate_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# ROUTING
+proc layout_detailed_route {seconds args} {
+  detailed_route {*}$args -droute_time_limit $seconds
+}
+
+# Setup, hold and limits repaired on extracted wires, with rerouting of what
+# changed and rounds that lose undone.
+proc layout_repair_routed {rules hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin
+}
