@@ -92,6 +92,7 @@ proc load_timing {name} {
     read_spef $::env(CHECK_SPEF)
     set parasitics "read from $::env(CHECK_SPEF)"
   } elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
     set parasitics extracted
   } else {
