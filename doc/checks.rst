@@ -7,9 +7,13 @@ our own in ``scripts/``, which prints one ``PASS`` or ``FAIL`` line with its
 figure and exits non-zero on a fail. A script that cannot run (a missing
 layout, configuration or report, or a tool that stops early) also fails. The
 layout scripts read the DEF in OpenROAD at one corner a session, with four
-threads. They extract parasitics from a routed DEF, read a SPEF where one is
-given, and estimate them from placement otherwise. The line says which basis
-was used, and estimated figures must not be taken as final.
+threads. They extract parasitics from a routed DEF with the platform's
+nominal rules, read a SPEF where one is given, and estimate them from
+placement otherwise. The line says which basis was used, and estimated
+figures must not be taken as final. Note that one nominal extraction serves
+every corner, where sign-off takes maximum RC at the slow corner and minimum
+RC at the fast one, so a SPEF of each corner should be given where the route
+stage writes them.
 
 Every check was seen to fail on a bad input. These inputs are kept in
 ``tests/checks/`` or are made there from a good layout or from the RTL.
