@@ -370,8 +370,9 @@ test modes.
 Memory BIST
 -----------
 
-``mbist_en`` is synchronized into ``clk``. Its rise aborts the engine and
-starts March C- on all 14 macros. ``mbist_done`` rises when the test ends and
+``mbist_en`` is synchronized into ``clk``. Its rise aborts the engine,
+clears ``STATUS.MBIST_DONE``, ``MBIST_FAIL``, ``BAND_VALID`` and
+``CODE_VALID``, and starts March C- on all 14 macros. ``mbist_done`` rises when the test ends and
 stays high while ``mbist_en`` is high. ``mbist_fail`` is valid while
 ``mbist_done`` is high and 0 otherwise. Both fall within 6 cycles of the fall
 of ``mbist_en``. ``MBIST_MAP`` keeps the failing macros until the next BIST or

@@ -62,8 +62,11 @@ edge of ``smp_clk``. Bit 1 of a code is the sign and bit 0 the magnitude:
 
 A capture word holds 16 consecutive samples. Sample ``n`` of the word lies in
 bits ``4n+3:4n`` as ``{q[1:0], i[1:0]}``. Samples are counted in the sample
-domain from the release of ``smp_rst_n``: the first sample taken after the
-release has count 0, and the count wraps at 2^32. A word always starts at a
+domain from the release of ``smp_rst_n``. The release passes a two-flop
+synchronizer in that domain, so the sample taken on the third rising edge of
+``smp_clk`` after ``smp_rst_n`` rises has count 0 (a release within the setup
+time of the first edge moves count 0 one edge later). The count wraps at
+2^32. A word always starts at a
 count that is a multiple of 16.
 
 Capture

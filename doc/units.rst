@@ -161,7 +161,10 @@ Inverse pipeline
 ::
 
   module acq_ifft (
-    input  logic        clk, rst_n, scan_en, test_mode,
+    input  logic        clk,                 // input, frames and stage 0
+    input  logic        middle_clk,          // stages 1 to 3
+    input  logic        late_clk,            // stages 4 to 9
+    input  logic        rst_n, scan_en, test_mode,
     input  logic        flush,               // pulse at a search start: no frame in flight
     input  logic        in_valid, in_first,
     input  logic [15:0] in_re, in_im,
@@ -173,8 +176,11 @@ Inverse pipeline
     input  acq_pkg::mbist_bus_t mbist,
     output logic [2:0]  mbist_fail);         // delay 512, 256, 128
 
-Element ``p`` of frame ``i`` leaves a fixed number of cycles after element
-``p`` of frame ``i + 1`` enters, while ``in_valid`` stays high. Outputs are
+Element ``p`` of frame ``i`` leaves 18 cycles after element ``p`` of frame
+``i + 1`` enters (1,042 cycles after it entered itself), while ``in_valid``
+stays high. The three clocks come from three unit gates with one enable, so
+that the pipeline's flops fall into the shift groups of the regions where
+they are placed. Outputs are
 given only for frames that entered after the last ``flush``.
 
 Peak selection
@@ -225,6 +231,10 @@ Control
     output logic [15:0] snapshots,
     output logic        capture_enable, fft_enable, search_enable);  // unit clock gates
 
+The gated units keep their clocks while the main reset is low and for
+seven cycles after it, so that every flop behind a coarse gate is reset at a
+clock edge even where a simulator gives the asynchronous reset no edge.
+
 The first frame of a search starts at most 16 cycles after ``fft_done``, and
 the next transform at most 16 cycles after the last ``frame_read_done`` of a
 search (when the next capture is complete).
@@ -269,4 +279,4 @@ Memory BIST
     input  logic [13:0] fail,
     output logic        mbist_done, mbist_fail,
     output logic [13:0] map,
-    output logic        memories_invalid);   // pulse at the end of a test
+    output logic        memories_invalid);   // pulse at the start and the end of a test

@@ -91,6 +91,7 @@ module acq_ctrl (
   logic band_in_use;
   logic capture_go;
   logic transform_go;
+  logic [2:0] reset_hold;          // unit clocks run through reset and a few cycles after
 
   // NEXT HYPOTHESIS
   acq_ctrl_next_hyp u_next_hyp (
@@ -340,11 +341,25 @@ module acq_ctrl (
   assign running = capture_state != CAPTURE_IDLE || transforming || search_state != SEARCH_IDLE;
 
   // UNIT CLOCK GATES
+  // The gated units keep their clocks through the main reset and for seven
+  // cycles after it, so that every flop behind a gate sees clock edges while
+  // its reset is low. A simulator that starts with the reset already low
+  // gives an asynchronous reset no edge, and a stopped clock would then leave
+  // such flops unreset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 3'd7;
+    end else if (reset_hold != 3'd0) begin
+      reset_hold <= reset_hold - 3'd1;
+    end
+  end
+
   // The capture unit drains its FIFO even while no capture runs, so its
   // gate stays open.
   assign capture_enable = 1'b1;
   assign fft_enable = transforming || fft_start || fft_abort || fft_busy
-                   || search_state != SEARCH_IDLE || engine_abort;
-  assign search_enable = search_state != SEARCH_IDLE || ifft_flush || peak_abort || engine_abort;
+                   || search_state != SEARCH_IDLE || engine_abort || reset_hold != 3'd0;
+  assign search_enable = search_state != SEARCH_IDLE || ifft_flush || peak_abort || engine_abort
+                      || reset_hold != 3'd0;
 
 endmodule

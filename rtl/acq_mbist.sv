@@ -10,7 +10,7 @@ module acq_mbist (
   output logic                mbist_done,
   output logic                mbist_fail,
   output logic [13:0]         map,
-  output logic                memories_invalid   // pulse at the end of a test
+  output logic                memories_invalid   // pulse at the start and the end of a test
 );
 
   localparam int ENTRY_CYCLES = 2;
@@ -100,6 +100,7 @@ module acq_mbist (
             address <= '0;
             port_b <= 1'b0;
             engine_abort <= 1'b1;
+            memories_invalid <= 1'b1;
             map <= '0;
             mbist.block <= 1'b1;
             mbist.clear <= 1'b1;

@@ -46,7 +46,7 @@ package amur_acq_tb_pkg;
   localparam int  REPORT_SPACING    = 1024;
   localparam int  BIST_EXIT_CYCLES  = 6;
   localparam int  BIST_CYCLES       = 10300;
-  localparam int  SAMPLE_ZERO_EDGE  = 0;   // rising edges after the release of smp_rst_n before count 0
+  localparam int  SAMPLE_ZERO_EDGE  = 2;   // rising edges after the release of smp_rst_n before count 0
 
   // The interface gives FIRST_REPORT from the transform start but no figure
   // yet, so the search phase is dated from its first frame, two frame times

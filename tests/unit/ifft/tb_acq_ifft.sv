@@ -27,6 +27,8 @@ module tb_acq_ifft;
 
   acq_ifft dut (
     .clk       (clk),
+    .middle_clk(clk),
+    .late_clk  (clk),
     .rst_n     (rst_n),
     .scan_en   (1'b0),
     .test_mode (1'b0),
