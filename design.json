@@ -75,12 +75,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=lists",
-      "+test=peaks",
-      "+test=registers",
-      "+test=resets",
-      "+test=mbist_fault"
+      "+test=workload +seed=1",
+      "+test=lists +seed=2",
+      "+test=peaks +seed=3",
+      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=registers +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=registers +seed=7",
+      "+test=mbist_fault +seed=8 +sram_stuck=1P_256x64,2P_256x32",
+      "+test=mbist_fault +seed=9 +sram_stuck=1P_512x64,1P_64x64,2P_512x32"
     ]
   },
   "spec": "doc/specification.rst",

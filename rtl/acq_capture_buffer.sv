@@ -60,6 +60,7 @@ module acq_capture_buffer (
 
   acq_sram_512x64 memory (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .test_mode(test_mode),
     .men      (memory_enable_gated),

@@ -82,6 +82,7 @@ module acq_fft_bank (
   // MACRO
   acq_sram_512x64 u_sram (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .test_mode(test_mode),
     .men      (macro_men),

@@ -50,6 +50,7 @@ module acq_ifft_delay_pair (
   // MACRO
   acq_sram_64x64 u_sram (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .test_mode(test_mode),
     .men      (men),

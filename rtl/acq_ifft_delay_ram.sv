@@ -51,6 +51,7 @@ module acq_ifft_delay_ram #(
   if (DELAY == 512) begin : g_512
     acq_sram_2p512x32 u_sram (
       .clk        (clk),
+      .rst_n      (rst_n),
       .scan_en    (scan_en),
       .test_mode  (test_mode),
       .a_men      (a_men),
@@ -81,6 +82,7 @@ module acq_ifft_delay_ram #(
   end else begin : g_256
     acq_sram_2p256x32 u_sram (
       .clk        (clk),
+      .rst_n      (rst_n),
       .scan_en    (scan_en),
       .test_mode  (test_mode),
       .a_men      (a_men),

@@ -148,6 +148,7 @@ module acq_specmul (
 
   acq_sram_256x64 code_memory (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .test_mode(test_mode),
     .men      (code_enable_gated),

@@ -1,6 +1,7 @@
 // Single-port 256x64 kit SRAM with its clock gate and test-mode blocking.
 module acq_sram_256x64 (
   input  logic        clk,
+  input  logic        rst_n,      // quiets the BIST rule check through reset
   input  logic        scan_en,
   input  logic        test_mode,
 
@@ -65,7 +66,7 @@ module acq_sram_256x64 (
   // change of its BIST enable. Checked one cycle late, so that the cycle
   // after the access is known.
   property quiet_around_bist_switch;
-    @(posedge clk) $past(macro_men) |-> macro_bist_en == $past(macro_bist_en)
+    @(posedge clk) disable iff (!rst_n) $past(macro_men) |-> macro_bist_en == $past(macro_bist_en)
                                      && $past(macro_bist_en) == $past(macro_bist_en, 2)
                                      && $past(macro_bist_en, 2) == $past(macro_bist_en, 3);
   endproperty

@@ -1,6 +1,7 @@
 // Two-port 512x32 kit SRAM with its clock gate and test-mode blocking.
 module acq_sram_2p512x32 (
   input  logic        clk,
+  input  logic        rst_n,      // quiets the BIST rule check through reset
   input  logic        scan_en,
   input  logic        test_mode,
 
@@ -104,7 +105,7 @@ module acq_sram_2p512x32 (
   // change of a port's BIST enable. Checked one cycle late, so that the
   // cycle after the access is known.
   property quiet_around_bist_switch(logic bist_en, logic men);
-    @(posedge clk) $past(men) |-> bist_en == $past(bist_en)
+    @(posedge clk) disable iff (!rst_n) $past(men) |-> bist_en == $past(bist_en)
                                && $past(bist_en) == $past(bist_en, 2)
                                && $past(bist_en, 2) == $past(bist_en, 3);
   endproperty

@@ -55,7 +55,7 @@ module tb_mbist;
     );
 
     acq_sram_512x64 u_sram (
-      .clk(clk), .scan_en(1'b0), .test_mode(test_mode),
+      .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .test_mode(test_mode),
       .men(men), .wen(1'b0), .ren(1'b1), .addr(9'd3), .din('0), .dout(dout),
       .bist_en(en), .bist_men(bmen), .bist_wen(bwen), .bist_ren(bren),
       .bist_addr(baddr), .bist_din(bdin)
@@ -82,7 +82,7 @@ module tb_mbist;
     );
 
     acq_sram_256x64 u_sram (
-      .clk(clk), .scan_en(1'b0), .test_mode(test_mode),
+      .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .test_mode(test_mode),
       .men(men), .wen(1'b0), .ren(1'b1), .addr(8'd3), .din('0), .dout(dout),
       .bist_en(en), .bist_men(bmen), .bist_wen(bwen), .bist_ren(bren),
       .bist_addr(baddr), .bist_din(bdin)
@@ -112,7 +112,7 @@ module tb_mbist;
 
     if (i == 0) begin : g_512
       acq_sram_2p512x32 u_sram (
-        .clk(clk), .scan_en(1'b0), .test_mode(test_mode),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .test_mode(test_mode),
         .a_men(a_men), .a_wen(1'b0), .a_ren(1'b1), .a_addr('0), .a_din('0), .a_dout(a_dout),
         .a_bist_en(a_en), .a_bist_men(a_bmen), .a_bist_wen(a_bwen), .a_bist_ren(a_bren),
         .a_bist_addr(a_baddr), .a_bist_din(a_bdin),
@@ -122,7 +122,7 @@ module tb_mbist;
       );
     end else begin : g_256
       acq_sram_2p256x32 u_sram (
-        .clk(clk), .scan_en(1'b0), .test_mode(test_mode),
+        .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .test_mode(test_mode),
         .a_men(a_men), .a_wen(1'b0), .a_ren(1'b1), .a_addr('0), .a_din('0), .a_dout(a_dout),
         .a_bist_en(a_en), .a_bist_men(a_bmen), .a_bist_wen(a_bwen), .a_bist_ren(a_bren),
         .a_bist_addr(a_baddr), .a_bist_din(a_bdin),
@@ -153,7 +153,7 @@ module tb_mbist;
     );
 
     acq_sram_64x64 u_sram (
-      .clk(clk), .scan_en(1'b0), .test_mode(test_mode),
+      .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .test_mode(test_mode),
       .men(men), .wen(1'b0), .ren(1'b1), .addr(6'd3), .din('0), .dout(dout),
       .bist_en(en), .bist_men(bmen), .bist_wen(bwen), .bist_ren(bren),
       .bist_addr(baddr), .bist_din(bdin)

@@ -30,6 +30,7 @@ module tb_wrappers;
 
   acq_sram_512x64 u_sram (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .test_mode(test_mode),
     .men      (men),
