@@ -27,3 +27,9 @@ proc layout_detailed_route {seconds args} {
 proc layout_repair_routed {rules hold_margin} {
   repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin
 }
+
+# CHECKS
+# Opens, dead ends and loops of the wiring, found by metal alone.
+proc layout_wiring_faults {} {
+  check_wiring
+}
