@@ -52,7 +52,7 @@ UNITS := u_capture u_fft u_specmul u_ifft u_peak u_ctrl u_regs u_mbist
 FFT_BUTTERFLIES ?=
 SYNTH_PARAMETERS := $(if $(FFT_BUTTERFLIES),FFT_BUTTERFLIES=$(FFT_BUTTERFLIES))
 
-.PHONY: all synth sizes eqcheck eqcheck-place floorplan place cts route final gds versions clean FORCE
+.PHONY: all synth sizes eqcheck eqcheck-place floorplan place cts route final gds signoff ci-place versions clean FORCE
 all: synth
 
 # INPUT HASHES
@@ -106,9 +106,17 @@ $(BUILD)/sizes/b%/cells.txt: $(BUILD)/sizes/b%/$(TOP).v scripts/cell_count.py
 # LAYOUT
 # Each stage runs flow/STAGE.tcl in the layout tool and writes its database to
 # build/STAGE/$(TOP).odb. Its inputs are the database of the stage before,
-# the constraints and all of flow/, so an edit anywhere there reruns the
-# stages from the floorplan on.
+# the constraints and the flow scripts. The floorplan and placement read all
+# of flow/ but the scripts of the later stages, so an edit of those reruns
+# the stages from the clock tree on.
 FLOW_FILES := $(sort $(wildcard flow/*))
+LATE_FLOW_FILES := flow/cts.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/corners.tcl \
+  flow/clock_groups.tcl flow/hold_margin.tcl
+LAYOUT_FLOW_floorplan := $(filter-out $(LATE_FLOW_FILES),$(FLOW_FILES))
+LAYOUT_FLOW_place := $(LAYOUT_FLOW_floorplan)
+LAYOUT_FLOW_cts := $(FLOW_FILES) $(LAYOUT_HOOKS)
+LAYOUT_FLOW_route := $(LAYOUT_FLOW_cts)
+LAYOUT_FLOW_final := $(LAYOUT_FLOW_cts)
 LAYOUT_STAGES := floorplan place cts route final
 LAYOUT_INPUT_floorplan := $(NETLIST)
 LAYOUT_INPUT_place := $(BUILD)/floorplan/$(TOP).odb
@@ -118,13 +126,13 @@ LAYOUT_INPUT_final := $(BUILD)/route/$(TOP).odb
 
 export TOP THREADS TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW CELL_LIB_TYPICAL CELL_LIB_FAST
 export MACRO_LIBS_SLOW MACRO_LIBS_TYPICAL MACRO_LIBS_FAST DONT_USE_CELLS WRAPPER_CELLS
-export NETLIST SDC SIGNOFF_SDC_DIR
+export NETLIST SDC SIGNOFF_SDC_DIR PDK_ROOT LAYOUT_HOOKS
 
 define layout_stage
 $(1): $(BUILD)/$(1)/$(TOP).odb
 
 $(STAMPS)/$(1).sha256: $(LAYOUT_INPUT_$(1)) FORCE
-	$$(call hash_inputs,$(LAYOUT_INPUT_$(1)) $(SDC_FILES) $(FLOW_FILES) tools/tools.mk,'$(THREADS)')
+	$$(call hash_inputs,$(LAYOUT_INPUT_$(1)) $(SDC_FILES) $(LAYOUT_FLOW_$(1)) tools/tools.mk,'$(THREADS)')
 
 $(BUILD)/$(1)/$(TOP).odb: $(STAMPS)/$(1).sha256
 	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl is missing: the $(1) stage has no script yet"; exit 1; }
@@ -174,6 +182,36 @@ $(STAMPS)/eqcheck-place.sha256: $(BUILD)/place/$(TOP).odb FORCE
 $(BUILD)/eqcheck/place/passed: $(STAMPS)/eqcheck-place.sha256
 	$(call prove_equivalence,$(@D),$(BUILD)/place/$(TOP).v,$(SYNTH_DIR)/stages)
 	touch $@
+
+# CONTINUOUS INTEGRATION
+# Synthesis to placement, the placed design's floorplan check and the
+# placed netlist's equivalence with the RTL.
+FLOORPLAN_CHECK_OPTIONS :=
+
+ci-place: synth place eqcheck-place
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def $(FLOORPLAN_CHECK_OPTIONS)
+
+# SIGN-OFF
+# Every stage is built again from the committed files, the sign-off command
+# judges the result, and the project's own checks follow. OWN_CHECKS holds
+# commands separated by semicolons, run from the project's root. The target
+# fails if the sign-off command or any own check fails.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_SOURCES := Makefile tools rtl constraints flow scripts signoff tb tests model design.json
+BUILD_STAMPS := synth floorplan place cts route final gds
+OWN_CHECKS :=
+
+signoff:
+	@changed=$$(git status --porcelain --untracked-files=no -- $(SIGNOFF_SOURCES)); \
+	  if [ -n "$$changed" ]; then echo "$$changed"; \
+	    echo "sign-off builds from the committed files: commit these changes first"; exit 1; fi
+	rm -f $(foreach stage,$(BUILD_STAMPS),$(STAMPS)/$(stage).sha256)
+	$(MAKE) synth gds
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	  IFS=';'; for check in $(OWN_CHECKS); do \
+	    [ -n "$${check// /}" ] || continue; echo "own check:$$check"; \
+	    bash -c "$$check" || { echo "own check failed:$$check"; status=1; }; \
+	  done; exit $$status
 
 # HOUSEKEEPING
 versions:

@@ -1,0 +1,252 @@
+# SHIFT GROUPS
+# The sinks under each root of the stagger, found by walking the clock
+# network forward through buffers, inverters and clock gates. The sample
+# clock mux is left out, since func mode takes its other input.
+proc clock_group_sinks {group} {
+  set block [ord::get_db_block]
+  set root [$block findInst "u_stagger.g_root\\\[$group\\\].u_mux.u_cell"]
+  set pending [list [[$root findITerm X] getNet]]
+  set sinks {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || ([string match sg13g2_slgcp_* $master] && $pin eq "CLK")} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+        }
+      } elseif {![string match sg13g2_mux2_* $master]} {
+        lappend sinks [list "[$inst getName]/$pin" [[$inst getMaster] isBlock]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Clock arrival at a pin, midway between early and late, as sign-off takes it.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $pin]}
+  if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# {count min mean max} of the arrivals of some pins.
+proc arrival_spread {pins scene} {
+  set times {}
+  foreach pin $pins {
+    set time [clock_arrival $pin $scene]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {![llength $times]} { return {0 0 0 0} }
+  list [llength $times] [tcl::mathfunc::min {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]
+}
+
+# The registers of a group, and the mean depth of its tree from the root.
+proc group_registers {group} {
+  set pins {}
+  foreach sink [clock_group_sinks $group] {
+    lassign $sink pin is_macro
+    if {!$is_macro} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc group_depth {group scene} {
+  set root "u_stagger.g_root\\\[$group\\\].u_mux.u_cell/X"
+  lassign [arrival_spread [group_registers $group] $scene] count low mean high
+  expr {$mean - [clock_arrival $root $scene]}
+}
+
+# Registers and macros of each group, at each corner, into a report.
+proc write_clock_groups {path} {
+  set handle [open $path w]
+  foreach group {0 1 2 3} {
+    set registers {}
+    set macros {}
+    foreach sink [clock_group_sinks $group] {
+      lassign $sink pin is_macro
+      if {$is_macro} { lappend macros $pin } else { lappend registers $pin }
+    }
+    foreach scene {slow fast} {
+      foreach kind {registers macros} {
+        lassign [arrival_spread [set $kind] $scene] count low mean high
+        puts $handle [format "group %d %-4s %-9s %5d  min %6.3f  mean %6.3f  max %6.3f" $group $scene $kind $count $low $mean $high]
+      }
+    }
+  }
+  close $handle
+}
+
+# SRAM CLOCK ADVANCE
+# Each macro's wrapper gate is moved up its unit's tree, past buffers and
+# pairs of inverters, until the macro's clock pin leads the mean register
+# arrival by the advance at the slow corner. A tree buffer left without a
+# load goes.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc tree_parent {net} {
+  set driver [clock_driver $net]
+  if {$driver eq ""} { return "" }
+  set inst [$driver getInst]
+  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} { return "" }
+  return [[$inst findITerm A] getNet]
+}
+
+proc inverts {net} {
+  set driver [clock_driver $net]
+  expr {$driver ne "" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]}
+}
+
+proc drop_idle_buffer {net} {
+  if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} return
+  set inst [[clock_driver $net] getInst]
+  if {![string match clkbuf* [$inst getName]]} return
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  drop_idle_buffer $input
+}
+
+# The first macro clock pin below a net, through the tree's buffers.
+proc macro_clock_pin {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} { return "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf* [$inst getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set pin [macro_clock_pin [$out getNet]]
+          if {$pin ne ""} { return $pin }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc advance_macro_clocks {advance registers} {
+  set block [ord::get_db_block]
+  lassign [arrival_spread $registers slow] count low mean high
+  set target [expr {$mean - $advance}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set macro_pin [macro_clock_pin [[$inst findITerm GCLK] getNet]]
+    if {$macro_pin ne ""} { lappend gates [list $inst $macro_pin] }
+  }
+  set moves {}
+  foreach gate $gates {
+    lassign $gate inst macro_pin
+    set start [[$inst findITerm CLK] getNet]
+
+    # Ancestors of the same polarity, nearest first.
+    set candidates [list $start]
+    set net $start
+    set inverted 0
+    while {$net ne ""} {
+      set inverted [expr {$inverted ^ [inverts $net]}]
+      set net [tree_parent $net]
+      if {$net ne "" && !$inverted} { lappend candidates $net }
+    }
+
+    # The gate and what lies below it keep their delay, so the macro's
+    # arrival from each candidate is that net's arrival plus this part.
+    set before [clock_arrival $macro_pin slow]
+    set below [expr {$before - [clock_arrival "[$inst getName]/CLK" slow]}]
+    set best $start
+    set best_error [expr {abs($before - $target)}]
+    foreach net [lrange $candidates 1 end] {
+      set driver [clock_driver $net]
+      set time [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
+      if {$time eq ""} continue
+      set error [expr {abs($time + $below - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    lappend moves [list $inst $macro_pin $start $best [lsearch $candidates $best] $before]
+  }
+
+  foreach move $moves {
+    lassign $move inst macro_pin start best levels before
+    if {$best eq $start} continue
+    set clock_pin [$inst findITerm CLK]
+    $inst setDoNotTouch 0
+    $clock_pin disconnect
+    $clock_pin connect $best
+    $inst setDoNotTouch 1
+    drop_idle_buffer $start
+  }
+  estimate_parasitics -placement
+  foreach move $moves {
+    lassign $move inst macro_pin start best levels before
+    puts [format "sram clock: %-58s %6.3f -> %6.3f ns at slow, %d levels up, register mean %6.3f" \
+      $macro_pin $before [clock_arrival $macro_pin slow] $levels $mean]
+  }
+}
+
+# ROOT BALANCE
+# Every stagger root takes clk from the net of the earliest root, and the
+# shallower groups get buffers behind their root until their trees are as
+# deep as the deepest, at the fast corner.
+proc balance_group_roots {cell} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach group {0 1 2 3} {
+    lappend roots [$block findInst "u_stagger.g_root\\\[$group\\\].u_mux.u_cell"]
+  }
+  set earliest ""
+  foreach group {0 1 2 3} root $roots {
+    set time [clock_arrival "[$root getName]/A0" fast]
+    if {$earliest eq "" || $time < $earliest} {
+      set earliest $time
+      set source [[$root findITerm A0] getNet]
+    }
+  }
+  foreach group {0 1 2 3} root $roots {
+    set pins [list A0]
+    if {$group == 0} { lappend pins A1 }
+    foreach pin $pins {
+      set iterm [$root findITerm $pin]
+      set old [$iterm getNet]
+      if {$old eq $source} continue
+      $root setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $source
+      $root setDoNotTouch 1
+      drop_idle_buffer $old
+    }
+  }
+  estimate_parasitics -placement
+
+  set depths [lmap group {0 1 2 3} { group_depth $group fast }]
+  set deepest [tcl::mathfunc::max {*}$depths]
+  foreach group {0 1 2 3} root $roots {
+    set added 0
+    while {[group_depth $group fast] < $deepest - 0.03 && $added < 40} {
+      set net [[$root findITerm X] getNet]
+      $root setDoNotTouch 0
+      insert_buffer -net [$net getName] -buffer_cell $cell \
+        -buffer_name "clkroot_${group}_$added" -net_name "clkroot_${group}_$added"
+      $root setDoNotTouch 1
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "root balance: group %d tree %.3f ns deep at fast, %d buffers added" $group [group_depth $group fast] $added]
+  }
+}

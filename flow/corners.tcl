@@ -1,0 +1,32 @@
+# CORNERS
+# Slow (1.08 V, 125 C) times setup and builds the tree. Fast (1.32 V, -40 C)
+# times hold, with the macros' fast views at -55 C, the kit's nearest.
+# Typical serves the clock slew check of the final stage.
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
+set stage_dir $::env(STAGE_DIR)
+set top $::env(TOP)
+set_thread_count $::env(THREADS)
+
+if {![info exists CORNERS]} { set CORNERS {slow fast} }
+set corner_libraries [dict create \
+  slow [concat $::env(CELL_LIB_SLOW) $::env(MACRO_LIBS_SLOW)] \
+  fast [concat $::env(CELL_LIB_FAST) $::env(MACRO_LIBS_FAST)] \
+  typical [concat $::env(CELL_LIB_TYPICAL) $::env(MACRO_LIBS_TYPICAL)]]
+
+define_corners {*}$CORNERS
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+foreach corner $CORNERS {
+  foreach lib [dict get $corner_libraries $corner] { read_liberty -corner $corner $lib }
+}
+
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(SDC)
+# Estimates follow the extraction rules, so that the tree is balanced and
+# the SRAM clocks are advanced on the wires that routing will give.
+source $SET_RC_TCL
+set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
+layout_estimate_rules $EXTRACTION_RULES
+set_dont_use $DONT_USE_CELLS

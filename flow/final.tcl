@@ -1,0 +1,80 @@
+set flow [file dirname [file normalize [info script]]]
+set ::clock_tree_built 1
+set CORNERS {slow fast typical}
+source $flow/corners.tcl
+source $flow/clock_groups.tcl
+set_propagated_clock [all_clocks]
+set summary [open $stage_dir/summary.txt w]
+
+# PLACEMENT, ROUTING AND ANTENNAS
+check_placement -verbose -report_file_name $stage_dir/placement.rpt
+drt::check_drc -output_file $stage_dir/drc.rpt
+set handle [open $stage_dir/drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+set wiring [layout_wiring_faults]
+puts $summary "router_violations $violations"
+puts $summary "antenna_violations $antennas"
+puts $summary "wiring_faults $wiring"
+
+# DATABASE, DEF AND NETLIST
+# Written ahead of the extraction, which drops the router's patches.
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $stage_dir/$top.v
+
+# EXTRACTION
+# The timer sees the extracted wires only once the SPEF is read back.
+extract_parasitics -ext_model_file $EXTRACTION_RULES
+write_spef $stage_dir/$top.spef
+read_spef $stage_dir/$top.spef
+
+# TIMING
+# Setup at slow and hold at fast are the stage's figures. Typical is loaded
+# for the clock slew alone.
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $stage_dir/setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $stage_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
+report_clock_latency -digits 3 > $stage_dir/latency.rpt
+proc worst_slack {scene side} {
+  with_output_to_variable text {report_checks -path_delay $side -scenes $scene -format end -group_path_count 1 -digits 3}
+  set slacks [regexp -all -inline -line {[-\d.]+(?= \((?:MET|VIOLATED)\))} $text]
+  tcl::mathfunc::min {*}$slacks
+}
+puts $summary [format "setup_wns_slow_ns %.3f" [worst_slack slow max]]
+puts $summary [format "hold_wns_fast_ns %.3f" [worst_slack fast min]]
+foreach {name side} {setup max hold min} {
+  puts $summary [format "%s_wns_all_ns %.3f" $name [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+  puts $summary [format "%s_tns_all_ns %.3f" $name [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+}
+
+# CLOCKS
+# Shift groups from their roots at fast, the SRAM clock lead at slow, and
+# the slew at every clock sink at typical.
+write_clock_groups $stage_dir/clock_groups.rpt
+set slowest 0.0
+foreach group {0 1 2 3} {
+  foreach sink [clock_group_sinks $group] {
+    with_output_to_variable text {report_slews -scenes typical -digits 4 [get_pins [lindex $sink 0]]}
+    foreach value [regexp -all -inline {\d+\.\d+} $text] { set slowest [expr {max($slowest, $value)}] }
+  }
+}
+puts $summary [format "clock_slew_typical_ns %.3f" $slowest]
+set depths [lmap group {0 1 2 3} { group_depth $group fast }]
+puts $summary [format "shift_group_mismatch_fast_ns %.3f" [expr {[tcl::mathfunc::max {*}$depths] - [tcl::mathfunc::min {*}$depths]}]]
+
+# AREA
+report_design_area > $stage_dir/area.rpt
+set cell_area 0.0
+set cells 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  incr cells
+}
+puts $summary [format "cells %d" $cells]
+puts $summary [format "cell_area_um2 %.0f" $cell_area]
+close $summary
