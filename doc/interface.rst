@@ -362,10 +362,24 @@ A report is one cycle of ``rpt_valid`` with its fields. The fields hold
 their values until the next report and are 0 after ``rst_n``. Reports of one
 snapshot come in ascending ``h``, exactly 1,024 cycles apart, one for each
 hypothesis of the active list, each exactly 6 cycles after the last
-inverse-FFT output of its frame. The first report of a snapshot leaves a fixed
-number of cycles, ``FIRST_REPORT``, after its transform starts; the transform
-lasts a fixed number of cycles at a given B. No report leaves in BIST or in
-test modes.
+inverse-FFT output of its frame. The timing from the transform's start is
+fixed at a given B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event, B = 2
+     - cycles after the transform starts
+   * - transform done
+     - 57,527
+   * - first frame of the search
+     - 57,536
+   * - first report (``FIRST_REPORT``)
+     - 59,616, that is 2,080 after the first frame
+   * - report of the ``i``-th hypothesis
+     - 59,616 + 1,024 ``i``
+
+No report leaves in BIST or in test modes.
 
 Memory BIST
 -----------

@@ -48,9 +48,9 @@ package amur_acq_tb_pkg;
   localparam int  BIST_CYCLES       = 10300;
   localparam int  SAMPLE_ZERO_EDGE  = 2;   // rising edges after the release of smp_rst_n before count 0
 
-  // The interface gives FIRST_REPORT from the transform start but no figure
-  // yet, so the search phase is dated from its first frame, two frame times
-  // ahead of the first report.
-  localparam int FIRST_FRAME_TO_REPORT = 2048;
+  // The search phase is dated from its first frame, which starts
+  // FIRST_FRAME_TO_REPORT cycles ahead of the first report (the interface's
+  // report port timing).
+  localparam int FIRST_FRAME_TO_REPORT = 2080;
 
 endpackage
