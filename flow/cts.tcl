@@ -11,6 +11,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# PORT BUFFERS
+# Every port gets a buffer of its own. The inputs under case analysis
+# (scan_en, test_mode) get theirs by hand, since buffer_ports leaves them out.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name "${port}_buffer" -net_name "${port}_buffered"
+}
+
 # PLACEMENT REPAIR
 # Slew, load and the fanout limit of 8, on scan_en and test_mode too.
 estimate_parasitics -placement
