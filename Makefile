@@ -111,7 +111,7 @@ $(BUILD)/sizes/b%/cells.txt: $(BUILD)/sizes/b%/$(TOP).v scripts/cell_count.py
 # the stages from the clock tree on.
 FLOW_FILES := $(sort $(wildcard flow/*))
 LATE_FLOW_FILES := flow/cts.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/corners.tcl \
-  flow/clock_groups.tcl flow/hold_margin.tcl
+  flow/clock_groups.tcl flow/hold_margin.tcl flow/def_vias.py
 LAYOUT_FLOW_floorplan := $(filter-out $(LATE_FLOW_FILES),$(FLOW_FILES))
 LAYOUT_FLOW_place := $(LAYOUT_FLOW_floorplan)
 LAYOUT_FLOW_cts := $(FLOW_FILES) $(LAYOUT_HOOKS)

@@ -19,9 +19,13 @@ puts $summary "antenna_violations $antennas"
 puts $summary "wiring_faults $wiring"
 
 # DATABASE, DEF AND NETLIST
-# Written ahead of the extraction, which drops the router's patches.
+# Written ahead of the extraction, which drops the router's patches. The
+# sign-off reads the DEF with the flow platform's technology LEF, whose via
+# rule from Metal5 to TopMetal1 has another name than the kit's, so the
+# generated vias are written out as fixed shapes.
 write_db $stage_dir/$top.odb
 write_def $stage_dir/$top.def
+puts [exec python3 $flow/def_vias.py $stage_dir/$top.def]
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $stage_dir/$top.v
 
 # EXTRACTION
