@@ -52,7 +52,7 @@ UNITS := u_capture u_fft u_specmul u_ifft u_peak u_ctrl u_regs u_mbist
 FFT_BUTTERFLIES ?=
 SYNTH_PARAMETERS := $(if $(FFT_BUTTERFLIES),FFT_BUTTERFLIES=$(FFT_BUTTERFLIES))
 
-.PHONY: all synth sizes eqcheck eqcheck-place floorplan place cts route final gds signoff ci-place versions clean FORCE
+.PHONY: all synth sizes equivalence equivalence-place floorplan place cts route final gds signoff ci-place versions clean FORCE
 all: synth
 
 # INPUT HASHES
@@ -165,21 +165,21 @@ EQUIVALENCE_BUDGET := 3600
 
 EQUIVALENCE_INPUTS := $(RTL_FILES) tools/equivalence_job.py tools/tools.mk
 
-eqcheck: $(BUILD)/eqcheck/synth/passed
-eqcheck-place: $(BUILD)/eqcheck/place/passed
+equivalence: $(BUILD)/equivalence/synth/passed
+equivalence-place: $(BUILD)/equivalence/place/passed
 
-$(STAMPS)/eqcheck-synth.sha256: $(NETLIST) FORCE
+$(STAMPS)/equivalence-synth.sha256: $(NETLIST) FORCE
 	$(call hash_inputs,$(NETLIST) $(EQUIVALENCE_INPUTS),'$(SYNTH_PARAMETERS)')
 
-$(BUILD)/eqcheck/synth/passed: $(STAMPS)/eqcheck-synth.sha256
+$(BUILD)/equivalence/synth/passed: $(STAMPS)/equivalence-synth.sha256
 	$(call prove_equivalence,$(@D),$(NETLIST),$(SYNTH_DIR)/stages)
 	touch $@
 
-$(STAMPS)/eqcheck-place.sha256: $(BUILD)/place/$(TOP).odb FORCE
+$(STAMPS)/equivalence-place.sha256: $(BUILD)/place/$(TOP).odb FORCE
 	@test -f $(BUILD)/place/$(TOP).v || { echo "flow/place.tcl wrote no $(BUILD)/place/$(TOP).v"; exit 1; }
 	$(call hash_inputs,$(BUILD)/place/$(TOP).v $(EQUIVALENCE_INPUTS),'$(SYNTH_PARAMETERS)')
 
-$(BUILD)/eqcheck/place/passed: $(STAMPS)/eqcheck-place.sha256
+$(BUILD)/equivalence/place/passed: $(STAMPS)/equivalence-place.sha256
 	$(call prove_equivalence,$(@D),$(BUILD)/place/$(TOP).v,$(SYNTH_DIR)/stages)
 	touch $@
 
@@ -188,8 +188,36 @@ $(BUILD)/eqcheck/place/passed: $(STAMPS)/eqcheck-place.sha256
 # placed netlist's equivalence with the RTL.
 FLOORPLAN_CHECK_OPTIONS :=
 
-ci-place: synth place eqcheck-place
+ci-place: synth place equivalence-place
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def $(FLOORPLAN_CHECK_OPTIONS)
+
+# Every landing: model, unit benches, bench with coverage and mutants, the
+# flow through placement, the early sign-off and the scan chains.
+ci:
+	bash scripts/ci.sh
+
+unit:
+	python3 tests/unit/run_units.py --build $(BUILD)/unit
+
+# SCAN
+# The chain file for the chip's test team, and the shift simulation through
+# every chain of the placed netlist.
+.PHONY: ci unit scan-chains scan-sim scan-bad
+scan-chains: $(BUILD)/place/scan_chains.txt
+
+$(BUILD)/%/scan_chains.txt: $(BUILD)/%/$(TOP).odb scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(BUILD)/$*/$(TOP).def --lef $(CELL_LEF) --output $@.new > $(BUILD)/$*/scan_chains.log \
+	  || { cat $(BUILD)/$*/scan_chains.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $(BUILD)/$*/scan_chains.log
+
+SCAN_SIM = $(MAKE) -C tests/scan BUILD=$(abspath $(BUILD))/scan NETLIST=$(abspath $(BUILD))/place/$(TOP).v \
+  CHAIN_FILE=$(abspath $(BUILD))/place/scan_chains.txt
+scan-sim: $(BUILD)/place/scan_chains.txt
+	$(SCAN_SIM) run
+scan-bad: $(BUILD)/place/scan_chains.txt
+	python3 tests/scan/bad_chains.py $(BUILD)/place/$(TOP).def
+	$(SCAN_SIM) bad
 
 # SIGN-OFF
 # Every stage is built again from the committed files, the sign-off command
@@ -218,5 +246,5 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/sizes $(BUILD)/eqcheck $(STAMPS) \
+	rm -rf $(BUILD)/synth $(BUILD)/sizes $(BUILD)/equivalence $(BUILD)/scan $(BUILD)/unit $(STAMPS) \
 	  $(foreach stage,$(LAYOUT_STAGES) gds,$(BUILD)/$(stage))
