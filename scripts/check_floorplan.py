@@ -297,9 +297,39 @@ def check_layers(design, settings, layers):
            'shapes on %s, above %s' % (' '.join(above), top) if above else 'nothing above %s' % top)
 
 
+def chain_targets(design, sinks, drivers, net, scan_family):
+    # The next chain element behind a net: a scan input, a lockup latch or a
+    # scan output, reached through the buffers and inverters that repair put
+    # on the chain. Functional loads of the same net are passed over.
+    targets = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for instance, pin in sinks.get(current, []):
+            if instance == 'PIN':
+                if re.match(r'scan_out', pin):
+                    targets.append((instance, pin))
+                continue
+            master = design['components'].get(instance, {}).get('master', '')
+            if master.startswith(scan_family) and pin == 'SCD':
+                targets.append((instance, pin))
+            elif master == LOCKUP_LATCH and pin == 'D':
+                targets.append((instance, pin))
+            elif re.match(r'sg13g2_(buf|dlygate)', master) and pin == 'A':
+                pending.append(drivers.get((instance, 'X')))
+            elif re.match(r'sg13g2_inv_', master) and pin == 'A':
+                pending.append(drivers.get((instance, 'Y')))
+    return targets
+
+
 def check_chains(design, settings):
-    scan_cell = settings['SCAN_FLOP_CELL']
-    flops = {name for name, entry in design['components'].items() if entry['master'] == scan_cell}
+    # Repair may resize a scan flop, so its drive strength is left open.
+    scan_family = re.sub(r'_\d+$', '_', settings['SCAN_FLOP_CELL'])
+    flops = {name for name, entry in design['components'].items() if entry['master'].startswith(scan_family)}
     chains = []
     for port in sorted(design['pins'], key=natural_key):
         if re.match(r'scan_in', port):
@@ -321,28 +351,16 @@ def check_chains(design, settings):
         visited = set()
         while net is not None and net not in visited:
             visited.add(net)
-            step = None
-            for instance, pin in sinks.get(net, []):
-                if instance == 'PIN' and re.match(r'scan_out', pin):
-                    step = ('end', pin)
-                    break
-                master = design['components'].get(instance, {}).get('master')
-                if master == scan_cell and pin == 'SCD':
-                    step = (instance, 'Q')
-                    count += 1
-                    break
-                if master == LOCKUP_LATCH and pin == 'D':
-                    step = (instance, 'Q')
-                    break
-                if master and re.match(r'sg13g2_(buf|dlygate)', master) and pin == 'A':
-                    step = (instance, 'X')
-                    break
-            if step is None:
-                problems.append('%s ends after %d flops without a scan output' % (port, count))
+            targets = chain_targets(design, sinks, drivers, net, scan_family)
+            if len(targets) != 1:
+                problems.append('%s ends after %d flops: %d next chain elements' % (port, count, len(targets)))
                 break
-            if step[0] == 'end':
+            instance, pin = targets[0]
+            if instance == 'PIN':
                 break
-            net = drivers.get(step)
+            if pin == 'SCD':
+                count += 1
+            net = drivers.get((instance, 'Q'))
         lengths.append(count)
     expected = int(settings['SCAN_CHAINS'])
     balance = int(settings['SCAN_CHAIN_BALANCE'])

@@ -7,7 +7,6 @@ import sys
 import tempfile
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'scripts', 'check_floorplan.py')
-SCAN_FLOP = 'sg13g2_sdfrbpq_1'
 
 
 def component(text, pattern):
@@ -70,25 +69,31 @@ def shape_on_top_metal2(text):
     return re.sub(r'(- VDD \+ NET VDD .*?\+ LAYER )TopMetal1', r'\1TopMetal2', text, count=1, flags=re.S)
 
 
-def scan_chains(text, lengths):
-    """Adds scan flops in the central channel and stitches them into chains of the given lengths."""
-    band = component(text, r'u_fft\.g_bank\\\[4\\\]\S*')
-    y = int(band.group(5)) + 200000
-    y -= y % 3780
-    components = []
-    nets = []
-    for chain, length in enumerate(lengths):
-        previous = '( PIN scan_in[%d] )' % chain
-        for index in range(length):
-            name = 'chain%d_%d' % (chain, index)
-            components.append('    - %s %s + PLACED ( %d %d ) N ;\n' % (name, SCAN_FLOP, 100000 + 10000 * index, y + 7560 * chain))
-            nets.append('    - %s_in %s ( %s SCD ) + USE SIGNAL ;\n' % (name, previous, name))
-            previous = '( %s Q )' % name
-        nets.append('    - chain%d_out %s ( PIN scan_out[%d] ) + USE SIGNAL ;\n' % (chain, previous, chain))
-    # Old nets on the scan ports go, so that each port has exactly the chain's net.
-    text = re.sub(r'^    - \S+ [^;]*\( PIN scan_(?:in|out)\[\d\] \)[^;]*;\n', '', text, flags=re.M)
-    text = text.replace('END COMPONENTS', ''.join(components) + 'END COMPONENTS', 1)
-    return text.replace('END NETS', ''.join(nets) + 'END NETS', 1)
+def chain_start(text, chain):
+    """The net on scan_in[chain] and the flop whose SCD it feeds."""
+    net = re.search(r'^    - (\S+) [^;]*?\( PIN scan_in\[%d\] \)[^;]*;' % chain, text, re.M | re.S)
+    flop = re.search(r'\( (\S+) SCD \)', net.group(0))
+    return net, flop.group(1)
+
+
+def chain_cut(text):
+    """Takes the first flop of chain 0 off its scan input."""
+    net, flop = chain_start(text, 0)
+    cut = net.group(0).replace('( %s SCD )' % flop, '')
+    return text.replace(net.group(0), cut, 1)
+
+
+def chain_shortened(text):
+    """Passes the first flop of chain 0 by, so that chain 0 is two flops shorter than others."""
+    net, flop = chain_start(text, 0)
+    for _ in range(2):
+        output = re.search(r'^    - \S+ [^;]*?\( %s Q \)[^;]*;' % re.escape(flop), text, re.M | re.S)
+        following = re.search(r'\( (\S+) SCD \)', output.group(0)).group(1)
+        text = text.replace(output.group(0), output.group(0).replace('( %s SCD )' % following, ''), 1)
+        net, _ = chain_start(text, 0)
+        text = text.replace(net.group(0), net.group(0).replace('( %s SCD )' % flop, '( %s SCD )' % following), 1)
+        flop = following
+    return text
 
 
 CASES = [
@@ -100,8 +105,8 @@ CASES = [
     ('capture buffers swapped', captures_swapped, [], 'macro rows'),
     ('delay macro off grid over band 7', macro_off_grid_and_overlapping, [], 'macros legal'),
     ('supply pin on TopMetal2', shape_on_top_metal2, [], 'routing layers'),
-    ('scan not stitched', lambda text: text, ['--scan'], 'chains'),
-    ('chains unbalanced', lambda text: scan_chains(text, [10] * 7 + [12]), ['--scan'], 'chains'),
+    ('scan chain cut', chain_cut, ['--scan'], 'chains'),
+    ('chains unbalanced', chain_shortened, ['--scan'], 'chains'),
 ]
 
 
@@ -117,8 +122,8 @@ def main():
     good = open(args.def_file).read()
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        # The chain tracer must also accept balanced chains.
-        cases = CASES + [('chains balanced', lambda text: scan_chains(text, [10] * 7 + [11]), ['--scan'], None)]
+        # The chain tracer must also accept the stitched design as it is.
+        cases = CASES + [('chains as stitched', lambda text: text, ['--scan'], None)]
         for name, mutate, options, expected in cases:
             path = os.path.join(folder, re.sub(r'\W+', '_', name) + '.def')
             with open(path, 'w') as handle:
