@@ -86,8 +86,9 @@ proc write_clock_groups {path} {
 # SRAM CLOCK ADVANCE
 # Each macro's wrapper gate is moved up its unit's tree, past buffers and
 # pairs of inverters, until the macro's clock pin leads the mean register
-# arrival by the advance at the slow corner. A tree buffer left without a
-# load goes.
+# arrival by the advance at the slow corner. A buffer beside the new driver
+# takes the wire to the gate, so that the other loads of that net keep their
+# timing. A tree buffer left without a load goes.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -138,7 +139,7 @@ proc macro_clock_pin {net} {
   return ""
 }
 
-proc advance_macro_clocks {advance registers} {
+proc advance_macro_clocks {advance registers cell buffer_delay} {
   set block [ord::get_db_block]
   lassign [arrival_spread $registers slow] count low mean high
   set target [expr {$mean - $advance}]
@@ -173,7 +174,7 @@ proc advance_macro_clocks {advance registers} {
       set driver [clock_driver $net]
       set time [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
       if {$time eq ""} continue
-      set error [expr {abs($time + $below - $target)}]
+      set error [expr {abs($time + $buffer_delay + $below - $target)}]
       if {$error < $best_error} {
         set best $net
         set best_error $error
@@ -182,6 +183,7 @@ proc advance_macro_clocks {advance registers} {
     lappend moves [list $inst $macro_pin $start $best [lsearch $candidates $best] $before]
   }
 
+  set count 0
   foreach move $moves {
     lassign $move inst macro_pin start best levels before
     if {$best eq $start} continue
@@ -189,6 +191,13 @@ proc advance_macro_clocks {advance registers} {
     $inst setDoNotTouch 0
     $clock_pin disconnect
     $clock_pin connect $best
+    set driver [[clock_driver $best] getInst]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$driver getLocation] x y
+    set name "clksram_[incr count]"
+    insert_buffer -buffer_cell $cell -load_pins [get_pins "[$inst getName]/CLK"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name $name
     $inst setDoNotTouch 1
     drop_idle_buffer $start
   }
@@ -203,15 +212,17 @@ proc advance_macro_clocks {advance registers} {
 # ROOT BALANCE
 # Every stagger root takes clk from the net of the earliest root, and the
 # shallower groups get buffers behind their root until their trees are as
-# deep as the deepest, at the fast corner.
-proc balance_group_roots {cell} {
+# deep as the deepest, at the fast corner. On a routed design the timer
+# keeps the parasitics that were read, and the new short nets go without.
+proc group_roots {} {
   set block [ord::get_db_block]
-  set roots {}
-  foreach group {0 1 2 3} {
-    lappend roots [$block findInst "u_stagger.g_root\\\[$group\\\].u_mux.u_cell"]
-  }
+  lmap group {0 1 2 3} { $block findInst "u_stagger.g_root\\\[$group\\\].u_mux.u_cell" }
+}
+
+proc join_group_roots {} {
+  set roots [group_roots]
   set earliest ""
-  foreach group {0 1 2 3} root $roots {
+  foreach root $roots {
     set time [clock_arrival "[$root getName]/A0" fast]
     if {$earliest eq "" || $time < $earliest} {
       set earliest $time
@@ -232,19 +243,20 @@ proc balance_group_roots {cell} {
       drop_idle_buffer $old
     }
   }
-  estimate_parasitics -placement
+}
 
+proc deepen_group_roots {cell prefix estimate} {
   set depths [lmap group {0 1 2 3} { group_depth $group fast }]
   set deepest [tcl::mathfunc::max {*}$depths]
-  foreach group {0 1 2 3} root $roots {
+  foreach group {0 1 2 3} root [group_roots] {
     set added 0
     while {[group_depth $group fast] < $deepest - 0.03 && $added < 40} {
       set net [[$root findITerm X] getNet]
+      set name "${prefix}_${group}_$added"
       $root setDoNotTouch 0
-      insert_buffer -net [$net getName] -buffer_cell $cell \
-        -buffer_name "clkroot_${group}_$added" -net_name "clkroot_${group}_$added"
+      insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name $name -net_name $name
       $root setDoNotTouch 1
-      estimate_parasitics -placement
+      if {$estimate} { estimate_parasitics -placement }
       incr added
     }
     puts [format "root balance: group %d tree %.3f ns deep at fast, %d buffers added" $group [group_depth $group fast] $added]

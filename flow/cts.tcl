@@ -39,11 +39,13 @@ estimate_parasitics -placement
 # slow corner. That is the read path's margin, and most of the hold that the
 # macro inputs ask for.
 set registers [concat {*}[lmap group {0 1 2 3} { group_registers $group }]]
-advance_macro_clocks 0.5 $registers
+advance_macro_clocks 0.5 $registers sg13g2_buf_4 0.15
 detailed_placement
 
 # SHIFT GROUP ROOTS
-balance_group_roots sg13g2_buf_2
+join_group_roots
+estimate_parasitics -placement
+deepen_group_roots sg13g2_buf_2 clkroot 1
 
 # SHIFT GROUPS
 # The four trees below the stagger roots are matched within 0.15 ns at the

@@ -2,6 +2,7 @@ set flow [file dirname [file normalize [info script]]]
 set ::clock_tree_built 1
 source $flow/corners.tcl
 source $flow/hold_margin.tcl
+source $flow/clock_groups.tcl
 set_propagated_clock [all_clocks]
 
 # ROUTING LAYERS
@@ -50,6 +51,23 @@ for {set round 0} {$round < 2 && [check_antennas -report_file $stage_dir/antenna
   check_placement
   layout_detailed_route 1800 -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
+
+# SHIFT GROUP ROOTS ON ROUTED WIRES
+# The tree stage matches the group trees on estimates, and once routed one
+# group came out 0.14 ns deeper than the others at fast. The roots are
+# matched again on the extracted clock, and the new root buffers routed.
+proc read_extraction {path} {
+  extract_parasitics -ext_model_file $::EXTRACTION_RULES
+  write_spef $path
+  read_spef $path
+}
+read_extraction $stage_dir/routed.spef
+deepen_group_roots sg13g2_buf_2 clkroute 0
+detailed_placement
+global_route -congestion_report_file $stage_dir/congestion_roots.rpt
+layout_detailed_route 1800 -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+read_extraction $stage_dir/routed.spef
+puts "shift groups after routing: [lmap group {0 1 2 3} { format %.3f [group_depth $group fast] }] ns deep at fast"
 
 # REPAIR ON EXTRACTED WIRES
 layout_repair_routed $EXTRACTION_RULES $HOLD_MARGIN
