@@ -10,10 +10,12 @@ spectrum, runs a streaming 1,024-point inverse FFT, and reports the best and
 second-best correlation peak with its code phase.
 
 The block is one flat level, ``amur_acq``, in IHP SG13G2 at 122.88 MHz, with
-14 kit SRAMs. This document is the plan: arithmetic, memories, timing,
-clocking, test, floorplan and budgets. Ports and registers are specified in
-the interface document (Amur-ACQ interface), which is the reference for
-verification.
+14 kit SRAMs and about 62,000 logic cells. This document specifies the design
+as built: arithmetic, memories, timing, clocking, test, floorplan, power grid
+and budgets. Ports and registers are specified in the interface document
+(Amur-ACQ interface), which is the reference for verification. What the chip
+needs around the block is in the integration notes (Amur-ACQ integration
+notes).
 
 Sizes and throughput
 --------------------
@@ -37,8 +39,7 @@ Sizes and throughput
      - 57,344 + 14 hand-overs + 301,056 cycles, at most 358,810 (2.92 ms)
 
 ``FFT_BUTTERFLIES`` (B) is the number of forward butterflies a cycle. The RTL
-accepts 1, 2 and 4. The value is set from the measured cell count (see
-Sizing below).
+accepts 1, 2 and 4, and the block is built with B = 2 (see Sizing below).
 
 Sample format
 -------------
@@ -306,6 +307,12 @@ Snapshot sequencing
 * At B = 2 the period is the larger of ``57,344 + 1,024 H`` and ``249,856``
   cycles, plus the hand-overs and a few cycles of start-up.
 
+The bench's workload run measures 358,594 cycles a snapshot with 294
+hypotheses, against the goal of 358,810 (run bench-01-reset). The transform
+takes 57,527 cycles from start to done, and the first report leaves 59,616
+cycles after the transform starts. The interface document tables these
+events (Amur-ACQ interface, Report port).
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -342,6 +349,14 @@ inactive).
 * No port accepts a transfer while the logic behind it is in reset. A
   register request that is already high when ``rst_n`` ends is acknowledged
   without being performed, and ``STATUS.LOST`` records it.
+
+Both clocks must run while either reset is low, because each reset reaches
+the other domain through a synchronizer. The control unit holds every unit
+clock gate open while the main reset is low and for seven cycles after its
+synchronized release, so that every flop behind a coarse gate sees clock
+edges while its reset is asserted. A simulator that starts with the reset
+already low gives an asynchronous reset no edge, and a closed gate would then
+leave those flops unreset (run bench-01-reset).
 
 Crossings: the FIFO's Gray pointers and the cross-reset requests (two-flop
 synchronizers); the FIFO words (qualified by the pointers); the register
@@ -381,24 +396,433 @@ Modes and test
      - 1
      - 8.138 ns
 
+Scan
+~~~~
+
+Every one of the 14,205 flops is a scan flop (``sg13g2_sdfrbpq_1``). The
+layout flow puts the scan flops in after the floorplan, stitches eight chains
+by location after a first global placement, and then places the design
+again. The stitch, the chain file and the shift testbench are described in
+the scan note (Amur-ACQ scan).
+
 Staggered shift
 ~~~~~~~~~~~~~~~
 
 The flops form four shift-clock groups. The root of group ``g`` is a clock
 mux that selects ``clk`` delayed by ``g`` steps of nine
 ``sg13g2_dlygate4sd3_1`` while ``scan_en`` is high, and ``clk`` itself
-otherwise. Unit clock gates hang on group roots, chosen so that the groups
-hold equal shares of the flops within 10% and each lies in one region of the
-floorplan.
+otherwise. A step is about 2.25 ns at the fast corner and 5.2 ns at the slow
+corner, so group 3 runs 6.4 to 15.6 ns behind group 0 in the 40 ns shift
+cycle. Unit clock gates hang on group roots, chosen so that the groups hold
+equal shares of the flops within 10% and each lies in one region of the
+floorplan. The split follows where placement puts each unit's flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - units
+     - region
+     - flops
+   * - 0
+     - capture with its sample domain, registers, control, BIST controller,
+       spectral multiply, inverse input and stage 0, synchronizers
+     - north channel
+     - 3,437
+   * - 1
+     - forward transform
+     - central channel, west and middle
+     - 3,531
+   * - 2
+     - inverse stages 1 to 3 with the delay 256 and 128 macros and the
+       64-deep flop delay line
+     - south-east, central channel east
+     - 3,535
+   * - 3
+     - inverse stages 4 to 9, peak selection
+     - south middle, central channel east
+     - 3,702
+
+The largest group is 7.7% above the smallest. The inverse pipeline holds
+half of all flops, so its stages hang on three unit gates with one enable
+(input and stage 0, stages 1 to 3, stages 4 to 9).
+
+Chains 0 to 4 hold 1,776 flops and chains 5 to 7 hold 1,775. Each chain
+takes an eighth of every group, starts in group 0 and ends in group 3. It
+passes from one group to the next through a lockup latch
+(``sg13g2_dllrq_1``) clocked by the launching group, which makes 24 latches
+in all. A latch adds no shift cycle, so a chain's length in cycles is its
+number of flops. No chain returns from group 3 to group 0, where the capture
+would come three steps early.
+
+The tester must change ``scan_en`` only with ``clk`` stopped low for a whole
+shift period, so that every group's delayed clock is low when the roots
+switch.
+
+Shift constraints
+~~~~~~~~~~~~~~~~~
+
+In shift some paths exist in the netlist but never switch (Amur-ACQ design
+review, finding LM-2). The shift constraints handle them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - exception
+     - reason
+   * - functional enables of the unit clock gates and of the inverse
+       pipeline's flop delay-line gates
+     - false path
+     - The gates' test enable is on ``scan_en``, which holds them open
+       through shift whatever the functional enable does.
+   * - functional D pins of every scan flop
+     - false path
+     - While ``scan_en`` is high every scan flop takes its scan input. The
+       kit's scan flop times D against the clock whatever its scan enable,
+       and between groups these paths cross the stagger's offsets of up to
+       16.5 ns. The scan input (SCD) keeps its setup and hold checks.
+   * - SRAM macro pins
+     - none
+     - The gate in each SRAM wrapper takes ``!scan_en`` as its enable, so
+       case analysis stops every macro clock in shift and the timer checks
+       no macro pin.
 
 Memory BIST
 ~~~~~~~~~~~
 
-March C- runs on all 14 macros in parallel through their BIST ports: first
-through port A of every macro, then through port B of the two-port macros.
-The rise of the synchronized ``mbist_en`` aborts the engine. Each collar then
-forces the functional memory enables low, raises the BIST enable two cycles
-later, and keeps the functional enables low for one cycle after the BIST
-enable falls. Addresses beyond a macro's depth are skipped by its collar.
-The test ends with ``mbist_done``, ``mbist_fail`` and the failing-macro map
-in ``MBIST_MAP``. Every memory's contents are then marked invalid.
+March C- runs on all 14 macros in parallel through their BIST ports at the
+mission clock, first through port A of every macro, then through port B of
+the two-port macros. ``mbist_en`` is synchronized into ``clk``. Its rise
+aborts the engine, clears ``STATUS.MBIST_DONE``, ``MBIST_FAIL``,
+``BAND_VALID`` and ``CODE_VALID``, and marks every memory's contents invalid.
+Each collar then forces the functional memory enables low, raises the BIST
+enable two cycles later, and keeps the functional enables low for two cycles
+after the BIST enable falls, because the macros allow no access in the cycle
+before or after that change. Addresses beyond a macro's depth are skipped by
+its collar.
+
+The test takes about 10,300 cycles (two passes of 5,120 accesses) and ends
+with ``mbist_done``, ``mbist_fail`` and the failing-macro map in
+``MBIST_MAP``. The memories are marked invalid again at the end, since
+March C- leaves them at zero. ``mbist_done`` and ``mbist_fail`` hold while
+``mbist_en`` stays high. The fall of ``mbist_en`` releases the engine, and a
+fall before the end stops the test without ``mbist_done``. A rise of
+``test_mode`` stops the test in the same way. Reports stay suppressed for
+4,095 cycles after the engine is released, so that no frame left in the
+inverse pipeline gives a report.
+
+Sizing
+------
+
+We synthesized the whole design flat at the slow corner for each accepted B,
+with registers kept (run synth-01-sizing). Logic cells exclude buffers and
+ties. The period is the search of 294 hypotheses plus the transform from
+start to done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B
+     - logic cells
+     - registers
+     - snapshot period, cycles
+   * - 1
+     - 57,189
+     - 13,667
+     - 301,056 + 114,899 = 415,955
+   * - 2
+     - 61,663
+     - 14,205
+     - 301,056 + 57,527 = 358,583 (358,594 measured)
+   * - 4
+     - 72,487
+     - 15,329
+     - 301,056 + 28,841 = 329,897
+
+The plan aimed at about 33,000 cells. B = 1 comes nearest, but its period
+misses the 2.92 ms goal (358,810 cycles). B = 2 is the smallest count that
+meets it, so ``FFT_BUTTERFLIES`` is 2. At every B the design is far above
+33,000, because the inverse pipeline alone holds about 32,300 cells, most of
+them in its four twiddle multipliers with their CORDICs and its 4,064 delay
+flops. The planned size is therefore corrected to about 62,000 logic cells.
+Nothing was padded or cut.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The floorplan generator sizes the outline from the synthesized netlist. It
+adds the growth of every flop into a scan flop and an allowance for the clock
+tree and the repairs, and takes the core at 52% utilization (standard cells
+and macros over the core). The die is a 2:1 rectangle with its long side west
+to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - synthesized cell area
+     - 1.1825 mm² (14,205 flops)
+   * - scan allowance, every flop to ``sg13g2_sdfrbpq_1``
+     - 0.206 mm²
+   * - planned cell area, 15% for the tree and repairs
+     - (1.1825 + 0.206) x 1.15 = 1.597 mm²
+   * - macros
+     - 1.8916 mm²
+   * - target core at 52%
+     - (1.8916 + 1.597) / 0.52 = 6.709 mm²
+   * - core
+     - 3,670.08 by 1,837.08 um = 6.742 mm² (486 rows), 51.74% planned
+   * - die
+     - 3,689.28 by 1,844.64 um = 6.806 mm², exactly 2:1
+   * - core margins
+     - 9.6 um in x, 3.78 um in y
+
+The die is exactly 2:1 only where its height in whole rows, doubled, gives a
+whole number of sites, and the generator takes the outline of this kind whose
+core comes nearest the target.
+
+Macros
+~~~~~~
+
+The kit SRAMs have all their signal pins on Metal2 along one long edge, at
+the bottom in R0. They are placed in rows with their pins facing logic
+channels, R0 above a channel and MX below it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, north to south
+     - macros, west to east
+   * - north row, R0
+     - capture 0, capture 1, code, delay 512
+   * - north channel
+     - capture, registers, control, spectral multiply, inverse input
+   * - band row A, R0
+     - band 0 to 3
+   * - central channel
+     - forward transform (west and middle), inverse stages 6 to 9 and peak
+       selection (east)
+   * - band row B, MX
+     - band 4 to 7
+   * - south channel
+     - inverse stages 1 to 3 (east), 4 and 5 (middle)
+   * - south row, MX
+     - delay 256, delay 128
+
+The free height is the core height less the north row (219.77 um), the south
+row (136.97 um) and two band rows (191.34 um each), which leaves 1,097.7 um.
+It is split 27%, 46% and 27% into the north channel (296.4 um), the central
+channel (504.9 um) and the south channel (296.4 um).
+
+Each band row spans the core, flush with its west and east edges, with three
+inner gaps of (3,670.08 - 4 x 784.48) / 3 = 177.4 um. The north row's tops
+are flush with the north edge and capture 0 is flush west. A 491 um gap
+between capture 1 and code, at the centre of the edge, brings the register
+port and ``clk`` down to the north channel. The south row lies on the south
+edge at the east end, with delay 128 flush east and delay 256 20 um west of
+it. Each macro is moved by less than one 0.48 um track so that most of its
+Metal2 pins fall on tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower-left corner, um
+   * - capture 0
+     - R0
+     - 9.620, 1,649.520
+   * - capture 1
+     - R0
+     - 814.580, 1,649.520
+   * - code
+     - R0
+     - 2,090.420, 1,722.080
+   * - delay 512
+     - R0
+     - 2,894.930, 1,621.090
+   * - band 0, 1, 2, 3
+     - R0
+     - x = 9.620, 971.540, 1,933.460, 2,894.900 at y = 1,133.385
+   * - band 4, 5, 6, 7
+     - MX
+     - x = 9.620, 971.540, 1,933.460, 2,894.900 at y = 437.120
+   * - delay 256
+     - MX
+     - 2,172.025, 3.780
+   * - delay 128
+     - MX
+     - 2,894.900, 3.780
+
+Standard-cell rows are removed within 24 um of each macro's ends and within
+5 um of its pin and back edges. Rows therefore start 5 um from the pins, and
+a read register can sit that close to its macro.
+
+Pins
+~~~~
+
+Signal pins are on Metal3 on the west and east edges and on Metal4 on the
+north and south edges. Each group of pins lies beside the logic that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - span, um
+   * - west
+     - Metal3
+     - ``smp_clk``, ``smp_rst_n``, ``smp_i``, ``smp_q``
+     - y = 1,329.72 to 1,616.09, beside the north channel
+   * - east
+     - Metal3
+     - ``rpt_*``
+     - y = 145.75 to 432.12, beside the south channel
+   * - north
+     - Metal4
+     - ``rst_n``, ``reg_*``
+     - x = 1,599.06 to 2,090.42, the register gap
+   * - north
+     - Metal4
+     - ``clk``
+     - x = 1,844.64, the centre of the edge
+   * - south
+     - Metal4
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+     - x = 1,110.62 to 1,844.64, 30% to 50% of the core width
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width
+     - pitch
+   * - Metal1
+     - rails along the rows
+     - 0.44 um
+     - 3.78 um
+   * - Metal4
+     - one strap under each TopMetal1 strap
+     - 2 um
+     - 50 um
+   * - Metal5, core
+     - straps west to east, centred between rails
+     - 2.4 um
+     - 18.9 um (five rows)
+   * - Metal5, over each SRAM
+     - straps joined to the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and
+       ``VSS!``
+     - 2 um
+     - 20 um
+   * - TopMetal1
+     - straps north to south, die edge to die edge, VDD and VSS alternating
+     - 20 um
+     - 50 um
+   * - TopMetal2
+     - none
+     -
+     -
+
+The TopMetal1 straps are the block's supply pins. There are 73 of them,
+centred at x = 34.64 + 50 n um, with ``VSS`` for even ``n`` and ``VDD`` for
+odd ``n``. The Metal5 straps run parallel to the rails, so the grid generator
+found no path from the rails to TopMetal1 until a Metal4 strap was put under
+each TopMetal1 strap. The rail vias are limited to four columns to keep
+Metal2 and Metal3 open for signals. TopMetal2 belongs to the chip and carries
+nothing of the block.
+
+The chip feeds each rail through six TopMetal2 taps, three over the north
+edge and three over the south edge, 5 um inside the die. Each tap lands on
+the TopMetal1 strap of its net nearest to 1/6, 1/2 and 5/6 of the die width.
+The points are listed in ``[power]`` of ``signoff/amur_acq.toml`` and are the
+sources of every drop analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x, um
+     - y, um
+   * - ``VDD``
+     - 584.64, 1,884.64, 3,084.64
+     - 5.00 and 1,839.64
+   * - ``VSS``
+     - 634.64, 1,834.64, 3,034.64
+     - 5.00 and 1,839.64
+
+A static drop estimate on the placed design, before the clock tree, with the
+six taps and a uniform activity of 0.2 scaled to 92 mA, gives a median of
+6.3 mV and a 99th percentile of 11.9 mV against the 19.2 mV budget below.
+This is an estimate and not a sign-off figure.
+
+Budgets
+-------
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+At the slow corner the macro clock to output is 6.42 ns for the 512x64 and
+6.6 ns for the two-port 512x32, up to 6.96 ns with the 5% derate. The period
+of 8.138 ns, less 0.25 ns of setup uncertainty, about 0.35 ns of scan-flop
+setup and 6.96 ns, leaves 0.58 ns, and the derate on the clock paths takes
+that down to about 0.4 ns for the wire and the skew on the two-port macros.
+The macro clock pins are therefore taken about 0.5 ns ahead of the registers
+around them. This gives the read path its margin and also covers most of the
+macros' input hold (up to 1.2 ns at the slow corner and 0.64 ns at the fast
+corner), which delay cells alone would need about 4,000 cells to repair. Read
+data is registered right at the macro, with no logic before the register.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers once the
+tree is built.
+
+* The report outputs have an output delay of 3.7 ns on ``clk``, so a report
+  bit must leave its register and reach the east edge within
+  8.138 - 0.25 - 3.7 = 4.19 ns. The report registers lie at the east edge.
+* The sample inputs have an input delay of 50 ns on ``smp_clk``, which leaves
+  about 72 ns of the 122.07 ns period.
+* Both budgets hold in func and mbist. In shift and capture the tester drives
+  and strobes every pin with 16 ns on the 40 ns ``clk``.
+
+Every input is driven by ``sg13g2_buf_4`` and every output is loaded with
+20 fF.
+
+Crossings
+~~~~~~~~~
+
+Every crossing and asynchronous input is bounded by ``set_max_delay`` of
+8 ns without clock latency, and its hold check is dropped. The bound is just
+under one ``clk`` period, so every bit of a crossing arrives within the cycle
+in which its synchronizer could first see it. A qualified bus (a FIFO word,
+the register address and data) is therefore settled before its synchronized
+qualifier lets it be read.
+
+IR drop
+~~~~~~~
+
+The static drop of each rail is held to 2% of 1.2 V at 1.25 times the power
+of the search phase. Static drop is linear in the load current, so the limit
+reads 2% / 1.25 = 1.6% (19.2 mV) at the search phase's own power. In shift,
+with every scan flop toggling at 50% on the 25 MHz clock, the drop of each
+rail is held to 2% (24 mV) by the project's own check.
+
+RTL freeze
+----------
+
+The RTL freeze is open.
+
+The outline, the macro placement and the budgets above are derived from the
+synthesized netlist in every build, so they follow the RTL until a freeze is
+declared here.
