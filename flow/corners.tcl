@@ -23,7 +23,24 @@ foreach corner $CORNERS {
 }
 
 read_db $::env(STAGE_INPUT)
+if {![info exists TEST_MODES]} { set TEST_MODES {} }
+if {[llength $TEST_MODES]} { set_mode func }
 read_sdc $::env(SDC)
+
+# TEST MODES
+# Modes named in TEST_MODES are timed beside func at the slow and fast
+# corners, for hold on paths that func cuts, such as the asynchronous inputs
+# into their synchronizers.
+foreach mode $TEST_MODES {
+  set_mode $mode
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(SDC)
+  unset ::env(SIGNOFF_MODE)
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
+  }
+}
+if {[llength $TEST_MODES]} { set_mode func }
 # Estimates follow the extraction rules, so that the tree is balanced and
 # the SRAM clocks are advanced on the wires that routing will give.
 source $SET_RC_TCL

@@ -1,6 +1,7 @@
 set flow [file dirname [file normalize [info script]]]
 set ::clock_tree_built 1
 set CORNERS {slow fast typical}
+set TEST_MODES {capture}
 source $flow/corners.tcl
 source $flow/clock_groups.tcl
 set_propagated_clock [all_clocks]
@@ -48,6 +49,7 @@ proc worst_slack {scene side} {
 }
 puts $summary [format "setup_wns_slow_ns %.3f" [worst_slack slow max]]
 puts $summary [format "hold_wns_fast_ns %.3f" [worst_slack fast min]]
+puts $summary [format "capture_hold_wns_ns %.3f" [expr {min([worst_slack capture_slow min], [worst_slack capture_fast min])}]]
 foreach {name side} {setup max hold min} {
   puts $summary [format "%s_wns_all_ns %.3f" $name [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
   puts $summary [format "%s_tns_all_ns %.3f" $name [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]

@@ -1,5 +1,6 @@
 set flow [file dirname [file normalize [info script]]]
 set ::clock_tree_built 1
+set TEST_MODES {capture}
 source $flow/corners.tcl
 source $flow/hold_margin.tcl
 source $flow/clock_groups.tcl
