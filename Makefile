@@ -225,6 +225,7 @@ scan-bad: $(BUILD)/place/scan_chains.txt
 # commands separated by semicolons, run from the project's root. The target
 # fails if the sign-off command or any own check fails.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_COMMAND := signoff run
 SIGNOFF_SOURCES := Makefile tools rtl constraints flow scripts signoff tb tests model design.json
 BUILD_STAMPS := synth floorplan place cts route final gds
 OWN_CHECKS :=
@@ -235,7 +236,7 @@ signoff:
 	    echo "sign-off builds from the committed files: commit these changes first"; exit 1; fi
 	rm -f $(foreach stage,$(BUILD_STAMPS),$(STAMPS)/$(stage).sha256)
 	$(MAKE) synth gds
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	@status=0; $(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) || status=1; \
 	  IFS=';'; for check in $(OWN_CHECKS); do \
 	    [ -n "$${check// /}" ] || continue; echo "own check:$$check"; \
 	    bash -c "$$check" || { echo "own check failed:$$check"; status=1; }; \
