@@ -111,7 +111,7 @@ $(BUILD)/sizes/b%/cells.txt: $(BUILD)/sizes/b%/$(TOP).v scripts/cell_count.py
 # the stages from the clock tree on.
 FLOW_FILES := $(sort $(wildcard flow/*))
 LATE_FLOW_FILES := flow/cts.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/corners.tcl \
-  flow/clock_groups.tcl flow/hold_margin.tcl flow/def_vias.py
+  flow/clock_groups.tcl flow/hold_margin.tcl
 LAYOUT_FLOW_floorplan := $(filter-out $(LATE_FLOW_FILES),$(FLOW_FILES))
 LAYOUT_FLOW_place := $(LAYOUT_FLOW_floorplan)
 LAYOUT_FLOW_cts := $(FLOW_FILES) $(LAYOUT_HOOKS)
@@ -230,6 +230,7 @@ SIGNOFF_SOURCES := Makefile tools rtl constraints flow scripts signoff tb tests 
 BUILD_STAMPS := synth floorplan place cts route final gds
 OWN_CHECKS :=
 
+signoff: export OWN_CHECKS
 signoff:
 	@changed=$$(git status --porcelain --untracked-files=no -- $(SIGNOFF_SOURCES)); \
 	  if [ -n "$$changed" ]; then echo "$$changed"; \
@@ -237,7 +238,8 @@ signoff:
 	rm -f $(foreach stage,$(BUILD_STAMPS),$(STAMPS)/$(stage).sha256)
 	$(MAKE) synth gds
 	@status=0; $(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) || status=1; \
-	  IFS=';'; for check in $(OWN_CHECKS); do \
+	  IFS=';' read -ra checks <<< "$$OWN_CHECKS"; \
+	  for check in "$${checks[@]}"; do \
 	    [ -n "$${check// /}" ] || continue; echo "own check:$$check"; \
 	    bash -c "$$check" || { echo "own check failed:$$check"; status=1; }; \
 	  done; exit $$status

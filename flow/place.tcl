@@ -59,4 +59,5 @@ global_route -allow_congestion -verbose -congestion_report_file $stage_dir/conge
 
 write_db $stage_dir/$top.odb
 write_def $stage_dir/$top.def
+puts [exec python3 [file dirname [file normalize [info script]]]/def_vias.py $stage_dir/$top.def]
 write_verilog $stage_dir/$top.v
