@@ -230,7 +230,7 @@ SIGNOFF_SOURCES := Makefile tools rtl constraints flow scripts signoff tb tests 
 BUILD_STAMPS := synth floorplan place cts route final gds
 OWN_CHECKS :=
 
-signoff: export OWN_CHECKS
+signoff: export OWN_CHECKS := $(OWN_CHECKS)
 signoff:
 	@changed=$$(git status --porcelain --untracked-files=no -- $(SIGNOFF_SOURCES)); \
 	  if [ -n "$$changed" ]; then echo "$$changed"; \
