@@ -3,3 +3,10 @@ synth-01-sizing,2026-12-25,89c71d2,synth,0.03,0.00,,,,1182500
 place-01-first,2026-12-25,838c94b,place,0.00,0.00,,88 edges (0.0% of the die over 100%),,1234500
 bench-01-reset,2026-12-25,10e2e3f,bench,,,,,,
 place-02-scan,2026-12-25,3a79e02,place,0.00,0.00,-0.71 (no tree),,,
+001-balanced-tree,2026-12-25,4d41cf5,cts,,,,,,
+002-group-roots,2026-12-25,4d41cf5,cts,1.03,0.00,0.10,,,1327361
+003-hold-margin,2026-12-25,4d41cf5,cts,1.03,0.00,0.05,,,1296266
+004-extracted-timing,2026-12-25,3a79e02,final,0.75,0.00,0.10,32 edges (0.0% of the die over 100%),0,1529167
+005-signoff-reads,2026-12-25,e92e1f7,final,0.77,0.00,0.10,32 edges (0.0% of the die over 100%),0,1528643
+006-routed-roots,2026-12-25,36b97c7,final,0.75,0.00,0.06,32 edges (0.0% of the die over 100%),0,1528982
+007-signoff-timing,2026-12-25,d87c467,final,0.75,0.00,0.07,32 edges (0.0% of the die over 100%),0,1532030
