@@ -51,3 +51,13 @@ set_false_path -hold -from [get_ports mbist_en]
 # Both hold while mbist_en stays high.
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports {mbist_done mbist_fail}]
 set_false_path -hold -to [get_ports {mbist_done mbist_fail}]
+
+# SCAN PORTS
+# With scan_en low, scan_in reaches only scan inputs that no flop selects,
+# and scan_out only follows the last flop of its chain. The tester drives and
+# reads both in shift, where they have the tester's budget, so here they are
+# bounded like the other pins that no clock of ours times.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
