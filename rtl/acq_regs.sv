@@ -1,6 +1,7 @@
 // Register port with its four-phase handshake, and the register file.
 module acq_regs (
   input  logic         clk,
+  input  logic         port_clk,     // registers on the host's pins, last shift group
   input  logic         rst_n,
 
   // REGISTER PORT
@@ -113,19 +114,25 @@ module acq_regs (
   assign shadow_index = reg_addr[3:0];
   assign shadow_write = write && reg_addr[7:4] == ADDR_HYP_SHADOW[7:4] && shadow_index < 4'(SHADOW_WORDS);
 
+  // The registers on the host's pins run on the last shift group, because
+  // the tester strobes outputs at the mean clock arrival of all groups and a
+  // register of the first group would change them ahead of it in shift.
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+    end else if (acknowledging) begin
+      reg_ack <= 1'b1;
+    end else if (!req_sync) begin
+      reg_ack <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledging <= 1'b0;
-      reg_ack <= 1'b0;
       lost <= 1'b0;
     end else begin
       acknowledging <= take;
-
-      if (acknowledging) begin
-        reg_ack <= 1'b1;
-      end else if (!req_sync) begin
-        reg_ack <= 1'b0;
-      end
 
       if (take && settling) begin
         lost <= 1'b1;
@@ -257,7 +264,7 @@ module acq_regs (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
     end else if (access && !reg_wr) begin

@@ -40,13 +40,14 @@ module amur_acq (
   // SHIFT GROUPS OF THE UNIT CLOCK GATES
   // Each group holds a quarter of the flops in one region of the floorplan.
   localparam int CAPTURE_GROUP = 0;
-  localparam int CONTROL_GROUP = 0;      // registers, control and BIST controller
+  localparam int CONTROL_GROUP = 0;      // registers and control
   localparam int SPECMUL_GROUP = 0;
   localparam int IFFT_GROUP = 0;         // inverse input, frames and stage 0
   localparam int FFT_GROUP = 1;
   localparam int IFFT_MIDDLE_GROUP = 2;  // inverse stages 1 to 3
   localparam int IFFT_LATE_GROUP = 3;    // inverse stages 4 to 9
   localparam int PEAK_GROUP = 3;
+  localparam int PORT_GROUP = 3;         // BIST controller, host port registers
 
   logic [3:0] group_clk;
   logic smp_clock;
@@ -54,6 +55,7 @@ module amur_acq (
   logic smp_rst_n_sync;
   logic capture_clk;
   logic control_clk;
+  logic port_clk;
   logic fft_clk;
   logic specmul_clk;
   logic ifft_clk;
@@ -176,6 +178,15 @@ module amur_acq (
     .enable     (1'b1),
     .test_enable(scan_en),
     .gated_clk  (control_clk)
+  );
+
+  // The port gate is always open too. Its registers drive output pins, which
+  // the tester strobes at the mean arrival of all groups in shift.
+  acq_clock_gate u_port_gate (
+    .clk        (group_clk[PORT_GROUP]),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (port_clk)
   );
 
   acq_clock_gate u_fft_gate (
@@ -390,6 +401,7 @@ module amur_acq (
   // REGISTERS
   acq_regs u_regs (
     .clk             (control_clk),
+    .port_clk        (port_clk),
     .rst_n           (main_rst_n),
     .reg_req         (reg_req),
     .reg_wr          (reg_wr),
@@ -421,7 +433,7 @@ module amur_acq (
 
   // MEMORY BIST
   acq_mbist u_mbist (
-    .clk             (control_clk),
+    .clk             (port_clk),
     .rst_n           (main_rst_n),
     .mbist_en        (mbist_en_sync),
     .test_mode       (test_mode),

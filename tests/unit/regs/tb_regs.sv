@@ -4,6 +4,7 @@
 module tb_regs;
 
   logic clk = 1'b0;
+  wire  port_clk = clk;
   logic raw_rst_n = 1'b0;
   logic rst_n;
   logic reg_req = 1'b0;
