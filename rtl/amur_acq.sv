@@ -40,14 +40,14 @@ module amur_acq (
   // SHIFT GROUPS OF THE UNIT CLOCK GATES
   // Each group holds a quarter of the flops in one region of the floorplan.
   localparam int CAPTURE_GROUP = 0;
-  localparam int CONTROL_GROUP = 0;      // registers and control
+  localparam int CONTROL_GROUP = 0;      // registers, control and BIST controller
   localparam int SPECMUL_GROUP = 0;
   localparam int IFFT_GROUP = 0;         // inverse input, frames and stage 0
   localparam int FFT_GROUP = 1;
   localparam int IFFT_MIDDLE_GROUP = 2;  // inverse stages 1 to 3
   localparam int IFFT_LATE_GROUP = 3;    // inverse stages 4 to 9
   localparam int PEAK_GROUP = 3;
-  localparam int PORT_GROUP = 3;         // BIST controller, host port registers
+  localparam int PORT_GROUP = 2;         // registers on the host and BIST pins
 
   logic [3:0] group_clk;
   logic smp_clock;
@@ -56,6 +56,8 @@ module amur_acq (
   logic capture_clk;
   logic control_clk;
   logic port_clk;
+  logic bist_done;
+  logic bist_fail;
   logic fft_clk;
   logic specmul_clk;
   logic ifft_clk;
@@ -181,13 +183,25 @@ module amur_acq (
   );
 
   // The port gate is always open too. Its registers drive output pins, which
-  // the tester strobes at the mean arrival of all groups in shift.
+  // the tester strobes at the mean arrival of all groups in shift, so they
+  // sit in a group later than that mean.
   acq_clock_gate u_port_gate (
     .clk        (group_clk[PORT_GROUP]),
     .enable     (1'b1),
     .test_enable(scan_en),
     .gated_clk  (port_clk)
   );
+
+  // BIST PINS
+  always_ff @(posedge port_clk or negedge main_rst_n) begin
+    if (!main_rst_n) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+    end else begin
+      mbist_done <= bist_done;
+      mbist_fail <= bist_fail;
+    end
+  end
 
   acq_clock_gate u_fft_gate (
     .clk        (group_clk[FFT_GROUP]),
@@ -425,23 +439,23 @@ module amur_acq (
     .report_exponent (rpt_exp),
     .report_sample0  (rpt_sample0),
     .capture_sample0 (cap_sample0),
-    .mbist_done      (mbist_done),
-    .mbist_fail      (mbist_fail),
+    .mbist_done      (bist_done),
+    .mbist_fail      (bist_fail),
     .memories_invalid(memories_invalid),
     .mbist_map       (mbist_map)
   );
 
   // MEMORY BIST
   acq_mbist u_mbist (
-    .clk             (port_clk),
+    .clk             (control_clk),
     .rst_n           (main_rst_n),
     .mbist_en        (mbist_en_sync),
     .test_mode       (test_mode),
     .engine_abort    (engine_abort),
     .mbist           (mbist),
     .fail            (mbist_fail_map),
-    .mbist_done      (mbist_done),
-    .mbist_fail      (mbist_fail),
+    .mbist_done      (bist_done),
+    .mbist_fail      (bist_fail),
     .map             (mbist_map),
     .memories_invalid(memories_invalid)
   );
