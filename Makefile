@@ -202,7 +202,7 @@ unit:
 # SCAN
 # The chain file for the chip's test team, and the shift simulation through
 # every chain of the placed netlist.
-.PHONY: ci unit scan-chains scan-sim scan-bad
+.PHONY: ci unit scan-chains scan-sim scan-sim-final scan-bad four-state
 scan-chains: $(BUILD)/place/scan_chains.txt
 
 $(BUILD)/%/scan_chains.txt: $(BUILD)/%/$(TOP).odb scripts/scan_chains.py
@@ -215,6 +215,14 @@ SCAN_SIM = $(MAKE) -C tests/scan BUILD=$(abspath $(BUILD))/scan NETLIST=$(abspat
   CHAIN_FILE=$(abspath $(BUILD))/place/scan_chains.txt
 scan-sim: $(BUILD)/place/scan_chains.txt
 	$(SCAN_SIM) run
+scan-sim-final: $(BUILD)/final/scan_chains.txt
+	$(MAKE) -C tests/scan BUILD=$(abspath $(BUILD))/scan-final NETLIST=$(abspath $(BUILD))/final/$(TOP).v \
+	  CHAIN_FILE=$(abspath $(BUILD))/final/scan_chains.txt run
+
+# No control output unknown after reset, on the final netlist.
+four-state: $(BUILD)/final/$(TOP).odb
+	$(call four_state,$(abspath $(BUILD))/final/$(TOP).v,$(BUILD)/checks/four_state.log)
+
 scan-bad: $(BUILD)/place/scan_chains.txt
 	python3 tests/scan/bad_chains.py $(BUILD)/place/$(TOP).def
 	$(SCAN_SIM) bad
@@ -228,7 +236,13 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_COMMAND := signoff run
 SIGNOFF_SOURCES := Makefile tools rtl constraints flow scripts signoff tb tests model design.json
 BUILD_STAMPS := synth floorplan place cts route final gds
-OWN_CHECKS :=
+OWN_CHECKS := make build/final/scan_chains.txt; make scan-sim-final; make four-state; \
+  python3 scripts/check_stagger.py --def build/final/$(TOP).def --work build/checks/stagger; \
+  python3 scripts/check_clock_slew.py --def build/final/$(TOP).def --work build/checks/clock_slew; \
+  python3 scripts/check_topmetal2.py --def build/final/$(TOP).def --gds build/gds/$(TOP).gds; \
+  python3 scripts/check_utilization.py --def build/final/$(TOP).def; \
+  python3 scripts/check_ir_drop.py --def build/final/$(TOP).def --config signoff/$(TOP).toml --work build/checks/ir_drop; \
+  python3 scripts/check_report_latency.py --work build/checks/report_latency
 
 signoff: export OWN_CHECKS := $(OWN_CHECKS)
 signoff:

@@ -30,7 +30,10 @@ clock pin, early and late.
 * The mean late arrival of group ``g + 1`` must be at least 2 ns after that
   of group ``g``.
 * The earliest flop of group ``g + 1`` (early arrival) must be at least 2 ns
-  after the latest flop of group ``g`` (late arrival).
+  after the latest flop of group ``g`` (late arrival). Both groups share the
+  clock path up to the tap that feeds group ``g``'s root, so the difference
+  between the late and early arrival at that tap is given back, as the timer
+  does for the common path of a launch and capture clock.
 * At the fast corner, the late arrivals within a group must lie within
   0.15 ns.
 

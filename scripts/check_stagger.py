@@ -14,8 +14,14 @@ MAX_SPREAD_NS = 0.15       # within a group, fast corner
 
 def read_arrivals(path, corner):
     groups = {group: [] for group in range(GROUPS)}
+    taps = {}
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter='\t'):
+            if row['role'] == 'tap':
+                if row['early_ns'] == '-' or row['late_ns'] == '-':
+                    fail(NAME, '%s: no rising clk arrival at the tap %s at the %s corner' % (path, row['pin'], corner))
+                taps[int(row['group'])] = float(row['late_ns']) - float(row['early_ns'])
+                continue
             if row['role'] != 'flop':
                 continue
             if row['early_ns'] == '-' or row['late_ns'] == '-':
@@ -24,7 +30,10 @@ def read_arrivals(path, corner):
     for group, flops in groups.items():
         if not flops:
             fail(NAME, 'group %d has no flop at the %s corner' % (group, corner))
-    return groups
+    if sorted(taps) != list(range(GROUPS)):
+        fail(NAME, '%s: branch taps of groups %s missing at the %s corner'
+             % (path, sorted(set(range(GROUPS)) - set(taps)), corner))
+    return groups, taps
 
 
 def main():
@@ -54,7 +63,7 @@ def main():
     # GROUPS AND OFFSETS
     problems = []
     figures = []
-    for corner, groups in results.items():
+    for corner, (groups, taps) in results.items():
         means = {}
         for group, flops in groups.items():
             lates = [late for early, late, pin in flops]
@@ -70,9 +79,11 @@ def main():
             latest = max(groups[group], key=lambda flop: flop[1])
             earliest = min(groups[group + 1], key=lambda flop: flop[0])
             mean_offset = means[group + 1] - means[group]
-            worst_offset = earliest[0] - latest[1]
-            print('%s groups %d-%d: mean offset %.3f ns, worst pair %.3f ns (%s to %s)'
-                  % (corner, group, group + 1, mean_offset, worst_offset, latest[2], earliest[2]))
+            # The early and late derates of the path that both groups share
+            # describe one real delay, so their difference is given back.
+            worst_offset = earliest[0] - latest[1] + taps[group]
+            print('%s groups %d-%d: mean offset %.3f ns, worst pair %.3f ns with %.3f ns of common path (%s to %s)'
+                  % (corner, group, group + 1, mean_offset, worst_offset, taps[group], latest[2], earliest[2]))
             figures.append('%s %d-%d mean %.3f worst %.3f' % (corner, group, group + 1, mean_offset, worst_offset))
             if min(mean_offset, worst_offset) < MIN_OFFSET_NS:
                 problems.append('%s groups %d-%d offset %.3f ns' % (corner, group, group + 1, min(mean_offset, worst_offset)))

@@ -60,5 +60,18 @@ foreach {pin kind group} [trace_clock_network $roots] {
   if {$late eq ""} { set late - }
   puts $handle "$group\t[get_full_name $pin]\t$cell\t$role\t$early\t$late"
 }
+
+# BRANCH POINTS
+# Group g and group g + 1 share the clock path up to the tap that feeds the
+# delayed input of group g's root mux. Its early and late arrivals give the
+# reconvergence pessimism that comparing the two groups must not count.
+foreach group {0 1 2 3} {
+  set tap [get_pins "u_stagger.g_root\\\[$group\\\].u_mux.u_cell/A1"]
+  set early [rise_arrival $tap min]
+  set late [rise_arrival $tap max]
+  if {$early eq ""} { set early - }
+  if {$late eq ""} { set late - }
+  puts $handle "$group\t[get_full_name $tap]\t[get_property [get_cells -of_objects $tap] ref_name]\ttap\t$early\t$late"
+}
 close $handle
 puts "ARRIVALS $corner $output"
