@@ -55,6 +55,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are put in by the layout scripts after the floorplan"
 
+# SHIFT OFFSETS
+# Design-review finding BU-3. In shift the four stagger groups are clocked
+# 2 to 16.5 ns apart on purpose, so the registers on port paths cannot lie
+# near one mean arrival: each chain starts in group 0 at its scan input and
+# ends in group 3 at its scan output, and the registers on the host, BIST and
+# report pins lie in groups 2 and 3, after the mean arrival that the tester
+# strobes at. The chain ends follow the stitch of the placed design
+# (build/final/scan_chains.txt).
+[[timing.offset]]
+name = [
+  "u_capture.sample_side.fifo_word[145]$_DFFE_PP_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[9][25]$_DFF_P_",
+  "u_capture.sample_side.fifo_count[99]$_DFFE_PP_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[14][7]$_DFF_P_",
+  "u_ctrl.snapshot_exponent[3]$_DFFE_PP0P_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[17][3]$_DFF_P_",
+  "u_specmul.band_bin[3]$_DFF_PP0_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[13][19]$_DFF_P_",
+  "u_mbist.mbist[7]$_DFFE_PP0P_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[18][20]$_DFF_P_",
+  "u_regs.mbist_done_flag$_DFFE_PP0P_",
+  "u_ifft.g_stage[6].g_flops.u_delay.line[0][1]$_DFF_P_",
+  "u_regs.code_lo[25]$_DFFE_PP0P_",
+  "u_ifft.g_stage[7].g_twiddle.u_twiddle.out_im[4]$_DFF_P_",
+  "u_specmul.code_collar.read_a[34]$_DFF_P_",
+  "u_ifft.g_stage[7].g_twiddle.u_twiddle.u_cordic.y_pipe[0][0]$_DFF_P_",
+  "u_regs.reg_ack*",
+  "u_regs.reg_rdata*",
+  "mbist_done*",
+  "mbist_fail*",
+  "u_peak.rpt_*"
+]
+reason = "shift-group stagger: chain heads in group 0, chain tails and output-pin registers in groups 2 and 3, by design"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between shift groups, one where a chain passes from group g to g + 1"
+
 # POWER
 # Three TopMetal2 taps over each long edge feed each rail.
 [power]
