@@ -38,27 +38,35 @@ the old single gate.
      - flops
      - share
    * - 0
-     - capture with its sample domain (943), register file (784), control
-       (843), BIST controller (57), spectral multiply with code loading (427),
-       inverse input, frame tracking and stage 0 (379), ``mbist_en`` and reset
-       synchronizers (4)
-     - 3,437
-     - 24.2%
+     - capture with its sample domain (943), register file without its pin
+       registers (751), control (846), BIST controller (57), spectral
+       multiply with code loading (427), inverse input, frame tracking and
+       stage 0 (379), ``mbist_en`` and reset synchronizers (4)
+     - 3,407
+     - 24.0%
    * - 1
      - forward transform
      - 3,531
      - 24.9%
    * - 2
      - inverse stages 1 to 3, with the 256 and 128 delay memories and the
-       64-deep flop delay line
-     - 3,535
-     - 24.9%
+       64-deep flop delay line (3,535); the registers on the host and BIST
+       pins (35)
+     - 3,570
+     - 25.1%
    * - 3
      - inverse stages 4 to 9 and peak selection
      - 3,702
      - 26.1%
 
-The largest group is 7.7% above the smallest, within the 10% allowed.
+The largest group is 8.7% above the smallest, within the 10% allowed.
+
+The registers that drive output pins (``reg_ack``, ``reg_rdata``,
+``mbist_done``, ``mbist_fail``) hang on a gate of their own on group 2, and
+the report registers are in group 3. In shift the tester strobes every
+output at the mean clock arrival of all four groups, and a register of group
+0 changed its pin two stagger steps before that edge (an output hold miss of
+3.9 to 8.9 ns in the first sign-off timing).
 
 We chose the split from where the first placement put each unit's flops,
 because the units land where their macros and data flow pull them rather
@@ -123,25 +131,32 @@ the others.
      - group 2
      - group 3
      - lockup latches
-   * - 0 to 4
-     - 1,776
-     - 430
-     - 441
+   * - 0, 1
+     - 1,777
+     - 426
      - 442
+     - 446
      - 463
      - 3
-   * - 5, 6
-     - 1,775
-     - 429
-     - 442
-     - 442
+   * - 2, 3
+     - 1,776
+     - 426
+     - 441
+     - 447
      - 462
      - 3
-   * - 7
-     - 1,775
-     - 429
-     - 442
+   * - 4 to 6
+     - 1,776
+     - 426
      - 441
+     - 446
+     - 463
+     - 3
+   * - 7
+     - 1,776
+     - 425
+     - 442
+     - 446
      - 463
      - 3
 
@@ -279,7 +294,7 @@ counts any rising edge in shift.
      - result
    * - placed netlist, 8,962 cycles
      - every chain passes the pattern, the walking one and the walking zero
-       after exactly its length (1,775 or 1,776); no SRAM clock edge
+       after exactly its length (1,776 or 1,777); no SRAM clock edge
    * - one length in the expected file off by one
      - fails
    * - one chain cut in the netlist (an SCD pin tied low)

@@ -428,26 +428,26 @@ floorplan. The split follows where placement puts each unit's flops:
      - capture with its sample domain, registers, control, BIST controller,
        spectral multiply, inverse input and stage 0, synchronizers
      - north channel
-     - 3,437
+     - 3,407
    * - 1
      - forward transform
      - central channel, west and middle
      - 3,531
    * - 2
      - inverse stages 1 to 3 with the delay 256 and 128 macros and the
-       64-deep flop delay line
+       64-deep flop delay line; registers on the host and BIST pins
      - south-east, central channel east
-     - 3,535
+     - 3,570
    * - 3
      - inverse stages 4 to 9, peak selection
      - south middle, central channel east
      - 3,702
 
-The largest group is 7.7% above the smallest. The inverse pipeline holds
+The largest group is 8.7% above the smallest. Output-pin registers sit in groups 2 and 3, after the mean arrival at which the tester strobes in shift. The inverse pipeline holds
 half of all flops, so its stages hang on three unit gates with one enable
 (input and stage 0, stages 1 to 3, stages 4 to 9).
 
-Chains 0 to 4 hold 1,776 flops and chains 5 to 7 hold 1,775. Each chain
+Chains 0 and 1 hold 1,777 flops and chains 2 to 7 hold 1,776 (14,210 in all). Each chain
 takes an eighth of every group, starts in group 0 and ends in group 3. It
 passes from one group to the next through a lockup latch
 (``sg13g2_dllrq_1``) clocked by the launching group, which makes 24 latches
