@@ -55,6 +55,54 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are put in by the layout scripts after the floorplan"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_regs.u_req_sync.sync_stage1"]
+reason = "the host's request, four-phase on the host's own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_mbist_en_sync.sync_stage1"]
+reason = "the test controller's BIST enable, a level on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.sample_side.write_gray"]
+reason = "the sample FIFO's write pointer in Gray code, one bit a step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.sample_side.fifo_word", "u_capture.sample_side.fifo_count"]
+reason = "FIFO entries, written a sample period before the pointer step that shows them and read only after it has passed the pointer's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_wdata", "reg_wr"]
+reason = "address, data and direction are held while reg_req is high and are read only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset_sync.sync_stage1", "u_main_reset_sync.sync_stage2"]
+modes = ["func", "mbist"]
+reason = "main reset, asserted without a clock and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_smp_reset_sync.sync_stage1", "u_smp_reset_sync.sync_stage2"]
+modes = ["func", "mbist"]
+reason = "sample-domain reset, asserted without a clock and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_capture.main_reset_request", "u_capture.sample_side.reset_request"]
+modes = ["func", "mbist"]
+reason = "each domain's reset asks the other to clear its side of the sample FIFO through a synchronizer"
+
 # SHIFT OFFSETS
 # Design-review finding BU-3. In shift the four stagger groups are clocked
 # 2 to 16.5 ns apart on purpose, so the registers on port paths cannot lie
