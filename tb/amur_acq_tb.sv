@@ -1396,6 +1396,17 @@ module amur_acq_tb;
       report_error($sformatf("STATUS 0x%08h after rst_n in a search", status));
     foreach (search_registers[k]) expect_register(search_registers[k], 32'h0, '1, "after rst_n in a search");
     wait_cycles(3 * REPORT_SPACING);
+
+    // A reset early in a transform, before its first stage has read the
+    // capture buffers, must leave the engine free to capture again.
+    step = "rst_n early in a transform";
+    set_run(1'b1);
+    poll_snapshots(1, longint'(real'(SNAPSHOT_SAMPLES) * SAMPLE_PERIOD_NS / clk_period_ns) + 20000, status);
+    pulse_main_reset(RESET_MINIMUM_NS);
+    wait_cycles(LOST_CYCLES + RESET_SYNC_CYCLES + 2);
+    set_run(1'b1);
+    poll_status(STATUS_CAPTURING, 1'b1, 64, "capture after rst_n early in a transform", status);
+    set_run(1'b0);
   endtask
 
   // TEST: PEAKS AND MEMORY BIST
@@ -1494,7 +1505,7 @@ module amur_acq_tb;
       "workload":    watchdog_cycles = 1200000;
       "lists":       watchdog_cycles = 1250000;
       "peaks":       watchdog_cycles = 1200000;
-      "resets":      watchdog_cycles = 500000;
+      "resets":      watchdog_cycles = 900000;
       default:       watchdog_cycles = 200000;
     endcase
     fork
