@@ -227,9 +227,25 @@ latency, the placed design (slow corner cells, before the clock tree) gives:
 
 The functional D inputs are not captured while ``scan_en`` is high, but the
 scan flop's D checks carry no condition on SE, so the timer still checks
-them against the stagger. The shift constraints need a false path to the D
-pins of the scan flops, with that reason, or sign-off and hold repair will
-see these paths.
+them against the stagger. The shift constraints therefore carry a false path
+to the D pins of the scan flops.
+
+Exceptions inside one clock
+---------------------------
+
+Both shift exceptions cut paths within ``clk``, so each rests on the cell's
+function under the mode's case analysis and on the shift simulation:
+
+* Scan flop D pins. The kit's ``sg13g2_sdfrbpq`` takes ``SCD`` when ``SCE``
+  is high and ``D`` otherwise, and ``SCE`` is ``scan_en``, held at 1 in
+  shift. In the shift simulation the functional logic in front of every D
+  pin toggles with the random pattern in the flops, and every chain still
+  delivers that pattern, a walking one and a walking zero after exactly its
+  length, so no D value is taken in shift.
+* Coarse clock-gate enables. ``sg13g2_slgcp_1`` passes the clock when its
+  latched ``GATE`` or ``SCE`` is high, and ``SCE`` is ``scan_en``. In shift the
+  functional enable has no effect on the gated clock; the same simulation
+  checks that every flop behind every unit gate shifts in every cycle.
 
 Chain file
 ----------
