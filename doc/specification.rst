@@ -821,8 +821,8 @@ rail is held to 2% (24 mV) by the project's own check.
 RTL freeze
 ----------
 
-The RTL freeze is open.
-
-The outline, the macro placement and the budgets above are derived from the
-synthesized netlist in every build, so they follow the RTL until a freeze is
-declared here.
+The RTL is frozen at the commit that moved the pin registers to group 2
+(the last change to ``rtl/``). The outline that 52% utilization yields at
+freeze is a die of 3,689.28 by 1,844.64 um (6,805,393 um²) around a core of
+3,670.08 by 1,837.08 um (6,742,231 um²). A later RTL change needs a reason
+from a report, a review or a failing test, and is recorded in runs/.
