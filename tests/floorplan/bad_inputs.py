@@ -7,6 +7,9 @@ import sys
 import tempfile
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'scripts', 'check_floorplan.py')
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'flow', 'settings.tcl')
+sys.path.insert(0, os.path.dirname(CHECK))
+import check_floorplan as check  # noqa: E402
 
 
 def component(text, pattern):
@@ -84,15 +87,26 @@ def chain_cut(text):
 
 
 def chain_shortened(text):
-    """Passes the first flop of chain 0 by, so that chain 0 is two flops shorter than others."""
-    net, flop = chain_start(text, 0)
+    """Passes the first two flops of chain 0 by, so that chain 0 is two flops shorter than others."""
     for _ in range(2):
-        output = re.search(r'^    - \S+ [^;]*?\( %s Q \)[^;]*;' % re.escape(flop), text, re.M | re.S)
-        following = re.search(r'\( (\S+) SCD \)', output.group(0)).group(1)
-        text = text.replace(output.group(0), output.group(0).replace('( %s SCD )' % following, ''), 1)
-        net, _ = chain_start(text, 0)
-        text = text.replace(net.group(0), net.group(0).replace('( %s SCD )' % flop, '( %s SCD )' % following), 1)
-        flop = following
+        with tempfile.NamedTemporaryFile('w', suffix='.def') as handle:
+            handle.write(text)
+            handle.flush()
+            design = check.read_def(handle.name)
+        sinks = {}
+        drivers = {}
+        for net, pins in design['nets'].items():
+            for instance, pin in pins:
+                sinks.setdefault(net, []).append((check.unescape(instance), pin))
+                drivers[(check.unescape(instance), pin)] = net
+        family = re.sub(r'_\d+$', '_', check.read_settings(SETTINGS)['SCAN_FLOP_CELL'])
+        start, flop = chain_start(text, 0)
+        following = check.chain_targets(design, sinks, drivers, drivers[(check.unescape(flop), 'Q')], family)[0][0]
+        following = re.sub(r'([\[\]])', r'\\\1', following)
+        feed = re.search(r'^    - \S+ [^;]*?\( %s SCD \)[^;]*;' % re.escape(following), text, re.M | re.S)
+        text = text.replace(feed.group(0), feed.group(0).replace('( %s SCD )' % following, ''), 1)
+        start, _ = chain_start(text, 0)
+        text = text.replace(start.group(0), start.group(0).replace('( %s SCD )' % flop, '( %s SCD )' % following), 1)
     return text
 
 
