@@ -99,10 +99,18 @@ def read_def(path, map_path, lefs):
 
 
 def def_mentions(path):
-    """Lines of the DEF outside its track and grid statements that name a TopMetal2 layer or via."""
+    """Lines of the DEF that name a TopMetal2 layer or via, outside the track and
+    grid statements and the non-default rules, which describe no shape."""
     found = 0
+    in_rules = False
     with open(path) as handle:
         for line in handle:
+            if re.match(r'\s*NONDEFAULTRULES\b', line):
+                in_rules = True
+            elif re.match(r'\s*END NONDEFAULTRULES\b', line):
+                in_rules = False
+            elif in_rules:
+                continue
             if ('TopMetal2' in line or 'TopVia2' in line) and not re.match(r'\s*(TRACKS|GCELLGRID)\b', line):
                 found += 1
     return found
