@@ -31,6 +31,7 @@ def main():
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'checks', NAME))
     parser.add_argument('--simulator', default='verilator')
     args = parser.parse_args()
+    args.work = os.path.abspath(args.work)
 
     # BUILD
     os.makedirs(args.work, exist_ok=True)
