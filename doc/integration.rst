@@ -200,7 +200,7 @@ Test
      - 1
      - 8.138 ns
 
-``test_mode`` is static through a scan session. All 14,205 flops are scan
+``test_mode`` is static through a scan session. All 14,210 flops are scan
 flops on eight chains from ``scan_in[k]`` to ``scan_out[k]``, of 1,776 flops
 (chains 0 to 4) and 1,775 flops (chains 5 to 7). A chain's length in shift
 cycles is its number of flops.
