@@ -1,7 +1,7 @@
 Amur-ACQ scan
 =============
 
-Every one of the 14,205 flops of ``amur_acq`` is a scan flop
+Every one of the 14,210 flops of ``amur_acq`` is a scan flop
 (``sg13g2_sdfrbpq_1``) on one of eight chains, from ``scan_in[k]`` to
 ``scan_out[k]``. The chains shift at 40 ns with ``test_mode`` and ``scan_en``
 high. To spread the shift current, the flops are clocked in four groups whose
