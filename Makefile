@@ -109,7 +109,7 @@ $(BUILD)/sizes/b%/cells.txt: $(BUILD)/sizes/b%/$(TOP).v scripts/cell_count.py
 # the constraints and the flow scripts. The floorplan and placement read all
 # of flow/ but the scripts of the later stages, so an edit of those reruns
 # the stages from the clock tree on.
-FLOW_FILES := $(sort $(wildcard flow/*))
+FLOW_FILES := $(filter-out flow/handoff.tcl,$(sort $(wildcard flow/*)))
 LATE_FLOW_FILES := flow/cts.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/corners.tcl \
   flow/clock_groups.tcl flow/hold_margin.tcl
 LAYOUT_FLOW_floorplan := $(filter-out $(LATE_FLOW_FILES),$(FLOW_FILES))
@@ -257,6 +257,23 @@ signoff:
 	    [ -n "$${check// /}" ] || continue; echo "own check:$$check"; \
 	    bash -c "$$check" || { echo "own check failed:$$check"; status=1; }; \
 	  done; exit $$status
+
+# HAND-OFF
+# The views that chip integration takes: GDS, abstract LEF, Liberty for each
+# corner, the final netlist, its parasitics and the constraints.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+.PHONY: handoff
+handoff: $(BUILD)/final/$(TOP).odb $(GDS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	for corner in $(HANDOFF_CORNERS); do \
+	  STAGE=handoff STAGE_INPUT=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
+	  HANDOFF_SPEF=$(BUILD)/final/$(TOP).spef $(call layout_run,flow/handoff.tcl,$(HANDOFF)/$$corner.log) \
+	  || exit 1; done
+	cp $(GDS) $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(HANDOFF)/
+	cp $(SDC_FILES) $(HANDOFF)/constraints/
+	ls -l $(HANDOFF)
 
 # HOUSEKEEPING
 versions:
