@@ -275,10 +275,16 @@ Hand-off views
    * - LEF
      - outline, pins and blockages
    * - Liberty
-     - timing model of the block
+     - timing model of the block at slow, typical and fast, each written in
+       a session with that corner alone
    * - netlist
      - final Verilog netlist with scan and the clock tree
    * - SPEF
      - parasitics extracted from the final layout
    * - SDC
      - constraints for func, shift, capture and mbist
+
+The views land in ``build/handoff``. The constraints count the port budgets
+from the mean clock arrival of the registers through a helper of the sign-off
+command (``at_mean_arrival``); a chip flow without it takes the same budgets
+against ``clk`` with the block's mean insertion delay as source latency.
