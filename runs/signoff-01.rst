@@ -30,7 +30,7 @@ Diagnosis and fixes:
   transform starts and requires the next capture to start (commit 7cc3f8c);
   the mutant fails there, and a re-run of the check passed both items.
 * DRC: the main rules and four of six extra-rule parts found no marker; two
-  extra-rule parts were still running after 75 minutes when the run was
+  extra-rule parts were still running after about 115 minutes when the run was
   stopped, so the check has no verdict (listed as open).
 
 The project's own checks on the same layout: chain report, shift simulation,
