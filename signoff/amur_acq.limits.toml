@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 33,000 cells; this ceiling is twice that, since synthesis settings alone move the count by half
+# planned at about 33,000 cells; this ceiling is twice that, since synthesis settings alone move the count by half
+# (trial synthesis at B = 2 gave 61,663 logic cells, and the planned size was corrected to about 62,000)
 cells = 66000
 
 [limits]
@@ -86,3 +87,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_snapshot_cycles"
 max = 358810
+
+# OUTLINE
+
+# fixed at RTL freeze: a 2:1 rectangle of 3,689.28 um by 1,844.64 um, in which cells and macros fill 52% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 6805400
