@@ -1,10 +1,10 @@
-// One step of the shift-clock stagger, nine kit delay cells in series.
+// One step of the shift-clock stagger, twelve kit delay cells in series.
 module acq_delay_step (
   input  logic in,
   output logic out
 );
 
-  localparam int CELLS = 9;
+  localparam int CELLS = 12;
 
   logic [CELLS:0] tap;
 
