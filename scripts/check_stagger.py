@@ -14,9 +14,14 @@ MAX_SPREAD_NS = 0.15       # within a group, fast corner
 
 def read_arrivals(path, corner):
     groups = {group: [] for group in range(GROUPS)}
+    falls = {group: [] for group in range(GROUPS)}
     taps = {}
+    period = None
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter='\t'):
+            if row['role'] == 'period':
+                period = float(row['early_ns'])
+                continue
             if row['role'] == 'tap':
                 if row['early_ns'] == '-' or row['late_ns'] == '-':
                     fail(NAME, '%s: no rising clk arrival at the tap %s at the %s corner' % (path, row['pin'], corner))
@@ -27,13 +32,46 @@ def read_arrivals(path, corner):
             if row['early_ns'] == '-' or row['late_ns'] == '-':
                 fail(NAME, '%s: no rising clk arrival at %s at the %s corner' % (path, row['pin'], corner))
             groups[int(row['group'])].append((float(row['early_ns']), float(row['late_ns']), row['pin']))
+            if row['fall_early_ns'] == '-' or row['fall_late_ns'] == '-':
+                fail(NAME, '%s: no falling clk arrival at %s at the %s corner' % (path, row['pin'], corner))
+            falls[int(row['group'])].append((float(row['fall_early_ns']), float(row['fall_late_ns'])))
+    if period is None or period <= 0:
+        fail(NAME, '%s: no clk period at the %s corner' % (path, corner))
     for group, flops in groups.items():
         if not flops:
             fail(NAME, 'group %d has no flop at the %s corner' % (group, corner))
     if sorted(taps) != list(range(GROUPS)):
         fail(NAME, '%s: branch taps of groups %s missing at the %s corner'
              % (path, sorted(set(range(GROUPS)) - set(taps)), corner))
-    return groups, taps
+    return groups, taps, falls, period
+
+
+def closest_rise_to_fall(groups, falls, period):
+    # Distance, on the shift period's circle, between the rising-edge window
+    # of one group and the falling-edge window of another.
+    closest = None
+    for rising in range(GROUPS):
+        rise_low = min(early for early, late, pin in groups[rising])
+        rise_high = max(late for early, late, pin in groups[rising])
+        for falling in range(GROUPS):
+            if falling == rising:
+                continue
+            fall_low = min(early for early, late in falls[falling])
+            fall_high = max(late for early, late in falls[falling])
+            gap = None
+            for shift in (-period, 0.0, period):
+                low = fall_low + shift
+                high = fall_high + shift
+                if high < rise_low:
+                    distance = rise_low - high
+                elif low > rise_high:
+                    distance = low - rise_high
+                else:
+                    distance = 0.0
+                gap = distance if gap is None else min(gap, distance)
+            if closest is None or gap < closest[0]:
+                closest = (gap, rising, falling)
+    return closest
 
 
 def main():
@@ -63,7 +101,7 @@ def main():
     # GROUPS AND OFFSETS
     problems = []
     figures = []
-    for corner, (groups, taps) in results.items():
+    for corner, (groups, taps, falls, period) in results.items():
         means = {}
         for group, flops in groups.items():
             lates = [late for early, late, pin in flops]
@@ -87,6 +125,15 @@ def main():
             figures.append('%s %d-%d mean %.3f worst %.3f' % (corner, group, group + 1, mean_offset, worst_offset))
             if min(mean_offset, worst_offset) < MIN_OFFSET_NS:
                 problems.append('%s groups %d-%d offset %.3f ns' % (corner, group, group + 1, min(mean_offset, worst_offset)))
+
+    # RISE TO FALL
+    # A figure only: in shift the flops and the logic behind them switch on
+    # rising edges alone, so falling edges are held to no spacing.
+    for corner, (groups, taps, falls, period) in results.items():
+        gap, rising, falling = closest_rise_to_fall(groups, falls, period)
+        print('%s closest rise to fall: %.3f ns (group %d rising, group %d falling, %.1f ns period)'
+              % (corner, gap, rising, falling, period))
+        figures.append('%s rise-to-fall %.3f' % (corner, gap))
 
     summary = '; '.join(figures)
     basis = 'parasitics %s' % ', '.join(sorted(notes))

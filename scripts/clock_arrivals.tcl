@@ -22,13 +22,23 @@ foreach group {0 1 2 3} {
 report_checks -path_delay min_max -group_path_count 1 > /dev/null
 
 proc rise_arrival {pin min_max} {
+  return [edge_arrival $pin rise ^ $min_max]
+}
+
+# Falling edges follow the falling edge of clk, half a period after the
+# rising one, through the same non-inverting tree.
+proc fall_arrival {pin min_max} {
+  return [edge_arrival $pin fall v $min_max]
+}
+
+proc edge_arrival {pin transition source_edge min_max} {
   set vertex [lindex [$pin vertices] 0]
   set arrival ""
-  set iterator [$vertex path_iterator rise $min_max]
+  set iterator [$vertex path_iterator $transition $min_max]
   while {[$iterator has_next]} {
     set path [$iterator next]
     set tag [split [string trim [$path tag]]]
-    if {[lindex $tag 3] ne "clk" || [lindex $tag 4] ne "^"} {
+    if {[lindex $tag 3] ne "clk" || [lindex $tag 4] ne $source_edge} {
       continue
     }
     set value [expr {[$path arrival] * 1e9}]
@@ -41,7 +51,9 @@ proc rise_arrival {pin min_max} {
 }
 
 set handle [open $output w]
-puts $handle "group\tpin\tcell\trole\tearly_ns\tlate_ns"
+puts $handle "group\tpin\tcell\trole\tearly_ns\tlate_ns\tfall_early_ns\tfall_late_ns"
+set period [expr {[get_property [get_clocks clk] period]}]
+puts $handle "-\tclk\t-\tperiod\t$period\t$period\t-\t-"
 foreach {pin kind group} [trace_clock_network $roots] {
   set instance [get_cells -of_objects $pin]
   set cell [get_property $instance ref_name]
@@ -56,9 +68,16 @@ foreach {pin kind group} [trace_clock_network $roots] {
   }
   set early [rise_arrival $pin min]
   set late [rise_arrival $pin max]
-  if {$early eq ""} { set early - }
-  if {$late eq ""} { set late - }
-  puts $handle "$group\t[get_full_name $pin]\t$cell\t$role\t$early\t$late"
+  set fall_early -
+  set fall_late -
+  if {$role eq "flop"} {
+    set fall_early [fall_arrival $pin min]
+    set fall_late [fall_arrival $pin max]
+  }
+  foreach name {early late fall_early fall_late} {
+    if {[set $name] eq ""} { set $name - }
+  }
+  puts $handle "$group\t[get_full_name $pin]\t$cell\t$role\t$early\t$late\t$fall_early\t$fall_late"
 }
 
 # BRANCH POINTS
@@ -71,7 +90,7 @@ foreach group {0 1 2 3} {
   set late [rise_arrival $tap max]
   if {$early eq ""} { set early - }
   if {$late eq ""} { set late - }
-  puts $handle "$group\t[get_full_name $tap]\t[get_property [get_cells -of_objects $tap] ref_name]\ttap\t$early\t$late"
+  puts $handle "$group\t[get_full_name $tap]\t[get_property [get_cells -of_objects $tap] ref_name]\ttap\t$early\t$late\t-\t-"
 }
 close $handle
 puts "ARRIVALS $corner $output"

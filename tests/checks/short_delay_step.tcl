@@ -9,7 +9,7 @@ load_design short_step slow
 # The loads of the step's last cell move to the output of its third cell.
 set block [ord::get_db_block]
 set third [$block findInst {u_stagger.g_step\[2\].u_step.g_cell\[2\].u_cell}]
-set last [$block findInst {u_stagger.g_step\[2\].u_step.g_cell\[8\].u_cell}]
+set last [$block findInst {u_stagger.g_step\[2\].u_step.g_cell\[11\].u_cell}]
 if {$third eq "NULL" || $last eq "NULL"} {
   check_abort short_step "no delay cells of step 2"
 }
