@@ -24,8 +24,8 @@ proc layout_detailed_route {seconds args} {
 
 # Setup, hold and limits repaired on extracted wires, with rerouting of what
 # changed and rounds that lose undone.
-proc layout_repair_routed {rules hold_margin} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin
+proc layout_repair_routed {rules hold_margin setup_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin -setup_margin $setup_margin
 }
 
 # CHECKS
