@@ -1,37 +1,132 @@
 #!/usr/bin/env bash
-# Checks of every landing: model, bank mapping, bench with mutants, flow through placement, equivalence, early sign-off, floorplan and scan.
-set -euo pipefail
+set -uo pipefail
 cd "$(dirname "$0")/.."
-THREADS="${THREADS:-4}"
+
 OUT=build/ci
-mkdir -p "$OUT"
+LOGS=$OUT/logs
+RESULTS=$OUT/results.txt
+SIGNOFF_CONFIG=signoff/amur_acq.toml
+PLACED_DEF=build/place/amur_acq.def
+rm -rf "$LOGS" "$RESULTS"
+mkdir -p "$LOGS"
+: > "$RESULTS"
 
-step() { echo; echo "== $*"; }
+# THREADS
+# Nine at most: four for the sign-off command's function checks, four for the
+# flow and one for the model and unit benches. Every count is fixed here and
+# none follows the machine's core count, because other runs share the machine.
+FUNCTION_JOBS=4
+FLOW_THREADS=4
+BENCH_JOBS=1
 
-step "model tests"
-python3 -m pytest -q tests/model
+# STEPS
+record() {
+  printf '%s %s %d\n' "$1" "$2" "$3" >> "$RESULTS"
+  printf '%-4s  %-18s %5d s\n' "$2" "$1" "$3"
+}
 
-step "bank mapping"
-python3 scripts/bank_map_check.py
-if python3 scripts/bank_map_check.py --bad-mapping > "$OUT/bank_bad.log" 2>&1; then
-  echo "the bank check passed a conflicting mapping"
-  exit 1
-fi
-echo "the bank check fails on a conflicting mapping, as it must"
+run_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  local status=0
+  "$@" > "$LOGS/$name.log" 2>&1 < /dev/null || status=$?
+  if [ "$status" -eq 0 ]; then
+    record "$name" PASS $((SECONDS - start))
+  else
+    echo "exit status $status" >> "$LOGS/$name.log"
+    record "$name" FAIL $((SECONDS - start))
+  fi
+  return "$status"
+}
 
-step "unit benches"
-python3 tests/unit/run_units.py --build "$OUT/unit"
+skip_step() {
+  echo "not run, because step $2 failed" > "$LOGS/$1.log"
+  record "$1" FAIL 0
+}
 
-step "sign-off: lock, design, bench, coverage, mutants"
-signoff run signoff/amur_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$THREADS"
+bank_mapping() {
+  python3 scripts/bank_map_check.py || return 1
+  echo "with a conflicting mapping:"
+  local status=0
+  python3 scripts/bank_map_check.py --bad-mapping || status=$?
+  if [ "$status" -ne 1 ]; then
+    echo "the bank check did not fail on a conflicting mapping (exit $status)"
+    return 1
+  fi
+}
 
-step "flow through placement"
-make ci-place
+# LANES
+function_lane() {
+  run_step function-checks signoff run "$SIGNOFF_CONFIG" --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-function -j "$FUNCTION_JOBS"
+}
 
-step "sign-off: early, on the placed design"
-signoff run signoff/amur_acq.toml --early build/place/amur_acq.def --out build/signoff/ci-early -j "$THREADS"
+flow_lane() {
+  if ! run_step place make -j 1 THREADS="$FLOW_THREADS" synth place; then
+    for step in floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults; do
+      skip_step "$step" place
+    done
+    return
+  fi
+  run_step floorplan python3 scripts/check_floorplan.py "$PLACED_DEF" --scan
+  run_step equivalence make -j 1 THREADS="$FLOW_THREADS" equivalence-place
+  run_step early-signoff signoff run "$SIGNOFF_CONFIG" --early "$PLACED_DEF" --out build/signoff/ci-early \
+    -j "$FLOW_THREADS"
+  run_step floorplan-faults python3 tests/floorplan/bad_inputs.py "$PLACED_DEF"
+  if run_step scan-chains make -j 1 scan-chains; then
+    run_step scan-faults python3 tests/scan/bad_chains.py "$PLACED_DEF"
+  else
+    skip_step scan-faults scan-chains
+  fi
+}
 
-step "floorplan and scan of the placed design"
-python3 scripts/check_floorplan.py build/place/amur_acq.def --scan
-python3 tests/floorplan/bad_inputs.py build/place/amur_acq.def
-make scan-chains
+# The model and the vector generators use NumPy, whose math library would
+# otherwise start a thread on every core.
+bench_lane() {
+  export OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1
+  run_step model-tests python3 -m pytest -q -p no:cacheprovider tests/model
+  run_step bank-mapping bank_mapping
+  run_step unit-benches python3 tests/unit/run_units.py --build "$OUT/unit" --jobs "$BENCH_JOBS"
+}
+
+echo "function checks, flow and benches run side by side; each step logs to $LOGS/STEP.log"
+start=$SECONDS
+function_lane &
+flow_lane &
+bench_lane &
+wait
+
+# SUMMARY
+STEPS="function-checks place floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults
+  model-tests bank-mapping unit-benches"
+echo
+echo "step                seconds  result"
+passed=0
+failed=()
+for name in $STEPS; do
+  read -r verdict seconds < <(awk -v name="$name" '$1 == name { print $2, $3 }' "$RESULTS")
+  if [ -z "${verdict:-}" ]; then
+    echo "step $name ended without a result" >> "$LOGS/$name.log"
+    verdict=FAIL
+    seconds=0
+  fi
+  printf '%-18s %8d  %s\n' "$name" "$seconds" "$verdict"
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed+=("$name")
+  fi
+  unset verdict seconds
+done
+echo "wall time $((SECONDS - start)) s"
+
+for name in "${failed[@]}"; do
+  echo
+  echo "CI step $name failed. The end of $LOGS/$name.log:"
+  tail -n 40 "$LOGS/$name.log"
+done
+
+echo
+echo "$passed passed, ${#failed[@]} failed"
+[ "${#failed[@]}" -eq 0 ]
