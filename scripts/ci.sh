@@ -54,6 +54,7 @@ bank_mapping() {
     echo "the bank check did not fail on a conflicting mapping (exit $status)"
     return 1
   fi
+  echo "the bank check fails on a conflicting mapping, as it must"
 }
 
 # LANES
