@@ -83,7 +83,8 @@
       "+test=registers +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=registers +seed=7",
       "+test=mbist_fault +seed=8 +sram_stuck=1P_256x64,2P_256x32",
-      "+test=mbist_fault +seed=9 +sram_stuck=1P_512x64,1P_64x64,2P_512x32"
+      "+test=mbist_fault +seed=9 +sram_stuck=1P_512x64,1P_64x64,2P_512x32",
+      "+test=scan +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -324,3 +324,13 @@ counts any rising edge in shift.
 copies of the placed DEF: a unit gate moved to another group, a flop moved
 from one chain to another, a chain that starts in group 1, one that ends in
 group 2, a bypassed lockup latch and a chain that ends on a synchronizer.
+
+The top-level testbench also runs a scan session at its ports (run
+``test=scan``): shift for 2,000 cycles, one capture cycle and shift again at
+40 ns, with ``clk`` stopped low around every change of ``scan_en``, then both
+resets and the register defaults. Since every output is launched by a rising
+edge through a group root at most 16.5 ns late, no output may change while
+``clk`` is low. In RTL the chains do not exist yet and the registers go on
+working, so the host reads registers throughout to make the pin registers of
+group 2 toggle. The run fails when the root of group 2 takes an inverted
+clock, or when the first delay step inverts its output.

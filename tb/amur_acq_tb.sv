@@ -127,6 +127,16 @@ module amur_acq_tb;
   end
 
   // CLOCKS
+  // clk can be parked low and restarted at the shift period for the test
+  // modes. smp_clk runs on.
+  bit clk_hold = 1'b0;
+  bit clk_parked = 1'b0;
+  bit clk_slow = 1'b0;
+
+  function automatic real clk_half_ns();
+    return (clk_slow ? SHIFT_PERIOD_NS : clk_period_ns) / 2.0;
+  endfunction
+
   task automatic start_clocks();
     real clk_start_ns;
     real sample_start_ns;
@@ -136,10 +146,15 @@ module amur_acq_tb;
       begin
         #(clk_start_ns);
         forever begin
+          if (clk_hold) begin
+            clk_parked = 1'b1;
+            wait (!clk_hold);
+            clk_parked = 1'b0;
+          end
           clk = 1'b1;
-          #(clk_period_ns / 2.0);
+          #(clk_half_ns());
           clk = 1'b0;
-          #(clk_period_ns / 2.0);
+          #(clk_half_ns());
         end
       end
       begin
@@ -155,6 +170,19 @@ module amur_acq_tb;
   endtask
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // The tester changes test_mode and scan_en only with clk low for a whole
+  // shift period.
+  task automatic park_clock();
+    clk_hold = 1'b1;
+    wait (clk_parked);
+    #(SHIFT_PERIOD_NS);
+  endtask
+
+  task automatic restart_clock(bit slow);
+    clk_slow = slow;
+    clk_hold = 1'b0;
+  endtask
 
   // PORT DRIVERS
   // Every edge that a monitor times is stamped by the process that makes it,
@@ -1488,6 +1516,122 @@ module amur_acq_tb;
     expect_status_bit(STATUS_MBIST_FAIL, 1'b0, "MBIST_FAIL after rst_n");
   endtask
 
+  // TEST: SCAN SESSION
+  // Shift, one capture cycle and shift again at 40 ns, then both resets. The
+  // chains are put in at layout, so in RTL the registers go on working in
+  // shift. The host keeps reading registers to make the pin registers of
+  // group 2 toggle, and never waits for reg_ack, which in a netlist carries
+  // scan data.
+  localparam int SHIFT_CYCLES = 2000;   // longer than a chain (1,777 flops)
+  localparam int TRANSFER_CYCLES = 20;
+
+  localparam logic [7:0] session_reads [0:11] = '{ADDR_ID, ADDR_STATUS, ADDR_HYP_SHADOW, ADDR_HYP_SHADOW + 8'd1,
+    ADDR_HYP_SHADOW + 8'd2, ADDR_HYP_SHADOW + 8'd3, ADDR_HYP_SHADOW + 8'd4, ADDR_HYP_SHADOW + 8'd5,
+    ADDR_HYP_SHADOW + 8'd6, ADDR_HYP_SHADOW + 8'd7, ADDR_HYP_SHADOW + 8'd8, ADDR_HYP_SHADOW + 8'd9};
+
+  int session_cycle = 0;
+
+  task automatic run_session(int cycles);
+    logic [31:0] draw;
+    repeat (cycles) begin
+      @(posedge clk);
+      #(5.0);
+      draw = random_word();
+      scan_in = draw[7:0];
+      case (session_cycle % TRANSFER_CYCLES)
+        0: set_request(1'b1);
+        TRANSFER_CYCLES / 2: set_request(1'b0);
+        TRANSFER_CYCLES - 2: begin
+          reg_wr = 1'b0;
+          reg_addr = session_reads[(session_cycle / TRANSFER_CYCLES) % 12];
+          reg_wdata = random_word();
+        end
+        default: ;
+      endcase
+      session_cycle = session_cycle + 1;
+    end
+  endtask
+
+  // In shift every output is launched by a rising clk edge through its group
+  // root, at most 16.5 ns late, so in RTL and netlists alike no output may
+  // change while clk is low.
+  bit          output_watch = 1'b0;
+  longint      output_changes = 0;
+  logic [32:0] host_pins = '0;
+  logic [66:0] report_pins = '0;
+  logic [9:0]  test_pins = '0;
+
+  always @(reg_ack, reg_rdata, rpt_valid, rpt_hyp, rpt_best_mag, rpt_best_phase, rpt_second_mag, rpt_second_phase,
+           rpt_exp, scan_out, mbist_done, mbist_fail) begin
+    string pins;
+    if (output_watch) begin
+      output_changes = output_changes + 1;
+      if (clk !== 1'b1) begin
+        pins = "";
+        if (host_pins !== {reg_ack, reg_rdata}) pins = {pins, " reg_ack/reg_rdata"};
+        if (report_pins !== {rpt_valid, rpt_hyp, rpt_best_mag, rpt_best_phase, rpt_second_mag, rpt_second_phase,
+                             rpt_exp})
+          pins = {pins, " rpt_*"};
+        if (test_pins !== {scan_out, mbist_done, mbist_fail}) pins = {pins, " scan_out/mbist_*"};
+        report_error($sformatf("output changed while clk was low:%s", pins));
+      end
+    end
+    host_pins = {reg_ack, reg_rdata};
+    report_pins = {rpt_valid, rpt_hyp, rpt_best_mag, rpt_best_phase, rpt_second_mag, rpt_second_phase, rpt_exp};
+    test_pins = {scan_out, mbist_done, mbist_fail};
+  end
+
+  task automatic test_scan();
+    power_up(1'b1);
+    step = "set-up";
+    for (int r = 0; r < 10; r++) reg_write(ADDR_HYP_SHADOW + 8'(r), random_word());
+    acquire_port();
+
+    step = "shift";
+    park_clock();
+    checks_on = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SHIFT_PERIOD_NS);
+    output_watch = 1'b1;
+    restart_clock(1'b1);
+    run_session(SHIFT_CYCLES);
+
+    step = "capture";
+    park_clock();
+    scan_en = 1'b0;
+    restart_clock(1'b1);
+    run_session(1);
+
+    step = "second shift";
+    park_clock();
+    scan_en = 1'b1;
+    restart_clock(1'b1);
+    run_session(SHIFT_CYCLES);
+
+    step = "func after the session";
+    park_clock();
+    output_watch = 1'b0;
+    $display("scan session: %0d output changes", output_changes);
+    if (output_changes == 0) report_error("no output changed in the scan session");
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    set_request(1'b0);
+    #(SHIFT_PERIOD_NS);
+    restart_clock(1'b0);
+    set_main_reset(1'b0);
+    set_sample_reset(1'b0);
+    #(2.0 * clk_period_ns);
+    checks_on = 1'b1;
+    #(RESET_MINIMUM_NS - 2.0 * clk_period_ns);
+    set_main_reset(1'b1);
+    release_port();
+    release_sample_reset();
+    wait_cycles(LOST_CYCLES + RESET_SYNC_CYCLES + 2);
+    check_defaults("after the scan session");
+  endtask
+
   // MAIN
   longint watchdog_cycles = 0;
 
@@ -1522,6 +1666,7 @@ module amur_acq_tb;
       "resets":      test_resets();
       "peaks":       test_peaks();
       "mbist_fault": test_mbist_fault();
+      "scan":        test_scan();
       default:       report_error($sformatf("unknown test %s", test_name));
     endcase
     step = "end";

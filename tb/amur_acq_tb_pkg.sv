@@ -38,6 +38,7 @@ package amur_acq_tb_pkg;
 
   // TIMING OF THE PORTS
   localparam real SAMPLE_PERIOD_NS  = 122.07;
+  localparam real SHIFT_PERIOD_NS   = 40.0;   // clk in shift and capture
   localparam real RESET_MINIMUM_NS  = 500.0;
   localparam int  ACK_CYCLES        = 6;
   localparam int  LOST_CYCLES       = 4;
