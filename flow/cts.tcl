@@ -68,7 +68,7 @@ estimate_parasitics -placement
 # inputs ask for 0.1 ns, so their clock pins carry another 0.05 ns of hold
 # uncertainty in the layout alone.
 source $flow/hold_margin.tcl
-repair_timing -setup
+repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose

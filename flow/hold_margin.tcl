@@ -1,5 +1,10 @@
 # HOLD MARGIN
 set HOLD_MARGIN 0.05
+
+# SETUP MARGIN
+# The extracted wires of the long reset nets read up to 0.3 ns worse than
+# their estimates, so setup is repaired with 0.8 ns in hand at every stage.
+set SETUP_MARGIN 0.8
 set SRAM_HOLD_EXTRA 0.05
 set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -25,9 +25,9 @@ report_worst_slack -min >> $stage_dir/global_route_timing.rpt
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "global route: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < $SETUP_MARGIN || $hold_slack < 0} {
   global_route -start_incremental
-  if {$setup_slack < 0} { repair_timing -setup }
+  if {$setup_slack < $SETUP_MARGIN} { repair_timing -setup -setup_margin $SETUP_MARGIN }
   repair_timing -hold -hold_margin $HOLD_MARGIN
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
@@ -71,7 +71,7 @@ read_extraction $stage_dir/routed.spef
 puts "shift groups after routing: [lmap group {0 1 2 3} { format %.3f [group_depth $group fast] }] ns deep at fast"
 
 # REPAIR ON EXTRACTED WIRES
-layout_repair_routed $EXTRACTION_RULES $HOLD_MARGIN
+layout_repair_routed $EXTRACTION_RULES $HOLD_MARGIN $SETUP_MARGIN
 layout_detailed_route 1800 -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # FILL
