@@ -27,9 +27,9 @@ proc clock_group_sinks {group} {
 }
 
 # Clock arrival at a pin, midway between early and late, as sign-off takes it.
-proc clock_arrival {pin scene} {
+proc clock_arrival {pin scene {clock clk}} {
   with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $pin]}
-  if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+  if {[regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }
   return ""
@@ -260,5 +260,110 @@ proc deepen_group_roots {cell prefix estimate} {
       incr added
     }
     puts [format "root balance: group %d tree %.3f ns deep at fast, %d buffers added" $group [group_depth $group fast] $added]
+  }
+}
+
+# BRANCH BALANCE
+# The tree builder balances the inputs of the clock gates below a stagger
+# root, but not the trees under them, so that whole units of one group came
+# out up to 0.23 ns apart at fast. A branch is the registers under one clock
+# gate, under the sample clock mux, or on one net of the root's own tree. The
+# early branches get buffers ahead of their head pin until their mean
+# arrival is within the tolerance of the latest branch of their group. On a
+# routed design the timer keeps the parasitics that were read.
+proc group_branches {group} {
+  set block [ord::get_db_block]
+  set root [$block findInst "u_stagger.g_root\\\[$group\\\].u_mux.u_cell"]
+  set pending [list [list [[$root findITerm X] getNet] ""]]
+  set branches [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net head
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set next ""
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        set next $head
+      } elseif {[string match sg13g2_slgcp_* $master] && $pin eq "CLK"} {
+        set next "[$inst getName]/CLK"
+      } elseif {[string match sg13g2_mux2_* $master] && $pin eq "A1"} {
+        set next "[$inst getName]/A1"
+      } elseif {[string match sg13g2_mux2_* $master] || [[$inst getMaster] isBlock]} {
+        continue
+      } else {
+        set key $head
+        if {$key eq ""} { set key "net:[$net getName]" }
+        dict lappend branches $key "[$inst getName]/$pin"
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [list [$out getNet] $next] }
+      }
+    }
+  }
+  return $branches
+}
+
+# Mean arrival of a branch at fast, from a sample of its registers. The
+# sample clock mux passes clk in test modes only, so its branch is its clk
+# input's arrival plus the mux and the tree below it, as timed from smp_clk.
+proc branch_arrival {head registers} {
+  set step [expr {max(1, [llength $registers] / 40)}]
+  set sample {}
+  for {set index 0} {$index < [llength $registers]} {incr index $step} {
+    lappend sample [lindex $registers $index]
+  }
+  if {[string match */A1 $head]} {
+    set mux [string range $head 0 end-3]
+    set below {}
+    set start [clock_arrival "$mux/A0" fast smp_clk]
+    foreach pin $sample {
+      set time [clock_arrival $pin fast smp_clk_mux]
+      if {$time ne "" && $start ne ""} { lappend below [expr {$time - $start}] }
+    }
+    if {![llength $below]} { return "" }
+    return [expr {[clock_arrival $head fast] + [tcl::mathop::+ {*}$below] / [llength $below]}]
+  }
+  lassign [arrival_spread $sample fast] count low mean high
+  if {$count == 0} { return "" }
+  return $mean
+}
+
+proc balance_group_branches {cell prefix tolerance estimate} {
+  foreach group {0 1 2 3} {
+    set branches [group_branches $group]
+    set means [dict create]
+    dict for {head registers} $branches {
+      set time [branch_arrival $head $registers]
+      if {$time eq ""} { error "branch balance: no clock arrival for the branch $head of group $group" }
+      dict set means $head $time
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set count 0
+    dict for {head before} $means {
+      set registers [dict get $branches $head]
+      set time $before
+      set added 0
+      while {$time < $latest - $tolerance && $added < 8} {
+        set name "${prefix}_${group}_[incr count]"
+        if {[string match net:* $head]} {
+          set loads [get_pins $registers]
+        } else {
+          set loads [get_pins $head]
+          set gate [sta::sta_to_db_inst [get_cells -of_objects $loads]]
+          $gate setDoNotTouch 0
+        }
+        insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name $name
+        if {![string match net:* $head]} { $gate setDoNotTouch 1 }
+        if {$estimate} { estimate_parasitics -placement }
+        set time [branch_arrival $head $registers]
+        incr added
+      }
+      puts [format "branch balance: group %d %-50s %5d registers %.3f -> %.3f ns at fast, %d buffers, latest %.3f" \
+        $group $head [llength $registers] $before $time $added $latest]
+    }
   }
 }

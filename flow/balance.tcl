@@ -1,0 +1,46 @@
+set flow [file dirname [file normalize [info script]]]
+set ::clock_tree_built 1
+
+# FAST CORNER ALONE
+# The branches are timed on the session's own model of the routed wires, as
+# the stagger check's session has it. Parasitics that this extraction writes
+# and the timer reads back gave the units of group 0 equal arrivals at fast,
+# where the check found them 0.17 ns apart.
+set CORNERS {fast}
+source $flow/corners.tcl
+source $flow/hold_margin.tcl
+source $flow/clock_groups.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# SHIFT GROUP BRANCHES AND ROOTS
+remove_fillers
+balance_group_branches sg13g2_buf_2 clkbalance 0.04 0
+deepen_group_roots sg13g2_buf_2 clkbalanceroot 0
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $stage_dir/congestion.rpt
+layout_detailed_route 1800 -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "shift groups after balance: [lmap group {0 1 2 3} { format %.3f [group_depth $group fast] }] ns deep at fast"
+
+# HOLD
+# Later clocks on some branches take hold slack from the paths into them.
+layout_repair_routed $EXTRACTION_RULES $HOLD_MARGIN 0.0
+layout_detailed_route 1800 -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ROUTE CHECK
+set handle [open $stage_dir/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "balance route: $violations violations, $antennas antenna violations"
+
+# DATABASE
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def
+if {$violations > 0} { error "detailed route left $violations violations, see $stage_dir/route_drc.rpt" }
