@@ -19,7 +19,7 @@ set_false_path -to $coarse_enables
 # While scan_en is high every scan flop takes its scan input, so no flop
 # captures its functional D pin in shift. The kit's scan flop times D against
 # the clock whatever its scan enable, and between shift groups these
-# functional paths cross deliberate clock offsets of up to 16.5 ns. Scan data
+# functional paths cross deliberate clock offsets of up to 21.5 ns. Scan data
 # (SCD) keeps its setup and hold checks.
 set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*" *]
 set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]

@@ -105,7 +105,7 @@ reason = "each domain's reset asks the other to clear its side of the sample FIF
 
 # SHIFT OFFSETS
 # Design-review finding BU-3. In shift the four stagger groups are clocked
-# 2 to 16.5 ns apart on purpose, so the registers on port paths cannot lie
+# 3 to 21.5 ns apart on purpose, so the registers on port paths cannot lie
 # near one mean arrival: each chain starts in group 0 at its scan input and
 # ends in group 3 at its scan output, and the registers on the host, BIST and
 # report pins lie in groups 2 and 3, after the mean arrival that the tester
@@ -113,22 +113,22 @@ reason = "each domain's reset asks the other to clear its side of the sample FIF
 # (build/final/scan_chains.txt).
 [[timing.offset]]
 name = [
-  "u_capture.sample_side.fifo_word[145]$_DFFE_PP_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[9][25]$_DFF_P_",
-  "u_capture.sample_side.fifo_count[99]$_DFFE_PP_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[14][7]$_DFF_P_",
-  "u_ctrl.snapshot_exponent[3]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[17][3]$_DFF_P_",
-  "u_specmul.band_bin[3]$_DFF_PP0_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[13][19]$_DFF_P_",
-  "u_mbist.mbist[7]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[18][20]$_DFF_P_",
-  "u_regs.mbist_done_flag$_DFFE_PP0P_",
-  "u_ifft.g_stage[6].g_flops.u_delay.line[0][1]$_DFF_P_",
-  "u_regs.code_lo[25]$_DFFE_PP0P_",
+  "u_capture.sample_side.write_pointer[2]$_DFFE_PP0P_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[11][23]$_DFF_P_",
+  "u_capture.sample_side.fifo_count[0]$_DFFE_PP_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[16][24]$_DFF_P_",
+  "u_ctrl.abort_hold_count[2]$_DFFE_PP0P_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[10][12]$_DFF_P_",
+  "u_specmul.wait_zero[2]$_DFF_PP0_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[15][9]$_DFF_P_",
+  "u_specmul.band_bin[5]$_DFF_PP0_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[15][14]$_DFF_P_",
+  "u_specmul.wait_valid[2]$_DFF_PP0_",
+  "u_peak.rpt_sample0[25]$_DFFE_PP0P_",
+  "u_regs.hyp_shadow[43]$_DFFE_PP0P_",
   "u_ifft.g_stage[7].g_twiddle.u_twiddle.out_im[4]$_DFF_P_",
-  "u_specmul.code_collar.read_a[34]$_DFF_P_",
-  "u_ifft.g_stage[7].g_twiddle.u_twiddle.u_cordic.y_pipe[0][0]$_DFF_P_",
+  "u_specmul.code_collar.expected$_DFF_PP0_",
+  "u_ifft.g_stage[7].g_twiddle.u_twiddle.u_cordic.z_pipe[1][1]$_DFF_P_",
   "u_regs.reg_ack*",
   "u_regs.reg_rdata*",
   "mbist_done*",
