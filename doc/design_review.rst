@@ -2,7 +2,8 @@ Amur-ACQ design review
 ======================
 
 The plan was reviewed twice before design work, by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and reported
+requirements and the plan, and the change of the shift stagger after the
+first sign-off was reviewed again. They worked concrete cases through it and reported
 the faults they could show. Each finding below is entered with the fix that
 the plan took and the test or run that covers it. A run row names the make
 target or bench run, and the run record in runs/ gives its figures.
@@ -54,8 +55,8 @@ First review
      - Seven delay cells give 1.75 ns a step at the fast corner (1.66 ns with
        the early derate), under the required 2 ns; ten leave no setup margin
        for a chain crossing from group 3 back to group 0.
-     - Nine ``sg13g2_dlygate4sd3_1`` a step; every chain starts in group 0
-       and ends in group 3.
+     - Nine ``sg13g2_dlygate4sd3_1`` a step at first, twelve after finding
+       S-1; every chain starts in group 0 and ends in group 3.
      - The stagger check on the routed design at both corners; shift timing
        at sign-off.
    * - LM-2
@@ -173,3 +174,55 @@ Second review
      - Unit bench of ``acq_capture`` with random synchronizer delays (the
        case set up exactly: 1,023 words, both pointers at 5); bench run
        ``test=resets``.
+
+Stagger change review
+---------------------
+
+The first sign-off found the worst pair of flops in neighbouring shift
+groups 1.77 to 1.88 ns apart at the fast corner. The longer step was
+reviewed from the plan, the scan note, the stagger RTL, the shift
+constraints and the stagger check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S-1
+     - high
+     - Eleven cells a step give a worst pair of about 2.24 to 2.35 ns at
+       fast, which a rebuilt tree within the flow's 0.15 ns tolerances can
+       bring back to 2.0 ns.
+     - Twelve cells a step, derived in the plan from the measured cell
+       delays and the loss to the derates (2.47 to 2.59 ns at fast, 5.6 to
+       5.9 ns at slow).
+     - Stagger check on the routed design at both corners; shift timing at
+       sign-off; run record stagger-01.
+   * - S-2
+     - high
+     - With twelve cells the last pulse leaves the delay line into group 3's
+       root up to about 3 ns into a stopped low period of ``clk`` (slow, late
+       derate). A tester that moves ``scan_en`` at the start of that period
+       gives group 3 one edge more than the other groups.
+     - A ``scan_en`` window in the plan, the scan note and the integration
+       notes: only while ``clk`` is stopped low, at least 5 ns after the
+       stopped period begins and at least 10 ns before the next rising edge.
+     - Shift testbench run from capture to shift and back with the delay
+       cell at its slow value, counting rising edges at every group root;
+       it fails with ``scan_en`` moved at the start of the stopped period
+       (``make scan-sim-final``, ``make scan-bad``).
+   * - S-3
+     - medium
+     - At slow, group 3 rises close to group 0's falling edge and falls close
+       to group 0's next rise, and the stagger check compares rising edges
+       only.
+     - Falling edges are held to no spacing, since in shift the flops and
+       their logic switch on rising edges only; no step meets both the fast
+       rising spacing and a 2 ns spacing of all edges at slow. Stated in the
+       plan and the scan note.
+     - Stagger check prints the closest rise-to-fall spacing at each corner
+       as a figure.

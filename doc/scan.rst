@@ -23,7 +23,7 @@ Shift groups
 ------------
 
 Group ``g`` is clocked from ``u_stagger.g_root[g]``, which gives ``clk``
-delayed by ``g`` steps of nine ``sg13g2_dlygate4sd3_1`` while ``scan_en`` is
+delayed by ``g`` steps of twelve ``sg13g2_dlygate4sd3_1`` while ``scan_en`` is
 high. A unit joins a group through the root that its clock gate hangs on, set
 by the group parameters in ``amur_acq``. The inverse pipeline has half of all
 flops, so its stages are split over three gates (``u_ifft_gate``,
@@ -178,9 +178,10 @@ so a chain's length in cycles is its number of flops.
 Shift timing
 ------------
 
-A step of the stagger is about 2.25 ns at the fast corner (2.14 ns with the
-early derate) and 5.2 ns at the slow corner, so group 3 is 6.4 to 15.6 ns
-behind group 0 in a 40 ns cycle that is high for the first 20 ns.
+A step of the stagger is twelve delay cells, about 3.1 ns at the fast corner
+and 7.1 ns at the slow corner, so group 3 is 9.3 to 21.3 ns behind group 0 in
+a 40 ns cycle that is high for the first 20 ns. The plan derives the step
+(Amur-ACQ specification, Staggered shift).
 
 * Inside a group, launch and capture share a root, and hold rests on the
   flop's clock-to-output against the group's own tree skew, as in the
@@ -190,40 +191,82 @@ behind group 0 in a 40 ns cycle that is high for the first 20 ns.
   latch still holds the bit of the cycle before, so the hold margin is the
   20 ns high phase less one step and the skew between the trees. The latch
   opens at ``t + 20`` ns and the next capture is at ``t + 40`` ns plus one
-  step, which leaves about 18 ns of setup.
+  step.
 * No chain returns from group 3 to group 0, where the capture would come
   three steps early.
-* ``scan_in`` enters group 0, which is the undelayed clock. ``scan_out``
-  leaves group 3 up to about 16.5 ns late at the slow corner, against the
-  tester's 16 ns output budget in a 40 ns cycle.
+* ``scan_in`` enters group 0 and ``scan_out`` leaves group 3.
 
-With the clocks ideal and each group's flops given their stagger as clock
-latency, the placed design (slow corner cells, before the clock tree) gives:
+The clock arrivals at the flops of the final layout (stagger check, extracted
+wires, rising edge of ``clk`` at 0) are:
 
 .. list-table::
    :header-rows: 1
 
-   * - check in shift
-     - step 2.14 ns
-     - step 5.2 ns
-   * - hold, scan input inside a group
-     - +0.48 ns
-     - +0.48 ns
-   * - hold, flop into its lockup latch
-     - +0.37 ns
-     - +0.37 ns
-   * - hold, lockup latch into the next group
-     - +18.3 ns
-     - +15.2 ns
-   * - setup, lockup latch into the next group
-     - +20.1 ns
-     - +23.2 ns
-   * - setup, worst path
-     - +14.3 ns (``scan_out``)
-     - +5.1 ns (``scan_out``)
-   * - hold, functional D inputs between groups
-     - 671 endpoints, worst -5.9 ns
-     - 797 endpoints, worst -15.1 ns
+   * - group
+     - slow, earliest to latest
+     - slow, mean
+     - fast, earliest to latest
+     - fast, mean
+   * - 0
+     - 2.49 to 3.03 ns
+     - 2.96 ns
+     - 1.07 to 1.31 ns
+     - 1.28 ns
+   * - 1
+     - 9.03 to 10.28 ns
+     - 10.16 ns
+     - 3.91 to 4.46 ns
+     - 4.41 ns
+   * - 2
+     - 15.32 to 17.20 ns
+     - 17.15 ns
+     - 6.64 to 7.47 ns
+     - 7.45 ns
+   * - 3
+     - 21.74 to 24.41 ns
+     - 24.27 ns
+     - 9.42 to 10.60 ns
+     - 10.54 ns
+
+The worst pair of flops in neighbouring groups is 2.51 to 2.61 ns apart at
+fast and 5.78 to 6.04 ns at slow, against 2 ns. Within a group the late
+arrivals lie within 0.11 ns at fast. The closest rising edge of one group to
+a falling edge of another is 10.3 ns at fast and 0 ns at slow, where group 3
+rises while group 0 falls. Falling edges are held to no spacing, for the
+reason that the plan gives.
+
+Tester timing
+~~~~~~~~~~~~~
+
+The port budgets of shift and capture count from the mean clock arrival of
+all flops, 13.9 ns after the ``clk`` edge at slow and 6.0 ns at fast. Inputs
+may change from that arrival to 16 ns after it, that is from 13.9 to 29.9 ns
+at slow and from 6.0 to 22.0 ns at fast. Outputs are valid from 16 ns before
+the next mean arrival to that arrival, that is from 37.9 to 53.9 ns at slow
+and from 30.0 to 46.0 ns at fast. A tester that drives every input 20 ns
+after the rising edge of ``clk`` and strobes every output 38 ns after it
+meets both corners. The chain heads see the input in group 0, 2.5 to 3.0 ns
+after the edge at slow, and the chain tails launch ``scan_out`` from group 3,
+21.7 to 24.4 ns after the edge at slow.
+
+Scan enable protocol
+~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` switches every group root between ``clk`` and its delayed
+clock, so it may change only while ``clk`` is stopped low. A stopped low
+period begins where the rising edge that would follow the last pulse is left
+out, 40 ns after that pulse's rising edge. At slow with the late derate the
+delayed clock of group 3 falls 2.8 ns into that period, and ``scan_en``
+reaches the earliest root mux 1.3 ns after its pin, so it may move no
+earlier than 1.6 ns into the period. It reaches the last scan flop and
+clock gate enable 4.6 ns after its pin.
+
+The tester changes ``scan_en`` at least 5 ns after the stopped period begins
+and at least 10 ns before the next rising edge of ``clk``. With one pulse
+left out, the window is 25 ns wide. A change at the start of the stopped
+period gives group 3 one rising edge more than the other groups when
+going from capture to shift, and cuts its last pulse when going from shift
+to capture.
 
 The functional D inputs are not captured while ``scan_en`` is high, but the
 scan flop's D checks carry no condition on SE, so the timer still checks
@@ -328,9 +371,9 @@ group 2, a bypassed lockup latch and a chain that ends on a synchronizer.
 The top-level testbench also runs a scan session at its ports (run
 ``test=scan``): shift for 2,000 cycles, one capture cycle and shift again at
 40 ns, with ``clk`` stopped low around every change of ``scan_en``, then both
-resets and the register defaults. Since every output is launched by a rising
-edge through a group root at most 16.5 ns late, no output may change while
-``clk`` is low. In RTL the chains do not exist yet and the registers go on
+resets and the register defaults. Every output is launched by a rising edge
+through a group root, and the simulation gives cells no delay, so no output
+may change while ``clk`` is low. In RTL the chains do not exist yet and the registers go on
 working, so the host reads registers throughout to make the pin registers of
 group 2 toggle. The run fails when the root of group 2 takes an inverted
 clock, or when the first delay step inverts its output.

@@ -409,10 +409,10 @@ Staggered shift
 ~~~~~~~~~~~~~~~
 
 The flops form four shift-clock groups. The root of group ``g`` is a clock
-mux that selects ``clk`` delayed by ``g`` steps of nine
+mux that selects ``clk`` delayed by ``g`` steps of twelve
 ``sg13g2_dlygate4sd3_1`` while ``scan_en`` is high, and ``clk`` itself
-otherwise. A step is about 2.25 ns at the fast corner and 5.2 ns at the slow
-corner, so group 3 runs 6.4 to 15.6 ns behind group 0 in the 40 ns shift
+otherwise. A step is about 3.1 ns at the fast corner and 7.1 ns at the slow
+corner, so group 3 runs 9.3 to 21.3 ns behind group 0 in the 40 ns shift
 cycle. Unit clock gates hang on group roots, chosen so that the groups hold
 equal shares of the flops within 10% and each lies in one region of the
 floorplan. The split follows where placement puts each unit's flops:
@@ -455,9 +455,62 @@ in all. A latch adds no shift cycle, so a chain's length in cycles is its
 number of flops. No chain returns from group 3 to group 0, where the capture
 would come three steps early.
 
-The tester must change ``scan_en`` only with ``clk`` stopped low for a whole
-shift period, so that every group's delayed clock is low when the roots
-switch.
+Step size
+^^^^^^^^^
+
+The step is sized from the delays of the routed design. With nine cells a
+step, the mean offsets between neighbouring groups were 2.28 to 2.39 ns at
+the fast corner and 5.21 to 5.51 ns at the slow corner, so a cell with its
+wire takes 0.25 to 0.27 ns at fast and 0.58 to 0.61 ns at slow. The worst
+pair of flops in neighbouring groups, with the late derate on the earlier
+group's tree and the early derate on the later one's, came 0.48 to 0.51 ns
+below the mean offset at fast (1.77 to 1.88 ns against the 2 ns required).
+
+Each added cell lies only in the later group's path and counts at its early
+delay, about 0.24 ns at fast. The group trees are rebuilt with every layout,
+and the flow holds them within 0.15 ns of each other, which can take up to
+0.3 ns from a pair. Eleven cells would give a worst pair of about 2.24 to
+2.35 ns at fast, which such a rebuild can bring back to 2.0 ns. Twelve cells
+give 2.47 to 2.59 ns, which leaves 0.47 ns over the requirement, and about
+5.6 to 5.9 ns at slow. We use twelve. The measured figures of the final
+layout are in the scan note (Amur-ACQ scan, Shift timing).
+
+Scan enable window
+^^^^^^^^^^^^^^^^^^
+
+The roots switch between ``clk`` and the delayed clocks when ``scan_en``
+moves, and they must not switch while a delayed clock is high. Going from
+capture to shift, group 3 would get one rising edge more than the other
+groups; going from shift to capture, its last pulse would be cut.
+
+A stopped low period of ``clk`` begins where the rising edge that would
+follow the last pulse is left out, one shift period (40 ns) after that
+pulse's rising edge. With twelve cells the delayed clock of group 3 falls up
+to 42.8 ns after the last rising edge at slow with the late derate, so 2.8 ns
+into the stopped period, and ``scan_en`` reaches the earliest root mux
+1.3 ns after it leaves its pin. It must therefore move at least 1.6 ns into
+the stopped period. ``scan_en`` reaches the last scan flop or clock gate
+enable 4.6 ns after its pin at slow, and must be settled there before the
+next pulse reaches the flops.
+
+The tester changes ``scan_en`` only while ``clk`` is stopped low, at least
+5 ns after the stopped period begins and at least 10 ns before the next
+rising edge of ``clk``. With one pulse left out the window is 25 ns wide.
+
+Falling edges
+^^^^^^^^^^^^^
+
+With twelve cells at slow, group 3 rises close to group 0's falling edge and
+falls close to group 0's next rising edge. We read the stagger requirement
+as a spacing of rising edges only. In shift the flops, and the logic that
+their outputs drive, switch only on the rising edge, while a falling edge
+switches only a group's tree and the flops' clock pins. No step could meet
+both the rising-edge spacing at fast and a 2 ns spacing of every rising and
+falling edge at slow in a 40 ns period of 50% duty, because the cells' delay
+moves by about 2.4 times between the corners: a step that keeps the worst
+pair at 2 ns at fast puts group 3's rising edge at slow within 2 ns of group
+0's falling edge. The stagger check prints the closest rise-to-fall spacing
+at each corner as a figure and holds it to no bar.
 
 Shift constraints
 ~~~~~~~~~~~~~~~~~
@@ -481,7 +534,7 @@ review, finding LM-2). The shift constraints handle them as follows:
      - While ``scan_en`` is high every scan flop takes its scan input. The
        kit's scan flop times D against the clock whatever its scan enable,
        and between groups these paths cross the stagger's offsets of up to
-       16.5 ns. The scan input (SCD) keeps its setup and hold checks.
+       21.5 ns. The scan input (SCD) keeps its setup and hold checks.
    * - SRAM macro pins
      - none
      - The gate in each SRAM wrapper takes ``!scan_en`` as its enable, so

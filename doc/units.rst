@@ -33,7 +33,7 @@ units. Kit cells are instantiated only in wrappers:
      - ``sg13g2_mux2_2``
      - ``clk0``, ``clk1``, ``select``, ``clk_out``
    * - ``acq_delay_step``
-     - nine ``sg13g2_dlygate4sd3_1``
+     - twelve ``sg13g2_dlygate4sd3_1``
      - ``in``, ``out``
    * - ``acq_sram_512x64``, ``acq_sram_256x64``, ``acq_sram_64x64``
      - single-port kit macros
