@@ -379,7 +379,9 @@ fixed at a given B:
    * - report of the ``i``-th hypothesis
      - 59,616 + 1,024 ``i``
 
-No report leaves in BIST or in test modes.
+No report leaves in BIST. In the test modes the report pins show what the
+scan load and the capture put into their registers, so ``rpt_valid`` high
+is no report there.
 
 Memory BIST
 -----------

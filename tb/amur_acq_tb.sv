@@ -1553,8 +1553,8 @@ module amur_acq_tb;
   endtask
 
   // In shift every output is launched by a rising clk edge through its group
-  // root, at most 16.5 ns late, so in RTL and netlists alike no output may
-  // change while clk is low.
+  // root. The simulation gives cells no delay, so in RTL and netlists alike no
+  // output may change while clk is low.
   bit          output_watch = 1'b0;
   longint      output_changes = 0;
   logic [32:0] host_pins = '0;
