@@ -12,3 +12,4 @@ place-02-scan,2026-12-25,3a79e02,place,0.00,0.00,-0.71 (no tree),,,
 007-signoff-timing,2026-12-25,d87c467,final,0.75,0.00,0.07,32 edges (0.0% of the die over 100%),0,1532030
 route-01-shift-ports,2026-12-25,ddd025b,final,0.79,0.00,0.10,,0,1533854
 signoff-01,2026-12-25,fc5c1a6,signoff,0.92,0.00,0.11,0,no verdict,1533854
+stagger-01,2026-12-25,47db23c,final,0.87,0.00,0.11,0,0,1537093
