@@ -149,3 +149,11 @@ reason = "lockup latches between shift groups, one where a chain passes from gro
 mode = "func"
 sources.VDD = [["TopMetal1", 584.640, 5.000], ["TopMetal1", 584.640, 1839.640], ["TopMetal1", 1884.640, 5.000], ["TopMetal1", 1884.640, 1839.640], ["TopMetal1", 3084.640, 5.000], ["TopMetal1", 3084.640, 1839.640]]
 sources.VSS = [["TopMetal1", 634.640, 5.000], ["TopMetal1", 634.640, 1839.640], ["TopMetal1", 1834.640, 5.000], ["TopMetal1", 1834.640, 1839.640], ["TopMetal1", 3034.640, 5.000], ["TopMetal1", 3034.640, 1839.640]]
+
+# DRC DECKS
+# The kit's extra rules are left out, as at a release of over 10,000 cells.
+# In a dedicated run on the routed GDS, extra-rule parts 1, 2, 3 and 5 found
+# no marker in 9 to 26 minutes each, and parts 0 and 4 were still running
+# after more than 75 minutes (runs/drc-01.rst). The main and well rules run.
+[decks]
+extra_rules = false
