@@ -42,11 +42,20 @@ $(BUILD)/tb: $(BUILD)/cells.v $(BENCH) $(NETLIST)
 # and scan enable dropped for one cycle, which lets the SRAM clocks through.
 FAULTS := cut bypass
 
+# A bad input named $(1) is run by $(2) and must fail with a line matching $(3).
+define bad_input
+	@if $(2) > $(BUILD)/bad-$(1).log 2>&1; then cat $(BUILD)/bad-$(1).log; echo "$(1): NOT CAUGHT"; exit 1; fi
+	@grep -m 4 -e '$(3)' $(BUILD)/bad-$(1).log || \
+	  { cat $(BUILD)/bad-$(1).log; echo "$(1): failed, but not on '$(3)'"; exit 1; }
+	@echo "$(1): failed as it must"
+endef
+
 bad: $(BUILD)/tb $(BUILD)/lengths.txt $(foreach fault,$(FAULTS),$(BUILD)/$(fault)/tb)
 	awk 'NR == 4 { $$1 += 1 } { print }' $(BUILD)/lengths.txt > $(BUILD)/lengths_off.txt
-	! $(BUILD)/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths_off.txt
-	$(foreach fault,$(FAULTS),! $(BUILD)/$(fault)/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths.txt;)
-	! $(BUILD)/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths.txt +glitch=100
+	$(call bad_input,length-off,$(BUILD)/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths_off.txt,^chain 3:.*FAILED)
+	$(call bad_input,cut,$(BUILD)/cut/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths.txt,^chain 5:.*FAILED)
+	$(call bad_input,bypass,$(BUILD)/bypass/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths.txt,^chain 5:.*FAILED)
+	$(call bad_input,glitch,$(BUILD)/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths.txt +glitch=100,SRAM clock pulse)
 	@echo "every bad input failed"
 
 $(BUILD)/%/amur_acq.v: $(NETLIST) $(CHAIN_FILE) break_chain.py
