@@ -13,10 +13,10 @@ MACRO_MODELS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 BENCH := sg13g2_slgcp_1.v sg13g2_dlygate4sd3_1.v macro_clock_monitor.sv scan_shift_tb.sv
 LINT_OFF := -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
 VERILATE = verilator --binary --timing -j 4 --build-jobs 4 --timescale 1ns/1ps $(LINT_OFF) \
-  --x-initial unique --x-assign unique +define+FUNCTIONAL --top-module scan_shift_tb
+  --x-initial unique --x-assign unique +define+FUNCTIONAL
 RUN_OPTIONS := +verilator+rand+reset+2 +verilator+seed+1
 
-.PHONY: run bad
+.PHONY: run bad mode mode-bad
 
 run: $(BUILD)/tb $(BUILD)/lengths.txt
 	$(BUILD)/tb $(RUN_OPTIONS) +lengths=$(BUILD)/lengths.txt
@@ -34,7 +34,7 @@ $(BUILD)/lengths.txt: $(CHAIN_FILE)
 	awk '!/^#/ && $$4 == "flop" { count[$$1]++ } END { for (k = 0; k < 8; k++) print count[k] + 0 }' $< > $@
 
 $(BUILD)/tb: $(BUILD)/cells.v $(BENCH) $(NETLIST)
-	$(VERILATE) --Mdir $(BUILD)/obj -o ../tb $(BUILD)/cells.v $(BENCH) $(MACRO_MODELS) $(NETLIST)
+	$(VERILATE) --top-module scan_shift_tb --Mdir $(BUILD)/obj -o ../tb $(BUILD)/cells.v $(BENCH) $(MACRO_MODELS) $(NETLIST)
 
 # BAD INPUTS
 # Each run must fail: a length off by one, a chain cut in the netlist, a
@@ -63,4 +63,30 @@ $(BUILD)/%/amur_acq.v: $(NETLIST) $(CHAIN_FILE) break_chain.py
 	python3 break_chain.py $(NETLIST) $(CHAIN_FILE) --chain 5 --fault $* -o $@
 
 $(BUILD)/%/tb: $(BUILD)/cells.v $(BENCH) $(BUILD)/%/amur_acq.v
-	$(VERILATE) --Mdir $(BUILD)/$*/obj -o ../tb $(BUILD)/cells.v $(BENCH) $(MACRO_MODELS) $(BUILD)/$*/amur_acq.v
+	$(VERILATE) --top-module scan_shift_tb --Mdir $(BUILD)/$*/obj -o ../tb $(BUILD)/cells.v $(BENCH) $(MACRO_MODELS) \
+	  $(BUILD)/$*/amur_acq.v
+
+# MODE CHANGES
+# Shift to capture and back, counting the rising edges and the narrowest
+# pulse at every group root. MODE_DELAY is the slow corner's delay of the
+# cell at the stagger's slew and load (about 0.6 ns) with the 5% late derate.
+MODE_DELAY ?= 0.63
+MODE_BUILD := $(BUILD)/mode-$(MODE_DELAY)
+MODE_BENCH := sg13g2_slgcp_1.v sg13g2_dlygate4sd3_1.v scan_mode_tb.sv
+
+mode: $(MODE_BUILD)/tb
+	$(MODE_BUILD)/tb $(RUN_OPTIONS)
+
+$(MODE_BUILD)/roots.svh: $(NETLIST) stagger_roots.py
+	mkdir -p $(@D)
+	python3 stagger_roots.py $(NETLIST) -o $@
+
+$(MODE_BUILD)/tb: $(BUILD)/cells.v $(MODE_BENCH) $(MODE_BUILD)/roots.svh $(NETLIST)
+	$(VERILATE) --top-module scan_mode_tb --sched-zero-delay +define+DELAY_CELL_NS=$(MODE_DELAY) +incdir+$(MODE_BUILD) \
+	  --Mdir $(MODE_BUILD)/obj -o ../tb $(BUILD)/cells.v $(MODE_BENCH) $(MACRO_MODELS) $(NETLIST)
+
+# scan_en moved at the very start of each stopped period, so that group 3's
+# mux switches while its delayed clock is still high. The run must fail on
+# the edge count or the pulse width, not for any other reason.
+mode-bad: $(MODE_BUILD)/tb
+	$(call bad_input,scan-enable-at-stop,$(MODE_BUILD)/tb $(RUN_OPTIONS) +switch_at=0,^FAIL phase)
