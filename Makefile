@@ -200,8 +200,9 @@ unit:
 	python3 tests/unit/run_units.py --build $(BUILD)/unit
 
 # SCAN
-# The chain file for the chip's test team, and the shift simulation through
-# every chain of the placed netlist.
+# The chain file for the chip's test team, the shift simulation through every
+# chain and the run from shift to capture and back, on the placed and the
+# final netlist.
 .PHONY: ci unit scan-chains scan-sim scan-sim-final scan-bad four-state
 scan-chains: $(BUILD)/place/scan_chains.txt
 
@@ -213,19 +214,21 @@ $(BUILD)/%/scan_chains.txt: $(BUILD)/%/$(TOP).odb scripts/scan_chains.py
 
 SCAN_SIM = $(MAKE) -C tests/scan BUILD=$(abspath $(BUILD))/scan NETLIST=$(abspath $(BUILD))/place/$(TOP).v \
   CHAIN_FILE=$(abspath $(BUILD))/place/scan_chains.txt
+SCAN_SIM_FINAL = $(MAKE) -C tests/scan BUILD=$(abspath $(BUILD))/scan-final NETLIST=$(abspath $(BUILD))/final/$(TOP).v \
+  CHAIN_FILE=$(abspath $(BUILD))/final/scan_chains.txt
 scan-sim: $(BUILD)/place/scan_chains.txt
-	$(SCAN_SIM) run
+	$(SCAN_SIM) run mode
 scan-sim-final: $(BUILD)/final/scan_chains.txt
-	$(MAKE) -C tests/scan BUILD=$(abspath $(BUILD))/scan-final NETLIST=$(abspath $(BUILD))/final/$(TOP).v \
-	  CHAIN_FILE=$(abspath $(BUILD))/final/scan_chains.txt run
+	$(SCAN_SIM_FINAL) run mode
 
 # No control output unknown after reset, on the final netlist.
 four-state: $(BUILD)/final/$(TOP).odb
 	$(call four_state,$(abspath $(BUILD))/final/$(TOP).v,$(BUILD)/checks/four_state.log)
 
-scan-bad: $(BUILD)/place/scan_chains.txt
+scan-bad: $(BUILD)/place/scan_chains.txt $(BUILD)/final/scan_chains.txt
 	python3 tests/scan/bad_chains.py $(BUILD)/place/$(TOP).def
 	$(SCAN_SIM) bad
+	$(SCAN_SIM_FINAL) mode-bad
 
 # SIGN-OFF
 # Every stage is built again from the committed files, the sign-off command
