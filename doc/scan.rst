@@ -337,8 +337,8 @@ Verification
 
 ``tests/scan`` holds the shift testbench. It runs the netlist written by the
 place stage in Verilator, with cell models read from the kit's Liberty, a
-model of the clock gate, the delay cell at 0.25 ns so that the groups are
-really staggered, and the kit's SRAM models. With ``test_mode`` and
+model of the clock gate, the delay cell at its fast value of 0.25 ns so
+that the groups are really staggered, and the kit's SRAM models. With ``test_mode`` and
 ``scan_en`` high and ``clk`` at 40 ns, it shifts a pseudo-random pattern, a
 walking one and a walking zero through all eight chains, and checks that
 every bit strobed at ``scan_out[k]`` is the bit driven exactly ``L`` cycles
@@ -362,6 +362,28 @@ counts any rising edge in shift.
      - fails, since the bit races into group 1 a cycle early
    * - ``scan_en`` low for one cycle
      - fails on the SRAM clock monitor
+
+The mode-change run (``tests/scan/scan_mode_tb.sv``) takes the final netlist
+with the delay cell at its slow value with the late derate (0.63 ns, so
+group 3 is 22.7 ns behind ``clk``). It shifts, captures and shifts again
+twice, with ``clk`` stopped low for one period at each change of ``scan_en``,
+which moves once at the start of the allowed window (5 ns into the stopped
+period) and once at its end (10 ns before the next rising edge). It counts
+the rising edges at the output of every root mux, found by name in the
+netlist, and fails unless every group gets exactly the ``clk`` pulses of each
+phase, none narrower than 19 ns (the cell model keeps the 20 ns high phase).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - window kept, five phases of 4, 1, 4, 2 and 4 pulses
+     - every group gets each phase's pulses, every pulse 20 ns
+   * - ``scan_en`` moved at the start of the stopped period
+     - fails: from shift to capture group 3's last pulse is cut to 17.3 ns,
+       and from capture to shift group 3 gets five edges for four pulses,
+       one of 2.7 ns
 
 ``tests/scan/bad_chains.py`` shows the chain report failing on six faulty
 copies of the placed DEF: a unit gate moved to another group, a flop moved

@@ -2,8 +2,8 @@
 
 module scan_mode_tb #(
   parameter real SWITCH_AFTER = 5.0,   // scan_en move, earliest after a stopped period begins
-  parameter real SWITCH_BEFORE = 5.0,  // and latest before the next rising edge of clk
-  parameter real MIN_PULSE = 15.0      // narrowest pulse allowed on a group root
+  parameter real SWITCH_BEFORE = 10.0, // and latest before the next rising edge of clk
+  parameter real MIN_PULSE = 19.0      // the cell model keeps 20 ns, so any cut pulse is shorter
 );
 
   localparam int GROUPS = 4;
