@@ -109,7 +109,7 @@ $(BUILD)/sizes/b%/cells.txt: $(BUILD)/sizes/b%/$(TOP).v scripts/cell_count.py
 # the constraints and the flow scripts. The floorplan and placement read all
 # of flow/ but the scripts of the later stages, so an edit of those reruns
 # the stages from the clock tree on.
-FLOW_FILES := $(filter-out flow/handoff.tcl,$(sort $(wildcard flow/*)))
+FLOW_FILES := $(filter-out flow/handoff%,$(sort $(wildcard flow/*)))
 LATE_FLOW_FILES := flow/cts.tcl flow/route.tcl flow/balance.tcl flow/final.tcl flow/gds.py flow/corners.tcl \
   flow/clock_groups.tcl flow/hold_margin.tcl
 LAYOUT_FLOW_floorplan := $(filter-out $(LATE_FLOW_FILES),$(FLOW_FILES))
