@@ -40,10 +40,15 @@ clock pin, early and late.
 Latches and macros are left out. Group 3 against group 0 is not a
 neighbouring pair and is left to shift timing.
 
+The check also prints, as a figure and with no bar, the closest spacing
+between a rising edge of one group and a falling edge of another at each
+corner, on the 40 ns shift period's circle. The plan gives the reason that
+falling edges are held to no spacing.
+
 Bad input: ``short_delay_step.tcl`` copies a layout with the third delay step
-cut to three cells. On a trial clock tree the mean offset from group 1 to
-group 2 then fell from 2.63 ns to 1.14 ns at the fast corner, and the check
-failed.
+cut to three of its twelve cells. On the twelve-cell layout the mean offset
+from group 1 to group 2 then fell from 3.04 ns to 0.75 ns at the fast corner
+(worst pair 0.45 ns), and the check failed.
 
 Clock-path slew
 ---------------
