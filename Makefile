@@ -109,7 +109,7 @@ $(BUILD)/sizes/b%/cells.txt: $(BUILD)/sizes/b%/$(TOP).v scripts/cell_count.py
 # the constraints and the flow scripts. The floorplan and placement read all
 # of flow/ but the scripts of the later stages, so an edit of those reruns
 # the stages from the clock tree on.
-FLOW_FILES := $(filter-out flow/handoff.tcl,$(sort $(wildcard flow/*)))
+FLOW_FILES := $(filter-out flow/handoff%,$(sort $(wildcard flow/*)))
 LATE_FLOW_FILES := flow/cts.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/corners.tcl \
   flow/clock_groups.tcl flow/hold_margin.tcl
 LAYOUT_FLOW_floorplan := $(filter-out $(LATE_FLOW_FILES),$(FLOW_FILES))
@@ -259,21 +259,32 @@ signoff:
 	  done; exit $$status
 
 # HAND-OFF
-# The views that chip integration takes: GDS, abstract LEF, Liberty for each
-# corner, the final netlist, its parasitics and the constraints.
+# The views that chip integration takes, written from the final layout into
+# build/handoff. Each Liberty view and each constraint file is written in a
+# session of its own corner.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_SOURCES := $(BUILD)/floorplan/power_sources.toml
 .PHONY: handoff
 handoff: $(BUILD)/final/$(TOP).odb $(GDS)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints
+	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/logs
+	cp $(GDS) $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v \
+	  $(BUILD)/final/$(TOP).spef $(HANDOFF)/
+	STAGE=handoff STAGE_INPUT=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF) HANDOFF_ABSTRACT=$(HANDOFF)/logs/abstract.lef \
+	  $(call layout_run,flow/handoff_lef.tcl,$(HANDOFF)/logs/lef.log)
+	python3 flow/handoff_lef.py $(HANDOFF)/logs/abstract.lef --sources $(HANDOFF_SOURCES) --tech-lef $(TECH_LEF) \
+	  --output $(HANDOFF)/$(TOP).lef
 	for corner in $(HANDOFF_CORNERS); do \
-	  STAGE=handoff STAGE_INPUT=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
-	  HANDOFF_SPEF=$(BUILD)/final/$(TOP).spef $(call layout_run,flow/handoff.tcl,$(HANDOFF)/$$corner.log) \
-	  || exit 1; done
-	cp $(GDS) $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(HANDOFF)/
-	cp $(SDC_FILES) $(HANDOFF)/constraints/
-	ls -l $(HANDOFF)
+	  STAGE=handoff STAGE_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
+	    $(call layout_run,flow/handoff_liberty.tcl,$(HANDOFF)/logs/liberty_$$corner.log) || exit 1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    STAGE=handoff STAGE_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	      $(call layout_run,flow/handoff_sdc.tcl,$(HANDOFF)/logs/sdc_$${mode}_$$corner.log) || exit 1; \
+	  done; \
+	done
+	ls -l $(HANDOFF) $(HANDOFF)/constraints
 
 # HOUSEKEEPING
 versions:
