@@ -266,7 +266,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_SOURCES := $(BUILD)/floorplan/power_sources.toml
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-bad
 handoff: $(BUILD)/final/$(TOP).odb $(GDS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/logs
@@ -285,6 +285,27 @@ handoff: $(BUILD)/final/$(TOP).odb $(GDS)
 	  done; \
 	done
 	ls -l $(HANDOFF) $(HANDOFF)/constraints
+
+# Each view read back as a chip team would read it, against the final
+# layout and the sign-off constraints. The target fails if any check fails.
+HANDOFF_CHECKS := python3 scripts/check_handoff_files.py --handoff $(HANDOFF) --gds $(GDS) --final $(BUILD)/final; \
+  python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/$(TOP).lef --def $(HANDOFF)/$(TOP).def --config $(SIGNOFF_CONFIG) \
+    --work $(BUILD)/checks/handoff_lef; \
+  python3 scripts/check_handoff_liberty.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_liberty; \
+  python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_sdc
+
+handoff-check: export HANDOFF_CHECKS := $(HANDOFF_CHECKS)
+handoff-check:
+	@status=0; IFS=';' read -ra checks <<< "$$HANDOFF_CHECKS"; \
+	  for check in "$${checks[@]}"; do \
+	    echo "hand-off check:$$check"; \
+	    bash -c "$$check" || { echo "hand-off check failed:$$check"; status=1; }; \
+	  done; exit $$status
+
+# Each check once more on a bad copy of its view, where it must fail.
+handoff-bad:
+	python3 scripts/handoff_bad_inputs.py --handoff $(HANDOFF) --gds $(GDS) --final $(BUILD)/final \
+	  --config $(SIGNOFF_CONFIG) --work $(BUILD)/handoff-bad
 
 # HOUSEKEEPING
 versions:

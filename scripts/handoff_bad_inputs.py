@@ -1,0 +1,141 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+import klayout.db as db
+
+from check_layout_run import ROOT, fail
+
+NAME = 'handoff_bad'
+LINKED = ('amur_acq.odb', 'amur_acq.def', 'amur_acq.v', 'amur_acq.spef')
+
+
+def fresh(folder, handoff, names=LINKED):
+    """A folder with links to the good views, so that only the bad one differs."""
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    for name in names:
+        os.symlink(os.path.join(handoff, name), os.path.join(folder, name))
+    return folder
+
+
+def expect_failure(label, command, fragment, work):
+    """Runs one check on its bad input. It must exit non-zero with a FAIL line that names the fault."""
+    log = os.path.join(work, label + '.log')
+    with open(log, 'w') as handle:
+        status = subprocess.call([sys.executable] + command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
+    with open(log) as handle:
+        text = handle.read()
+    failed = status != 0 and re.search(r'^FAIL handoff_\w+:', text, re.M) and fragment in text
+    lines = [line for line in text.splitlines() if line.startswith('FAIL') or fragment in line]
+    print('%s: %s (%s)' % (label, 'failed as it must' if failed else 'DID NOT FAIL as it must', lines[:1]))
+    return bool(failed)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Each hand-off check on a bad copy of its view, where it must fail.')
+    parser.add_argument('--handoff', default=os.path.join(ROOT, 'build', 'handoff'))
+    parser.add_argument('--gds', default=os.path.join(ROOT, 'build', 'gds', 'amur_acq.gds'))
+    parser.add_argument('--final', default=os.path.join(ROOT, 'build', 'final'))
+    parser.add_argument('--config', default=os.path.join(ROOT, 'signoff', 'amur_acq.toml'))
+    parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'handoff-bad'))
+    args = parser.parse_args()
+    handoff = os.path.abspath(args.handoff)
+    work = os.path.abspath(args.work)
+    for name in LINKED + ('amur_acq.gds', 'amur_acq.lef', 'amur_acq_slow.lib', 'amur_acq_fast.lib',
+                          'constraints/amur_acq_func_slow.sdc'):
+        if not os.path.exists(os.path.join(handoff, name)):
+            fail(NAME, 'no view %s in %s' % (name, handoff))
+    results = []
+
+    # GDS
+    # One SRAM left out of the merge: its cell is emptied.
+    folder = fresh(os.path.join(work, 'gds'), handoff)
+    layout = db.Layout()
+    layout.read(os.path.join(handoff, 'amur_acq.gds'))
+    layout.cell('RM_IHPSG13_1P_64x64_c2_bm_bist').clear()
+    layout.write(os.path.join(folder, 'amur_acq.gds'))
+    results.append(expect_failure('gds_unmerged_sram', [
+        'scripts/check_handoff_files.py', '--handoff', folder, '--gds', os.path.join(folder, 'amur_acq.gds'),
+        '--final', args.final], "RM_IHPSG13_1P_64x64_c2_bm_bist differs from the kit's layout", work))
+
+    # LEF
+    # The report valid pin moved 5 um north.
+    folder = fresh(os.path.join(work, 'lef'), handoff, ())
+    with open(os.path.join(handoff, 'amur_acq.lef')) as handle:
+        text = handle.read()
+    start = text.index('  PIN rpt_valid\n')
+    end = text.index('  END rpt_valid\n')
+
+    def moved(match):
+        values = [float(value) for value in match.group(1).split()]
+        values[1] += 5.0
+        values[3] += 5.0
+        return 'RECT  %s ;' % ' '.join('%.3f' % value for value in values)
+    text = text[:start] + re.sub(r'RECT\s+([-\d. ]+?)\s*;', moved, text[start:end]) + text[end:]
+    with open(os.path.join(folder, 'amur_acq.lef'), 'w') as handle:
+        handle.write(text)
+    results.append(expect_failure('lef_moved_pin', [
+        'scripts/check_handoff_lef.py', '--lef', os.path.join(folder, 'amur_acq.lef'),
+        '--def', os.path.join(handoff, 'amur_acq.def'), '--config', args.config, '--work', folder],
+        'pin rpt_valid:', work))
+
+    # LIBERTY
+    # The fast view written with the slow delays, as happens with several
+    # corners in one session, and the slow view with a setup arc on rst_n.
+    folder = fresh(os.path.join(work, 'liberty'), handoff)
+    with open(os.path.join(handoff, 'amur_acq_slow.lib')) as handle:
+        slow = handle.read()
+    with open(os.path.join(handoff, 'amur_acq_fast.lib')) as handle:
+        fast = handle.read()
+    header = fast[:fast.index('lu_table_template')]
+    with open(os.path.join(folder, 'amur_acq_fast.lib'), 'w') as handle:
+        handle.write(header + slow[slow.index('lu_table_template'):])
+    arc = re.search(r'\n(\s*timing\(\) \{\s*related_pin : "smp_clk";\s*timing_type : setup_rising;.*?\n      \}\n)',
+                    slow, re.S)
+    reset = slow.index('pin("rst_n") {')
+    body = slow.index('\n', slow.index('max_transition', reset))
+    with open(os.path.join(folder, 'amur_acq_slow.lib'), 'w') as handle:
+        handle.write(slow[:body + 1] + arc.group(1).replace('"smp_clk"', '"clk"') + slow[body + 1:])
+    results.append(expect_failure('liberty_slow_delays_in_fast_view', [
+        'scripts/check_handoff_liberty.py', '--handoff', folder, '--corners', 'fast', '--work', folder],
+        'fast: rpt_', work))
+    results.append(expect_failure('liberty_arc_on_reset', [
+        'scripts/check_handoff_liberty.py', '--handoff', folder, '--corners', 'slow', '--work', folder],
+        'asynchronous or test pin rst_n has arcs', work))
+
+    # CONSTRAINTS
+    # The sign-off command's procedures sourced, a pin that does not exist,
+    # and a main clock 5% slower, each in a file of its own.
+    faults = {
+        'source': ('source /opt/signoff/sdc.tcl\n', 'sources a file'),
+        'unmatched': ('set_false_path -to [get_pins {u_no_such_register/D}]\n', 'not found'),
+        'period': (None, 'more than 1% apart'),
+    }
+    with open(os.path.join(handoff, 'constraints', 'amur_acq_func_slow.sdc')) as handle:
+        good = handle.read()
+    for label, (line, fragment) in faults.items():
+        folder = fresh(os.path.join(work, 'sdc_' + label), handoff)
+        os.makedirs(os.path.join(folder, 'constraints'))
+        if line:
+            text = good + line
+        else:
+            text = re.sub(r'(create_clock -name clk -period )([\d.]+)',
+                          lambda match: match.group(1) + '%.6f' % (float(match.group(2)) * 1.05), good)
+        with open(os.path.join(folder, 'constraints', 'amur_acq_func_slow.sdc'), 'w') as handle:
+            handle.write(text)
+        results.append(expect_failure('sdc_' + label, [
+            'scripts/check_handoff_sdc.py', '--handoff', folder, '--modes', 'func', '--corners', 'slow',
+            '--work', folder], fragment, work))
+
+    if not all(results):
+        fail(NAME, '%d of %d bad inputs passed their check' % (results.count(False), len(results)))
+    print('PASS %s: every check failed on its %d bad inputs' % (NAME, len(results)))
+
+
+if __name__ == '__main__':
+    main()

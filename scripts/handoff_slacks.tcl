@@ -1,0 +1,34 @@
+source [file join [file dirname [file normalize [info script]]] handoff_timing.tcl]
+
+set name handoff_sdc
+set corner [check_env $name CHECK_CORNER]
+set sdc [check_env $name CHECK_SDC]
+if {![file exists $sdc]} {
+  check_abort $name "no constraints at $sdc"
+}
+load_handoff $name $corner
+
+# CONSTRAINTS
+# The sign-off constraints are read as the sign-off reads them. The hand-off
+# file is read with nothing added, since it must stand alone.
+set reference [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""}]
+if {$reference} {
+  set ::clock_tree_built 1
+}
+puts "CONSTRAINTS BEGIN"
+read_sdc $sdc
+puts "CONSTRAINTS END"
+if {$reference} {
+  set_propagated_clock [all_clocks]
+}
+
+puts "SLACK setup [worst_slack max]"
+puts "SLACK hold [worst_slack min]"
+
+# PARASITICS
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {[regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated} $annotation -> missing partial]} {
+  puts "ANNOTATION $missing $partial"
+}
