@@ -58,8 +58,8 @@ The exact pin shapes are in the LEF.
 Supplies
 --------
 
-The supply pins are 73 TopMetal1 straps, 20 um wide, running north to south
-from die edge to die edge. They are centred at x = 34.64 + 50 n um, with
+The supply network ends in 73 TopMetal1 straps, 20 um wide, running north
+to south from die edge to die edge. They are centred at x = 34.64 + 50 n um, with
 ``VSS`` for even ``n`` and ``VDD`` for odd ``n``. The block has one supply
 of 1.2 V, and the SRAM array supply is joined to ``VDD`` inside the block.
 
@@ -263,28 +263,139 @@ Every input is driven by ``sg13g2_buf_4`` and every output is loaded with
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final layout:
+``make handoff`` writes the views from the final layout into
+``build/handoff``. Each Liberty view and each constraint file is written in
+a session with its corner alone, because with several corners loaded a
+generated clock and a timing model mix their delays, and the fast view then
+gets the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - content
    * - GDS
-     - layout, with the kit SRAMs merged
+     - ``amur_acq.gds``
+     - the layout with the kit SRAMs merged, the same file that DRC and LVS
+       judge
+   * - database and DEF
+     - ``amur_acq.odb``, ``amur_acq.def``
+     - the routed database of the final stage and its DEF
    * - LEF
-     - outline, pins and blockages
+     - ``amur_acq.lef``
+     - outline, signal pins, supply pins on the taps and obstructions
    * - Liberty
-     - timing model of the block at slow, typical and fast, each written in
-       a session with that corner alone
+     - ``amur_acq_slow.lib``, ``amur_acq_typical.lib``, ``amur_acq_fast.lib``
+     - timing model of the block in func mode at each corner
    * - netlist
-     - final Verilog netlist with scan and the clock tree
+     - ``amur_acq.v``
+     - final Verilog netlist with scan, lockup latches and the clock tree
    * - SPEF
-     - parasitics extracted from the final layout
+     - ``amur_acq.spef``
+     - parasitics of the final wiring
    * - SDC
-     - constraints for func, shift, capture and mbist
+     - ``constraints/amur_acq_MODE_CORNER.sdc``
+     - constraints of func, shift, capture and mbist at each corner
 
-The views land in ``build/handoff``. The constraints count the port budgets
-from the mean clock arrival of the registers through a helper of the sign-off
-command (``at_mean_arrival``); a chip flow without it takes the same budgets
-against ``clk`` with the block's mean insertion delay as source latency.
+The database is the layout tool's own and OpenROAD does not read it, so a
+chip flow on OpenROAD takes the DEF.
+
+The GDS merge reads the five SRAM layouts of the kit into one library, where
+cells of the same name are joined. Every macro keeps exactly the kit's
+geometry, but the two two-port macros each carry 256 labels
+(``B_BLC_SEL``, ``B_BLT_SEL`` on Metal2) from the other's version of a shared
+cell, and some shared cells hold equal vias twice under two names.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF holds one extraction, at nominal RC, with the extraction rules of
+the OpenROAD flow's ihp-sg13g2 platform (``rcx_patterns.rules``). The
+Liberty views of all three corners and the constraint files were made with
+it. Sign-off extracts again with maximum RC at the slow corner and minimum
+RC at the fast one, about 11% from nominal, so a chip team that needs those
+corners must extract from the DEF.
+
+Abstract
+~~~~~~~~
+
+Every layer from Metal1 to TopMetal1 is closed over the whole die, and
+opened only around each pin by the layer's least spacing (0.21 um on Metal3
+and Metal4, 1.64 um on TopMetal1). Nothing lies on TopMetal2. The signal
+pins are those of the DEF, on the edges and layers of the pin table above,
+with their antenna data.
+
+The supply pins are the areas where the chip's TopMetal2 taps land: one
+shape on TopMetal1 at each tap of the Supplies table, the strap's width
+(20 um) wide and 10 um deep from the die edge. The other parts of the
+straps are obstructions, so the chip joins the block only at these twelve
+shapes.
+
+Timing model
+~~~~~~~~~~~~
+
+The models are written in func mode from the netlist and its parasitics,
+with no driving cell, derate or clock uncertainty, which the chip adds. A
+driving cell on ``clk`` would otherwise be counted into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arcs
+   * - ``clk``, ``smp_clk``
+     - clock pins, with the clock tree's insertion delay and pulse width
+   * - ``smp_i``, ``smp_q``
+     - setup and hold to the rising ``smp_clk``
+   * - ``rpt_*``
+     - clock to output from the rising ``clk``, an early and a late arc
+   * - ``reg_*``, ``rst_n``, ``smp_rst_n``, ``mbist_*``
+     - none, the pins are asynchronous
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - none, since they are static or carry nothing in func
+
+The early arc of each report output stands in the group with
+``sdf_cond : "1'b1"``, the late one in the group without it. A timer that
+takes the smaller of two arcs for hold and the larger for setup reads both
+correctly. Inside the block the asynchronous pins keep their bound of 8 ns
+from the port budgets, and the chip bounds its own side of them.
+
+Constraints
+~~~~~~~~~~~
+
+Each constraint file is the sign-off constraints of one mode as the timer
+held them at one corner, written out with every object by name. It sources
+nothing and needs no procedure of the sign-off command. The port budgets
+keep ``-reference_pin`` on a register whose clock arrival is nearest the
+mean. The layout tool counts only edge-triggered registers for that mean, so
+in shift the register can differ from the one that sign-off takes, and the
+worst slacks still agree within 0.1%. The head of each file gives the
+register's early and late arrival at the corner, for a tool that takes no
+reference pin. Plain delays on the clock shifted by those figures are
+pessimistic, because they lose the credit for the clock path that the
+register shares with the port's own register (0.73 ns of hold on the shift
+outputs at the slow corner).
+
+Checks
+~~~~~~
+
+``make handoff-check`` reads every view back and fails on any miss, and
+``make handoff-bad`` shows that each check fails on a bad copy of its view.
+Both take some minutes on a routed build (run handoff-01).
+
+* GDS, database, DEF, netlist and SPEF are the final build's files. Every
+  SRAM of the GDS has the kit's geometry on every layer, and every flop of
+  the netlist is a scan flop.
+* The LEF is read with the kit's technology LEF in a fresh OpenROAD session
+  and placed once in an empty die. Its size and signal pins must equal the
+  DEF's, each pin must lie on its edge and layer and outside every
+  obstruction, and each supply pin must carry one tap of ``[power]`` in the
+  sign-off configuration.
+* Each Liberty view must read without warnings, hold every port in its class
+  of the table above, and agree with the block's own port timing at its
+  corner within 30 ps or 1%.
+* Each constraint file is read in a fresh OpenROAD session on the hand-off
+  netlist and SPEF. It must name nothing outside itself, match every object,
+  and give the worst setup and hold slacks of the sign-off constraints,
+  computed the same way, within 1%.
