@@ -15,8 +15,8 @@ layout from the floorplan on. The stage files were therefore passed as old::
     make handoff-check
     make handoff-bad
 
-The views took about five minutes, the checks 13 minutes (11 of them for
-the 24 timing sessions of the constraints) and the bad inputs five.
+The views took half a minute, the checks 14 minutes (12 of them for the 24
+timing sessions of the constraints) and the bad inputs six.
 
 Results
 -------
