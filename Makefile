@@ -266,21 +266,53 @@ signoff:
 	  done; exit $$status
 
 # HAND-OFF
-# The views that chip integration takes: GDS, abstract LEF, Liberty for each
-# corner, the final netlist, its parasitics and the constraints.
+# The views that chip integration takes, written from the final layout into
+# build/handoff. Each Liberty view and each constraint file is written in a
+# session of its own corner.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-.PHONY: handoff
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_SOURCES := $(BUILD)/floorplan/power_sources.toml
+.PHONY: handoff handoff-check handoff-bad
 handoff: $(BUILD)/final/$(TOP).odb $(GDS)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints
+	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/logs
+	cp $(GDS) $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v \
+	  $(BUILD)/final/$(TOP).spef $(HANDOFF)/
+	STAGE=handoff STAGE_INPUT=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF) HANDOFF_ABSTRACT=$(HANDOFF)/logs/abstract.lef \
+	  $(call layout_run,flow/handoff_lef.tcl,$(HANDOFF)/logs/lef.log)
+	python3 flow/handoff_lef.py $(HANDOFF)/logs/abstract.lef --sources $(HANDOFF_SOURCES) --tech-lef $(TECH_LEF) \
+	  --output $(HANDOFF)/$(TOP).lef
 	for corner in $(HANDOFF_CORNERS); do \
-	  STAGE=handoff STAGE_INPUT=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
-	  HANDOFF_SPEF=$(BUILD)/final/$(TOP).spef $(call layout_run,flow/handoff.tcl,$(HANDOFF)/$$corner.log) \
-	  || exit 1; done
-	cp $(GDS) $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(HANDOFF)/
-	cp $(SDC_FILES) $(HANDOFF)/constraints/
-	ls -l $(HANDOFF)
+	  STAGE=handoff STAGE_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
+	    $(call layout_run,flow/handoff_liberty.tcl,$(HANDOFF)/logs/liberty_$$corner.log) || exit 1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    STAGE=handoff STAGE_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	      $(call layout_run,flow/handoff_sdc.tcl,$(HANDOFF)/logs/sdc_$${mode}_$$corner.log) || exit 1; \
+	  done; \
+	done
+	ls -l $(HANDOFF) $(HANDOFF)/constraints
+
+# Each view read back as a chip team would read it, against the final
+# layout and the sign-off constraints. The target fails if any check fails.
+HANDOFF_CHECKS := python3 scripts/check_handoff_files.py --handoff $(HANDOFF) --gds $(GDS) --final $(BUILD)/final; \
+  python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/$(TOP).lef --def $(HANDOFF)/$(TOP).def --config $(SIGNOFF_CONFIG) \
+    --work $(BUILD)/checks/handoff_lef; \
+  python3 scripts/check_handoff_liberty.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_liberty; \
+  python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_sdc
+
+handoff-check: export HANDOFF_CHECKS := $(HANDOFF_CHECKS)
+handoff-check:
+	@status=0; IFS=';' read -ra checks <<< "$$HANDOFF_CHECKS"; \
+	  for check in "$${checks[@]}"; do \
+	    echo "hand-off check:$$check"; \
+	    bash -c "$$check" || { echo "hand-off check failed:$$check"; status=1; }; \
+	  done; exit $$status
+
+# Each check once more on a bad copy of its view, where it must fail.
+handoff-bad:
+	python3 scripts/handoff_bad_inputs.py --handoff $(HANDOFF) --gds $(GDS) --final $(BUILD)/final \
+	  --config $(SIGNOFF_CONFIG) --work $(BUILD)/handoff-bad
 
 # HOUSEKEEPING
 versions:
