@@ -48,6 +48,14 @@ model = ["tb/amur_acq_sram_model.sv", "tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/amur_acq_sram_model.sv", "tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
+# INTERNAL BENCH
+# Reaches into the design through binds on the kit's gating cell and the SRAM
+# model, which the top bench may not do.
+[[extra_bench]]
+top = "amur_acq_internal_tb"
+files = ["tb/amur_acq_tb_pkg.sv", "tests/internal/amur_acq_internal_tb.sv"]
+plusargs = ["+test=internal"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
