@@ -149,3 +149,52 @@ until a chain is flushed.
 Bad input: ``unreset_registers.py`` copies a netlist with the reset of every
 flop in ``u_regs`` tied off. The reads then give unknown data and
 ``rpt_valid`` turns unknown once ``RUN`` is written.
+
+Internal bench
+--------------
+
+The top-level testbench may not reach inside the design, so three internal
+requirements have a bench of their own,
+``tests/internal/amur_acq_internal_tb.sv``. It drives ``amur_acq`` at its
+ports, with the SRAM models of the top-level testbench, and runs as an extra
+bench of the sign-off command, about 2.5 ms of simulated time in under 2 s on
+the RTL. Its watchers are bound into the kit's gating cell and into the SRAM
+model, whose instance names survive in the flattened netlist that the mutants
+check builds, so the same bench runs on the RTL and on every mutant.
+
+The bench resets the block and keeps the engine idle for about 400 cycles
+with register reads only. It then commits four hypotheses, sets ``RUN``,
+raises ``test_mode`` for a capture and a shift session while a frame is in
+the delay 256 macro, and asserts ``rst_n`` while band 0 of the forward
+transform is accessed. It checks these rules:
+
+* While the engine is idle with ``scan_en`` low, no engine clock gate gives a
+  rising edge. These are ``u_fft_gate`` (``fft_clk``), ``u_specmul_gate``
+  (``specmul_clk``), ``u_ifft_gate``, ``u_ifft_middle_gate`` and
+  ``u_ifft_late_gate`` (``ifft_clk``, ``ifft_middle_clk``,
+  ``ifft_late_clk``), ``u_peak_gate`` (``peak_clk``) and the flop delay-line
+  gates of inverse stages 3 to 9. The capture, control and port gates are
+  open by design.
+* While ``test_mode`` is high, in capture and in shift, every memory enable
+  of all 14 macros is low (``MEN``, ``BIST_EN`` and ``BIST_MEN`` of each
+  port).
+* From 1 ns after ``rst_n`` falls until it rises, every memory enable of all
+  14 macros is low. The reset is asserted 1 ns into a low phase of ``clk``,
+  so that no macro is accessed at the first rising edge in reset. This
+  follows from the asynchronous assertion of every reset.
+
+The bench also fails when it finds other than 13 engine gates, 14 macros
+and 8 bands, when a watched gate never runs, or when the delay 256 macro or
+band 0 is not enabled at the point where its check needs it.
+
+Bad input: three copies of the RTL, each with one change that no port
+shows in documented operation. ``u_ifft_gate`` takes an inverted
+``scan_en`` as its test enable, port A of the 256x32 wrapper ignores
+``test_mode``, and ``men_q`` of band 0 has no reset. Each fails on its own
+rule, and the RTL passes.
+
+In a sign-off run of the bench and mutants checks, the mutants check drew
+the same three changes and counted each as caught by this bench. The check
+read 93.3% over all modules (28 of 30) and 90% in control logic (18 of 20).
+The top-level testbench alone gives 90.0% and 80.0%, and only that counts at
+a release, where extra benches are left out.
