@@ -1634,8 +1634,7 @@ module amur_acq_tb;
 
   // MUTANTS NO RUN CATCHES
   // Survivors of the mutants check that change no port in documented
-  // operation. Three show only inside the block, which the bench does not
-  // reach, since the same runs go on the netlists.
+  // operation.
   // * acq_cordic.sv:45, bit 11 of y_pipe[4] stuck at 0 (forward butterfly 1).
   //   y after eight iterations lies between 6 and 1,024 for all 16,384
   //   angles, so the bit is always 0.
@@ -1645,17 +1644,10 @@ module amur_acq_tb;
   // * acq_fft.sv:548, stage_valid never reset. It shifts group_valid, which
   //   is reset, and the transform's clock runs through a reset (61 cycles at
   //   the least), so it holds zeros before the reset ends.
-  // * acq_clock_gate.sv:9, scan_en inverted at SCE of u_ifft_gate. The gate
-  //   stays open while idle and the input and stage 0 counters run on, but a
-  //   frame's start reloads them and the delay 512 macro is enabled only with
-  //   a frame in flight. Seen only at the gate's output.
-  // * acq_sram_2p256x32.sv:58, test_mode no longer blocks port A of the delay
-  //   256 macro. Only a frame in flight through a test-mode window changes,
-  //   and no result is specified for one. Seen only at the macro pins.
-  // * acq_fft_bank.sv:37, men_q of band 0 never reset. An access already
-  //   queued then takes place at the first edge of a reset. It belongs to the
-  //   transform that the reset abandons, and stage 0 of the next transform
-  //   writes every band word before one is read. Seen only at the macro pins.
+  // Three more show only inside the block, which this bench does not reach,
+  // since the same runs go on the netlists. The internal bench catches them:
+  // scan_en inverted at SCE of u_ifft_gate, test_mode no longer blocking
+  // port A of the delay 256 macro, and men_q of band 0 never reset.
 
   // MAIN
   longint watchdog_cycles = 0;
