@@ -187,16 +187,21 @@ transform is accessed. It checks these rules:
   14 macros is low. The reset is asserted 1 ns into a low phase of ``clk``,
   so that no macro is accessed at the first rising edge in reset. This
   follows from the asynchronous assertion of every reset.
+* In shift every stagger root carries ``clk``. The simulation gives the
+  delay cells no time, so the output of each root mux equals ``clk`` at every
+  change of its inputs while ``scan_en`` is high.
 
-The bench also fails when it finds other than 13 engine gates, 14 macros
-and 8 bands, when a watched gate never runs, or when the delay 256 macro or
+The bench also fails when it finds other than 13 engine gates, 14 macros,
+8 bands and 4 stagger roots, when a root never shifts, when a watched gate never runs, or when the delay 256 macro or
 band 0 is not enabled at the point where its check needs it.
 
 Bad input: three copies of the RTL, each with one change that no port
 shows in documented operation. ``u_ifft_gate`` takes an inverted
 ``scan_en`` as its test enable, port A of the 256x32 wrapper ignores
 ``test_mode``, and ``men_q`` of band 0 has no reset. Each fails on its own
-rule, and the RTL passes.
+rule, and the RTL passes. Two more copies invert the input of the last delay
+step and the delayed input of group 2's root mux, and both fail on the root
+rule.
 
 In a sign-off run of the bench and mutants checks, the mutants check drew
 the same three changes and counted each as caught by this bench. The check

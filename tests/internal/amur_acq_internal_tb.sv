@@ -14,6 +14,8 @@ package amur_acq_internal_pkg;
   int       macros_watched = 0;
   int       bands_watched = 0;
   int       delay_256_watched = 0;
+  int       roots_watched = 0;
+  int       roots_seen_shifting = 0;
   bit [7:0] band_enabled = '0;
   bit       delay_256_enabled = 1'b0;
 
@@ -117,11 +119,50 @@ module amur_acq_macro_watch (
 
 endmodule
 
+// STAGGER ROOT WATCHER
+// In simulation the delay cells take no time, so every stagger root must
+// carry clk itself in every mode, and in shift its delayed input too.
+module amur_acq_root_watch (
+  input logic clk0,
+  input logic clk1,
+  input logic select,
+  input logic root_clk
+);
+
+  import amur_acq_internal_pkg::*;
+
+  string name;
+  bit    watched = 1'b0;
+  int    shift_edges = 0;
+
+  initial begin
+    name = $sformatf("%m");
+    watched = find(name, "u_stagger") >= 0;
+    if (watched) roots_watched++;
+  end
+
+  always @(clk0, clk1, select) begin
+    #0.001;
+    if (watched && select === 1'b1 && root_clk !== clk0)
+      fail($sformatf("%s: root is %b where clk is %b in shift", name, root_clk, clk0));
+  end
+
+  always @(posedge root_clk) begin
+    if (watched && select === 1'b1) begin
+      if (shift_edges == 0) roots_seen_shifting++;
+      shift_edges++;
+    end
+  end
+
+endmodule
+
 // BINDS
 // The watchers hang on the kit's gating cell and the SRAM model, which keep
 // their instance names both in the RTL and in a flattened netlist, so the
 // same bench runs on either.
 bind sg13g2_slgcp_1 amur_acq_gate_watch u_gate_watch (.gated_clk(GCLK));
+
+bind sg13g2_mux2_2 amur_acq_root_watch u_root_watch (.clk0(A0), .clk1(A1), .select(S), .root_clk(X));
 
 bind amur_acq_sram_model amur_acq_macro_watch u_macro_watch (
   .a_men     (a_men),
@@ -301,6 +342,9 @@ module amur_acq_internal_tb;
     if (macros_watched != MACROS || bands_watched != BANDS || delay_256_watched != 1)
       fail($sformatf("%0d macros, %0d bands and %0d delay 256 macros watched, expected %0d, %0d and 1",
                      macros_watched, bands_watched, delay_256_watched, MACROS, BANDS));
+    if (roots_watched != 4 || roots_seen_shifting != 4)
+      fail($sformatf("%0d stagger roots watched and %0d seen in shift, expected 4 and 4",
+                     roots_watched, roots_seen_shifting));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL, %0d errors", errors);
     $finish;
