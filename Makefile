@@ -314,6 +314,14 @@ handoff-bad:
 	python3 scripts/handoff_bad_inputs.py --handoff $(HANDOFF) --gds $(GDS) --final $(BUILD)/final \
 	  --config $(SIGNOFF_CONFIG) --work $(BUILD)/handoff-bad
 
+# LAYOUT PICTURE
+# doc/amur_acq_layout.png, drawn from the final DEF.
+.PHONY: image
+image: $(BUILD)/final/$(TOP).odb
+	FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
+	  IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=doc/$(TOP)_layout.png \
+	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1 || { tail -n 20 $(BUILD)/final/image.log; exit 1; }
+
 # HOUSEKEEPING
 versions:
 	@$(TOOL_VERSIONS)

@@ -6,5 +6,5 @@ foreach lef $ADDITIONAL_LEFS { read_lef $lef }
 read_def $::env(IMAGE_DEF)
 
 # Cells and macros only, since the supply straps hide the placement.
-save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution 4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $::env(IMAGE_FILE)
