@@ -14,3 +14,4 @@ route-01-shift-ports,2026-12-25,ddd025b,final,0.79,0.00,0.10,,0,1533854
 signoff-01,2026-12-25,fc5c1a6,signoff,0.92,0.00,0.11,0,no verdict,1533854
 stagger-01,2026-12-25,47db23c,final,0.87,0.00,0.11,0,0,1537093
 signoff-02,2026-12-25,2ac1d02,signoff,0.91,0.00,0.12,0,0,1537093
+release-01,2026-12-25,15d4a40,release,0.91,0.00,0.12,0,0,1537093
