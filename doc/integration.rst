@@ -83,9 +83,16 @@ The block's share of the static IR drop is 2% of 1.2 V at 1.25 times the
 power of the search phase, which is 1.6% (19.2 mV) at the search phase's own
 power, measured from these taps. In shift, with every scan flop toggling at
 50% on the 25 MHz clock, the share is 2% (24 mV). The drop in the chip's
-grid ahead of the taps is outside these figures. A first estimate on the
-placed block, before the clock tree, gave 11.9 mV at the 99th percentile at
-92 mA.
+grid ahead of the taps is outside these figures. On the final layout the
+search phase's 169.9 mW (typical corner) drops 7.4 mV (0.62%) on ``VDD`` and
+7.5 mV (0.63%) on ``VSS``, and shift drops 10.4 mV (0.87%) and 5.2 mV (0.44%)
+(run signoff-02).
+
+TopMetal2 belongs to the chip: the block draws nothing on TopMetal2 or
+TopVia2, and the whole die is free for the chip's straps there. The chip
+must keep the kit's rule TM2.bR over the block as anywhere else: where a
+TopMetal2 line wider than 5 um runs beside another for more than 50 um,
+the two must be at least 5 um apart, in straps and taps too.
 
 Clocks
 ------
