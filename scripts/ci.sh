@@ -12,10 +12,11 @@ mkdir -p "$LOGS"
 : > "$RESULTS"
 
 # THREADS
-# Nine at most: four for the sign-off command's function checks, four for the
+# Thirteen at most, within the machine's 15 cores: eight for the sign-off
+# command's function checks, whose mutants decide CI's time, four for the
 # flow and one for the model and unit benches. Every count is fixed here and
-# none follows the machine's core count, because other runs share the machine.
-FUNCTION_JOBS=4
+# none follows the machine's core count.
+FUNCTION_JOBS=8
 FLOW_THREADS=4
 BENCH_JOBS=1
 
