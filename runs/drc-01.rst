@@ -56,20 +56,22 @@ parts started at 06:48, four at a time. Each part's run time and result:
      - 0
    * - extra 0
      - 06:48
-     - not ended at 08:05
-     - over 77
+     - not ended at 10:55
+     - over 247
      - no verdict
    * - extra 4
      - 06:48
-     - not ended at 08:05
-     - over 77
+     - not ended at 10:55
+     - over 247
      - no verdict
 
 In the first sign-off the same two parts had run for about 70 minutes
 beside the rest of the run when it was stopped.
 
-Since parts 0 and 4 take far longer than the rest of a whole sign-off, the
-configuration now sets ``decks.extra_rules = false``, as the sign-off command
+Parts 0 and 4 had used over four hours of one core each when the session's
+work was landed, and write no progress to their logs. Since they take far
+longer than the rest of a whole sign-off, the configuration now sets ``decks.extra_rules = false``, as the sign-off command
 does at a release of over 10,000 cells. The main rules and the well rules
-then run on every GDS. The extra rules of parts 1, 2, 3 and 5 have run only
+then run on every GDS, and found no marker on the final GDS in the run of
+record and the release run (signoff-02, release-01). The extra rules of parts 1, 2, 3 and 5 have run only
 on the GDS named above, and parts 0 and 4 have no verdict on any GDS.
