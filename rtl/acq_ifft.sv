@@ -153,7 +153,7 @@ module acq_ifft (
 
     if (s % 2 == 1 && s < STAGES - 1) begin : g_twiddle
       localparam int GROUP_BITS = 11 - s;
-      localparam int LEAD = acq_pkg::CORDIC_LATENCY + 1;   // angle register and CORDIC
+      localparam int LEAD = acq_pkg::TWIDDLE_LEAD;   // angle register and table read
       localparam int MULTIPLY_ARRIVAL = ARRIVAL + DELAY + 1;
 
       acq_ifft_twiddle #(

@@ -9,6 +9,7 @@ package acq_pkg;
   parameter int CAPTURE_READ_LATENCY = 2;
   parameter int REPORT_LATENCY = 6;      // last inverse-FFT output to rpt_valid
   parameter int CORDIC_LATENCY = 8;      // angle to cosine and sine
+  parameter int TWIDDLE_LEAD = 2;        // inverse twiddle: position count to cosine and sine
 
   // HYPOTHESES
   parameter int HYPOTHESES = 294;
