@@ -1,8 +1,10 @@
 // In-place block-floating forward transform of the snapshot over eight band macros.
 module acq_fft #(
-  parameter int BUTTERFLIES = acq_pkg::FFT_BUTTERFLIES
+  parameter int BUTTERFLIES = acq_pkg::FFT_BUTTERFLIES,
+  parameter int EAST_BANK = 7       // bank on east_clk
 ) (
   input  logic                clk,
+  input  logic                east_clk,   // same edges as clk in function
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
@@ -425,9 +427,11 @@ module acq_fft #(
   end
 
   // BAND MACROS
+  // The bank at the east end of the south band row has a gate of its own, so
+  // that its flops can join the shift group of the region where they lie.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     acq_fft_bank u_bank (
-      .clk      (clk),
+      .clk      (bank == EAST_BANK ? east_clk : clk),
       .rst_n    (rst_n),
       .scan_en  (scan_en),
       .test_mode(test_mode),

@@ -40,13 +40,15 @@ module amur_acq (
   // SHIFT GROUPS OF THE UNIT CLOCK GATES
   // Each group holds a quarter of the flops in one region of the floorplan.
   localparam int CAPTURE_GROUP = 0;
-  localparam int CONTROL_GROUP = 0;      // registers, control and BIST controller
+  localparam int CONTROL_GROUP = 0;      // registers and control
   localparam int SPECMUL_GROUP = 0;
   localparam int IFFT_GROUP = 0;         // inverse input, frames and stage 0
   localparam int FFT_GROUP = 1;
+  localparam int FFT_EAST_GROUP = 2;     // forward bank 7
   localparam int IFFT_MIDDLE_GROUP = 2;  // inverse stages 1 to 3
   localparam int IFFT_LATE_GROUP = 3;    // inverse stages 4 to 9
   localparam int PEAK_GROUP = 3;
+  localparam int MBIST_GROUP = 3;        // BIST controller
   localparam int PORT_GROUP = 2;         // registers on the host and BIST pins
 
   logic [3:0] group_clk;
@@ -59,6 +61,8 @@ module amur_acq (
   logic bist_done;
   logic bist_fail;
   logic fft_clk;
+  logic fft_east_clk;
+  logic mbist_clk;
   logic specmul_clk;
   logic ifft_clk;
   logic ifft_middle_clk;
@@ -182,6 +186,14 @@ module amur_acq (
     .gated_clk  (control_clk)
   );
 
+  // The BIST controller's gate is always open, like the control gate.
+  acq_clock_gate u_mbist_gate (
+    .clk        (group_clk[MBIST_GROUP]),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (mbist_clk)
+  );
+
   // The port gate is always open too. Its registers drive output pins, which
   // the tester strobes at the mean arrival of all groups in shift, so they
   // sit in a group later than that mean.
@@ -208,6 +220,13 @@ module amur_acq (
     .enable     (fft_enable),
     .test_enable(scan_en),
     .gated_clk  (fft_clk)
+  );
+
+  acq_clock_gate u_fft_east_gate (
+    .clk        (group_clk[FFT_EAST_GROUP]),
+    .enable     (fft_enable),
+    .test_enable(scan_en),
+    .gated_clk  (fft_east_clk)
   );
 
   acq_clock_gate u_specmul_gate (
@@ -281,6 +300,7 @@ module amur_acq (
   // FORWARD TRANSFORM
   acq_fft #(.BUTTERFLIES(acq_pkg::FFT_BUTTERFLIES)) u_fft (
     .clk         (fft_clk),
+    .east_clk    (fft_east_clk),
     .rst_n       (main_rst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -447,7 +467,7 @@ module amur_acq (
 
   // MEMORY BIST
   acq_mbist u_mbist (
-    .clk             (control_clk),
+    .clk             (mbist_clk),
     .rst_n           (main_rst_n),
     .mbist_en        (mbist_en_sync),
     .test_mode       (test_mode),

@@ -32,7 +32,8 @@ package amur_acq_internal_pkg;
 
   // Unit gates that the engine opens, and the delay-line gates behind them
   function automatic bit is_engine_gate(string name);
-    return find(name, "u_fft_gate") >= 0 || find(name, "u_specmul_gate") >= 0
+    return find(name, "u_fft_gate") >= 0 || find(name, "u_fft_east_gate") >= 0
+        || find(name, "u_specmul_gate") >= 0
         || find(name, "u_ifft_gate") >= 0 || find(name, "u_ifft_middle_gate") >= 0
         || find(name, "u_ifft_late_gate") >= 0 || find(name, "u_peak_gate") >= 0
         || find(name, "g_flops") >= 0;
@@ -179,7 +180,7 @@ module amur_acq_internal_tb;
   import amur_acq_internal_pkg::*;
 
   // EXPECTED WATCHERS
-  localparam int ENGINE_GATES = 13;   // six unit gates, seven delay-line gates
+  localparam int ENGINE_GATES = 14;   // seven unit gates, seven delay-line gates
   localparam int MACROS = 14;
   localparam int BANDS = 8;
 

@@ -52,6 +52,7 @@ module tb_acq_fft;
 
   acq_fft #(.BUTTERFLIES(BUTTERFLIES)) dut (
     .clk         (clk),
+    .east_clk    (clk),
     .rst_n       (rst_n),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
