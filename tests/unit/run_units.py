@@ -29,6 +29,8 @@ UNITS = {
             [["+vectors={vectors}"]]),
     "ifft": ("tb_acq_ifft", ["ifft_vectors.py", "--seed", "1", "--out", "{vectors}"],
              [["+vectors={vectors}"]]),
+    "twiddle": ("tb_twiddle", ["twiddle_vectors.py", "--out", "{vectors}"],
+                [["+test=table", "+vectors={vectors}"], ["+test=multiply"]]),
 }
 
 # The capture unit runs a second time with a synchronizer model that delays a
