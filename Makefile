@@ -201,11 +201,15 @@ ci:
 unit:
 	python3 tests/unit/run_units.py --build $(BUILD)/unit
 
+# The unit benches' bad inputs, each of which must fail on its own line.
+unit-bad:
+	python3 tests/unit/run_units.py --build $(BUILD)/unit --bad
+
 # SCAN
 # The chain file for the chip's test team, the shift simulation through every
 # chain and the run from shift to capture and back, on the placed and the
 # final netlist.
-.PHONY: ci unit scan-chains scan-sim scan-sim-final scan-bad four-state
+.PHONY: ci unit unit-bad scan-chains scan-sim scan-sim-final scan-bad four-state
 scan-chains: $(BUILD)/place/scan_chains.txt
 
 $(BUILD)/%/scan_chains.txt: $(BUILD)/%/$(TOP).odb scripts/scan_chains.py

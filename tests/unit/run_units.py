@@ -33,6 +33,17 @@ UNITS = {
                 [["+test=table", "+vectors={vectors}"], ["+test=multiply"]]),
 }
 
+# BAD INPUTS
+# name: list of (vector options, plusargs, pattern). With --bad each is run
+# on vectors written with the options added, and must fail with a line that
+# matches the pattern.
+BAD_INPUTS = {
+    "twiddle": [
+        (["--bad-entry", "6", "9"], ["+test=table", "+vectors={vectors}"], r"^table 6 entry 9: "),
+        ([], ["+test=multiply", "+late_start=5"], r"^stage 5 cycle \d+: "),
+    ],
+}
+
 # The capture unit runs a second time with a synchronizer model that delays a
 # changing input by a random extra cycle.
 EXTRA_SOURCES = {
@@ -47,15 +58,79 @@ def run(command, log, cwd):
     return result.returncode
 
 
+def make_vectors(command, vectors, options, log, folder):
+    vectors.mkdir(parents=True, exist_ok=True)
+    words = [sys.executable] + [word.format(vectors=vectors) for word in command] + options
+    return run(words, log, folder) == 0
+
+
+def build_bench(name, top, folder, build, jobs):
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(jobs), *LINT_OFF,
+               "--top-module", top, "-F", "files.f",
+               *[str(path) for path in EXTRA_SOURCES.get(name, [])],
+               "--Mdir", str(build / "obj"), "-o", str(build / "tb")]
+    return run(command, build / "build.log", folder) == 0
+
+
+def check_runs(name, runs, build, vectors, folder, failed):
+    for index, plusargs in enumerate(runs):
+        log = build / f"run{index}.log"
+        words = [word.format(vectors=vectors) for word in plusargs]
+        status = run([str(build / "tb"), *words], log, folder)
+        text = log.read_text(errors="replace")
+        passed = (status == 0 and "FAIL" not in text
+                  and ("PASS" in text or re.search(r"\b[1-9]\d* passed, 0 failed", text) is not None))
+        print(f"{'PASS' if passed else 'FAIL'}  {name} {' '.join(words)}")
+        if not passed:
+            failed.append((name, f"run {index} (see {log})"))
+
+
+# A bad input passes only where the bench ran to its own verdict and failed
+# on the expected line, so a crash or a missing file does not count.
+def check_bad_inputs(name, vectors_command, build, folder, failed):
+    for index, (options, plusargs, pattern) in enumerate(BAD_INPUTS[name]):
+        item = f"{name} bad input {index}"
+        work = build / f"bad{index}"
+        work.mkdir(exist_ok=True)
+        vectors = work / "vectors"
+        if vectors_command and not make_vectors(vectors_command, vectors, options, work / "vectors.log", folder):
+            failed.append((item, f"vector generation (see {work / 'vectors.log'})"))
+            continue
+
+        log = work / "run.log"
+        words = [word.format(vectors=vectors) for word in plusargs]
+        status = run([str(build / "tb"), *words], log, folder)
+        text = log.read_text(errors="replace")
+        line = next((line for line in text.splitlines() if re.search(pattern, line)), None)
+        caught = status != 0 and "FAIL" in text and line is not None
+        if caught:
+            verdict = f"failed as it must: {line}"
+        elif status == 0:
+            verdict = "not caught"
+        else:
+            verdict = f"failed, but not on '{pattern}'"
+        print(f"{'PASS' if caught else 'FAIL'}  {name} {' '.join(words)} {verdict}")
+        if not caught:
+            failed.append((item, f"{verdict} (see {log})"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "unit")
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--bad", action="store_true", help="run the bad inputs, each of which must fail")
     args = parser.parse_args()
 
+    names = args.only if args.only else list(BAD_INPUTS if args.bad else UNITS)
+    if args.bad:
+        items = [f"{name} bad input {index}" for name in names for index in range(len(BAD_INPUTS.get(name, [])))]
+        if missing := [name for name in names if name not in BAD_INPUTS]:
+            parser.error(f"no bad inputs for {' '.join(missing)}")
+    else:
+        items = names
+
     failed = []
-    names = args.only if args.only else list(UNITS)
     for name in names:
         top, vectors_command, runs = UNITS[name]
         folder = HERE / name.split("_")[0]
@@ -64,38 +139,28 @@ def main():
         vectors = build / "vectors"
 
         # VECTORS
-        if vectors_command:
-            vectors.mkdir(exist_ok=True)
-            command = [sys.executable] + [word.format(vectors=vectors) for word in vectors_command]
-            if run(command, build / "vectors.log", folder) != 0:
-                failed.append(f"{name}: vector generation")
+        if vectors_command and not args.bad:
+            if not make_vectors(vectors_command, vectors, [], build / "vectors.log", folder):
+                failed.append((name, "vector generation"))
                 continue
 
         # BUILD
-        command = ["verilator", "--binary", "--timing", "--assert", "-j", str(args.jobs), *LINT_OFF,
-                   "--top-module", top, "-F", "files.f",
-                   *[str(path) for path in EXTRA_SOURCES.get(name, [])],
-                   "--Mdir", str(build / "obj"), "-o", str(build / "tb")]
-        if run(command, build / "build.log", folder) != 0:
-            failed.append(f"{name}: build (see {build / 'build.log'})")
+        if not build_bench(name, top, folder, build, args.jobs):
+            for item in items:
+                if item == name or item.startswith(f"{name} bad input "):
+                    failed.append((item, f"build (see {build / 'build.log'})"))
             continue
 
         # RUNS
-        for index, plusargs in enumerate(runs):
-            log = build / f"run{index}.log"
-            words = [word.format(vectors=vectors) for word in plusargs]
-            status = run([str(build / "tb"), *words], log, folder)
-            text = log.read_text(errors="replace")
-            passed = (status == 0 and "FAIL" not in text
-                      and ("PASS" in text or re.search(r"\b[1-9]\d* passed, 0 failed", text) is not None))
-            print(f"{'PASS' if passed else 'FAIL'}  {name} {' '.join(words)}")
-            if not passed:
-                failed.append(f"{name} run {index} (see {log})")
+        if args.bad:
+            check_bad_inputs(name, vectors_command, build, folder, failed)
+        else:
+            check_runs(name, runs, build, vectors, folder, failed)
 
-    for item in failed:
-        print(f"failed: {item}")
-    print(f"{len(names) - len({item.split(':')[0].split(' ')[0] for item in failed})} passed, "
-          f"{len({item.split(':')[0].split(' ')[0] for item in failed})} failed")
+    for item, reason in failed:
+        print(f"failed: {item}: {reason}")
+    failures = len({item for item, _ in failed})
+    print(f"{len(items) - failures} passed, {failures} failed")
     return 1 if failed else 0
 
 
