@@ -208,3 +208,43 @@ the same three changes and counted each as caught by this bench. The check
 read 93.3% over all modules (28 of 30) and 90% in control logic (18 of 20).
 The top-level testbench alone gives 90.0% and 80.0%, and only that counts at
 a release, where extra benches are left out.
+
+Inverse twiddle tables
+----------------------
+
+From release 1.1 the four twiddle multipliers of the inverse pipeline read
+their cosine and sine from constant tables in place of the CORDIC, and their
+position count leads the data by 2 cycles in place of 9. The unit bench
+``tests/unit/twiddle/tb_twiddle.sv`` checks this change in two runs of
+``run_units.py``, so ``make unit`` and CI run it. The build and both runs
+take about 5 s.
+
+* ``+test=table`` reads the ``TABLE`` parameter of the multipliers of 10, 8,
+  6 and 4 group bits and compares each of the 340 entries with ``cordic()``
+  of the model, at the angle of the residual in quadrant 0. The expected
+  values are written by ``twiddle_vectors.py``. The bench also checks the
+  width of each table.
+* ``+test=multiply`` runs each multiplier beside a copy of release 1.0's
+  (``acq_ifft_twiddle_release10``, with its CORDIC). Both get the ``START``
+  value that ``acq_ifft`` gives the stage for their own lead, the same start
+  pulses and the same random data. ``out_re`` and ``out_im`` must agree at
+  every cycle from 12 cycles after the first start, which covers every
+  position of the first frame at every stage (4,463 cycles). The second
+  start begins the next frame and the third comes 333 cycles into a frame.
+
+After a start in the middle of a frame the two releases differ from 5 to 11
+cycles after it, because the reloaded count of release 1.0 reaches its
+multiplier 7 cycles later. These outputs are left out. They carry data of frames that
+entered before the start, and in ``acq_ifft`` such a start cuts the output
+of those frames in both releases.
+
+Bad input: ``make unit-bad`` (``run_units.py --bad``) runs the bench on two
+bad inputs, each of which must fail on its own line.
+
+* ``twiddle_vectors.py --bad-entry 6 9`` raises the expected sine of one
+  entry. The table test then fails with ``table 6 entry 9: cosine 162 sine
+  199, model 162 200``.
+* ``+late_start=5`` starts the new multiplier of stage 5 one cycle late,
+  which acts as a ``START`` one lower. The multiply test then fails on
+  3,273 of its 4,463 cycles at that stage, from ``stage 5 cycle 54: 20af
+  18f4, release 1.0 1b65 1ed1`` on.
