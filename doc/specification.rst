@@ -10,12 +10,12 @@ spectrum, runs a streaming 1,024-point inverse FFT, and reports the best and
 second-best correlation peak with its code phase.
 
 The block is one flat level, ``amur_acq``, in IHP SG13G2 at 122.88 MHz, with
-14 kit SRAMs and about 62,000 logic cells. This document specifies the design
-as built: arithmetic, memories, timing, clocking, test, floorplan, power grid
-and budgets. Ports and registers are specified in the interface document
-(Amur-ACQ interface), which is the reference for verification. What the chip
-needs around the block is in the integration notes (Amur-ACQ integration
-notes).
+14 kit SRAMs and about 53,000 logic cells. This document specifies the design
+as built at release 1.1: arithmetic, memories, timing, clocking, test,
+floorplan, power grid and budgets. Ports and registers are specified in the
+interface document (Amur-ACQ interface), which is the reference for
+verification. What the chip needs around the block is in the integration notes
+(Amur-ACQ integration notes).
 
 Sizes and throughput
 --------------------
@@ -161,14 +161,14 @@ frequency bin ``bitrev14(p)``.
 Twiddle CORDIC
 ~~~~~~~~~~~~~~
 
-Each butterfly has its own pipelined rotation-mode CORDIC (``acq_cordic``)
-after the radix-2 CORDIC processor of Bi and Dai (Datapath Design and Full
-Custom Implementation of Radix-2 CORDIC Processor, section 2, the conventional
-CORDIC iteration) and the pipelined structure of Raj and Kumar (Design and
-implementation of an Adaptive Pipelined CORDIC Architecture for Wireless
-Communication System on FPGA Platform, section 3, the proposed architecture),
-with a fixed number of iterations. It maps a 14-bit angle ``phi`` (a fraction
-of a turn) to a 10-bit cosine and sine of amplitude 256:
+Each forward butterfly has its own pipelined rotation-mode CORDIC
+(``acq_cordic``) after the radix-2 CORDIC processor of Bi and Dai (Datapath
+Design and Full Custom Implementation of Radix-2 CORDIC Processor, section 2,
+the conventional CORDIC iteration) and the pipelined structure of Raj and
+Kumar (Design and implementation of an Adaptive Pipelined CORDIC Architecture
+for Wireless Communication System on FPGA Platform, section 3, the proposed
+architecture), with a fixed number of iterations. It maps a 14-bit angle
+``phi`` (a fraction of a turn) to a 10-bit cosine and sine of amplitude 256:
 
 * quadrant ``q = phi[13:12]``, residual ``r = phi[11:0]``;
 * ``x0 = 622``, ``y0 = 0``, ``z0 = r << 2`` (units of 2^-16 turn), with x and
@@ -184,7 +184,8 @@ of a turn) to a 10-bit cosine and sine of amplitude 256:
 
 The result ``(c, s)`` stands for ``exp(+j 2 pi phi / 16384)`` at a scale of
 256. ``x0 = 622`` is ``1024 / K`` for the 12-iteration gain ``K = 1.64676``.
-The inverse pipeline uses the same unit for its twiddles.
+The inverse pipeline has no CORDIC. Its twiddles are this unit's outputs,
+read from constant tables (see Inverse twiddle tables below).
 
 Bank mapping
 ~~~~~~~~~~~~
@@ -251,11 +252,12 @@ distance is ``L/2`` with ``L = 2^(10-t)``; for each pair ``(a, b)``:
 After each odd stage ``t < 9``, every element is multiplied by the twiddle of
 its position. With ``L = 2^(11-t)`` the group size of the stage pair, and the
 position's offset within its group written as ``n1 L/2 + n2 L/4 + n3``, the
-twiddle is ``exp(+j 2 pi n3 (n1 + 2 n2) / L)``, taken from ``acq_cordic``
-with ``phi = (n3 (n1 + 2 n2) (16384 / L)) mod 16384`` and applied as
-``re' = (re c - im s) >>> 8``, ``im' = (re s + im c) >>> 8``. Magnitudes stay
-below 24,000, so no stage saturates. The output leaves in bit-reversed order:
-the element ``p``-th out of a frame is code phase ``bitrev10(p)``.
+twiddle is ``exp(+j 2 pi n3 (n1 + 2 n2) / L)``. Its cosine and sine are
+those that ``acq_cordic`` gives for ``phi = n3 (n1 + 2 n2) (16384 / L)``, and
+it is applied as ``re' = (re c - im s) >>> 8``, ``im' = (re s + im c) >>> 8``.
+Magnitudes stay below 24,000, so no stage saturates. The output leaves in
+bit-reversed order: the element ``p``-th out of a frame is code phase
+``bitrev10(p)``.
 
 The delay of 512 lies in the two-port 512x32 macro, that of 256 in the
 two-port 256x32 macro, and that of 128 in the single-port 64x64 macro with two
@@ -266,6 +268,62 @@ The pipeline streams frames without a gap within a search. After the last
 hypothesis of a snapshot it runs one more frame with zero input and no
 report (the drain frame), so that the last report leaves on time while the
 next transform runs.
+
+Inverse twiddle tables
+~~~~~~~~~~~~~~~~~~~~~~
+
+The twiddle multipliers after stages 1, 3, 5 and 7 read their cosine and sine
+from constant tables. With ``G = 11 - t`` bits of position in the group, the
+stage sets the angle ``n3 (n1 + 2 n2)`` as a G-bit fraction of a turn. Its
+top two bits are the quadrant ``q`` and the lower ``G - 2`` bits the residual
+``r``, which indexes the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage ``t``
+     - G
+     - entries
+     - largest angle, of 16,384
+   * - 1
+     - 10
+     - 256
+     - 12,240
+   * - 3
+     - 8
+     - 64
+     - 12,096
+   * - 5
+     - 6
+     - 16
+     - 11,520
+   * - 7
+     - 4
+     - 4
+     - 9,216
+
+Entry ``r`` is 20 bits, ``{c0, s0}``, the quadrant-0 result of the CORDIC
+above for ``z0 = r << (16 - G)``. A constant function in the multiplier builds
+the table at elaboration. It repeats the CORDIC's integer iteration with the
+same ``x0 = 622``, the same ``ATAN`` list, the same word widths and the same
+rounding, so every entry equals the CORDIC's output bit for bit and no
+generated file is needed.
+
+The entry is folded as ``acq_cordic`` folds its result: q = 0 gives
+``(c0, s0)``, 1 gives ``(-s0, c0)`` and 2 gives ``(-c0, -s0)``. The CORDIC
+rounds a negated result from the complement, and ``(~x + 2) >>> 2`` equals
+``-((x + 2) >>> 2)``, so negating the rounded entry gives the same bits.
+Quadrant 3 never occurs, because ``n1 + 2 n2`` is at most 3 and ``n3`` at most
+``L/4 - 1``, which keeps the angle below three quarters of a turn (12,288).
+The fold has no arm for it.
+
+The position count runs ``TWIDDLE_LEAD`` (2) cycles ahead of the data: one
+cycle into the angle register, and one for the table read and fold into the
+cosine and sine register. Release 1.0 computed the same twiddles with an
+``acq_cordic`` in each multiplier, and its count led by nine cycles (the angle
+register and the CORDIC's 8). The data path through the multiplier is
+unchanged, so the pipeline's latency, the report latency of 6 cycles and every
+output bit are those of release 1.0 and of the model.
 
 Peak selection
 ~~~~~~~~~~~~~~
@@ -399,7 +457,7 @@ Modes and test
 Scan
 ~~~~
 
-Every one of the 14,210 flops is a scan flop (``sg13g2_sdfrbpq_1``). The
+Every one of the 13,010 flops is a scan flop (``sg13g2_sdfrbpq_1``). The
 layout flow puts the scan flops in after the floorplan, stitches eight chains
 by location after a first global placement, and then places the design
 again. The stitch, the chain file and the shift testbench are described in
@@ -425,30 +483,43 @@ floorplan. The split follows where placement puts each unit's flops:
      - region
      - flops
    * - 0
-     - capture with its sample domain, registers, control, BIST controller,
-       spectral multiply, inverse input and stage 0, synchronizers
+     - capture with its sample domain, registers, control, spectral
+       multiply, inverse input and stage 0, synchronizers
      - north channel
-     - 3,407
+     - 3,350
    * - 1
-     - forward transform
+     - forward transform but bank 7
      - central channel, west and middle
-     - 3,531
+     - 3,304
    * - 2
      - inverse stages 1 to 3 with the delay 256 and 128 macros and the
-       64-deep flop delay line; registers on the host and BIST pins
+       64-deep flop delay line; forward bank 7; registers on the host and
+       BIST pins
      - south-east, central channel east
-     - 3,570
+     - 3,201
    * - 3
-     - inverse stages 4 to 9, peak selection
+     - inverse stages 4 to 9, peak selection, BIST controller
      - south middle, central channel east
-     - 3,702
+     - 3,155
 
-The largest group is 8.7% above the smallest. Output-pin registers sit in groups 2 and 3, after the mean arrival at which the tester strobes in shift. The inverse pipeline holds
-half of all flops, so its stages hang on three unit gates with one enable
-(input and stage 0, stages 1 to 3, stages 4 to 9).
+The largest group is 6.2% above the smallest. Output-pin registers sit in
+groups 2 and 3, after the mean arrival at which the tester strobes in shift.
+The inverse pipeline holds nearly half of all flops, so its stages hang on
+three unit gates with one enable (input and stage 0, stages 1 to 3, stages 4
+to 9). The forward transform hangs on two gates with one enable, the second
+clocking bank 7 at the east end of the south band row. The BIST controller
+has an always-open gate of its own.
 
-Chains 0 and 1 hold 1,777 flops and chains 2 to 7 hold 1,776 (14,210 in all). Each chain
-takes an eighth of every group, starts in group 0 and ends in group 3. It
+Release 1.1 took the CORDICs out of groups 2 and 3, which left the groups at
+3,407, 3,531, 2,974 and 3,098 flops, 18.7% apart. No move of whole units
+brings them within 10% while the forward transform (3,531 flops) is a group
+of its own, because the other three groups then share 9,479 flops and the
+smallest holds at most 3,159. Bank 7 and the BIST controller were therefore
+moved as above.
+
+Chains 0 and 1 hold 1,627 flops and chains 2 to 7 hold 1,626 (13,010 in
+all). Each chain takes an eighth of every group, starts in group 0 and ends
+in group 3. It
 passes from one group to the next through a lockup latch
 (``sg13g2_dllrq_1``) clocked by the launching group, which makes 24 latches
 in all. A latch adds no shift cycle, so a chain's length in cycles is its
@@ -568,10 +639,10 @@ inverse pipeline gives a report.
 Sizing
 ------
 
-We synthesized the whole design flat at the slow corner for each accepted B,
-with registers kept (run synth-01-sizing). Logic cells exclude buffers and
-ties. The period is the search of 294 hypotheses plus the transform from
-start to done.
+For release 1.0 we synthesized the whole design flat at the slow corner for
+each accepted B, with registers kept (run synth-01-sizing). Logic cells
+exclude buffers and ties. The period is the search of 294 hypotheses plus the
+transform from start to done.
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +669,81 @@ misses the 2.92 ms goal (358,810 cycles). B = 2 is the smallest count that
 meets it, so ``FFT_BUTTERFLIES`` is 2. At every B the design is far above
 33,000, because the inverse pipeline alone holds about 32,300 cells, most of
 them in its four twiddle multipliers with their CORDICs and its 4,064 delay
-flops. The planned size is therefore corrected to about 62,000 logic cells.
+flops. The planned size was therefore corrected to about 62,000 logic cells.
 Nothing was padded or cut.
+
+Release 1.1 replaces the inverse pipeline's four CORDICs with tables (see
+Inverse twiddle tables). Synthesized in the same way at B = 2 (run
+synth-02-tables), release 1.0 as built (commit 2ac1d02) and release 1.1
+compare as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - logic cells, 1.0
+     - registers, 1.0
+     - logic cells, 1.1
+     - registers, 1.1
+   * - capture
+     - 2,685
+     - 941
+     - 2,684
+     - 941
+   * - forward transform
+     - 15,994
+     - 3,531
+     - 15,915
+     - 3,531
+   * - spectral multiply
+     - 2,083
+     - 427
+     - 2,069
+     - 427
+   * - inverse pipeline
+     - 32,326
+     - 7,143
+     - 23,711
+     - 5,943
+   * - peak selection
+     - 1,896
+     - 473
+     - 1,920
+     - 473
+   * - control
+     - 3,523
+     - 846
+     - 3,430
+     - 846
+   * - registers
+     - 2,882
+     - 784
+     - 2,887
+     - 784
+   * - BIST controller
+     - 315
+     - 57
+     - 324
+     - 57
+   * - top level
+     - 33
+     - 8
+     - 36
+     - 8
+   * - total
+     - 61,737
+     - 14,210
+     - 52,976
+     - 13,010
+
+Only the inverse pipeline changes beyond synthesis noise. A twiddle
+multiplier falls from about 505 flops to 208 at stage 1 and from 499 to 196 at
+stage 7. The plan expected about 9,900 fewer cells and 1,250 fewer flops,
+counting the CORDIC's 313 flops four times. The measured saving is 8,761
+cells and 1,200 flops. The 1,100 or so cells short of the plan are the
+tables' and folds' own logic, and the 50 flops are the new 20-bit cosine and
+sine registers less the narrower angle registers. The planned size is
+corrected to about 53,000 logic cells for release 1.1.
 
 Floorplan
 ---------
@@ -613,31 +757,37 @@ tree and the repairs, and takes the core at 52% utilization (standard cells
 and macros over the core). The die is a 2:1 rectangle with its long side west
 to east.
 
+The allowance is 10%. Release 1.0 was sized with 15%, and its final cell area
+came to 1,537,093 um² over 1,403,783 um² synthesized with scan, 9.5% more.
+The outline of release 1.1:
+
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
    * - synthesized cell area
-     - 1.1825 mm² (14,205 flops)
+     - 1.0427 mm² (13,010 flops)
    * - scan allowance, every flop to ``sg13g2_sdfrbpq_1``
-     - 0.206 mm²
-   * - planned cell area, 15% for the tree and repairs
-     - (1.1825 + 0.206) x 1.15 = 1.597 mm²
+     - 0.1888 mm²
+   * - planned cell area, 10% for the tree and repairs
+     - (1.0427 + 0.1888) x 1.10 = 1.3547 mm²
    * - macros
      - 1.8916 mm²
    * - target core at 52%
-     - (1.8916 + 1.597) / 0.52 = 6.709 mm²
+     - (1.8916 + 1.3547) / 0.52 = 6.243 mm²
    * - core
-     - 3,670.08 by 1,837.08 um = 6.742 mm² (486 rows), 51.74% planned
+     - 3,518.88 by 1,761.48 um = 6.198 mm² (466 rows), 52.37% planned
    * - die
-     - 3,689.28 by 1,844.64 um = 6.806 mm², exactly 2:1
+     - 3,538.08 by 1,769.04 um = 6.259 mm², exactly 2:1
    * - core margins
      - 9.6 um in x, 3.78 um in y
 
 The die is exactly 2:1 only where its height in whole rows, doubled, gives a
 whole number of sites, and the generator takes the outline of this kind whose
-core comes nearest the target.
+core comes nearest the target. At release 1.1 that core lies 0.7% under the
+target, and the next larger one (470 rows, 6.305 mm²) lies 1.0% over it. The
+die area of 6,259,005 um² is within the goal of 6,805,400 um².
 
 Macros
 ~~~~~~
@@ -668,13 +818,14 @@ channels, R0 above a channel and MX below it:
      - delay 256, delay 128
 
 The free height is the core height less the north row (219.77 um), the south
-row (136.97 um) and two band rows (191.34 um each), which leaves 1,097.7 um.
-It is split 27%, 46% and 27% into the north channel (296.4 um), the central
-channel (504.9 um) and the south channel (296.4 um).
+row (136.97 um) and two band rows (191.34 um each), which leaves
+1,761.48 - 219.77 - 136.97 - 2 x 191.34 = 1,022.06 um. It is split 27%, 46%
+and 27% into the north channel (276.0 um), the central channel (470.1 um) and
+the south channel (276.0 um).
 
 Each band row spans the core, flush with its west and east edges, with three
-inner gaps of (3,670.08 - 4 x 784.48) / 3 = 177.4 um. The north row's tops
-are flush with the north edge and capture 0 is flush west. A 491 um gap
+inner gaps of (3,518.88 - 4 x 784.48) / 3 = 126.99 um. The north row's tops
+are flush with the north edge and capture 0 is flush west. A 339.96 um gap
 between capture 1 and code, at the centre of the edge, brings the register
 port and ``clk`` down to the north channel. The south row lies on the south
 edge at the east end, with delay 128 flush east and delay 256 20 um west of
@@ -689,28 +840,28 @@ Metal2 pins fall on tracks.
      - lower-left corner, um
    * - capture 0
      - R0
-     - 9.620, 1,649.520
+     - 9.620, 1,573.920
    * - capture 1
      - R0
-     - 814.580, 1,649.520
+     - 814.580, 1,573.920
    * - code
      - R0
-     - 2,090.420, 1,722.080
+     - 1,939.220, 1,646.480
    * - delay 512
      - R0
-     - 2,894.930, 1,621.090
+     - 2,743.730, 1,545.490
    * - band 0, 1, 2, 3
      - R0
-     - x = 9.620, 971.540, 1,933.460, 2,894.900 at y = 1,133.385
+     - x = 9.620, 921.140, 1,832.660, 2,743.700 at y = 1,078.195
    * - band 4, 5, 6, 7
      - MX
-     - x = 9.620, 971.540, 1,933.460, 2,894.900 at y = 437.120
+     - x = 9.620, 921.140, 1,832.660, 2,743.700 at y = 416.705
    * - delay 256
      - MX
-     - 2,172.025, 3.780
+     - 2,020.825, 3.780
    * - delay 128
      - MX
-     - 2,894.900, 3.780
+     - 2,743.700, 3.780
 
 Standard-cell rows are removed within 24 um of each macro's ends and within
 5 um of its pin and back edges. Rows therefore start 5 um from the pins, and
@@ -732,23 +883,23 @@ north and south edges. Each group of pins lies beside the logic that uses it.
    * - west
      - Metal3
      - ``smp_clk``, ``smp_rst_n``, ``smp_i``, ``smp_q``
-     - y = 1,329.72 to 1,616.09, beside the north channel
+     - y = 1,274.53 to 1,540.49, beside the north channel
    * - east
      - Metal3
      - ``rpt_*``
-     - y = 145.75 to 432.12, beside the south channel
+     - y = 145.75 to 411.70, beside the south channel
    * - north
      - Metal4
      - ``rst_n``, ``reg_*``
-     - x = 1,599.06 to 2,090.42, the register gap
+     - x = 1,599.06 to 1,939.22, the register gap
    * - north
      - Metal4
      - ``clk``
-     - x = 1,844.64, the centre of the edge
+     - x = 1,769.04, the centre of the edge
    * - south
      - Metal4
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
-     - x = 1,110.62 to 1,844.64, 30% to 50% of the core width
+     - x = 1,065.26 to 1,769.04, 30% to 50% of the core width
 
 Power grid
 ----------
@@ -786,8 +937,8 @@ Power grid
      -
      -
 
-The TopMetal1 straps are the block's supply pins. There are 73 of them,
-centred at x = 34.64 + 50 n um, with ``VSS`` for even ``n`` and ``VDD`` for
+The TopMetal1 straps are the block's supply pins. There are 70 of them,
+centred at x = 34.04 + 50 n um, with ``VSS`` for even ``n`` and ``VDD`` for
 odd ``n``. The Metal5 straps run parallel to the rails, so the grid generator
 found no path from the rails to TopMetal1 until a Metal4 strap was put under
 each TopMetal1 strap. The rail vias are limited to four columns to keep
@@ -807,16 +958,16 @@ sources of every drop analysis.
      - x, um
      - y, um
    * - ``VDD``
-     - 584.64, 1,884.64, 3,084.64
-     - 5.00 and 1,839.64
+     - 584.04, 1,784.04, 2,984.04
+     - 5.00 and 1,764.04
    * - ``VSS``
-     - 634.64, 1,834.64, 3,034.64
-     - 5.00 and 1,839.64
+     - 634.04, 1,734.04, 2,934.04
+     - 5.00 and 1,764.04
 
-A static drop estimate on the placed design, before the clock tree, with the
-six taps and a uniform activity of 0.2 scaled to 92 mA, gives a median of
-6.3 mV and a 99th percentile of 11.9 mV against the 19.2 mV budget below.
-This is an estimate and not a sign-off figure.
+At release 1.0, a static drop estimate on the placed design, before the clock
+tree, with the six taps and a uniform activity of 0.2 scaled to 92 mA, gave a
+median of 6.3 mV and a 99th percentile of 11.9 mV against the 19.2 mV budget
+below. This is an estimate and not a sign-off figure.
 
 Budgets
 -------
@@ -874,8 +1025,14 @@ rail is held to 2% (24 mV) by the project's own check.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that moved the pin registers to group 2
-(the last change to ``rtl/``). The outline that 52% utilization yields at
-freeze is a die of 3,689.28 by 1,844.64 um (6,805,393 um²) around a core of
-3,670.08 by 1,837.08 um (6,742,231 um²). A later RTL change needs a reason
-from a report, a review or a failing test, and is recorded in runs/.
+The RTL was frozen for release 1.0 at the commit that moved the pin
+registers to group 2. The outline that 52% utilization yielded at freeze was
+a die of 3,689.28 by 1,844.64 um (6,805,393 um²) around a core of 3,670.08 by
+1,837.08 um (6,742,231 um²). A later RTL change needs a reason from a report,
+a review or a failing test, and is recorded in runs/.
+
+Release 1.1 makes two changes after freeze, to recover area and power: the
+inverse twiddle tables, and the shift-group split that they made necessary
+(Amur-ACQ design review, Release 1.1 review). Run synth-02-tables records
+their synthesis. The 1.1 outline is a die of 3,538.08 by 1,769.04 um
+(6,259,005 um²) around a core of 3,518.88 by 1,761.48 um (6,198,437 um²).
