@@ -4,8 +4,11 @@ Amur-ACQ units
 This note fixes the boundaries between the units of ``amur_acq``: their
 ports, handshakes and fixed latencies. Shared parameters and the two bus
 types (``mbist_bus_t``, ``frame_tag_t``) are in ``acq_pkg``. Every unit is
-clocked by its own coarse clock gate on one of the four shift-group roots and
+clocked through a coarse clock gate on one of the four shift-group roots and
 reset by the synchronized main reset, active low, asserted asynchronously.
+The forward transform has two gates and the inverse pipeline three, so that
+their flops can join the groups of the regions where they lie. Registers and
+control share one gate.
 
 Top level and wrappers
 ----------------------
@@ -91,8 +94,12 @@ Forward transform
 
 ::
 
-  module acq_fft #(parameter int BUTTERFLIES = acq_pkg::FFT_BUTTERFLIES) (
-    input  logic        clk, rst_n, scan_en, test_mode,
+  module acq_fft #(
+    parameter int BUTTERFLIES = acq_pkg::FFT_BUTTERFLIES,
+    parameter int EAST_BANK = 7) (           // bank on east_clk
+    input  logic        clk,
+    input  logic        east_clk,            // same edges as clk in function
+    input  logic        rst_n, scan_en, test_mode,
     input  logic        start,               // pulse: transform the capture buffers
     input  logic        abort,               // pulse: stop at once
     output logic        busy,
@@ -110,6 +117,9 @@ Forward transform
 
 The transform lasts a fixed number of cycles from ``start`` to ``done`` at a
 given B: 114,688/B plus the hand-overs, at most 57,624 cycles at B = 2.
+``east_clk`` clocks band bank 7 alone. It comes from a second gate with the
+same enable on another group root, so that the bank's flops fall into the
+shift group of the region where they lie.
 
 
 CORDIC
@@ -123,7 +133,7 @@ CORDIC
     output logic signed [9:0] cosine, sine); // CORDIC_LATENCY cycles later
 
 A free-running pipeline with one result a cycle, used by every forward
-butterfly and by the inverse pipeline's four twiddle multipliers.
+butterfly. It holds 313 flops, two iterations a register stage.
 
 Spectral multiply
 -----------------
@@ -182,6 +192,30 @@ stays high. The three clocks come from three unit gates with one enable, so
 that the pipeline's flops fall into the shift groups of the regions where
 they are placed. Outputs are
 given only for frames that entered after the last ``flush``.
+
+Inverse twiddle multiplier
+--------------------------
+
+::
+
+  module acq_ifft_twiddle #(
+    parameter int GROUP_BITS = 10,           // 10, 8, 6, 4 at stages 1, 3, 5, 7
+    parameter int START = 0) (               // count loaded at start
+    input  logic        clk, rst_n,
+    input  logic        start,               // pulse: a frame enters the pipeline
+    input  logic [15:0] in_re, in_im,
+    output logic [15:0] out_re, out_im);     // two cycles after the input
+
+A position count, loaded with ``START`` when a frame enters the pipeline, runs
+``TWIDDLE_LEAD`` (2) cycles ahead of the data at the multiplier. From it the
+unit forms the twiddle's angle in ``GROUP_BITS`` bits, registers it, and reads
+the cosine and sine from a constant table of ``acq_cordic``'s outputs into a
+register, folding quadrants 1 and 2 on the way. The table has
+``2^(GROUP_BITS - 2)`` entries of 20 bits (256, 64, 16 and 4) and is built at
+elaboration by a constant function that repeats the CORDIC's iteration. The
+product is split at the low byte of the data over two register stages. The
+specification gives the arithmetic (Amur-ACQ specification, Inverse twiddle
+tables).
 
 Peak selection
 --------------
