@@ -1,12 +1,13 @@
 Amur-ACQ design review
 ======================
 
-The plan was reviewed twice before design work, by reviewers who had only the
-requirements and the plan, and the change of the shift stagger after the
-first sign-off was reviewed again. They worked concrete cases through it and reported
-the faults they could show. Each finding below is entered with the fix that
-the plan took and the test or run that covers it. A run row names the make
-target or bench run, and the run record in runs/ gives its figures.
+The plan was reviewed twice before design work, from the requirements and the
+plan alone. The change of the shift stagger after the first sign-off and the
+area and power changes of release 1.1 were reviewed again. Each review worked
+concrete cases through and reported the faults it could show. Each finding
+below is entered with the fix that the plan took and the test or run that
+covers it. A run row names the make target or bench run, and the run record in
+runs/ gives its figures.
 
 First review
 ------------
@@ -226,3 +227,61 @@ constraints and the stagger check.
        plan and the scan note.
      - Stagger check prints the closest rise-to-fall spacing at each corner
        as a figure.
+
+Release 1.1 review
+------------------
+
+Release 1.1 takes the four CORDICs out of the inverse pipeline's twiddle
+multipliers after RTL freeze, to recover area and power, and reads their
+outputs from constant tables. The review found the residual counts, the exact
+fold of a 20-bit entry, the unchanged data latency, reset, BIST, equivalence,
+the rebuild of release 1.0, the outline, the supply taps, the IR drop and the
+timing of a 256-entry table read at 8.138 ns sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1-1
+     - high
+     - Taking out four CORDICs (313 flops each, about 300 net of a registered
+       table) leaves shift groups of 3,407, 3,531, 2,974 and 3,098 flops,
+       18.7% apart against the 10% allowed. No move of whole units can fix
+       this while the forward transform is a group of its own.
+     - Groups split again from the 1.1 netlist. Forward bank 7 goes to group
+       2 on a gate of its own, and the BIST controller to group 3. The groups
+       come to 3,350, 3,304, 3,201 and 3,155 flops, 6.2% apart.
+     - Chain report (groups within 10%, chains within one flop); stagger
+       check on the 1.1 layout.
+   * - R1-2
+     - medium
+     - A table written by a script into a new RTL file breaks the rule that
+       RTL is written by hand, and every file list would have to change.
+     - The table is built at elaboration by a constant function inside the
+       twiddle unit.
+     - Unit bench of ``acq_ifft_twiddle``. Its table test checks every entry
+       against the model and fails on a table with one wrong entry. A second
+       test runs the table multiplier against the release 1.0 multiplier for
+       every position of a frame of each stage. The locked top-level bench,
+       run unchanged.
+   * - R1-3
+     - low
+     - The plan counted 1,900 flops removed and a 6.1 mm² core. The CORDIC
+       keeps 313 flops (two iterations a register stage), so about 1,250 go,
+       and the core at 52% is about 6.3 mm².
+     - Figures corrected.
+     - Synthesis sizes before layout (run synth-02-tables, 1,200 flops
+       removed); the utilization check on the 1.1 floorplan (6.198 mm² core
+       with the 10% allowance).
+   * - R1-4
+     - low
+     - The inverse angles never reach quadrant 3, so a four-arm fold copied
+       from the CORDIC leaves an arm that no input reaches. That is an
+       uncovered branch and a mutant the locked bench cannot catch.
+     - The fold covers quadrants 0 to 2 alone.
+     - Code coverage and mutants at sign-off.
