@@ -427,21 +427,24 @@ module acq_fft #(
   end
 
   // BAND MACROS
-  // The bank at the east end of the south band row has a gate of its own, so
-  // that its flops can join the shift group of the region where they lie.
+  // The registers of the bank at the east end of the south band row have a
+  // gate of their own, so that they can join the shift group of the region
+  // where they lie. Its macro stays on clk, because only the forward tree is
+  // deep enough near the macro to clock it ahead of its read registers.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     acq_fft_bank u_bank (
-      .clk      (bank == EAST_BANK ? east_clk : clk),
-      .rst_n    (rst_n),
-      .scan_en  (scan_en),
-      .test_mode(test_mode),
-      .men      (bank_men[bank]),
-      .wen      (bank_wen[bank]),
-      .addr     (bank_addr[bank]),
-      .din      (bank_din[bank]),
-      .read_data(bank_read[bank]),
-      .mbist    (mbist),
-      .fail     (mbist_fail[bank])
+      .clk       (bank == EAST_BANK ? east_clk : clk),
+      .memory_clk(clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .men       (bank_men[bank]),
+      .wen       (bank_wen[bank]),
+      .addr      (bank_addr[bank]),
+      .din       (bank_din[bank]),
+      .read_data (bank_read[bank]),
+      .mbist     (mbist),
+      .fail      (mbist_fail[bank])
     );
   end
 

@@ -1,6 +1,7 @@
 // One band macro with its crossbar-side input register, read register and BIST collar.
 module acq_fft_bank (
   input  logic                clk,
+  input  logic                memory_clk,   // same edges as clk, for the macro's gate
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
@@ -81,7 +82,7 @@ module acq_fft_bank (
 
   // MACRO
   acq_sram_512x64 u_sram (
-    .clk      (clk),
+    .clk      (memory_clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .test_mode(test_mode),
