@@ -90,6 +90,7 @@ bench_lane() {
   run_step model-tests python3 -m pytest -q -p no:cacheprovider tests/model
   run_step bank-mapping bank_mapping
   run_step unit-benches python3 tests/unit/run_units.py --build "$OUT/unit" --jobs "$BENCH_JOBS"
+  run_step unit-bad-inputs python3 tests/unit/run_units.py --bad --build "$OUT/unit-bad" --jobs "$BENCH_JOBS"
 }
 
 echo "function checks, flow and benches run side by side; each step logs to $LOGS/STEP.log"
@@ -101,7 +102,7 @@ wait
 
 # SUMMARY
 STEPS="function-checks place floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults
-  model-tests bank-mapping unit-benches"
+  model-tests bank-mapping unit-benches unit-bad-inputs"
 echo
 echo "step                seconds  result"
 passed=0
