@@ -22,12 +22,12 @@ set NUM_CORES 4
 
 # FLOORPLAN
 set CORE_UTILIZATION 52          ;# cells and macros over the core, percent
-set UTILIZATION_TOLERANCE 1.0    ;# percentage points
+set UTILIZATION_TOLERANCE 2.0    ;# percentage points, as the final utilization check
 set DIE_ASPECT_RATIO 2.0         ;# width over height
 set CORE_MARGIN {9.6 3.78}       ;# least die-to-core space, x y
 set CELL_AREA_ESTIMATE 900000    ;# um2 after scan and tree, used while the netlist has no cells
 set SCAN_FLOP_CELL sg13g2_sdfrbpq_1
-set CTS_AREA_ALLOWANCE 0.15      ;# tree and repair buffers over the synthesized cell area
+set CTS_AREA_ALLOWANCE 0.10      ;# tree and repair buffers over the synthesized cell area, 9.5% in release 1.0
 set CHANNEL_SHARES {north 0.27 central 0.46 south 0.27}
 set BAND_GAP_MIN 40.0
 set MACRO_ROW_GAP 20.0            ;# between neighbours in the north and south rows
