@@ -121,22 +121,22 @@ reason = "each domain's reset asks the other to clear its side of the sample FIF
 # (build/final/scan_chains.txt).
 [[timing.offset]]
 name = [
-  "u_capture.sample_side.write_pointer[2]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[11][23]$_DFF_P_",
-  "u_capture.sample_side.fifo_count[0]$_DFFE_PP_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[16][24]$_DFF_P_",
-  "u_ctrl.abort_hold_count[2]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[10][12]$_DFF_P_",
-  "u_specmul.wait_zero[2]$_DFF_PP0_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[15][9]$_DFF_P_",
-  "u_specmul.band_bin[5]$_DFF_PP0_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[15][14]$_DFF_P_",
-  "u_specmul.wait_valid[2]$_DFF_PP0_",
-  "u_peak.rpt_sample0[25]$_DFFE_PP0P_",
-  "u_regs.hyp_shadow[43]$_DFFE_PP0P_",
-  "u_ifft.g_stage[7].g_twiddle.u_twiddle.out_im[4]$_DFF_P_",
-  "u_specmul.code_collar.expected$_DFF_PP0_",
-  "u_ifft.g_stage[7].g_twiddle.u_twiddle.u_cordic.z_pipe[1][1]$_DFF_P_",
+  "u_capture.sample_side.write_gray[2]$_DFFE_PP0P_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[14][9]$_DFF_P_",
+  "u_capture.gray_sync[2].pointer_sync.sync_stage1$_DFF_PP0_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[15][21]$_DFF_P_",
+  "u_specmul.srch_rd_en$_DFFE_PP0P_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[19][19]$_DFF_P_",
+  "u_ctrl.abort_hold_count[5]$_DFFE_PP0P_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[15][3]$_DFF_P_",
+  "u_ctrl.abort_hold_count[4]$_DFFE_PP0P_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[19][17]$_DFF_P_",
+  "u_ifft.out_tag[41]$_DFFE_PP0P_",
+  "u_ifft.g_stage[6].g_flops.u_delay.line[2][1]$_DFF_P_",
+  "u_ifft.entering_valid$_DFFE_PP0P_",
+  "u_ifft.g_stage[7].g_twiddle.u_twiddle.im_low_sin[7]$_DFF_P_",
+  "u_ifft.output_position[5]$_DFF_PP0_",
+  "u_ifft.g_stage[9].u_stage.out_im[15]$_DFF_P_",
   "u_regs.reg_ack*",
   "u_regs.reg_rdata*",
   "mbist_done*",
@@ -155,8 +155,8 @@ reason = "lockup latches between shift groups, one where a chain passes from gro
 # Three TopMetal2 taps over each long edge feed each rail.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 584.640, 5.000], ["TopMetal1", 584.640, 1839.640], ["TopMetal1", 1884.640, 5.000], ["TopMetal1", 1884.640, 1839.640], ["TopMetal1", 3084.640, 5.000], ["TopMetal1", 3084.640, 1839.640]]
-sources.VSS = [["TopMetal1", 634.640, 5.000], ["TopMetal1", 634.640, 1839.640], ["TopMetal1", 1834.640, 5.000], ["TopMetal1", 1834.640, 1839.640], ["TopMetal1", 3034.640, 5.000], ["TopMetal1", 3034.640, 1839.640]]
+sources.VDD = [["TopMetal1", 584.040, 5.000], ["TopMetal1", 584.040, 1764.040], ["TopMetal1", 1784.040, 5.000], ["TopMetal1", 1784.040, 1764.040], ["TopMetal1", 2984.040, 5.000], ["TopMetal1", 2984.040, 1764.040]]
+sources.VSS = [["TopMetal1", 634.040, 5.000], ["TopMetal1", 634.040, 1764.040], ["TopMetal1", 1734.040, 5.000], ["TopMetal1", 1734.040, 1764.040], ["TopMetal1", 2934.040, 5.000], ["TopMetal1", 2934.040, 1764.040]]
 
 # DRC DECKS
 # The kit's extra rules are left out, as at a release of over 10,000 cells.
