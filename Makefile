@@ -52,7 +52,7 @@ UNITS := u_capture u_fft u_specmul u_ifft u_peak u_ctrl u_regs u_mbist
 FFT_BUTTERFLIES ?=
 SYNTH_PARAMETERS := $(if $(FFT_BUTTERFLIES),FFT_BUTTERFLIES=$(FFT_BUTTERFLIES))
 
-.PHONY: all synth sizes equivalence equivalence-place floorplan place cts route balance final gds signoff ci-place versions clean FORCE
+.PHONY: all synth sizes equivalence equivalence-place floorplan place cts route balance eco final gds signoff ci-place versions clean FORCE
 all: synth
 
 # INPUT HASHES
@@ -110,21 +110,23 @@ $(BUILD)/sizes/b%/cells.txt: $(BUILD)/sizes/b%/$(TOP).v scripts/cell_count.py
 # of flow/ but the scripts of the later stages, so an edit of those reruns
 # the stages from the clock tree on.
 FLOW_FILES := $(filter-out flow/handoff%,$(sort $(wildcard flow/*)))
-LATE_FLOW_FILES := flow/cts.tcl flow/route.tcl flow/balance.tcl flow/final.tcl flow/gds.py flow/corners.tcl \
+LATE_FLOW_FILES := flow/cts.tcl flow/route.tcl flow/balance.tcl flow/eco.tcl flow/final.tcl flow/gds.py flow/corners.tcl \
   flow/clock_groups.tcl flow/hold_margin.tcl
 LAYOUT_FLOW_floorplan := $(filter-out $(LATE_FLOW_FILES),$(FLOW_FILES))
 LAYOUT_FLOW_place := $(LAYOUT_FLOW_floorplan)
 LAYOUT_FLOW_cts := $(FLOW_FILES) $(LAYOUT_HOOKS)
 LAYOUT_FLOW_route := $(LAYOUT_FLOW_cts)
 LAYOUT_FLOW_balance := $(LAYOUT_FLOW_cts)
+LAYOUT_FLOW_eco := $(LAYOUT_FLOW_cts)
 LAYOUT_FLOW_final := $(LAYOUT_FLOW_cts)
-LAYOUT_STAGES := floorplan place cts route balance final
+LAYOUT_STAGES := floorplan place cts route balance eco final
 LAYOUT_INPUT_floorplan := $(NETLIST)
 LAYOUT_INPUT_place := $(BUILD)/floorplan/$(TOP).odb
 LAYOUT_INPUT_cts := $(BUILD)/place/$(TOP).odb
 LAYOUT_INPUT_route := $(BUILD)/cts/$(TOP).odb
 LAYOUT_INPUT_balance := $(BUILD)/route/$(TOP).odb
-LAYOUT_INPUT_final := $(BUILD)/balance/$(TOP).odb
+LAYOUT_INPUT_eco := $(BUILD)/balance/$(TOP).odb
+LAYOUT_INPUT_final := $(BUILD)/eco/$(TOP).odb
 
 export TOP THREADS TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW CELL_LIB_TYPICAL CELL_LIB_FAST
 export MACRO_LIBS_SLOW MACRO_LIBS_TYPICAL MACRO_LIBS_FAST DONT_USE_CELLS WRAPPER_CELLS
@@ -246,7 +248,7 @@ SIGNOFF_COMMAND := signoff run
 # --record on the run of record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_SOURCES := Makefile tools rtl constraints flow scripts signoff tb tests model design.json
-BUILD_STAMPS := synth floorplan place cts route balance final gds
+BUILD_STAMPS := synth floorplan place cts route balance eco final gds
 OWN_CHECKS := make build/final/scan_chains.txt; make scan-sim-final; make four-state; \
   python3 scripts/check_stagger.py --def build/final/$(TOP).def --work build/checks/stagger; \
   python3 scripts/check_clock_slew.py --def build/final/$(TOP).def --work build/checks/clock_slew; \

@@ -1,0 +1,59 @@
+set flow [file dirname [file normalize [info script]]]
+set ::clock_tree_built 1
+
+# SLOW CORNER ALONE
+set CORNERS {slow}
+source $flow/corners.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+extract_parasitics -ext_model_file $EXTRACTION_RULES
+write_spef $stage_dir/eco.spef
+read_spef $stage_dir/eco.spef
+
+# LOAD LIMITS
+# The sign-off extraction reads some long wires up to 7% heavier than this
+# one (a report register's wire to its pin at 321 fF against 300). A cell's
+# limit is 0.3 pF times its drive strength, so a driver loaded over 90% of
+# it takes the next strength up.
+set block [ord::get_db_block]
+remove_fillers
+set_max_capacitance [expr {0.9 * 0.3}] [current_design]
+with_output_to_variable text {report_check_types -max_capacitance -violators}
+set_max_capacitance 1000.0 [current_design]
+set upsized 0
+foreach {line pin cap} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text] {
+  set name [string map {[ \\[ ] \\]} [file dirname $pin]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no instance $name for $pin" }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family strength]} continue
+  if {$cap <= 0.9 * 0.3 * $strength} continue
+  foreach larger {2 4 8 16} {
+    if {$larger <= $strength || [[ord::get_db] findMaster ${family}_$larger] eq "NULL"} continue
+    replace_cell $inst ${family}_$larger
+    puts "eco: $name from $master to ${family}_$larger, [format %.3f $cap] pF"
+    incr upsized
+    break
+  }
+}
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $stage_dir/congestion.rpt
+layout_detailed_route 1800 -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ROUTE CHECK
+set handle [open $stage_dir/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+puts [format "eco: %d cells upsized, %d violations, %d antenna violations" $upsized $violations $antennas]
+
+# DATABASE
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def
+if {$violations > 0} { error "detailed route left $violations violations, see $stage_dir/route_drc.rpt" }
