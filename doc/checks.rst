@@ -174,12 +174,13 @@ the delay 256 macro, and asserts ``rst_n`` while band 0 of the forward
 transform is accessed. It checks these rules:
 
 * While the engine is idle with ``scan_en`` low, no engine clock gate gives a
-  rising edge. These are ``u_fft_gate`` (``fft_clk``), ``u_specmul_gate``
+  rising edge. These are ``u_fft_gate`` and ``u_fft_east_gate`` (``fft_clk``,
+  ``fft_east_clk``), ``u_specmul_gate``
   (``specmul_clk``), ``u_ifft_gate``, ``u_ifft_middle_gate`` and
   ``u_ifft_late_gate`` (``ifft_clk``, ``ifft_middle_clk``,
   ``ifft_late_clk``), ``u_peak_gate`` (``peak_clk``) and the flop delay-line
-  gates of inverse stages 3 to 9. The capture, control and port gates are
-  open by design.
+  gates of inverse stages 3 to 9. The capture, control, BIST and port gates
+  are open by design.
 * While ``test_mode`` is high, in capture and in shift, every memory enable
   of all 14 macros is low (``MEN``, ``BIST_EN`` and ``BIST_MEN`` of each
   port).
@@ -191,7 +192,7 @@ transform is accessed. It checks these rules:
   delay cells no time, so the output of each root mux equals ``clk`` at every
   change of its inputs while ``scan_en`` is high.
 
-The bench also fails when it finds other than 13 engine gates, 14 macros,
+The bench also fails when it finds other than 14 engine gates, 14 macros,
 8 bands and 4 stagger roots, when a root never shifts, when a watched gate never runs, or when the delay 256 macro or
 band 0 is not enabled at the point where its check needs it.
 

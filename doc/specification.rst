@@ -507,7 +507,9 @@ groups 2 and 3, after the mean arrival at which the tester strobes in shift.
 The inverse pipeline holds nearly half of all flops, so its stages hang on
 three unit gates with one enable (input and stage 0, stages 1 to 3, stages 4
 to 9). The forward transform hangs on two gates with one enable, the second
-clocking bank 7 at the east end of the south band row. The BIST controller
+clocking the registers of bank 7 at the east end of the south band row. The
+bank's macro stays on the first gate, whose tree is deep enough near the
+macro to clock it ahead of its read registers. The BIST controller
 has an always-open gate of its own.
 
 Release 1.1 took the CORDICs out of groups 2 and 3, which left the groups at
@@ -767,17 +769,17 @@ The outline of release 1.1:
    * - item
      - figure
    * - synthesized cell area
-     - 1.0427 mm² (13,010 flops)
+     - 1.0450 mm² (13,010 flops)
    * - scan allowance, every flop to ``sg13g2_sdfrbpq_1``
      - 0.1888 mm²
    * - planned cell area, 10% for the tree and repairs
-     - (1.0427 + 0.1888) x 1.10 = 1.3547 mm²
+     - (1.0450 + 0.1888) x 1.10 = 1.3572 mm²
    * - macros
      - 1.8916 mm²
    * - target core at 52%
-     - (1.8916 + 1.3547) / 0.52 = 6.243 mm²
+     - (1.8916 + 1.3572) / 0.52 = 6.248 mm²
    * - core
-     - 3,518.88 by 1,761.48 um = 6.198 mm² (466 rows), 52.37% planned
+     - 3,518.88 by 1,761.48 um = 6.198 mm² (466 rows), 52.41% planned
    * - die
      - 3,538.08 by 1,769.04 um = 6.259 mm², exactly 2:1
    * - core margins
@@ -785,8 +787,8 @@ The outline of release 1.1:
 
 The die is exactly 2:1 only where its height in whole rows, doubled, gives a
 whole number of sites, and the generator takes the outline of this kind whose
-core comes nearest the target. At release 1.1 that core lies 0.7% under the
-target, and the next larger one (470 rows, 6.305 mm²) lies 1.0% over it. The
+core comes nearest the target. At release 1.1 that core lies 0.8% under the
+target, and the next larger one (470 rows, 6.305 mm²) lies 0.9% over it. The
 die area of 6,259,005 um² is within the goal of 6,805,400 um².
 
 Macros

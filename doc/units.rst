@@ -117,9 +117,12 @@ Forward transform
 
 The transform lasts a fixed number of cycles from ``start`` to ``done`` at a
 given B: 114,688/B plus the hand-overs, at most 57,624 cycles at B = 2.
-``east_clk`` clocks band bank 7 alone. It comes from a second gate with the
-same enable on another group root, so that the bank's flops fall into the
-shift group of the region where they lie.
+``east_clk`` clocks the registers of band bank 7 alone. It comes from a
+second gate with the same enable on another group root, so that the bank's
+flops fall into the shift group of the region where they lie. The bank's
+macro and its gate stay on ``clk`` (``acq_fft_bank`` has a ``memory_clk``
+for them), because the tree of 228 registers under the second gate could
+not clock the macro ahead of its read registers.
 
 
 CORDIC
