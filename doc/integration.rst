@@ -14,7 +14,7 @@ the block.
 Outline and pins
 ----------------
 
-The die is 3,689.28 by 1,844.64 um (6.806 mm²), with its long side west to
+The die is 3,538.08 by 1,769.04 um (6.259 mm²), with its long side west to
 east and its origin at the lower-left corner. The block uses every routing
 layer up to TopMetal1. TopMetal2 is left to the chip.
 
@@ -28,38 +28,38 @@ layer up to TopMetal1. TopMetal2 is left to the chip.
    * - west
      - Metal3
      - ``smp_clk``, ``smp_rst_n``, ``smp_i[1:0]``, ``smp_q[1:0]``
-     - y = 1,329.72 to 1,616.09
+     - y = 1,274.53 to 1,540.49
    * - east
      - Metal3
      - ``rpt_valid``, ``rpt_hyp``, ``rpt_best_mag``, ``rpt_best_phase``,
        ``rpt_second_mag``, ``rpt_second_phase``, ``rpt_exp``
-     - y = 145.75 to 432.12
+     - y = 145.75 to 411.70
    * - north
      - Metal4
      - ``rst_n``, ``reg_req``, ``reg_wr``, ``reg_addr[7:0]``,
        ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
-     - x = 1,599.06 to 2,090.42
+     - x = 1,599.06 to 1,939.22
    * - north
      - Metal4
      - ``clk``
-     - x = 1,844.64
+     - x = 1,769.04
    * - south
      - Metal4
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
        ``mbist_en``, ``mbist_done``, ``mbist_fail``
-     - x = 1,110.62 to 1,844.64
+     - x = 1,065.26 to 1,769.04
    * - north to south
      - TopMetal1
      - ``VDD``, ``VSS``
-     - 73 straps, see Supplies
+     - 70 straps, see Supplies
 
 The exact pin shapes are in the LEF.
 
 Supplies
 --------
 
-The supply network ends in 73 TopMetal1 straps, 20 um wide, running north
-to south from die edge to die edge. They are centred at x = 34.64 + 50 n um, with
+The supply network ends in 70 TopMetal1 straps, 20 um wide, running north
+to south from die edge to die edge. They are centred at x = 34.04 + 50 n um, with
 ``VSS`` for even ``n`` and ``VDD`` for odd ``n``. The block has one supply
 of 1.2 V, and the SRAM array supply is joined to ``VDD`` inside the block.
 
@@ -73,20 +73,20 @@ north edge and three over the south edge:
      - tap centres x, um
      - tap centres y, um
    * - ``VDD``
-     - 584.64, 1,884.64, 3,084.64
-     - 5.00 and 1,839.64
+     - 584.04, 1,784.04, 2,984.04
+     - 5.00 and 1,764.04
    * - ``VSS``
-     - 634.64, 1,834.64, 3,034.64
-     - 5.00 and 1,839.64
+     - 634.04, 1,734.04, 2,934.04
+     - 5.00 and 1,764.04
 
 The block's share of the static IR drop is 2% of 1.2 V at 1.25 times the
 power of the search phase, which is 1.6% (19.2 mV) at the search phase's own
 power, measured from these taps. In shift, with every scan flop toggling at
 50% on the 25 MHz clock, the share is 2% (24 mV). The drop in the chip's
 grid ahead of the taps is outside these figures. On the final layout the
-search phase's 169.9 mW (typical corner) drops 7.4 mV (0.62%) on ``VDD`` and
-7.5 mV (0.63%) on ``VSS``, and shift drops 10.4 mV (0.87%) and 5.2 mV (0.44%)
-(run signoff-02).
+search phase's 154.0 mW (typical corner) drops 6.7 mV (0.56%) on ``VDD`` and
+6.8 mV (0.57%) on ``VSS``, and shift drops 6.2 mV (0.52%) and 9.0 mV (0.75%)
+(run signoff-03).
 
 TopMetal2 belongs to the chip: the block draws nothing on TopMetal2 or
 TopVia2, and the whole die is free for the chip's straps there. The chip
@@ -207,17 +207,17 @@ Test
      - 1
      - 8.138 ns
 
-``test_mode`` is static through a scan session. All 14,210 flops are scan
-flops on eight chains from ``scan_in[k]`` to ``scan_out[k]``, of 1,777 flops
-(chains 0 and 1) and 1,776 flops (chains 2 to 7). A chain's length in shift
+``test_mode`` is static through a scan session. All 13,010 flops are scan
+flops on eight chains from ``scan_in[k]`` to ``scan_out[k]``, of 1,627 flops
+(chains 0 and 1) and 1,626 flops (chains 2 to 7). A chain's length in shift
 cycles is its number of flops.
 
 To spread the shift current, the flops are clocked in four groups whose
 clocks are staggered by one delay step each (about 3.1 ns at the fast
 corner and 7.1 ns at the slow corner) while ``scan_en`` is high. Every chain
 starts in group 0 and ends in group 3, with a lockup latch at every change
-of group. ``scan_out`` is therefore launched 21.7 to 24.4 ns after the
-``clk`` edge at the slow corner and 9.4 to 10.6 ns at fast.
+of group. ``scan_out`` is therefore launched 21.3 to 24.1 ns after the
+``clk`` edge at the slow corner and 9.3 to 10.5 ns at fast.
 
 A tester that drives every input 20 ns after the rising edge of ``clk`` and
 strobes every output 38 ns after it meets the shift and capture budgets at

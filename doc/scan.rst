@@ -1,7 +1,7 @@
 Amur-ACQ scan
 =============
 
-Every one of the 14,210 flops of ``amur_acq`` is a scan flop
+Every one of the 13,010 flops of ``amur_acq`` is a scan flop
 (``sg13g2_sdfrbpq_1``) on one of eight chains, from ``scan_in[k]`` to
 ``scan_out[k]``. The chains shift at 40 ns with ``test_mode`` and ``scan_en``
 high. To spread the shift current, the flops are clocked in four groups whose
@@ -25,10 +25,13 @@ Shift groups
 Group ``g`` is clocked from ``u_stagger.g_root[g]``, which gives ``clk``
 delayed by ``g`` steps of twelve ``sg13g2_dlygate4sd3_1`` while ``scan_en`` is
 high. A unit joins a group through the root that its clock gate hangs on, set
-by the group parameters in ``amur_acq``. The inverse pipeline has half of all
-flops, so its stages are split over three gates (``u_ifft_gate``,
-``u_ifft_middle_gate``, ``u_ifft_late_gate``), each with the search enable of
-the old single gate.
+by the group parameters in ``amur_acq``. The inverse pipeline has nearly
+half of all flops, so its stages are split over three gates
+(``u_ifft_gate``, ``u_ifft_middle_gate``, ``u_ifft_late_gate``), each with
+the search enable of the old single gate. The forward transform is split
+over two gates with its own enable: ``u_fft_east_gate`` clocks the
+registers of bank 7 alone, whose macro stays on ``u_fft_gate``. The BIST
+controller has an always-open gate of its own (``u_mbist_gate``).
 
 .. list-table::
    :header-rows: 1
@@ -39,27 +42,28 @@ the old single gate.
      - share
    * - 0
      - capture with its sample domain (943), register file without its pin
-       registers (751), control (846), BIST controller (57), spectral
-       multiply with code loading (427), inverse input, frame tracking and
-       stage 0 (379), ``mbist_en`` and reset synchronizers (4)
-     - 3,407
-     - 24.0%
+       registers (751), control (846), spectral multiply with code loading
+       (427), inverse input, frame tracking and stage 0 (379), ``mbist_en``
+       and reset synchronizers (4)
+     - 3,350
+     - 25.7%
    * - 1
-     - forward transform
-     - 3,531
-     - 24.9%
+     - forward transform without the registers of bank 7
+     - 3,304
+     - 25.4%
    * - 2
-     - inverse stages 1 to 3, with the 256 and 128 delay memories and the
-       64-deep flop delay line (3,535); the registers on the host and BIST
-       pins (35)
-     - 3,570
-     - 25.1%
+     - inverse stages 1 to 3, with the 256 and 128 delay memories, the
+       64-deep flop delay line and the twiddle tables of stages 1 and 3
+       (2,939); the registers of forward bank 7 (227); the registers on the
+       host and BIST pins (35)
+     - 3,201
+     - 24.6%
    * - 3
-     - inverse stages 4 to 9 and peak selection
-     - 3,702
-     - 26.1%
+     - inverse stages 4 to 9 and peak selection (3,098); BIST controller (57)
+     - 3,155
+     - 24.3%
 
-The largest group is 8.7% above the smallest, within the 10% allowed.
+The largest group is 6.2% above the smallest, within the 10% allowed.
 
 The registers that drive output pins (``reg_ack``, ``reg_rdata``,
 ``mbist_done``, ``mbist_fail``) hang on a gate of their own on group 2, and
@@ -68,28 +72,31 @@ output at the mean clock arrival of all four groups, and a register of group
 0 changed its pin two stagger steps before that edge (an output hold miss of
 3.9 to 8.9 ns in the first sign-off timing).
 
-We chose the split from where the first placement put each unit's flops,
-because the units land where their macros and data flow pull them rather
-than where the floorplan names them:
+The split follows where placement puts each unit's flops, because the units
+land where their macros and data flow pull them rather than where the
+floorplan names them:
 
 * Capture, registers, control and the spectral multiply sit in the north
   channel, and so do the inverse pipeline's input and its stage 0 beside the
-  delay 512 macro in the north-east. Together they make 3,437 flops, which is
-  group 0.
-* The forward transform fills the central channel west of about x = 3.0 mm
-  and is group 1 on its own.
+  delay 512 macro in the north-east. They make group 0.
+* The forward transform fills the central channel west of about x = 2.9 mm
+  and is group 1. Bank 7's registers lie at its east end, beside the band
+  macro at the east end of the south band row.
 * Stages 1 to 3 of the inverse pipeline follow the delay 256 and 128 macros
-  into the south-east. The 64-deep delay line (2,048 flops) lies there too,
-  and with the twiddle multipliers of stages 1 and 3 they make group 2.
+  into the south-east, with the 64-deep delay line (2,048 flops) and the
+  twiddle multipliers of stages 1 and 3. With bank 7's registers in the
+  central channel above them, they make group 2.
 * Stages 4 and 5 (the 32- and 16-deep delay lines) land in the middle of the
   south channel, and stages 6 to 9 and the peak selection come back north
-  through the gap between band 5 and band 6 into the east end of the central
-  channel. This tail is group 3.
+  into the central channel's middle and east. This tail, with the BIST
+  controller, is group 3.
 
-The BIST controller shares the control gate, so it is in group 0 wherever it
-is placed. After the second placement the flops of each group lie as
-follows (north, central and south channel by rows, west, middle and east by
-thirds of the width):
+Release 1.1 took the four CORDICs of the inverse twiddles out of groups 2
+and 3, which left them at 3,407, 3,531, 2,974 and 3,098 flops, 18.7% apart.
+Bank 7's registers and the BIST controller were moved for that (Amur-ACQ
+design review, Release 1.1 review, R1-1). After the second placement the
+flops of each group lie as follows (north, central and south channel by
+rows, west, middle and east by thirds of the width, shares of 5% or more):
 
 .. list-table::
    :header-rows: 1
@@ -97,17 +104,13 @@ thirds of the width):
    * - group
      - where its flops lie
    * - 0
-     - north middle 65%, north west 20%, north east 13%
+     - north middle 58%, north west 22%, north east 12%, central middle 7%
    * - 1
-     - central west 50%, central middle 29%, central east 17%
+     - central west 53%, central middle 31%, central east 11%
    * - 2
-     - south east 45%, central east 40%, south middle 15%
+     - south east 45%, central east 44%, south middle 10%
    * - 3
-     - south middle 34%, central middle 27%, central east 21%, south west 15%
-
-Groups 2 and 3 meet at the east end of the central channel, where the
-twiddle multipliers of stages 1, 3 and 7 lie side by side. A finer split
-would need a gate per stage and would not change the shares much.
+     - south middle 50%, central middle 24%, central east 21%
 
 Chains
 ------
@@ -132,32 +135,32 @@ the others.
      - group 3
      - lockup latches
    * - 0, 1
-     - 1,777
-     - 426
-     - 442
-     - 446
-     - 463
+     - 1,627
+     - 419
+     - 413
+     - 400
+     - 395
      - 3
-   * - 2, 3
-     - 1,776
-     - 426
-     - 441
-     - 447
-     - 462
+   * - 2 to 5
+     - 1,626
+     - 419
+     - 413
+     - 400
+     - 394
      - 3
-   * - 4 to 6
-     - 1,776
-     - 426
-     - 441
-     - 446
-     - 463
+   * - 6
+     - 1,626
+     - 418
+     - 413
+     - 401
+     - 394
      - 3
    * - 7
-     - 1,776
-     - 425
-     - 442
-     - 446
-     - 463
+     - 1,626
+     - 418
+     - 413
+     - 400
+     - 395
      - 3
 
 Every chain starts in group 0 and ends in group 3. No chain ends on a
@@ -196,8 +199,8 @@ a 40 ns cycle that is high for the first 20 ns. The plan derives the step
   three steps early.
 * ``scan_in`` enters group 0 and ``scan_out`` leaves group 3.
 
-The clock arrivals at the flops of the final layout (stagger check, extracted
-wires, rising edge of ``clk`` at 0) are:
+The clock arrivals at the flops of the final layout (stagger check of run
+signoff-03, extracted wires, rising edge of ``clk`` at 0) are:
 
 .. list-table::
    :header-rows: 1
@@ -208,29 +211,29 @@ wires, rising edge of ``clk`` at 0) are:
      - fast, earliest to latest
      - fast, mean
    * - 0
-     - 2.49 to 3.03 ns
-     - 2.96 ns
-     - 1.07 to 1.31 ns
-     - 1.28 ns
+     - 2.09 to 2.74 ns
+     - 2.67 ns
+     - 0.93 to 1.20 ns
+     - 1.17 ns
    * - 1
-     - 9.03 to 10.28 ns
-     - 10.16 ns
-     - 3.91 to 4.46 ns
-     - 4.41 ns
+     - 8.70 to 9.97 ns
+     - 9.86 ns
+     - 3.78 to 4.34 ns
+     - 4.29 ns
    * - 2
-     - 15.32 to 17.20 ns
-     - 17.15 ns
-     - 6.64 to 7.47 ns
-     - 7.45 ns
+     - 15.02 to 17.01 ns
+     - 16.92 ns
+     - 6.52 to 7.39 ns
+     - 7.37 ns
    * - 3
-     - 21.74 to 24.41 ns
-     - 24.27 ns
-     - 9.42 to 10.60 ns
-     - 10.54 ns
+     - 21.34 to 24.07 ns
+     - 23.98 ns
+     - 9.26 to 10.47 ns
+     - 10.42 ns
 
 The worst pair of flops in neighbouring groups is 2.51 to 2.61 ns apart at
-fast and 5.78 to 6.04 ns at slow, against 2 ns. Within a group the late
-arrivals lie within 0.11 ns at fast. The closest rising edge of one group to
+fast and 5.77 to 6.02 ns at slow, against 2 ns. Within a group the late
+arrivals lie within 0.144 ns at fast. The closest rising edge of one group to
 a falling edge of another is 10.3 ns at fast and 0 ns at slow, where group 3
 rises while group 0 falls. Falling edges are held to no spacing, for the
 reason that the plan gives.
@@ -239,15 +242,15 @@ Tester timing
 ~~~~~~~~~~~~~
 
 The port budgets of shift and capture count from the mean clock arrival of
-all flops, 13.9 ns after the ``clk`` edge at slow and 6.0 ns at fast. Inputs
-may change from that arrival to 16 ns after it, that is from 13.9 to 29.9 ns
-at slow and from 6.0 to 22.0 ns at fast. Outputs are valid from 16 ns before
-the next mean arrival to that arrival, that is from 37.9 to 53.9 ns at slow
-and from 30.0 to 46.0 ns at fast. A tester that drives every input 20 ns
+all flops, 13.2 ns after the ``clk`` edge at slow and 5.7 ns at fast. Inputs
+may change from that arrival to 16 ns after it, that is from 13.2 to 29.2 ns
+at slow and from 5.7 to 21.7 ns at fast. Outputs are valid from 16 ns before
+the next mean arrival to that arrival, that is from 37.2 to 53.2 ns at slow
+and from 29.7 to 45.7 ns at fast. A tester that drives every input 20 ns
 after the rising edge of ``clk`` and strobes every output 38 ns after it
-meets both corners. The chain heads see the input in group 0, 2.5 to 3.0 ns
+meets both corners. The chain heads see the input in group 0, 2.1 to 2.7 ns
 after the edge at slow, and the chain tails launch ``scan_out`` from group 3,
-21.7 to 24.4 ns after the edge at slow.
+21.3 to 24.1 ns after the edge at slow.
 
 Scan enable protocol
 ~~~~~~~~~~~~~~~~~~~~
@@ -257,9 +260,9 @@ clock, so it may change only while ``clk`` is stopped low. A stopped low
 period begins where the rising edge that would follow the last pulse is left
 out, 40 ns after that pulse's rising edge. At slow with the late derate the
 delayed clock of group 3 falls 2.8 ns into that period, and ``scan_en``
-reaches the earliest root mux 1.3 ns after its pin, so it may move no
-earlier than 1.6 ns into the period. It reaches the last scan flop and
-clock gate enable 4.6 ns after its pin.
+reaches the earliest root mux 0.9 ns after its pin, so it may move no
+earlier than 1.8 ns into the period. It reaches the last scan flop and
+clock gate enable 3.6 ns after its pin.
 
 The tester changes ``scan_en`` at least 5 ns after the stopped period begins
 and at least 10 ns before the next rising edge of ``clk``. With one pulse
@@ -353,7 +356,7 @@ counts any rising edge in shift.
      - result
    * - placed netlist, 8,962 cycles
      - every chain passes the pattern, the walking one and the walking zero
-       after exactly its length (1,776 or 1,777); no SRAM clock edge
+       after exactly its length (1,626 or 1,627); no SRAM clock edge
    * - one length in the expected file off by one
      - fails
    * - one chain cut in the netlist (an SCD pin tied low)

@@ -15,3 +15,6 @@ signoff-01,2026-12-25,fc5c1a6,signoff,0.92,0.00,0.11,0,no verdict,1533854
 stagger-01,2026-12-25,47db23c,final,0.87,0.00,0.11,0,0,1537093
 signoff-02,2026-12-25,2ac1d02,signoff,0.91,0.00,0.12,0,0,1537093
 release-01,2026-12-25,15d4a40,release,0.91,0.00,0.12,0,0,1537093
+synth-02-tables,2026-12-25,b92f861,synth,,,,,,
+close-11,2026-12-25,0f4b3c2,final,0.66,0.00,0.03,0,0,1369355
+signoff-03,2026-12-25,f4c9112,signoff,0.74,0.00,0.11,0,0,1369357
