@@ -969,7 +969,9 @@ sources of every drop analysis.
 At release 1.0, a static drop estimate on the placed design, before the clock
 tree, with the six taps and a uniform activity of 0.2 scaled to 92 mA, gave a
 median of 6.3 mV and a 99th percentile of 11.9 mV against the 19.2 mV budget
-below. This is an estimate and not a sign-off figure.
+below. This is an estimate and not a sign-off figure. On the routed layout
+of release 1.1 the sign-off command measured 6.7 mV (0.56%) on ``VDD`` and
+6.8 mV (0.57%) on ``VSS`` (run signoff-03).
 
 Budgets
 -------
