@@ -387,14 +387,14 @@ register's early and late arrival at the corner, for a tool that takes no
 reference pin. Plain delays on the clock shifted by those figures are
 pessimistic, because they lose the credit for the clock path that the
 register shares with the port's own register (0.73 ns of hold on the shift
-outputs at the slow corner).
+outputs at the slow corner at release 1.0, run handoff-01).
 
 Checks
 ~~~~~~
 
 ``make handoff-check`` reads every view back and fails on any miss, and
 ``make handoff-bad`` shows that each check fails on a bad copy of its view.
-Both take some minutes on a routed build (run handoff-01).
+Both take some minutes on a routed build (runs handoff-01 and release-02).
 
 * GDS, database, DEF, netlist and SPEF are the final build's files. Every
   SRAM of the GDS has the kit's geometry on every layer, and every flop of

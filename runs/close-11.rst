@@ -86,13 +86,33 @@ stagger needs narrow.
 Result
 ------
 
-Release 1.1 keeps the macro on the forward gate. The sign-off command reads
-setup at +0.747 ns at slow, under the +0.8 ns that release 1.0 kept
-(+0.908 ns), on bank 7's read path for the reason above. It still leaves
-9.2% of the period, and hold is +0.145 ns at fast.
+Release 1.1 keeps the macro on the forward gate. On this layout the flow's
+extraction still ranks bank 7's read first (+0.657 ns). The sign-off
+command, which extracts at maximum RC, reads setup at +0.743 ns at slow in
+the run of record (signoff-03) and ranks a read of band macro 4 first::
+
+    u_fft_gate.u_cell/GCLK                               1.918
+    clksram_7/X (sg13g2_buf_4)                           2.625
+    u_fft.g_bank[4].u_bank.u_sram.u_clock_gate/GCLK      2.903
+    four tree buffers (clkbuf_*__000937_)                3.590   0.69
+    u_macro/A_CLK                                        3.590
+    read_a[25]/CLK (capture, less one period)            3.345
+    slack                                                0.743
+
+The tree builder balanced the macro's two clock pins to the tree's depth
+with four buffers under the macro's own gate, and the tap of the macro clock
+lead could not climb far enough to make up for them, so the macro comes
+0.25 ns after its read registers. The sign-off report lists only its worst
+paths, so bank 7's slack at sign-off is not known beyond lying above
++0.743 ns. Both reads lie under the +0.8 ns that release 1.0 kept
+(+0.908 ns) on one extraction or the other. Setup still leaves 9.1% of the period, and hold is
++0.108 ns at fast.
 
 The sign-off command also read one report register's wire at 321 fF against
 its 300 fF limit, where the flow's extraction gave 290 fF. A routed ECO stage
 (``flow/eco.tcl``) now gives every driver loaded over 90% of its limit the
 next drive strength and routes its nets again. It upsized that one register
-and changed neither setup nor hold.
+and left the flow's own setup and hold figures as they were. The sign-off
+command read hold at fast at +0.145 ns on the layout before the ECO stage
+and at +0.108 ns in the run of record, after it, which routed the design
+again; setup moved from +0.747 to +0.743 ns.

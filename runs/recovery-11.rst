@@ -67,8 +67,9 @@ compares every table entry with the model and every output of the new
 multiplier with the 1.0 one, and equivalence holds from the RTL to the final
 netlist.
 
-Setup at slow lost 0.165 ns, below the +0.8 ns that 1.0 kept, on the read of
-forward bank 7 (runs/close-11.rst). Hold at fast kept +0.1 ns. The late
+Setup at slow lost 0.165 ns, below the +0.8 ns that 1.0 kept, on a read of
+band macro 4; the flow's own extraction ranks bank 7's reads first
+(runs/close-11.rst). Hold at fast kept +0.1 ns. The late
 arrivals of group 3 lie within 0.144 ns at fast, close to the 0.15 ns
 allowed. The balance stage matches the means of a group's branches, so the
 spread inside a branch stays as the tree builder left it.

@@ -64,9 +64,10 @@ transform's stage valid and the packer's compare for nibble 14. The twiddle
 tables gave no survivor.
 
 Setup at slow is under the +0.8 ns that release 1.0 kept (+0.908 ns). The
-worst paths are reads of forward bank 7, whose registers moved to shift
-group 2 on a gate of their own. Their cause and the attempts are in
-runs/close-11.rst. Hold at fast kept +0.1 ns.
+worst paths are reads of band macro 4, whose clock comes 0.25 ns after its
+read registers behind four tree buffers under the macro's own gate; the
+flow's own extraction ranks the reads of bank 7 first. Both causes and the
+attempts are in runs/close-11.rst. Hold at fast kept +0.1 ns.
 
 What this run did not check: the kit's extra DRC rules, which the
 configuration leaves out as at a release (runs/drc-01.rst), and flat timing
