@@ -75,6 +75,14 @@ marked as the sign-off command's.
      - bank 4's read (+0.790 ns) took over, and group 2's late arrivals
        spread 0.150 ns at fast against 0.15 ns; dropped
 
+After the run of record, one more attempt took the tree buffers out from
+under every macro's own gate, so that the macro clock pins hang on the
+gate's output (20 pins moved; bank 4's macro came to 2.49 ns at the tree
+against 2.73 ns). The sign-off command then read setup at +0.764 ns, on bank
+7's read, and hold at +0.100 ns at fast, at the bound. The gain of 0.02 ns
+did not repay the hold margin and a second run of record, so the change was
+not kept.
+
 With the macro on the forward gate, the macro leads the forward registers as
 in release 1.0, but bank 7's read registers hang on the east gate's tree,
 which the balance stage matches to the other branches of group 2 at the fast
