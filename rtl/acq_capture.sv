@@ -1,6 +1,9 @@
 // Sample capture: sample-to-clk FIFO and the two capture buffers.
 module acq_capture (
   input  logic                clk,
+  input  logic                free_clk,     // shift-group clock ahead of the unit gate
+  input  logic                unit_enable,  // enable of the unit gate
+  input  logic                gate_hold,    // gates open through reset
   input  logic                rst_n,
   input  logic                smp_clk,
   input  logic                smp_rst_n,
@@ -183,6 +186,9 @@ module acq_capture (
   // CAPTURE BUFFERS
   acq_capture_buffer buffer0 (
     .clk          (clk),
+    .free_clk     (free_clk),
+    .unit_enable  (unit_enable),
+    .gate_hold    (gate_hold),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
@@ -197,6 +203,9 @@ module acq_capture (
 
   acq_capture_buffer buffer1 (
     .clk          (clk),
+    .free_clk     (free_clk),
+    .unit_enable  (unit_enable),
+    .gate_hold    (gate_hold),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),

@@ -1,6 +1,9 @@
 // One capture buffer: a 512x64 macro with its BIST collar and read register.
 module acq_capture_buffer (
   input  logic                clk,
+  input  logic                free_clk,     // shift-group clock ahead of the unit gate
+  input  logic                unit_enable,  // enable of the unit gate
+  input  logic                gate_hold,    // gates open through reset
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
@@ -36,6 +39,10 @@ module acq_capture_buffer (
     .TWO_PORT (0)
   ) collar (
     .clk        (clk),
+    .free_clk   (free_clk),
+    .unit_enable(unit_enable),
+    .gate_hold  (gate_hold),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .mbist      (mbist),
     .a_men_in   (memory_enable),

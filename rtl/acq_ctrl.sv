@@ -1,6 +1,9 @@
 // Snapshot sequencing: capture, forward transform and the search frames.
 module acq_ctrl (
   input  logic                clk,
+  input  logic                free_clk,     // shift-group clock ahead of the control gate
+  input  logic                scan_en,
+  output logic                gate_hold,    // unit clocks run through reset
   input  logic                rst_n,
   input  logic                run,
   input  logic [293:0]        hyp_list,           // committed list
@@ -353,6 +356,8 @@ module acq_ctrl (
       reset_hold <= reset_hold - 3'd1;
     end
   end
+
+  assign gate_hold = reset_hold != 3'd0;
 
   // The capture unit drains its FIFO even while no capture runs, so its
   // gate stays open.

@@ -5,6 +5,10 @@ module acq_fft #(
 ) (
   input  logic                clk,
   input  logic                east_clk,   // same edges as clk in function
+  input  logic                free_clk,   // shift-group clocks ahead of the unit gates
+  input  logic                free_east_clk,
+  input  logic                unit_enable,  // enable of the unit gates
+  input  logic                gate_hold,    // gates open through reset
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
@@ -435,6 +439,9 @@ module acq_fft #(
     acq_fft_bank u_bank (
       .clk       (bank == EAST_BANK ? east_clk : clk),
       .memory_clk(clk),
+      .free_clk   (bank == EAST_BANK ? free_east_clk : free_clk),
+      .unit_enable(unit_enable),
+      .gate_hold  (gate_hold),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .test_mode (test_mode),

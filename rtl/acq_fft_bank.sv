@@ -2,6 +2,9 @@
 module acq_fft_bank (
   input  logic                clk,
   input  logic                memory_clk,   // same edges as clk, for the macro's gate
+  input  logic                free_clk,     // shift-group clock ahead of the unit gate
+  input  logic                unit_enable,  // enable of the unit gate
+  input  logic                gate_hold,    // gates open through reset
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
@@ -57,6 +60,10 @@ module acq_fft_bank (
     .TWO_PORT (1'b0)
   ) u_collar (
     .clk        (clk),
+    .free_clk   (free_clk),
+    .unit_enable(unit_enable),
+    .gate_hold  (gate_hold),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .mbist      (mbist),
     .a_men_in   (men_q),

@@ -3,6 +3,11 @@ module acq_ifft (
   input  logic                clk,         // input, frames and stage 0
   input  logic                middle_clk,  // stages 1 to 3
   input  logic                late_clk,    // stages 4 to 9
+  input  logic                free_clk,    // shift-group clocks ahead of the unit gates
+  input  logic                free_middle_clk,
+  input  logic                free_late_clk,
+  input  logic                unit_enable, // enable of the unit gates
+  input  logic                gate_hold,   // gates open through reset
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
@@ -76,6 +81,7 @@ module acq_ifft (
     localparam int ARRIVAL = arrival(s);
 
     logic        stage_clk;
+    logic        stage_free_clk;
     logic [15:0] feedback_re;
     logic [15:0] feedback_im;
     logic [31:0] delayed;
@@ -84,10 +90,13 @@ module acq_ifft (
     // fall into the shift groups of the regions where they are placed.
     if (s < MIDDLE_STAGE) begin : g_early_clock
       assign stage_clk = clk;
+      assign stage_free_clk = free_clk;
     end else if (s < LATE_STAGE) begin : g_middle_clock
       assign stage_clk = middle_clk;
+      assign stage_free_clk = free_middle_clk;
     end else begin : g_late_clock
       assign stage_clk = late_clk;
+      assign stage_free_clk = free_late_clk;
     end
 
     if (s == 0) begin : g_input
@@ -118,6 +127,9 @@ module acq_ifft (
         .DELAY(DELAY)
       ) u_delay (
         .clk       (stage_clk),
+        .free_clk  (stage_free_clk),
+        .unit_enable(unit_enable),
+        .gate_hold (gate_hold),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -130,6 +142,9 @@ module acq_ifft (
     end else if (DELAY == 128) begin : g_pair
       acq_ifft_delay_pair u_delay (
         .clk       (stage_clk),
+        .free_clk  (stage_free_clk),
+        .unit_enable(unit_enable),
+        .gate_hold (gate_hold),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),

@@ -1,6 +1,9 @@
 // Delay line of 128 in the single-port 64x64 SRAM, two samples a word.
 module acq_ifft_delay_pair (
   input  logic                clk,
+  input  logic                free_clk,     // shift-group clock ahead of the unit gate
+  input  logic                unit_enable,  // enable of the unit gate
+  input  logic                gate_hold,    // gates open through reset
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
@@ -83,6 +86,10 @@ module acq_ifft_delay_pair (
     .TWO_PORT (1'b0)
   ) u_collar (
     .clk        (clk),
+    .free_clk   (free_clk),
+    .unit_enable(unit_enable),
+    .gate_hold  (gate_hold),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .mbist      (mbist),
     .a_men_in   (enable),

@@ -3,6 +3,9 @@ module acq_ifft_delay_ram #(
   parameter int DELAY = 512      // 512 or 256, the depth of the macro
 ) (
   input  logic                clk,
+  input  logic                free_clk,     // shift-group clock ahead of the unit gate
+  input  logic                unit_enable,  // enable of the unit gate
+  input  logic                gate_hold,    // gates open through reset
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
@@ -125,6 +128,10 @@ module acq_ifft_delay_ram #(
     .TWO_PORT (1'b1)
   ) u_collar (
     .clk        (clk),
+    .free_clk   (free_clk),
+    .unit_enable(unit_enable),
+    .gate_hold  (gate_hold),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .mbist      (mbist),
     .a_men_in   (enable),

@@ -1,6 +1,9 @@
 // March C- controller driving the BIST bus of all fourteen collars.
 module acq_mbist (
   input  logic                clk,
+  input  logic                free_clk,          // shift-group clock ahead of the BIST gate
+  input  logic                gate_hold,         // gates open through reset
+  input  logic                scan_en,
   input  logic                rst_n,
   input  logic                mbist_en,          // synchronized
   input  logic                test_mode,

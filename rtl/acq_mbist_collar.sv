@@ -5,7 +5,11 @@ module acq_mbist_collar #(
   parameter int WORDS = 512,
   parameter bit TWO_PORT = 1'b0
 ) (
-  input  logic                          clk,
+  input  logic                          clk,          // unit clock, for the read registers
+  input  logic                          free_clk,     // the unit's shift-group clock, ahead of its gate
+  input  logic                          unit_enable,  // enable of the unit's own gate
+  input  logic                          gate_hold,    // gates open through reset
+  input  logic                          scan_en,
   input  logic                          rst_n,
   input  acq_pkg::mbist_bus_t           mbist,
 
@@ -50,9 +54,34 @@ module acq_mbist_collar #(
   logic [WIDTH-1:0] read_a;
   logic [WIDTH-1:0] read_b;
   logic mismatch;
+  logic check_a_next;
+  logic check_b_next;
+  logic fail_next;
+  logic changes;
+  logic collar_clk;
+
+  // COLLAR CLOCK GATE
+  // The bus, check and fail registers take a clock only in a cycle in which
+  // one of them changes, so the gate is exact: in every cycle they hold the
+  // value that they would hold on the unit clock. Outside a test the bus is
+  // still and the collar draws no clock. The gate is a sibling of the unit's
+  // gate on its shift group's clock, with the unit's enable ANDed in.
+  assign check_a_next = access_a & bus.ren & !bus.wen;
+  assign check_b_next = access_b & bus.ren & !bus.wen;
+  assign fail_next = bus.clear ? 1'b0 : (mismatch ? 1'b1 : fail);
+  assign changes = (mbist != bus) || (check_a_next != check_a) || (check_b_next != check_b)
+                || (bus.data != expected) || (check_a != compare_a) || (check_b != compare_b)
+                || (expected != compare_expected) || (fail_next != fail);
+
+  acq_clock_gate u_collar_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && (changes || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (collar_clk)
+  );
 
   // BUS REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus <= '0;
     end else begin
@@ -86,7 +115,7 @@ module acq_mbist_collar #(
   // READ CHECK PIPELINE
   // The macro's read data is registered before the compare, because its
   // clock-to-output leaves no room for logic in the same cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_a <= 1'b0;
       check_b <= 1'b0;
@@ -120,13 +149,11 @@ module acq_mbist_collar #(
                  || (compare_b && read_b != {WIDTH{compare_expected}});
 
   // STICKY FAIL
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
-    end else if (bus.clear) begin
-      fail <= 1'b0;
-    end else if (mismatch) begin
-      fail <= 1'b1;
+    end else begin
+      fail <= fail_next;
     end
   end
 

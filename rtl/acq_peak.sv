@@ -1,6 +1,10 @@
 // Peak selection: magnitude, six-entry sorted list and the report registers.
 module acq_peak (
   input  logic                clk,
+  input  logic                free_clk,     // shift-group clock ahead of the unit gate
+  input  logic                unit_enable,  // enable of the unit gate
+  input  logic                gate_hold,    // gates open through reset
+  input  logic                scan_en,
   input  logic                rst_n,
   input  logic                abort,
   input  logic                in_valid,

@@ -2,6 +2,10 @@
 module acq_regs (
   input  logic         clk,
   input  logic         port_clk,     // registers on the host's pins, last shift group
+  input  logic         free_clk,     // shift-group clocks ahead of the control and port gates
+  input  logic         free_port_clk,
+  input  logic         gate_hold,    // gates open through reset
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // REGISTER PORT

@@ -1,6 +1,9 @@
 // Spectral multiply: band reads of a hypothesis times the stored code spectrum.
 module acq_specmul (
   input  logic                clk,
+  input  logic                free_clk,     // shift-group clock ahead of the unit gate
+  input  logic                unit_enable,  // enable of the unit gate
+  input  logic                gate_hold,    // gates open through reset
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
@@ -124,6 +127,10 @@ module acq_specmul (
     .TWO_PORT (0)
   ) code_collar (
     .clk        (clk),
+    .free_clk   (free_clk),
+    .unit_enable(unit_enable),
+    .gate_hold  (gate_hold),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .mbist      (mbist),
     .a_men_in   (code_enable),

@@ -68,6 +68,7 @@ module amur_acq (
   logic ifft_middle_clk;
   logic ifft_late_clk;
   logic peak_clk;
+  logic gate_hold;
 
   // control
   logic run;
@@ -275,6 +276,9 @@ module amur_acq (
   // CAPTURE
   acq_capture u_capture (
     .clk         (capture_clk),
+    .free_clk    (group_clk[CAPTURE_GROUP]),
+    .unit_enable (capture_enable),
+    .gate_hold   (gate_hold),
     .rst_n       (main_rst_n),
     .smp_clk     (smp_clock),
     .smp_rst_n   (smp_rst_n_sync),
@@ -301,6 +305,10 @@ module amur_acq (
   acq_fft #(.BUTTERFLIES(acq_pkg::FFT_BUTTERFLIES)) u_fft (
     .clk         (fft_clk),
     .east_clk    (fft_east_clk),
+    .free_clk    (group_clk[FFT_GROUP]),
+    .free_east_clk(group_clk[FFT_EAST_GROUP]),
+    .unit_enable (fft_enable),
+    .gate_hold   (gate_hold),
     .rst_n       (main_rst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -324,6 +332,9 @@ module amur_acq (
   // SPECTRAL MULTIPLY
   acq_specmul u_specmul (
     .clk            (specmul_clk),
+    .free_clk       (group_clk[SPECMUL_GROUP]),
+    .unit_enable    (search_enable || code_wr),
+    .gate_hold      (gate_hold),
     .rst_n          (main_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -352,6 +363,11 @@ module amur_acq (
     .clk       (ifft_clk),
     .middle_clk(ifft_middle_clk),
     .late_clk  (ifft_late_clk),
+    .free_clk  (group_clk[IFFT_GROUP]),
+    .free_middle_clk(group_clk[IFFT_MIDDLE_GROUP]),
+    .free_late_clk(group_clk[IFFT_LATE_GROUP]),
+    .unit_enable(search_enable),
+    .gate_hold (gate_hold),
     .rst_n     (main_rst_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
@@ -375,6 +391,10 @@ module amur_acq (
   // PEAK SELECTION AND REPORT PORT
   acq_peak u_peak (
     .clk             (peak_clk),
+    .free_clk        (group_clk[PEAK_GROUP]),
+    .unit_enable     (search_enable),
+    .gate_hold       (gate_hold),
+    .scan_en         (scan_en),
     .rst_n           (main_rst_n),
     .abort           (peak_abort),
     .in_valid        (ifft_valid),
@@ -397,6 +417,9 @@ module amur_acq (
   // CONTROL
   acq_ctrl u_ctrl (
     .clk             (control_clk),
+    .free_clk        (group_clk[CONTROL_GROUP]),
+    .scan_en         (scan_en),
+    .gate_hold       (gate_hold),
     .rst_n           (main_rst_n),
     .run             (run),
     .hyp_list        (hyp_list),
@@ -436,6 +459,10 @@ module amur_acq (
   acq_regs u_regs (
     .clk             (control_clk),
     .port_clk        (port_clk),
+    .free_clk        (group_clk[CONTROL_GROUP]),
+    .free_port_clk   (group_clk[PORT_GROUP]),
+    .gate_hold       (gate_hold),
+    .scan_en         (scan_en),
     .rst_n           (main_rst_n),
     .reg_req         (reg_req),
     .reg_wr          (reg_wr),
@@ -468,6 +495,9 @@ module amur_acq (
   // MEMORY BIST
   acq_mbist u_mbist (
     .clk             (mbist_clk),
+    .free_clk        (group_clk[MBIST_GROUP]),
+    .gate_hold       (gate_hold),
+    .scan_en         (scan_en),
     .rst_n           (main_rst_n),
     .mbist_en        (mbist_en_sync),
     .test_mode       (test_mode),
