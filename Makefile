@@ -207,6 +207,15 @@ unit:
 unit-bad:
 	python3 tests/unit/run_units.py --build $(BUILD)/unit --bad
 
+# The internal bench on the RTL, and its bad inputs: gates held open or
+# closed, a band write enable held high and a wrong count of gates.
+.PHONY: internal internal-bad
+internal:
+	python3 tests/internal/run_internal.py --build $(BUILD)/internal
+
+internal-bad:
+	python3 tests/internal/run_internal.py --build $(BUILD)/internal --bad
+
 # SCAN
 # The chain file for the chip's test team, the shift simulation through every
 # chain and the run from shift to capture and back, on the placed and the

@@ -6,6 +6,9 @@ package amur_acq_internal_pkg;
   bit idle_window = 1'b0;
   bit test_window = 1'b0;
   bit reset_window = 1'b0;
+  bit active_window = 1'b0;         // functional running counts, outside reset and test
+  bit search_window = 1'b0;         // edge counts of the new gates
+  bit band_write_window = 1'b0;     // no band write from the first frame to the search end
 
   // WATCHER STATE
   int       errors = 0;
@@ -16,8 +19,16 @@ package amur_acq_internal_pkg;
   int       delay_256_watched = 0;
   int       roots_watched = 0;
   int       roots_seen_shifting = 0;
+  int       search_gates_found = 0;
+  int       gates_forced = 0;
   bit [7:0] band_enabled = '0;
   bit       delay_256_enabled = 1'b0;
+  bit       search_enable = 1'b0;   // enable of the peak unit's gate
+
+  // GATES OF RELEASE 1.2
+  string    new_gate_paths[$];
+  int       new_gate_runs[$];
+  int       new_gate_window_edges[$];
 
   function automatic void fail(string message);
     errors++;
@@ -30,13 +41,96 @@ package amur_acq_internal_pkg;
     return -1;
   endfunction
 
+  // Instance path below dut, the same in the RTL and in a flattened netlist,
+  // whose escaped names carry a backslash and a trailing space.
+  function automatic string gate_path(string full);
+    string clean = "";
+    int    at;
+    for (int k = 0; k < full.len(); k++)
+      if (full.getc(k) != "\\" && full.getc(k) != " ") clean = $sformatf("%s%c", clean, full.getc(k));
+    at = find(clean, "dut.");
+    if (at >= 0) clean = clean.substr(at + 4, clean.len() - 1);
+    at = find(clean, ".u_cell.u_gate_watch");
+    if (at < 0) at = find(clean, ".u_gate_watch");
+    if (at >= 0) clean = clean.substr(0, at - 1);
+    return clean;
+  endfunction
+
+  // Wildcard match, where * stands for any text
+  function automatic bit fits(string text, string pattern);
+    int t = 0;
+    int p = 0;
+    int star = -1;
+    int mark = 0;
+    while (t < text.len()) begin
+      if (p < pattern.len() && pattern.getc(p) == "*") begin
+        star = p;
+        mark = t;
+        p++;
+      end else if (p < pattern.len() && pattern.getc(p) == text.getc(t)) begin
+        p++;
+        t++;
+      end else if (star >= 0) begin
+        p = star + 1;
+        mark++;
+        t = mark;
+      end else begin
+        return 1'b0;
+      end
+    end
+    while (p < pattern.len() && pattern.getc(p) == "*") p++;
+    return p == pattern.len();
+  endfunction
+
+  // Gates of release 1.1: the unit gates at the top, the SRAM wrappers' gates
+  // and the inverse pipeline's delay-line gates
+  function automatic bit is_unit_gate(string path);
+    return path == "u_capture_gate" || path == "u_control_gate" || path == "u_mbist_gate"
+        || path == "u_port_gate" || path == "u_fft_gate" || path == "u_fft_east_gate"
+        || path == "u_specmul_gate" || path == "u_ifft_gate" || path == "u_ifft_middle_gate"
+        || path == "u_ifft_late_gate" || path == "u_peak_gate";
+  endfunction
+
+  function automatic bit is_old_gate(string path);
+    return is_unit_gate(path) || fits(path, "*.u_clock_gate");
+  endfunction
+
   // Unit gates that the engine opens, and the delay-line gates behind them
-  function automatic bit is_engine_gate(string name);
-    return find(name, "u_fft_gate") >= 0 || find(name, "u_fft_east_gate") >= 0
-        || find(name, "u_specmul_gate") >= 0
-        || find(name, "u_ifft_gate") >= 0 || find(name, "u_ifft_middle_gate") >= 0
-        || find(name, "u_ifft_late_gate") >= 0 || find(name, "u_peak_gate") >= 0
-        || find(name, "g_flops") >= 0;
+  function automatic bit is_engine_gate(string path);
+    return path == "u_fft_gate" || path == "u_fft_east_gate" || path == "u_specmul_gate"
+        || path == "u_ifft_gate" || path == "u_ifft_middle_gate" || path == "u_ifft_late_gate"
+        || path == "u_peak_gate" || fits(path, "*g_flops.u_delay.u_clock_gate");
+  endfunction
+
+  // New gates inside the units that the engine opens
+  function automatic bit is_engine_unit_gate(string path);
+    return !is_old_gate(path) && (fits(path, "u_fft.*") || fits(path, "u_specmul.*")
+                                  || fits(path, "u_ifft.*") || fits(path, "u_peak.*"));
+  endfunction
+
+  // SEARCH WINDOW BOUNDS
+  // Clock edges that a new gate may pass in 1,024 cycles of the search, by
+  // the first pattern that its path matches. The search gate opens for a few
+  // cycles at each take of a hypothesis and the tag gates once a frame.
+  string BOUND_PATTERNS [] = '{
+    "*u_collar_gate",
+    "u_fft.*",
+    "u_ctrl.u_next_hyp.*",
+    "u_ctrl.*",
+    "u_regs.*",
+    "u_mbist.*",
+    "u_capture.*",
+    "u_specmul.*",
+    "u_ifft.*",
+    "u_peak.*"
+  };
+  real BOUND_EDGES [] = '{0.0, 0.0, 16.0, 4.0, 0.0, 0.0, 8.0, 4.0, 4.0, 4.0};
+  real DEFAULT_BOUND_EDGES = 8.0;
+
+  function automatic real bound_of(string path);
+    foreach (BOUND_PATTERNS[k])
+      if (fits(path, BOUND_PATTERNS[k])) return BOUND_EDGES[k];
+    return DEFAULT_BOUND_EDGES;
   endfunction
 
   function automatic int band_of(string name);
@@ -50,28 +144,68 @@ endpackage
 
 // GATE WATCHER
 module amur_acq_gate_watch (
-  input logic gated_clk
+  input logic gated_clk,
+  input logic enable
 );
 
   import amur_acq_internal_pkg::*;
 
   string name;
+  string path;
   bit    watched = 1'b0;
+  bit    engine = 1'b0;
   bit    seen_running = 1'b0;
+  bit    seen_idle = 1'b0;
+  bit    search = 1'b0;
+  int    slot = -1;
 
   initial begin
+    string pattern;
     name = $sformatf("%m");
-    watched = is_engine_gate(name);
+    path = gate_path(name);
+    watched = is_engine_gate(path);
+    engine = watched || is_engine_unit_gate(path);
+    search = path == "u_peak_gate";
     if (watched) gates_watched++;
+    if (search) search_gates_found++;
+    if (!is_old_gate(path)) begin
+      slot = new_gate_paths.size();
+      new_gate_paths.push_back(path);
+      new_gate_runs.push_back(0);
+      new_gate_window_edges.push_back(0);
+    end
+
+    // BAD INPUTS
+    // +force_open=PATTERN and +force_closed=PATTERN hold the enable of the
+    // gates that match high or low for the whole run.
+    if ($value$plusargs("force_open=%s", pattern) && fits(path, pattern)) begin
+      $display("enable of %s forced high", path);
+      gates_forced++;
+      force sg13g2_slgcp_1.GATE = 1'b1;
+    end
+    if ($value$plusargs("force_closed=%s", pattern) && fits(path, pattern)) begin
+      $display("enable of %s forced low", path);
+      gates_forced++;
+      force sg13g2_slgcp_1.GATE = 1'b0;
+    end
+  end
+
+  always @(enable) begin
+    if (search) search_enable = enable;
   end
 
   always @(posedge gated_clk) begin
-    if (watched) begin
-      if (idle_window) fail($sformatf("%s: gated clock rose while the engine was idle", name));
-      else if (!seen_running) begin
-        seen_running = 1'b1;
-        gates_seen_running++;
-      end
+    if (engine && idle_window && !seen_idle) begin
+      seen_idle = 1'b1;
+      fail($sformatf("%s: gated clock rose while the engine was idle", path));
+    end
+    if (watched && !idle_window && !seen_running) begin
+      seen_running = 1'b1;
+      gates_seen_running++;
+    end
+    if (slot >= 0) begin
+      if (active_window && !test_window) new_gate_runs[slot]++;
+      if (search_window) new_gate_window_edges[slot]++;
     end
   end
 
@@ -80,6 +214,7 @@ endmodule
 // MACRO WATCHER
 module amur_acq_macro_watch (
   input logic a_men,
+  input logic a_wen,
   input logic a_bist_en,
   input logic a_bist_men,
   input logic b_men,
@@ -92,6 +227,7 @@ module amur_acq_macro_watch (
   string name;
   int    band = -1;
   bit    delay_256 = 1'b0;
+  bit    write_seen = 1'b0;
 
   initial begin
     name = $sformatf("%m");
@@ -100,6 +236,17 @@ module amur_acq_macro_watch (
     macros_watched++;
     if (band >= 0) bands_watched++;
     if (delay_256) delay_256_watched++;
+  end
+
+  // +force_band_write=N holds the write enable of band N high in the
+  // search, a bad input for the check below.
+  initial begin
+    int forced_band;
+    if ($value$plusargs("force_band_write=%d", forced_band) && forced_band == band && band >= 0) begin
+      wait (band_write_window);
+      $display("write enable of band %0d forced high", band);
+      force amur_acq_sram_model.a_wen = 1'b1;
+    end
   end
 
   always @(a_men) begin
@@ -115,6 +262,15 @@ module amur_acq_macro_watch (
       mode = test_window ? "with test_mode high" : "in reset";
       fail($sformatf("%s: memory enable high %s (A %b%b%b, B %b%b%b)", name, mode,
                      a_men, a_bist_en, a_bist_men, b_men, b_bist_en, b_bist_men));
+    end
+  end
+
+  // A band write enable left high after the transform turns the search's
+  // band reads into writes.
+  always @(band_write_window, a_wen) begin
+    if (band >= 0 && band_write_window && a_wen !== 1'b0 && !write_seen) begin
+      write_seen = 1'b1;
+      fail($sformatf("band %0d: write enable %b during the search (men %b)", band, a_wen, a_men));
     end
   end
 
@@ -161,12 +317,13 @@ endmodule
 // The watchers hang on the kit's gating cell and the SRAM model, which keep
 // their instance names both in the RTL and in a flattened netlist, so the
 // same bench runs on either.
-bind sg13g2_slgcp_1 amur_acq_gate_watch u_gate_watch (.gated_clk(GCLK));
+bind sg13g2_slgcp_1 amur_acq_gate_watch u_gate_watch (.gated_clk(GCLK), .enable(GATE));
 
 bind sg13g2_mux2_2 amur_acq_root_watch u_root_watch (.clk0(A0), .clk1(A1), .select(S), .root_clk(X));
 
 bind amur_acq_sram_model amur_acq_macro_watch u_macro_watch (
   .a_men     (a_men),
+  .a_wen     (a_wen),
   .a_bist_en (a_bist_en),
   .a_bist_men(a_bist_men),
   .b_men     (b_men),
@@ -181,8 +338,20 @@ module amur_acq_internal_tb;
 
   // EXPECTED WATCHERS
   localparam int ENGINE_GATES = 14;   // seven unit gates, seven delay-line gates
+  localparam int NEW_GATES = 14;      // gates of release 1.2, +new_gates=N for a bad input
   localparam int MACROS = 14;
   localparam int BANDS = 8;
+
+  // SEARCH OF THE RUN
+  // Cycles are counted from the low phase in which the peak unit's gate
+  // enable is first seen high, the cycle after the transform's end.
+  localparam int RUN_HYPOTHESES = 4;
+  localparam int FIRST_FRAME_CYCLES = 8;
+  localparam int SEARCH_TO_FIRST_REPORT = FIRST_FRAME_CYCLES + FIRST_FRAME_TO_REPORT;
+  localparam int SEARCH_SETTLE = 64;
+  localparam int WINDOW_CYCLES = 3968;
+  localparam int REPORT_TO_SEARCH_END = 1280;
+  localparam int SEARCH_LIMIT = 8192;
 
   // DESIGN PORTS
   logic        clk = 1'b0;
@@ -263,13 +432,19 @@ module amur_acq_internal_tb;
     end
   end
 
+  // The sample clock runs at about 3.4 times its rate, so that a capture
+  // takes about 72,000 cycles instead of 246,000. The next capture then
+  // still ends well after the search of four hypotheses, and the FIFO is
+  // popped far faster than its words arrive.
+  localparam real FAST_SAMPLE_PERIOD_NS = 36.0;
+
   initial begin : sample_clock
-    #(SAMPLE_PERIOD_NS / 3.0);
+    #(FAST_SAMPLE_PERIOD_NS / 3.0);
     forever begin
       smp_clk = 1'b1;
-      #(SAMPLE_PERIOD_NS / 2.0);
+      #(FAST_SAMPLE_PERIOD_NS / 2.0);
       smp_clk = 1'b0;
-      #(SAMPLE_PERIOD_NS / 2.0);
+      #(FAST_SAMPLE_PERIOD_NS / 2.0);
     end
   end
 
@@ -335,11 +510,107 @@ module amur_acq_internal_tb;
     fail($sformatf("%s not seen within %0d cycles", what, limit));
   endtask
 
+  task automatic wait_flag(ref bit flag, input int limit, input string what);
+    for (int k = 0; k < limit && !flag; k++) @(negedge clk);
+    if (!flag) fail($sformatf("%s not seen within %0d cycles", what, limit));
+  endtask
+
+  // CYCLE COUNT
+  int cycle = 0;
+  int window_clocks = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (search_window) window_clocks++;
+  end
+
+  // SEARCH AFTER THE TRANSFORM
+  // The search starts in the cycle after the transform's end. It must give
+  // one report for each hypothesis on the interface's timing and then end,
+  // rather than wait on a hypothesis lookup whose clock has stopped.
+  bit search_armed = 1'b0;
+  bit search_begun = 1'b0;
+  bit search_ended = 1'b0;
+  int search_start = 0;
+  int reports_seen = 0;
+  int last_report = 0;
+
+  task automatic check_report();
+    int expected;
+    expected = search_start + SEARCH_TO_FIRST_REPORT + REPORT_SPACING * reports_seen;
+    if (reports_seen >= RUN_HYPOTHESES)
+      fail($sformatf("report %0d (hypothesis %0d) after the last hypothesis", reports_seen, rpt_hyp));
+    else if (cycle != expected || rpt_hyp !== 9'(reports_seen))
+      fail($sformatf("report %0d: hypothesis %0d at search cycle %0d, expected hypothesis %0d at %0d",
+                     reports_seen, rpt_hyp, cycle - search_start, reports_seen, expected - search_start));
+    reports_seen++;
+    last_report = cycle;
+  endtask
+
+  always @(negedge clk) begin
+    if (search_armed && !search_begun && search_enable) begin
+      search_begun = 1'b1;
+      search_start = cycle;
+    end else if (search_begun && !search_ended) begin
+      if (rpt_valid === 1'b1 && !test_window) check_report();
+      if (!search_enable) begin
+        search_ended = 1'b1;
+        band_write_window = 1'b0;
+        $display("search: %0d reports, the last at cycle %0d, the search ended at cycle %0d",
+                 reports_seen, last_report - search_start, cycle - search_start);
+        if (reports_seen != RUN_HYPOTHESES)
+          fail($sformatf("search ended after %0d reports, expected %0d", reports_seen, RUN_HYPOTHESES));
+        else if (cycle - last_report > REPORT_TO_SEARCH_END)
+          fail($sformatf("search ended %0d cycles after its last report, limit %0d",
+                         cycle - last_report, REPORT_TO_SEARCH_END));
+      end else if (cycle - search_start > SEARCH_LIMIT) begin
+        search_ended = 1'b1;
+        band_write_window = 1'b0;
+        fail($sformatf("search still running %0d cycles after it began, with %0d reports",
+                       SEARCH_LIMIT, reports_seen));
+      end
+    end
+  end
+
+  // NEW GATES IN THE SEARCH WINDOW
+  bit window_done = 1'b0;
+
+  task automatic check_search_window();
+    for (int k = 0; k < new_gate_paths.size(); k++) begin
+      real edges;
+      real bound;
+      edges = 1024.0 * real'(new_gate_window_edges[k]) / real'(window_clocks);
+      bound = bound_of(new_gate_paths[k]);
+      $display("search window: %s %0d of %0d clk edges, %0.2f in 1,024 cycles, bound %0.1f",
+               new_gate_paths[k], new_gate_window_edges[k], window_clocks, edges, bound);
+      if (edges > bound)
+        fail($sformatf("%s: %0d of %0d clk edges in the search window, %0.2f in 1,024 cycles against %0.1f",
+                       new_gate_paths[k], new_gate_window_edges[k], window_clocks, edges, bound));
+    end
+    window_done = 1'b1;
+  endtask
+
+  // END OF RUN
+  string force_pattern = "";
+  int    new_gates;
+
   task automatic finish_run();
     if (gates_watched != ENGINE_GATES)
       fail($sformatf("%0d engine clock gates watched, expected %0d", gates_watched, ENGINE_GATES));
     if (gates_seen_running != gates_watched)
       fail($sformatf("only %0d of %0d engine clock gates ever ran", gates_seen_running, gates_watched));
+    if (!$value$plusargs("new_gates=%d", new_gates)) new_gates = NEW_GATES;
+    if (new_gate_paths.size() != new_gates)
+      fail($sformatf("%0d clock gates of release 1.2 found, expected %0d", new_gate_paths.size(), new_gates));
+    foreach (new_gate_paths[k])
+      if (new_gate_runs[k] == 0) fail($sformatf("%s: never ran outside reset and test mode", new_gate_paths[k]));
+    if (search_gates_found != 1)
+      fail($sformatf("%0d peak unit gates found, expected 1", search_gates_found));
+    if (!window_done) fail("search window not reached");
+    if (!search_ended) fail("search not ended");
+    if (($value$plusargs("force_open=%s", force_pattern) || $value$plusargs("force_closed=%s", force_pattern))
+        && gates_forced == 0)
+      fail($sformatf("%s matches no clock gate", force_pattern));
     if (macros_watched != MACROS || bands_watched != BANDS || delay_256_watched != 1)
       fail($sformatf("%0d macros, %0d bands and %0d delay 256 macros watched, expected %0d, %0d and 1",
                      macros_watched, bands_watched, delay_256_watched, MACROS, BANDS));
@@ -353,7 +624,7 @@ module amur_acq_internal_tb;
 
   // WATCHDOG AND ERROR STOP
   initial begin : watchdog
-    #(4.0e6);
+    #(2.0e6);
     fail("watchdog expired");
     finish_run();
   end
@@ -374,6 +645,7 @@ module amur_acq_internal_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_cycles(64);
+    active_window = 1'b1;
 
     // idle engine, host reads only
     @(negedge clk);
@@ -388,13 +660,39 @@ module amur_acq_internal_tb;
     #1;
     idle_window = 1'b0;
 
-    // four hypotheses, then RUN
+    // memory test, the only time that the collars and the BIST sequencer change
+    @(negedge clk);
+    mbist_en = 1'b1;
+    for (int k = 0; k < 2 * BIST_CYCLES && mbist_done !== 1'b1; k++) @(negedge clk);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+      fail($sformatf("memory test gave done %b and fail %b", mbist_done, mbist_fail));
+    mbist_en = 1'b0;
+    for (int k = 0; k < 2 * BIST_EXIT_CYCLES && mbist_done !== 1'b0; k++) @(negedge clk);
+
+    // four hypotheses, then RUN once the abort after the test has passed
     reg_write(ADDR_HYP_SHADOW, 32'h0000_000f);
     reg_write(ADDR_HYP_COMMIT, 32'h0);
     reg_write(ADDR_CTRL, 32'h1);
+    for (int k = 0; k < 8192 && search_enable; k++) @(negedge clk);
+    if (search_enable) fail("search gate still open after the memory test");
+    search_armed = 1'b1;
 
-    // capture and shift with a frame in the delay 256 memory
-    wait_enabled(1'b0, 400000, "a frame in the delay 256 memory");
+    // search right after the transform
+    // The transform's last band write lands in the first cycle of the
+    // search, so the band write check starts at the first frame.
+    wait_flag(search_begun, 200000, "the search");
+    repeat (FIRST_FRAME_CYCLES) @(negedge clk);
+    band_write_window = !search_ended;
+    repeat (SEARCH_SETTLE - FIRST_FRAME_CYCLES) @(negedge clk);
+    search_window = 1'b1;
+    repeat (WINDOW_CYCLES) @(negedge clk);
+    search_window = 1'b0;
+    check_search_window();
+
+    // capture and shift with a frame in the delay 256 memory, before the
+    // last report
+    for (int k = 0; k < 2 * REPORT_SPACING && reports_seen < RUN_HYPOTHESES - 1; k++) @(negedge clk);
+    wait_enabled(1'b0, 1000, "a frame in the delay 256 memory");
     park_clock();
     if (!delay_256_enabled) fail("delay 256 memory idle when test_mode rose");
     test_mode = 1'b1;
@@ -413,14 +711,16 @@ module amur_acq_internal_tb;
     test_mode = 1'b0;
     #(SHIFT_PERIOD_NS);
     restart_clock(1'b0, 1);
+    wait_flag(search_ended, SEARCH_LIMIT, "the end of the search");
 
-    // reset while band 0 is accessed
+    // reset while band 0 is accessed by the next transform
     // rst_n falls 1 ns into a low clk phase, so the enables have about 3 ns
     // to fall before the first rising edge in reset.
-    wait_enabled(1'b1, 400000, "an access to band 0");
+    wait_enabled(1'b1, 100000, "an access to band 0");
     $display("reset asserted with bands 0x%02h enabled", band_enabled);
     rst_n = 1'b0;
     #1;
+    active_window = 1'b0;
     reset_window = 1'b1;
     #(RESET_MINIMUM_NS);
     reset_window = 1'b0;

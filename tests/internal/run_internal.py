@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+"""Builds the internal bench on the RTL in Verilator and runs it, or runs its bad inputs."""
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+TOP = "amur_acq_internal_tb"
+LINT_OFF = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
+            "-Wno-ZERODLY", "-Wno-SPECIFYIGN"]
+RUN = ["+test=internal"]
+
+# BAD INPUTS
+# name: (plusargs, lines). Each run must fail with a line matching each
+# pattern. The gates are held open or closed from the bench through their
+# enable pin, and the band write enable is held high in the search.
+DATAPATH_GATE = "u_fft.u_datapath_gate"
+SEARCH_GATE = "u_ctrl.u_next_hyp.u_search_gate"
+COLLAR_GATE = "u_fft.g_bank[5].u_bank.u_collar.u_collar_gate"
+
+
+def gate_line(gate, text):
+    return rf"^BENCH FAIL at [\d.]+ ns: {re.escape(gate)}: {text}"
+
+
+WINDOW = r"\d+ of \d+ clk edges in the search window"
+IDLE = "gated clock rose while the engine was idle"
+BAD_INPUTS = {
+    "datapath-open": ([f"+force_open={DATAPATH_GATE}"], [gate_line(DATAPATH_GATE, WINDOW), gate_line(DATAPATH_GATE, IDLE)]),
+    "search-open": ([f"+force_open={SEARCH_GATE}"], [gate_line(SEARCH_GATE, WINDOW)]),
+    "collar-open": ([f"+force_open={COLLAR_GATE}"], [gate_line(COLLAR_GATE, WINDOW), gate_line(COLLAR_GATE, IDLE)]),
+    "collar-closed": ([f"+force_closed={COLLAR_GATE}"], [gate_line(COLLAR_GATE, "never ran outside reset and test mode")]),
+    "search-closed": ([f"+force_closed={SEARCH_GATE}"],
+                      [r"^BENCH FAIL at [\d.]+ ns: search still running \d+ cycles after it began, with 0 reports"]),
+    "band-write": (["+force_band_write=5"], [r"^BENCH FAIL at [\d.]+ ns: band 5: write enable 1 during the search"]),
+    "gate-count": (["+new_gates=0"], [r"^BENCH FAIL at [\d.]+ ns: \d+ clock gates of release 1\.2 found, expected 0$"]),
+}
+
+
+def sources():
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
+    package = ROOT / "rtl" / "acq_pkg.sv"
+    files = [package] + sorted(Path(path) for path in glob.glob(str(ROOT / "rtl" / "*.sv")) if Path(path) != package)
+    files += [kit / "sg13g2_udp.v", kit / "sg13g2_stdcell.v", ROOT / "tb" / "amur_acq_sram_model.sv"]
+    files += sorted(Path(path) for path in glob.glob(str(ROOT / "tb" / "RM_IHPSG13_*.sv")))
+    files += [ROOT / "tb" / "amur_acq_tb_pkg.sv", HERE / "amur_acq_internal_tb.sv"]
+    return files
+
+
+def build(work, jobs):
+    missing = [str(path) for path in sources() if not path.exists()]
+    if missing:
+        print(f"missing sources: {' '.join(missing)}")
+        return False
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(jobs), "--timescale", "1ns/1ps",
+               *LINT_OFF, "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
+               "--top-module", TOP, "--Mdir", str(work / "obj"), "-o", "bench", *[str(path) for path in sources()]]
+    log = work / "build.log"
+    with open(log, "w") as handle:
+        status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT).returncode
+    if status != 0:
+        print(f"the bench did not build (exit {status}); log {log}")
+    return status == 0
+
+
+def run(work, plusargs, log):
+    with open(log, "w") as handle:
+        status = subprocess.run([str(work / "obj" / "bench"), *plusargs], cwd=ROOT, stdout=handle,
+                                stderr=subprocess.STDOUT).returncode
+    return status, log.read_text(errors="replace").splitlines()
+
+
+# The simulator's own summary lines begin with "- ".
+def verdict(lines):
+    own = [line for line in lines if not line.startswith("- ")]
+    return own[-1] if own else ""
+
+
+def passed(status, lines):
+    return status == 0 and verdict(lines) == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "internal")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--bad", action="store_true", help="run the bad inputs, each of which must fail")
+    parser.add_argument("--only", nargs="*", default=None, help="names of bad inputs")
+    args = parser.parse_args()
+    work = args.build.resolve()
+    work.mkdir(parents=True, exist_ok=True)
+
+    names = args.only if args.only else list(BAD_INPUTS)
+    if unknown := [name for name in names if name not in BAD_INPUTS]:
+        parser.error(f"no bad input named {' '.join(unknown)}")
+    if not build(work, args.jobs):
+        return 1
+
+    # NORMAL RUN
+    if not args.bad:
+        status, lines = run(work, RUN, work / "run.log")
+        for line in lines:
+            if line.startswith(("search", "BENCH", "reset asserted")):
+                print(line)
+        if not passed(status, lines):
+            print(f"FAIL  internal bench (exit {status}); log {work / 'run.log'}")
+            return 1
+        print("PASS  internal bench")
+        return 0
+
+    # BAD INPUTS
+    # A bad input counts only where the bench ran to its own verdict and
+    # failed on the expected line, so a crash or a gate that is missing
+    # does not count as caught.
+    failures = 0
+    for name in names:
+        plusargs, patterns = BAD_INPUTS[name]
+        log = work / f"bad-{name}.log"
+        status, lines = run(work, RUN + plusargs, log)
+        found = [next((line for line in lines if re.search(pattern, line)), None) for pattern in patterns]
+        missing = [pattern for pattern, line in zip(patterns, found) if line is None]
+        if status == 0 and verdict(lines).startswith("BENCH FAIL") and not missing:
+            print(f"PASS  {name}: failed as it must")
+            for line in found:
+                print(f"      {line}")
+        else:
+            failures += 1
+            reason = "not caught" if passed(status, lines) else f"no line matching {' and '.join(missing) or 'a verdict'}"
+            print(f"FAIL  {name}: {reason} (exit {status}); log {log}")
+    print(f"{len(names) - failures} of {len(names)} bad inputs failed as they must")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
