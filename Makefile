@@ -271,6 +271,22 @@ signoff:
 	    bash -c "$$check" || { echo "own check failed:$$check"; status=1; }; \
 	  done; exit $$status
 
+# CLOCK ACTIVITY
+# Flops clocked at the full rate whose output holds still in the search
+# window, by unit and by clock gate, from the sign-off command's power check.
+# SIGNOFF_OUTPUT may name the folder of another run.
+SIGNOFF_OUTPUT ?= $(BUILD)/signoff/$(TOP)
+STILL_CYCLES := 1024
+.PHONY: clock-activity clock-activity-bad
+clock-activity:
+	python3 scripts/clock_activity.py --signoff $(SIGNOFF_OUTPUT) --cycles $(STILL_CYCLES) \
+	  -o $(BUILD)/checks/clock_activity.txt
+	cat $(BUILD)/checks/clock_activity.txt
+
+# The measurement on bad copies of its inputs, where it must fail.
+clock-activity-bad:
+	python3 scripts/clock_activity.py --signoff $(SIGNOFF_OUTPUT) --bad $(BUILD)/checks/clock_activity_bad
+
 # HAND-OFF
 # The views that chip integration takes, written from the final layout into
 # build/handoff. Each Liberty view and each constraint file is written in a
