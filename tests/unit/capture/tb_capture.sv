@@ -7,6 +7,10 @@ module tb_capture;
   localparam int CLK_HALF = 4069;
 
   logic clk = 1'b0;
+  logic free_clk;
+  logic unit_enable = 1'b1;
+  logic gate_hold;
+  logic [2:0] reset_hold;
   logic rst_n = 1'b0;
   logic smp_clk = 1'b0;
   logic smp_rst_n = 1'b0;
@@ -40,6 +44,21 @@ module tb_capture;
   longint sample_count = 0;       // samples taken since the release of smp_rst_n
 
   acq_capture dut (.*);
+
+  // UNIT CLOCK AND GATE HOLD
+  // The unit gate is always open here, and the hold follows the control unit:
+  // high through reset and for 7 cycles after.
+  assign free_clk = clk;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 3'd7;
+    end else if (reset_hold != 3'd0) begin
+      reset_hold <= reset_hold - 3'd1;
+    end
+  end
+
+  assign gate_hold = reset_hold != 3'd0;
 
   // CLOCKS
   // The sample clock half period wanders by up to 97 ps, so its phase against clk

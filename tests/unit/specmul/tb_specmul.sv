@@ -4,6 +4,10 @@ module tb_specmul;
   localparam int READ_LATENCY = acq_pkg::SEARCH_READ_LATENCY;
 
   logic clk = 1'b0;
+  logic free_clk;
+  logic unit_enable = 1'b1;
+  logic gate_hold;
+  logic [2:0] reset_hold;
   logic rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
@@ -36,6 +40,21 @@ module tb_specmul;
   int cycle;
 
   acq_specmul dut (.*);
+
+  // UNIT CLOCK AND GATE HOLD
+  // The unit gate is always open here, and the hold follows the control unit:
+  // high through reset and for 7 cycles after.
+  assign free_clk = clk;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 3'd7;
+    end else if (reset_hold != 3'd0) begin
+      reset_hold <= reset_hold - 3'd1;
+    end
+  end
+
+  assign gate_hold = reset_hold != 3'd0;
 
   always #5 clk = ~clk;
 
