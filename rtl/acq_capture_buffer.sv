@@ -26,10 +26,31 @@ module acq_capture_buffer (
   logic        bist_ren;
   logic [8:0]  bist_addr;
   logic [63:0] bist_din;
+  logic        read_issued;   // the macro read at the last edge
+  logic        read_clk;
 
   // PORT SHARING
   assign memory_enable = write_enable || rd_en;
   assign address = write_enable ? write_address : rd_addr;
+
+  // READ CLOCK GATE
+  // The macro output changes only at the edge of a read, functional or BIST,
+  // so the read registers need just the edge after it to hold the value they
+  // would hold on clk. The read flag is a strobe and stays on clk.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= rd_en || (bist_men && bist_ren);
+    end
+  end
+
+  acq_clock_gate u_read_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && (read_issued || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
 
   // MACRO
   acq_mbist_collar #(
@@ -38,7 +59,7 @@ module acq_capture_buffer (
     .WORDS    (512),
     .TWO_PORT (0)
   ) collar (
-    .clk        (clk),
+    .clk        (read_clk),
     .free_clk   (free_clk),
     .unit_enable(unit_enable),
     .gate_hold  (gate_hold),
@@ -84,9 +105,9 @@ module acq_capture_buffer (
     .bist_din (bist_din));
 
   // READ REGISTER
-  // Loaded every cycle straight from the macro, since its clock-to-output leaves
-  // no room for an enable. The macro holds its output between reads.
-  always_ff @(posedge clk) begin
+  // Loaded straight from the macro, since its clock-to-output leaves no room for
+  // an enable. The macro holds its output between reads.
+  always_ff @(posedge read_clk) begin
     rd_data <= dout;
   end
 
