@@ -46,6 +46,8 @@ module acq_capture (
   logic [9:0]       word_count;
   logic [27:0]      first_count;
   logic [27:0]      sample0_count;
+  logic             stamp_window;
+  logic             stamp_clk;
 
   logic             write_enable0;
   logic             write_enable1;
@@ -146,7 +148,17 @@ module acq_capture (
   end
 
   // SAMPLE 0 COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Both counts load only on a pop of the first or the last word of a capture.
+  assign stamp_window = busy && (word_count == '0 || word_count == 10'(WORDS - 1));
+
+  acq_clock_gate u_stamp_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && (stamp_window || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_count <= '0;
       sample0_count <= '0;
