@@ -61,6 +61,7 @@ module acq_specmul (
   logic                operand_first;
   logic                partial_valid;
   logic                partial_first;
+  logic                tag_clk;
 
   // READ ISSUE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,7 +74,6 @@ module acq_specmul (
       frame_read_done <= 1'b0;
       code_read <= 1'b0;
       code_read_addr <= '0;
-      out_tag <= '0;
     end else begin
       frame_read_done <= issue_valid && !issue_zero && (element == 10'd1022) && !frame_start;
       code_read <= issue_valid && !issue_zero && (element[1:0] == CODE_READ_LANE - 2'd1) && !frame_start;
@@ -84,7 +84,6 @@ module acq_specmul (
         element <= '0;
         srch_rd_en <= !frame_zero;
         srch_rd_bin <= frame_center;
-        out_tag <= frame_tag;
       end else if (issue_valid) begin
         element <= element + 10'd1;
         // Element 512 is the line 1,024 below the carrier: b(512) = b(511) - 2,046.
@@ -98,6 +97,22 @@ module acq_specmul (
           srch_rd_en <= 1'b0;
         end
       end
+    end
+  end
+
+  // FRAME TAG
+  acq_clock_gate u_tag_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && (frame_start || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_tag <= '0;
+    end else if (frame_start) begin
+      out_tag <= frame_tag;
     end
   end
 
