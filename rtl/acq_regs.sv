@@ -87,6 +87,9 @@ module acq_regs (
   logic [31:0] sample0;
   logic [31:0] status;
   logic [31:0] read_value;
+  logic list_clk;
+  logic report_clk;
+  logic read_clk;
 
   // REQUEST SYNCHRONIZER
   acq_sync #(.RESET_VALUE(1'b0)) u_req_sync (
@@ -146,24 +149,56 @@ module acq_regs (
     end
   end
 
-  // CONTROL, HYPOTHESES AND CODE
+  // HOST WORD CLOCK GATES
+  // The host's words change only in an access, and every access is a cycle
+  // with take high. The read data register is on the port clock.
+  acq_clock_gate u_list_gate (
+    .clk        (free_clk),
+    .enable     (take || gate_hold),
+    .test_enable(scan_en),
+    .gated_clk  (list_clk)
+  );
+
+  acq_clock_gate u_read_gate (
+    .clk        (free_port_clk),
+    .enable     (take || gate_hold),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  acq_clock_gate u_report_gate (
+    .clk        (free_clk),
+    .enable     (report_valid || gate_hold),
+    .test_enable(scan_en),
+    .gated_clk  (report_clk)
+  );
+
+  // CONTROL AND CODE WRITE
+  // The code write strobe clears on the edge after the access, so it stays on
+  // the unit clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
-      hyp_shadow <= '0;
-      hyp_list <= '0;
-      code_addr <= '0;
-      code_lo <= '0;
       code_wr <= 1'b0;
-      code_wr_addr <= '0;
-      code_wr_data <= '0;
     end else begin
-      code_wr <= 1'b0;
+      code_wr <= write && reg_addr == ADDR_CODE_HI && !running;
 
       if (write && reg_addr == ADDR_CTRL) begin
         run <= reg_wdata[0];
       end
+    end
+  end
 
+  // HYPOTHESES AND CODE
+  always_ff @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hyp_shadow <= '0;
+      hyp_list <= '0;
+      code_addr <= '0;
+      code_lo <= '0;
+      code_wr_addr <= '0;
+      code_wr_data <= '0;
+    end else begin
       if (shadow_write) begin
         for (int i = 0; i < 32; i++) begin
           if (32 * int'(shadow_index) + i < HYPOTHESES) begin
@@ -185,7 +220,6 @@ module acq_regs (
       end
 
       if (write && reg_addr == ADDR_CODE_HI && !running) begin
-        code_wr <= 1'b1;
         code_wr_addr <= code_addr;
         code_wr_data <= {reg_wdata, code_lo};
         code_addr <= code_addr + 8'd1;
@@ -229,7 +263,7 @@ module acq_regs (
   end
 
   // REPORT FIELDS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge report_clk or negedge rst_n) begin
     if (!rst_n) begin
       exponent <= '0;
       sample0 <= '0;
@@ -268,7 +302,7 @@ module acq_regs (
     endcase
   end
 
-  always_ff @(posedge port_clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
     end else if (access && !reg_wr) begin

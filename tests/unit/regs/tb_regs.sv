@@ -5,8 +5,12 @@ module tb_regs;
 
   logic clk = 1'b0;
   wire  port_clk = clk;
+  wire  free_clk = clk;
+  wire  free_port_clk = clk;
+  logic scan_en = 1'b0;
   logic raw_rst_n = 1'b0;
   logic rst_n;
+  wire  gate_hold = !rst_n;
   logic reg_req = 1'b0;
   logic reg_wr = 1'b0;
   logic [7:0] reg_addr = '0;
