@@ -46,6 +46,7 @@ module acq_mbist (
   logic op_data;
   logic last_op;
   logic last_address;
+  logic sequencer_clk;
 
   // MARCH C- ELEMENTS
   // 0: any order w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1,
@@ -61,16 +62,30 @@ module acq_mbist (
   assign start = mbist_en && !mbist_en_last && !test_mode;
   assign stop = !mbist_en || test_mode;
 
+  // The invalid pulse falls on the edge after the one that enters IDLE, while
+  // the sequencer gate is closed, so the pulse stays on the unit clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_en_last <= 1'b0;
+      memories_invalid <= 1'b0;
     end else begin
       mbist_en_last <= mbist_en;
+      memories_invalid <= (state == IDLE && start) || (state == SETTLE && wait_count == '0);
     end
   end
 
+  // SEQUENCER CLOCK GATE
+  // Outside IDLE the sequencer may change on every edge, and in IDLE only a
+  // start changes it. The bus strobes fall while the state is still active.
+  acq_clock_gate u_sequencer_gate (
+    .clk        (free_clk),
+    .enable     (state != IDLE || start || gate_hold),
+    .test_enable(scan_en),
+    .gated_clk  (sequencer_clk)
+  );
+
   // SEQUENCER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       stopped <= 1'b0;
@@ -84,9 +99,7 @@ module acq_mbist (
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
       map <= '0;
-      memories_invalid <= 1'b0;
     end else begin
-      memories_invalid <= 1'b0;
       mbist.clear <= 1'b0;
       mbist.men <= 1'b0;
       mbist.wen <= 1'b0;
@@ -103,7 +116,6 @@ module acq_mbist (
             address <= '0;
             port_b <= 1'b0;
             engine_abort <= 1'b1;
-            memories_invalid <= 1'b1;
             map <= '0;
             mbist.block <= 1'b1;
             mbist.clear <= 1'b1;
@@ -182,13 +194,11 @@ module acq_mbist (
           end else if (stopped || stop) begin
             state <= IDLE;
             engine_abort <= 1'b0;
-            memories_invalid <= 1'b1;
           end else begin
             state <= DONE;
             map <= fail;
             mbist_done <= 1'b1;
             mbist_fail <= |fail;
-            memories_invalid <= 1'b1;
           end
         end
 

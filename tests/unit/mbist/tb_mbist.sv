@@ -18,11 +18,15 @@ module tb_mbist;
   int stuck_macro = -1;          // macro with a read bit stuck at 1
   bit stuck_port_b = 1'b0;
   int errors = 0;
+  wire gate_hold = !rst_n;       // gates open through reset
 
   always #4 clk = !clk;
 
   acq_mbist u_mbist (
     .clk             (clk),
+    .free_clk        (clk),
+    .gate_hold       (gate_hold),
+    .scan_en         (1'b0),
     .rst_n           (rst_n),
     .mbist_en        (mbist_en),
     .test_mode       (test_mode),
@@ -46,7 +50,8 @@ module tb_mbist;
     assign checked = dout | ((stuck_macro == i) ? 64'h0000_0400_0000_0000 : 64'd0);
 
     acq_mbist_collar #(.WIDTH(64), .ADDR_BITS(9), .WORDS(512), .TWO_PORT(1'b0)) u_collar (
-      .clk(clk), .rst_n(rst_n), .mbist(mbist),
+      .clk(clk), .free_clk(clk), .unit_enable(1'b1), .gate_hold(gate_hold), .scan_en(1'b0),
+      .rst_n(rst_n), .mbist(mbist),
       .a_men_in(functional_men), .b_men_in(1'b0), .a_men_out(men), .b_men_out(unused_b),
       .a_bist_en(en), .a_bist_men(bmen), .a_bist_wen(bwen), .a_bist_ren(bren),
       .a_bist_addr(baddr), .a_bist_din(bdin),
@@ -73,7 +78,8 @@ module tb_mbist;
     assign checked = dout | ((stuck_macro == 10) ? 64'h8000_0000_0000_0000 : 64'd0);
 
     acq_mbist_collar #(.WIDTH(64), .ADDR_BITS(8), .WORDS(256), .TWO_PORT(1'b0)) u_collar (
-      .clk(clk), .rst_n(rst_n), .mbist(mbist),
+      .clk(clk), .free_clk(clk), .unit_enable(1'b1), .gate_hold(gate_hold), .scan_en(1'b0),
+      .rst_n(rst_n), .mbist(mbist),
       .a_men_in(functional_men), .b_men_in(1'b0), .a_men_out(men), .b_men_out(unused_b),
       .a_bist_en(en), .a_bist_men(bmen), .a_bist_wen(bwen), .a_bist_ren(bren),
       .a_bist_addr(baddr), .a_bist_din(bdin),
@@ -101,7 +107,8 @@ module tb_mbist;
     assign b_checked = b_dout | ((stuck_macro == 11 + i && stuck_port_b) ? 32'h0010_0000 : 32'd0);
 
     acq_mbist_collar #(.WIDTH(32), .ADDR_BITS(ABITS), .WORDS(1 << ABITS), .TWO_PORT(1'b1)) u_collar (
-      .clk(clk), .rst_n(rst_n), .mbist(mbist),
+      .clk(clk), .free_clk(clk), .unit_enable(1'b1), .gate_hold(gate_hold), .scan_en(1'b0),
+      .rst_n(rst_n), .mbist(mbist),
       .a_men_in(functional_men), .b_men_in(functional_men), .a_men_out(a_men), .b_men_out(b_men),
       .a_bist_en(a_en), .a_bist_men(a_bmen), .a_bist_wen(a_bwen), .a_bist_ren(a_bren),
       .a_bist_addr(a_baddr), .a_bist_din(a_bdin),
@@ -144,7 +151,8 @@ module tb_mbist;
     assign checked = dout | ((stuck_macro == 13) ? 64'h0000_0000_0000_0100 : 64'd0);
 
     acq_mbist_collar #(.WIDTH(64), .ADDR_BITS(6), .WORDS(64), .TWO_PORT(1'b0)) u_collar (
-      .clk(clk), .rst_n(rst_n), .mbist(mbist),
+      .clk(clk), .free_clk(clk), .unit_enable(1'b1), .gate_hold(gate_hold), .scan_en(1'b0),
+      .rst_n(rst_n), .mbist(mbist),
       .a_men_in(functional_men), .b_men_in(1'b0), .a_men_out(men), .b_men_out(unused_b),
       .a_bist_en(en), .a_bist_men(bmen), .a_bist_wen(bwen), .a_bist_ren(bren),
       .a_bist_addr(baddr), .a_bist_din(bdin),
