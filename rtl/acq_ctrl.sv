@@ -98,15 +98,18 @@ module acq_ctrl (
 
   // NEXT HYPOTHESIS
   acq_ctrl_next_hyp u_next_hyp (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .load  (lookup_load),
-    .list  (hyp_list),
-    .take  (lookup_take),
-    .ready (lookup_ready),
-    .found (lookup_found),
-    .hyp   (lookup_hyp),
-    .center(lookup_center)
+    .clk      (clk),
+    .free_clk (free_clk),
+    .gate_hold(gate_hold),
+    .scan_en  (scan_en),
+    .rst_n    (rst_n),
+    .load     (lookup_load),
+    .list     (hyp_list),
+    .take     (lookup_take),
+    .ready    (lookup_ready),
+    .found    (lookup_found),
+    .hyp      (lookup_hyp),
+    .center   (lookup_center)
   );
 
   // ABORT

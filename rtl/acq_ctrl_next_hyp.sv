@@ -1,6 +1,9 @@
 // Pipelined search for the lowest selected hypothesis and its carrier bin.
 module acq_ctrl_next_hyp (
   input  logic         clk,
+  input  logic         free_clk,    // shift-group clock ahead of the control gate
+  input  logic         gate_hold,   // gate open through reset
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         load,        // takes a new list
   input  logic [293:0] list,
@@ -49,6 +52,7 @@ module acq_ctrl_next_hyp (
 
   logic [19:0] hyp_times_three;
   logic [19:0] hyp_times_49;
+  logic search_clk;
 
   function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
     first_of_eight = 3'd0;
@@ -59,16 +63,11 @@ module acq_ctrl_next_hyp (
     end
   endfunction
 
-  // REMAINING LIST
+  // SETTLE COUNT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining <= '0;
       settle_count <= '0;
-    end else if (load) begin
-      remaining <= {{(BYTES * 8 - HYPOTHESES){1'b0}}, list};
-      settle_count <= 3'(STAGES);
-    end else if (take) begin
-      remaining[hyp] <= 1'b0;
+    end else if (load || take) begin
       settle_count <= 3'(STAGES);
     end else if (settle_count != '0) begin
       settle_count <= settle_count - 3'd1;
@@ -77,8 +76,31 @@ module acq_ctrl_next_hyp (
 
   assign ready = settle_count == '0;
 
+  // SEARCH CLOCK GATE
+  // The list and the seven stages change only on a load or a take and on the
+  // seven edges after it, while the settle count runs. The settle count stays
+  // on the unit clock because it opens the gate. After reset center_hyp takes
+  // its offset on the first edges, which the reset hold covers.
+  acq_clock_gate u_search_gate (
+    .clk        (free_clk),
+    .enable     (load || take || settle_count != '0 || gate_hold),
+    .test_enable(scan_en),
+    .gated_clk  (search_clk)
+  );
+
+  // REMAINING LIST
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else if (load) begin
+      remaining <= {{(BYTES * 8 - HYPOTHESES){1'b0}}, list};
+    end else if (take) begin
+      remaining[hyp] <= 1'b0;
+    end
+  end
+
   // STAGE 1
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_any <= '0;
       for (int b = 0; b < BYTES; b++) begin
@@ -93,7 +115,7 @@ module acq_ctrl_next_hyp (
   end
 
   // STAGE 2
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_any <= '0;
       for (int g = 0; g < GROUPS; g++) begin
@@ -110,7 +132,7 @@ module acq_ctrl_next_hyp (
   end
 
   // STAGE 3
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       found_s3 <= 1'b0;
       hyp_s3 <= '0;
@@ -129,7 +151,7 @@ module acq_ctrl_next_hyp (
   assign hyp_times_three = 20'(hyp_s3) + (20'(hyp_s3) << 1);
   assign hyp_times_49 = (20'(hyp_s3) << 5) + (20'(hyp_s3) << 4) + 20'(hyp_s3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       found_s4 <= 1'b0;
       hyp_s4 <= '0;
@@ -150,7 +172,7 @@ module acq_ctrl_next_hyp (
   end
 
   // STAGE 6 AND 7
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       found_s6 <= 1'b0;
       hyp_s6 <= '0;

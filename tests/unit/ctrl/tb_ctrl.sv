@@ -10,6 +10,9 @@ module tb_ctrl;
   localparam int READ_DONE_CYCLE = 1023;
 
   logic clk = 1'b0;
+  wire  free_clk = clk;
+  logic scan_en = 1'b0;
+  logic gate_hold;
   logic rst_n = 1'b0;
   logic run = 1'b0;
   logic [293:0] hyp_list = '0;
