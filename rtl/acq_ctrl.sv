@@ -95,6 +95,10 @@ module acq_ctrl (
   logic capture_go;
   logic transform_go;
   logic [2:0] reset_hold;          // unit clocks run through reset and a few cycles after
+  logic capture_end;
+  logic frame_load;
+  logic frame_enable;
+  logic frame_clk;
 
   // NEXT HYPOTHESIS
   acq_ctrl_next_hyp u_next_hyp (
@@ -112,22 +116,43 @@ module acq_ctrl (
     .center   (lookup_center)
   );
 
+  // FRAME CLOCK GATE
+  // Tags, stamps and the abort hold count change only under these conditions,
+  // so the gate is exact. The hold count keeps the gate open while it runs.
+  assign capture_end = !engine_abort && capture_state == CAPTURE_RUNNING && run && !cap_aborted
+                    && cap_done;
+  assign frame_load = !engine_abort
+                   && (lookup_take || (search_state == SEARCH_FRAMES && frame_due && lookup_ready));
+  assign frame_enable = frame_load || capture_end || transform_go || lookup_load || engine_abort
+                     || abort_hold_count != '0;
+
+  acq_clock_gate u_frame_gate (
+    .clk        (free_clk),
+    .enable     (frame_enable || gate_hold),
+    .test_enable(scan_en),
+    .gated_clk  (frame_clk)
+  );
+
   // ABORT
   assign abort_begin = engine_abort && !abort_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       abort_last <= 1'b0;
-      abort_hold_count <= '0;
       peak_abort <= 1'b0;
     end else begin
       abort_last <= engine_abort;
-      if (engine_abort) begin
-        abort_hold_count <= ABORT_HOLD;
-      end else if (abort_hold_count != '0) begin
-        abort_hold_count <= abort_hold_count - 12'd1;
-      end
       peak_abort <= engine_abort || abort_hold_count != '0;
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_hold_count <= '0;
+    end else if (engine_abort) begin
+      abort_hold_count <= ABORT_HOLD;
+    end else if (abort_hold_count != '0) begin
+      abort_hold_count <= abort_hold_count - 12'd1;
     end
   end
 
@@ -162,7 +187,6 @@ module acq_ctrl (
       capture_state <= CAPTURE_IDLE;
       cap_start <= 1'b0;
       cap_abandon <= 1'b0;
-      ready_sample0 <= '0;
     end else begin
       cap_start <= 1'b0;
       cap_abandon <= 1'b0;
@@ -187,7 +211,6 @@ module acq_ctrl (
               capture_state <= CAPTURE_IDLE;
             end else if (cap_done) begin
               capture_state <= CAPTURE_READY;
-              ready_sample0 <= cap_sample0;
             end
           end
 
@@ -207,6 +230,14 @@ module acq_ctrl (
     end
   end
 
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_sample0 <= '0;
+    end else if (capture_end) begin
+      ready_sample0 <= cap_sample0;
+    end
+  end
+
   // FORWARD TRANSFORM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -215,9 +246,6 @@ module acq_ctrl (
       transforming <= 1'b0;
       buffers_free <= 1'b1;
       band_valid <= 1'b0;
-      snapshots <= '0;
-      snapshot_sample0 <= '0;
-      snapshot_exponent <= '0;
     end else begin
       fft_start <= 1'b0;
       fft_abort <= 1'b0;
@@ -232,8 +260,6 @@ module acq_ctrl (
         transforming <= 1'b1;
         buffers_free <= 1'b0;
         band_valid <= 1'b0;
-        snapshots <= snapshots + 16'd1;
-        snapshot_sample0 <= ready_sample0;
       end else begin
         if (fft_capture_free) begin
           buffers_free <= 1'b1;
@@ -241,8 +267,23 @@ module acq_ctrl (
         if (fft_done && transforming) begin
           transforming <= 1'b0;
           band_valid <= 1'b1;
-          snapshot_exponent <= fft_exponent;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshots <= '0;
+      snapshot_sample0 <= '0;
+      snapshot_exponent <= '0;
+    end else begin
+      if (transform_go) begin
+        snapshots <= snapshots + 16'd1;
+        snapshot_sample0 <= ready_sample0;
+      end
+      if (lookup_load) begin
+        snapshot_exponent <= fft_exponent;
       end
     end
   end
@@ -259,8 +300,6 @@ module acq_ctrl (
       frame_timer <= '0;
       frame_start <= 1'b0;
       frame_zero <= 1'b0;
-      frame_center <= '0;
-      frame_tag <= '0;
       ifft_flush <= 1'b0;
     end else begin
       frame_start <= 1'b0;
@@ -307,22 +346,28 @@ module acq_ctrl (
         endcase
 
         // frames of the selected hypotheses, then the drain frame
-        if (lookup_take) begin
+        if (frame_load) begin
           frame_start <= 1'b1;
-          frame_center <= lookup_center;
-          frame_tag.report <= 1'b1;
-          frame_tag.hyp <= lookup_hyp;
-          frame_tag.exponent <= snapshot_exponent;
-          frame_tag.sample0 <= snapshot_sample0;
-          frame_timer <= '0;
-        end else if (search_state == SEARCH_FRAMES && frame_due && lookup_ready) begin
-          frame_start <= 1'b1;
-          frame_zero <= 1'b1;
-          frame_center <= '0;
-          frame_tag <= '0;
+          frame_zero <= !lookup_take;
           frame_timer <= '0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_center <= '0;
+      frame_tag <= '0;
+    end else if (lookup_take) begin
+      frame_center <= lookup_center;
+      frame_tag.report <= 1'b1;
+      frame_tag.hyp <= lookup_hyp;
+      frame_tag.exponent <= snapshot_exponent;
+      frame_tag.sample0 <= snapshot_sample0;
+    end else if (frame_load) begin
+      frame_center <= '0;
+      frame_tag <= '0;
     end
   end
 
