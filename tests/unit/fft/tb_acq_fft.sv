@@ -14,6 +14,7 @@ module tb_acq_fft;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        gate_hold = 1'b1;
   logic        start = 1'b0;
   logic        abort = 1'b0;
   logic        busy;
@@ -53,6 +54,10 @@ module tb_acq_fft;
   acq_fft #(.BUTTERFLIES(BUTTERFLIES)) dut (
     .clk         (clk),
     .east_clk    (clk),
+    .free_clk    (clk),
+    .free_east_clk(clk),
+    .unit_enable (1'b1),
+    .gate_hold   (gate_hold),
     .rst_n       (rst_n),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
@@ -205,6 +210,7 @@ module tb_acq_fft;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
+    gate_hold = 1'b0;
 
     sweep_cordic();
 
