@@ -145,6 +145,10 @@ module acq_fft #(
     return (value >= limit) || (value <= -limit);
   endfunction
 
+  // DATAPATH CLOCKS
+  logic        datapath_clk;   // data and address registers of the transform
+  logic        east_datapath_clk;
+
   // STAGE CONTROL
   logic        running;
   logic [3:0]  stage;
@@ -294,9 +298,17 @@ module acq_fft #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_rd_en <= 1'b0;
-      cap_rd_addr <= '0;
     end else begin
       cap_rd_en <= running && stage == 4'd0 && in_span(capture_since) && pair_phase(capture_since) == 2'd0;
+    end
+  end
+
+  // The capture buffers take the address only with cap_rd_en, so it may
+  // hold any value between transforms.
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_rd_addr <= '0;
+    end else begin
       cap_rd_addr <= pair_count(capture_since)[10:2];
     end
   end
@@ -333,7 +345,7 @@ module acq_fft #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     write_phase <= pair_phase(write_since);
     write_upper <= ^write_lower;
     if (^write_lower) begin
@@ -353,7 +365,7 @@ module acq_fft #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (write_phase == 2'(SECOND_WRITE) && PORTS == 1) begin
       {wq_row[0], wq_bank[0]} <= write_second;
       wq_data[0] <= second_data;
@@ -364,7 +376,7 @@ module acq_fft #(
   end
 
   if (PORTS == 1) begin : g_write_hold
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       if (write_phase == 2'd0) begin
         second_data <= write_upper ? result_x : result_y;
       end
@@ -380,7 +392,7 @@ module acq_fft #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       {wq_row[1], wq_bank[1]} <= write_second;
       wq_data[1] <= second_data;
     end
@@ -439,6 +451,7 @@ module acq_fft #(
     acq_fft_bank u_bank (
       .clk       (bank == EAST_BANK ? east_clk : clk),
       .memory_clk(clk),
+      .data_clk  (bank == EAST_BANK ? east_datapath_clk : datapath_clk),
       .free_clk   (bank == EAST_BANK ? free_east_clk : free_clk),
       .unit_enable(unit_enable),
       .gate_hold  (gate_hold),
@@ -467,12 +480,17 @@ module acq_fft #(
       bank_delay[port][0] <= rq_bank[port];
       bank_delay[port][1] <= bank_delay[port][0];
       bank_delay[port][2] <= bank_delay[port][1];
-      returned[port] <= bank_read[bank_delay[port][2]];
     end
     lane_delay[0] <= rq_lane;
     lane_delay[1] <= lane_delay[0];
     lane_delay[2] <= lane_delay[1];
     srch_rd_data <= bank_read[bank_delay[0][2]][16 * lane_delay[2] +: 16];
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      returned[port] <= bank_read[bank_delay[port][2]];
+    end
   end
 
   // PAIR REGISTER
@@ -495,13 +513,13 @@ module acq_fft #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     load_swap <= ^lower_of(stage, pair_of(stage, pair_count(load_since)));
     load_quarter <= pair_count(load_since)[1:0];
   end
 
   if (PORTS == 1) begin : g_first_hold
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       first_lanes <= scale_word(returned[0], shift);
     end
 
@@ -511,7 +529,7 @@ module acq_fft #(
     assign second_lanes = scale_word(returned[1], shift);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (load_valid) begin
       if (stage == 4'd0) begin
         pair_x <= sample_lanes(cap_rd_data0, load_quarter);
@@ -535,7 +553,7 @@ module acq_fft #(
   assign angle_pair = pair_of(stage, pair_count(angle_since));
 
   // The twiddle of position p in stage s is -(p mod D) 2^s, a turn being 2^14
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     for (int index = 0; index < B; index++) begin
       logic [1:0]  slot;
       logic [12:0] scaled;
@@ -572,7 +590,7 @@ module acq_fft #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     group <= pair_phase(group_since);
     stage_group[0] <= group;
     for (int step = 1; step < 4; step++) begin
@@ -595,7 +613,7 @@ module acq_fft #(
     assign input_b = pair_lane[position_b(kind, slot)];
 
     acq_fft_butterfly u_butterfly (
-      .clk       (clk),
+      .clk       (datapath_clk),
       .angle     (angle[index]),
       .a_re      (input_a[6:0]),
       .a_im      (input_a[13:7]),
@@ -622,7 +640,7 @@ module acq_fft #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (output_valid) begin
       for (int index = 0; index < B; index++) begin
         logic [1:0] slot;
@@ -632,5 +650,39 @@ module acq_fft #(
       end
     end
   end
+
+  // DATAPATH CLOCK GATES
+  // The data and address registers stop between transforms. Their valids,
+  // the write enables, the stage control and the search read path stay on
+  // clk. The last write of stage 13 reaches the bank input register an edge
+  // after running falls, and an abort leaves up to five cycles of pipeline
+  // to drain, so the enable takes every valid of the pipeline and not
+  // running alone. A held value differs from the ungated one only while its
+  // valid is low.
+  logic datapath_active;
+
+  always_comb begin
+    datapath_active = running || write_active || load_valid || group_valid;
+    for (int step = 0; step < 4; step++) begin
+      datapath_active |= stage_valid[step];
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      datapath_active |= wq_valid[port];
+    end
+  end
+
+  acq_clock_gate u_datapath_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && (datapath_active || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (datapath_clk)
+  );
+
+  acq_clock_gate u_east_datapath_gate (
+    .clk        (free_east_clk),
+    .enable     (unit_enable && (datapath_active || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (east_datapath_clk)
+  );
 
 endmodule

@@ -2,6 +2,7 @@
 module acq_fft_bank (
   input  logic                clk,
   input  logic                memory_clk,   // same edges as clk, for the macro's gate
+  input  logic                data_clk,     // stopped while no write can be pending
   input  logic                free_clk,     // shift-group clock ahead of the unit gate
   input  logic                unit_enable,  // enable of the unit gate
   input  logic                gate_hold,    // gates open through reset
@@ -49,6 +50,11 @@ module acq_fft_bank (
   always_ff @(posedge clk) begin
     wen_q <= wen;
     addr_q <= addr;
+  end
+
+  // Write data alone is held between transforms, because the macro takes it
+  // only with wen_q. The address serves the search reads as well.
+  always_ff @(posedge data_clk) begin
     din_q <= din;
   end
 
