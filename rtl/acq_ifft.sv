@@ -66,6 +66,8 @@ module acq_ifft (
   logic [9:0]          output_position_next;
   logic                frame_begins;
   logic                out_valid_next;
+  logic                tag_load;
+  logic                tag_clk;
 
   assign start = in_valid & in_first;
 
@@ -217,7 +219,18 @@ module acq_ifft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // TAG CLOCK GATE
+  // The three tags change only in a cycle of tag_load, so the gate is exact.
+  assign tag_load = start || input_position == 10'd1023 || (frame_begins && waiting_valid);
+
+  acq_clock_gate u_tag_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && (tag_load || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     if (start) begin
       entering_tag <= in_tag;
     end
@@ -246,17 +259,21 @@ module acq_ifft (
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_last <= 1'b0;
-      out_tag <= '0;
       active <= 1'b0;
     end else begin
       output_position <= output_position_next;
       out_valid <= out_valid_next;
       out_first <= out_valid_next & frame_begins;
       out_last <= out_valid_next & output_position_next == 10'd1023;
-      if (frame_begins && waiting_valid) begin
-        out_tag <= waiting_tag;
-      end
       active <= in_valid | entering_valid | waiting_valid | out_valid;
+    end
+  end
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_tag <= '0;
+    end else if (frame_begins && waiting_valid) begin
+      out_tag <= waiting_tag;
     end
   end
 
