@@ -27,6 +27,8 @@ module acq_ifft_delay_pair (
   logic [5:0]  bist_addr;
   logic [63:0] bist_din;
   logic [63:0] dout;
+  logic        read_check_due;
+  logic        read_check_clk;
 
   // ADDRESS SEQUENCE
   // A word written at address n is read back 125 cycles later, which gives
@@ -78,6 +80,25 @@ module acq_ifft_delay_pair (
 
   assign out_data = write_phase ? held_out : read_word[31:0];
 
+  // COLLAR READ CLOCK
+  // The collar's read register feeds only its compare, which takes it on the
+  // edge after a BIST read is issued, so it is clocked on that edge alone.
+  // Between reads it keeps a stale word that nothing uses.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_check_due <= 1'b0;
+    end else begin
+      read_check_due <= bist_men & bist_ren & !bist_wen;
+    end
+  end
+
+  acq_clock_gate u_collar_read_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && (read_check_due || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (read_check_clk)
+  );
+
   // BIST COLLAR
   acq_mbist_collar #(
     .WIDTH    (64),
@@ -85,7 +106,7 @@ module acq_ifft_delay_pair (
     .WORDS    (64),
     .TWO_PORT (1'b0)
   ) u_collar (
-    .clk        (clk),
+    .clk        (read_check_clk),
     .free_clk   (free_clk),
     .unit_enable(unit_enable),
     .gate_hold  (gate_hold),

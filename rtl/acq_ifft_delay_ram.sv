@@ -36,6 +36,8 @@ module acq_ifft_delay_ram #(
   logic [31:0]          b_bist_din;
   logic [31:0]          a_dout;
   logic [31:0]          b_dout;
+  logic                 read_check_due;
+  logic                 read_check_clk;
 
   // ADDRESSES
   // The read runs two words ahead of the write, because the macro and the
@@ -120,6 +122,25 @@ module acq_ifft_delay_ram #(
     out_data <= b_dout;
   end
 
+  // COLLAR READ CLOCK
+  // The collar's read registers feed only its compare, which takes them on
+  // the edge after a BIST read is issued, so they are clocked on that edge
+  // alone. Between reads they keep a stale word that nothing uses.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_check_due <= 1'b0;
+    end else begin
+      read_check_due <= (a_bist_men | b_bist_men) & a_bist_ren & !a_bist_wen;
+    end
+  end
+
+  acq_clock_gate u_collar_read_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && (read_check_due || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (read_check_clk)
+  );
+
   // BIST COLLAR
   acq_mbist_collar #(
     .WIDTH    (32),
@@ -127,7 +148,7 @@ module acq_ifft_delay_ram #(
     .WORDS    (DELAY),
     .TWO_PORT (1'b1)
   ) u_collar (
-    .clk        (clk),
+    .clk        (read_check_clk),
     .free_clk   (free_clk),
     .unit_enable(unit_enable),
     .gate_hold  (gate_hold),
