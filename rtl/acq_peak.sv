@@ -60,6 +60,12 @@ module acq_peak (
   logic [15:0]         second_mag;
   logic [9:0]          second_phase;
 
+  logic                tag_clk;
+  logic                pipeline_clk;
+  logic                list_clk;
+  logic                report_load;
+  logic                report_clk;
+
   // CODE PHASE
   always_comb begin
     for (int b = 0; b < 10; b++) begin
@@ -70,7 +76,14 @@ module acq_peak (
   // FRAME TAG
   // Held from the last output of a frame, since the next frame's tag arrives
   // before the report leaves.
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_tag_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && ((in_valid && in_last) || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_tag <= '0;
     end else if (in_valid && in_last) begin
@@ -91,17 +104,42 @@ module acq_peak (
     end
   end
 
-  // INPUT REGISTER
+  // PIPELINE CLOCK GATE
+  // The data registers of the four stages below are clocked only while a
+  // valid is on its way through. Behind a low valid they keep older values
+  // than release 1.1 had, which nothing reads. The valids stay on the unit
+  // clock, since each falls on the edge after its condition.
+  acq_clock_gate u_pipeline_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && (in_valid || input_valid || absolute_valid || order_valid || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (pipeline_clk)
+  );
+
+  // VALIDS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
+      absolute_valid <= 1'b0;
+      order_valid <= 1'b0;
+      magnitude_valid <= 1'b0;
+    end else begin
+      input_valid <= in_valid && (in_first || frame_open) && !abort;
+      absolute_valid <= input_valid && !abort;
+      order_valid <= absolute_valid && !abort;
+      magnitude_valid <= order_valid && !abort;
+    end
+  end
+
+  // INPUT REGISTER
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
       input_first <= 1'b0;
       input_last <= 1'b0;
       input_phase <= '0;
       input_re <= '0;
       input_im <= '0;
     end else begin
-      input_valid <= in_valid && (in_first || frame_open) && !abort;
       input_first <= in_first;
       input_last <= in_last;
       input_phase <= phase;
@@ -111,16 +149,14 @@ module acq_peak (
   end
 
   // ABSOLUTE VALUES
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      absolute_valid <= 1'b0;
       absolute_first <= 1'b0;
       absolute_last <= 1'b0;
       absolute_phase <= '0;
       absolute_re <= '0;
       absolute_im <= '0;
     end else begin
-      absolute_valid <= input_valid && !abort;
       absolute_first <= input_first;
       absolute_last <= input_last;
       absolute_phase <= input_phase;
@@ -130,16 +166,14 @@ module acq_peak (
   end
 
   // LARGER AND SMALLER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      order_valid <= 1'b0;
       order_first <= 1'b0;
       order_last <= 1'b0;
       order_phase <= '0;
       larger <= '0;
       smaller <= '0;
     end else begin
-      order_valid <= absolute_valid && !abort;
       order_first <= absolute_first;
       order_last <= absolute_last;
       order_phase <= absolute_phase;
@@ -154,15 +188,13 @@ module acq_peak (
   end
 
   // MAGNITUDE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude_valid <= 1'b0;
       magnitude_first <= 1'b0;
       magnitude_last <= 1'b0;
       magnitude_phase <= '0;
       magnitude <= '0;
     end else begin
-      magnitude_valid <= order_valid && !abort;
       magnitude_first <= order_first;
       magnitude_last <= order_last;
       magnitude_phase <= order_phase;
@@ -171,8 +203,16 @@ module acq_peak (
   end
 
   // SORTED LIST
+  // Every register of the list changes only on an insert or a clear.
+  acq_clock_gate u_list_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && (magnitude_valid || abort || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (list_clk)
+  );
+
   acq_peak_list list (
-    .clk         (clk),
+    .clk         (list_clk),
     .rst_n       (rst_n),
     .clear       (abort),
     .insert      (magnitude_valid),
@@ -193,9 +233,26 @@ module acq_peak (
   end
 
   // REPORT REGISTERS
+  // rpt_valid is a strobe and stays on the unit clock.
+  assign report_load = list_final && frame_tag.report && !abort;
+
+  acq_clock_gate u_report_gate (
+    .clk        (free_clk),
+    .enable     (unit_enable && (report_load || gate_hold)),
+    .test_enable(scan_en),
+    .gated_clk  (report_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
+    end else begin
+      rpt_valid <= report_load;
+    end
+  end
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rpt_hyp <= '0;
       rpt_best_mag <= '0;
       rpt_second_mag <= '0;
@@ -203,17 +260,14 @@ module acq_peak (
       rpt_second_phase <= '0;
       rpt_exp <= '0;
       rpt_sample0 <= '0;
-    end else begin
-      rpt_valid <= list_final && frame_tag.report && !abort;
-      if (list_final && frame_tag.report && !abort) begin
-        rpt_hyp <= frame_tag.hyp;
-        rpt_best_mag <= best_mag;
-        rpt_second_mag <= second_mag;
-        rpt_best_phase <= best_phase;
-        rpt_second_phase <= second_phase;
-        rpt_exp <= frame_tag.exponent;
-        rpt_sample0 <= frame_tag.sample0;
-      end
+    end else if (report_load) begin
+      rpt_hyp <= frame_tag.hyp;
+      rpt_best_mag <= best_mag;
+      rpt_second_mag <= second_mag;
+      rpt_best_phase <= best_phase;
+      rpt_second_phase <= second_phase;
+      rpt_exp <= frame_tag.exponent;
+      rpt_sample0 <= frame_tag.sample0;
     end
   end
 

@@ -29,7 +29,13 @@ module tb_peak;
   int reports = 0;
   int cycle;
 
-  acq_peak dut (.*);
+  acq_peak dut (
+    .free_clk   (clk),
+    .unit_enable(1'b1),
+    .gate_hold  (!rst_n),
+    .scan_en    (1'b0),
+    .*
+  );
 
   always #5 clk = ~clk;
 
