@@ -110,21 +110,29 @@ package amur_acq_internal_pkg;
 
   // SEARCH WINDOW BOUNDS
   // Clock edges that a new gate may pass in 1,024 cycles of the search, by
-  // the first pattern that its path matches. The search gate opens for a few
-  // cycles at each take of a hypothesis and the tag gates once a frame.
+  // the first pattern that its path matches. No capture starts or ends and
+  // no host access or memory test comes in the window. The search gate opens
+  // for eight cycles at each take of a hypothesis, and the tag and report
+  // gates once or twice a frame. The peak unit's pipeline and list gates
+  // follow its input valid, which is high from the first output of the
+  // first frame on, about three quarters of the window.
   string BOUND_PATTERNS [] = '{
     "*u_collar_gate",
+    "*u_collar_read_gate",
     "u_fft.*",
     "u_ctrl.u_next_hyp.*",
     "u_ctrl.*",
+    "u_regs.u_report_gate",
     "u_regs.*",
     "u_mbist.*",
     "u_capture.*",
     "u_specmul.*",
     "u_ifft.*",
+    "u_peak.u_pipeline_gate",
+    "u_peak.u_list_gate",
     "u_peak.*"
   };
-  real BOUND_EDGES [] = '{0.0, 0.0, 16.0, 4.0, 0.0, 0.0, 8.0, 4.0, 4.0, 4.0};
+  real BOUND_EDGES [] = '{0.0, 0.0, 0.0, 12.0, 2.0, 2.0, 0.0, 0.0, 0.0, 2.0, 4.0, 800.0, 800.0, 2.0};
   real DEFAULT_BOUND_EDGES = 8.0;
 
   function automatic real bound_of(string path);
@@ -177,7 +185,8 @@ module amur_acq_gate_watch (
 
     // BAD INPUTS
     // +force_open=PATTERN and +force_closed=PATTERN hold the enable of the
-    // gates that match high or low for the whole run.
+    // gates that match high or low for the whole run, +close_in_search=PATTERN
+    // low from the first frame of the search on.
     if ($value$plusargs("force_open=%s", pattern) && fits(path, pattern)) begin
       $display("enable of %s forced high", path);
       gates_forced++;
@@ -186,6 +195,12 @@ module amur_acq_gate_watch (
     if ($value$plusargs("force_closed=%s", pattern) && fits(path, pattern)) begin
       $display("enable of %s forced low", path);
       gates_forced++;
+      force sg13g2_slgcp_1.GATE = 1'b0;
+    end
+    if ($value$plusargs("close_in_search=%s", pattern) && fits(path, pattern)) begin
+      gates_forced++;
+      wait (band_write_window);
+      $display("enable of %s forced low from the first frame", path);
       force sg13g2_slgcp_1.GATE = 1'b0;
     end
   end
@@ -338,7 +353,7 @@ module amur_acq_internal_tb;
 
   // EXPECTED WATCHERS
   localparam int ENGINE_GATES = 14;   // seven unit gates, seven delay-line gates
-  localparam int NEW_GATES = 14;      // gates of release 1.2, +new_gates=N for a bad input
+  localparam int NEW_GATES = 34;      // gates of release 1.2, +new_gates=N for a bad input
   localparam int MACROS = 14;
   localparam int BANDS = 8;
 
@@ -350,8 +365,6 @@ module amur_acq_internal_tb;
   localparam int SEARCH_TO_FIRST_REPORT = FIRST_FRAME_CYCLES + FIRST_FRAME_TO_REPORT;
   localparam int SEARCH_SETTLE = 64;
   localparam int WINDOW_CYCLES = 3968;
-  localparam int REPORT_TO_SEARCH_END = 1280;
-  localparam int SEARCH_LIMIT = 8192;
 
   // DESIGN PORTS
   logic        clk = 1'b0;
@@ -526,8 +539,9 @@ module amur_acq_internal_tb;
 
   // SEARCH AFTER THE TRANSFORM
   // The search starts in the cycle after the transform's end. It must give
-  // one report for each hypothesis on the interface's timing and then end,
-  // rather than wait on a hypothesis lookup whose clock has stopped.
+  // one report for each hypothesis on the interface's timing and end within
+  // a frame of the last, rather than wait on a hypothesis lookup whose clock
+  // has stopped.
   bit search_armed = 1'b0;
   bit search_begun = 1'b0;
   bit search_ended = 1'b0;
@@ -547,27 +561,29 @@ module amur_acq_internal_tb;
     last_report = cycle;
   endtask
 
+  task automatic end_search();
+    search_ended = 1'b1;
+    band_write_window = 1'b0;
+    $display("search: %0d reports, the last at cycle %0d, the search ended at cycle %0d",
+             reports_seen, last_report - search_start, cycle - search_start);
+  endtask
+
   always @(negedge clk) begin
+    int deadline;
+    deadline = search_start + SEARCH_TO_FIRST_REPORT + REPORT_SPACING * RUN_HYPOTHESES;
     if (search_armed && !search_begun && search_enable) begin
       search_begun = 1'b1;
       search_start = cycle;
     end else if (search_begun && !search_ended) begin
       if (rpt_valid === 1'b1 && !test_window) check_report();
       if (!search_enable) begin
-        search_ended = 1'b1;
-        band_write_window = 1'b0;
-        $display("search: %0d reports, the last at cycle %0d, the search ended at cycle %0d",
-                 reports_seen, last_report - search_start, cycle - search_start);
+        end_search();
         if (reports_seen != RUN_HYPOTHESES)
           fail($sformatf("search ended after %0d reports, expected %0d", reports_seen, RUN_HYPOTHESES));
-        else if (cycle - last_report > REPORT_TO_SEARCH_END)
-          fail($sformatf("search ended %0d cycles after its last report, limit %0d",
-                         cycle - last_report, REPORT_TO_SEARCH_END));
-      end else if (cycle - search_start > SEARCH_LIMIT) begin
-        search_ended = 1'b1;
-        band_write_window = 1'b0;
-        fail($sformatf("search still running %0d cycles after it began, with %0d reports",
-                       SEARCH_LIMIT, reports_seen));
+      end else if (cycle > deadline) begin
+        end_search();
+        fail($sformatf("search still running at search cycle %0d, with %0d reports",
+                       cycle - search_start, reports_seen));
       end
     end
   end
@@ -711,7 +727,7 @@ module amur_acq_internal_tb;
     test_mode = 1'b0;
     #(SHIFT_PERIOD_NS);
     restart_clock(1'b0, 1);
-    wait_flag(search_ended, SEARCH_LIMIT, "the end of the search");
+    wait_flag(search_ended, 2 * REPORT_SPACING, "the end of the search");
 
     // reset while band 0 is accessed by the next transform
     // rst_n falls 1 ns into a low clk phase, so the enables have about 3 ns

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Builds the internal bench on the RTL in Verilator and runs it, or runs its bad inputs."""
 import argparse
 import glob
 import os
@@ -36,7 +35,12 @@ BAD_INPUTS = {
     "collar-open": ([f"+force_open={COLLAR_GATE}"], [gate_line(COLLAR_GATE, WINDOW), gate_line(COLLAR_GATE, IDLE)]),
     "collar-closed": ([f"+force_closed={COLLAR_GATE}"], [gate_line(COLLAR_GATE, "never ran outside reset and test mode")]),
     "search-closed": ([f"+force_closed={SEARCH_GATE}"],
-                      [r"^BENCH FAIL at [\d.]+ ns: search still running \d+ cycles after it began, with 0 reports"]),
+                      [r"^BENCH FAIL at [\d.]+ ns: search ended after 0 reports, expected 4$",
+                       gate_line(SEARCH_GATE, "never ran outside reset and test mode")]),
+    "search-stuck": ([f"+close_in_search={SEARCH_GATE}"],
+                     [r"^BENCH FAIL at [\d.]+ ns: report 1: hypothesis \d+ at search cycle \d+, expected hypothesis 1 at \d+$",
+                      r"^BENCH FAIL at [\d.]+ ns: report 4 \(hypothesis \d+\) after the last hypothesis$",
+                      r"^BENCH FAIL at [\d.]+ ns: search still running at search cycle \d+, with \d+ reports$"]),
     "band-write": (["+force_band_write=5"], [r"^BENCH FAIL at [\d.]+ ns: band 5: write enable 1 during the search"]),
     "gate-count": (["+new_gates=0"], [r"^BENCH FAIL at [\d.]+ ns: \d+ clock gates of release 1\.2 found, expected 0$"]),
 }
