@@ -363,8 +363,7 @@ module amur_acq_internal_tb;
   localparam int RUN_HYPOTHESES = 4;
   localparam int FIRST_FRAME_CYCLES = 8;
   localparam int SEARCH_TO_FIRST_REPORT = FIRST_FRAME_CYCLES + FIRST_FRAME_TO_REPORT;
-  localparam int SEARCH_SETTLE = 64;
-  localparam int WINDOW_CYCLES = 3968;
+  localparam int WINDOW_CYCLES = RUN_HYPOTHESES * REPORT_SPACING;
 
   // DESIGN PORTS
   logic        clk = 1'b0;
@@ -693,13 +692,12 @@ module amur_acq_internal_tb;
     if (search_enable) fail("search gate still open after the memory test");
     search_armed = 1'b1;
 
-    // search right after the transform
+    // search right after the transform, with the window on its frames
     // The transform's last band write lands in the first cycle of the
-    // search, so the band write check starts at the first frame.
+    // search, so the band write check starts at the first frame too.
     wait_flag(search_begun, 200000, "the search");
     repeat (FIRST_FRAME_CYCLES) @(negedge clk);
     band_write_window = !search_ended;
-    repeat (SEARCH_SETTLE - FIRST_FRAME_CYCLES) @(negedge clk);
     search_window = 1'b1;
     repeat (WINDOW_CYCLES) @(negedge clk);
     search_window = 1'b0;
