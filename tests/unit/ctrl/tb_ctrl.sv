@@ -305,6 +305,69 @@ module tb_ctrl;
     return list;
   endfunction
 
+  function automatic logic [293:0] list_with(input int hyps [$]);
+    logic [293:0] list = '0;
+    foreach (hyps[i]) begin
+      list[hyps[i]] = 1'b1;
+    end
+    return list;
+  endfunction
+
+  // Follows one search from the end of its transform to its drain frame. A
+  // stale remaining list or found flag shows as a missing, repeated or
+  // misplaced frame, or as a search that never ends.
+  task automatic search_after_transform(input logic [293:0] list, input string shape);
+    int expected [$];
+    int seen [$];
+    int waited;
+    bit drained;
+
+    for (int h = 0; h < 294; h++) begin
+      if (list[h]) expected.push_back(h);
+    end
+    hyp_list = list;
+
+    wait_for(fft_done, 100000, $sformatf("%s: end of the transform", shape));
+    check(u_ctrl.lookup_load, $sformatf("%s: list loaded as the transform ends", shape));
+    cycles(1);
+    check(ifft_flush && searching, $sformatf("%s: search starts on the next cycle", shape));
+
+    // frames until the drain frame or the end of the search
+    waited = 0;
+    drained = 1'b0;
+    while (!drained && search_enable && waited < (expected.size() + 2) * 1024) begin
+      if (frame_start && frame_zero) begin
+        drained = 1'b1;
+      end else begin
+        if (frame_start) begin
+          seen.push_back(int'(frame_tag.hyp));
+          check(frame_tag.report, $sformatf("%s: frame %0d tagged as a report", shape, seen.size()));
+          check(frame_center == center_of(int'(frame_tag.hyp)),
+                $sformatf("%s: center of hypothesis %0d", shape, frame_tag.hyp));
+        end
+        cycles(1);
+        waited++;
+      end
+    end
+
+    check(drained, $sformatf("%s: drain frame after %0d of %0d hypotheses", shape, seen.size(), expected.size()));
+    check(seen.size() == expected.size(), $sformatf("%s: %0d frames, expected %0d", shape, seen.size(), expected.size()));
+    foreach (expected[i]) begin
+      if (i < seen.size()) begin
+        check(seen[i] == expected[i], $sformatf("%s: frame %0d is hypothesis %0d, expected %0d", shape, i, seen[i], expected[i]));
+      end
+    end
+    check(!searching, $sformatf("%s: search over at the drain frame", shape));
+
+    // the drain ends and the search gates may close
+    waited = 0;
+    while (drained && search_enable && waited < 1400) begin
+      cycles(1);
+      waited++;
+    end
+    check(!search_enable, $sformatf("%s: search idle %0d cycles after the drain frame", shape, waited));
+  endtask
+
   initial begin
     int reports_before;
     int starts_before;
@@ -405,6 +468,18 @@ module tb_ctrl;
     wait_for(fft_start, 400000, "transform after the restarted search");
     run = 1'b0;
     wait_idle(400000);
+    close_search();
+
+    // SEARCH RIGHT AFTER THE TRANSFORM
+    run = 1'b1;
+    search_after_transform(list_of(0, 0, 1), "first");
+    search_after_transform(list_of(293, 293, 1), "last");
+    search_after_transform(list_of(0, 293, 293), "first and last");
+    search_after_transform(list_with('{1, 7, 8, 63, 64, 130, 191, 192, 255, 256, 292}), "scattered");
+    search_after_transform(list_of(150, 150, 1), "single");
+    search_after_transform(list_of(7, 293, 43), "spaced");
+    run = 1'b0;
+    wait_idle(100000);
     close_search();
 
     $display("%0d transforms, %0d report frames, %0d drain frames", transforms, total_reports, total_drains);
