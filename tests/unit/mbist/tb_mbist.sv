@@ -168,6 +168,19 @@ module tb_mbist;
     );
   end
 
+  // MEMORIES_INVALID MONITOR
+  int invalid_rises = 0;
+  int invalid_cycles = 0;
+  logic invalid_last = 1'b0;
+
+  always @(posedge clk) begin
+    invalid_last <= memories_invalid;
+    if (memories_invalid) begin
+      invalid_cycles++;
+      if (!invalid_last) invalid_rises++;
+    end
+  end
+
   // CHECKS
   task automatic cycles(input int count);
     repeat (count) @(posedge clk);
@@ -210,6 +223,79 @@ module tb_mbist;
     check(!engine_abort, "engine abort released");
     check(map == expected_map, "map kept after the test");
     cycles(10);
+  endtask
+
+  task automatic check_sequencer_idle(input string what);
+    check(!engine_abort, $sformatf("%s: engine abort released", what));
+    check(!mbist_done && !mbist_fail, $sformatf("%s: no done or fail", what));
+    check(!mbist.block && !mbist.en && !mbist.port_b, $sformatf("%s: bus released", what));
+    check(!mbist.men && !mbist.wen && !mbist.ren && !mbist.clear, $sformatf("%s: no bus strobe", what));
+    check(!memories_invalid, $sformatf("%s: memories_invalid low", what));
+  endtask
+
+  // Starts a test and stops it in the given phase. The sequencer gate closes
+  // on the edge that enters IDLE, so the pulse must fall without it.
+  task automatic stop_in(input string phase);
+    int rises_before = invalid_rises;
+    int cycles_before = invalid_cycles;
+    int waited = 0;
+
+    check(!memories_invalid, $sformatf("stop in %s: memories_invalid low before the start", phase));
+    mbist_en = 1'b1;
+    cycles(1);
+    check(memories_invalid && engine_abort, $sformatf("stop in %s: memories_invalid at the start", phase));
+
+    // run into the phase
+    case (phase)
+      "ENTRY": begin
+        check(mbist.block && !mbist.en, "stop in ENTRY: still in ENTRY");
+      end
+      "MARCH": begin
+        cycles(3000);
+        check(mbist.en && mbist.men, "stop in MARCH: still in MARCH");
+      end
+      "EXIT": begin
+        while (!mbist.en && waited < 10) begin
+          cycles(1);
+          waited++;
+        end
+        while (mbist.en && waited < 20000) begin
+          cycles(1);
+          waited++;
+        end
+        check(mbist.block && !mbist.en, "stop in EXIT: in EXIT");
+      end
+      "SETTLE": begin
+        while (mbist.block && waited < 20000) begin
+          cycles(1);
+          waited++;
+        end
+        cycles(2);
+        check(engine_abort && !mbist.block && !mbist_done, "stop in SETTLE: still in SETTLE");
+      end
+      default: begin
+        check(1'b0, $sformatf("no phase %s", phase));
+      end
+    endcase
+    mbist_en = 1'b0;
+
+    // end pulse on the edge that enters IDLE
+    waited = 0;
+    while (engine_abort && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    check(!engine_abort, $sformatf("stop in %s: IDLE within 20 cycles", phase));
+    check(memories_invalid, $sformatf("stop in %s: memories_invalid as IDLE is entered", phase));
+    cycles(1);
+    check(!memories_invalid, $sformatf("stop in %s: memories_invalid low the cycle after", phase));
+
+    cycles(50);
+    check_sequencer_idle($sformatf("stop in %s", phase));
+    check(map == '0, $sformatf("stop in %s: map cleared by the start", phase));
+    check(invalid_rises - rises_before == 2 && invalid_cycles - cycles_before == 2,
+          $sformatf("stop in %s: %0d memories_invalid pulses over %0d cycles, expected 2 over 2", phase,
+                    invalid_rises - rises_before, invalid_cycles - cycles_before));
   endtask
 
   initial begin
@@ -262,6 +348,41 @@ module tb_mbist;
     mbist_en = 1'b0;
     test_mode = 1'b0;
     cycles(5);
+
+    // MEMORIES_INVALID AT THE START AND AT DONE
+    begin
+      automatic int rises_before = invalid_rises;
+      automatic int cycles_before = invalid_cycles;
+      automatic int waited = 0;
+
+      check(!memories_invalid, "memories_invalid low before the start");
+      mbist_en = 1'b1;
+      cycles(1);
+      check(memories_invalid && engine_abort, "memories_invalid at the start");
+      cycles(1);
+      check(!memories_invalid, "start pulse lasts one cycle");
+      while (!mbist_done && waited < 20000) begin
+        cycles(1);
+        waited++;
+      end
+      check(mbist_done && memories_invalid, "memories_invalid as DONE is entered");
+      cycles(1);
+      check(!memories_invalid, "DONE pulse lasts one cycle");
+      cycles(50);
+      check(mbist_done && engine_abort && !memories_invalid, "DONE held without a pulse");
+      mbist_en = 1'b0;
+      cycles(50);
+      check_sequencer_idle("after DONE");
+      check(invalid_rises - rises_before == 2 && invalid_cycles - cycles_before == 2,
+            $sformatf("test to DONE: %0d memories_invalid pulses over %0d cycles, expected 2 over 2",
+                      invalid_rises - rises_before, invalid_cycles - cycles_before));
+    end
+
+    // MEMORIES_INVALID AFTER A STOP
+    stop_in("ENTRY");
+    stop_in("MARCH");
+    stop_in("EXIT");
+    stop_in("SETTLE");
 
     if (errors == 0) begin
       $display("PASS tb_mbist");
