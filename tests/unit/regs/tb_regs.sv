@@ -61,6 +61,19 @@ module tb_regs;
     end
   end
 
+  // CODE WRITE MONITOR
+  logic [71:0] code_words [$];     // address and data at each code_wr
+  int code_wr_held = 0;            // code_wr high on two edges in a row
+  logic code_wr_last = 1'b0;
+
+  always @(posedge clk) begin
+    code_wr_last <= code_wr;
+    if (code_wr) begin
+      code_words.push_back({code_wr_addr, code_wr_data});
+      if (code_wr_last) code_wr_held++;
+    end
+  end
+
   // No acknowledge while the block is in reset.
   always @(posedge clk) begin
     if (!raw_rst_n && reg_ack) begin
@@ -134,6 +147,50 @@ module tb_regs;
   task automatic release_reset();
     #($urandom_range(1, 7));
     raw_rst_n = 1'b1;
+  endtask
+
+  // Writes a run of code words from the given address. Only the words in
+  // new_low get a CODE_LO write, the others reuse the last one.
+  task automatic code_reload(input logic [7:0] address, input logic [31:0] high [$], input bit new_low [$],
+                             input logic [31:0] low [$], input string what);
+    logic [31:0] data;
+    logic [31:0] current_low;
+    logic [71:0] expected [$];
+
+    code_words.delete();
+    code_wr_held = 0;
+    write_reg(8'h08, {24'd0, address});
+    read_reg(8'h09, current_low);
+
+    foreach (high[i]) begin
+      if (new_low[i]) begin
+        write_reg(8'h09, low[i]);
+        current_low = low[i];
+      end
+      write_reg(8'h0A, high[i]);
+      expected.push_back({address + 8'(i), high[i], current_low});
+      check(code_words.size() == i + 1, $sformatf("%s: %0d code_wr cycles after word %0d", what, code_words.size(), i));
+      check(!code_wr, $sformatf("%s: code_wr low after word %0d", what, i));
+      expect_reg(8'h08, {24'd0, address + 8'(i + 1)}, $sformatf("%s: CODE_ADDR after word %0d", what, i));
+    end
+
+    cycles(10);
+    check(!code_wr && code_wr_held == 0, $sformatf("%s: code_wr single cycles (%0d held)", what, code_wr_held));
+    check(code_words.size() == high.size(), $sformatf("%s: %0d code_wr cycles for %0d words", what, code_words.size(), high.size()));
+    foreach (expected[i]) begin
+      if (i < code_words.size()) begin
+        check(code_words[i] === expected[i], $sformatf("%s: word %0d written as %h, expected %h", what, i, code_words[i], expected[i]));
+      end
+    end
+    check(code_wr_addr == expected[$][71:64] && code_wr_data == expected[$][63:0], $sformatf("%s: last word held", what));
+
+    // code registers read back
+    expect_reg(8'h08, {24'd0, address + 8'(high.size())}, $sformatf("%s: CODE_ADDR", what));
+    expect_reg(8'h09, current_low, $sformatf("%s: CODE_LO", what));
+    expect_reg(8'h0A, 32'h0, $sformatf("%s: CODE_HI reads 0", what));
+    read_reg(8'h02, data);
+    check(data[5], $sformatf("%s: CODE_VALID", what));
+    check(code_words.size() == high.size() && !code_wr, $sformatf("%s: no code_wr from reads", what));
   endtask
 
   // Resets the block with the request port in one of the four phases of a
@@ -293,6 +350,15 @@ module tb_regs;
     running = 1'b0;
     write_reg(8'h02, 32'h0000_0400);
     expect_reg(8'h02, 32'h0000_0020, "CODE_REFUSED cleared");
+
+    // CODE RELOAD
+    code_reload(8'h20, '{32'h0000_0001, 32'h8000_0002, 32'hffff_ffff, 32'h1234_5678, 32'h0000_0000},
+                '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1},
+                '{32'ha5a5_0001, 32'h5a5a_0002, 32'h0000_0000, 32'hffff_ffff, 32'h8765_4321}, "first reload");
+    code_reload(8'hfd, '{32'hcafe_0000, 32'hcafe_0001, 32'hcafe_0002, 32'hcafe_0003},
+                '{1'b1, 1'b0, 1'b1, 1'b0},
+                '{32'h0bad_f00d, 32'h0, 32'h600d_cafe, 32'h0}, "second reload");
+    check(code_words.size() == 4 && code_words[3][71:64] == 8'h00, "second reload wraps to word 0");
 
     // REPORT FIELDS AND CAPTURE0
     expect_reg(8'h04, 32'h0, "EXPONENT default");
