@@ -44,6 +44,21 @@ BAD_INPUTS = {
     ],
 }
 
+# BAD SOURCES
+# name: list of (RTL file, text, replacement, plusargs, pattern). With --bad
+# the bench is built again on a copy of the file in which the text is
+# replaced exactly once, and must fail with a line that matches the pattern.
+SEARCH_GATE_ENABLE = ".enable     (load || take || settle_count != '0 || gate_hold),"
+
+BAD_SOURCES = {
+    "ctrl": [
+        ("acq_ctrl_next_hyp.sv", SEARCH_GATE_ENABLE, ".enable     (take || gate_hold),", [],
+         r"^FAIL first: 0 frames, expected 1 "),
+        ("acq_ctrl_next_hyp.sv", SEARCH_GATE_ENABLE, ".enable     (load || take || gate_hold),", [],
+         r"^FAIL first: 0 frames, expected 1 "),
+    ],
+}
+
 # The capture unit runs a second time with a synchronizer model that delays a
 # changing input by a random extra cycle.
 EXTRA_SOURCES = {
@@ -64,9 +79,9 @@ def make_vectors(command, vectors, options, log, folder):
     return run(words, log, folder) == 0
 
 
-def build_bench(name, top, folder, build, jobs):
+def build_bench(name, top, folder, build, jobs, files="files.f"):
     command = ["verilator", "--binary", "--timing", "--assert", "-j", str(jobs), *LINT_OFF,
-               "--top-module", top, "-F", "files.f",
+               "--top-module", top, "-F", str(files),
                *[str(path) for path in EXTRA_SOURCES.get(name, [])],
                "--Mdir", str(build / "obj"), "-o", str(build / "tb")]
     return run(command, build / "build.log", folder) == 0
@@ -87,8 +102,26 @@ def check_runs(name, runs, build, vectors, folder, failed):
 
 # A bad input passes only where the bench ran to its own verdict and failed
 # on the expected line, so a crash or a missing file does not count.
+def judge_bad_run(name, item, bench, plusargs, pattern, vectors, work, folder, failed, label=()):
+    log = work / "run.log"
+    words = [word.format(vectors=vectors) for word in plusargs]
+    status = run([str(bench), *words], log, folder)
+    text = log.read_text(errors="replace")
+    line = next((line for line in text.splitlines() if re.search(pattern, line)), None)
+    caught = status != 0 and "FAIL" in text and line is not None
+    if caught:
+        verdict = f"failed as it must: {line}"
+    elif status == 0:
+        verdict = "not caught"
+    else:
+        verdict = f"failed, but not on '{pattern}'"
+    print(f"{'PASS' if caught else 'FAIL'}  {' '.join([name, *label, *words, verdict])}")
+    if not caught:
+        failed.append((item, f"{verdict} (see {log})"))
+
+
 def check_bad_inputs(name, vectors_command, build, folder, failed):
-    for index, (options, plusargs, pattern) in enumerate(BAD_INPUTS[name]):
+    for index, (options, plusargs, pattern) in enumerate(BAD_INPUTS.get(name, [])):
         item = f"{name} bad input {index}"
         work = build / f"bad{index}"
         work.mkdir(exist_ok=True)
@@ -96,22 +129,53 @@ def check_bad_inputs(name, vectors_command, build, folder, failed):
         if vectors_command and not make_vectors(vectors_command, vectors, options, work / "vectors.log", folder):
             failed.append((item, f"vector generation (see {work / 'vectors.log'})"))
             continue
+        judge_bad_run(name, item, build / "tb", plusargs, pattern, vectors, work, folder, failed)
 
-        log = work / "run.log"
-        words = [word.format(vectors=vectors) for word in plusargs]
-        status = run([str(build / "tb"), *words], log, folder)
-        text = log.read_text(errors="replace")
-        line = next((line for line in text.splitlines() if re.search(pattern, line)), None)
-        caught = status != 0 and "FAIL" in text and line is not None
-        if caught:
-            verdict = f"failed as it must: {line}"
-        elif status == 0:
-            verdict = "not caught"
-        else:
-            verdict = f"failed, but not on '{pattern}'"
-        print(f"{'PASS' if caught else 'FAIL'}  {name} {' '.join(words)} {verdict}")
-        if not caught:
-            failed.append((item, f"{verdict} (see {log})"))
+
+# The copy goes into a file list of absolute paths, in place of the original.
+def write_bad_source(folder, work, file_name, text, replacement):
+    source = ROOT / "rtl" / file_name
+    original = source.read_text()
+    if original.count(text) != 1:
+        return f"'{text}' found {original.count(text)} times in {source}"
+    copy = work / file_name
+    copy.write_text(original.replace(text, replacement))
+
+    lines = []
+    replaced = False
+    for line in (folder / "files.f").read_text().splitlines():
+        word = line.strip()
+        if word and not word.startswith(("+", "-", "$", "/")):
+            path = (folder / word).resolve()
+            replaced = replaced or path == source
+            word = str(copy if path == source else path)
+        lines.append(word)
+    if not replaced:
+        return f"{source} is not in {folder / 'files.f'}"
+    (work / "files.f").write_text("\n".join(lines) + "\n")
+    return None
+
+
+def check_bad_sources(name, top, vectors_command, build, folder, jobs, failed):
+    first = len(BAD_INPUTS.get(name, []))
+    for index, (file_name, text, replacement, plusargs, pattern) in enumerate(BAD_SOURCES.get(name, []), first):
+        item = f"{name} bad input {index}"
+        work = build / f"bad{index}"
+        work.mkdir(exist_ok=True)
+        if problem := write_bad_source(folder, work, file_name, text, replacement):
+            failed.append((item, problem))
+            print(f"FAIL  {name} {file_name}: {problem}")
+            continue
+
+        vectors = work / "vectors"
+        if vectors_command and not make_vectors(vectors_command, vectors, [], work / "vectors.log", folder):
+            failed.append((item, f"vector generation (see {work / 'vectors.log'})"))
+            continue
+        if not build_bench(name, top, folder, work, jobs, work / "files.f"):
+            failed.append((item, f"build (see {work / 'build.log'})"))
+            continue
+        judge_bad_run(name, item, work / "tb", plusargs, pattern, vectors, work, folder, failed,
+                      [file_name, f"'{replacement.strip()}'"])
 
 
 def main():
@@ -122,10 +186,12 @@ def main():
     parser.add_argument("--bad", action="store_true", help="run the bad inputs, each of which must fail")
     args = parser.parse_args()
 
-    names = args.only if args.only else list(BAD_INPUTS if args.bad else UNITS)
+    bad_names = list(dict.fromkeys([*BAD_INPUTS, *BAD_SOURCES]))
+    names = args.only if args.only else (bad_names if args.bad else list(UNITS))
     if args.bad:
-        items = [f"{name} bad input {index}" for name in names for index in range(len(BAD_INPUTS.get(name, [])))]
-        if missing := [name for name in names if name not in BAD_INPUTS]:
+        items = [f"{name} bad input {index}" for name in names
+                 for index in range(len(BAD_INPUTS.get(name, [])) + len(BAD_SOURCES.get(name, [])))]
+        if missing := [name for name in names if name not in bad_names]:
             parser.error(f"no bad inputs for {' '.join(missing)}")
     else:
         items = names
@@ -154,6 +220,7 @@ def main():
         # RUNS
         if args.bad:
             check_bad_inputs(name, vectors_command, build, folder, failed)
+            check_bad_sources(name, top, vectors_command, build, folder, args.jobs, failed)
         else:
             check_runs(name, runs, build, vectors, folder, failed)
 
