@@ -22,6 +22,10 @@ with_output_to_variable text {report_check_types -max_capacitance -violators}
 set_max_capacitance 1000.0 [current_design]
 set upsized 0
 foreach {line pin cap} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text] {
+  if {[file dirname $pin] eq "."} {
+    puts "eco: port $pin at [format %.3f $cap] pF left to the port constraints"
+    continue
+  }
   set name [string map {[ \\[ ] \\]} [file dirname $pin]]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "eco: no instance $name for $pin" }
