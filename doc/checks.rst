@@ -158,57 +158,82 @@ flop in ``u_regs`` tied off. The reads then give unknown data and
 Internal bench
 --------------
 
-The top-level testbench may not reach inside the design, so three internal
+The top-level testbench may not reach inside the design, so the internal
 requirements have a bench of their own,
 ``tests/internal/amur_acq_internal_tb.sv``. It drives ``amur_acq`` at its
 ports, with the SRAM models of the top-level testbench, and runs as an extra
-bench of the sign-off command, about 2.5 ms of simulated time in under 2 s on
-the RTL. Its watchers are bound into the kit's gating cell and into the SRAM
-model, whose instance names survive in the flattened netlist that the mutants
-check builds, so the same bench runs on the RTL and on every mutant.
+bench of the sign-off command's coverage and mutants checks, about 1.3 ms of
+simulated time in 3 to 5 s on the RTL and 8 s on the flattened netlist.
+``make internal`` runs it on the RTL. Its watchers are bound into the kit's
+gating cell and into the SRAM model, whose instance names survive in the
+flattened netlist that the mutants check builds, so the same bench runs on
+the RTL and on every mutant. It reads no internal signal of the design for
+that reason: the search phase is taken from the enable pin of
+``u_peak_gate``, which is ``search_enable``.
 
-The bench resets the block and keeps the engine idle for about 400 cycles
-with register reads only. It then commits four hypotheses, sets ``RUN``,
-raises ``test_mode`` for a capture and a shift session while a frame is in
-the delay 256 macro, and asserts ``rst_n`` while band 0 of the forward
-transform is accessed. It checks these rules:
+The bench resets the block, keeps the engine idle for about 400 cycles with
+register reads only, and runs one memory test. It then commits four
+hypotheses and sets ``RUN``. The sample clock runs at 36 ns, about 3.4 times
+its rate, only to shorten the capture. During the search the bench raises
+``test_mode`` for a capture and a shift session, and it asserts ``rst_n``
+when the next transform starts, while band 0 is accessed. It checks these
+rules:
 
 * While the engine is idle with ``scan_en`` low, no engine clock gate gives a
-  rising edge. These are ``u_fft_gate`` and ``u_fft_east_gate`` (``fft_clk``,
-  ``fft_east_clk``), ``u_specmul_gate``
-  (``specmul_clk``), ``u_ifft_gate``, ``u_ifft_middle_gate`` and
-  ``u_ifft_late_gate`` (``ifft_clk``, ``ifft_middle_clk``,
-  ``ifft_late_clk``), ``u_peak_gate`` (``peak_clk``) and the flop delay-line
-  gates of inverse stages 3 to 9. The capture, control, BIST and port gates
-  are open by design.
+  rising edge. These are ``u_fft_gate`` and ``u_fft_east_gate``,
+  ``u_specmul_gate``, ``u_ifft_gate``, ``u_ifft_middle_gate`` and
+  ``u_ifft_late_gate``, ``u_peak_gate``, the flop delay-line gates of inverse
+  stages 3 to 9, and the release 1.2 gates inside ``u_fft``, ``u_specmul``,
+  ``u_ifft`` and ``u_peak``. The capture, control, BIST and port gates are
+  open by design.
+* Every clock gate added in release 1.2 (34, found by their instance names
+  against the gates of release 1.1) gives at most its bound of rising edges
+  per 1,024 cycles over the first four frames of the search, so that a gate
+  held open is caught. The bounds are 0 for the collar, collar read, forward
+  datapath, register list, BIST and capture gates, 12 for the hypothesis
+  search (7.5 measured), 4 for the inverse frame tags and 2 for the other
+  tag and report gates. The peak unit's pipeline and list gates follow the
+  inverse pipeline's output and are bounded at 800 (761 measured), which
+  catches only a gate held open. Every new gate must also run at least once
+  outside reset and test mode.
+* No write enable of the eight band macros is high from the first frame of
+  the search to its end (design-review finding R2-2).
+* The search that starts right after the transform gives the reports of
+  hypotheses 0 to 3 in order, 2,088 cycles after its start and then every
+  1,024 cycles, no other report, and ends within a frame of the last one
+  (finding R2-1).
 * While ``test_mode`` is high, in capture and in shift, every memory enable
   of all 14 macros is low (``MEN``, ``BIST_EN`` and ``BIST_MEN`` of each
   port).
 * From 1 ns after ``rst_n`` falls until it rises, every memory enable of all
   14 macros is low. The reset is asserted 1 ns into a low phase of ``clk``,
-  so that no macro is accessed at the first rising edge in reset. This
-  follows from the asynchronous assertion of every reset.
+  so that no macro is accessed at the first rising edge in reset.
 * In shift every stagger root carries ``clk``. The simulation gives the
   delay cells no time, so the output of each root mux equals ``clk`` at every
   change of its inputs while ``scan_en`` is high.
 
-The bench also fails when it finds other than 14 engine gates, 14 macros,
-8 bands and 4 stagger roots, when a root never shifts, when a watched gate never runs, or when the delay 256 macro or
-band 0 is not enabled at the point where its check needs it.
+The bench also fails when it finds other than 14 engine gates, 34 new gates,
+14 macros, 8 bands and 4 stagger roots, when a root never shifts, when a
+watched gate never runs, or when the delay 256 macro or band 0 is not
+enabled at the point where its check needs it.
 
-Bad input: three copies of the RTL, each with one change that no port
-shows in documented operation. ``u_ifft_gate`` takes an inverted
-``scan_en`` as its test enable, port A of the 256x32 wrapper ignores
-``test_mode``, and ``men_q`` of band 0 has no reset. Each fails on its own
-rule, and the RTL passes. Two more copies invert the input of the last delay
-step and the delayed input of group 2's root mux, and both fail on the root
-rule.
+Bad inputs: ``make internal-bad`` runs the bench eight times with one fault
+forced from the bench through a gate's enable pin or a band's write enable,
+and passes only if each run fails on its expected lines, which name the
+gate: the forward datapath gate, the search gate and a collar gate held
+open, a collar gate and the search gate held closed, the search gate closed
+from the first frame of the search, a band write enable held high in the
+search, and a wrong count of new gates. Earlier, three copies of the RTL
+with one change each (``u_ifft_gate`` with an inverted ``scan_en`` as test
+enable, port A of the 256x32 wrapper ignoring ``test_mode``, and ``men_q``
+of band 0 without reset) failed on their own rules, and two more with an
+inverted delay step input failed on the root rule.
 
-In a sign-off run of the bench and mutants checks, the mutants check drew
-the same three changes and counted each as caught by this bench. The check
-read 93.3% over all modules (28 of 30) and 90% in control logic (18 of 20).
-The top-level testbench alone gives 90.0% and 80.0%, and only that counts at
-a release, where extra benches are left out.
+A memory test does not show a collar whose gate never opens: that collar
+compares nothing, and ``mbist_fail`` stays low. Only the rule that every new
+gate runs once catches it in simulation. On silicon a fault in the collar
+gate or its enable is left to scan test; the memory test alone does not see
+it.
 
 Inverse twiddle tables
 ----------------------
@@ -249,3 +274,36 @@ bad inputs, each of which must fail on its own line.
   which acts as a ``START`` one lower. The multiply test then fails on
   3,273 of its 4,463 cycles at that stage, from ``stage 5 cycle 54: 20af
   18f4, release 1.0 1b65 1ed1`` on.
+
+Search-phase clock gates
+------------------------
+
+Release 1.2 adds unit cases for two findings of its review. The control
+unit's bench (``tests/unit/ctrl``) follows searches that start in the cycle
+after ``fft_done`` for six hypothesis lists (first, last, both, scattered
+across byte and group boundaries, single and spaced). Each hypothesis must
+give one report frame in order, with the drain frame after the last, and the
+search must end (finding R2-1). The BIST unit's bench (``tests/unit/mbist``)
+counts the ``memories_invalid`` pulses of a test run to its end and of tests
+stopped in ``ENTRY``, ``MARCH``, ``EXIT`` and ``SETTLE``, and checks the
+sequencer's outputs after each stop. The register file's bench
+(``tests/unit/regs``) runs two code reloads and checks that ``code_wr`` is
+high for exactly one cycle a word (finding R2-4).
+
+Bad input: ``make unit-bad`` also builds the control unit's bench on two
+copies of ``acq_ctrl_next_hyp.sv`` whose search gate opens on the take
+alone, and on the load or take without the settle count. Both fail with
+``first: 0 frames, expected 1``. By hand, ``memories_invalid`` moved onto
+the sequencer's gated clock failed the BIST bench, and ``code_wr`` moved
+onto the list gate's clock failed the register bench.
+
+The still flops are counted by ``scripts/clock_activity.py`` (``make
+clock-activity``) from the sign-off command's power output: the workload's
+activity of every pin in the search window, the power of each instance, and
+the final netlist. A flop is still when its clock pin toggles at the rate of
+``clk`` and its output changes less than once in 1,024 cycles. The script
+traces each flop to its clock gate and reports by unit and by gate. It is a
+measurement and has no bar of its own. Bad input: ``make
+clock-activity-bad`` runs it on six damaged copies of its inputs (activity
+cut mid-line and at a line boundary, a renamed flop, no clock line, a flop
+missing from the power table, no netlist), each of which must fail.

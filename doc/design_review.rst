@@ -147,7 +147,7 @@ Second review
      - failing case
      - fix
      - covered by
-   * - R2-1
+   * - SR-1
      - high
      - The reported code phase counts from an internal capture start that no
        port shows, so the same signal can be reported at any of 512 phase
@@ -157,7 +157,7 @@ Second review
        sample 0's count for the snapshot of the latest report.
      - Bench run ``test=workload`` selects the model's expectation by the
        ``SAMPLE0`` value and fails on any other.
-   * - R2-2
+   * - SR-2
      - high
      - A hypothesis list rewritten while the engine runs can be taken half
        written; an empty list stopped the engine.
@@ -165,7 +165,7 @@ Second review
        next search start; an empty list gives a search that ends at once.
      - Bench runs ``test=lists`` (commit during a search, H = 0) and
        ``test=registers``; unit bench of ``acq_ctrl``.
-   * - R2-3
+   * - SR-3
      - high
      - A sample reset near the end of a capture lets a stale pointer
        comparison pop an old word as word 1,024 and complete the capture
@@ -285,3 +285,77 @@ timing of a 256-entry table read at 8.138 ns sound.
        uncovered branch and a mutant the locked bench cannot catch.
      - The fold covers quadrants 0 to 2 alone.
      - Code coverage and mutants at sign-off.
+
+Release 1.2 review
+------------------
+
+Release 1.2 stops the clock of the register groups that hold still in the
+search phase, with clock gates written into the RTL after freeze, to recover
+clock power. The review traced each proposed gate through its load
+conditions and found the expected saving, the flop counts, the separation of
+the band read path from the transform datapath, host writes during a search,
+the reset window of LM-4 and resets with a gate closed sound. The second
+review's findings were renamed SR-1 to SR-3 to free these names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R2-1
+     - high
+     - The hypothesis search loads ``remaining`` at the transform's end and
+       runs seven pipeline stages and a settle count after each load or
+       take. Gated on the take alone, the search sees ``ready`` with
+       ``found`` low and gives no report. Gated on the load or take,
+       ``ready`` never rises and the engine stays in the search until a
+       reset.
+     - The search gate's enable is ``load || take || settle_count != 0``;
+       the settle count stays on the control clock.
+     - Locked top-level bench (every report). Unit bench of ``acq_ctrl``, a
+       search started right after a transform's end. Internal bench, the
+       reports of a search that follows the transform.
+   * - R2-2
+     - high
+     - The last word of stage 13 drains through ``wq_valid``, ``wen_q`` and
+       ``din_q`` two edges after ``running`` falls. A datapath gate opened
+       by ``running`` keeps ``wq_valid`` or a bank's ``wen_q`` high through
+       the search, so a band is written on every search read. ``done``
+       gated the same way ends the next transform in its first cycle.
+     - Write valids, write enables, the stage control and the band read path
+       stay on the transform's unit clock. The datapath gate stops data and
+       address registers only, and stays open while ``running`` or any
+       valid of the write, load or butterfly pipeline is high.
+     - Locked bench. The one-access-per-bank assertion of ``acq_fft``.
+       Internal bench, no band write enable high in the search.
+   * - R2-3
+     - medium
+     - The shift false path on gate enables matched only the top's gates. A
+       gate in group 2 or 3 enabled from group 0 or 1 fails shift hold by
+       one or more stagger steps.
+     - Every enable pin of a gate whose test enable traces back to
+       ``scan_en`` is false-pathed in shift, with the LM-2 reason.
+     - Shift-mode hold at sign-off; the sdc and exceptions checks.
+   * - R2-4
+     - medium
+     - Registers that go idle on the edge after their condition, such as the
+       BIST controller's ``memories_invalid`` and ``code_wr``, keep their
+       last value if their gate closes with the condition. Code valid then
+       reads 0 after a reload, or the code macro is written every cycle.
+     - Such registers, strobes, valids and counters stay on the unit clock,
+       or the gate's enable covers the edge after the condition.
+     - Locked bench (BIST stop and code reload runs). Unit benches of
+       ``acq_mbist`` and ``acq_regs``.
+   * - R2-5
+     - medium
+     - A gate nested under a unit gate puts its registers a gate and a
+       subtree after the unit's own. The branch balance only delays a
+       branch's head, so a gap of 0.2 to 0.4 ns stays, against 0.15 ns
+       within a group at fast.
+     - Every new gate is a sibling of the unit gates on its group's clock,
+       with the unit's enable ANDed into its own.
+     - The stagger check's spread at fast on the 1.2 layout.
