@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 # and the timer reads back gave the units of group 0 equal arrivals at fast,
 # where the check found them 0.17 ns apart.
 set CORNERS {fast}
+set TEST_MODES {capture}
 source $flow/corners.tcl
 source $flow/hold_margin.tcl
 source $flow/clock_groups.tcl
@@ -15,6 +16,8 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # SHIFT GROUP BRANCHES AND ROOTS
 remove_fillers
+set ::macro_clock_buffers 0
+puts "macro clocks: [flatten_macro_clocks sg13g2_buf_8] pins moved onto their gates"
 balance_group_branches sg13g2_buf_2 clkbalance 0.04 0
 deepen_group_roots sg13g2_buf_2 clkbalanceroot 0
 detailed_placement
@@ -25,6 +28,9 @@ puts "shift groups after balance: [lmap group {0 1 2 3} { format %.3f [group_dep
 
 # HOLD
 # Later clocks on some branches take hold slack from the paths into them.
+# Capture mode is timed beside func, because the scan paths into the sample
+# domain are timed on clk in test modes alone: one such hop came to +0.046 ns
+# at sign-off once the branches had moved.
 layout_repair_routed $EXTRACTION_RULES $HOLD_MARGIN 0.0
 layout_detailed_route 1800 -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -209,6 +209,72 @@ proc advance_macro_clocks {advance registers cell buffer_delay} {
   }
 }
 
+# MACRO CLOCK PINS ON THEIR GATES
+# The tree builder hangs a macro's clock pins under its own gate at the depth
+# of the whole tree, up to four buffers and 0.4 ns at slow, which the lead of
+# advance_macro_clocks cannot make up. The macro's read registers now sit on
+# gates of their own, balanced to the group, so the macro came after them.
+# Every gate whose tree reaches only macro pins drives them through a single
+# buffer; the buffers left without a load go, and the routed wire is taken up.
+proc flatten_macro_clocks {cell} {
+  set block [ord::get_db_block]
+  set count 0
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+  }
+  foreach inst $gates {
+    set top [[$inst findITerm GCLK] getNet]
+    set pending [list [list $top 0]]
+    set pins {}
+    set only_macros 1
+    while {[llength $pending]} {
+      set pending [lassign $pending item]
+      lassign $item net inverted
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sink [$iterm getInst]
+        set master [[$sink getMaster] getName]
+        if {[[$sink getMaster] isBlock]} {
+          if {$inverted} { set only_macros 0 } elseif {$net ne $top} { lappend pins $iterm }
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && [string match clkbuf* [$sink getName]]} {
+          set flip [string match sg13g2_inv_* $master]
+          foreach out [$sink getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend pending [list [$out getNet] [expr {$inverted ^ $flip}]]
+            }
+          }
+        } else {
+          set only_macros 0
+        }
+      }
+    }
+    if {!$only_macros || ![llength $pins]} continue
+    foreach iterm $pins {
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $top
+      drop_idle_buffer $old
+      puts "macro clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$inst getName]"
+      incr count
+    }
+    if {[$top getWire] ne "NULL"} { odb::dbWire_destroy [$top getWire] }
+
+    # The gating cell has one drive strength, too weak for the macro pins'
+    # wire at the clock's slew limit, so one strong buffer beside it drives
+    # them.
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set name "clkmacro_[incr ::macro_clock_buffers]"
+    $inst setDoNotTouch 0
+    insert_buffer -net [$top getName] -buffer_cell $cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name $name
+    $inst setDoNotTouch 1
+  }
+  return $count
+}
+
 # ROOT BALANCE
 # Every stagger root takes clk from the net of the earliest root, and the
 # shallower groups get buffers behind their root until their trees are as

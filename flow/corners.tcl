@@ -37,6 +37,7 @@ foreach mode $TEST_MODES {
   read_sdc $::env(SDC)
   unset ::env(SIGNOFF_MODE)
   foreach corner {slow fast} {
+    if {$corner ni $CORNERS} continue
     define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
   }
 }

@@ -37,9 +37,11 @@ estimate_parasitics -placement
 # SRAM CLOCKS
 # The macro clock pins lead the registers around them by about 0.5 ns at the
 # slow corner. That is the read path's margin, and most of the hold that the
-# macro inputs ask for.
+# macro inputs ask for. The tap's buffer drives up to 1 mm of wire to the
+# macro's gate: a strong one keeps the edge at the gate sharp, where a
+# buf_4 gave a 0.36 ns slew and cost 0.7 ns with the gate behind it.
 set registers [concat {*}[lmap group {0 1 2 3} { group_registers $group }]]
-advance_macro_clocks 0.5 $registers sg13g2_buf_4 0.15
+advance_macro_clocks 0.5 $registers sg13g2_buf_16 0.12
 detailed_placement
 
 # SHIFT GROUP ROOTS
