@@ -74,7 +74,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 synth: $(SYNTH_DIR)/cells.txt
 
 $(STAMPS)/synth.sha256: FORCE
-	$(call hash_inputs,$(SYNTH_INPUTS),'$(SYNTH_PARAMETERS)' $(SYNTH_SETTINGS))
+	$(call hash_inputs,$(SYNTH_INPUTS),'$(SYNTH_PARAMETERS)' '$(THREADS)' $(SYNTH_SETTINGS))
 
 $(NETLIST): $(STAMPS)/synth.sha256
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
