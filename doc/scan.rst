@@ -288,10 +288,12 @@ function under the mode's case analysis and on the shift simulation:
   pin toggles with the random pattern in the flops, and every chain still
   delivers that pattern, a walking one and a walking zero after exactly its
   length, so no D value is taken in shift.
-* Coarse clock-gate enables. ``sg13g2_slgcp_1`` passes the clock when its
-  latched ``GATE`` or ``SCE`` is high, and ``SCE`` is ``scan_en``. In shift the
-  functional enable has no effect on the gated clock; the same simulation
-  checks that every flop behind every unit gate shifts in every cycle.
+* Clock-gate enables. ``sg13g2_slgcp_1`` passes the clock when its latched
+  ``GATE`` or ``SCE`` is high, and ``SCE`` is ``scan_en`` for every gate that
+  the constraint selects (the unit gates, from release 1.2 the gates inside
+  the units, and the delay-line gates). In shift the functional enable has no
+  effect on the gated clock; the same simulation checks that every flop
+  behind every such gate shifts in every cycle.
 
 Chain file
 ----------

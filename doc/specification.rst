@@ -422,6 +422,126 @@ request (synchronized) with its address and data (qualified); the
 acknowledge and read data back to the host; ``mbist_en`` (synchronized).
 Each is bounded by ``set_max_delay`` of 8 ns.
 
+Search-phase clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the register groups that hold still for a frame or longer
+in the search phase have clock gates of their own. In release 1.1, 4,522 of
+the 12,534 flops clocked at the full rate in the workload's search window
+changed their output less than once in 1,024 cycles (run power-01), and the
+clock into them was most of the sequential power. Every new gate is an
+``acq_clock_gate`` written into the RTL, with ``scan_en`` as its test enable.
+Each one is clocked by its shift group's root clock (``free_clk`` in the
+units), beside the unit gates, and its enable is the unit gate's enable ANDed
+with its own term, so that it heads a branch of its own in the group's tree
+(finding R2-5). ``gate_hold`` (the control unit's reset hold) is ORed into
+every term, so that the new gates stay open through reset as the unit gates
+do.
+
+A gated register keeps its value while its gate is closed, as a register
+with a load enable would. Each term covers every cycle in which a register
+under it can change. Strobes, valids, write enables, counters and the
+registers that go idle on the edge after their condition stay on the unit
+clock (findings R2-2 and R2-4). A few data registers now hold another value
+than in release 1.1 between uses, where their valid is low. Every output bit
+of the chip is that of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - group
+     - own term
+     - flops
+   * - ``u_fft.u_datapath_gate``
+     - 1
+     - ``running``, ``write_active``, ``wq_valid``, ``load_valid``,
+       ``group_valid`` or a butterfly stage valid
+     - 2,078
+   * - ``u_fft.u_east_datapath_gate``
+     - 2
+     - the same, for bank 7's write data
+     - 64
+   * - ``u_collar_gate`` in each of the 14 BIST collars
+     - the unit's
+     - a bus, check, compare or fail register of the collar changes
+     - 24
+   * - ``u_collar_read_gate`` of inverse stages 0, 1 and 2
+     - 0, 2, 2
+     - a BIST read was issued in the last cycle
+     - 64
+   * - ``u_capture.buffer0.u_read_gate``, ``buffer1.u_read_gate``
+     - 0
+     - a read of the buffer was issued in the last cycle
+     - 128
+   * - ``u_capture.u_stamp_gate``
+     - 0
+     - a capture pops word 0 or word 1,023
+     - 56
+   * - ``u_specmul.u_tag_gate``
+     - 0
+     - ``frame_start``
+     - 47
+   * - ``u_ifft.u_tag_gate``
+     - 0
+     - a frame enters, or the last input position of a frame
+     - 141
+   * - ``u_ctrl.u_next_hyp.u_search_gate``
+     - 0
+     - ``load || take || settle_count != 0`` (R2-1)
+     - 651
+   * - ``u_ctrl.u_frame_gate``
+     - 0
+     - a frame or capture or transform event, an abort or the abort hold
+     - 158
+   * - ``u_regs.u_list_gate``
+     - 0
+     - a host transfer is taken
+     - 700
+   * - ``u_regs.u_report_gate``
+     - 0
+     - ``report_valid``
+     - 37
+   * - ``u_regs.u_read_gate``
+     - 2
+     - a host transfer is taken
+     - 32
+   * - ``u_mbist.u_sequencer_gate``
+     - 3
+     - ``state != IDLE`` or a start
+     - 55
+   * - ``u_peak.u_tag_gate``
+     - 3
+     - the last output of a frame
+     - 47
+   * - ``u_peak.u_pipeline_gate``
+     - 3
+     - a valid of the peak pipeline
+     - 160
+   * - ``u_peak.u_list_gate``
+     - 3
+     - an insert into or clear of the peak list
+     - 162
+   * - ``u_peak.u_report_gate``
+     - 3
+     - a report is loaded
+     - 98
+
+The forward datapath gate stops the butterflies, CORDICs, write data and
+addresses, pair and result registers of the transform, while its band read
+path, which the search uses, stays on the unit clock with the stage control,
+the write valids and the write enables. The last word of stage 13 reaches
+``din_q`` one edge after ``running`` falls, with only ``wq_valid`` high,
+which is why the valids are in the term. The peak unit's pipeline and list
+gates follow the inverse pipeline's output valid and stay open for most of a
+search; they stop only between searches.
+
+In shift every gate is open, and the enable pin of every gate whose test
+enable traces back to ``scan_en`` is false-pathed (finding R2-3, with the
+reason of LM-2). The enable's setup at a gate's latch is timed at slow with
+OCV like any other path; the gate's clock pin lies about a subtree ahead of
+its registers.
+
 Modes and test
 --------------
 
@@ -597,8 +717,9 @@ review, finding LM-2). The shift constraints handle them as follows:
    * - pins
      - exception
      - reason
-   * - functional enables of the unit clock gates and of the inverse
-       pipeline's flop delay-line gates
+   * - functional enables of every clock gate whose test enable traces back
+       to ``scan_en``: the unit gates, the gates inside the units and the
+       inverse pipeline's flop delay-line gates
      - false path
      - The gates' test enable is on ``scan_en``, which holds them open
        through shift whatever the functional enable does.

@@ -121,22 +121,22 @@ reason = "each domain's reset asks the other to clear its side of the sample FIF
 # (build/final/scan_chains.txt).
 [[timing.offset]]
 name = [
-  "u_capture.sample_side.write_gray[2]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[14][9]$_DFF_P_",
-  "u_capture.gray_sync[2].pointer_sync.sync_stage1$_DFF_PP0_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[15][21]$_DFF_P_",
-  "u_specmul.srch_rd_en$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[19][19]$_DFF_P_",
-  "u_ctrl.abort_hold_count[5]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[15][3]$_DFF_P_",
-  "u_ctrl.abort_hold_count[4]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[19][17]$_DFF_P_",
-  "u_ifft.out_tag[41]$_DFFE_PP0P_",
-  "u_ifft.g_stage[6].g_flops.u_delay.line[2][1]$_DFF_P_",
-  "u_ifft.entering_valid$_DFFE_PP0P_",
-  "u_ifft.g_stage[7].g_twiddle.u_twiddle.im_low_sin[7]$_DFF_P_",
-  "u_ifft.output_position[5]$_DFF_PP0_",
-  "u_ifft.g_stage[9].u_stage.out_im[15]$_DFF_P_",
+  "u_capture.sample_side.fifo_word[221]$_DFFE_PP_",
+  "u_ifft.g_stage[5].g_flops.u_delay.line[11][1]$_DFF_P_",
+  "u_capture.sample_side.sample_count[23]$_DFFE_PP0P_",
+  "u_ifft.g_stage[5].g_flops.u_delay.line[12][1]$_DFF_P_",
+  "u_ctrl.u_next_hyp.byte_first[23][0]$_DFF_PP0_",
+  "u_ifft.g_stage[5].g_flops.u_delay.line[6][16]$_DFF_P_",
+  "u_ctrl.abort_hold_count[9]$_DFFE_PP0P_",
+  "u_ifft.g_stage[6].g_flops.u_delay.line[1][15]$_DFF_P_",
+  "u_mbist_en_sync.sync_stage2$_DFF_PP0_",
+  "u_ifft.g_stage[4].u_stage.out_re[5]$_DFF_P_",
+  "u_specmul.operand_valid$_DFF_PP0_",
+  "u_ifft.g_stage[4].u_stage.out_re[3]$_DFF_P_",
+  "u_ifft.input_position[8]$_DFF_PP0_",
+  "u_ifft.g_stage[7].g_twiddle.u_twiddle.out_re[12]$_DFF_P_",
+  "u_ifft.output_position[8]$_DFF_PP0_",
+  "u_ifft.g_stage[9].g_flops.u_delay.line[0][14]$_DFF_P_",
   "u_regs.reg_ack*",
   "u_regs.reg_rdata*",
   "mbist_done*",
