@@ -91,6 +91,8 @@ bench_lane() {
   run_step bank-mapping bank_mapping
   run_step unit-benches python3 tests/unit/run_units.py --build "$OUT/unit" --jobs "$BENCH_JOBS"
   run_step unit-bad-inputs python3 tests/unit/run_units.py --bad --build "$OUT/unit-bad" --jobs "$BENCH_JOBS"
+  run_step internal-bad-inputs python3 tests/internal/run_internal.py --bad --build "$OUT/internal-bad" \
+    --jobs "$BENCH_JOBS"
 }
 
 echo "function checks, flow and benches run side by side; each step logs to $LOGS/STEP.log"
@@ -102,7 +104,7 @@ wait
 
 # SUMMARY
 STEPS="function-checks place floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults
-  model-tests bank-mapping unit-benches unit-bad-inputs"
+  model-tests bank-mapping unit-benches unit-bad-inputs internal-bad-inputs"
 echo
 echo "step                seconds  result"
 passed=0
