@@ -1161,3 +1161,9 @@ inverse twiddle tables, and the shift-group split that they made necessary
 (Amur-ACQ design review, Release 1.1 review). Run synth-02-tables records
 their synthesis. The 1.1 outline is a die of 3,538.08 by 1,769.04 um
 (6,259,005 um²) around a core of 3,518.88 by 1,761.48 um (6,198,437 um²).
+
+Release 1.2 adds the search-phase clock gates after freeze, to recover clock
+power: the power report of release 1.1's run of record (signoff-03) gave
+154.0 mW in the search window, and run power-01 found 4,522 flops clocked
+there that hold still (Amur-ACQ design review, Release 1.2 review). Run
+synth-03-gates records their synthesis. The outline of release 1.1 is kept.
