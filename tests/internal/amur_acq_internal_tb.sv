@@ -367,7 +367,7 @@ module amur_acq_internal_tb;
 
   // DESIGN PORTS
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        reg_req = 1'b0;
   logic        reg_wr = 1'b0;
   logic [7:0]  reg_addr = '0;
@@ -449,14 +449,16 @@ module amur_acq_internal_tb;
   // still ends well after the search of four hypotheses, and the FIFO is
   // popped far faster than its words arrive.
   localparam real FAST_SAMPLE_PERIOD_NS = 36.0;
+  localparam real LATE_SAMPLE_PERIOD_NS = 12.0;   // capture after the last reset
+  real sample_period_ns = FAST_SAMPLE_PERIOD_NS;
 
   initial begin : sample_clock
     #(FAST_SAMPLE_PERIOD_NS / 3.0);
     forever begin
       smp_clk = 1'b1;
-      #(FAST_SAMPLE_PERIOD_NS / 2.0);
+      #(sample_period_ns / 2.0);
       smp_clk = 1'b0;
-      #(FAST_SAMPLE_PERIOD_NS / 2.0);
+      #(sample_period_ns / 2.0);
     end
   end
 
@@ -587,6 +589,37 @@ module amur_acq_internal_tb;
     end
   end
 
+  // SEARCH OF AN EMPTY LIST
+  // The reset clears the committed list, so a RUN after it without a commit
+  // gives a search that ends within a few cycles and sends no report.
+  localparam int EMPTY_SEARCH_CYCLES = 32;
+  localparam int EMPTY_WATCH_CYCLES = SEARCH_TO_FIRST_REPORT + 2 * REPORT_SPACING;
+
+  bit empty_armed = 1'b0;
+  bit empty_begun = 1'b0;
+  bit empty_ended = 1'b0;
+  bit empty_watch = 1'b0;
+  int empty_start = 0;
+  int empty_length = 0;
+
+  always @(negedge clk) begin
+    if (empty_watch && rpt_valid === 1'b1)
+      fail($sformatf("report of hypothesis %0d after the reset, with no list committed", rpt_hyp));
+    if (empty_armed && !empty_begun && search_enable) begin
+      empty_begun = 1'b1;
+      empty_start = cycle;
+    end else if (empty_begun && !empty_ended) begin
+      if (!search_enable) begin
+        empty_ended = 1'b1;
+        empty_length = cycle - empty_start;
+        $display("search of the empty list: ended at cycle %0d", empty_length);
+      end else if (cycle - empty_start > EMPTY_SEARCH_CYCLES) begin
+        empty_ended = 1'b1;
+        fail($sformatf("search of the empty list still running at cycle %0d", cycle - empty_start));
+      end
+    end
+  end
+
   // NEW GATES IN THE SEARCH WINDOW
   bit window_done = 1'b0;
 
@@ -623,6 +656,7 @@ module amur_acq_internal_tb;
       fail($sformatf("%0d peak unit gates found, expected 1", search_gates_found));
     if (!window_done) fail("search window not reached");
     if (!search_ended) fail("search not ended");
+    if (!empty_ended) fail("search of the empty list not ended");
     if (($value$plusargs("force_open=%s", force_pattern) || $value$plusargs("force_closed=%s", force_pattern))
         && gates_forced == 0)
       fail($sformatf("%s matches no clock gate", force_pattern));
@@ -639,7 +673,7 @@ module amur_acq_internal_tb;
 
   // WATCHDOG AND ERROR STOP
   initial begin : watchdog
-    #(2.0e6);
+    #(3.0e6);
     fail("watchdog expired");
     finish_run();
   end
@@ -654,6 +688,11 @@ module amur_acq_internal_tb;
 
   initial begin : main
     // power-up reset
+    // rst_n falls before the first clk edge rather than start low, so that
+    // a run from random flop values (+verilator+rand+reset+2) has its
+    // asynchronous resets act at once.
+    #0.5;
+    rst_n = 1'b0;
     #(RESET_MINIMUM_NS + 100.0);
     @(negedge smp_clk);
     smp_rst_n = 1'b1;
@@ -741,6 +780,20 @@ module amur_acq_internal_tb;
     #1;
     rst_n = 1'b1;
     wait_cycles(64);
+
+    // RUN with the list cleared by the reset
+    // The capture runs on a faster sample clock, since only the search's
+    // length and the report port are checked here.
+    empty_watch = 1'b1;
+    sample_period_ns = LATE_SAMPLE_PERIOD_NS;
+    reg_write(ADDR_CTRL, 32'h1);
+    empty_armed = 1'b1;
+    wait_flag(empty_begun, 200000, "the search after the reset");
+    wait_flag(empty_ended, 2 * EMPTY_SEARCH_CYCLES, "the end of the empty search");
+    repeat (EMPTY_WATCH_CYCLES) @(negedge clk);
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_SEARCHING] !== 1'b0 || value[STATUS_RUNNING] !== 1'b1)
+      fail($sformatf("status 0x%08h after the empty search, expected running and not searching", value));
 
     finish_run();
   end

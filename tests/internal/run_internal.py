@@ -45,25 +45,51 @@ BAD_INPUTS = {
     "gate-count": (["+new_gates=0"], [r"^BENCH FAIL at [\d.]+ ns: \d+ clock gates of release 1\.2 found, expected 0$"]),
 }
 
+# BAD SOURCES
+# name: (RTL file, text, replacement, lines). The bench is built again on a
+# copy of the file in which the text is replaced exactly once, and must fail
+# with a line matching each pattern.
+BAD_SOURCES = {
+    "list-unreset": ("acq_regs.sv", "      hyp_list <= '0;\n", "",
+                     [r"^BENCH FAIL at [\d.]+ ns: search of the empty list still running at cycle \d+$",
+                      r"^BENCH FAIL at [\d.]+ ns: report of hypothesis 0 after the reset, with no list committed$"]),
+}
 
-def sources():
+
+# A substitution is (RTL file, text, replacement); the copy goes into the
+# build folder in place of the original.
+def substitute(work, change):
+    file_name, text, replacement = change
+    source = ROOT / "rtl" / file_name
+    original = source.read_text()
+    if original.count(text) != 1:
+        return None, f"'{text.strip()}' found {original.count(text)} times in {source}"
+    copy = work / "rtl" / file_name
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(original.replace(text, replacement))
+    return {source: copy}, None
+
+
+def sources(replaced=None):
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
     package = ROOT / "rtl" / "acq_pkg.sv"
     files = [package] + sorted(Path(path) for path in glob.glob(str(ROOT / "rtl" / "*.sv")) if Path(path) != package)
+    files = [(replaced or {}).get(path, path) for path in files]
     files += [kit / "sg13g2_udp.v", kit / "sg13g2_stdcell.v", ROOT / "tb" / "amur_acq_sram_model.sv"]
     files += sorted(Path(path) for path in glob.glob(str(ROOT / "tb" / "RM_IHPSG13_*.sv")))
     files += [ROOT / "tb" / "amur_acq_tb_pkg.sv", HERE / "amur_acq_internal_tb.sv"]
     return files
 
 
-def build(work, jobs):
-    missing = [str(path) for path in sources() if not path.exists()]
+def build(work, jobs, replaced=None):
+    missing = [str(path) for path in sources(replaced) if not path.exists()]
     if missing:
         print(f"missing sources: {' '.join(missing)}")
         return False
     command = ["verilator", "--binary", "--timing", "--assert", "-j", str(jobs), "--timescale", "1ns/1ps",
                *LINT_OFF, "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", TOP, "--Mdir", str(work / "obj"), "-o", "bench", *[str(path) for path in sources()]]
+               "--top-module", TOP, "--Mdir", str(work / "obj"), "-o", "bench",
+               *[str(path) for path in sources(replaced)]]
     log = work / "build.log"
     with open(log, "w") as handle:
         status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -95,19 +121,28 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--bad", action="store_true", help="run the bad inputs, each of which must fail")
     parser.add_argument("--only", nargs="*", default=None, help="names of bad inputs")
+    parser.add_argument("--substitute", nargs=3, metavar=("FILE", "TEXT", "REPLACEMENT"),
+                        help="build on a copy of rtl/FILE with TEXT replaced once")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for the normal run")
     args = parser.parse_args()
     work = args.build.resolve()
     work.mkdir(parents=True, exist_ok=True)
 
-    names = args.only if args.only else list(BAD_INPUTS)
-    if unknown := [name for name in names if name not in BAD_INPUTS]:
+    names = args.only if args.only else [*BAD_INPUTS, *BAD_SOURCES]
+    if unknown := [name for name in names if name not in BAD_INPUTS and name not in BAD_SOURCES]:
         parser.error(f"no bad input named {' '.join(unknown)}")
-    if not build(work, args.jobs):
+    replaced = None
+    if args.substitute:
+        replaced, problem = substitute(work, args.substitute)
+        if problem:
+            print(problem)
+            return 1
+    if not build(work, args.jobs, replaced):
         return 1
 
     # NORMAL RUN
     if not args.bad:
-        status, lines = run(work, RUN, work / "run.log")
+        status, lines = run(work, RUN + args.plusargs, work / "run.log")
         for line in lines:
             if line.startswith(("search", "BENCH", "reset asserted")):
                 print(line)
@@ -120,12 +155,24 @@ def main():
     # BAD INPUTS
     # A bad input counts only where the bench ran to its own verdict and
     # failed on the expected line, so a crash or a gate that is missing
-    # does not count as caught.
+    # does not count as caught. A bad source has a build of its own.
     failures = 0
     for name in names:
-        plusargs, patterns = BAD_INPUTS[name]
+        bench = work
+        if name in BAD_SOURCES:
+            file_name, text, replacement, patterns = BAD_SOURCES[name]
+            plusargs = []
+            bench = work / f"bad-{name}"
+            bench.mkdir(exist_ok=True)
+            replaced, problem = substitute(bench, (file_name, text, replacement))
+            if problem or not build(bench, args.jobs, replaced):
+                failures += 1
+                print(f"FAIL  {name}: {problem or 'the bench did not build on the copy'}")
+                continue
+        else:
+            plusargs, patterns = BAD_INPUTS[name]
         log = work / f"bad-{name}.log"
-        status, lines = run(work, RUN + plusargs, log)
+        status, lines = run(bench, RUN + plusargs, log)
         found = [next((line for line in lines if re.search(pattern, line)), None) for pattern in patterns]
         missing = [pattern for pattern, line in zip(patterns, found) if line is None]
         if status == 0 and verdict(lines).startswith("BENCH FAIL") and not missing:

@@ -50,7 +50,13 @@ BAD_INPUTS = {
 # replaced exactly once, and must fail with a line that matches the pattern.
 SEARCH_GATE_ENABLE = ".enable     (load || take || settle_count != '0 || gate_hold),"
 
+OUT_TAG_LOAD = "end else if (frame_begins && waiting_valid) begin"
+
 BAD_SOURCES = {
+    "ifft": [
+        ("acq_ifft.sv", OUT_TAG_LOAD, "end else if (!(frame_begins && waiting_valid)) begin", ["+vectors={vectors}"],
+         r"out_tag [0-9a-f]+, expected [0-9a-f]+"),
+    ],
     "ctrl": [
         ("acq_ctrl_next_hyp.sv", SEARCH_GATE_ENABLE, ".enable     (take || gate_hold),", [],
          r"^FAIL first: 0 frames, expected 1 "),
