@@ -162,8 +162,8 @@ The top-level testbench may not reach inside the design, so the internal
 requirements have a bench of their own,
 ``tests/internal/amur_acq_internal_tb.sv``. It drives ``amur_acq`` at its
 ports, with the SRAM models of the top-level testbench, and runs as an extra
-bench of the sign-off command's coverage and mutants checks, about 1.3 ms of
-simulated time in 3 to 5 s on the RTL and 8 s on the flattened netlist.
+bench of the sign-off command's coverage and mutants checks, in about 8 s
+on the RTL.
 ``make internal`` runs it on the RTL. Its watchers are bound into the kit's
 gating cell and into the SRAM model, whose instance names survive in the
 flattened netlist that the mutants check builds, so the same bench runs on
@@ -176,8 +176,11 @@ register reads only, and runs one memory test. It then commits four
 hypotheses and sets ``RUN``. The sample clock runs at 36 ns, about 3.4 times
 its rate, only to shorten the capture. During the search the bench raises
 ``test_mode`` for a capture and a shift session, and it asserts ``rst_n``
-when the next transform starts, while band 0 is accessed. It checks these
-rules:
+when the next transform starts, while band 0 is accessed. After that reset
+it sets ``RUN`` again without committing a list, with the sample clock at
+12 ns for the capture. ``rst_n`` falls 0.5 ns into the run rather than
+starting low, so that a run from random flop values is reset at once. It
+checks these rules:
 
 * While the engine is idle with ``scan_en`` low, no engine clock gate gives a
   rising edge. These are ``u_fft_gate`` and ``u_fft_east_gate``,
@@ -202,6 +205,9 @@ rules:
   hypotheses 0 to 3 in order, 2,088 cycles after its start and then every
   1,024 cycles, no other report, and ends within a frame of the last one
   (finding R2-1).
+* The reset clears the committed list, so the search after it ends within
+  32 cycles (8 measured), gives no report, and leaves ``STATUS`` running and
+  not searching.
 * While ``test_mode`` is high, in capture and in shift, every memory enable
   of all 14 macros is low (``MEN``, ``BIST_EN`` and ``BIST_MEN`` of each
   port).
@@ -217,7 +223,9 @@ The bench also fails when it finds other than 14 engine gates, 34 new gates,
 watched gate never runs, or when the delay 256 macro or band 0 is not
 enabled at the point where its check needs it.
 
-Bad inputs: ``make internal-bad`` runs the bench eight times with one fault
+Bad inputs: ``make internal-bad`` builds the bench once more on a copy of
+``acq_regs.sv`` without the list's reset, which fails on the empty search
+and on its report. It also runs the bench eight times with one fault
 forced from the bench through a gate's enable pin or a band's write enable,
 and passes only if each run fails on its expected lines, which name the
 gate: the forward datapath gate, the search gate and a collar gate held
@@ -307,3 +315,35 @@ measurement and has no bar of its own. Bad input: ``make
 clock-activity-bad`` runs it on six damaged copies of its inputs (activity
 cut mid-line and at a line boundary, a renamed flop, no clock line, a flop
 missing from the power table, no netlist), each of which must fail.
+
+Mutant survivors of release 1.2
+-------------------------------
+
+The mutants check on the release 1.2 RTL drew seven mutants that no bench
+catches. None of them changes a port in documented operation:
+
+* ``acq_ifft.sv``, the ``out_tag`` load condition inverted. The tag then
+  loads when a frame's input ends instead of when its output begins. The
+  peak unit reads the tag only at a frame's last output, about 17 cycles
+  after that load, so every report, exponent and ``SAMPLE0`` stays right.
+  The inverse pipeline's unit bench, which checks ``out_tag`` on every
+  output, fails on it.
+* ``acq_specmul.sv``, ``wait_zero`` never reset, and ``acq_fft.sv``,
+  ``stage_valid`` never reset. Both are shift registers fed from reset
+  registers, and their gates stay open through reset and seven cycles
+  after, so they hold zeros before the reset ends. Runs from random flop
+  values pass.
+* ``acq_mbist_collar.sv``, a collar's ``expected``, ``compare_expected`` or
+  bus register never reset. Every collar gate is open through reset and the
+  BIST bus is reset, so these clear within three edges, while the memories
+  are already marked invalid.
+* ``acq_cordic.sv``, bit 11 of ``y_pipe[4]`` stuck at 0, as in release 1.1:
+  the value lies between 6 and 1,024 for every angle.
+
+The lost reset of the committed hypothesis list also survived at first; the
+internal bench's search of the empty list after a reset now catches it. A
+mutants run at commit c263afa caught 27 of 30 and 16 of 20 with the internal
+bench. The top-level testbench alone caught 24 of 30 and 12 of 20, under the
+bars of 26 and 14 that bind at a release, because it cannot reach the
+stagger, the clock gates' test enables and these survivors, and it is
+locked.
