@@ -20,3 +20,4 @@ close-11,2026-12-25,0f4b3c2,final,0.66,0.00,0.03,0,0,1369355
 signoff-03,2026-12-25,f4c9112,signoff,0.74,0.00,0.11,0,0,1369357
 release-02,2026-12-25,b817068,release,0.74,0.00,0.11,0,0,1369357
 synth-03-gates,2026-12-25,80f6a3f,synth,,,,,,
+signoff-04,2026-12-25,80f6a3f,signoff,0.86,0.00,0.12,0,0,1396516
