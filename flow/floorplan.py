@@ -170,21 +170,30 @@ def outline(settings, macro_area, cell_area):
     aspect = float(settings['DIE_ASPECT_RATIO'])
     margin_x, margin_y = map(float, settings['CORE_MARGIN'].split())
     target = (macro_area + cell_area) / utilization
-    # The die is exactly 2:1 when its height in rows and its width in sites keep this ratio.
-    best = None
     margin_rows = math.ceil(margin_y / ROW_HEIGHT - 1e-9)
     margin_sites = math.ceil(margin_x / SITE_WIDTH - 1e-9)
-    for rows in range(int(math.sqrt(target / aspect) / ROW_HEIGHT) - 40, int(math.sqrt(target / aspect) / ROW_HEIGHT) + 40):
-        die_height = (rows + 2 * margin_rows) * ROW_HEIGHT
-        die_sites = aspect * die_height / SITE_WIDTH
-        if abs(die_sites - round(die_sites)) > 1e-6:
-            continue
-        extra_sites = round(die_sites) - 2 * margin_sites
-        core_area = rows * ROW_HEIGHT * extra_sites * SITE_WIDTH
-        error = abs(core_area - target)
-        if best is None or error < best[0]:
-            best = (error, rows, int(round(die_sites)))
-    _, rows, die_sites = best
+
+    # A release after freeze keeps the outline that it was given.
+    if settings.get('DIE_SIZE', '').strip():
+        die_width, die_height = map(float, settings['DIE_SIZE'].split())
+        die_sites = round(die_width / SITE_WIDTH)
+        rows = round(die_height / ROW_HEIGHT) - 2 * margin_rows
+        if abs(die_sites * SITE_WIDTH - die_width) > 1e-6 or abs((rows + 2 * margin_rows) * ROW_HEIGHT - die_height) > 1e-6:
+            sys.exit('floorplan: DIE_SIZE %s is off the site and row grid' % settings['DIE_SIZE'])
+    else:
+        # The die is exactly 2:1 when its height in rows and its width in sites keep this ratio.
+        best = None
+        for rows in range(int(math.sqrt(target / aspect) / ROW_HEIGHT) - 40, int(math.sqrt(target / aspect) / ROW_HEIGHT) + 40):
+            die_height = (rows + 2 * margin_rows) * ROW_HEIGHT
+            die_sites = aspect * die_height / SITE_WIDTH
+            if abs(die_sites - round(die_sites)) > 1e-6:
+                continue
+            extra_sites = round(die_sites) - 2 * margin_sites
+            core_area = rows * ROW_HEIGHT * extra_sites * SITE_WIDTH
+            error = abs(core_area - target)
+            if best is None or error < best[0]:
+                best = (error, rows, int(round(die_sites)))
+        _, rows, die_sites = best
     die_width = snap(die_sites * SITE_WIDTH)
     die_height = snap((rows + 2 * margin_rows) * ROW_HEIGHT)
     core = (snap(margin_sites * SITE_WIDTH), snap(margin_rows * ROW_HEIGHT),

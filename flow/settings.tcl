@@ -24,6 +24,7 @@ set NUM_CORES 4
 set CORE_UTILIZATION 52          ;# cells and macros over the core, percent
 set UTILIZATION_TOLERANCE 2.0    ;# percentage points, as the final utilization check
 set DIE_ASPECT_RATIO 2.0         ;# width over height
+set DIE_SIZE {3538.08 1769.04}   ;# the outline of release 1.1, which release 1.2 keeps
 set CORE_MARGIN {9.6 3.78}       ;# least die-to-core space, x y
 set CELL_AREA_ESTIMATE 900000    ;# um2 after scan and tree, used while the netlist has no cells
 set SCAN_FLOP_CELL sg13g2_sdfrbpq_1
