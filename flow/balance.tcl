@@ -18,7 +18,13 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 remove_fillers
 set ::macro_clock_buffers 0
 puts "macro clocks: [flatten_macro_clocks sg13g2_buf_8] pins moved onto their gates"
-balance_group_branches sg13g2_buf_2 clkbalance 0.04 0
+# Branches are brought within 0.01 ns of the latest mean. With 0.04 ns,
+# group 3's late arrivals spread 0.170 ns at fast in the outline of release
+# 1.1, where its delay-line branches arrive up to 0.05 ns after their mean.
+balance_group_branches sg13g2_buf_2 clkbalance 0.01 0
+# The trim's limit is 0.08 ns on this session's model: the stagger check,
+# on the extracted wires after routing, read 0.04 ns more (0.151 ns at 0.12).
+trim_group_spread sg13g2_buf_2 clktrim 0.08
 deepen_group_roots sg13g2_buf_2 clkbalanceroot 0
 detailed_placement
 check_placement -verbose

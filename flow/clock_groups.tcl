@@ -275,6 +275,82 @@ proc flatten_macro_clocks {cell} {
   return $count
 }
 
+# MACRO CLOCK TAPS ON ROUTED WIRES
+# The lead of advance_macro_clocks is chosen on estimates, and once routed
+# and balanced a macro can come after the registers that take its read data:
+# band 7's macro, on the forward tree, came 0.28 ns after its read registers
+# on the east gate's tree. On the extracted wires at slow, the tap buffer of
+# every macro that leads its read registers by less than the lead is moved up
+# its tree, to the ancestor of the same polarity that comes nearest the lead.
+proc macro_below {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} { return $inst }
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] || [string match clkmacro_* [$inst getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set macro [macro_below [$out getNet]]
+          if {$macro ne ""} { return $macro }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc retap_macro_clocks {lead scene} {
+  set block [ord::get_db_block]
+  set moves {}
+  foreach tap [$block getInsts] {
+    if {![string match clksram_* [$tap getName]]} continue
+    set macro [macro_below [[$tap findITerm X] getNet]]
+    if {$macro eq ""} continue
+    set outputs [get_pins -quiet "[$macro getName]/*_DOUT*"]
+    set registers {}
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      set cell [get_cells -of_objects $pin]
+      lappend registers "[string map {[ \\[ ] \\]} [get_full_name $cell]]/CLK"
+    }
+    lassign [arrival_spread [lsort -unique $registers] $scene] count low mean high
+    set clock_pins [get_pins -quiet "[$macro getName]/*_CLK"]
+    if {$count == 0 || ![llength $clock_pins]} continue
+    set before [clock_arrival [string map {[ \\[ ] \\]} [get_full_name [lindex $clock_pins 0]]] $scene]
+    if {$before eq "" || $before <= $mean - $lead} continue
+    set start [[$tap findITerm A] getNet]
+    set start_time [clock_arrival "[[[clock_driver $start] getInst] getName]/[[[clock_driver $start] getMTerm] getName]" $scene]
+    set best $start
+    set best_error [expr {abs($before - ($mean - $lead))}]
+    set net $start
+    set inverted 0
+    while {$net ne ""} {
+      set inverted [expr {$inverted ^ [inverts $net]}]
+      set net [tree_parent $net]
+      if {$net eq "" || $inverted} continue
+      set driver [clock_driver $net]
+      set time [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $scene]
+      if {$time eq ""} continue
+      set error [expr {abs($before - ($start_time - $time) - ($mean - $lead))}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq $start} continue
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect $best
+    foreach net [list $start $best] {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    drop_idle_buffer $start
+    puts [format "macro tap: %-50s %6.3f ns at %s, read registers %6.3f, moved up" \
+      [$macro getName] $before $scene $mean]
+    lappend moves $macro
+  }
+  return [llength $moves]
+}
+
 # ROOT BALANCE
 # Every stagger root takes clk from the net of the earliest root, and the
 # shallower groups get buffers behind their root until their trees are as
@@ -398,6 +474,88 @@ proc branch_arrival {head registers} {
   return $mean
 }
 
+# LATE ARRIVALS WITHIN A GROUP
+# The stagger holds the late arrivals of a group within 0.15 ns at fast, over
+# every flop, while the balance matches branch means, and a branch of delay
+# lines lies up to 0.05 ns above its own mean, more with the late derate on
+# its deeper tree. After the balance, a branch whose earliest late arrival
+# lies more than the limit below the group's latest takes buffers ahead of
+# its head, as long as its own latest stays below the group's.
+proc late_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $pin]}
+  if {[regexp "\\(clk \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+
+proc branch_extremes {head registers} {
+  set step [expr {max(1, [llength $registers] / 100)}]
+  set times {}
+  for {set index 0} {$index < [llength $registers]} {incr index $step} {
+    set time [late_arrival [lindex $registers $index] fast]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {![llength $times]} { return "" }
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+proc trim_group_spread {cell prefix limit} {
+  foreach group {0 1 2 3} {
+    set branches [group_branches $group]
+    set extremes [dict create]
+    dict for {head registers} $branches {
+      if {[string match */A1 $head]} continue
+      set pair [branch_extremes $head $registers]
+      if {$pair ne ""} { dict set extremes $head $pair }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pair [dict values $extremes] { lindex $pair 1 }]]
+    set count 0
+    dict for {head pair} $extremes {
+      lassign $pair low high
+      if {$low >= $latest - $limit} continue
+      set registers [dict get $branches $head]
+      set before $low
+      set added 0
+      while {$low < $latest - $limit && $added < 4} {
+        set name "${prefix}_${group}_[incr count]"
+        if {[string match net:* $head]} {
+          set loads [get_pins $registers]
+        } else {
+          set loads [get_pins $head]
+          set gate [sta::sta_to_db_inst [get_cells -of_objects $loads]]
+          $gate setDoNotTouch 0
+        }
+        insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name $name
+        lassign [branch_extremes $head $registers] new_low new_high
+        if {$new_high > $latest} {
+          set load [lindex $loads 0]
+          set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+          set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+          if {![string match ${name}* [$buffer getName]]} { error "spread trim: $name not found ahead of $head" }
+          set input [[$buffer findITerm A] getNet]
+          set output [[$buffer findITerm X] getNet]
+          foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+              $iterm disconnect
+              $iterm connect $input
+            }
+          }
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+          if {![string match net:* $head]} { $gate setDoNotTouch 1 }
+          break
+        }
+        if {![string match net:* $head]} { $gate setDoNotTouch 1 }
+        set low $new_low
+        incr added
+      }
+      puts [format "spread trim: group %d %-50s earliest %.3f -> %.3f ns at fast, %d buffers, group latest %.3f" \
+        $group $head $before $low $added $latest]
+    }
+  }
+}
+
 proc balance_group_branches {cell prefix tolerance estimate} {
   foreach group {0 1 2 3} {
     set branches [group_branches $group]
@@ -423,9 +581,33 @@ proc balance_group_branches {cell prefix tolerance estimate} {
           $gate setDoNotTouch 0
         }
         insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name $name
-        if {![string match net:* $head]} { $gate setDoNotTouch 1 }
         if {$estimate} { estimate_parasitics -placement }
-        set time [branch_arrival $head $registers]
+        set after [branch_arrival $head $registers]
+
+        # A buffer that takes the branch more than 0.03 ns past the latest
+        # comes out again. One buffer at fast is 0.04 to 0.12 ns, and two
+        # delay-line branches of group 3 overshot by 0.07 ns.
+        if {$after > $latest + 0.03} {
+          set load [lindex $loads 0]
+          set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+          set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+          if {![string match ${name}* [$buffer getName]]} { error "branch balance: $name not found ahead of $head" }
+          set input [[$buffer findITerm A] getNet]
+          set output [[$buffer findITerm X] getNet]
+          foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+              $iterm disconnect
+              $iterm connect $input
+            }
+          }
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+          if {![string match net:* $head]} { $gate setDoNotTouch 1 }
+          if {$estimate} { estimate_parasitics -placement }
+          break
+        }
+        if {![string match net:* $head]} { $gate setDoNotTouch 1 }
+        set time $after
         incr added
       }
       puts [format "branch balance: group %d %-50s %5d registers %.3f -> %.3f ns at fast, %d buffers, latest %.3f" \

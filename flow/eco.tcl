@@ -10,6 +10,10 @@ extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $stage_dir/eco.spef
 read_spef $stage_dir/eco.spef
 
+# MACRO CLOCK TAPS
+source $flow/clock_groups.tcl
+puts "eco: [retap_macro_clocks 0.5 slow] macro clock taps moved"
+
 # LOAD LIMITS
 # The sign-off extraction reads some long wires up to 7% heavier than this
 # one (a report register's wire to its pin at 321 fF against 300). A cell's
