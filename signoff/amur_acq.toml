@@ -121,22 +121,22 @@ reason = "each domain's reset asks the other to clear its side of the sample FIF
 # (build/final/scan_chains.txt).
 [[timing.offset]]
 name = [
-  "u_capture.sample_side.fifo_word[221]$_DFFE_PP_",
-  "u_ifft.g_stage[5].g_flops.u_delay.line[11][1]$_DFF_P_",
-  "u_capture.sample_side.sample_count[23]$_DFFE_PP0P_",
-  "u_ifft.g_stage[5].g_flops.u_delay.line[12][1]$_DFF_P_",
-  "u_ctrl.u_next_hyp.byte_first[23][0]$_DFF_PP0_",
-  "u_ifft.g_stage[5].g_flops.u_delay.line[6][16]$_DFF_P_",
-  "u_ctrl.abort_hold_count[9]$_DFFE_PP0P_",
-  "u_ifft.g_stage[6].g_flops.u_delay.line[1][15]$_DFF_P_",
-  "u_mbist_en_sync.sync_stage2$_DFF_PP0_",
-  "u_ifft.g_stage[4].u_stage.out_re[5]$_DFF_P_",
-  "u_specmul.operand_valid$_DFF_PP0_",
-  "u_ifft.g_stage[4].u_stage.out_re[3]$_DFF_P_",
-  "u_ifft.input_position[8]$_DFF_PP0_",
-  "u_ifft.g_stage[7].g_twiddle.u_twiddle.out_re[12]$_DFF_P_",
-  "u_ifft.output_position[8]$_DFF_PP0_",
-  "u_ifft.g_stage[9].g_flops.u_delay.line[0][14]$_DFF_P_",
+  "u_capture.sample_side.fifo_word[8]$_DFFE_PP_",
+  "u_ifft.g_stage[5].g_flops.u_delay.line[13][16]$_DFF_P_",
+  "u_capture.sample_side.fifo_count[35]$_DFFE_PP_",
+  "u_ifft.g_stage[5].g_flops.u_delay.line[11][19]$_DFF_P_",
+  "u_specmul.srch_rd_bin[4]$_DFFE_PP0P_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[10][31]$_DFF_P_",
+  "u_specmul.srch_rd_bin[13]$_DFFE_PP0P_",
+  "u_ifft.g_stage[4].u_stage.out_re[15]$_DFF_P_",
+  "u_specmul.band_bin[11]$_DFF_PP0_",
+  "u_ifft.g_stage[4].u_stage.out_re[4]$_DFF_P_",
+  "u_ifft.input_position[2]$_DFF_PP0_",
+  "u_ifft.g_stage[4].u_stage.out_im[3]$_DFF_P_",
+  "u_ifft.input_position[7]$_DFF_PP0_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[31][0]$_DFF_P_",
+  "u_ifft.output_position[5]$_DFF_PP0_",
+  "u_ifft.g_stage[9].g_flops.u_delay.line[0][13]$_DFF_P_",
   "u_regs.reg_ack*",
   "u_regs.reg_rdata*",
   "mbist_done*",
