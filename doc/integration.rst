@@ -207,17 +207,18 @@ Test
      - 1
      - 8.138 ns
 
-``test_mode`` is static through a scan session. All 13,010 flops are scan
+``test_mode`` is static through a scan session. All 13,015 flops are scan
 flops on eight chains from ``scan_in[k]`` to ``scan_out[k]``, of 1,627 flops
-(chains 0 and 1) and 1,626 flops (chains 2 to 7). A chain's length in shift
+(chains 0 to 6) and 1,626 flops (chain 7). A chain's length in shift
 cycles is its number of flops.
 
 To spread the shift current, the flops are clocked in four groups whose
 clocks are staggered by one delay step each (about 3.1 ns at the fast
 corner and 7.1 ns at the slow corner) while ``scan_en`` is high. Every chain
 starts in group 0 and ends in group 3, with a lockup latch at every change
-of group. ``scan_out`` is therefore launched 21.3 to 24.1 ns after the
-``clk`` edge at the slow corner and 9.3 to 10.5 ns at fast.
+of group. ``scan_out`` is therefore launched 21.2 to 23.9 ns after the
+``clk`` edge at the slow corner and 9.2 to 10.4 ns at fast (run
+signoff-04).
 
 A tester that drives every input 20 ns after the rising edge of ``clk`` and
 strobes every output 38 ns after it meets the shift and capture budgets at

@@ -1,7 +1,7 @@
 Amur-ACQ scan
 =============
 
-Every one of the 13,010 flops of ``amur_acq`` is a scan flop
+Every one of the 13,015 flops of ``amur_acq`` is a scan flop
 (``sg13g2_sdfrbpq_1``) on one of eight chains, from ``scan_in[k]`` to
 ``scan_out[k]``. The chains shift at 40 ns with ``test_mode`` and ``scan_en``
 high. To spread the shift current, the flops are clocked in four groups whose
@@ -31,7 +31,9 @@ half of all flops, so its stages are split over three gates
 the search enable of the old single gate. The forward transform is split
 over two gates with its own enable: ``u_fft_east_gate`` clocks the
 registers of bank 7 alone, whose macro stays on ``u_fft_gate``. The BIST
-controller has an always-open gate of its own (``u_mbist_gate``).
+controller has an always-open gate of its own (``u_mbist_gate``). The
+clock gates inside the units, added in release 1.2, hang on the root of
+their unit's group, so the flops behind them stay in that group.
 
 .. list-table::
    :header-rows: 1
@@ -41,12 +43,12 @@ controller has an always-open gate of its own (``u_mbist_gate``).
      - flops
      - share
    * - 0
-     - capture with its sample domain (943), register file without its pin
+     - capture with its sample domain (945), register file without its pin
        registers (751), control (846), spectral multiply with code loading
-       (427), inverse input, frame tracking and stage 0 (379), ``mbist_en``
+       (427), inverse input, frame tracking and stage 0 (380), ``mbist_en``
        and reset synchronizers (4)
-     - 3,350
-     - 25.7%
+     - 3,353
+     - 25.8%
    * - 1
      - forward transform without the registers of bank 7
      - 3,304
@@ -54,16 +56,20 @@ controller has an always-open gate of its own (``u_mbist_gate``).
    * - 2
      - inverse stages 1 to 3, with the 256 and 128 delay memories, the
        64-deep flop delay line and the twiddle tables of stages 1 and 3
-       (2,939); the registers of forward bank 7 (227); the registers on the
+       (2,941); the registers of forward bank 7 (227); the registers on the
        host and BIST pins (35)
-     - 3,201
+     - 3,203
      - 24.6%
    * - 3
      - inverse stages 4 to 9 and peak selection (3,098); BIST controller (57)
      - 3,155
-     - 24.3%
+     - 24.2%
 
-The largest group is 6.2% above the smallest, within the 10% allowed.
+The largest group is 6.3% above the smallest, within the 10% allowed.
+Release 1.2 added five flops for the new gates' enables, the
+``read_issued`` flag of each capture buffer and the ``read_check_due`` flag
+of inverse stages 0, 1 and 2. They moved group 0 from 3,350 to 3,353 flops
+and group 2 from 3,201 to 3,203.
 
 The registers that drive output pins (``reg_ack``, ``reg_rdata``,
 ``mbist_done``, ``mbist_fail``) hang on a gate of their own on group 2, and
@@ -83,20 +89,22 @@ floorplan names them:
   and is group 1. Bank 7's registers lie at its east end, beside the band
   macro at the east end of the south band row.
 * Stages 1 to 3 of the inverse pipeline follow the delay 256 and 128 macros
-  into the south-east, with the 64-deep delay line (2,048 flops) and the
-  twiddle multipliers of stages 1 and 3. With bank 7's registers in the
-  central channel above them, they make group 2.
-* Stages 4 and 5 (the 32- and 16-deep delay lines) land in the middle of the
-  south channel, and stages 6 to 9 and the peak selection come back north
-  into the central channel's middle and east. This tail, with the BIST
-  controller, is group 3.
+  into the middle and east of the south channel, with the 64-deep delay line
+  (2,048 flops) and the twiddle multipliers of stages 1 and 3. With bank 7's
+  registers in the central channel above them, they make group 2.
+* Stage 4 (the 32-deep delay line) lands in the east of the central channel,
+  and stage 5 (the 16-deep delay line) lies half in the middle of the south
+  channel and half in the central channel above it. Stages 6 to 9 and the
+  peak selection fill the central channel's middle and east. This tail, with
+  the BIST controller, is group 3.
 
 Release 1.1 took the four CORDICs of the inverse twiddles out of groups 2
 and 3, which left them at 3,407, 3,531, 2,974 and 3,098 flops, 18.7% apart.
 Bank 7's registers and the BIST controller were moved for that (Amur-ACQ
-design review, Release 1.1 review, R1-1). After the second placement the
-flops of each group lie as follows (north, central and south channel by
-rows, west, middle and east by thirds of the width, shares of 5% or more):
+design review, Release 1.1 review, R1-1). After the second placement of
+run signoff-04 the flops of each group lie as follows (north, central and
+south channel by rows, west, middle and east by thirds of the width, shares
+of 5% or more):
 
 .. list-table::
    :header-rows: 1
@@ -104,13 +112,13 @@ rows, west, middle and east by thirds of the width, shares of 5% or more):
    * - group
      - where its flops lie
    * - 0
-     - north middle 58%, north west 22%, north east 12%, central middle 7%
+     - north middle 61%, north west 22%, north east 13%
    * - 1
-     - central west 53%, central middle 31%, central east 11%
+     - central west 49%, central middle 37%, central east 11%
    * - 2
-     - south east 45%, central east 44%, south middle 10%
+     - south middle 45%, south east 41%, central east 13%
    * - 3
-     - south middle 50%, central middle 24%, central east 21%
+     - central east 52%, central middle 31%, south middle 12%
 
 Chains
 ------
@@ -134,33 +142,33 @@ the others.
      - group 2
      - group 3
      - lockup latches
-   * - 0, 1
+   * - 0
+     - 1,627
+     - 420
+     - 413
+     - 400
+     - 394
+     - 3
+   * - 1 to 3
+     - 1,627
+     - 419
+     - 413
+     - 401
+     - 394
+     - 3
+   * - 4 to 6
      - 1,627
      - 419
      - 413
      - 400
      - 395
      - 3
-   * - 2 to 5
+   * - 7
      - 1,626
      - 419
      - 413
      - 400
      - 394
-     - 3
-   * - 6
-     - 1,626
-     - 418
-     - 413
-     - 401
-     - 394
-     - 3
-   * - 7
-     - 1,626
-     - 418
-     - 413
-     - 400
-     - 395
      - 3
 
 Every chain starts in group 0 and ends in group 3. No chain ends on a
@@ -182,7 +190,7 @@ Shift timing
 ------------
 
 A step of the stagger is twelve delay cells, about 3.1 ns at the fast corner
-and 7.1 ns at the slow corner, so group 3 is 9.3 to 21.3 ns behind group 0 in
+and 7.1 ns at the slow corner, so group 3 is 9.2 to 21.2 ns behind group 0 in
 a 40 ns cycle that is high for the first 20 ns. The plan derives the step
 (Amur-ACQ specification, Staggered shift).
 
@@ -200,7 +208,7 @@ a 40 ns cycle that is high for the first 20 ns. The plan derives the step
 * ``scan_in`` enters group 0 and ``scan_out`` leaves group 3.
 
 The clock arrivals at the flops of the final layout (stagger check of run
-signoff-03, extracted wires, rising edge of ``clk`` at 0) are:
+signoff-04, extracted wires, rising edge of ``clk`` at 0) are:
 
 .. list-table::
    :header-rows: 1
@@ -211,29 +219,29 @@ signoff-03, extracted wires, rising edge of ``clk`` at 0) are:
      - fast, earliest to latest
      - fast, mean
    * - 0
-     - 2.09 to 2.74 ns
-     - 2.67 ns
-     - 0.93 to 1.20 ns
-     - 1.17 ns
+     - 2.04 to 2.68 ns
+     - 2.61 ns
+     - 0.91 to 1.20 ns
+     - 1.15 ns
    * - 1
-     - 8.70 to 9.97 ns
-     - 9.86 ns
-     - 3.78 to 4.34 ns
-     - 4.29 ns
+     - 8.50 to 9.89 ns
+     - 9.73 ns
+     - 3.70 to 4.31 ns
+     - 4.24 ns
    * - 2
-     - 15.02 to 17.01 ns
-     - 16.92 ns
-     - 6.52 to 7.39 ns
-     - 7.37 ns
+     - 14.86 to 16.92 ns
+     - 16.76 ns
+     - 6.45 to 7.35 ns
+     - 7.30 ns
    * - 3
-     - 21.34 to 24.07 ns
-     - 23.98 ns
-     - 9.26 to 10.47 ns
-     - 10.42 ns
+     - 21.18 to 23.89 ns
+     - 23.80 ns
+     - 9.19 to 10.39 ns
+     - 10.35 ns
 
-The worst pair of flops in neighbouring groups is 2.51 to 2.61 ns apart at
-fast and 5.77 to 6.02 ns at slow, against 2 ns. Within a group the late
-arrivals lie within 0.144 ns at fast. The closest rising edge of one group to
+The worst pair of flops in neighbouring groups is 2.47 to 2.53 ns apart at
+fast and 5.71 to 5.88 ns at slow, against 2 ns. Within a group the late
+arrivals lie within 0.134 ns at fast. The closest rising edge of one group to
 a falling edge of another is 10.3 ns at fast and 0 ns at slow, where group 3
 rises while group 0 falls. Falling edges are held to no spacing, for the
 reason that the plan gives.
@@ -242,15 +250,16 @@ Tester timing
 ~~~~~~~~~~~~~
 
 The port budgets of shift and capture count from the mean clock arrival of
-all flops, 13.2 ns after the ``clk`` edge at slow and 5.7 ns at fast. Inputs
-may change from that arrival to 16 ns after it, that is from 13.2 to 29.2 ns
-at slow and from 5.7 to 21.7 ns at fast. Outputs are valid from 16 ns before
-the next mean arrival to that arrival, that is from 37.2 to 53.2 ns at slow
-and from 29.7 to 45.7 ns at fast. A tester that drives every input 20 ns
-after the rising edge of ``clk`` and strobes every output 38 ns after it
-meets both corners. The chain heads see the input in group 0, 2.1 to 2.7 ns
-after the edge at slow, and the chain tails launch ``scan_out`` from group 3,
-21.3 to 24.1 ns after the edge at slow.
+all flops, 13.5 ns after the ``clk`` edge at slow and 5.8 ns at fast (run
+signoff-04). Inputs may change from that arrival to 16 ns after it, that is
+from 13.5 to 29.5 ns at slow and from 5.8 to 21.8 ns at fast. Outputs are
+valid from 16 ns before the next mean arrival to that arrival, that is from
+37.5 to 53.5 ns at slow and from 29.8 to 45.8 ns at fast. A tester that
+drives every input 20 ns after the rising edge of ``clk`` and strobes every
+output 38 ns after it meets both corners, with about 0.5 ns to spare on the
+strobe at slow. The chain heads see the input in group 0, 2.0 to 2.7 ns after
+the edge at slow, and the chain tails launch ``scan_out`` from group 3, 21.2
+to 23.9 ns after the edge at slow.
 
 Scan enable protocol
 ~~~~~~~~~~~~~~~~~~~~
@@ -260,9 +269,9 @@ clock, so it may change only while ``clk`` is stopped low. A stopped low
 period begins where the rising edge that would follow the last pulse is left
 out, 40 ns after that pulse's rising edge. At slow with the late derate the
 delayed clock of group 3 falls 2.8 ns into that period, and ``scan_en``
-reaches the earliest root mux 0.9 ns after its pin, so it may move no
-earlier than 1.8 ns into the period. It reaches the last scan flop and
-clock gate enable 3.6 ns after its pin.
+reaches the earliest root mux 2.1 ns after its pin, so it may move no
+earlier than 0.7 ns into the period. It reaches the last scan flop and
+clock gate enable 5.4 ns after its pin (run signoff-04).
 
 The tester changes ``scan_en`` at least 5 ns after the stopped period begins
 and at least 10 ns before the next rising edge of ``clk``. With one pulse

@@ -577,7 +577,7 @@ Modes and test
 Scan
 ~~~~
 
-Every one of the 13,010 flops is a scan flop (``sg13g2_sdfrbpq_1``). The
+Every one of the 13,015 flops is a scan flop (``sg13g2_sdfrbpq_1``). The
 layout flow puts the scan flops in after the floorplan, stitches eight chains
 by location after a first global placement, and then places the design
 again. The stitch, the chain file and the shift testbench are described in
@@ -606,7 +606,7 @@ floorplan. The split follows where placement puts each unit's flops:
      - capture with its sample domain, registers, control, spectral
        multiply, inverse input and stage 0, synchronizers
      - north channel
-     - 3,350
+     - 3,353
    * - 1
      - forward transform but bank 7
      - central channel, west and middle
@@ -615,15 +615,17 @@ floorplan. The split follows where placement puts each unit's flops:
      - inverse stages 1 to 3 with the delay 256 and 128 macros and the
        64-deep flop delay line; forward bank 7; registers on the host and
        BIST pins
-     - south-east, central channel east
-     - 3,201
+     - south channel middle and east, central channel east
+     - 3,203
    * - 3
      - inverse stages 4 to 9, peak selection, BIST controller
-     - south middle, central channel east
+     - central channel east and middle, south middle
      - 3,155
 
-The largest group is 6.2% above the smallest. Output-pin registers sit in
-groups 2 and 3, after the mean arrival at which the tester strobes in shift.
+Each gate inside a unit (Search-phase clock gates) hangs on the root of its
+unit's group, so its flops are counted with the unit. The largest group is
+6.3% above the smallest. Output-pin registers sit in groups 2 and 3, after
+the mean arrival at which the tester strobes in shift.
 The inverse pipeline holds nearly half of all flops, so its stages hang on
 three unit gates with one enable (input and stage 0, stages 1 to 3, stages 4
 to 9). The forward transform hangs on two gates with one enable, the second
@@ -639,10 +641,9 @@ of its own, because the other three groups then share 9,479 flops and the
 smallest holds at most 3,159. Bank 7 and the BIST controller were therefore
 moved as above.
 
-Chains 0 and 1 hold 1,627 flops and chains 2 to 7 hold 1,626 (13,010 in
-all). Each chain takes an eighth of every group, starts in group 0 and ends
-in group 3. It
-passes from one group to the next through a lockup latch
+Chains 0 to 6 hold 1,627 flops and chain 7 holds 1,626 (13,015 in all).
+Each chain takes an eighth of every group, starts in group 0 and ends in
+group 3. It passes from one group to the next through a lockup latch
 (``sg13g2_dllrq_1``) clocked by the launching group, which makes 24 latches
 in all. A latch adds no shift cycle, so a chain's length in cycles is its
 number of flops. No chain returns from group 3 to group 0, where the capture
