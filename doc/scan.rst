@@ -89,22 +89,22 @@ floorplan names them:
   and is group 1. Bank 7's registers lie at its east end, beside the band
   macro at the east end of the south band row.
 * Stages 1 to 3 of the inverse pipeline follow the delay 256 and 128 macros
-  into the middle and east of the south channel, with the 64-deep delay line
-  (2,048 flops) and the twiddle multipliers of stages 1 and 3. With bank 7's
-  registers in the central channel above them, they make group 2.
-* Stage 4 (the 32-deep delay line) lands in the east of the central channel,
-  and stage 5 (the 16-deep delay line) lies half in the middle of the south
-  channel and half in the central channel above it. Stages 6 to 9 and the
-  peak selection fill the central channel's middle and east. This tail, with
-  the BIST controller, is group 3.
+  into the south-east, with the twiddle multipliers of stages 1 and 3. The
+  64-deep delay line (2,048 flops) lies a little over half in the east of
+  the central channel, beside bank 7's registers, and the rest in the
+  south-east. These make group 2.
+* Stages 4 and 5 (the 32- and 16-deep delay lines) land in the middle of the
+  south channel, and stage 5 reaches into its west third. Stages 6 to 9 and
+  the peak selection come back north into the central channel's middle and
+  east. This tail, with the BIST controller, is group 3.
 
 Release 1.1 took the four CORDICs of the inverse twiddles out of groups 2
 and 3, which left them at 3,407, 3,531, 2,974 and 3,098 flops, 18.7% apart.
 Bank 7's registers and the BIST controller were moved for that (Amur-ACQ
-design review, Release 1.1 review, R1-1). After the second placement of
-run signoff-04 the flops of each group lie as follows (north, central and
-south channel by rows, west, middle and east by thirds of the width, shares
-of 5% or more):
+design review, Release 1.1 review, R1-1). In the final layout of run
+signoff-05 the flops of each group lie as follows (north, central and south
+channel by rows, west, middle and east by thirds of the width, shares of 5%
+or more):
 
 .. list-table::
    :header-rows: 1
@@ -112,13 +112,13 @@ of 5% or more):
    * - group
      - where its flops lie
    * - 0
-     - north middle 61%, north west 22%, north east 13%
+     - north middle 63%, north west 21%, north east 12%
    * - 1
-     - central west 49%, central middle 37%, central east 11%
+     - central west 50%, central middle 37%, central east 11%
    * - 2
-     - south middle 45%, south east 41%, central east 13%
+     - south east 43%, central east 42%, south middle 12%
    * - 3
-     - central east 52%, central middle 31%, south middle 12%
+     - south middle 50%, central middle 23%, central east 15%, south west 9%
 
 Chains
 ------
@@ -190,7 +190,7 @@ Shift timing
 ------------
 
 A step of the stagger is twelve delay cells, about 3.1 ns at the fast corner
-and 7.1 ns at the slow corner, so group 3 is 9.2 to 21.2 ns behind group 0 in
+and 7.2 ns at the slow corner, so group 3 is 9.4 to 21.6 ns behind group 0 in
 a 40 ns cycle that is high for the first 20 ns. The plan derives the step
 (Amur-ACQ specification, Staggered shift).
 
@@ -208,7 +208,7 @@ a 40 ns cycle that is high for the first 20 ns. The plan derives the step
 * ``scan_in`` enters group 0 and ``scan_out`` leaves group 3.
 
 The clock arrivals at the flops of the final layout (stagger check of run
-signoff-04, extracted wires, rising edge of ``clk`` at 0) are:
+signoff-05, extracted wires, rising edge of ``clk`` at 0) are:
 
 .. list-table::
    :header-rows: 1
@@ -219,30 +219,30 @@ signoff-04, extracted wires, rising edge of ``clk`` at 0) are:
      - fast, earliest to latest
      - fast, mean
    * - 0
-     - 2.04 to 2.68 ns
-     - 2.61 ns
-     - 0.91 to 1.20 ns
-     - 1.15 ns
+     - 2.85 to 3.43 ns
+     - 3.37 ns
+     - 1.22 to 1.48 ns
+     - 1.46 ns
    * - 1
-     - 8.50 to 9.89 ns
-     - 9.73 ns
-     - 3.70 to 4.31 ns
-     - 4.24 ns
+     - 9.53 to 10.97 ns
+     - 10.80 ns
+     - 4.13 to 4.76 ns
+     - 4.69 ns
    * - 2
-     - 14.86 to 16.92 ns
-     - 16.76 ns
-     - 6.45 to 7.35 ns
-     - 7.30 ns
+     - 15.92 to 17.93 ns
+     - 17.88 ns
+     - 6.89 to 7.80 ns
+     - 7.77 ns
    * - 3
-     - 21.18 to 23.89 ns
-     - 23.80 ns
-     - 9.19 to 10.39 ns
-     - 10.35 ns
+     - 22.23 to 25.04 ns
+     - 24.94 ns
+     - 9.63 to 10.88 ns
+     - 10.83 ns
 
-The worst pair of flops in neighbouring groups is 2.47 to 2.53 ns apart at
-fast and 5.71 to 5.88 ns at slow, against 2 ns. Within a group the late
-arrivals lie within 0.134 ns at fast. The closest rising edge of one group to
-a falling edge of another is 10.3 ns at fast and 0 ns at slow, where group 3
+The worst pair of flops in neighbouring groups is 2.485 to 2.676 ns apart at
+fast and 5.735 to 6.172 ns at slow, against 2 ns. Within a group the late
+arrivals lie within 0.142 ns at fast. The closest rising edge of one group to
+a falling edge of another is 10.1 ns at fast and 0 ns at slow, where group 3
 rises while group 0 falls. Falling edges are held to no spacing, for the
 reason that the plan gives.
 
@@ -250,16 +250,22 @@ Tester timing
 ~~~~~~~~~~~~~
 
 The port budgets of shift and capture count from the mean clock arrival of
-all flops, 13.5 ns after the ``clk`` edge at slow and 5.8 ns at fast (run
-signoff-04). Inputs may change from that arrival to 16 ns after it, that is
-from 13.5 to 29.5 ns at slow and from 5.8 to 21.8 ns at fast. Outputs are
-valid from 16 ns before the next mean arrival to that arrival, that is from
-37.5 to 53.5 ns at slow and from 29.8 to 45.8 ns at fast. A tester that
-drives every input 20 ns after the rising edge of ``clk`` and strobes every
-output 38 ns after it meets both corners, with about 0.5 ns to spare on the
-strobe at slow. The chain heads see the input in group 0, 2.0 to 2.7 ns after
-the edge at slow, and the chain tails launch ``scan_out`` from group 3, 21.2
-to 23.9 ns after the edge at slow.
+all flops, which the sign-off clocks check of run signoff-05 puts at
+14.75 ns after the ``clk`` edge at slow and 6.26 ns at fast. Inputs may
+change from that arrival to 16 ns after it, that is from 14.75 to 30.75 ns at
+slow and from 6.26 to 22.26 ns at fast. Outputs are valid from 16 ns before
+the next mean arrival to that arrival, that is from 38.75 to 54.75 ns at slow
+and from 30.26 to 46.26 ns at fast. Both corners therefore leave inputs free
+to change from 14.75 to 22.26 ns and outputs valid from 38.75 to 46.26 ns.
+
+A tester that drives every input 20 ns after the rising edge of ``clk`` and
+strobes every output 42 ns after it meets both corners, with at least 2.2 ns
+to spare on the drive and 3.2 ns on the strobe. Release 1.1 strobed at
+38 ns. The mean arrival at slow is now later, so the slow output window opens
+at 38.75 ns, and a strobe at 38 ns would come before it. The chain heads see
+the input in group 0, 2.9 to 3.4 ns after the edge at slow, and the chain
+tails launch ``scan_out`` from group 3, 22.2 to 25.0 ns after the edge at
+slow.
 
 Scan enable protocol
 ~~~~~~~~~~~~~~~~~~~~
@@ -268,10 +274,10 @@ Scan enable protocol
 clock, so it may change only while ``clk`` is stopped low. A stopped low
 period begins where the rising edge that would follow the last pulse is left
 out, 40 ns after that pulse's rising edge. At slow with the late derate the
-delayed clock of group 3 falls 2.8 ns into that period, and ``scan_en``
-reaches the earliest root mux 2.1 ns after its pin, so it may move no
-earlier than 0.7 ns into the period. It reaches the last scan flop and
-clock gate enable 5.4 ns after its pin (run signoff-04).
+delayed clock of group 3 falls 3.2 ns into that period, and ``scan_en``
+reaches the earliest root mux 2.3 ns after its pin, so it may move no
+earlier than 0.9 ns into the period. It reaches the last scan flop and
+clock gate enable 5.4 ns after its pin (run signoff-05).
 
 The tester changes ``scan_en`` at least 5 ns after the stopped period begins
 and at least 10 ns before the next rising edge of ``clk``. With one pulse

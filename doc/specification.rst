@@ -589,11 +589,12 @@ Staggered shift
 The flops form four shift-clock groups. The root of group ``g`` is a clock
 mux that selects ``clk`` delayed by ``g`` steps of twelve
 ``sg13g2_dlygate4sd3_1`` while ``scan_en`` is high, and ``clk`` itself
-otherwise. A step is about 3.1 ns at the fast corner and 7.1 ns at the slow
-corner, so group 3 runs 9.3 to 21.3 ns behind group 0 in the 40 ns shift
-cycle. Unit clock gates hang on group roots, chosen so that the groups hold
-equal shares of the flops within 10% and each lies in one region of the
-floorplan. The split follows where placement puts each unit's flops:
+otherwise. A step is about 3.1 ns at the fast corner and 7.2 ns at the slow
+corner, so group 3 runs 9.4 to 21.6 ns behind group 0 in the 40 ns shift
+cycle (run signoff-05). Unit clock gates hang on group roots, chosen so
+that the groups hold equal shares of the flops within 10% and each lies in
+one region of the floorplan. The split follows where placement puts each
+unit's flops:
 
 .. list-table::
    :header-rows: 1
@@ -615,11 +616,11 @@ floorplan. The split follows where placement puts each unit's flops:
      - inverse stages 1 to 3 with the delay 256 and 128 macros and the
        64-deep flop delay line; forward bank 7; registers on the host and
        BIST pins
-     - south channel middle and east, central channel east
+     - south-east, central channel east
      - 3,203
    * - 3
      - inverse stages 4 to 9, peak selection, BIST controller
-     - central channel east and middle, south middle
+     - south middle, central channel middle and east
      - 3,155
 
 Each gate inside a unit (Search-phase clock gates) hangs on the root of its
@@ -680,12 +681,12 @@ groups; going from shift to capture, its last pulse would be cut.
 A stopped low period of ``clk`` begins where the rising edge that would
 follow the last pulse is left out, one shift period (40 ns) after that
 pulse's rising edge. With twelve cells the delayed clock of group 3 falls up
-to 42.8 ns after the last rising edge at slow with the late derate, so 2.8 ns
+to 43.2 ns after the last rising edge at slow with the late derate, so 3.2 ns
 into the stopped period, and ``scan_en`` reaches the earliest root mux
-1.3 ns after it leaves its pin. It must therefore move at least 1.6 ns into
+2.3 ns after it leaves its pin. It must therefore move at least 0.9 ns into
 the stopped period. ``scan_en`` reaches the last scan flop or clock gate
-enable 4.6 ns after its pin at slow, and must be settled there before the
-next pulse reaches the flops.
+enable 5.4 ns after its pin at slow, and must be settled there before the
+next pulse reaches the flops (run signoff-05).
 
 The tester changes ``scan_en`` only while ``clk`` is stopped low, at least
 5 ns after the stopped period begins and at least 10 ns before the next
@@ -729,7 +730,7 @@ review, finding LM-2). The shift constraints handle them as follows:
      - While ``scan_en`` is high every scan flop takes its scan input. The
        kit's scan flop times D against the clock whatever its scan enable,
        and between groups these paths cross the stagger's offsets of up to
-       21.5 ns. The scan input (SCD) keeps its setup and hold checks.
+       21.6 ns. The scan input (SCD) keeps its setup and hold checks.
    * - SRAM macro pins
      - none
      - The gate in each SRAM wrapper takes ``!scan_en`` as its enable, so
