@@ -84,9 +84,9 @@ power of the search phase, which is 1.6% (19.2 mV) at the search phase's own
 power, measured from these taps. In shift, with every scan flop toggling at
 50% on the 25 MHz clock, the share is 2% (24 mV). The drop in the chip's
 grid ahead of the taps is outside these figures. On the final layout the
-search phase's 154.0 mW (typical corner) drops 6.7 mV (0.56%) on ``VDD`` and
-6.8 mV (0.57%) on ``VSS``, and shift drops 6.2 mV (0.52%) and 9.0 mV (0.75%)
-(run signoff-03).
+search phase's 122.7 mW (typical corner) drops 5.9 mV (0.49%) on ``VDD`` and
+6.3 mV (0.53%) on ``VSS`` (run signoff-05). Shift dropped 6.2 mV (0.52%) and
+9.0 mV (0.75%) on the layout of release 1.1 (run signoff-03).
 
 TopMetal2 belongs to the chip: the block draws nothing on TopMetal2 or
 TopVia2, and the whole die is free for the chip's straps there. The chip
