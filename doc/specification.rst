@@ -577,7 +577,7 @@ Modes and test
 Scan
 ~~~~
 
-Every one of the 13,010 flops is a scan flop (``sg13g2_sdfrbpq_1``). The
+Every one of the 13,015 flops is a scan flop (``sg13g2_sdfrbpq_1``). The
 layout flow puts the scan flops in after the floorplan, stitches eight chains
 by location after a first global placement, and then places the design
 again. The stitch, the chain file and the shift testbench are described in
@@ -589,11 +589,12 @@ Staggered shift
 The flops form four shift-clock groups. The root of group ``g`` is a clock
 mux that selects ``clk`` delayed by ``g`` steps of twelve
 ``sg13g2_dlygate4sd3_1`` while ``scan_en`` is high, and ``clk`` itself
-otherwise. A step is about 3.1 ns at the fast corner and 7.1 ns at the slow
-corner, so group 3 runs 9.3 to 21.3 ns behind group 0 in the 40 ns shift
-cycle. Unit clock gates hang on group roots, chosen so that the groups hold
-equal shares of the flops within 10% and each lies in one region of the
-floorplan. The split follows where placement puts each unit's flops:
+otherwise. A step is about 3.1 ns at the fast corner and 7.2 ns at the slow
+corner, so group 3 runs 9.4 to 21.6 ns behind group 0 in the 40 ns shift
+cycle (run signoff-05). Unit clock gates hang on group roots, chosen so
+that the groups hold equal shares of the flops within 10% and each lies in
+one region of the floorplan. The split follows where placement puts each
+unit's flops:
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +607,7 @@ floorplan. The split follows where placement puts each unit's flops:
      - capture with its sample domain, registers, control, spectral
        multiply, inverse input and stage 0, synchronizers
      - north channel
-     - 3,350
+     - 3,353
    * - 1
      - forward transform but bank 7
      - central channel, west and middle
@@ -616,14 +617,16 @@ floorplan. The split follows where placement puts each unit's flops:
        64-deep flop delay line; forward bank 7; registers on the host and
        BIST pins
      - south-east, central channel east
-     - 3,201
+     - 3,203
    * - 3
      - inverse stages 4 to 9, peak selection, BIST controller
-     - south middle, central channel east
+     - south middle, central channel middle and east
      - 3,155
 
-The largest group is 6.2% above the smallest. Output-pin registers sit in
-groups 2 and 3, after the mean arrival at which the tester strobes in shift.
+Each gate inside a unit (Search-phase clock gates) hangs on the root of its
+unit's group, so its flops are counted with the unit. The largest group is
+6.3% above the smallest. Output-pin registers sit in groups 2 and 3, after
+the mean arrival at which the tester strobes in shift.
 The inverse pipeline holds nearly half of all flops, so its stages hang on
 three unit gates with one enable (input and stage 0, stages 1 to 3, stages 4
 to 9). The forward transform hangs on two gates with one enable, the second
@@ -639,10 +642,9 @@ of its own, because the other three groups then share 9,479 flops and the
 smallest holds at most 3,159. Bank 7 and the BIST controller were therefore
 moved as above.
 
-Chains 0 and 1 hold 1,627 flops and chains 2 to 7 hold 1,626 (13,010 in
-all). Each chain takes an eighth of every group, starts in group 0 and ends
-in group 3. It
-passes from one group to the next through a lockup latch
+Chains 0 to 6 hold 1,627 flops and chain 7 holds 1,626 (13,015 in all).
+Each chain takes an eighth of every group, starts in group 0 and ends in
+group 3. It passes from one group to the next through a lockup latch
 (``sg13g2_dllrq_1``) clocked by the launching group, which makes 24 latches
 in all. A latch adds no shift cycle, so a chain's length in cycles is its
 number of flops. No chain returns from group 3 to group 0, where the capture
@@ -679,12 +681,12 @@ groups; going from shift to capture, its last pulse would be cut.
 A stopped low period of ``clk`` begins where the rising edge that would
 follow the last pulse is left out, one shift period (40 ns) after that
 pulse's rising edge. With twelve cells the delayed clock of group 3 falls up
-to 42.8 ns after the last rising edge at slow with the late derate, so 2.8 ns
+to 43.2 ns after the last rising edge at slow with the late derate, so 3.2 ns
 into the stopped period, and ``scan_en`` reaches the earliest root mux
-1.3 ns after it leaves its pin. It must therefore move at least 1.6 ns into
+2.3 ns after it leaves its pin. It must therefore move at least 0.9 ns into
 the stopped period. ``scan_en`` reaches the last scan flop or clock gate
-enable 4.6 ns after its pin at slow, and must be settled there before the
-next pulse reaches the flops.
+enable 5.4 ns after its pin at slow, and must be settled there before the
+next pulse reaches the flops (run signoff-05).
 
 The tester changes ``scan_en`` only while ``clk`` is stopped low, at least
 5 ns after the stopped period begins and at least 10 ns before the next
@@ -728,7 +730,7 @@ review, finding LM-2). The shift constraints handle them as follows:
      - While ``scan_en`` is high every scan flop takes its scan input. The
        kit's scan flop times D against the clock whatever its scan enable,
        and between groups these paths cross the stagger's offsets of up to
-       21.5 ns. The scan input (SCD) keeps its setup and hold checks.
+       21.6 ns. The scan input (SCD) keeps its setup and hold checks.
    * - SRAM macro pins
      - none
      - The gate in each SRAM wrapper takes ``!scan_en`` as its enable, so
