@@ -85,8 +85,8 @@ power, measured from these taps. In shift, with every scan flop toggling at
 50% on the 25 MHz clock, the share is 2% (24 mV). The drop in the chip's
 grid ahead of the taps is outside these figures. On the final layout the
 search phase's 122.7 mW (typical corner) drops 5.9 mV (0.49%) on ``VDD`` and
-6.3 mV (0.53%) on ``VSS`` (run signoff-05). Shift dropped 6.2 mV (0.52%) and
-9.0 mV (0.75%) on the layout of release 1.1 (run signoff-03).
+6.3 mV (0.53%) on ``VSS`` (run signoff-05). In shift the drop is 5.0 mV (0.41%)
+and 5.3 mV (0.44%) at 65.8 mW (the own check of the same run).
 
 TopMetal2 belongs to the chip: the block draws nothing on TopMetal2 or
 TopVia2, and the whole die is free for the chip's straps there. The chip

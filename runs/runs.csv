@@ -21,3 +21,7 @@ signoff-03,2026-12-25,f4c9112,signoff,0.74,0.00,0.11,0,0,1369357
 release-02,2026-12-25,b817068,release,0.74,0.00,0.11,0,0,1369357
 synth-03-gates,2026-12-25,80f6a3f,synth,,,,,,
 signoff-04,2026-12-25,80f6a3f,signoff,0.86,0.00,0.12,0,0,1396516
+signoff-05,2026-12-25,b11df73,signoff,0.83,0.00,0.11,0,0,1399450
+close-12,2026-12-25,b11df73,final,0.83,0.00,0.11,0,0,1399450
+power-02-gating,2026-12-25,b11df73,signoff,0.83,0.00,0.11,0,0,1399450
+power-01-still-flops,2026-12-25,f4c9112,signoff,0.74,0.00,0.11,0,0,1369357
