@@ -2,7 +2,8 @@ Amur-ACQ scan
 =============
 
 Every one of the 13,015 flops of ``amur_acq`` is a scan flop
-(``sg13g2_sdfrbpq_1``) on one of eight chains, from ``scan_in[k]`` to
+(``sg13g2_sdfrbpq_1``, 58 of them upsized to ``sg13g2_sdfrbpq_2`` by timing
+repair) on one of eight chains, from ``scan_in[k]`` to
 ``scan_out[k]``. The chains shift at 40 ns with ``test_mode`` and ``scan_en``
 high. To spread the shift current, the flops are clocked in four groups whose
 roots are one delay step apart, and each chain runs through the groups in

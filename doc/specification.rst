@@ -577,7 +577,8 @@ Modes and test
 Scan
 ~~~~
 
-Every one of the 13,015 flops is a scan flop (``sg13g2_sdfrbpq_1``). The
+Every one of the 13,015 flops is a scan flop (``sg13g2_sdfrbpq_1``, or
+``sg13g2_sdfrbpq_2`` where timing repair upsized one). The
 layout flow puts the scan flops in after the floorplan, stitches eight chains
 by location after a first global placement, and then places the design
 again. The stitch, the chain file and the shift testbench are described in
