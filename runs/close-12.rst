@@ -1,5 +1,5 @@
 Closure of release 1.2: macro reads and the late arrivals of group 3
-===================================================================
+====================================================================
 
 The first layout with the search-phase gates (RTL at 4e14ec9, flow of
 release 1.1) routed clean, and sign-off read hold +0.121 ns at fast and
