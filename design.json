@@ -84,7 +84,9 @@
       "+test=registers +seed=7",
       "+test=mbist_fault +seed=8 +sram_stuck=1P_256x64,2P_256x32",
       "+test=mbist_fault +seed=9 +sram_stuck=1P_512x64,1P_64x64,2P_512x32",
-      "+test=scan +seed=10"
+      "+test=scan +seed=10",
+      "+test=empty_list +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=scan_search +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1586,6 +1586,12 @@ module amur_acq_tb;
     step = "set-up";
     for (int r = 0; r < 10; r++) reg_write(ADDR_HYP_SHADOW + 8'(r), random_word());
     acquire_port();
+    scan_session();
+  endtask
+
+  // The caller holds the port. The session ends with both resets and the
+  // register defaults checked.
+  task automatic scan_session();
 
     step = "shift";
     park_clock();
@@ -1632,6 +1638,114 @@ module amur_acq_tb;
     check_defaults("after the scan session");
   endtask
 
+  // TEST: EMPTY LIST AFTER A RESET
+  // A list committed before rst_n must not outlive it. RUN without a new
+  // commit then gives a snapshot whose search ends at once, with no report.
+  localparam int TRANSFORM_CYCLES = 57527;
+  localparam int SEARCH_START_CYCLES = 9;   // transform done to the first frame
+
+  bit report_watch = 1'b0;
+  int watched_reports = 0;
+
+  always @(posedge rpt_valid) if (report_watch) watched_reports = watched_reports + 1;
+
+  task automatic test_empty_list();
+    logic [31:0] status;
+    real         transform_end_ns;
+    real         search_end_ns;
+    real         window_end_ns;
+    load_case("resets");
+    power_up(1'b1);
+
+    step = "list before rst_n";
+    write_list(0);
+    commit_list();
+    pulse_main_reset(RESET_MINIMUM_NS);
+    wait_cycles(LOST_CYCLES + RESET_SYNC_CYCLES + 2);
+    check_defaults("after rst_n");
+
+    step = "RUN without a commit";
+    load_code();
+    report_watch = 1'b1;
+    set_run(1'b1);
+    wait_cycles(RUN_START_CYCLES);
+    expect_status_bit(STATUS_CAPTURING, 1'b1, "capture after RUN");
+
+    step = "capture";
+    wait_cycles(longint'(real'(SNAPSHOT_SAMPLES) * SAMPLE_PERIOD_NS / clk_period_ns) - 2000);
+    poll_snapshots(1, 20000, status);
+    if (status[STATUS_TRANSFORMING] !== 1'b1)
+      report_error($sformatf("STATUS 0x%08h at the start of the transform", status));
+
+    // The read that first shows the transform done took STATUS at most
+    // ACK_CYCLES after its request. A read requested SEARCH_START_CYCLES
+    // later than that must find the empty search over.
+    step = "transform";
+    wait_cycles(TRANSFORM_CYCLES - 2000);
+    poll_status(STATUS_TRANSFORMING, 1'b0, 4000, "end of the transform", status);
+    transform_end_ns = request_rise_ns;
+
+    step = "empty search";
+    search_end_ns = transform_end_ns + real'(ACK_CYCLES + SEARCH_START_CYCLES) * clk_period_ns;
+    if ($realtime < search_end_ns) #(search_end_ns - $realtime);
+    read_status(status);
+    if (status[STATUS_SEARCHING] !== 1'b0)
+      report_error($sformatf("SEARCHING set %0.1f cycles after the read that saw the transform done (STATUS 0x%08h)",
+                             (request_rise_ns - transform_end_ns) / clk_period_ns, status));
+
+    step = "no report";
+    window_end_ns = transform_end_ns +
+                    real'(SEARCH_START_CYCLES + FIRST_FRAME_TO_REPORT + 3 * REPORT_SPACING) * clk_period_ns;
+    if ($realtime < window_end_ns) #(window_end_ns - $realtime);
+    read_status(status);
+    if (status[STATUS_RUNNING] !== 1'b1 || status[STATUS_CAPTURING] !== 1'b1 ||
+        status[STATUS_TRANSFORMING] !== 1'b0 || status[STATUS_SEARCHING] !== 1'b0 ||
+        status[STATUS_BAND_VALID] !== 1'b1 || status[31:16] !== 16'd1)
+      report_error($sformatf("STATUS 0x%08h after the empty search", status));
+
+    step = "RUN cleared";
+    set_run(1'b0);
+    read_status(status);
+    if (status[STATUS_RUNNING] !== 1'b0 || status[STATUS_CAPTURING] !== 1'b0 || status[31:16] !== 16'd1)
+      report_error($sformatf("STATUS 0x%08h after RUN cleared", status));
+    report_watch = 1'b0;
+    $display("empty list: %0d reports", watched_reports);
+    if (watched_reports != 0) report_error($sformatf("%0d reports from an empty list", watched_reports));
+  endtask
+
+  // TEST: SCAN SESSION IN A SEARCH
+  // The scan test's session, entered while reports are leaving. In RTL the
+  // peak unit goes on working in shift, so the report pins of group 3 must
+  // change there, and only while clk is high.
+  longint report_pin_changes = 0;
+
+  always @(rpt_valid, rpt_hyp, rpt_best_mag, rpt_best_phase, rpt_second_mag, rpt_second_phase, rpt_exp)
+    if (output_watch) report_pin_changes = report_pin_changes + 1;
+
+  task automatic test_scan_search();
+    load_case("resets");
+    power_up(1'b0);
+    step = "set-up";
+    load_code();
+    write_list(0);
+    commit_list();
+    expect_snapshot(0, 1);
+    set_run(1'b1);
+    release_sample_reset();
+
+    // The session starts right after a report, so that none is left to the
+    // monitor once the plan is dropped.
+    step = "search";
+    wait_reports(2);
+    acquire_port();
+    abort_snapshots();
+    scan_session();
+
+    step = "report pins in the session";
+    $display("scan session in a search: %0d report pin changes", report_pin_changes);
+    if (report_pin_changes == 0) report_error("report pins did not change in the scan session");
+  endtask
+
   // MUTANTS NO RUN CATCHES
   // Survivors of the mutants check that change no port in documented
   // operation.
@@ -1667,6 +1781,8 @@ module amur_acq_tb;
       "lists":       watchdog_cycles = 1250000;
       "peaks":       watchdog_cycles = 1200000;
       "resets":      watchdog_cycles = 900000;
+      "empty_list":  watchdog_cycles = 400000;
+      "scan_search": watchdog_cycles = 400000;
       default:       watchdog_cycles = 200000;
     endcase
     fork
@@ -1684,6 +1800,8 @@ module amur_acq_tb;
       "peaks":       test_peaks();
       "mbist_fault": test_mbist_fault();
       "scan":        test_scan();
+      "empty_list":  test_empty_list();
+      "scan_search": test_scan_search();
       default:       report_error($sformatf("unknown test %s", test_name));
     endcase
     step = "end";
