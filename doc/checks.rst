@@ -167,8 +167,8 @@ on the RTL.
 ``make internal`` runs it on the RTL. Its watchers are bound into the kit's
 gating cell and into the SRAM model, whose instance names survive in the
 flattened netlist that the mutants check builds, so the same bench runs on
-the RTL and on every mutant. It reads no internal signal of the design for
-that reason: the search phase is taken from the enable pin of
+the RTL and on every mutant. The run ``+test=internal`` reads no internal
+signal of the design for that reason: the search phase is taken from the enable pin of
 ``u_peak_gate``, which is ``search_enable``.
 
 The bench resets the block, keeps the engine idle for about 400 cycles with
@@ -236,6 +236,34 @@ with one change each (``u_ifft_gate`` with an inverted ``scan_en`` as test
 enable, port A of the 256x32 wrapper ignoring ``test_mode``, and ``men_q``
 of band 0 without reset) failed on their own rules, and two more with an
 inverted delay step input failed on the root rule.
+
+The second run, ``+test=reset_clears``, checks the asynchronous resets
+themselves. Every gate is open through reset, so a register that has lost
+its reset still clears on the first edges in reset, which no other run can
+see. This run reads 326 registers through binds into their RTL modules:
+every register with an asynchronous reset in the 14 collars, the BIST
+sequencer, ``u_fft``, ``u_specmul``, ``u_ifft``, ``u_peak`` and ``u_ctrl``,
+less the data words, tags and report fields, the BIST results and the
+capture restart wait, which the run never moves, and one register that
+serves only an assertion. The run asserts ``rst_n`` 1 ns into a low phase of
+``clk`` four times, in the march of a memory test on port A, in the port B
+pass of a second test, in stage 1 of a transform, and in the drain frame of
+a search after its first report. Each time it waits for a cycle in which a
+set of target registers is away from reset. One nanosecond later, after
+``u_main_reset_sync`` has passed the fall on and before the next rising
+edge, every register must hold its reset value. Every register must also
+have left its reset value before one of the resets. A stuck bit in every
+macro sets the collars' fail flags, and a square wave in the capture sets
+the transform's ``ge64`` flag. The run takes about 7 s. Its binds attach
+nowhere in a flattened netlist, so it serves the RTL only, and the sign-off
+command's extra bench keeps ``+test=internal`` alone.
+
+Bad inputs: ``make internal-bad`` also builds the bench on five copies of
+the RTL with one lost reset each, the survivors listed below. Each fails the
+reset run on its own register: ``stage_valid`` in the transform,
+``wait_zero`` in the search, every collar's ``expected`` and
+``compare_expected`` on port A, and the data bit of every collar's bus
+(``a_bist_din``) on port B.
 
 A memory test does not show a collar whose gate never opens: that collar
 compares nothing, and ``mbist_fail`` stays low. Only the rule that every new

@@ -30,6 +30,18 @@ package amur_acq_internal_pkg;
   int       new_gate_runs[$];
   int       new_gate_window_edges[$];
 
+  // REGISTERS WATCHED THROUGH A RESET
+  string       register_paths[$];
+  logic [63:0] register_resets[$];
+  logic [63:0] register_values[$];
+  bit          register_seen[$];        // away from its reset value since the last reset
+  bit          register_seen_before[$]; // away from it before some checked reset
+  int          main_reset_syncs = 0;
+  int          main_reset_falls = 0;
+  realtime     main_reset_fell_at = 0.0;
+  bit          stuck_fault = 1'b0;      // bit 0 of word 5 reads 1 in every macro
+  event        sample_registers;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20) $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
@@ -148,6 +160,23 @@ package amur_acq_internal_pkg;
     return name.getc(at + 7) - "0";
   endfunction
 
+  // Path below dut of the instance that holds a bound watcher
+  function automatic string owner_path(string full);
+    int at;
+    int last = -1;
+    at = find(full, "dut.");
+    if (at >= 0) full = full.substr(at + 4, full.len() - 1);
+    for (int k = 0; k < full.len(); k++)
+      if (full.getc(k) == ".") last = k;
+    return last > 0 ? full.substr(0, last - 1) : "";
+  endfunction
+
+  function automatic int register_slot(string path);
+    foreach (register_paths[k])
+      if (register_paths[k] == path) return k;
+    return -1;
+  endfunction
+
 endpackage
 
 // GATE WATCHER
@@ -264,6 +293,12 @@ module amur_acq_macro_watch (
     end
   end
 
+  // +test=reset_clears reads bit 0 of word 5 as 1 in its memory tests
+  always @(stuck_fault) begin
+    if (stuck_fault) force amur_acq_sram_model.stuck_mask = 1;
+    else release amur_acq_sram_model.stuck_mask;
+  end
+
   always @(a_men) begin
     if (band >= 0) band_enabled[band] = a_men;
     if (delay_256) delay_256_enabled = a_men;
@@ -328,6 +363,66 @@ module amur_acq_root_watch (
 
 endmodule
 
+// RESET WATCHER
+// One register with an asynchronous reset, bound into its RTL module. A
+// flattened netlist has none of these modules, so there it binds nowhere.
+// The register is read only on sample_registers, because a watch on every
+// change slowed the internal run by 40%.
+module amur_acq_reset_watch #(
+  parameter string  NAME = "",
+  parameter longint RESET = 0,
+  parameter bit     LIVE = 1'b1       // low where the instance ties the register off
+) (
+  input logic [63:0] value
+);
+
+  import amur_acq_internal_pkg::*;
+
+  int slot = -1;
+
+  initial begin
+    if (LIVE) begin
+      slot = register_paths.size();
+      register_paths.push_back({owner_path($sformatf("%m")), ".", NAME});
+      register_resets.push_back(64'(RESET));
+      register_values.push_back(value);
+      register_seen.push_back(1'b0);
+      register_seen_before.push_back(1'b0);
+    end
+  end
+
+  always @(sample_registers) begin
+    if (slot >= 0) begin
+      register_values[slot] = value;
+      if (value != 64'(RESET)) register_seen[slot] = 1'b1;
+    end
+  end
+
+endmodule
+
+// MAIN RESET WATCHER
+module amur_acq_reset_sync_watch (
+  input logic rst_n_out
+);
+
+  import amur_acq_internal_pkg::*;
+
+  bit main_sync = 1'b0;
+
+  initial begin
+    main_sync = find($sformatf("%m"), "u_main_reset_sync") >= 0;
+    if (main_sync) main_reset_syncs++;
+  end
+
+  always @(negedge rst_n_out) begin
+    if (main_sync) begin
+      main_reset_falls++;
+      main_reset_fell_at = $realtime;
+    end
+  end
+
+endmodule
+
 // BINDS
 // The watchers hang on the kit's gating cell and the SRAM model, which keep
 // their instance names both in the RTL and in a flattened netlist, so the
@@ -345,6 +440,154 @@ bind amur_acq_sram_model amur_acq_macro_watch u_macro_watch (
   .b_bist_en (b_bist_en),
   .b_bist_men(b_bist_men)
 );
+
+// REGISTERS WITH AN ASYNCHRONOUS RESET
+// Every one in the collars, the BIST sequencer, the forward transform, the
+// spectral multiply, the inverse pipeline, the peak unit and the control
+// unit, less the data words, tags and report fields. Also left out are the
+// registers that the reset run never moves (the sequencer's results and
+// stop flag, the control unit's capture restart wait) and the peak unit's
+// report_due, which serves only an assertion.
+
+// collar bus, read checks and fail flag
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("bus.block")) u_reset_bus_block (.value(bus.block));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("bus.en")) u_reset_bus_en (.value(bus.en));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("bus.port_b")) u_reset_bus_port_b (.value(bus.port_b));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("bus.men")) u_reset_bus_men (.value(bus.men));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("bus.wen")) u_reset_bus_wen (.value(bus.wen));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("bus.ren")) u_reset_bus_ren (.value(bus.ren));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("bus.addr")) u_reset_bus_addr (.value(bus.addr));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("bus.data")) u_reset_bus_data (.value(bus.data));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("bus.clear")) u_reset_bus_clear (.value(bus.clear));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("check_a")) u_reset_check_a (.value(check_a));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("check_b"), .LIVE(TWO_PORT)) u_reset_check_b (.value(check_b));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("expected")) u_reset_expected (.value(expected));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("compare_a")) u_reset_compare_a (.value(compare_a));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("compare_b"), .LIVE(TWO_PORT)) u_reset_compare_b (.value(compare_b));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("compare_expected")) u_reset_compare_expected (.value(compare_expected));
+bind acq_mbist_collar amur_acq_reset_watch #(.NAME("fail")) u_reset_fail (.value(fail));
+
+// BIST sequencer
+bind acq_mbist amur_acq_reset_watch #(.NAME("state")) u_reset_state (.value(state));
+bind acq_mbist amur_acq_reset_watch #(.NAME("wait_count")) u_reset_wait_count (.value(wait_count));
+bind acq_mbist amur_acq_reset_watch #(.NAME("element")) u_reset_element (.value(element));
+bind acq_mbist amur_acq_reset_watch #(.NAME("op")) u_reset_op (.value(op));
+bind acq_mbist amur_acq_reset_watch #(.NAME("address")) u_reset_address (.value(address));
+bind acq_mbist amur_acq_reset_watch #(.NAME("port_b")) u_reset_port_b (.value(port_b));
+bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.block")) u_reset_mbist_block (.value(mbist.block));
+bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.en")) u_reset_mbist_en (.value(mbist.en));
+bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.port_b")) u_reset_mbist_port_b (.value(mbist.port_b));
+bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.men")) u_reset_mbist_men (.value(mbist.men));
+bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.wen")) u_reset_mbist_wen (.value(mbist.wen));
+bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.ren")) u_reset_mbist_ren (.value(mbist.ren));
+bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.addr")) u_reset_mbist_addr (.value(mbist.addr));
+bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.data")) u_reset_mbist_data (.value(mbist.data));
+bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.clear")) u_reset_mbist_clear (.value(mbist.clear));
+bind acq_mbist amur_acq_reset_watch #(.NAME("engine_abort")) u_reset_engine_abort (.value(engine_abort));
+bind acq_mbist amur_acq_reset_watch #(.NAME("mbist_en_last")) u_reset_mbist_en_last (.value(mbist_en_last));
+bind acq_mbist amur_acq_reset_watch #(.NAME("memories_invalid")) u_reset_memories_invalid (.value(memories_invalid));
+
+// forward transform
+bind acq_fft amur_acq_reset_watch #(.NAME("running")) u_reset_running (.value(running));
+bind acq_fft amur_acq_reset_watch #(.NAME("stage")) u_reset_stage (.value(stage));
+bind acq_fft amur_acq_reset_watch #(.NAME("tick")) u_reset_tick (.value(tick));
+bind acq_fft amur_acq_reset_watch #(.NAME("done")) u_reset_done (.value(done));
+bind acq_fft amur_acq_reset_watch #(.NAME("capture_free")) u_reset_capture_free (.value(capture_free));
+bind acq_fft amur_acq_reset_watch #(.NAME("shift")) u_reset_shift (.value(shift));
+bind acq_fft amur_acq_reset_watch #(.NAME("ge64")) u_reset_ge64 (.value(ge64));
+bind acq_fft amur_acq_reset_watch #(.NAME("ge32")) u_reset_ge32 (.value(ge32));
+bind acq_fft amur_acq_reset_watch #(.NAME("exponent")) u_reset_exponent (.value(exponent));
+bind acq_fft amur_acq_reset_watch #(.NAME("rq_valid[0]")) u_reset_rq_valid0 (.value(rq_valid[0]));
+bind acq_fft amur_acq_reset_watch #(.NAME("cap_rd_en")) u_reset_cap_rd_en (.value(cap_rd_en));
+bind acq_fft amur_acq_reset_watch #(.NAME("cap_rd_addr")) u_reset_cap_rd_addr (.value(cap_rd_addr));
+bind acq_fft amur_acq_reset_watch #(.NAME("write_active")) u_reset_write_active (.value(write_active));
+bind acq_fft amur_acq_reset_watch #(.NAME("wq_valid[0]")) u_reset_wq_valid0 (.value(wq_valid[0]));
+bind acq_fft amur_acq_reset_watch #(.NAME("load_valid")) u_reset_load_valid (.value(load_valid));
+bind acq_fft amur_acq_reset_watch #(.NAME("group_valid")) u_reset_group_valid (.value(group_valid));
+bind acq_fft amur_acq_reset_watch #(.NAME("stage_valid")) u_reset_stage_valid (
+  .value({stage_valid[3], stage_valid[2], stage_valid[1], stage_valid[0]})
+);
+bind acq_fft_bank amur_acq_reset_watch #(.NAME("men_q")) u_reset_men_q (.value(men_q));
+
+// spectral multiply
+bind acq_specmul amur_acq_reset_watch #(.NAME("issue_valid")) u_reset_issue_valid (.value(issue_valid));
+bind acq_specmul amur_acq_reset_watch #(.NAME("issue_zero")) u_reset_issue_zero (.value(issue_zero));
+bind acq_specmul amur_acq_reset_watch #(.NAME("element")) u_reset_element (.value(element));
+bind acq_specmul amur_acq_reset_watch #(.NAME("srch_rd_en")) u_reset_srch_rd_en (.value(srch_rd_en));
+bind acq_specmul amur_acq_reset_watch #(.NAME("srch_rd_bin")) u_reset_srch_rd_bin (.value(srch_rd_bin));
+bind acq_specmul amur_acq_reset_watch #(.NAME("frame_read_done")) u_reset_frame_read_done (.value(frame_read_done));
+bind acq_specmul amur_acq_reset_watch #(.NAME("code_read")) u_reset_code_read (.value(code_read));
+bind acq_specmul amur_acq_reset_watch #(.NAME("code_read_addr")) u_reset_code_read_addr (.value(code_read_addr));
+bind acq_specmul amur_acq_reset_watch #(.NAME("wait_valid")) u_reset_wait_valid (.value(wait_valid));
+bind acq_specmul amur_acq_reset_watch #(.NAME("wait_first")) u_reset_wait_first (.value(wait_first));
+bind acq_specmul amur_acq_reset_watch #(.NAME("wait_zero")) u_reset_wait_zero (.value(wait_zero));
+bind acq_specmul amur_acq_reset_watch #(.NAME("wait_lane")) u_reset_wait_lane (.value(wait_lane));
+bind acq_specmul amur_acq_reset_watch #(.NAME("operand_valid")) u_reset_operand_valid (.value(operand_valid));
+bind acq_specmul amur_acq_reset_watch #(.NAME("operand_first")) u_reset_operand_first (.value(operand_first));
+bind acq_specmul amur_acq_reset_watch #(.NAME("partial_valid")) u_reset_partial_valid (.value(partial_valid));
+bind acq_specmul amur_acq_reset_watch #(.NAME("partial_first")) u_reset_partial_first (.value(partial_first));
+bind acq_specmul amur_acq_reset_watch #(.NAME("out_valid")) u_reset_out_valid (.value(out_valid));
+bind acq_specmul amur_acq_reset_watch #(.NAME("out_first")) u_reset_out_first (.value(out_first));
+
+// inverse pipeline
+bind acq_ifft amur_acq_reset_watch #(.NAME("input_position")) u_reset_input_position (.value(input_position));
+bind acq_ifft amur_acq_reset_watch #(.NAME("entering_valid")) u_reset_entering_valid (.value(entering_valid));
+bind acq_ifft amur_acq_reset_watch #(.NAME("waiting_valid")) u_reset_waiting_valid (.value(waiting_valid));
+bind acq_ifft amur_acq_reset_watch #(.NAME("output_position")) u_reset_output_position (.value(output_position));
+bind acq_ifft amur_acq_reset_watch #(.NAME("out_valid")) u_reset_out_valid (.value(out_valid));
+bind acq_ifft amur_acq_reset_watch #(.NAME("out_first")) u_reset_out_first (.value(out_first));
+bind acq_ifft amur_acq_reset_watch #(.NAME("out_last")) u_reset_out_last (.value(out_last));
+bind acq_ifft amur_acq_reset_watch #(.NAME("active")) u_reset_active (.value(active));
+bind acq_ifft_stage amur_acq_reset_watch #(.NAME("count")) u_reset_count (.value(count));
+bind acq_ifft_twiddle amur_acq_reset_watch #(.NAME("count")) u_reset_count (.value(count));
+bind acq_ifft_delay_pair amur_acq_reset_watch #(.NAME("write_phase")) u_reset_write_phase (.value(write_phase));
+bind acq_ifft_delay_pair amur_acq_reset_watch #(.NAME("addr")) u_reset_addr (.value(addr));
+bind acq_ifft_delay_pair amur_acq_reset_watch #(.NAME("read_check_due")) u_reset_read_check_due (.value(read_check_due));
+bind acq_ifft_delay_ram amur_acq_reset_watch #(.NAME("write_addr")) u_reset_write_addr (.value(write_addr));
+bind acq_ifft_delay_ram amur_acq_reset_watch #(.NAME("read_addr"), .RESET(2)) u_reset_read_addr (
+  .value(read_addr)
+);
+bind acq_ifft_delay_ram amur_acq_reset_watch #(.NAME("read_check_due")) u_reset_read_check_due (.value(read_check_due));
+
+// peak unit
+bind acq_peak amur_acq_reset_watch #(.NAME("frame_open")) u_reset_frame_open (.value(frame_open));
+bind acq_peak amur_acq_reset_watch #(.NAME("input_valid")) u_reset_input_valid (.value(input_valid));
+bind acq_peak amur_acq_reset_watch #(.NAME("absolute_valid")) u_reset_absolute_valid (.value(absolute_valid));
+bind acq_peak amur_acq_reset_watch #(.NAME("order_valid")) u_reset_order_valid (.value(order_valid));
+bind acq_peak amur_acq_reset_watch #(.NAME("magnitude_valid")) u_reset_magnitude_valid (.value(magnitude_valid));
+bind acq_peak amur_acq_reset_watch #(.NAME("input_first")) u_reset_input_first (.value(input_first));
+bind acq_peak amur_acq_reset_watch #(.NAME("input_last")) u_reset_input_last (.value(input_last));
+bind acq_peak amur_acq_reset_watch #(.NAME("absolute_first")) u_reset_absolute_first (.value(absolute_first));
+bind acq_peak amur_acq_reset_watch #(.NAME("absolute_last")) u_reset_absolute_last (.value(absolute_last));
+bind acq_peak amur_acq_reset_watch #(.NAME("order_first")) u_reset_order_first (.value(order_first));
+bind acq_peak amur_acq_reset_watch #(.NAME("order_last")) u_reset_order_last (.value(order_last));
+bind acq_peak amur_acq_reset_watch #(.NAME("magnitude_first")) u_reset_magnitude_first (.value(magnitude_first));
+bind acq_peak amur_acq_reset_watch #(.NAME("magnitude_last")) u_reset_magnitude_last (.value(magnitude_last));
+bind acq_peak amur_acq_reset_watch #(.NAME("list_final")) u_reset_list_final (.value(list_final));
+bind acq_peak amur_acq_reset_watch #(.NAME("rpt_valid")) u_reset_rpt_valid (.value(rpt_valid));
+
+// control unit
+bind acq_ctrl amur_acq_reset_watch #(.NAME("capture_state")) u_reset_capture_state (.value(capture_state));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("cap_start")) u_reset_cap_start (.value(cap_start));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("cap_abandon")) u_reset_cap_abandon (.value(cap_abandon));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("abort_last")) u_reset_abort_last (.value(abort_last));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("peak_abort")) u_reset_peak_abort (.value(peak_abort));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("abort_hold_count")) u_reset_abort_hold_count (.value(abort_hold_count));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("fft_start")) u_reset_fft_start (.value(fft_start));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("fft_abort")) u_reset_fft_abort (.value(fft_abort));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("transforming")) u_reset_transforming (.value(transforming));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("buffers_free"), .RESET(1)) u_reset_buffers_free (.value(buffers_free));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("band_valid")) u_reset_band_valid (.value(band_valid));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("search_state")) u_reset_search_state (.value(search_state));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("frame_timer")) u_reset_frame_timer (.value(frame_timer));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("frame_start")) u_reset_frame_start (.value(frame_start));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("frame_zero")) u_reset_frame_zero (.value(frame_zero));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("ifft_flush")) u_reset_ifft_flush (.value(ifft_flush));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("reads_pending")) u_reset_reads_pending (.value(reads_pending));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("reset_hold"), .RESET(7)) u_reset_reset_hold (.value(reset_hold));
+bind acq_ctrl amur_acq_reset_watch #(.NAME("snapshots")) u_reset_snapshots (.value(snapshots));
+
+bind acq_reset_sync amur_acq_reset_sync_watch u_reset_sync_watch (.rst_n_out(rst_n_out));
 
 module amur_acq_internal_tb;
 
@@ -470,6 +713,25 @@ module amur_acq_internal_tb;
     noise = noise ^ (noise >> 17);
     noise = noise ^ (noise << 5);
     {smp_q, smp_i} = noise[3:0];
+  end
+
+  // SQUARE WAVE
+  // The block floating shift keeps every input of a stage below 32, so only
+  // a rotated difference of two large values reaches 64, and noise never
+  // sets the transform's ge64 flag. The reset run sets the samples 1 ns
+  // after the noise to 3 + 3j and -3 - 3j in turns of 1,024. The first three
+  // stages add them in phase up to 24 + 24j, and the fourth rotates a
+  // difference of 48 + 48j past 64.
+  bit square_wave = 1'b0;
+  int square_count = 0;
+
+  always @(negedge smp_clk) begin
+    if (square_wave) begin
+      #1;
+      square_count++;
+      smp_i = {square_count[10], 1'b1};
+      smp_q = {square_count[10], 1'b1};
+    end
   end
 
   // test_mode and scan_en change only with clk stopped low for a shift period
@@ -638,11 +900,208 @@ module amur_acq_internal_tb;
     window_done = 1'b1;
   endtask
 
+  // RESETS IN MID-WORK
+  // +test=reset_clears asserts rst_n between two clk edges while the engine
+  // works, and right after the main reset falls, before the next rising
+  // edge, every watched register must hold its reset value. The gates are
+  // open through reset, so a register without its reset would still clear
+  // on the edges that follow and no other check would see it.
+  localparam int REGISTERS = 326;
+  localparam int RESETS = 4;
+  localparam int TRANSFORM_STAGE = 1;   // stage 0 reads the capture, stage 1 the bands
+
+  string test_name = "internal";
+  bit    reset_run = 1'b0;
+  int    resets_checked = 0;
+
+  function automatic void split_words(string text, ref string words[$]);
+    string word = "";
+    words.delete();
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text.getc(k) == " ") begin
+        if (word.len() > 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, text.substr(k, k)};
+      end
+    end
+  endfunction
+
+  // Registers change only on clk edges and on the reset, so a read in each
+  // low phase sees every value.
+  always @(negedge clk) begin
+    if (reset_run) begin
+      #0.5;
+      -> sample_registers;
+    end
+  end
+
+  function automatic bit away(int slot);
+    return register_values[slot] != register_resets[slot];
+  endfunction
+
+  task automatic wait_register(string path, logic [63:0] value, int limit);
+    int slot;
+    slot = register_slot(path);
+    if (slot < 0) begin
+      fail($sformatf("%s is not watched", path));
+      return;
+    end
+    for (int k = 0; k < limit && register_values[slot] != value; k++) @(negedge clk);
+    if (register_values[slot] != value)
+      fail($sformatf("%s not 0x%0h within %0d cycles", path, value, limit));
+  endtask
+
+  // The reset comes 1 ns into a low clk phase in which every register that
+  // matches one of the patterns is away from its reset value.
+  task automatic reset_in(string moment, string patterns, int limit);
+    string words[$];
+    int    targets[$];
+    bit    ready = 1'b0;
+    int    falls;
+    int    reset_cycle;
+    real   reset_time;
+    int    held = 0;
+    int    seen = 0;
+    int    missing = 0;
+
+    split_words(patterns, words);
+    foreach (words[w]) begin
+      int found = 0;
+      foreach (register_paths[k])
+        if (fits(register_paths[k], words[w])) begin
+          targets.push_back(k);
+          found++;
+        end
+      if (found == 0) fail($sformatf("%s: %s matches no watched register", moment, words[w]));
+    end
+
+    for (int k = 0; k < limit && !ready; k++) begin
+      @(negedge clk);
+      #1;
+      ready = 1'b1;
+      foreach (targets[t])
+        if (!away(targets[t])) ready = 1'b0;
+    end
+    if (!ready)
+      foreach (targets[t])
+        if (!away(targets[t]) && missing < 4) begin
+          missing++;
+          fail($sformatf("%s: %s held its reset value for %0d cycles", moment, register_paths[targets[t]], limit));
+        end
+
+    // reset between two edges
+    foreach (register_paths[k]) begin
+      if (away(k)) held++;
+      if (register_seen[k]) seen++;
+      register_seen_before[k] |= register_seen[k];
+    end
+    falls = main_reset_falls;
+    reset_cycle = cycle;
+    reset_time = $realtime;
+    rst_n = 1'b0;
+    #0.5;
+    -> sample_registers;
+    #0.5;
+    if (main_reset_falls != falls + 1 || main_reset_fell_at != reset_time)
+      fail($sformatf("%s: main reset fell %0d times, the last at %0.3f ns", moment, main_reset_falls - falls,
+                     main_reset_fell_at));
+    if (cycle != reset_cycle || clk !== 1'b0) fail($sformatf("%s: clk rose before the check", moment));
+    foreach (register_paths[k])
+      if (away(k))
+        fail($sformatf("%s is 0x%0h right after the reset in %s, reset value 0x%0h", register_paths[k],
+                       register_values[k], moment, register_resets[k]));
+    resets_checked++;
+    $display("reset in %s: %0d registers checked, %0d away from reset at the fall, %0d since the last reset",
+             moment, register_paths.size(), held, seen);
+
+    // minimum reset, with the memory test ended
+    mbist_en = 1'b0;
+    foreach (register_seen[k]) register_seen[k] = 1'b0;
+    #(RESET_MINIMUM_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(64);
+  endtask
+
+  task automatic run_reset_clears();
+    foreach (register_seen[k]) register_seen[k] = 1'b0;
+
+    // memory tests with bit 0 of word 5 stuck at 1 in every macro
+    // The first read of word 5 sets every collar's fail flag. Two resets
+    // cover the read check pipeline: at the cycle after the last write of
+    // element 1, where expected and compare_expected are both 1, and at a
+    // read of 1 in element 2 of the port B pass.
+    stuck_fault = 1'b1;
+    @(negedge clk);
+    mbist_en = 1'b1;
+    reset_in("the memory test, port A",
+             {"*.expected *.compare_expected *.check_a *.fail *.bus.en *.bus.wen ",
+              "u_mbist.state u_mbist.element u_mbist.engine_abort u_mbist.mbist.en"},
+             2 * BIST_CYCLES);
+    @(negedge clk);
+    mbist_en = 1'b1;
+    reset_in("the memory test, port B",
+             {"*.bus.data *.bus.ren *.bus.port_b *.compare_expected *.compare_b *.fail ",
+              "u_mbist.state u_mbist.element u_mbist.port_b u_mbist.mbist.en"},
+             2 * BIST_CYCLES);
+    stuck_fault = 1'b0;
+
+    // transform, with an empty list, a fast capture and the square wave
+    square_wave = 1'b1;
+    sample_period_ns = LATE_SAMPLE_PERIOD_NS;
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_register("u_fft.stage", TRANSFORM_STAGE, 200000);
+    reset_in("the transform",
+             {"u_fft.running u_fft.stage u_fft.tick u_fft.rq_valid[0] u_fft.wq_valid[0] u_fft.write_active ",
+              "u_fft.load_valid u_fft.group_valid u_fft.stage_valid u_ctrl.transforming u_ctrl.snapshots"},
+             64);
+
+    // search of two hypotheses, reset in the drain frame after the first report
+    // The next capture has ended by then, so the next transform has just
+    // started as well.
+    reg_write(ADDR_HYP_SHADOW, 32'h0000_0003);
+    reg_write(ADDR_HYP_COMMIT, 32'h0);
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int k = 0; k < 200000 && rpt_valid !== 1'b1; k++) @(negedge clk);
+    if (rpt_valid !== 1'b1) fail("no report within 200,000 cycles of RUN");
+    reset_in("the search",
+             {"u_specmul.wait_zero u_specmul.issue_zero u_specmul.issue_valid u_specmul.element ",
+              "u_specmul.out_valid u_ifft.out_valid u_ifft.active u_ifft.waiting_valid u_peak.frame_open ",
+              "u_peak.input_valid u_peak.magnitude_valid u_ctrl.search_state u_ctrl.frame_timer"},
+             64);
+  endtask
+
+  task automatic finish_reset_clears();
+    int never = 0;
+    if (register_paths.size() != REGISTERS)
+      fail($sformatf("%0d registers watched, expected %0d", register_paths.size(), REGISTERS));
+    if (main_reset_syncs != 1) fail($sformatf("%0d main reset synchronizers watched, expected 1", main_reset_syncs));
+    if (resets_checked != RESETS) begin
+      fail($sformatf("%0d resets checked, expected %0d", resets_checked, RESETS));
+    end else begin
+      foreach (register_paths[k])
+        if (!register_seen_before[k]) begin
+          never++;
+          fail($sformatf("%s never left its reset value before a reset", register_paths[k]));
+        end
+      $display("reset run: %0d of %0d registers left their reset values before a checked reset",
+               register_paths.size() - never, register_paths.size());
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL, %0d errors", errors);
+    $finish;
+  endtask
+
   // END OF RUN
   string force_pattern = "";
   int    new_gates;
 
   task automatic finish_run();
+    if (reset_run) begin
+      finish_reset_clears();
+      return;
+    end
     if (gates_watched != ENGINE_GATES)
       fail($sformatf("%0d engine clock gates watched, expected %0d", gates_watched, ENGINE_GATES));
     if (gates_seen_running != gates_watched)
@@ -687,6 +1146,11 @@ module amur_acq_internal_tb;
   logic [31:0] value;
 
   initial begin : main
+    // run chosen by +test, internal by default
+    void'($value$plusargs("test=%s", test_name));
+    reset_run = test_name == "reset_clears";
+    if (!reset_run && test_name != "internal") fail($sformatf("no run named %s", test_name));
+
     // power-up reset
     // rst_n falls before the first clk edge rather than start low, so that
     // a run from random flop values (+verilator+rand+reset+2) has its
@@ -699,6 +1163,10 @@ module amur_acq_internal_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_cycles(64);
+    if (reset_run) begin
+      run_reset_clears();
+      finish_run();
+    end
     active_window = 1'b1;
 
     // idle engine, host reads only

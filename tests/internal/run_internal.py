@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -12,12 +13,12 @@ ROOT = HERE.parents[1]
 TOP = "amur_acq_internal_tb"
 LINT_OFF = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
             "-Wno-ZERODLY", "-Wno-SPECIFYIGN"]
-RUN = ["+test=internal"]
+RUNS = {"internal": ["+test=internal"], "reset_clears": ["+test=reset_clears"]}
 
 # BAD INPUTS
-# name: (plusargs, lines). Each run must fail with a line matching each
-# pattern. The gates are held open or closed from the bench through their
-# enable pin, and the band write enable is held high in the search.
+# name: (plusargs, lines). Each internal run must fail with a line matching
+# each pattern. The gates are held open or closed from the bench through
+# their enable pin, and the band write enable is held high in the search.
 DATAPATH_GATE = "u_fft.u_datapath_gate"
 SEARCH_GATE = "u_ctrl.u_next_hyp.u_search_gate"
 COLLAR_GATE = "u_fft.g_bank[5].u_bank.u_collar.u_collar_gate"
@@ -46,13 +47,32 @@ BAD_INPUTS = {
 }
 
 # BAD SOURCES
-# name: (RTL file, text, replacement, lines). The bench is built again on a
-# copy of the file in which the text is replaced exactly once, and must fail
-# with a line matching each pattern.
+# name: (run, RTL file, text, replacement, lines). The bench is built again
+# on a copy of the file in which the text is replaced exactly once, and the
+# run must fail with a line matching each pattern. The lost resets below
+# clear on the first edges of the reset, so only the reset run sees them.
+def reset_line(register, moment):
+    return (rf"^BENCH FAIL at [\d.]+ ns: {re.escape(register)} is 0x[0-9a-f]+ right after the reset in "
+            rf"{re.escape(moment)}, reset value 0x0$")
+
+
+BIST_PORT_A = "the memory test, port A"
+BIST_PORT_B = "the memory test, port B"
 BAD_SOURCES = {
-    "list-unreset": ("acq_regs.sv", "      hyp_list <= '0;\n", "",
+    "list-unreset": ("internal", "acq_regs.sv", "      hyp_list <= '0;\n", "",
                      [r"^BENCH FAIL at [\d.]+ ns: search of the empty list still running at cycle \d+$",
                       r"^BENCH FAIL at [\d.]+ ns: report of hypothesis 0 after the reset, with no list committed$"]),
+    "stage-valid-unreset": ("reset_clears", "acq_fft.sv", "      stage_valid <= '{default: 1'b0};\n", "",
+                            [reset_line("u_fft.stage_valid", "the transform")]),
+    "compare-expected-unreset": ("reset_clears", "acq_mbist_collar.sv", "      compare_expected <= 1'b0;\n", "",
+                                 [reset_line("u_fft.g_bank[4].u_bank.u_collar.compare_expected", BIST_PORT_A)]),
+    "expected-unreset": ("reset_clears", "acq_mbist_collar.sv", "      expected <= 1'b0;\n", "",
+                         [reset_line("u_fft.g_bank[0].u_bank.u_collar.expected", BIST_PORT_A)]),
+    "bist-din-unreset": ("reset_clears", "acq_mbist_collar.sv", "      bus <= '0;\n",
+                         "      bus <= '0;\n      bus.data <= bus.data;\n",
+                         [reset_line("u_ifft.g_stage[2].g_pair.u_delay.u_collar.bus.data", BIST_PORT_B)]),
+    "wait-zero-unreset": ("reset_clears", "acq_specmul.sv", "      wait_zero <= '0;\n", "",
+                          [reset_line("u_specmul.wait_zero", "the search")]),
 }
 
 
@@ -99,10 +119,11 @@ def build(work, jobs, replaced=None):
 
 
 def run(work, plusargs, log):
+    start = time.monotonic()
     with open(log, "w") as handle:
         status = subprocess.run([str(work / "obj" / "bench"), *plusargs], cwd=ROOT, stdout=handle,
                                 stderr=subprocess.STDOUT).returncode
-    return status, log.read_text(errors="replace").splitlines()
+    return status, log.read_text(errors="replace").splitlines(), time.monotonic() - start
 
 
 # The simulator's own summary lines begin with "- ".
@@ -123,7 +144,7 @@ def main():
     parser.add_argument("--only", nargs="*", default=None, help="names of bad inputs")
     parser.add_argument("--substitute", nargs=3, metavar=("FILE", "TEXT", "REPLACEMENT"),
                         help="build on a copy of rtl/FILE with TEXT replaced once")
-    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for the normal run")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every run")
     args = parser.parse_args()
     work = args.build.resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -140,17 +161,21 @@ def main():
     if not build(work, args.jobs, replaced):
         return 1
 
-    # NORMAL RUN
+    # NORMAL RUNS
     if not args.bad:
-        status, lines = run(work, RUN + args.plusargs, work / "run.log")
-        for line in lines:
-            if line.startswith(("search", "BENCH", "reset asserted")):
-                print(line)
-        if not passed(status, lines):
-            print(f"FAIL  internal bench (exit {status}); log {work / 'run.log'}")
-            return 1
-        print("PASS  internal bench")
-        return 0
+        failures = 0
+        for name, plusargs in RUNS.items():
+            log = work / f"run-{name}.log"
+            status, lines, seconds = run(work, plusargs + args.plusargs, log)
+            for line in lines:
+                if line.startswith(("search", "BENCH", "reset")):
+                    print(line)
+            if passed(status, lines):
+                print(f"PASS  internal bench, {' '.join(plusargs)} ({seconds:.1f} s)")
+            else:
+                failures += 1
+                print(f"FAIL  internal bench, {' '.join(plusargs)} (exit {status}); log {log}")
+        return 1 if failures else 0
 
     # BAD INPUTS
     # A bad input counts only where the bench ran to its own verdict and
@@ -160,8 +185,8 @@ def main():
     for name in names:
         bench = work
         if name in BAD_SOURCES:
-            file_name, text, replacement, patterns = BAD_SOURCES[name]
-            plusargs = []
+            run_name, file_name, text, replacement, patterns = BAD_SOURCES[name]
+            plusargs = RUNS[run_name]
             bench = work / f"bad-{name}"
             bench.mkdir(exist_ok=True)
             replaced, problem = substitute(bench, (file_name, text, replacement))
@@ -171,8 +196,9 @@ def main():
                 continue
         else:
             plusargs, patterns = BAD_INPUTS[name]
+            plusargs = RUNS["internal"] + plusargs
         log = work / f"bad-{name}.log"
-        status, lines = run(bench, RUN + plusargs, log)
+        status, lines, _ = run(bench, plusargs + args.plusargs, log)
         found = [next((line for line in lines if re.search(pattern, line)), None) for pattern in patterns]
         missing = [pattern for pattern, line in zip(patterns, found) if line is None]
         if status == 0 and verdict(lines).startswith("BENCH FAIL") and not missing:
