@@ -207,8 +207,9 @@ unit:
 unit-bad:
 	python3 tests/unit/run_units.py --build $(BUILD)/unit --bad
 
-# The internal bench on the RTL, and its bad inputs: gates held open or
-# closed, a band write enable held high and a wrong count of gates.
+# The internal bench's two runs on the RTL, and its bad inputs: gates held
+# open or closed, a band write enable held high, a wrong count of gates, and
+# RTL copies with one lost reset each.
 .PHONY: internal internal-bad
 internal:
 	python3 tests/internal/run_internal.py --build $(BUILD)/internal
