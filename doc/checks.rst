@@ -344,34 +344,190 @@ clock-activity-bad`` runs it on six damaged copies of its inputs (activity
 cut mid-line and at a line boundary, a renamed flop, no clock line, a flop
 missing from the power table, no netlist), each of which must fail.
 
-Mutant survivors of release 1.2
--------------------------------
+Mutants of release 1.2
+----------------------
 
-The mutants check on the release 1.2 RTL drew seven mutants that no bench
-catches. None of them changes a port in documented operation:
+The RTL of release 1.2 has not changed since commit b11df73, so every mutants
+run at seed 0 draws the same 50 mutants. At a release only the top-level
+testbench counts. Before the additions below it caught 24 of 30 and 12 of
+20 (bars 26 and 14, runs/release-03.rst). Each of its 14 misses is put in one
+class, read from the RTL:
 
-* ``acq_ifft.sv``, the ``out_tag`` load condition inverted. The tag then
-  loads when a frame's input ends instead of when its output begins. The
-  peak unit reads the tag only at a frame's last output, about 17 cycles
-  after that load, so every report, exponent and ``SAMPLE0`` stays right.
-  The inverse pipeline's unit bench, which checks ``out_tag`` on every
-  output, fails on it.
-* ``acq_specmul.sv``, ``wait_zero`` never reset, and ``acq_fft.sv``,
-  ``stage_valid`` never reset. Both are shift registers fed from reset
-  registers, and their gates stay open through reset and seven cycles
-  after, so they hold zeros before the reset ends. Runs from random flop
-  values pass.
-* ``acq_mbist_collar.sv``, a collar's ``expected``, ``compare_expected`` or
-  bus register never reset. Every collar gate is open through reset and the
-  BIST bus is reset, so these clear within three edges, while the memories
-  are already marked invalid.
-* ``acq_cordic.sv``, bit 11 of ``y_pipe[4]`` stuck at 0, as in release 1.1:
-  the value lies between 6 and 1,024 for every angle.
+* (a) a port shows it in an operation that the specification documents, so
+  the top-level testbench gets a test for it;
+* (b) it changes no port in any documented operation, on the RTL and on the
+  netlists alike, because it changes only the cycles in which a gated
+  register or macro takes the clock, only scan or test mode, or a register
+  that every reset clears before it is read;
+* (c) neither: a survivor, with the test that would catch it or the reason
+  why none can.
 
-The lost reset of the committed hypothesis list also survived at first; the
-internal bench's search of the empty list after a reset now catches it. A
-mutants run at commit c263afa caught 27 of 30 and 16 of 20 with the internal
-bench. The top-level testbench alone caught 24 of 30 and 12 of 20, under the
-bars of 26 and 14 that bind at a release, because it cannot reach the
-stagger, the clock gates' test enables and these survivors, and it is
-locked.
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 5 50
+
+   * - no.
+     - draw
+     - change
+     - class
+     - reason, and what catches it
+   * - 5
+     - all
+     - ``acq_regs.sv:193``, ``hyp_list`` never reset
+     - (a)
+     - A RUN after a reset with no new commit searches the list committed
+       before the reset, where the interface note restores the defaults and
+       ends the search of an empty list at once with no report. Caught by
+       the top-level run ``empty_list`` and by the internal bench's search of
+       the empty list.
+   * - 3
+     - all
+     - ``acq_delay_step.sv:14``, ``tap[9]`` of group 3's step inverted
+     - (a)
+     - In shift, group 3's root clock becomes the inverse of ``clk``, and
+       the report port's registers are in group 3. With a search under way
+       when the scan session starts, the report pins change in shift in the
+       RTL, and the rule that no output changes while ``clk`` is low sees
+       them change on the falling edge. Caught by the top-level run
+       ``scan_search`` and by the internal bench's root watch.
+   * - 19
+     - all
+     - ``acq_clock_gate.sv:9``, ``scan_en`` inverted at the test enable of
+       ``u_ifft_gate``, the inverse pipeline's unit gate
+     - (b)
+     - In functional operation the unit gate is always open, so the inverse
+       pipeline takes the clock while the engine is idle. Its valids stay
+       low, and its position counts restart with every search's first
+       frame. In shift the gate follows its functional enable, which only
+       scan test sees. Caught by the internal bench (a gated clock rises
+       while the engine is idle).
+   * - 26
+     - all
+     - ``acq_specmul.sv:120``, ``wait_zero`` never reset
+     - (b)
+     - A shift register on the unit clock, fed from reset registers. The unit
+       gate is held open through every reset, so it holds zeros before the
+       reset ends. Caught by the internal bench's reset run.
+   * - 91
+     - control
+     - ``acq_fft.sv:580``, ``stage_valid`` never reset
+     - (b)
+     - As 26, fed from ``group_valid``. Caught by the internal bench's reset
+       run.
+   * - 92, 99
+     - control
+     - ``acq_mbist_collar.sv:118``, ``compare_expected`` (band 4) and
+       ``expected`` (band 0) never reset
+     - (b)
+     - The collar gate is open through every reset and the BIST bus is
+       reset, so both clear within two edges, while the memories are
+       already marked invalid. Caught by the internal bench's reset run.
+   * - 94
+     - control
+     - ``acq_mbist_collar.sv:84``, the bus register's data bit of a delay
+       collar (``a_bist_din``) never reset
+     - (b)
+     - As 92, after one edge. Caught by the internal bench's reset run.
+   * - 93
+     - control
+     - ``acq_regs.sv:184``, the address term of ``code_wr`` inverted
+     - (b)
+     - While the engine is not running, the code memory is written in every
+       cycle but the one after a ``CODE_HI`` write, always with the address
+       and word of the latest write, which it already holds. Between a reset
+       or a BIST and the first code write it writes zeros to word 0, whose
+       contents are invalid until the host loads the code. The spectral
+       multiply's unit gate also opens while idle. Caught by the internal
+       bench (a gated clock rises while the engine is idle).
+   * - 97, 100
+     - control
+     - ``acq_fft.sv:665``, ``group_valid`` stuck at 1 and ``write_active``
+       inverted in the forward datapath gate's enable
+     - (b)
+     - A power-saving enable. The gate then opens for more of the
+       transform phase, and the data registers under it take other values
+       only where their valid is low, as in release 1.1. Caught by the
+       internal bench's edge bound in the search window.
+   * - 107
+     - control
+     - ``acq_sram_2p256x32.sv:58``, ``!test_mode`` stuck at 1 in port A's
+       enable of the delay 256 macro
+     - (b)
+     - Differs only with ``test_mode`` high. Caught by the internal bench's
+       macro watch (memory enable high in test mode).
+   * - 6
+     - all
+     - ``acq_ifft.sv:275``, the ``out_tag`` load condition inverted
+     - (c)
+     - The tag loads when a frame's input ends instead of when its output
+       begins. The peak unit reads the tag only with a frame's last output,
+       about 17 cycles after that load, when the register holds the right
+       tag in every sequence the engine makes, so no chip port can show it.
+       The inverse pipeline's unit bench, which checks ``out_tag`` with
+       every output, catches it.
+   * - 1
+     - all
+     - ``acq_cordic.sv:45``, bit 11 of ``y_pipe[4]`` stuck at 0
+     - (c)
+     - Equivalent: after eight iterations y lies between 6 and 1,024 for all
+       16,384 angles, so the bit is always 0 and no test can catch it.
+
+Two runs were added to the top-level testbench for the (a) misses, which
+makes twelve. The runs of release 1.1 stay with every assertion; the scan
+run's session became a task of its own, which both scan runs call.
+
+* ``test=empty_list`` commits a list of eight hypotheses, applies ``rst_n``
+  and sets RUN without a new commit. The capture and the transform must
+  run, and ``SEARCHING`` must be clear in a ``STATUS`` read requested 15
+  cycles after the read that first saw the transform done (6 cycles for the
+  acknowledge and 9 from the end of the transform to the first frame). No
+  report may come until three report spacings after the first report's time,
+  and ``STATUS`` must then show ``RUNNING`` set and ``SEARCHING`` clear.
+* ``test=scan_search`` starts a search of eight hypotheses and enters the
+  scan session after its second report, so that in the RTL the peak unit
+  goes on and the report pins change in shift. The report pins must change
+  at least once in the session (6 changes in the RTL).
+
+Each was seen to fail on its target, built as a copy of the RTL outside the
+design's file list: with the committed list's reset removed, ``empty_list``
+fails with ``SEARCHING set 15.3 cycles after the read that saw the transform
+done`` and four unexpected reports; with group 3's delay step inverted,
+``scan_search`` fails with ``output changed while clk was low: rpt_*``,
+where the old scan run passes. Both pass on the synthesized and the final
+netlists from three random starts and from all ones (run bench-02, gatesim
+24 of 24). The twelve runs take 35.2 s of simulation together, against the
+bench's time-out of 40 s.
+
+The internal bench got a second run, ``test=reset_clears``, described above,
+for the lost resets that every other run misses. Its binds reach registers
+inside the RTL's modules, which the sign-off command's mutants check
+flattens away, so it runs in ``make internal`` and CI and not in that
+check.
+
+.. list-table:: Mutants caught at seed 0
+   :header-rows: 1
+
+   * - benches
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - run
+   * - top-level testbench of release 1.1
+     - 24
+     - 12
+     - release-03
+   * - top-level testbench of release 1.2
+     - 26
+     - 12
+     - bench-02
+   * - top-level and internal benches
+     - XX
+     - XX
+     - signoff-06
+
+The control draw stays under its bar at a release, and every miss there is
+of class (b): eight mutants that the sign-off command leaves as survivors,
+although its rules replace a mutant that changes no output and set aside
+one that shows only in test mode, because its analysis does not finish at
+this size. ``signoff/pending`` lists them in one row,
+``amur_acq:mutants:control``, whose reason starts with ``tool:``, and the
+internal bench stands in for the check on them.

@@ -420,3 +420,10 @@ may change while ``clk`` is low. In RTL the chains do not exist yet and the regi
 working, so the host reads registers throughout to make the pin registers of
 group 2 toggle. The run fails when the root of group 2 takes an inverted
 clock, or when the first delay step inverts its output.
+
+The run ``test=scan_search`` enters the same session while a search is
+under way, after its second report. In the RTL the peak unit goes on working
+in shift, so the report pins of group 3 change there as well, and the run
+requires at least one such change. It fails when the last delay step
+inverts its output, which the idle session cannot show, because the report
+registers hold still there.
