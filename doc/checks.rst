@@ -400,20 +400,23 @@ class, read from the RTL:
        low, and its position counts restart with every search's first
        frame. In shift the gate follows its functional enable, which only
        scan test sees. Caught by the internal bench (a gated clock rises
-       while the engine is idle).
+       while the engine is idle). The unit proof refutes it at the inverse
+       pipeline's own ports, where ``out_index`` and registers loaded while
+       its enable is low differ.
    * - 26
      - all
      - ``acq_specmul.sv:120``, ``wait_zero`` never reset
      - (b)
      - A shift register on the unit clock, fed from reset registers. The unit
        gate is held open through every reset, so it holds zeros before the
-       reset ends. Caught by the internal bench's reset run.
+       reset ends. Caught by the internal bench's reset run. Its unit
+       proof under the chip's resets is undecided.
    * - 91
      - control
      - ``acq_fft.sv:580``, ``stage_valid`` never reset
      - (b)
      - As 26, fed from ``group_valid``. Caught by the internal bench's reset
-       run.
+       run. Its unit proof under the chip's resets is undecided.
    * - 92, 99
      - control
      - ``acq_mbist_collar.sv:118``, ``compare_expected`` (band 4) and
@@ -422,12 +425,15 @@ class, read from the RTL:
      - The collar gate is open through every reset and the BIST bus is
        reset, so both clear within two edges, while the memories are
        already marked invalid. Caught by the internal bench's reset run.
+       Unit proofs: 92 equivalent under both reset claims, 99 equivalent
+       under the held reset and undecided under the chip's.
    * - 94
      - control
      - ``acq_mbist_collar.sv:84``, the bus register's data bit of a delay
        collar (``a_bist_din``) never reset
      - (b)
      - As 92, after one edge. Caught by the internal bench's reset run.
+       Equivalent in its unit proof under the chip's resets.
    * - 93
      - control
      - ``acq_regs.sv:184``, the address term of ``code_wr`` inverted
@@ -447,14 +453,17 @@ class, read from the RTL:
      - A power-saving enable. The gate then opens for more of the
        transform phase, and the data registers under it take other values
        only where their valid is low, as in release 1.1. Caught by the
-       internal bench's edge bound in the search window.
+       internal bench's edge bound in the search window. The unit proof
+       refutes both at ``cap_rd_addr`` while ``cap_rd_en`` is low, where the
+       capture buffers ignore it, and is undecided with that port qualified.
    * - 107
      - control
      - ``acq_sram_2p256x32.sv:58``, ``!test_mode`` stuck at 1 in port A's
        enable of the delay 256 macro
      - (b)
      - Differs only with ``test_mode`` high. Caught by the internal bench's
-       macro watch (memory enable high in test mode).
+       macro watch (memory enable high in test mode). Equivalent in its unit
+       proof with ``test_mode`` at 0.
    * - 6
      - all
      - ``acq_ifft.sv:275``, the ``out_tag`` load condition inverted
@@ -470,7 +479,8 @@ class, read from the RTL:
      - ``acq_cordic.sv:45``, bit 11 of ``y_pipe[4]`` stuck at 0
      - (c)
      - Equivalent: after eight iterations y lies between 6 and 1,024 for all
-       16,384 angles, so the bit is always 0 and no test can catch it.
+       16,384 angles, so the bit is always 0 and no test can catch it. Its
+       unit proof is undecided.
 
 Two runs were added to the top-level testbench for the (a) misses, which
 makes twelve. The runs of release 1.1 stay with every assertion; the scan
@@ -504,6 +514,16 @@ inside the RTL's modules, which the sign-off command's mutants check
 flattens away, so it runs in ``make internal`` and CI and not in that
 check.
 
+Ten of the misses were also taken to the unit that holds them for an
+equivalence run of the mutated unit against the original at the unit's
+ports, with ``scan_en`` and ``test_mode`` at 0 and two reset claims that
+both cover every reset the chip gives (runs/mutant-proofs-01.rst). An
+undecided proof is no pass. Four are equivalent (92, 94, 99 and 107), three
+are refuted at the unit's own ports (19, 97 and 100, see the table), and
+three are undecided (1, 26 and 91). ``python3
+tools/mutant_equivalence.py --bad`` runs a collar mutant that changes
+``fail``, which must be refuted, and is.
+
 .. list-table:: Mutants caught at seed 0
    :header-rows: 1
 
@@ -520,8 +540,8 @@ check.
      - 12
      - bench-02
    * - top-level and internal benches
-     - XX
-     - XX
+     - 27
+     - 16
      - signoff-06
 
 The control draw stays under its bar at a release, and every miss there is
