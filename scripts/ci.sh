@@ -91,6 +91,7 @@ bench_lane() {
   run_step bank-mapping bank_mapping
   run_step unit-benches python3 tests/unit/run_units.py --build "$OUT/unit" --jobs "$BENCH_JOBS"
   run_step unit-bad-inputs python3 tests/unit/run_units.py --bad --build "$OUT/unit-bad" --jobs "$BENCH_JOBS"
+  run_step internal-bench python3 tests/internal/run_internal.py --build "$OUT/internal" --jobs "$BENCH_JOBS"
   run_step internal-bad-inputs python3 tests/internal/run_internal.py --bad --build "$OUT/internal-bad" \
     --jobs "$BENCH_JOBS"
 }
@@ -104,7 +105,7 @@ wait
 
 # SUMMARY
 STEPS="function-checks place floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults
-  model-tests bank-mapping unit-benches unit-bad-inputs internal-bad-inputs"
+  model-tests bank-mapping unit-benches unit-bad-inputs internal-bench internal-bad-inputs"
 echo
 echo "step                seconds  result"
 passed=0
