@@ -538,7 +538,7 @@ tools/mutant_equivalence.py --bad`` runs a collar mutant that changes
    * - top-level testbench of release 1.2
      - 26
      - 12
-     - bench-02
+     - bench-02, release-04
    * - top-level and internal benches
      - 27
      - 16
@@ -550,4 +550,7 @@ although its rules replace a mutant that changes no output and set aside
 one that shows only in test mode, because its analysis does not finish at
 this size. ``signoff/pending`` lists them in one row,
 ``amur_acq:mutants:control``, whose reason starts with ``tool:``, and the
-internal bench stands in for the check on them.
+internal bench stands in for the check on them. Its reset run, which the
+command cannot run, fails on copies of the RTL with each of the five lost
+resets (26, 91, 92, 94 and 99). Of the 14 misses, 6 is caught by the
+inverse pipeline's unit bench alone, and 1, which is equivalent, by none.

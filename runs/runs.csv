@@ -28,3 +28,5 @@ power-01-still-flops,2026-12-25,f4c9112,signoff,0.74,0.00,0.11,0,0,1369357
 release-03,2026-12-25,b11df73,release,0.83,0.00,0.11,0,0,1399450
 bench-02-release,2026-12-26,e9dd741,bench,,,,,,
 signoff-06,2026-12-26,f69bb74,signoff,0.83,0.00,0.11,0,0,1399450
+release-04,2026-12-26,f69bb74,release,0.83,0.00,0.11,0,0,1399450
+mutant-proofs-01,2026-12-26,0209a6c,equivalence,,,,,,
