@@ -222,7 +222,7 @@ def result(mutant, status, seconds, detail, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--build", default="/var/cache/amur_acq/b17-proofs")
+    parser.add_argument("--build", default=str(ROOT / "build" / "mutant_proofs"))
     parser.add_argument("--only", nargs="*", help="mutant numbers or folder names")
     parser.add_argument("--bad", action="store_true", help="run only the bad inputs, which must be refuted")
     parser.add_argument("--late", action="store_true", help="also the large acq_fft gating mutants")
@@ -242,7 +242,7 @@ def main():
         mutants = [mutant for mutant in mutants if not mutant.get("late")]
     if not mutants:
         sys.exit("no mutant selected")
-    build = Path(arguments.build) / arguments.claim
+    build = Path(os.path.realpath(arguments.build)) / arguments.claim
     build.mkdir(parents=True, exist_ok=True)
 
     results, failures = [], []
