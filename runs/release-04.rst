@@ -10,6 +10,58 @@ run:
   (26 minutes),
 * ``make handoff`` and ``make handoff-check`` (beside the release run).
 
+Run of record
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at f69bb74 in a clean clone
+(runs/signoff-06.rst). Report lines of the sign-off command::
+
+    PASS  lock         3 of 3 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    14 of 14 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  corners      18 of 18 items passed
+    PASS  clocks       17 of 17 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          43 of 43 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  macros       23 of 23 items passed
+    PASS  power        4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          14 of 14 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS amur_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Own checks, in the same run::
+
+    PASS: 8 chains, 13015 flops, 0 problems
+    PASS (shift simulation of every chain), PASS (mode-change run)
+    PASS four_state: no unknown control output in 3054 cycles after the resets, register write and reads correct
+    PASS stagger: slow 0-1 mean 7.435 worst 6.172; slow 1-2 mean 7.073 worst 5.735; slow 2-3 mean 7.059 worst 5.778; spread0 0.075; spread1 0.120; spread2 ...
+    PASS clock_slew: the constraints set no clock-path slew limit (no set_max_transition -clock_path in 9 files, none run in modes func shift capture mbis ...
+    PASS topmetal2: DEF 0 shapes and 0 lines on TopMetal2 or TopVia2, GDS 0 shapes on 133/0 134/0 134/2 134/4 134/22 134/25; TM2.bR places: DEF 0, GDS 0
+    PASS utilization: 53.10% (cells 1399450 um2 in 74245 instances, macros 1891610 um2 in 14, core 6198437 um2), target 52% +- 2.0
+    PASS ir_drop: VDD 5.0 mV (0.41%) from 6 taps, VSS 5.3 mV (0.44%) from 6 taps at 65.8 mW in shift (13015 flop outputs at 50% of 25 MHz, parasitics extr ...
+    PASS report_latency: cycles from the last inverse-FFT output to each report: 6 6 6, 6 expected
+
 Release run
 -----------
 
