@@ -217,6 +217,12 @@ internal:
 internal-bad:
 	python3 tests/internal/run_internal.py --build $(BUILD)/internal --bad
 
+# The top-level testbench on RTL copies with the faults that its two newest
+# runs answer, where those runs must fail and the older scan run must pass.
+.PHONY: bench-bad
+bench-bad:
+	python3 tests/bench/bad_sources.py --build $(BUILD)/bench-bad
+
 # SCAN
 # The chain file for the chip's test team, the shift simulation through every
 # chain and the run from shift to capture and back, on the placed and the

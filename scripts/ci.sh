@@ -64,7 +64,14 @@ function_lane() {
     --out build/signoff/ci-function -j "$FUNCTION_JOBS"
 }
 
+# The top-level testbench's bad sources need no layout, so they run after
+# the flow's steps whether or not placement passed.
 flow_lane() {
+  placed_steps
+  run_step bench-bad-sources python3 tests/bench/bad_sources.py --build "$OUT/bench-bad" --jobs "$FLOW_THREADS"
+}
+
+placed_steps() {
   if ! run_step place make -j 1 THREADS="$FLOW_THREADS" synth place; then
     for step in floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults; do
       skip_step "$step" place
@@ -105,6 +112,7 @@ wait
 
 # SUMMARY
 STEPS="function-checks place floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults
+  bench-bad-sources
   model-tests bank-mapping unit-benches unit-bad-inputs internal-bench internal-bad-inputs"
 echo
 echo "step                seconds  result"
