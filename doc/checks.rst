@@ -498,12 +498,14 @@ run's session became a task of its own, which both scan runs call.
   goes on and the report pins change in shift. The report pins must change
   at least once in the session (6 changes in the RTL).
 
-Each was seen to fail on its target, built as a copy of the RTL outside the
-design's file list: with the committed list's reset removed, ``empty_list``
+Each fails on its target, built as a copy of the RTL outside the design's
+file list by ``make bench-bad`` (``tests/bench/bad_sources.py``, in CI): with
+the committed list's reset removed, ``empty_list``
 fails with ``SEARCHING set 15.3 cycles after the read that saw the transform
 done`` and four unexpected reports; with group 3's delay step inverted,
 ``scan_search`` fails with ``output changed while clk was low: rpt_*``,
-where the old scan run passes. Both pass on the synthesized and the final
+where the old scan run must pass and does. The copy inverts group 3's root
+input at its mux, which acts as the inverted delay step. Both pass on the synthesized and the final
 netlists from three random starts and from all ones (run bench-02, gatesim
 24 of 24). The twelve runs take 35.2 s of simulation together, against the
 bench's time-out of 40 s.
