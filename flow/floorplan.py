@@ -310,17 +310,287 @@ def write_tcl(path, layout, macros):
         handle.write('\n'.join(lines) + '\n')
 
 
+# SPARE CELLS
+# One group: two scan flops with reset, the common gates, a mux, the complex
+# gates, an xor, a strong buffer, a hold delay cell and two free diodes. Each
+# entry is the name within the group, the master and the row (0 lower, 1
+# upper); the ties are listed with their loads, at most eight each.
+SPARE_GROUP = [
+    ('sdfrbpq_0', 'sg13g2_sdfrbpq_1', 0), ('tielo_0', 'sg13g2_tielo', 0),
+    ('nand2_0', 'sg13g2_nand2_1', 0), ('nand2_1', 'sg13g2_nand2_1', 0),
+    ('nor2_0', 'sg13g2_nor2_1', 0), ('nor2_1', 'sg13g2_nor2_1', 0),
+    ('inv_0', 'sg13g2_inv_2', 0), ('inv_1', 'sg13g2_inv_2', 0),
+    ('xor2', 'sg13g2_xor2_1', 0), ('tielo_1', 'sg13g2_tielo', 0), ('antenna_0', 'sg13g2_antennanp', 0),
+    ('sdfrbpq_1', 'sg13g2_sdfrbpq_1', 1), ('tielo_2', 'sg13g2_tielo', 1),
+    ('mux2', 'sg13g2_mux2_1', 1), ('a21oi', 'sg13g2_a21oi_1', 1), ('o21ai', 'sg13g2_o21ai_1', 1),
+    ('buf', 'sg13g2_buf_4', 1), ('dlygate', 'sg13g2_dlygate4sd3_1', 1),
+    ('tielo_3', 'sg13g2_tielo', 1), ('antenna_1', 'sg13g2_antennanp', 1),
+]
+SPARE_TIES = {
+    'tielo_0': ['sdfrbpq_0/D', 'sdfrbpq_0/SCD', 'sdfrbpq_0/SCE', 'sdfrbpq_0/RESET_B',
+                'nand2_0/A', 'nand2_0/B', 'nand2_1/A', 'nand2_1/B'],
+    'tielo_1': ['nor2_0/A', 'nor2_0/B', 'nor2_1/A', 'nor2_1/B', 'inv_0/A', 'inv_1/A', 'xor2/A', 'xor2/B'],
+    'tielo_2': ['sdfrbpq_1/D', 'sdfrbpq_1/SCD', 'sdfrbpq_1/SCE', 'sdfrbpq_1/RESET_B',
+                'mux2/A0', 'mux2/A1', 'mux2/S'],
+    'tielo_3': ['a21oi/A1', 'a21oi/A2', 'a21oi/B1', 'o21ai/A1', 'o21ai/A2', 'o21ai/B1', 'buf/A', 'dlygate/A'],
+}
+SPARE_SAMPLE_X = 8.0                # um between the sampled points of a row
+
+
+def read_cell_widths(path, masters):
+    widths = {}
+    text = open(path).read()
+    for master in masters:
+        found = re.search(r'^MACRO\s+%s\s*$.*?SIZE\s+([\d.]+)\s+BY' % master, text, re.M | re.S)
+        if not found:
+            sys.exit('floorplan: %s is not in %s' % (master, path))
+        widths[master] = float(found.group(1))
+    return widths
+
+
+def read_rows(path):
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 4:
+                sys.exit('floorplan: cannot read row line %r of %s' % (line, path))
+            rows.append((float(fields[1]), float(fields[0]), float(fields[2]), fields[3]))
+    if not rows:
+        sys.exit('floorplan: %s holds no rows' % path)
+    return rows
+
+
+def plan_spares(rows, summary, widths, radius, min_pitch):
+    """Groups on the placed rows, so that every point of a row lies within the radius of a group centre."""
+    import numpy as np
+
+    row_ys = sorted({y for y, _, _, _ in rows})
+    index = {y: k for k, y in enumerate(row_ys)}
+    for k in range(1, len(row_ys)):
+        if abs(row_ys[k] - row_ys[k - 1] - ROW_HEIGHT) > 1e-6:
+            sys.exit('floorplan: rows at %.3f and %.3f are not adjacent' % (row_ys[k - 1], row_ys[k]))
+    segments = [[] for _ in row_ys]
+    orients = [None] * len(row_ys)
+    for y, x0, x1, orient in rows:
+        segments[index[y]].append((x0, x1))
+        orients[index[y]] = orient
+    core_x0, core_y0, core_x1, core_y1 = summary['core_um']
+    xs = np.arange(core_x0 + SPARE_SAMPLE_X / 2, core_x1, SPARE_SAMPLE_X)
+
+    # Row points, and the places where a group's two rows hold its widest row.
+    row_width = [sum(widths[m] for _, m, r in SPARE_GROUP if r == part) for part in (0, 1)]
+    half = max(row_width) / 2 + SITE_WIDTH
+    points = np.zeros((len(row_ys), len(xs)), bool)
+    fits = np.zeros((len(row_ys), len(xs)), bool)
+    for k, spans in enumerate(segments):
+        for x0, x1 in spans:
+            points[k] |= (xs >= x0) & (xs < x1)
+            fits[k] |= (xs - half >= x0) & (xs + half <= x1)
+    legal = np.zeros_like(fits)
+    legal[:-1] = fits[:-1] & fits[1:]
+
+    # A group centred on the top edge of row r reaches the centre of row k
+    # across |k - r - 0.5| rows.
+    reach_x = int(radius // SPARE_SAMPLE_X)
+    reach_rows = int(radius // ROW_HEIGHT) + 1
+    dx = np.arange(-reach_x, reach_x + 1) * SPARE_SAMPLE_X
+    dr = np.arange(-reach_rows, reach_rows + 2)
+    dy = np.abs(dr - 0.5) * ROW_HEIGHT
+    kernel = (np.abs(dy)[:, None] + np.abs(dx)[None, :] <= radius).astype(float)
+
+    shape = (len(row_ys) + kernel.shape[0], len(xs) + kernel.shape[1])
+    kernel_fft = np.fft.rfft2(kernel[::-1, ::-1], shape)
+
+    def reach_counts(mask):
+        full = np.fft.irfft2(np.fft.rfft2(mask.astype(float), shape) * kernel_fft, shape)
+        top, left = kernel.shape[0] - 1 - (reach_rows + 1), reach_x
+        return np.rint(full[top:top + len(row_ys), left:left + len(xs)])
+
+    def cover(mask, r, i):
+        k0, k1 = max(0, r - reach_rows), min(len(row_ys), r + reach_rows + 2)
+        ks = np.arange(k0, k1)
+        dist_y = np.abs(ks - r - 0.5) * ROW_HEIGHT
+        dist = dist_y[:, None] + np.abs(xs - xs[i])[None, :]
+        mask[k0:k1] &= dist > radius
+
+    def nearest_legal(x, y):
+        rs, is_ = np.nonzero(legal)
+        cost = np.abs(xs[is_] - x) + np.abs(np.array(row_ys)[rs] + ROW_HEIGHT - y)
+        best = int(np.argmin(cost))
+        return rs[best], is_[best]
+
+    # Places where fixes are likeliest: the register port's gap at the north
+    # edge, the test pins at the south edge and the report port on the east.
+    pins = summary['pin_regions']
+    top = pins['top']
+    bottom = pins['bottom']
+    right = pins['right']
+    forced = [
+        ('register port', (top['from_um'] + top['to_um']) / 2, core_y1),
+        ('test pins', (bottom['from_um'] + bottom['to_um']) / 2, core_y0),
+        ('report port', core_x1, (right['from_um'] + right['to_um']) / 2),
+    ]
+    uncovered = points.copy()
+    chosen = []
+    for reason, x, y in forced:
+        r, i = nearest_legal(x, y)
+        chosen.append((r, i, reason))
+        cover(uncovered, r, i)
+        legal[max(0, r - 2):r + 3, np.abs(xs - xs[i]) < 2 * half] = False
+
+    # LINES ALONG THE CHANNELS
+    # A channel is a run of rows that span the core. It gets as many lines as
+    # keep the pitch along a line at SPARE_MIN_PITCH or more, each line in the
+    # middle of its share of the channel. Every line has a group at the x
+    # centre of each band gap beside the channel, and the stretches between
+    # are split evenly at that pitch or less, with the end groups within half
+    # a pitch of the core edge.
+    full = [len(spans) == 1 and spans[0][0] <= core_x0 + 1 and spans[0][1] >= core_x1 - 1 for spans in segments]
+    channels = []
+    k = 0
+    while k < len(row_ys):
+        if full[k]:
+            start = k
+            while k < len(row_ys) and full[k]:
+                k += 1
+            channels.append((start, k - 1))
+        else:
+            k += 1
+    if len(channels) != 3:
+        sys.exit('floorplan: %d channels of full rows, the spare lines expect 3' % len(channels))
+    for first, last in channels:
+        height = (last - first + 1) * ROW_HEIGHT
+        lines = 1
+        while 2 * (radius - height / (2 * lines)) < min_pitch:
+            lines += 1
+        pitch = 2 * (radius - height / (2 * lines))
+        anchors = set()
+        for k in (first - 1, last + 1):
+            if 0 <= k < len(row_ys):
+                for x0, x1 in segments[k]:
+                    if x1 - x0 < 2 * radius / 3:
+                        anchors.add(round((x0 + x1) / 2, 3))
+        anchors = sorted(anchors)
+        places = list(anchors)
+        ends = [core_x0] + anchors + [core_x1]
+        for a, b in zip(ends[:-1], ends[1:]):
+            if a == core_x0 or b == core_x1:
+                length = b - a - pitch / 2
+                count = max(0, math.ceil(length / pitch - 1e-9))
+                if count:
+                    step = length / count
+                    places += [b - step * n for n in range(1, count + 1)] if a == core_x0 else \
+                              [a + step * n for n in range(1, count + 1)]
+            else:
+                count = math.ceil((b - a) / pitch - 1e-9)
+                places += [a + (b - a) * n / count for n in range(1, count)]
+        for line in range(lines):
+            y = row_ys[first] + height * (line + 0.5) / lines
+            for x in sorted(places):
+                r, i = nearest_legal(x, y)
+                if not legal[r, i]:
+                    continue
+                chosen.append((r, i, 'channel line'))
+                cover(uncovered, r, i)
+                legal[max(0, r - 2):r + 3, np.abs(xs - xs[i]) < 2 * half] = False
+
+    # Greedy cover of the rest: each new group where it brings the most
+    # uncovered row points within reach.
+    while uncovered.any():
+        counts = reach_counts(uncovered)
+        counts[~legal] = -1
+        r, i = np.unravel_index(int(np.argmax(counts)), counts.shape)
+        if counts[r, i] <= 0:
+            sys.exit('floorplan: %d row points out of reach of any legal group place' % int(uncovered.sum()))
+        chosen.append((r, i, 'cover'))
+        cover(uncovered, r, i)
+        legal[max(0, r - 2):r + 3, np.abs(xs - xs[i]) < 2 * half] = False
+
+    # Names run from south-west to north-east.
+    chosen.sort(key=lambda item: (row_ys[item[0]], xs[item[1]]))
+    groups = []
+    for number, (r, i, reason) in enumerate(chosen):
+        name = 'g%02d' % number
+        centre_x = xs[i]
+        cells = []
+        for part in (0, 1):
+            k = r + part
+            x = snap(core_x0 + math.floor((centre_x - row_width[part] / 2 - core_x0) / SITE_WIDTH) * SITE_WIDTH)
+            for cell, master, row in SPARE_GROUP:
+                if row != part:
+                    continue
+                cells.append({'instance': 'spare_%s_%s' % (name, cell), 'master': master,
+                              'x': x, 'y': row_ys[k], 'orient': orients[k]})
+                x = snap(x + widths[master])
+        ties = {'spare_%s_%s' % (name, tie): ['spare_%s_%s' % (name, load) for load in loads]
+                for tie, loads in SPARE_TIES.items()}
+        groups.append({'group': name, 'reason': reason, 'x': round(float(centre_x), 3),
+                       'y': round(row_ys[r] + ROW_HEIGHT, 3), 'cells': cells, 'ties': ties})
+
+    # Reach of the groups over every row point, as placed.
+    centres = np.array([[g['x'], g['y']] for g in groups])
+    worst = 0.0
+    for k, y in enumerate(row_ys):
+        if not points[k].any():
+            continue
+        px = xs[points[k]]
+        dist = np.abs(px[:, None] - centres[None, :, 0]) + np.abs(y + ROW_HEIGHT / 2 - centres[None, :, 1])
+        worst = max(worst, float(dist.min(axis=1).max()))
+    return groups, worst
+
+
+def write_spares(groups, path):
+    lines = ['# Generated by flow/floorplan.py from the placed rows; do not edit.', '',
+             '# SPARE CELLS', 'set SPARE_CELLS {']
+    for group in groups:
+        for cell in group['cells']:
+            lines.append('  %s %s %.3f %.3f %s' % (cell['instance'], cell['master'], cell['x'], cell['y'], cell['orient']))
+    lines.append('}')
+    lines.append('')
+    lines.append('# TIES')
+    lines.append('set SPARE_TIES {')
+    for group in groups:
+        for tie, loads in group['ties'].items():
+            lines.append('  %s {%s}' % (tie, ' '.join(loads)))
+    lines.append('}')
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+
+
 def main():
     parser = argparse.ArgumentParser(description='Floorplan commands of amur_acq from its netlist.')
-    parser.add_argument('netlist')
+    parser.add_argument('netlist', nargs='?')
     parser.add_argument('--top', default='amur_acq')
     parser.add_argument('--settings', default=os.path.join(os.path.dirname(os.path.abspath(__file__)), 'settings.tcl'))
     parser.add_argument('--output', required=True, help='Tcl file to write')
     parser.add_argument('--summary', help='JSON file with the derived figures')
     parser.add_argument('--estimate', action='store_true', help='size the core from CELL_AREA_ESTIMATE, not the netlist')
+    parser.add_argument('--spares', metavar='ROWS', help='place the spare groups on these rows (x0 y x1 orient a line), '
+                        'with the outline from --summary, and write their commands to --output')
+    parser.add_argument('--spare-summary', help='JSON file with the spare groups')
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    if args.spares:
+        if not args.summary or not args.spare_summary:
+            sys.exit('floorplan: --spares needs --summary and --spare-summary')
+        summary = json.load(open(args.summary))
+        masters = sorted({master for _, master, _ in SPARE_GROUP})
+        widths = read_cell_widths(settings['SC_LEF'], masters)
+        radius = float(settings['SPARE_PLAN_RADIUS'])
+        groups, worst = plan_spares(read_rows(args.spares), summary, widths, radius,
+                                    float(settings['SPARE_MIN_PITCH']))
+        write_spares(groups, args.output)
+        with open(args.spare_summary, 'w') as handle:
+            json.dump({'plan_radius_um': radius, 'reach_limit_um': float(settings['SPARE_REACH']),
+                       'worst_row_point_um': round(worst, 2), 'groups': groups}, handle, indent=1)
+        cells = sum(len(group['cells']) for group in groups)
+        print('floorplan: %d spare groups, %d cells, every row point within %.1f um of a group' % (
+            len(groups), cells, worst))
+        return
+    if not args.netlist:
+        sys.exit('floorplan: a netlist is needed')
     lef_paths = settings['ADDITIONAL_LEFS'].split()
     lefs = dict(read_macro_lef(path) for path in lef_paths)
     areas = read_liberty_areas(settings['SLOW_LIB_FILES'].split()[:1])
@@ -363,6 +633,8 @@ def main():
         'core_area_um2': round(core_area, 1),
         'planned_utilization_pct': round(100 * (layout['macro_area'] + planned) / core_area, 2),
         'band_gap_um': round(layout['band_gap'], 2),
+        'pin_regions': {edge: {'patterns': patterns, 'from_um': round(begin, 3), 'to_um': round(end, 3)}
+                        for edge, (patterns, begin, end) in layout['pins'].items()},
         'register_gap_um': round(layout['centre_gap'], 2),
         'channels_um': {name: round(value, 1) for name, value in layout['channels'].items()},
         'macros': {slot: {'name': macros[slot]['name'], 'master': macros[slot]['master'],

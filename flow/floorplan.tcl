@@ -38,6 +38,46 @@ foreach {name x y orient} $MACRO_PLACEMENT {
 lassign $MACRO_HALO halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# SPARE CELLS
+# Placed on the rows as cut, fixed (FIRM, written as FIXED), before any logic. Inputs sit on the
+# group's tie-low cells, outputs stay open, and the spare flops are held in
+# reset. Their clocks are joined after the first placement, when the regions
+# of the shift groups are known. Gates and ties keep dont-touch; the flops stay
+# free for the tree builder.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set handle [open $stage_dir/rows.txt w]
+foreach row [[ord::get_db_block] getRows] {
+  set origin [$row getOrigin]
+  set box [$row getBBox]
+  puts $handle [format "%.3f %.3f %.3f %s" [expr {[lindex $origin 0] / double($dbu)}] \
+    [expr {[lindex $origin 1] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [$row getOrient]]
+}
+close $handle
+puts [exec python3 $flow/floorplan.py --spares $stage_dir/rows.txt --summary $stage_dir/floorplan.json \
+  --output $stage_dir/spares.tcl --spare-summary $stage_dir/spares.json]
+source $stage_dir/spares.tcl
+
+set block [ord::get_db_block]
+foreach {name master x y orient} $SPARE_CELLS {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+foreach {tie loads} $SPARE_TIES {
+  set net [odb::dbNet_create $block "${tie}_low"]
+  [[$block findInst $tie] findITerm L_LO] connect $net
+  foreach load $loads {
+    lassign [split $load /] name pin
+    [[$block findInst $name] findITerm $pin] connect $net
+  }
+  $net setDoNotTouch 1
+}
+foreach {name master x y orient} $SPARE_CELLS {
+  if {![string match *_sdfrbpq_* $name]} { [$block findInst $name] setDoNotTouch 1 }
+}
+puts "spares: [expr {[llength $SPARE_CELLS] / 5}] cells placed"
+
 # SCAN FLOPS
 # Swapped ahead of the power grid and of the constraints, since a rebuilt
 # flop would drop the exceptions that name it.

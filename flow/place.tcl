@@ -18,6 +18,7 @@ set_dont_use $DONT_USE_CELLS
 # the checks, which would find every scan input open. The chain order
 # changes the wires, so the timing-driven placement below starts again.
 global_placement -density $PLACE_DENSITY
+source [file join [file dirname [file normalize [info script]]] spare_clocks.tcl]
 source [file join [file dirname [file normalize [info script]]] scan_stitch.tcl]
 
 # FLOW CHECKS

@@ -24,10 +24,10 @@ foreach inst [$block getInsts] {
 
 # SCAN ENABLE
 # The chains come later, but every SE pin is driven from the start, so the
-# checks see no floating input.
+# checks see no floating input. The spare flops keep theirs on the ties.
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $scan_flop} {
+  if {[$inst getMaster] eq $scan_flop && ![string match spare_* [$inst getName]]} {
     [$inst findITerm SCE] connect $scan_enable
   }
 }

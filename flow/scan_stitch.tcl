@@ -36,6 +36,7 @@ array unset ::scan_net_group
 for {set group 0} {$group < $scan_groups} {incr group} { set members($group) {} }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $SCAN_FLOP_CELL} { continue }
+  if {[string match spare_* [$inst getName]]} { continue }
   set group [clock_group [[$inst findITerm CLK] getNet]]
   lassign [$inst getLocation] x y
   lappend members($group) [list $x $y $inst]

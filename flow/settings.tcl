@@ -34,6 +34,11 @@ set BAND_GAP_MIN 40.0
 set MACRO_ROW_GAP 20.0            ;# between neighbours in the north and south rows
 set MACRO_HALO {24.0 5.0}        ;# rows cut this far from every macro, x y; no rows in the band gaps
 
+# SPARE CELLS
+set SPARE_REACH 300.0            ;# um, Manhattan, from any standard cell to the nearest group centre
+set SPARE_PLAN_RADIUS 290.0      ;# um, over the rows' centre lines sampled every 8 um
+set SPARE_MIN_PITCH 300.0        ;# um, least pitch of groups along a channel line
+
 # PINS
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal4
