@@ -329,7 +329,11 @@ def chain_targets(design, sinks, drivers, net, scan_family):
 def check_chains(design, settings):
     # Repair may resize a scan flop, so its drive strength is left open.
     scan_family = re.sub(r'_\d+$', '_', settings['SCAN_FLOP_CELL'])
-    flops = {name for name, entry in design['components'].items() if entry['master'].startswith(scan_family)}
+    # The spare flops stay off the chains and count apart.
+    flops = {name for name, entry in design['components'].items()
+             if entry['master'].startswith(scan_family) and not name.startswith('spare_')}
+    spares = sum(1 for name, entry in design['components'].items()
+                 if entry['master'].startswith(scan_family) and name.startswith('spare_'))
     chains = []
     for port in sorted(design['pins'], key=natural_key):
         if re.match(r'scan_in', port):
@@ -371,7 +375,8 @@ def check_chains(design, settings):
     if sum(lengths) != len(flops):
         problems.append('%d of %d scan flops on the chains' % (sum(lengths), len(flops)))
     report('chains', not problems, '; '.join(problems) if problems else
-           '%d chains of %s flops' % (len(lengths), '/'.join(str(n) for n in sorted(set(lengths)))))
+           '%d chains of %s flops, %d spare flops off the chains'
+           % (len(lengths), '/'.join(str(n) for n in sorted(set(lengths))), spares))
 
 
 def main():

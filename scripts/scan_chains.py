@@ -9,6 +9,7 @@ CHAINS = 8
 SHARE_SPREAD = 0.10        # largest group over smallest, less one
 CHAIN_BALANCE = 1          # flops
 SCAN_FLOP = re.compile(r'sg13g2_sdfrbpq_\d+$')
+SPARE_PREFIX = 'spare_'
 LOCKUP_LATCH = re.compile(r'sg13g2_dllrq_\d+$')
 BUFFER = re.compile(r'sg13g2_(buf|dlygate)')
 INVERTER = re.compile(r'sg13g2_inv_')
@@ -276,9 +277,17 @@ def main():
     lengths = [sum(1 for element in elements if element[0] == 'flop') for elements in chains]
     if max(lengths) - min(lengths) > CHAIN_BALANCE:
         errors.append('chain lengths %d to %d differ by more than %d' % (min(lengths), max(lengths), CHAIN_BALANCE))
-    scan_flops = sum(1 for master, _ in design.components.values() if SCAN_FLOP.match(master))
-    if sum(lengths) != scan_flops:
-        errors.append('%d of %d scan flops on the chains' % (sum(lengths), scan_flops))
+    # Spare flops stay off the chains, with their scan inputs on ties.
+    spares = sorted(name for name, (master, _) in design.components.items()
+                    if SCAN_FLOP.match(master) and name.startswith(SPARE_PREFIX))
+    scan_flops = sum(1 for name, (master, _) in design.components.items()
+                     if SCAN_FLOP.match(master) and not name.startswith(SPARE_PREFIX))
+    stitched = [name for elements in chains for kind, name, _ in elements if kind == 'flop' and name.startswith(SPARE_PREFIX)]
+    if stitched:
+        errors.append('%d spare flops on the chains, the first %s' % (len(stitched), stitched[0]))
+    if sum(lengths) - len(stitched) != scan_flops:
+        errors.append('%d of %d scan flops on the chains' % (sum(lengths) - len(stitched), scan_flops))
+    lines.append('spare scan flops off the chains: %d' % (len(spares) - len(set(stitched))))
 
     if args.output:
         with open(args.output, 'w') as handle:

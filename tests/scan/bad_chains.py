@@ -80,8 +80,13 @@ def ends_on_synchronizer(text, design, chains):
     return text.replace(escape(last) + ' ', escape(renamed) + ' '), 'ends on the synchronizer stage'
 
 
+def spare_on_chain(text, design, chains):
+    flop = [element[1] for element in chains[5] if element[0] == 'flop'][10]
+    return text.replace(escape(flop) + ' ', 'spare_g99_sdfrbpq_0 '), 'spare flops on the chains'
+
+
 FAULTS = [fft_gate_on_group_0, flop_moved_to_next_chain, first_flop_in_group_1, last_flop_in_group_2,
-          lockup_bypassed, ends_on_synchronizer]
+          lockup_bypassed, ends_on_synchronizer, spare_on_chain]
 
 
 def check(path):
