@@ -1,24 +1,23 @@
 set flow [file dirname [file normalize [info script]]]
 set ::clock_tree_built 1
 
-# SLOW CORNER ALONE
-set CORNERS {slow}
+# SLOW AND FAST ON THEIR OWN PARASITICS
+set CORNERS {slow fast}
+set SIGNOFF_LIBERTY 1
 source $flow/corners.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-extract_parasitics -ext_model_file $EXTRACTION_RULES
-write_spef $stage_dir/eco.spef
-read_spef $stage_dir/eco.spef
+read_corner_parasitics [dict remove [extract_corners $stage_dir/eco] typical]
 
 # MACRO CLOCK TAPS
 source $flow/clock_groups.tcl
 puts "eco: [retap_macro_clocks 0.5 slow] macro clock taps moved"
 
 # LOAD LIMITS
-# The sign-off extraction reads some long wires up to 7% heavier than this
-# one (a report register's wire to its pin at 321 fF against 300). A cell's
-# limit is 0.3 pF times its drive strength, so a driver loaded over 90% of
-# it takes the next strength up.
+# The sign-off extraction read some long wires up to 7% heavier than the
+# flow's nominal one (a report register's wire to its pin at 321 fF against
+# 300). A cell's limit is 0.3 pF times its drive strength, so a driver
+# loaded over 90% of it takes the next strength up.
 set block [ord::get_db_block]
 remove_fillers
 set_max_capacitance [expr {0.9 * 0.3}] [current_design]
@@ -65,3 +64,8 @@ puts [format "eco: %d cells upsized, %d violations, %d antenna violations" $upsi
 write_db $stage_dir/$top.odb
 write_def $stage_dir/$top.def
 if {$violations > 0} { error "detailed route left $violations violations, see $stage_dir/route_drc.rpt" }
+
+# TIMING
+# The routed result, extracted again and timed in every mode at slow and
+# fast.
+time_scenes $stage_dir/$top.odb [extract_corners $stage_dir/$top]

@@ -1,7 +1,7 @@
 set flow [file dirname [file normalize [info script]]]
 set ::clock_tree_built 1
 set CORNERS {slow fast typical}
-set TEST_MODES {capture}
+set SIGNOFF_LIBERTY 1
 source $flow/corners.tcl
 source $flow/clock_groups.tcl
 set_propagated_clock [all_clocks]
@@ -31,28 +31,32 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $stage_dir/$top.v
 
 # EXTRACTION
 # The timer sees the extracted wires only once the SPEF is read back.
-extract_parasitics -ext_model_file $EXTRACTION_RULES
-write_spef $stage_dir/$top.spef
-read_spef $stage_dir/$top.spef
+set parasitics [extract_corners $stage_dir/$top]
+read_corner_parasitics $parasitics
 
 # TIMING
-# Setup at slow and hold at fast are the stage's figures. Typical is loaded
-# for the clock slew alone.
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $stage_dir/setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $stage_dir/hold.rpt
+# Every mode at slow and fast, each in a session of its own. This session
+# has func alone, for the limits and the clocks, with typical for the clock
+# slew.
+time_scenes $stage_dir/$top.odb $parasitics
+file copy -force $stage_dir/timing/func_slow/setup.rpt $stage_dir/timing/func_fast/hold.rpt $stage_dir
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
 report_clock_latency -digits 3 > $stage_dir/latency.rpt
-proc worst_slack {scene side} {
-  with_output_to_variable text {report_checks -path_delay $side -scenes $scene -format end -group_path_count 1 -digits 3}
-  set slacks [regexp -all -inline -line {[-\d.]+(?= \((?:MET|VIOLATED)\))} $text]
-  tcl::mathfunc::min {*}$slacks
+set handle [open $stage_dir/slacks.tsv]
+set scenes [lmap line [lrange [split [string trim [read $handle]] \n] 1 end] { split $line \t }]
+close $handle
+proc scene_value {scenes mode corner column} {
+  foreach scene $scenes {
+    if {[lindex $scene 0] eq $mode && [lindex $scene 1] eq $corner} { return [lindex $scene $column] }
+  }
+  error "slacks.tsv: no $mode $corner"
 }
-puts $summary [format "setup_wns_slow_ns %.3f" [worst_slack slow max]]
-puts $summary [format "hold_wns_fast_ns %.3f" [worst_slack fast min]]
-puts $summary [format "capture_hold_wns_ns %.3f" [expr {min([worst_slack capture_slow min], [worst_slack capture_fast min])}]]
-foreach {name side} {setup max hold min} {
-  puts $summary [format "%s_wns_all_ns %.3f" $name [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
-  puts $summary [format "%s_tns_all_ns %.3f" $name [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+puts $summary [format "setup_wns_slow_ns %.3f" [scene_value $scenes func slow 2]]
+puts $summary [format "hold_wns_fast_ns %.3f" [scene_value $scenes func fast 3]]
+puts $summary [format "capture_hold_wns_ns %.3f" [expr {min([scene_value $scenes capture slow 3], [scene_value $scenes capture fast 3])}]]
+foreach {name column} {setup 2 hold 3} {
+  puts $summary [format "%s_wns_all_ns %.3f" $name [tcl::mathfunc::min {*}[lmap scene $scenes { lindex $scene $column }]]]
+  puts $summary [format "%s_tns_all_ns %.3f" $name [tcl::mathop::+ {*}[lmap scene $scenes { lindex $scene [expr {$column + 2}] }]]]
 }
 
 # CLOCKS
