@@ -1,0 +1,480 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import json
+import os
+import re
+
+from check_layout_run import ROOT, fail
+
+NAME = 'spares'
+MAX_TIE_LOADS = 8                  # the library's fanout limit for a tie cell
+FILLER = re.compile(r'sg13g2_(fill|decap)_')
+TIE = re.compile(r'sg13g2_tielo$')
+DIODE = re.compile(r'sg13g2_antennanp$')
+FLOP = re.compile(r'sg13g2_s?df\w+$')
+LATCH = re.compile(r'sg13g2_dl[hl]\w+$')
+CLOCK_GATE = re.compile(r'sg13g2_slgcp_\d+$')
+TREE_CELL = re.compile(r'sg13g2_(buf|dlygate4sd\d|inv)_\d+$')
+STAGGER_ROOT = re.compile(r'u_stagger\.g_root\[(\d+)\]\.u_mux\.u_cell$')
+SPARE = re.compile(r'spare_(g\d+)_')
+ORIENTATION = {'R0': 'N', 'MX': 'FS'}
+ROTATED = ('E', 'W', 'FE', 'FW')
+SHOWN = 30                         # fault lines printed before the verdict
+
+
+def unescape(name):
+    return name.replace('\\', '')
+
+
+# LEF
+
+def read_masters(paths):
+    """Class, size and signal pins of every master: {master: {'class', 'size', 'pins': {pin: direction}}}."""
+    masters = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == 'MACRO' and len(words) > 1:
+                    macro = words[1]
+                    masters[macro] = {'class': None, 'size': None, 'pins': {}}
+                elif macro is None:
+                    continue
+                elif words[0] == 'CLASS' and masters[macro]['class'] is None and pin is None:
+                    masters[macro]['class'] = words[1]
+                elif words[0] == 'SIZE' and pin is None:
+                    masters[macro]['size'] = (float(words[1]), float(words[3]))
+                elif words[0] == 'PIN' and len(words) > 1:
+                    pin = words[1]
+                    masters[macro]['pins'][pin] = None
+                elif pin and words[0] == 'DIRECTION':
+                    masters[macro]['pins'][pin] = words[1]
+                elif pin and words[0] == 'USE' and words[1] in ('POWER', 'GROUND'):
+                    del masters[macro]['pins'][pin]
+                    pin = None
+                elif words[0] == 'END' and len(words) == 2:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+    return masters
+
+
+# DEF
+
+class Layout:
+    def __init__(self, path):
+        self.path = path
+        self.units = None
+        self.components = {}           # name: (master, status, x, y, orientation)
+        self.nets = {}                 # name: [(instance, pin)], 'PIN' for a port
+        self.net_of = {}
+        self.read()
+
+    def unparsed(self, number, line):
+        fail(NAME, '%s line %d does not parse: %s' % (self.path, number, line.strip()[:120]))
+
+    def read(self):
+        declared = {}
+        section = None
+        entry = None                   # component text, or the name of the net being read
+        connecting = False
+        with open(self.path) as handle:
+            for number, line in enumerate(handle, 1):
+                if section is None:
+                    if line.startswith('UNITS DISTANCE MICRONS'):
+                        self.units = int(line.split()[3])
+                    elif line.startswith(('COMPONENTS ', 'NETS ')):
+                        section = line.split()[0]
+                        declared[section] = int(line.split()[1])
+                    continue
+                if line.startswith('END %s' % section):
+                    if entry is not None:
+                        self.unparsed(number, line)
+                    section = None
+                    continue
+
+                # COMPONENTS
+                # One entry a line as written by the layout tool; a wrapped
+                # entry is joined up to its semicolon.
+                if section == 'COMPONENTS':
+                    text = line.strip() if entry is None else entry + ' ' + line.strip()
+                    if not text.endswith(';'):
+                        entry = text
+                        continue
+                    entry = None
+                    match = re.match(r'- (\S+) (\S+)\s*(.*);$', text)
+                    if not match:
+                        self.unparsed(number, line)
+                    place = re.search(r'\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\w+))?',
+                                      match.group(3))
+                    if place and place.group(2) is not None:
+                        self.components[unescape(match.group(1))] = (
+                            match.group(2), place.group(1), int(place.group(2)), int(place.group(3)), place.group(4))
+                    else:
+                        self.components[unescape(match.group(1))] = (match.group(2), 'UNPLACED', None, None, None)
+                    continue
+
+                # NETS
+                # The connections come first, then attributes and wiring
+                # from the first plus sign up to the semicolon.
+                stripped = line.strip()
+                if entry is None:
+                    words = stripped.split()
+                    if len(words) < 2 or words[0] != '-':
+                        self.unparsed(number, line)
+                    entry = unescape(words[1])
+                    self.nets[entry] = []
+                    words = words[2:]
+                    connecting = True
+                elif connecting:
+                    words = stripped.split()
+                else:
+                    if not stripped.startswith(('+', 'NEW')):
+                        self.unparsed(number, line)
+                    if stripped.endswith(';'):
+                        entry = None
+                    continue
+                index = 0
+                while index < len(words):
+                    word = words[index]
+                    if word == '(' and index + 3 < len(words) and words[index + 3] == ')':
+                        terminal = (unescape(words[index + 1]), words[index + 2])
+                        self.nets[entry].append(terminal)
+                        self.net_of[terminal] = entry
+                        index += 4
+                    elif word == '+':
+                        connecting = False
+                        break
+                    elif word == ';' and index == len(words) - 1:
+                        entry = None
+                        break
+                    else:
+                        self.unparsed(number, line)
+                if entry is not None and not connecting and stripped.endswith(';'):
+                    entry = None
+
+        if section is not None:
+            fail(NAME, '%s ends inside its %s' % (self.path, section))
+        if self.units is None:
+            fail(NAME, '%s has no units' % self.path)
+        for section, store in (('COMPONENTS', self.components), ('NETS', self.nets)):
+            if section not in declared:
+                fail(NAME, '%s has no %s' % (self.path, section))
+            if declared[section] != len(store) or not store:
+                fail(NAME, '%s declares %d %s and holds %d' % (self.path, declared[section], section.lower(), len(store)))
+
+
+class Design:
+    def __init__(self, layout, masters):
+        self.layout = layout
+        self.masters = masters
+        for name, (master, *_rest) in layout.components.items():
+            if master not in masters:
+                fail(NAME, 'no LEF for %s (%s)' % (master, name))
+        for net, terminals in layout.nets.items():
+            for instance, pin in terminals:
+                if instance != 'PIN' and instance not in layout.components:
+                    fail(NAME, 'net %s names %s/%s, which is no component' % (net, instance, pin))
+
+    def master(self, instance):
+        return self.layout.components[instance][0]
+
+    def direction(self, instance, pin):
+        if instance == 'PIN':
+            return 'PORT'
+        return self.masters[self.master(instance)]['pins'].get(pin)
+
+    def driver(self, net):
+        """The one cell output on the net, else a port; None where two cells drive it."""
+        terminals = self.layout.nets.get(net, [])
+        drivers = [terminal for terminal in terminals if self.direction(*terminal) == 'OUTPUT']
+        if not drivers:
+            drivers = [terminal for terminal in terminals if terminal[0] == 'PIN'][:1]
+        return drivers[0] if len(drivers) == 1 else None
+
+    def others(self, net, terminal):
+        return [other for other in self.layout.nets.get(net, []) if other != terminal]
+
+    def clock_pin(self, instance, pin):
+        if instance == 'PIN':
+            return False
+        master = self.master(instance)
+        if FLOP.match(master):
+            return pin == 'CLK'
+        if LATCH.match(master):
+            return pin in ('GATE', 'GATE_N')
+        if self.masters[master]['class'] == 'BLOCK':
+            return pin.endswith('CLK')
+        return False
+
+
+# CHECKS
+
+def read_clocks(path, groups):
+    if not os.path.exists(path):
+        fail(NAME, 'no spare clock list at %s' % path)
+    clocks = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            match = re.match(r'spare_(g\d+)$', words[0])
+            if len(words) != 5 or not match or not re.match(r'[0-3]$', words[3]):
+                fail(NAME, '%s line %d does not parse: %s' % (path, number, line.strip()))
+            if match.group(1) not in groups or match.group(1) in clocks:
+                fail(NAME, '%s line %d: group %s unknown or repeated' % (path, number, match.group(1)))
+            clocks[match.group(1)] = {'gate': unescape(words[1]), 'net': unescape(words[2]), 'group': int(words[3])}
+    missing = sorted(set(groups) - set(clocks))
+    if missing:
+        fail(NAME, '%s has no line for %d groups, the first %s' % (path, len(missing), missing[0]))
+    return clocks
+
+
+def check_places(layout, expected, faults):
+    """Every spare present, fixed, of its master, at its floorplan place; nothing else named spare_."""
+    for name, cell in expected.items():
+        if name not in layout.components:
+            faults.append('missing spare %s (%s)' % (name, cell['master']))
+            continue
+        master, status, x, y, orientation = layout.components[name]
+        if master != cell['master']:
+            faults.append('spare %s is %s, the floorplan placed %s' % (name, master, cell['master']))
+        if status != 'FIXED':
+            faults.append('spare %s is %s, not FIXED' % (name, status))
+        want = (round(cell['x'] * layout.units), round(cell['y'] * layout.units), ORIENTATION[cell['orient']])
+        if (x, y, orientation) != want:
+            faults.append('spare %s moved to (%s %s) %s, the floorplan has (%d %d) %s'
+                          % ((name, x, y, orientation) + want))
+    extra = sorted(name for name in layout.components if name.startswith('spare_') and name not in expected)
+    for name in extra:
+        faults.append('extra component %s named as a spare' % name)
+
+
+def check_pins(design, expected, faults):
+    """Ties drive their own group's spares only, inputs sit on ties, outputs and diodes are open."""
+    layout = design.layout
+    ties = {}
+    for name, cell in expected.items():
+        if name not in layout.components or not TIE.match(layout.components[name][0]):
+            continue
+        net = layout.net_of.get((name, 'L_LO'))
+        if net is None:
+            faults.append('tie %s drives no net' % name)
+            continue
+        if design.driver(net) != (name, 'L_LO'):
+            faults.append('tie net %s has another driver than %s' % (net, name))
+        loads = design.others(net, (name, 'L_LO'))
+        if len(loads) > MAX_TIE_LOADS:
+            faults.append('tie net %s has %d loads, at most %d' % (net, len(loads), MAX_TIE_LOADS))
+        strangers = [load for load in loads if load[0] == 'PIN' or
+                     not load[0].startswith('spare_%s_' % cell['group']) or load[0] not in expected]
+        for load in strangers:
+            faults.append('tie net %s of group %s reaches %s/%s' % (net, cell['group'], load[0], load[1]))
+        ties[net] = cell['group']
+
+    for name, cell in expected.items():
+        if name not in layout.components or layout.components[name][0] != cell['master']:
+            continue
+        master = cell['master']
+        if TIE.match(master):
+            continue
+        for pin, direction in sorted(design.masters[master]['pins'].items()):
+            net = layout.net_of.get((name, pin))
+            if DIODE.match(master) or direction == 'OUTPUT':
+                others = design.others(net, (name, pin)) if net else []
+                if others:
+                    kind = 'diode' if DIODE.match(master) else 'output'
+                    faults.append('%s %s/%s is on net %s with %s/%s' % (kind, name, pin, net, others[0][0], others[0][1]))
+            elif FLOP.match(master) and pin == 'CLK':
+                continue
+            elif net is None:
+                faults.append('input %s/%s is open' % (name, pin))
+            elif ties.get(net) != cell['group']:
+                faults.append('input %s/%s is on net %s, not a tie of group %s' % (name, pin, net, cell['group']))
+    return len(ties)
+
+
+def gate_group(design, gate, cache):
+    """Shift group of a clock gate, traced back through gates, muxes and buffers to a stagger root."""
+    if gate in cache:
+        return cache[gate]
+    instance, pin = gate, 'CLK'
+    for _ in range(100):
+        net = design.layout.net_of.get((instance, pin))
+        driver = design.driver(net) if net else None
+        if driver is None or driver[0] == 'PIN':
+            break
+        instance = driver[0]
+        root = STAGGER_ROOT.match(instance)
+        if root:
+            cache[gate] = int(root.group(1))
+            return cache[gate]
+        master = design.master(instance)
+        if CLOCK_GATE.match(master):
+            pin = 'CLK'
+        elif master.startswith('sg13g2_mux2'):
+            pin = 'A1'                 # the test-mode input of the sample clock mux
+        elif TREE_CELL.match(master):
+            pin = 'A'
+        else:
+            break
+    cache[gate] = None
+    return None
+
+
+def clock_source(design, net):
+    """First clock gate up the net's driver chain of buffers and inverters, or what stopped the walk."""
+    layout = design.layout
+    for _ in range(100):
+        driver = design.driver(net)
+        if driver is None or driver[0] == 'PIN':
+            return None
+        master = design.master(driver[0])
+        if CLOCK_GATE.match(master):
+            return driver[0]
+        if not TREE_CELL.match(master):
+            return '%s (%s)' % (driver[0], master)
+        net = layout.net_of.get((driver[0], 'A'))
+        if net is None:
+            return None
+    return None
+
+
+def check_clocks(design, expected, clocks, placed, faults):
+    """Each spare flop on a leaf net whose driver chain reaches its recorded gate, in its shift group.
+    Before the tree, the flop sits on the gate's output net itself."""
+    layout = design.layout
+    groups = {}
+    cache = {}
+    for name, cell in sorted(expected.items()):
+        if not FLOP.match(cell['master']) or name not in layout.components:
+            continue
+        record = clocks[cell['group']]
+        net = layout.net_of.get((name, 'CLK'))
+        if net is None:
+            faults.append('spare flop %s has no clock' % name)
+            continue
+        if placed:
+            if net != record['net']:
+                faults.append('spare flop %s on net %s, recorded net %s of gate %s'
+                              % (name, net, record['net'], record['gate']))
+                continue
+        else:
+            sinks = [terminal for terminal in layout.nets[net] if design.direction(*terminal) != 'OUTPUT']
+            strangers = [terminal for terminal in sinks if not design.clock_pin(*terminal)]
+            if strangers:
+                faults.append('clock net %s of %s is no leaf, it also drives %s/%s'
+                              % (net, name, strangers[0][0], strangers[0][1]))
+                continue
+        source = clock_source(design, net)
+        if source != record['gate']:
+            faults.append('spare flop %s on net %s is clocked from %s, recorded gate %s'
+                          % (name, net, source or 'no clock gate', record['gate']))
+            continue
+        group = gate_group(design, record['gate'], cache)
+        if group != record['group']:
+            faults.append('gate %s of %s is in shift group %s, recorded %d' % (record['gate'], name, group, record['group']))
+            continue
+        groups[group] = groups.get(group, 0) + 1
+    return groups
+
+
+def reach(design, centres):
+    """Largest Manhattan distance from a placed standard cell's centre to its nearest group centre."""
+    import numpy as np
+
+    layout = design.layout
+    names = []
+    points = []
+    unplaced = 0
+    for name, (master, status, x, y, orientation) in layout.components.items():
+        if SPARE.match(name) or FILLER.match(master) or design.masters[master]['class'] == 'BLOCK':
+            continue
+        if x is None:
+            unplaced += 1
+            continue
+        width, height = design.masters[master]['size']
+        if orientation in ROTATED:
+            width, height = height, width
+        names.append(name)
+        points.append((x / layout.units + width / 2, y / layout.units + height / 2))
+    if unplaced:
+        fail(NAME, '%d standard cells are not placed' % unplaced)
+    if not points:
+        fail(NAME, 'no standard cells in %s' % layout.path)
+    cells = np.array(points)
+    groups = np.array([centre for _, centre in centres])
+    nearest = np.full(len(cells), np.inf)
+    which = np.zeros(len(cells), int)
+    for number, (x, y) in enumerate(groups):
+        distance = np.abs(cells[:, 0] - x) + np.abs(cells[:, 1] - y)
+        closer = distance < nearest
+        nearest[closer] = distance[closer]
+        which[closer] = number
+    worst = int(np.argmax(nearest))
+    return len(points), float(nearest[worst]), names[worst], centres[which[worst]][0]
+
+
+def check(args):
+    for path in (args.def_file, args.spares):
+        if not os.path.exists(path):
+            fail(NAME, 'no file %s' % path)
+    lefs = [os.path.join(args.kit, 'sg13g2_stdcell', 'lef', 'sg13g2_stdcell.lef')] + \
+        sorted(glob.glob(os.path.join(args.kit, 'sg13g2_sram', 'lef', '*.lef')))
+    masters = read_masters(lefs)
+    with open(args.spares) as handle:
+        plan = json.load(handle)
+    limit = float(plan['reach_limit_um'])
+    expected = {}
+    centres = []
+    for group in plan['groups']:
+        centres.append((group['group'], (group['x'], group['y'])))
+        for cell in group['cells']:
+            expected[cell['instance']] = dict(cell, group=group['group'])
+    if not centres or not expected:
+        fail(NAME, '%s lists no spare groups' % args.spares)
+    clocks = read_clocks(args.clocks, {name for name, _ in centres})
+
+    design = Design(Layout(args.def_file), masters)
+    faults = []
+    check_places(design.layout, expected, faults)
+    ties = check_pins(design, expected, faults)
+    groups = check_clocks(design, expected, clocks, args.placed, faults)
+    cells, distance, far_cell, far_group = reach(design, centres)
+    if distance > limit:
+        faults.append('cell %s is %.1f um from the nearest group %s, over %.0f um' % (far_cell, distance, far_group, limit))
+
+    flops = sum(1 for cell in expected.values() if FLOP.match(cell['master']))
+    summary = ('%d groups, %d spares, %d ties; %d of %d spare flops %s (shift groups %s); '
+               'farthest of %d cells %.1f um from group %s (%s), limit %.0f um'
+               % (len(centres), len(expected), ties, sum(groups.values()), flops,
+                  'on the outputs of their gates' if args.placed else 'on leaf nets of their gates',
+                  '/'.join(str(groups.get(group, 0)) for group in range(4)), cells, distance, far_group, far_cell, limit))
+    if faults:
+        for fault in faults[:SHOWN]:
+            print('  ' + fault)
+        if len(faults) > SHOWN:
+            print('  ... %d more' % (len(faults) - SHOWN))
+        fail(NAME, '%d faults, first: %s (%s)' % (len(faults), faults[0], summary))
+    print('PASS %s: %s' % (NAME, summary))
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Spare cells of a placed or routed layout against the floorplan.')
+    parser.add_argument('--def', dest='def_file', default=os.path.join(ROOT, 'build', 'final', 'amur_acq.def'))
+    parser.add_argument('--spares', default=os.path.join(ROOT, 'build', 'floorplan', 'spares.json'))
+    parser.add_argument('--clocks', default=os.path.join(ROOT, 'build', 'place', 'spare_clocks.txt'))
+    parser.add_argument('--kit', default=os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref'))
+    parser.add_argument('--placed', action='store_true', help='the layout is before the clock tree')
+    args = parser.parse_args()
+    check(args)
+
+
+if __name__ == '__main__':
+    main()
