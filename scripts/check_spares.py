@@ -4,6 +4,9 @@ import glob
 import json
 import os
 import re
+import shutil
+import subprocess
+import sys
 
 from check_layout_run import ROOT, fail
 
@@ -465,6 +468,123 @@ def check(args):
     print('PASS %s: %s' % (NAME, summary))
 
 
+# BAD INPUTS
+
+def expect_failure(label, def_file, args, fragment, work):
+    """Runs the check on one bad copy. It must exit non-zero with a FAIL line that names the fault."""
+    log = os.path.join(work, label + '.log')
+    command = [sys.executable, os.path.abspath(__file__), '--def', def_file, '--spares', args.spares,
+               '--clocks', args.clocks, '--kit', args.kit] + (['--placed'] if args.placed else [])
+    with open(log, 'w') as handle:
+        status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT)
+    with open(log) as handle:
+        text = handle.read()
+    failed = status != 0 and re.search(r'^FAIL %s:' % NAME, text, re.M) and fragment in text
+    lines = [line.strip() for line in text.splitlines() if fragment in line]
+    print('%s: %s (%s)' % (label, 'failed as it must' if failed else 'DID NOT FAIL as it must', lines[:1]))
+    return bool(failed)
+
+
+def bad_inputs(args, work):
+    """The good layout must pass, then each copy with one fault must fail for its reason."""
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    log = os.path.join(work, 'good.log')
+    with open(log, 'w') as handle:
+        status = subprocess.call([sys.executable, os.path.abspath(__file__), '--def', args.def_file, '--spares',
+                                  args.spares, '--clocks', args.clocks, '--kit', args.kit]
+                                 + (['--placed'] if args.placed else []), stdout=handle, stderr=subprocess.STDOUT)
+    with open(log) as handle:
+        verdict = handle.read().strip().splitlines()[-1:]
+    print('good layout: %s' % (verdict[0] if verdict else 'no output'))
+    if status != 0:
+        fail(NAME, 'the good layout %s fails, so the bad copies show nothing' % args.def_file)
+
+    with open(args.def_file) as handle:
+        text = handle.read()
+    with open(args.spares) as handle:
+        plan = json.load(handle)
+    with open(args.clocks) as handle:
+        records = [line.split() for line in handle if line.strip()]
+    group = plan['groups'][len(plan['groups']) // 2]
+    prefix = 'spare_%s_' % group['group']
+
+    def component(instance):
+        match = re.search(r'^    - %s \S+ .*;$' % re.escape(instance), text, re.M)
+        if not match:
+            fail(NAME, 'no component %s in %s' % (instance, args.def_file))
+        return match
+
+    def net(pattern):
+        match = re.search(r'^    - (\S+) ((?:\( \S+ \S+ \) ?|\n\s+)*?)%s' % pattern, text, re.M)
+        if not match:
+            fail(NAME, 'no net with %s in %s' % (pattern, args.def_file))
+        return match
+
+    faults = {}
+
+    # A spare one site east of its place.
+    line = component(prefix + 'nand2_0').group(0)
+    place = re.search(r'\( (-?\d+) (-?\d+) \)', line)
+    moved = line.replace(place.group(0), '( %d %s )' % (int(place.group(1)) + 480, place.group(2)))
+    faults['moved_spare'] = (text.replace(line, moved, 1), 'spare %snand2_0 moved' % prefix)
+
+    # A spare taken out, with its pins.
+    line = component(prefix + 'xor2').group(0)
+    removed = text.replace(line + '\n', '', 1).replace(' ( %sxor2 A )' % prefix, '').replace(' ( %sxor2 B )' % prefix, '')
+    removed = re.sub(r'^COMPONENTS (\d+) ;', lambda m: 'COMPONENTS %d ;' % (int(m.group(1)) - 1), removed, count=1, flags=re.M)
+    faults['missing_spare'] = (removed, 'missing spare %sxor2' % prefix)
+
+    # A spare's output put on a design net: the inverter's Y joins the net
+    # that the first register's D sits on.
+    design_net = re.search(r'^    - (\S+) \( (?!spare_)\S+ \S+ \) \( (?!spare_)\S+ D \)', text, re.M)
+    if not design_net:
+        fail(NAME, 'no design net with a D pin in %s' % args.def_file)
+    head = design_net.group(0)
+    faults['connected_output'] = (text.replace(head, head + ' ( %sinv_0 Y )' % prefix, 1),
+                                  'output %sinv_0/Y is on net %s' % (prefix, unescape(design_net.group(1))))
+
+    # A spare input moved off its tie onto the same design net.
+    tie = net(r'\( %smux2 S \)' % re.escape(prefix))
+    cut = tie.group(0).replace('( %smux2 S )' % prefix, '')
+    bad = text.replace(tie.group(0), cut, 1).replace(head, head + ' ( %smux2 S )' % prefix, 1)
+    faults['input_off_tie'] = (bad, 'input %smux2/S is on net %s' % (prefix, unescape(design_net.group(1))))
+
+    # A spare flop's clock moved to the leaf of a clock gate other than the
+    # recorded one.
+    recorded = [words for words in records if words[0] == prefix[:-1]][0]
+    other = [words for words in records if words[1] != recorded[1]]
+    if not other:
+        fail(NAME, 'every group is recorded on gate %s' % recorded[1])
+    flop = prefix + 'sdfrbpq_0'
+    clock = net(r'\( %s CLK \)' % re.escape(flop))
+    target = net(r'\( %s CLK \)' % re.escape('spare_%s_sdfrbpq_0' % other[0][0][6:]))
+    bad = text.replace(clock.group(0), clock.group(0).replace('( %s CLK )' % flop, ''), 1)
+    bad = bad.replace(target.group(0), target.group(0) + ' ( %s CLK )' % flop, 1)
+    faults['clock_on_other_gate'] = (bad, 'spare flop %s on net' % flop)
+
+    # A design cell moved to the die point farthest from every group.
+    die = [int(value) for value in re.search(r'^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text, re.M).groups()]
+    centres = [(group['x'], group['y']) for group in plan['groups']]
+    far = max(((x, y) for x in range(die[0], die[2], 10000) for y in range(die[1], die[3], 10000)),
+              key=lambda point: min(abs(point[0] / 1000 - cx) + abs(point[1] / 1000 - cy) for cx, cy in centres))
+    line = re.search(r'^    - ((?!spare_)\S+) sg13g2_(?!fill|decap)\S+ .*\+ PLACED .*;$', text, re.M).group(0)
+    place = re.search(r'\( (-?\d+) (-?\d+) \)', line)
+    faults['cell_out_of_reach'] = (text.replace(line, line.replace(place.group(0), '( %d %d )' % far), 1), 'from the nearest group')
+
+    results = []
+    for label, (bad, fragment) in faults.items():
+        path = os.path.join(work, label + '.def')
+        with open(path, 'w') as handle:
+            handle.write(bad)
+        results.append(expect_failure(label, path, args, fragment, work))
+        if not args.keep:
+            os.remove(path)
+    if not all(results):
+        fail(NAME, '%d of %d bad layouts passed the check' % (results.count(False), len(results)))
+    print('PASS %s: the check failed on each of its %d bad layouts' % (NAME, len(results)))
+
+
 def main():
     parser = argparse.ArgumentParser(description='Spare cells of a placed or routed layout against the floorplan.')
     parser.add_argument('--def', dest='def_file', default=os.path.join(ROOT, 'build', 'final', 'amur_acq.def'))
@@ -472,8 +592,13 @@ def main():
     parser.add_argument('--clocks', default=os.path.join(ROOT, 'build', 'place', 'spare_clocks.txt'))
     parser.add_argument('--kit', default=os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref'))
     parser.add_argument('--placed', action='store_true', help='the layout is before the clock tree')
+    parser.add_argument('--bad', metavar='WORK', help='run on bad copies of the layout in WORK, each of which must fail')
+    parser.add_argument('--keep', action='store_true', help='keep the bad layouts')
     args = parser.parse_args()
-    check(args)
+    if args.bad:
+        bad_inputs(args, os.path.abspath(args.bad))
+    else:
+        check(args)
 
 
 if __name__ == '__main__':
