@@ -70,8 +70,9 @@ def read_masters(paths):
 # DEF
 
 class Layout:
-    def __init__(self, path):
+    def __init__(self, path, check=NAME):
         self.path = path
+        self.check = check
         self.units = None
         self.components = {}           # name: (master, status, x, y, orientation)
         self.nets = {}                 # name: [(instance, pin)], 'PIN' for a port
@@ -79,7 +80,7 @@ class Layout:
         self.read()
 
     def unparsed(self, number, line):
-        fail(NAME, '%s line %d does not parse: %s' % (self.path, number, line.strip()[:120]))
+        fail(self.check, '%s line %d does not parse: %s' % (self.path, number, line.strip()[:120]))
 
     def read(self):
         declared = {}
@@ -162,14 +163,14 @@ class Layout:
                     entry = None
 
         if section is not None:
-            fail(NAME, '%s ends inside its %s' % (self.path, section))
+            fail(self.check, '%s ends inside its %s' % (self.path, section))
         if self.units is None:
-            fail(NAME, '%s has no units' % self.path)
+            fail(self.check, '%s has no units' % self.path)
         for section, store in (('COMPONENTS', self.components), ('NETS', self.nets)):
             if section not in declared:
-                fail(NAME, '%s has no %s' % (self.path, section))
+                fail(self.check, '%s has no %s' % (self.path, section))
             if declared[section] != len(store) or not store:
-                fail(NAME, '%s declares %d %s and holds %d' % (self.path, declared[section], section.lower(), len(store)))
+                fail(self.check, '%s declares %d %s and holds %d' % (self.path, declared[section], section.lower(), len(store)))
 
 
 class Design:
