@@ -47,7 +47,7 @@ def main():
     handoff = os.path.abspath(args.handoff)
     work = os.path.abspath(args.work)
     for name in LINKED + ('amur_acq.gds', 'amur_acq.lef', 'amur_acq_slow.lib', 'amur_acq_fast.lib',
-                          'constraints/amur_acq_func_slow.sdc'):
+                          'constraints/amur_acq_func_slow.sdc', 'amur_acq_spares.csv'):
         if not os.path.exists(os.path.join(handoff, name)):
             fail(NAME, 'no view %s in %s' % (name, handoff))
     results = []
@@ -131,6 +131,27 @@ def main():
         results.append(expect_failure('sdc_' + label, [
             'scripts/check_handoff_sdc.py', '--handoff', folder, '--modes', 'func', '--corners', 'slow',
             '--work', folder], fragment, work))
+
+    # SPARE MAP
+    # A spare flop one site west of its place, and a gate left out of the map.
+    with open(os.path.join(handoff, 'amur_acq_spares.csv')) as handle:
+        lines = handle.read().splitlines(True)
+    flop = next(number for number, line in enumerate(lines) if ',sg13g2_sdfrbpq_' in line)
+    fields = lines[flop].split(',')
+    fields[2] = '%.3f' % (float(fields[2]) - 0.48)
+    gate = next(number for number, line in enumerate(lines) if ',sg13g2_nand2_' in line)
+    faults = {
+        'spares_moved_flop': (lines[:flop] + [','.join(fields)] + lines[flop + 1:], '%s: x_um' % fields[0]),
+        'spares_missing_gate': (lines[:gate] + lines[gate + 1:],
+                                '%s is in the layout, not in the map' % lines[gate].split(',')[0]),
+    }
+    for label, (text, fragment) in faults.items():
+        folder = fresh(os.path.join(work, label), handoff, ())
+        with open(os.path.join(folder, 'amur_acq_spares.csv'), 'w') as handle:
+            handle.writelines(text)
+        results.append(expect_failure(label, [
+            'scripts/check_handoff_spares.py', '--map', os.path.join(folder, 'amur_acq_spares.csv'),
+            '--def', os.path.join(args.final, 'amur_acq.def')], fragment, work))
 
     if not all(results):
         fail(NAME, '%d of %d bad inputs passed their check' % (results.count(False), len(results)))
