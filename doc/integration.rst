@@ -311,6 +311,9 @@ gets the slow clock-to-output.
    * - SDC
      - ``constraints/amur_acq_MODE_CORNER.sdc``
      - constraints of func, shift, capture and mbist at each corner
+   * - spare map
+     - ``amur_acq_spares.csv``
+     - every spare cell with its place, group and net, see Spare cells
 
 The database is the layout tool's own and OpenROAD does not read it, so a
 chip flow on OpenROAD takes the DEF.
@@ -413,3 +416,110 @@ Both take some minutes on a routed build (runs handoff-01 and release-02).
   netlist and SPEF. It must name nothing outside itself, match every object,
   and give the worst setup and hold slacks of the sign-off constraints,
   computed the same way, within 1%.
+* The spare map must list exactly the spare cells of the final DEF, each
+  with the DEF's cell, place, orientation and net.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Groups of spare cells are placed with the floorplan, before any logic, and
+are fixed. A late fix can then be made in the metal layers alone, with the
+cells and the layers below Metal1 left as they are. The groups are spread so
+that every standard cell lies within 300 um (Manhattan) of the centre of a
+group.
+
+Each group ``gNN`` (numbered from south-west to north-east) spans two rows
+and contains the same 20 cells, named ``spare_gNN_CELL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kit cell
+     - use
+   * - ``sdfrbpq_0``, ``sdfrbpq_1``
+     - ``sg13g2_sdfrbpq_1``
+     - scan flop with reset
+   * - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - gates
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_2``
+     - inverters
+   * - ``mux2``, ``a21oi``, ``o21ai``, ``xor2``
+     - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_xor2_1``
+     - gates
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - strong buffer, hold repair
+   * - ``dlygate``
+     - ``sg13g2_dlygate4sd3_1``
+     - hold repair
+   * - ``antenna_0``, ``antenna_1``
+     - ``sg13g2_antennanp``
+     - antenna diodes, pin ``A`` open
+   * - ``tielo_0`` to ``tielo_3``
+     - ``sg13g2_tielo``
+     - tie-low cells of the group's inputs
+
+Every data, scan and reset input of a group is held low by one of the
+group's own tie cells, each with at most 8 loads, and every output is open.
+The spare flops are therefore held in reset. They are scan flops, but they
+sit on no scan chain. Each spare flop's clock pin is on a leaf net of the
+unit clock gate that clocks the register nearest its group, so it arrives
+with that gate's registers and in that gate's shift group.
+
+``make handoff`` writes the spare map ``build/handoff/amur_acq_spares.csv``
+from the final DEF. Its first line names the generator, the second holds
+the column names, and every other line is one spare cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``instance``
+     - instance name
+   * - ``cell``
+     - kit cell
+   * - ``x_um``, ``y_um``
+     - lower-left corner as placed, um
+   * - ``orientation``
+     - DEF orientation, ``N`` or ``FS``
+   * - ``group``
+     - ``g00``, ``g01``, ...
+   * - ``net``
+     - clock net of a spare flop, tie net of a tie cell, empty otherwise
+
+A fix takes the nearest group that has the cell it needs. The cell's inputs
+are moved from the tie net to the logic, and its output is wired to the
+logic. Inputs that the fix does not use stay on the tie. A spare flop is
+already clocked and needs no clock wiring, but note that it is clocked only
+while its gate is enabled. ``RESET_B`` must be released, to the reset of the
+logic it joins. The flop is then stitched into a chain among the flops of
+its own shift group, with ``SCD`` from the previous flop's ``Q``, its ``Q`` to
+the next flop's ``SCD`` and ``SCE`` on the scan enable. Otherwise it is left off
+the chains and listed as a loss of scan coverage. A fix that needs the flop
+on another clock moves ``CLK`` to a leaf net of that clock, and the clock
+skew must then be checked again.
+
+A fix may change Metal1 to TopMetal1 and the vias between them (Via1 to
+TopVia1). It must leave every cell, its place and orientation, the fill and
+every layer below Metal1 unchanged, and it draws nothing on TopMetal2.
+
+An antenna violation of a fix is repaired in the same layers. The wire can
+jump to a higher metal near the gate input, so that the long wire on the
+lower layer is not yet joined to the gate when that layer is etched.
+Otherwise a spare diode (``antenna_0`` or ``antenna_1`` of the nearest group)
+is joined to the net through the violating layer or those below it. Hold is
+repaired with the delay cell (``dlygate``) or the buffer (``buf``) of a group
+near the capturing flop, put in the data path ahead of it.
+
+``scripts/check_spares.py`` checks the spares of a layout against the
+floorplan. Every group must be whole, every spare fixed at its place with its
+cell, its inputs on its own group's ties and its outputs and diodes open, and
+every spare flop on a leaf net of its recorded gate, in that gate's shift
+group. It also prints the largest distance from a standard cell to its
+nearest group and fails above 300 um. After a fix, the check lists the
+spares that the fix used, and any other fault is an error.
