@@ -496,13 +496,13 @@ A fix takes the nearest group that has the cell it needs. The cell's inputs
 are moved from the tie net to the logic, and its output is wired to the
 logic. Inputs that the fix does not use stay on the tie. A spare flop is
 already clocked and needs no clock wiring, but note that it is clocked only
-while its gate is enabled. ``RESET_B`` must be released, to the reset of the
-logic it joins. The flop is then stitched into a chain among the flops of
-its own shift group, with ``SCD`` from the previous flop's ``Q``, its ``Q`` to
-the next flop's ``SCD`` and ``SCE`` on the scan enable. Otherwise it is left off
-the chains and listed as a loss of scan coverage. A fix that needs the flop
-on another clock moves ``CLK`` to a leaf net of that clock, and the clock
-skew must then be checked again.
+while its gate is enabled. Its ``RESET_B`` must be moved from the tie to the
+reset of the logic it joins. The flop is then stitched into a chain among
+the flops of its own shift group, with ``SCD`` from the previous flop's
+``Q``, its ``Q`` to the next flop's ``SCD`` and ``SCE`` on the scan enable.
+Otherwise it is left off the chains and listed as a loss of scan coverage.
+A fix that needs the flop on another clock moves ``CLK`` to a leaf net of
+that clock, and the clock skew must then be checked again.
 
 A fix may change Metal1 to TopMetal1 and the vias between them (Via1 to
 TopVia1). It must leave every cell, its place and orientation, the fill and
