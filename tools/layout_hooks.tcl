@@ -33,3 +33,19 @@ proc layout_repair_routed {rules hold_margin setup_margin} {
 proc layout_wiring_faults {} {
   check_wiring
 }
+
+# EXTRACTION ENGINE
+# With the same rules, the present engine reads 3% more capacitance than the
+# sign-off extraction, most of it on nets under 2 fF. The engine of commit
+# e6c046fa reads func setup at slow within 4 ps of a session on sign-off's
+# own SPEF.
+proc layout_extraction_engine {} {
+  set_extraction_version e6c046fa
+}
+
+# SCENE TIMING
+# The stagger root muxes carry clk on both inputs. Sign-off times such inputs
+# one at a time; the timer takes them as switching together unless told.
+proc layout_scene_timing {} {
+  set_joint_inputs 0
+}
