@@ -108,6 +108,7 @@ proc kit_via_resistance {} {
 # returns the file of each corner.
 proc extract_corners {name} {
   puts "via resistance: [kit_via_resistance]"
+  layout_extraction_engine
   extract_parasitics -ext_model_file $::EXTRACTION_RULES
   write_spef $name.spef
   set files [dict create typical $name.spef]
@@ -147,6 +148,7 @@ proc time_scenes {odb parasitics} {
     "source [list [file join $::flow_dir corners.tcl]]" \
     "source [list [file join $::flow_dir clock_groups.tcl]]" \
     "set_propagated_clock \[all_clocks\]" \
+    "layout_scene_timing" \
     "write_scene_figures \$::env(SCENE_OUTPUT) \$::env(SCENE_CORNER) \$::env(SIGNOFF_MODE)"] \n]
   close $handle
 
