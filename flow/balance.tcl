@@ -25,6 +25,7 @@ balance_group_branches sg13g2_buf_2 clkbalance 0.01 0
 # The trim's limit is 0.08 ns on this session's model: the stagger check,
 # on the extracted wires after routing, read 0.04 ns more (0.151 ns at 0.12).
 trim_group_spread sg13g2_buf_2 clktrim 0.08
+trim_leaf_spread sg13g2_buf_2 clkleaf 0.08
 deepen_group_roots sg13g2_buf_2 clkbalanceroot 0
 detailed_placement
 check_placement -verbose

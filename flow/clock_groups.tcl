@@ -615,3 +615,74 @@ proc balance_group_branches {cell prefix tolerance estimate} {
     }
   }
 }
+
+# A branch's own leaves can spread more than the trim above can take out,
+# since it only delays a whole branch: a large gate's subtree came out
+# 0.165 ns wide at fast. Each leaf net whose registers all arrive more than
+# the limit before the group's latest gets a buffer of its own, which comes
+# out again if it takes the leaf past the latest.
+proc trim_leaf_spread {cell prefix limit} {
+  foreach group {0 1 2 3} {
+    set leaves [dict create]
+    set latest 0.0
+    dict for {head registers} [group_branches $group] {
+      if {[string match */A1 $head]} continue
+      foreach pin $registers {
+        set time [late_arrival $pin fast]
+        if {$time eq ""} continue
+        set latest [expr {max($latest, $time)}]
+        dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin $time
+      }
+    }
+    set count 0
+    set added 0
+    set spread 0.0
+    dict for {net entries} $leaves {
+      set pins [dict keys $entries]
+      set high [tcl::mathfunc::max {*}[dict values $entries]]
+      set low [tcl::mathfunc::min {*}[dict values $entries]]
+      if {$high >= $latest - $limit} {
+        set spread [expr {max($spread, $latest - $low)}]
+        continue
+      }
+      # The new buffer has the strength of the leaf's driver, a buffer or an
+      # inverter of the tree, and sits beside it, so that it drives the
+      # leaf's wire as before. A leaf buf_2 placed by the tool drove 640 um
+      # of wire at 0.34 ns of slew.
+      set driver [sta::sta_to_db_inst [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $pins 0]]] -filter "direction == output"]]]
+      set master $cell
+      if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$driver getMaster] getName] -> kind strength] && \
+          [[ord::get_db] findMaster sg13g2_buf_$strength] ne "NULL"} {
+        set master sg13g2_buf_$strength
+      }
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      lassign [$driver getLocation] x y
+      set name "${prefix}_${group}_[incr count]"
+      insert_buffer -buffer_cell $master -load_pins [get_pins $pins] -buffer_name $name -net_name $name \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set times [lmap pin $pins { late_arrival $pin fast }]
+      if {[tcl::mathfunc::max {*}$times] > $latest} {
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $pins 0]]] -filter "direction == output"]
+        set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {![string match ${name}* [$buffer getName]]} { error "leaf trim: $name not found ahead of $net" }
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        set spread [expr {max($spread, $latest - $low)}]
+        continue
+      }
+      incr added
+      set spread [expr {max($spread, $latest - [tcl::mathfunc::min {*}$times])}]
+    }
+    puts [format "leaf trim: group %d, %d leaf nets, %d buffers, latest %.3f, spread %.3f ns at fast" \
+      $group [dict size $leaves] $added $latest $spread]
+  }
+}
