@@ -271,7 +271,9 @@ OWN_CHECKS := make build/final/scan_chains.txt; make scan-sim-final; make four-s
   python3 scripts/check_topmetal2.py --def build/final/$(TOP).def --gds build/gds/$(TOP).gds; \
   python3 scripts/check_utilization.py --def build/final/$(TOP).def; \
   python3 scripts/check_ir_drop.py --def build/final/$(TOP).def --config signoff/$(TOP).toml --work build/checks/ir_drop; \
-  python3 scripts/check_report_latency.py --work build/checks/report_latency
+  python3 scripts/check_report_latency.py --work build/checks/report_latency; \
+  python3 scripts/check_spares.py --def build/final/$(TOP).def --spares build/floorplan/spares.json \
+    --clocks build/place/spare_clocks.txt
 
 signoff: export OWN_CHECKS := $(OWN_CHECKS)
 signoff:
@@ -303,6 +305,29 @@ clock-activity:
 clock-activity-bad:
 	python3 scripts/clock_activity.py --signoff $(SIGNOFF_OUTPUT) --bad $(BUILD)/checks/clock_activity_bad
 
+# SPARE CELLS
+# The spares of the final layout against the floorplan, and the check once
+# more on bad copies of the layout, where it must fail.
+.PHONY: spares spares-bad
+spares: $(BUILD)/final/$(TOP).odb
+	python3 scripts/check_spares.py --def $(BUILD)/final/$(TOP).def --spares $(BUILD)/floorplan/spares.json \
+	  --clocks $(BUILD)/place/spare_clocks.txt
+
+spares-bad: $(BUILD)/final/$(TOP).odb
+	python3 scripts/check_spares.py --def $(BUILD)/final/$(TOP).def --spares $(BUILD)/floorplan/spares.json \
+	  --clocks $(BUILD)/place/spare_clocks.txt --bad $(BUILD)/checks/spares_bad
+
+# TIMING AGAINST SIGN-OFF
+# Worst slacks of every mode and corner and the macros' clock arrivals in the
+# ECO stage, the final stage and the sign-off run in SIGNOFF_OUTPUT. The bad
+# inputs reuse that run's arrivals, so they follow a normal run.
+.PHONY: timing-correlation timing-correlation-bad
+timing-correlation: $(BUILD)/final/$(TOP).odb
+	python3 scripts/timing_correlation.py --signoff $(SIGNOFF_OUTPUT) -o $(BUILD)/checks/timing_correlation.txt
+
+timing-correlation-bad:
+	python3 scripts/timing_correlation.py --signoff $(SIGNOFF_OUTPUT) --bad $(BUILD)/checks/timing_correlation_bad
+
 # HAND-OFF
 # The views that chip integration takes, written from the final layout into
 # build/handoff. Each Liberty view and each constraint file is written in a
@@ -321,6 +346,7 @@ handoff: $(BUILD)/final/$(TOP).odb $(GDS)
 	  $(call layout_run,flow/handoff_lef.tcl,$(HANDOFF)/logs/lef.log)
 	python3 flow/handoff_lef.py $(HANDOFF)/logs/abstract.lef --sources $(HANDOFF_SOURCES) --tech-lef $(TECH_LEF) \
 	  --output $(HANDOFF)/$(TOP).lef
+	python3 flow/handoff_spares.py $(BUILD)/final/$(TOP).def --output $(HANDOFF)/$(TOP)_spares.csv
 	for corner in $(HANDOFF_CORNERS); do \
 	  STAGE=handoff STAGE_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
 	    $(call layout_run,flow/handoff_liberty.tcl,$(HANDOFF)/logs/liberty_$$corner.log) || exit 1; \
@@ -337,7 +363,8 @@ HANDOFF_CHECKS := python3 scripts/check_handoff_files.py --handoff $(HANDOFF) --
   python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/$(TOP).lef --def $(HANDOFF)/$(TOP).def --config $(SIGNOFF_CONFIG) \
     --work $(BUILD)/checks/handoff_lef; \
   python3 scripts/check_handoff_liberty.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_liberty; \
-  python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_sdc
+  python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_sdc; \
+  python3 scripts/check_handoff_spares.py --map $(HANDOFF)/$(TOP)_spares.csv --def $(BUILD)/final/$(TOP).def
 
 handoff-check: export HANDOFF_CHECKS := $(HANDOFF_CHECKS)
 handoff-check:

@@ -73,7 +73,7 @@ flow_lane() {
 
 placed_steps() {
   if ! run_step place make -j 1 THREADS="$FLOW_THREADS" synth place; then
-    for step in floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults; do
+    for step in floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults spares spare-faults; do
       skip_step "$step" place
     done
     return
@@ -88,6 +88,10 @@ placed_steps() {
   else
     skip_step scan-faults scan-chains
   fi
+  local spares=(python3 scripts/check_spares.py --placed --def "$PLACED_DEF" --spares build/floorplan/spares.json
+    --clocks build/place/spare_clocks.txt)
+  run_step spares "${spares[@]}"
+  run_step spare-faults "${spares[@]}" --bad "$OUT/spares-bad"
 }
 
 # The model and the vector generators use NumPy, whose math library would
