@@ -180,6 +180,8 @@ def measure(args):
         still = clocked and activity[instance + '.Q'][0] < still_rate
         levels = instance.split('.')[:-1][:2]
         unit = re.sub(r'\[\d+\]', '[*]', '.'.join(levels)) if levels else '(top)'
+        if instance.startswith('spare_'):
+            unit = '(spare cells)'
         flops.append((unit, clock_source(pins.get('CLK'), drivers, ports), clocked, still, power[instance][1]))
     if not flops:
         fail('no flop in %s' % args.netlist)
@@ -218,8 +220,9 @@ def measure(args):
     else:
         sys.stdout.write(report)
     still, clocked, count, watts = groups['total']
-    print('%s: %d of %d flops clocked at the full rate hold still (%d flops in all), %.3f mW'
-          % (NAME, still, clocked, count, watts * 1e3))
+    spare_still = sum(flop[3] for flop in flops if flop[0] == '(spare cells)')
+    print('%s: %d of %d flops clocked at the full rate hold still (%d flops in all), %.3f mW; '
+          '%d of the still flops are spare cells' % (NAME, still, clocked, count, watts * 1e3, spare_still))
 
 
 def expect_failure(label, command, fragment, work):
