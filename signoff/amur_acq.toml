@@ -122,21 +122,21 @@ reason = "each domain's reset asks the other to clear its side of the sample FIF
 [[timing.offset]]
 name = [
   "u_capture.sample_side.fifo_word[8]$_DFFE_PP_",
-  "u_ifft.g_stage[5].g_flops.u_delay.line[13][16]$_DFF_P_",
-  "u_capture.sample_side.fifo_count[35]$_DFFE_PP_",
-  "u_ifft.g_stage[5].g_flops.u_delay.line[11][19]$_DFF_P_",
+  "u_ifft.g_stage[5].g_flops.u_delay.line[12][20]$_DFF_P_",
+  "u_capture.sample_side.fifo_count[47]$_DFFE_PP_",
+  "u_ifft.g_stage[5].g_flops.u_delay.line[13][20]$_DFF_P_",
   "u_specmul.srch_rd_bin[4]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[10][31]$_DFF_P_",
-  "u_specmul.srch_rd_bin[13]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].u_stage.out_re[15]$_DFF_P_",
-  "u_specmul.band_bin[11]$_DFF_PP0_",
-  "u_ifft.g_stage[4].u_stage.out_re[4]$_DFF_P_",
-  "u_ifft.input_position[2]$_DFF_PP0_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[8][31]$_DFF_P_",
+  "u_ctrl.abort_hold_count[8]$_DFFE_PP0P_",
+  "u_ifft.g_stage[4].u_stage.out_re[1]$_DFF_P_",
+  "u_specmul.band_bin[4]$_DFF_PP0_",
   "u_ifft.g_stage[4].u_stage.out_im[3]$_DFF_P_",
-  "u_ifft.input_position[7]$_DFF_PP0_",
+  "u_specmul.out_valid$_DFF_PP0_",
+  "u_ifft.g_stage[4].u_stage.out_re[3]$_DFF_P_",
+  "u_ifft.input_position[4]$_DFF_PP0_",
   "u_ifft.g_stage[4].g_flops.u_delay.line[31][0]$_DFF_P_",
-  "u_ifft.output_position[5]$_DFF_PP0_",
-  "u_ifft.g_stage[9].g_flops.u_delay.line[0][13]$_DFF_P_",
+  "u_ifft.output_position[7]$_DFF_PP0_",
+  "u_ifft.g_stage[9].g_flops.u_delay.line[0][14]$_DFF_P_",
   "u_regs.reg_ack*",
   "u_regs.reg_rdata*",
   "mbist_done*",
