@@ -359,3 +359,78 @@ review's findings were renamed SR-1 to SR-3 to free these names.
      - Every new gate is a sibling of the unit gates on its group's clock,
        with the unit's enable ANDed into its own.
      - The stagger check's spread at fast on the 1.2 layout.
+
+Release 1.3 review
+------------------
+
+The spare-cell plan of release 1.3 and the flow's timing against the
+sign-off command's were reviewed before layout. The reviewer also found the
+utilization, gate-level simulation, the four-state run, crossings, LVS, the
+shift false paths and the equivalence checks sound with the spares present,
+since their outputs are constant or open. Not checked in that review: whether
+the placement step's equivalence proof takes extra registers, tie fan-out
+against the library's limit in repair, thread counts and exact rebuilds, and
+hold repair in a metal-only fix without spare delay cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R3-1
+     - high
+     - Scan replacement ties the test enable of every
+       ``sg13g2_sdfrbpq_1`` to ``scan_en`` and stitching takes every such
+       flop into a chain. A spare flop held in reset puts a constant 0 into
+       its chain and the shift simulation fails. Kept out of the chains, the
+       chain checks fail on "N of M scan flops on the chains".
+     - Both scripts skip ``spare_*`` by name. The chain checks count the
+       design's scan flops apart from the spares and report the spares as a
+       figure.
+     - Chain check and shift simulation of every chain on the final design
+       (``make scan-sim-final``), with the spares present; its bad input
+       with a spare on a chain (``make scan-bad``).
+   * - R3-2
+     - high
+     - Groups 1 to 3 have no ungated leaf. A spare flop on a group root
+       arrives a gate and a subtree ahead of the registers, against the
+       0.15 ns spread at fast (0.142 ns at release 1.2), and the balance
+       stage cannot pad a pin that is kept from buffering.
+     - Each spare flop's clock on the output of the unit gate of the
+       nearest register before the tree is built, so on a leaf of that
+       gate's subtree after it. The spare flops carry no dont-touch.
+     - The stagger check's spread at fast. The clocks check of the sign-off
+       command. The spare check's clock rule.
+   * - R3-3
+     - medium
+     - Groups on the channels' mid-lines leave the register port's cells at
+       the north edge (about 350 um) and the cells by the test pins at the
+       south edge (up to about 450 um) beyond the 300 um reach, where fixes
+       are likeliest.
+     - The grid is derived from the rows as cut, with groups in the north
+       gap, by the test pins and by the report port, and a cover of every
+       row left out of reach.
+     - The spare check's largest distance on the final layout.
+   * - R3-4
+     - medium
+     - The ECO and final stages read one nominal SPEF at every corner, while
+       sign-off reads max RC at slow and min RC at fast (about 11% from
+       nominal), so the flow reads hold at fast optimistic, the unsafe side
+       for judging a fix. The ECO stage times func at slow only.
+     - Both stages read the extraction per corner as sign-off does and time
+       every mode at slow and fast. Each figure is compared with the
+       sign-off command's.
+     - The correlation table of flow and sign-off figures in the run
+       records.
+   * - R3-5
+     - medium
+     - The flow repairs antennas with diode cells, which a metal-only fix
+       may not add. A few hundred microns of Metal2 on a spare's input can
+       exceed the ratio.
+     - Two unconnected diodes in each group. A fix repairs by a layer change
+       or by a spare diode.
+     - The antenna check on the final layout. The integration notes.

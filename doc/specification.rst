@@ -1027,6 +1027,126 @@ north and south edges. Each group of pins lies beside the logic that uses it.
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
      - x = 1,065.26 to 1,769.04, 30% to 50% of the core width
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 carries spare gates over the standard-cell area, so that a
+functional fix after tape-out can be wired in the metal and via layers
+alone. The RTL does not change: the floorplan stage adds the spares as
+fixed instances before any logic is placed, and every later stage keeps
+them as placed.
+
+Each group holds the cells that this design's likely fixes need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - reason
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the design's scan flop with asynchronous reset, so that an added
+       register keeps the reset style and can join a chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 2 each
+     - a changed condition or enable, as in the control and BIST state
+       machines
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold path of a register
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an AND-OR term in one cell, as next-state logic is built
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a polarity or compare bit
+   * - ``sg13g2_buf_4``
+     - 1
+     - a fix's longer wire, or a split load
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair inside a fix, as the flow repairs hold
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna repair, since a metal-only fix can add no diode (R3-5);
+       left unconnected
+   * - ``sg13g2_tielo``
+     - 4
+     - ties for the 31 inputs, at most 8 loads each (8, 8, 7, 8)
+
+A group takes 292.1 um² in two rows of 37.4 and 39.8 um. Instances are
+named ``spare_<group>_<cell>``, such as ``spare_g17_nand2_1``, with groups
+``g00`` to ``g62`` numbered from south-west to north-east, so that every
+script can skip the spares by one pattern. Every data, scan and reset input
+is tied low and every output is left open. Each output is then a known
+constant, and the flops are held in reset.
+
+The grid is derived from the standard-cell rows as cut around the macros.
+Every row's centre line is sampled every 8 um, and a group, centred on the
+boundary between its two rows, covers the points within 290 um (Manhattan),
+10 um under the 300 um reach that the layout must meet. A channel is a run of
+rows that spans the core. It gets as few lines of groups as keep the pitch
+along a line at 300 um or more, since a point at the channel's edge lies
+half a line's share of the channel away. The north and south channels
+(260.8 um of rows) get one line each, at a pitch of at most
+2 x (290 - 130.4) = 319 um, and the central channel (453.6 um) two lines at
+most 2 x (290 - 113.4) = 353 um. Each line has a group on the centre of every
+band gap beside its channel, so that the gap's rows are reached from both
+sides, and the stretches between are split evenly. Three groups are placed
+where fixes are likeliest: in the register port's gap at the north edge, in
+the rows by the test pins at the south edge and by the report port on the
+east edge (R3-3). A greedy cover then adds groups where rows are still out of
+reach, one at a time where each reaches the most, under the capture and code
+macros, in the south-west rows beside the south macro row and east of the
+short macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - count
+   * - north channel line (y = 1,409.94 um)
+     - 13
+   * - central channel lines (y = 729.54 and 956.34 um)
+     - 11 + 11
+   * - south channel line (y = 275.94 um)
+     - 13
+   * - register port, test pins, report port
+     - 3
+   * - greedy cover of the remaining rows
+     - 12
+   * - total
+     - 63 groups, 1,260 cells, 18,403 um²
+
+The sampled row points lie at most 289.9 um from a group centre. The
+spare check measures the largest distance from a placed standard cell to
+the nearest group centre on the final layout.
+
+Scan replacement and chain stitching skip the spares by name, so their test
+enables stay on the ties and they stay off the chains. The chain checks
+count the design's scan flops apart from the spares and give the spares as a
+figure of their own (R3-1). A fix that uses a spare flop stitches it into a
+chain or lists the loss of coverage.
+
+No register may be left unclocked in any mode, and a spare flop on a group
+root would arrive a gate and a subtree ahead of its group, outside the
+0.15 ns spread at the fast corner (R3-2). After the first placement, the one
+that orders the chains, each group's flops are joined to the output of the
+unit clock gate that clocks the nearest register. The tree builder then puts
+them on a leaf net of that gate's subtree, and they arrive with its
+registers. The balance stage may buffer the spares' clock pins as it does
+any leaf.
+
+The spares are kept as placed through every stage. They are fixed, so the
+placer, the legalizer and the filler go around them. The gates and ties and
+the tie nets carry dont-touch, so that no repair resizes, removes or buffers
+them. The flops carry none, because the tree builder stops on a dont-touch
+sink, and they have no timing path to repair (constant inputs, open output).
+The spare check on the final layout confirms each group whole, each spare at
+its floorplan place and fixed, its cell unchanged, its inputs on its group's
+ties, its outputs open and each flop's clock on a leaf of its gate.
+
 Power grid
 ----------
 
