@@ -83,7 +83,8 @@ def read_netlist(path):
             fail('%s: statement does not parse: %s' % (path, statement[:120]))
         cell, instance, body = match.groups()
         pins = {pin: plain(net.strip()) for pin, net in CONNECTION.findall(body + ' ')}
-        if not pins:
+        # The spare groups' free diodes are the only cells left unconnected.
+        if not pins and cell != 'sg13g2_antennanp':
             fail('%s: instance %s has no connections' % (path, plain(instance)))
         instances[plain(instance)] = (cell, pins)
     if not instances:
