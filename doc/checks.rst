@@ -99,6 +99,29 @@ check holds the planned figure (with the scan and tree allowances) within
 
 Bad input: ``wide_rows.py`` copies a DEF with rows a fifth longer.
 
+Spare cells
+-----------
+
+``scripts/check_spares.py`` holds the spares of a layout to the floorplan's
+record of them (``build/floorplan/spares.json``) and to the gates that the
+place stage chose for their clocks (``build/place/spare_clocks.txt``).
+Every group must be whole, with nothing else named ``spare_*``. Every spare
+must be fixed at its floorplan place and orientation with its cell
+unchanged. Its data, scan and reset inputs must sit on its own group's tie
+nets, each tie with at most 8 loads, all of them spares of that group, and
+its outputs and the diodes' pins must be open. Each spare flop's clock must
+be on a leaf net, one that drives clock pins alone, whose driver chain
+reaches the recorded gate in the recorded shift group. The figure is the
+largest Manhattan distance from a placed standard cell's centre to the
+nearest group centre, which must be at most 300 um. With ``--placed`` it
+reads the placed design, where a spare flop sits on its gate's output
+itself.
+
+Bad inputs: ``make spares-bad`` writes six copies of the final DEF, each
+with one fault (a moved spare, a missing spare, an output on a design net,
+an input off its tie, a flop clocked from another gate, and a cell moved
+out of reach). CI runs the same on the placed design.
+
 Shift IR drop
 -------------
 

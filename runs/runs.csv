@@ -30,3 +30,5 @@ bench-02-release,2026-12-26,e9dd741,bench,,,,,,
 signoff-06,2026-12-26,f69bb74,signoff,0.83,0.00,0.11,0,0,1399450
 release-04,2026-12-26,f69bb74,release,0.83,0.00,0.11,0,0,1399450
 mutant-proofs-01,2026-12-26,0209a6c,equivalence,,,,,,
+signoff-07,2026-12-26,502d9b2,signoff,0.73,0.00,0.12,0,0,1444212
+correlation-02,2026-12-26,502d9b2,timing,0.73,0.00,0.12,,,

@@ -2,16 +2,16 @@ name,figure,value
 amur_acq,bench_search_end_ns,4.96564e+06
 amur_acq,bench_search_start_ns,2.50705e+06
 amur_acq,bench_snapshot_cycles,358594
-amur_acq,cell_area_um2,1.39945e+06
+amur_acq,cell_area_um2,1.44421e+06
 amur_acq,core_area_um2,6.19844e+06
 amur_acq,die_area_um2,6.25901e+06
-amur_acq,excepted_endpoints,14892
+amur_acq,excepted_endpoints,14904
 amur_acq,exceptions,36
-amur_acq,hold_slack_ns,0.110982
+amur_acq,hold_slack_ns,0.115576
 amur_acq,max_delays_ns,8
 amur_acq,period_ns,8.138
-amur_acq,power_mw,122.692
-amur_acq,setup_slack_ns,0.834169
+amur_acq,power_mw,124.917
+amur_acq,setup_slack_ns,0.732427
 amur_acq,synth_cells,56305
-amur_acq,timed_endpoints,101870
-amur_acq,wire_length_um,5.02808e+06
+amur_acq,timed_endpoints,101868
+amur_acq,wire_length_um,5.16084e+06
