@@ -116,7 +116,7 @@ wait
 
 # SUMMARY
 STEPS="function-checks place floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults
-  bench-bad-sources
+  spares spare-faults bench-bad-sources
   model-tests bank-mapping unit-benches unit-bad-inputs internal-bench internal-bad-inputs"
 echo
 echo "step                seconds  result"
