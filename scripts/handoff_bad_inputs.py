@@ -132,6 +132,23 @@ def main():
             'scripts/check_handoff_sdc.py', '--handoff', folder, '--modes', 'func', '--corners', 'slow',
             '--work', folder], fragment, work))
 
+    # PARASITICS
+    # One driven net of the design left out of the hand-off SPEF. The spares'
+    # open outputs have no net and are counted apart.
+    with open(os.path.join(handoff, 'amur_acq.spef')) as handle:
+        spef = handle.read()
+    blocks = spef.split('\n*D_NET ')
+    victim = next(number for number, block in enumerate(blocks[1:], 1)
+                  if re.search(r'^\S+ \S+ O ', block.split('*CONN', 1)[1].split('*CAP', 1)[0], re.M))
+    folder = fresh(os.path.join(work, 'sdc_spef_net_missing'), handoff,
+                   tuple(name for name in LINKED if name != 'amur_acq.spef'))
+    with open(os.path.join(folder, 'amur_acq.spef'), 'w') as handle:
+        handle.write('\n*D_NET '.join(blocks[:victim] + blocks[victim + 1:]))
+    os.symlink(os.path.join(handoff, 'constraints'), os.path.join(folder, 'constraints'))
+    results.append(expect_failure('sdc_spef_net_missing', [
+        'scripts/check_handoff_sdc.py', '--handoff', folder, '--modes', 'func', '--corners', 'slow',
+        '--work', folder], '1 drivers without parasitics', work))
+
     # SPARE MAP
     # A spare flop one site west of its place, and a gate left out of the map.
     with open(os.path.join(handoff, 'amur_acq_spares.csv')) as handle:

@@ -26,9 +26,17 @@ puts "SLACK setup [worst_slack max]"
 puts "SLACK hold [worst_slack min]"
 
 # PARASITICS
+# An output that drives no net, such as a spare cell's, has no parasitics to
+# carry, so it is counted apart from the unannotated drivers.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {[regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated} $annotation -> missing partial]} {
-  puts "ANNOTATION $missing $partial"
+if {[regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated} $annotation -> missing listed partial]} {
+  set open 0
+  foreach pin [regexp -all -inline {\S+} $listed] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq "" || $net eq "NULL"} { incr open }
+  }
+  puts "ANNOTATION [expr {$missing - $open}] $partial"
+  puts "OPEN OUTPUTS $open"
 }
