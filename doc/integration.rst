@@ -207,9 +207,10 @@ Test
      - 1
      - 8.138 ns
 
-``test_mode`` is static through a scan session. All 13,015 flops are scan
-flops on eight chains from ``scan_in[k]`` to ``scan_out[k]``, of 1,627 flops
-(chains 0 to 6) and 1,626 flops (chain 7). A chain's length in shift
+``test_mode`` is static through a scan session. All 13,015 flops of the
+design are scan flops on eight chains from ``scan_in[k]`` to
+``scan_out[k]``, of 1,627 flops (chains 0 to 6) and 1,626 flops (chain 7).
+The 126 spare flops stay off the chains. A chain's length in shift
 cycles is its number of flops.
 
 To spread the shift current, the flops are clocked in four groups whose

@@ -2,12 +2,14 @@ Amur-ACQ scan
 =============
 
 Every one of the 13,015 flops of ``amur_acq`` is a scan flop
-(``sg13g2_sdfrbpq_1``, 58 of them upsized to ``sg13g2_sdfrbpq_2`` by timing
-repair) on one of eight chains, from ``scan_in[k]`` to
-``scan_out[k]``. The chains shift at 40 ns with ``test_mode`` and ``scan_en``
-high. To spread the shift current, the flops are clocked in four groups whose
-roots are one delay step apart, and each chain runs through the groups in
-order, with a lockup latch at every change of group.
+(``sg13g2_sdfrbpq_1``, 204 of them upsized to ``sg13g2_sdfrbpq_2`` by timing
+repair in release 1.3) on one of eight chains, from ``scan_in[k]`` to
+``scan_out[k]``. The 126 flops of the spare groups (specification, Spare
+cells) are scan flops too, but are held in reset off the chains. The chains
+shift at 40 ns with ``test_mode`` and ``scan_en`` high. To spread the shift
+current, the flops are clocked in four groups whose roots are one delay step
+apart, and each chain runs through the groups in order, with a lockup latch
+at every change of group.
 
 The scan cells are put in by the layout flow, not by synthesis:
 

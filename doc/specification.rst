@@ -1121,7 +1121,8 @@ short macros.
 
 The sampled row points lie at most 289.9 um from a group centre. The
 spare check measures the largest distance from a placed standard cell to
-the nearest group centre on the final layout.
+the nearest group centre on the final layout: 289.4 um in the run of record
+of release 1.3 (signoff-07).
 
 Scan replacement and chain stitching skip the spares by name, so their test
 enables stay on the ties and they stay off the chains. The chain checks
