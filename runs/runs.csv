@@ -32,3 +32,5 @@ release-04,2026-12-26,f69bb74,release,0.83,0.00,0.11,0,0,1399450
 mutant-proofs-01,2026-12-26,0209a6c,equivalence,,,,,,
 signoff-07,2026-12-26,502d9b2,signoff,0.73,0.00,0.12,0,0,1444212
 correlation-02,2026-12-26,502d9b2,timing,0.73,0.00,0.12,,,
+correlation-01,2026-12-26,30c2618,timing,0.72,0.00,0.11,,,
+release-05,2026-12-26,502d9b2,release,0.73,0.00,0.12,0,0,1444212
