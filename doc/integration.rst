@@ -524,5 +524,6 @@ floorplan. Every group must be whole, every spare fixed at its place with its
 cell, its inputs on its own group's ties and its outputs and diodes open, and
 every spare flop on a leaf net of its recorded gate, in that gate's shift
 group. It also prints the largest distance from a standard cell to its
-nearest group and fails above 300 um. After a fix, the check lists the
-spares that the fix used, and any other fault is an error.
+nearest group and fails above 300 um. After a fix, the check fails on the
+spares that the fix used, which is expected, and any other fault it names is
+an error of the fix.
