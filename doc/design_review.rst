@@ -392,8 +392,8 @@ hold repair in a metal-only fix without spare delay cells.
        design's scan flops apart from the spares and report the spares as a
        figure.
      - Chain check and shift simulation of every chain on the final design
-       (``make scan-sim-final``), with the spares present; its bad input
-       with a spare on a chain (``make scan-bad``).
+       (``make scan-sim-final``, signoff-07), with the spares present; its
+       bad input with a spare on a chain (``make scan-bad``).
    * - R3-2
      - high
      - Groups 1 to 3 have no ungated leaf. A spare flop on a group root
@@ -403,8 +403,9 @@ hold repair in a metal-only fix without spare delay cells.
      - Each spare flop's clock on the output of the unit gate of the
        nearest register before the tree is built, so on a leaf of that
        gate's subtree after it. The spare flops carry no dont-touch.
-     - The stagger check's spread at fast. The clocks check of the sign-off
-       command. The spare check's clock rule.
+     - The stagger check's spread at fast (0.111 ns at most, signoff-07).
+       The clocks check of the sign-off command. The spare check's clock
+       rule.
    * - R3-3
      - medium
      - Groups on the channels' mid-lines leave the register port's cells at
@@ -414,7 +415,8 @@ hold repair in a metal-only fix without spare delay cells.
      - The grid is derived from the rows as cut, with groups in the north
        gap, by the test pins and by the report port, and a cover of every
        row left out of reach.
-     - The spare check's largest distance on the final layout.
+     - The spare check's largest distance on the final layout (289.4 um,
+       signoff-07).
    * - R3-4
      - medium
      - The ECO and final stages read one nominal SPEF at every corner, while
@@ -424,8 +426,8 @@ hold repair in a metal-only fix without spare delay cells.
      - Both stages read the extraction per corner as sign-off does and time
        every mode at slow and fast. Each figure is compared with the
        sign-off command's.
-     - The correlation table of flow and sign-off figures in the run
-       records.
+     - The correlation table of flow and sign-off figures
+       (``make timing-correlation``, runs/correlation-02.rst).
    * - R3-5
      - medium
      - The flow repairs antennas with diode cells, which a metal-only fix
@@ -433,4 +435,5 @@ hold repair in a metal-only fix without spare delay cells.
        exceed the ratio.
      - Two unconnected diodes in each group. A fix repairs by a layer change
        or by a spare diode.
-     - The antenna check on the final layout. The integration notes.
+     - The sign-off antenna check on the final layout (signoff-07). The
+       integration notes (Spare cells and metal-only fixes).
