@@ -370,7 +370,13 @@ shift false paths and the equivalence checks sound with the spares present,
 since their outputs are constant or open. Not checked in that review: whether
 the placement step's equivalence proof takes extra registers, tie fan-out
 against the library's limit in repair, thread counts and exact rebuilds, and
-hold repair in a metal-only fix without spare delay cells.
+hold repair in a metal-only fix without spare delay cells. The layout has
+since answered the first three: the placement step's equivalence proof
+passes with the spares, its checker letting off the 126 spare flops as cells
+that only load a net; the spare check finds every tie at 8 loads or fewer on
+the final layout; and two clean builds of the commit of record, with the
+thread counts fixed, gave the same final database (signoff-07). Each group
+carries a delay cell for the fourth.
 
 .. list-table::
    :header-rows: 1
