@@ -394,3 +394,5 @@ versions:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/sizes $(BUILD)/equivalence $(BUILD)/scan $(BUILD)/unit $(STAMPS) \
 	  $(foreach stage,$(LAYOUT_STAGES) gds,$(BUILD)/$(stage))
+
+include eco/eco.mk
