@@ -38,3 +38,77 @@ $(STAMPS)/eco-synth.sha256: $(ECO_SRC)/design.json FORCE
 $(ECO_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_NETLIST): $(STAMPS)/eco-synth.sha256
 	$(call synthesize,$(ECO)/synth,$(SYNTH_PARAMETERS))
+
+# PLAN
+# The taps, found by function in the final netlist of release 1.3, the
+# spares that the fix takes, and the edits, each one proved on the netlist's
+# logic against the RTL's next states. A spare whose output pin the held
+# wiring of release 1.3 shuts in is left out.
+ECO_GROUPS := g52 g60
+ECO_AVOID := spare_g60_inv_0
+ECO_PLAN := $(ECO)/plan/edits.txt
+ECO_PLAN_INPUTS := $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def $(BUILD)/floorplan/spares.json \
+  $(BUILD)/place/spare_clocks.txt $(BUILD)/final/scan_chains.txt eco/plan.py eco/netlist.py
+.PHONY: eco-plan eco-layout eco-gds
+eco-plan: $(ECO_PLAN)
+
+$(STAMPS)/eco-plan.sha256: $(BUILD)/final/$(TOP).odb $(BUILD)/final/scan_chains.txt FORCE
+	$(call hash_inputs,$(ECO_PLAN_INPUTS),'$(ECO_GROUPS)' '$(ECO_AVOID)')
+
+$(ECO_PLAN): $(STAMPS)/eco-plan.sha256
+	python3 eco/plan.py --netlist $(BUILD)/final/$(TOP).v --def $(BUILD)/final/$(TOP).def --liberty $(CELL_LIB_TYPICAL) \
+	  --spares $(BUILD)/floorplan/spares.json --clocks $(BUILD)/place/spare_clocks.txt \
+	  --chains $(BUILD)/final/scan_chains.txt --groups '$(ECO_GROUPS)' --avoid '$(ECO_AVOID)' --output $(@D)
+
+# EDIT AND ROUTE
+# The edits on a copy of the final database, the fix's nets routed in a
+# session where every other net is fixed special wiring, and their wires put
+# back into the edited DEF, which a last session reads into a database.
+ECO_ROUTE_DEF := $(ECO)/route/$(TOP).def
+ECO_ROUTE_DB := $(ECO)/route/$(TOP).odb
+ECO_LAYOUT_FILES := eco/edit.tcl eco/hold_nets.py eco/route.tcl eco/splice.py eco/load.tcl flow/settings.tcl $(LAYOUT_HOOKS)
+eco-layout: $(ECO_ROUTE_DB)
+
+$(STAMPS)/eco-layout.sha256: $(ECO_PLAN) FORCE
+	$(call hash_inputs,$(ECO_PLAN) $(BUILD)/final/$(TOP).odb $(ECO_LAYOUT_FILES) tools/tools.mk,'$(THREADS)')
+
+$(ECO_ROUTE_DB): $(STAMPS)/eco-layout.sha256
+	rm -rf $(ECO)/edit $(ECO)/route
+	mkdir -p $(ECO)/edit $(ECO)/route
+	STAGE_INPUT=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(ECO)/edit ECO_EDITS=$(ECO_PLAN) \
+	  $(call layout_run,eco/edit.tcl,$(ECO)/edit/edit.log)
+	python3 eco/hold_nets.py $(ECO)/edit/$(TOP).def --nets $(ECO)/edit/touched.txt --tech-lef $(TECH_LEF) \
+	  --output $(ECO)/edit/held.def
+	STAGE_INPUT=$(ECO)/edit/held.def STAGE_DIR=$(ECO)/route \
+	  $(call layout_run,eco/route.tcl,$(ECO)/route/route.log)
+	python3 eco/splice.py $(ECO)/edit/$(TOP).def $(ECO)/route/routed.def --output $(ECO_ROUTE_DEF)
+	STAGE_INPUT=$(ECO_ROUTE_DEF) STAGE_DIR=$(ECO)/route \
+	  $(call layout_run,eco/load.tcl,$(ECO)/route/load.log)
+	python3 eco/rerouted.py $(BUILD)/final/$(TOP).def $(ECO_ROUTE_DEF) --list $(ECO)/route/rerouted.txt \
+	  > $(ECO)/route/rerouted.rpt
+	cat $(ECO)/route/rerouted.rpt
+
+# FINAL
+# The final stage script of the flow, unchanged, on the fix's database:
+# checks, DEF, netlist, extraction and every mode timed at slow and fast.
+ECO_FINAL := $(ECO)/final/$(TOP).odb
+ECO_GDS := $(ECO)/gds/$(TOP).gds
+eco-gds: $(ECO_GDS)
+
+$(STAMPS)/eco-final.sha256: $(ECO_ROUTE_DB) FORCE
+	$(call hash_inputs,$(ECO_ROUTE_DB) $(SDC_FILES) $(LAYOUT_FLOW_final) tools/tools.mk,'$(THREADS)')
+
+$(ECO_FINAL): $(STAMPS)/eco-final.sha256
+	rm -rf $(ECO)/final
+	mkdir -p $(ECO)/final
+	STAGE=final STAGE_INPUT=$(ECO_ROUTE_DB) STAGE_DIR=$(ECO)/final \
+	  $(call layout_run,flow/final.tcl,$(ECO)/final/final.log)
+	@test -f $@ || { echo "flow/final.tcl wrote no $@"; exit 1; }
+
+$(STAMPS)/eco-gds.sha256: $(ECO_FINAL) FORCE
+	$(call hash_inputs,$(ECO)/final/$(TOP).def $(FLOW_FILES),'$(GDS_COMMAND)')
+
+$(ECO_GDS): $(STAMPS)/eco-gds.sha256
+	mkdir -p $(@D)
+	STAGE=gds STAGE_INPUT=$(ECO)/final/$(TOP).def STAGE_DIR=$(@D) \
+	  $(GDS_COMMAND) > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; exit 1; }
