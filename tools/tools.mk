@@ -61,11 +61,11 @@ TOOL_VERSIONS = for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUI
 	  printf '%-10s ' $$tool; $$tool --version 2>&1 | head -n 1; done
 
 # FOUR-STATE SIMULATION
-# $(call four_state,NETLIST,LOG): the netlist from unknown, through both
-# resets, with no control output unknown afterwards.
+# $(call four_state,NETLIST,LOG[,FILE_LIST]): the netlist from unknown,
+# through both resets, with no control output unknown afterwards.
 define four_state
 	mkdir -p $(dir $(2))
-	$(SIMULATOR) sim -f tests/checks/four_state.f $(1) --top four_state_tb --seed 1 -nospecify --threads 4 \
+	$(SIMULATOR) sim -f $(or $(3),tests/checks/four_state.f) $(1) --top four_state_tb --seed 1 -nospecify --threads 4 \
 	  > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 	grep '^PASS four_state' $(2)
 endef
