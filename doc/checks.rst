@@ -579,3 +579,100 @@ internal bench stands in for the check on them. Its reset run, which the
 command cannot run, fails on copies of the RTL with each of the five lost
 resets (26, 91, 92, 94 and 99). Of the 14 misses, 6 is caught by the
 inverse pipeline's unit bench alone, and 1, which is equivalent, by none.
+
+Mask comparison
+---------------
+
+Release 1.4 is a metal-only change of the release 1.3 layout. Every placed
+cell, fill cells included, and every layer below Metal1 must stay as it was,
+and so must TopVia1 and TopMetal1. Only Metal1 to Metal5 and Via1 to Via4 may
+differ. ``scripts/compare_masks.py`` compares two GDS files of the block
+under its top cell, by default ``build/gds/amur_acq.gds`` against
+``build/eco1/gds/amur_acq.gds``, and lists every layer and datatype that
+differs with its removed and added shapes and the area of its XOR. The GDS
+layers of the metal stack are taken from the kit's KLayout layer map, and
+the layer names from its layer properties.
+
+Our GDS keeps the routing in the top cell, each via as a cell of its own, and
+the standard cells and macros as cells filled from the kit's GDS. A child of
+the top that holds metal and via shapes alone (Metal1 to TopMetal2) and no
+instances is taken as a via cell, and every other child is a placed cell. We
+compare three parts:
+
+* Placed cells. Each placed cell and every cell below it is compared with
+  the cell of the same name on the other side, by a digest of its shapes and
+  of its instances.
+* Placed instances. Every instance of a placed cell in the top is compared
+  by cell name and transformation, array steps included. A placement found
+  on one side only is listed as moved, removed or added.
+* Routing. The top's own shapes and its via instances are counted on each
+  side, and the items left over on either side are the change. A via
+  instance is keyed by the content of its cell, so a renamed via cell
+  changes nothing.
+
+Every shape of the flat layout lies in one of these parts, so the comparison
+is complete. With the placed cells and instances equal, the flat layouts can
+differ only where a left-over item lies. For each layer we take the flat
+layout of both sides inside the outline of those items and XOR them, which
+gives the area of the flat masks. A new wire over metal that was already
+there counts only its new part. A flat XOR of the whole die would have to
+merge the routing of every layer, which the item count avoids.
+
+The check fails (exit code 1) on any of these:
+
+* a placed cell that differs, on any layer and Metal1 included, or that is
+  found on one side only,
+* a placed instance that was moved, removed or added,
+* a changed shape or label on any layer other than Metal1 to Metal5 and Via1
+  to Via4, even where its XOR area is zero (the layers below Metal1, TopVia1,
+  TopMetal1 and above, the boundary and every layer the kit does not name),
+* a GDS, layer file or top cell that cannot be read, or a tool error.
+
+Pins and labels follow their layer, so a pin or label of Metal1 to Metal5
+may change and one of TopMetal1 may not. Labels have no area and are counted
+in the removed and added columns. The net names that the GDS carries as
+shape properties are not mask data and are left out. The last line of the
+table gives each changed layer with its XOR area summed over its datatypes,
+which is the figure for a release note. A placed cell that differs is given
+on a line of its own with its XOR area per layer in the cell's coordinates,
+and is not in the layer table.
+
+Bad inputs: ``--bad`` reads the reference once and makes each case below on
+a copy in memory, which it writes to ``build/compare_masks_bad/`` (kept with
+``--keep``) and compares with the reference. It passes only when every bad
+copy fails and every good copy passes, each with its expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - expected
+   * - ``moved_cell``
+     - one ``sg13g2_inv_1`` moved by 0.48 um
+     - fail, instance moved, with Activ, GatPoly, Cont and pSD changed
+   * - ``topmetal1_shape``
+     - a 10 by 10 um TopMetal1 box in the top, on a clear place
+     - fail, TopMetal1 100.000 um2
+   * - ``gatpoly_shape``
+     - a 1 by 1 um GatPoly box in the top, on a clear place
+     - fail, GatPoly 1.000 um2
+   * - ``changed_cell``
+     - a Metal1 box added inside ``sg13g2_inv_16``
+     - fail, cell differs
+   * - ``topmetal1_label``
+     - a TopMetal1 pin label renamed
+     - fail, TopMetal1 label changed
+   * - ``metal3_shape``
+     - a 1 by 10 um Metal3 box in the top, on a clear place
+     - pass, Metal3 10.000 um2
+   * - ``metal3_label``
+     - a Metal3 pin label moved by 0.42 um
+     - pass, Metal3 label changed
+   * - ``via2_moved``
+     - one Via2 via instance moved by 0.48 um
+     - pass, Metal2, Via2 and Metal3 changed
+
+The changed cell fails although Metal1 may change in the top, because a
+placed cell must stay whole. Compared with itself, the release 1.3 GDS
+passes with no layer changed.
