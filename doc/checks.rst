@@ -117,10 +117,29 @@ nearest group centre, which must be at most 300 um. With ``--placed`` it
 reads the placed design, where a spare flop sits on its gate's output
 itself.
 
+A metal-only fix takes some of the spares. Its plan lists them in
+``used_spares.csv`` (instance, master, group, use and the name in the fixed
+layout), and the check reads that list with ``--used``. The used spares are
+then printed apart, one line each with the name, cell, group and use, and
+with any inputs still on a tie. A used spare must stay fixed with its cell,
+place and orientation, under its new name where the fix renamed it, and
+every output must drive a net. None of its inputs may stay on a tie except ``A0`` of a
+mux, and a used flop must still be clocked from a leaf of its recorded gate.
+Every other spare is held to the rules above, so an unlisted spare that
+drives a net fails, and so does a listed spare that is missing or unused.
+On the layout of release 1.4 (``build/eco1/final/amur_acq.def``, with
+``--used build/eco1/plan/used_spares.csv``) the check passes with 11 used
+spares in groups g52 and g60, two muxes among them with ``A0`` on a tie.
+
 Bad inputs: ``make spares-bad`` writes six copies of the final DEF, each
 with one fault (a moved spare, a missing spare, an output on a design net,
 an input off its tie, a flop clocked from another gate, and a cell moved
-out of reach). CI runs the same on the placed design.
+out of reach). CI runs the same on the placed design. With ``--used`` the
+six faults go into a group that the fix left alone, and six faults of the
+fix follow: a used spare moved one site, a listed gate put back on its ties
+with its output open, one input of a used gate back on a tie, a used gate
+left out of the list, the used flop on another gate's leaf, and the renamed
+flop under its old name.
 
 Shift IR drop
 -------------

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import glob
 import json
 import os
@@ -24,6 +25,8 @@ SPARE = re.compile(r'spare_(g\d+)_')
 ORIENTATION = {'R0': 'N', 'MX': 'FS'}
 ROTATED = ('E', 'W', 'FE', 'FW')
 SHOWN = 30                         # fault lines printed before the verdict
+USED_COLUMNS = ['instance', 'master', 'group', 'use', 'new_name']
+TIED_DATA_PINS = {'sg13g2_mux2_1': {'A0'}}   # inputs that a used spare may leave on its tie
 
 
 def unescape(name):
@@ -65,6 +68,11 @@ def read_masters(paths):
                     elif words[1] == macro:
                         macro = None
     return masters
+
+
+def lef_files(kit):
+    return [os.path.join(kit, 'sg13g2_stdcell', 'lef', 'sg13g2_stdcell.lef')] + \
+        sorted(glob.glob(os.path.join(kit, 'sg13g2_sram', 'lef', '*.lef')))
 
 
 # DEF
@@ -240,32 +248,72 @@ def read_clocks(path, groups):
     return clocks
 
 
-def check_places(layout, expected, faults):
+def read_used(path, expected):
+    """Spares taken by a fix: {instance: {'master', 'group', 'use', 'name'}}, name being the one in its layout."""
+    if not os.path.exists(path):
+        fail(NAME, 'no used spare list at %s' % path)
+    used = {}
+    with open(path, newline='') as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != USED_COLUMNS:
+            fail(NAME, '%s has the header %s, not %s' % (path, header, USED_COLUMNS))
+        for row in reader:
+            if not row:
+                continue
+            if len(row) != len(USED_COLUMNS) or not all(row):
+                fail(NAME, '%s line %d does not parse: %s' % (path, reader.line_num, ','.join(row)))
+            instance, master, group, use, name = row
+            if instance not in expected or instance in used:
+                fail(NAME, '%s line %d: spare %s unknown or repeated' % (path, reader.line_num, instance))
+            if (master, group) != (expected[instance]['master'], expected[instance]['group']):
+                fail(NAME, '%s line %d: %s is %s of group %s in the floorplan, not %s of %s'
+                     % (path, reader.line_num, instance, expected[instance]['master'], expected[instance]['group'],
+                        master, group))
+            if name != instance and (SPARE.match(name) or name in expected):
+                fail(NAME, '%s line %d: %s is renamed %s, which is a spare name' % (path, reader.line_num, instance, name))
+            used[instance] = {'master': master, 'group': group, 'use': use, 'name': name}
+    if not used:
+        fail(NAME, '%s lists no spares' % path)
+    names = [entry['name'] for entry in used.values()]
+    if len(set(names)) != len(names):
+        fail(NAME, '%s gives two spares the same name' % path)
+    return used
+
+
+def check_places(layout, expected, faults, used, located, label):
     """Every spare present, fixed, of its master, at its floorplan place; nothing else named spare_."""
     for name, cell in expected.items():
-        if name not in layout.components:
-            faults.append('missing spare %s (%s)' % (name, cell['master']))
+        if located[name] not in layout.components:
+            if located[name] != name and name in layout.components:
+                faults.append('used spare %s keeps its name, the list renames it %s' % (name, located[name]))
+            else:
+                faults.append('missing %sspare %s (%s)' % ('used ' if name in used else '', label(name), cell['master']))
             continue
-        master, status, x, y, orientation = layout.components[name]
+        if located[name] != name and name in layout.components:
+            faults.append('used spare %s is in the layout under its old name as well' % label(name))
+        master, status, x, y, orientation = layout.components[located[name]]
         if master != cell['master']:
-            faults.append('spare %s is %s, the floorplan placed %s' % (name, master, cell['master']))
+            faults.append('spare %s is %s, the floorplan placed %s' % (label(name), master, cell['master']))
         if status != 'FIXED':
-            faults.append('spare %s is %s, not FIXED' % (name, status))
+            faults.append('spare %s is %s, not FIXED' % (label(name), status))
         want = (round(cell['x'] * layout.units), round(cell['y'] * layout.units), ORIENTATION[cell['orient']])
         if (x, y, orientation) != want:
             faults.append('spare %s moved to (%s %s) %s, the floorplan has (%d %d) %s'
-                          % ((name, x, y, orientation) + want))
+                          % ((label(name), x, y, orientation) + want))
     extra = sorted(name for name in layout.components if name.startswith('spare_') and name not in expected)
     for name in extra:
         faults.append('extra component %s named as a spare' % name)
 
 
-def check_pins(design, expected, faults):
-    """Ties drive their own group's spares only, inputs sit on ties, outputs and diodes are open."""
+def check_pins(design, expected, faults, used, located, label):
+    """Ties drive their own group's spares only, inputs sit on ties, outputs and diodes are open.
+    A used spare drives its outputs, and its inputs are on logic nets, save those the fix may leave tied."""
     layout = design.layout
+    spare_of = {located[name]: name for name in expected}
     ties = {}
     for name, cell in expected.items():
-        if name not in layout.components or not TIE.match(layout.components[name][0]):
+        if name in used or name not in layout.components or not TIE.match(layout.components[name][0]):
             continue
         net = layout.net_of.get((name, 'L_LO'))
         if net is None:
@@ -276,14 +324,15 @@ def check_pins(design, expected, faults):
         loads = design.others(net, (name, 'L_LO'))
         if len(loads) > MAX_TIE_LOADS:
             faults.append('tie net %s has %d loads, at most %d' % (net, len(loads), MAX_TIE_LOADS))
-        strangers = [load for load in loads if load[0] == 'PIN' or
-                     not load[0].startswith('spare_%s_' % cell['group']) or load[0] not in expected]
+        strangers = [load for load in loads if load[0] == 'PIN' or load[0] not in spare_of or
+                     not spare_of[load[0]].startswith('spare_%s_' % cell['group'])]
         for load in strangers:
             faults.append('tie net %s of group %s reaches %s/%s' % (net, cell['group'], load[0], load[1]))
         ties[net] = cell['group']
 
+    # FREE SPARES
     for name, cell in expected.items():
-        if name not in layout.components or layout.components[name][0] != cell['master']:
+        if name in used or name not in layout.components or layout.components[name][0] != cell['master']:
             continue
         master = cell['master']
         if TIE.match(master):
@@ -301,7 +350,45 @@ def check_pins(design, expected, faults):
                 faults.append('input %s/%s is open' % (name, pin))
             elif ties.get(net) != cell['group']:
                 faults.append('input %s/%s is on net %s, not a tie of group %s' % (name, pin, net, cell['group']))
-    return len(ties)
+
+    # USED SPARES
+    report = []
+    for name, cell in sorted(used.items(), key=lambda item: (item[1]['group'], item[0])):
+        instance = located[name]
+        master = cell['master']
+        tied = []
+        if instance in layout.components and layout.components[instance][0] == master:
+            problems = []
+            driven = 0
+            inputs = 0
+            for pin, direction in sorted(design.masters[master]['pins'].items()):
+                net = layout.net_of.get((instance, pin))
+                if DIODE.match(master) or direction == 'OUTPUT':
+                    if net and design.others(net, (instance, pin)):
+                        driven += 1
+                    else:
+                        problems.append('output %s/%s of a used spare is open' % (instance, pin))
+                    continue
+                if FLOP.match(master) and pin == 'CLK':
+                    continue
+                inputs += 1
+                if net is None:
+                    problems.append('input %s/%s of a used spare is open' % (instance, pin))
+                elif net in ties:
+                    tied.append(pin)
+                    if pin not in TIED_DATA_PINS.get(master, ()) or ties[net] != cell['group']:
+                        problems.append('input %s/%s of a used spare is on tie net %s' % (instance, pin, net))
+                elif design.driver(net) is None:
+                    problems.append('input %s/%s of a used spare is on net %s, which has no single driver'
+                                    % (instance, pin, net))
+            if not driven and len(tied) == inputs:
+                faults.append('listed spare %s is unused, its inputs on ties and its outputs open' % label(name))
+            else:
+                faults.extend(problems)
+        report.append((instance, master, cell['group'], cell['use'],
+                       ', '.join(item for item in ('was %s' % name if instance != name else '',
+                                                   '%s on a tie' % '/'.join(tied) if tied else '') if item)))
+    return len(ties), report
 
 
 def gate_group(design, gate, cache):
@@ -350,46 +437,47 @@ def clock_source(design, net):
     return None
 
 
-def check_clocks(design, expected, clocks, placed, faults):
+def check_clocks(design, expected, clocks, placed, faults, located, label):
     """Each spare flop on a leaf net whose driver chain reaches its recorded gate, in its shift group.
     Before the tree, the flop sits on the gate's output net itself."""
     layout = design.layout
     groups = {}
     cache = {}
     for name, cell in sorted(expected.items()):
-        if not FLOP.match(cell['master']) or name not in layout.components:
+        if not FLOP.match(cell['master']) or located[name] not in layout.components:
             continue
         record = clocks[cell['group']]
-        net = layout.net_of.get((name, 'CLK'))
+        net = layout.net_of.get((located[name], 'CLK'))
         if net is None:
-            faults.append('spare flop %s has no clock' % name)
+            faults.append('spare flop %s has no clock' % label(name))
             continue
         if placed:
             if net != record['net']:
                 faults.append('spare flop %s on net %s, recorded net %s of gate %s'
-                              % (name, net, record['net'], record['gate']))
+                              % (label(name), net, record['net'], record['gate']))
                 continue
         else:
             sinks = [terminal for terminal in layout.nets[net] if design.direction(*terminal) != 'OUTPUT']
             strangers = [terminal for terminal in sinks if not design.clock_pin(*terminal)]
             if strangers:
                 faults.append('clock net %s of %s is no leaf, it also drives %s/%s'
-                              % (net, name, strangers[0][0], strangers[0][1]))
+                              % (net, label(name), strangers[0][0], strangers[0][1]))
                 continue
         source = clock_source(design, net)
         if source != record['gate']:
             faults.append('spare flop %s on net %s is clocked from %s, recorded gate %s'
-                          % (name, net, source or 'no clock gate', record['gate']))
+                          % (label(name), net, source or 'no clock gate', record['gate']))
             continue
         group = gate_group(design, record['gate'], cache)
         if group != record['group']:
-            faults.append('gate %s of %s is in shift group %s, recorded %d' % (record['gate'], name, group, record['group']))
+            faults.append('gate %s of %s is in shift group %s, recorded %d'
+                          % (record['gate'], label(name), group, record['group']))
             continue
         groups[group] = groups.get(group, 0) + 1
     return groups
 
 
-def reach(design, centres):
+def reach(design, centres, spares):
     """Largest Manhattan distance from a placed standard cell's centre to its nearest group centre."""
     import numpy as np
 
@@ -398,7 +486,7 @@ def reach(design, centres):
     points = []
     unplaced = 0
     for name, (master, status, x, y, orientation) in layout.components.items():
-        if SPARE.match(name) or FILLER.match(master) or design.masters[master]['class'] == 'BLOCK':
+        if SPARE.match(name) or name in spares or FILLER.match(master) or design.masters[master]['class'] == 'BLOCK':
             continue
         if x is None:
             unplaced += 1
@@ -429,9 +517,7 @@ def check(args):
     for path in (args.def_file, args.spares):
         if not os.path.exists(path):
             fail(NAME, 'no file %s' % path)
-    lefs = [os.path.join(args.kit, 'sg13g2_stdcell', 'lef', 'sg13g2_stdcell.lef')] + \
-        sorted(glob.glob(os.path.join(args.kit, 'sg13g2_sram', 'lef', '*.lef')))
-    masters = read_masters(lefs)
+    masters = read_masters(lef_files(args.kit))
     with open(args.spares) as handle:
         plan = json.load(handle)
     limit = float(plan['reach_limit_um'])
@@ -444,13 +530,18 @@ def check(args):
     if not centres or not expected:
         fail(NAME, '%s lists no spare groups' % args.spares)
     clocks = read_clocks(args.clocks, {name for name, _ in centres})
+    used = read_used(args.used, expected) if args.used else {}
+    located = {name: used[name]['name'] if name in used else name for name in expected}
+
+    def label(name):
+        return name if located[name] == name else '%s (%s)' % (located[name], name)
 
     design = Design(Layout(args.def_file), masters)
     faults = []
-    check_places(design.layout, expected, faults)
-    ties = check_pins(design, expected, faults)
-    groups = check_clocks(design, expected, clocks, args.placed, faults)
-    cells, distance, far_cell, far_group = reach(design, centres)
+    check_places(design.layout, expected, faults, used, located, label)
+    ties, report = check_pins(design, expected, faults, used, located, label)
+    groups = check_clocks(design, expected, clocks, args.placed, faults, located, label)
+    cells, distance, far_cell, far_group = reach(design, centres, set(located.values()))
     if distance > limit:
         faults.append('cell %s is %.1f um from the nearest group %s, over %.0f um' % (far_cell, distance, far_group, limit))
 
@@ -460,6 +551,12 @@ def check(args):
                % (len(centres), len(expected), ties, sum(groups.values()), flops,
                   'on the outputs of their gates' if args.placed else 'on leaf nets of their gates',
                   '/'.join(str(groups.get(group, 0)) for group in range(4)), cells, distance, far_group, far_cell, limit))
+    if used:
+        summary += '; %d spares used by the fix' % len(used)
+        widths = [max(len(row[column]) for row in report) for column in range(4)]
+        print('Used spares (%s):' % args.used)
+        for row in report:
+            print(('  ' + '  '.join(value.ljust(width) for value, width in zip(row, widths)) + '  ' + row[4]).rstrip())
     if faults:
         for fault in faults[:SHOWN]:
             print('  ' + fault)
@@ -471,13 +568,17 @@ def check(args):
 
 # BAD INPUTS
 
-def expect_failure(label, def_file, args, fragment, work):
+def command(args, def_file, used):
+    return [sys.executable, os.path.abspath(__file__), '--def', def_file, '--spares', args.spares,
+            '--clocks', args.clocks, '--kit', args.kit] + (['--placed'] if args.placed else []) + \
+        (['--used', used] if used else [])
+
+
+def expect_failure(label, def_file, args, fragment, work, used=None):
     """Runs the check on one bad copy. It must exit non-zero with a FAIL line that names the fault."""
     log = os.path.join(work, label + '.log')
-    command = [sys.executable, os.path.abspath(__file__), '--def', def_file, '--spares', args.spares,
-               '--clocks', args.clocks, '--kit', args.kit] + (['--placed'] if args.placed else [])
     with open(log, 'w') as handle:
-        status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT)
+        status = subprocess.call(command(args, def_file, used or args.used), stdout=handle, stderr=subprocess.STDOUT)
     with open(log) as handle:
         text = handle.read()
     failed = status != 0 and re.search(r'^FAIL %s:' % NAME, text, re.M) and fragment in text
@@ -486,15 +587,96 @@ def expect_failure(label, def_file, args, fragment, work):
     return bool(failed)
 
 
+def escaped(name):
+    return name.replace('[', '\\[').replace(']', '\\]')
+
+
+def fix_cases(args, text, used, other, component, net, faults, lists, work):
+    """Faults of a fix on its own layout and used list, added to the cases of the free spares."""
+    masters = read_masters(lef_files(args.kit))
+
+    def pins(name, want):
+        master = used[name]['master']
+        return sorted(pin for pin, direction in masters[master]['pins'].items()
+                      if (direction == 'OUTPUT') == (want == 'output') and not (FLOP.match(master) and pin == 'CLK'))
+
+    def detach(source, name, pin):
+        terminal = ' ( %s %s )' % (escaped(name), pin)
+        if terminal not in source:
+            fail(NAME, 'no terminal %s/%s in %s' % (name, pin, args.def_file))
+        return source.replace(terminal, '', 1)
+
+    def tie_net(group):
+        return net(r'\( %s L_LO \)' % re.escape('spare_%s_tielo_0' % group)).group(0)
+
+    renamed = sorted(name for name, row in used.items() if row['new_name'] != name)
+    flops = sorted(name for name in used if FLOP.match(used[name]['master']))
+    gates = sorted(name for name, row in used.items() if row['new_name'] == name and
+                   not FLOP.match(row['master']) and row['master'] not in TIED_DATA_PINS)
+    if len(gates) < 3:
+        fail(NAME, '%s lists %d plain gates, the bad fix layouts need 3' % (args.used, len(gates)))
+
+    # A used spare one site east, the renamed one where there is one.
+    name = (renamed or sorted(used))[0]
+    line = component(used[name]['new_name']).group(0)
+    place = re.search(r'\( (-?\d+) (-?\d+) \)', line)
+    moved = line.replace(place.group(0), '( %d %s )' % (int(place.group(1)) + 480, place.group(2)))
+    shown = name if used[name]['new_name'] == name else '%s (%s)' % (used[name]['new_name'], name)
+    faults['fix_used_spare_moved'] = (text.replace(line, moved, 1), 'spare %s moved' % shown)
+
+    # A listed gate left as it was before the fix, inputs back on its tie.
+    name = gates[1]
+    bad = text
+    for pin in pins(name, 'output') + pins(name, 'input'):
+        bad = detach(bad, name, pin)
+    head = tie_net(used[name]['group'])
+    bad = bad.replace(head, head + ''.join(' ( %s %s )' % (name, pin) for pin in pins(name, 'input')), 1)
+    faults['fix_listed_spare_unused'] = (bad, 'listed spare %s is unused' % name)
+
+    # One input of a used gate back on its tie.
+    name = gates[2]
+    pin = pins(name, 'input')[0]
+    head = tie_net(used[name]['group'])
+    bad = detach(text, name, pin).replace(head, head + ' ( %s %s )' % (name, pin), 1)
+    faults['fix_used_input_on_tie'] = (bad, 'input %s/%s of a used spare is on tie net' % (name, pin))
+
+    # A used gate left out of the list, so that it counts as free.
+    name = gates[0]
+    path = os.path.join(work, 'fix_unlisted_spare.csv')
+    with open(args.used) as handle:
+        rows = [row for row in handle if not row.startswith(name + ',')]
+    with open(path, 'w') as handle:
+        handle.writelines(rows)
+    faults['fix_unlisted_spare'] = (None, 'output %s/%s is on net' % (name, pins(name, 'output')[0]))
+    lists['fix_unlisted_spare'] = path
+
+    # The used flop on the leaf of a gate other than the recorded one.
+    if flops:
+        name = flops[0]
+        flop = used[name]['new_name']
+        shown = name if flop == name else '%s (%s)' % (flop, name)
+        clock = net(r'\( %s CLK \)' % re.escape(escaped(flop)))
+        target = net(r'\( %s CLK \)' % re.escape('spare_%s_sdfrbpq_0' % other[0][0][6:]))
+        bad = text.replace(clock.group(0), clock.group(0).replace('( %s CLK )' % escaped(flop), ''), 1)
+        bad = bad.replace(target.group(0), target.group(0) + ' ( %s CLK )' % escaped(flop), 1)
+        faults['fix_used_flop_on_other_gate'] = (bad, 'spare flop %s on net' % shown)
+    else:
+        print('%s lists no flop: no bad layout with a used flop' % args.used)
+
+    # The renamed spare under its old name.
+    if renamed:
+        name = renamed[0]
+        bad = re.sub(r'(?<=[-(] )%s(?= )' % re.escape(escaped(used[name]['new_name'])), name, text)
+        faults['fix_spare_not_renamed'] = (bad, 'used spare %s keeps its name' % name)
+
+
 def bad_inputs(args, work):
     """The good layout must pass, then each copy with one fault must fail for its reason."""
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
     log = os.path.join(work, 'good.log')
     with open(log, 'w') as handle:
-        status = subprocess.call([sys.executable, os.path.abspath(__file__), '--def', args.def_file, '--spares',
-                                  args.spares, '--clocks', args.clocks, '--kit', args.kit]
-                                 + (['--placed'] if args.placed else []), stdout=handle, stderr=subprocess.STDOUT)
+        status = subprocess.call(command(args, args.def_file, args.used), stdout=handle, stderr=subprocess.STDOUT)
     with open(log) as handle:
         verdict = handle.read().strip().splitlines()[-1:]
     print('good layout: %s' % (verdict[0] if verdict else 'no output'))
@@ -507,11 +689,17 @@ def bad_inputs(args, work):
         plan = json.load(handle)
     with open(args.clocks) as handle:
         records = [line.split() for line in handle if line.strip()]
-    group = plan['groups'][len(plan['groups']) // 2]
+    used = {}
+    if args.used:
+        with open(args.used, newline='') as handle:
+            used = {row['instance']: row for row in csv.DictReader(handle)}
+    taken = {row['group'] for row in used.values()}
+    free = [group for group in plan['groups'] if group['group'] not in taken]
+    group = free[len(free) // 2]
     prefix = 'spare_%s_' % group['group']
 
     def component(instance):
-        match = re.search(r'^    - %s \S+ .*;$' % re.escape(instance), text, re.M)
+        match = re.search(r'^    - %s \S+ .*;$' % re.escape(escaped(instance)), text, re.M)
         if not match:
             fail(NAME, 'no component %s in %s' % (instance, args.def_file))
         return match
@@ -554,7 +742,7 @@ def bad_inputs(args, work):
     # A spare flop's clock moved to the leaf of a clock gate other than the
     # recorded one.
     recorded = [words for words in records if words[0] == prefix[:-1]][0]
-    other = [words for words in records if words[1] != recorded[1]]
+    other = [words for words in records if words[1] != recorded[1] and words[0][6:] not in taken]
     if not other:
         fail(NAME, 'every group is recorded on gate %s' % recorded[1])
     flop = prefix + 'sdfrbpq_0'
@@ -573,13 +761,20 @@ def bad_inputs(args, work):
     place = re.search(r'\( (-?\d+) (-?\d+) \)', line)
     faults['cell_out_of_reach'] = (text.replace(line, line.replace(place.group(0), '( %d %d )' % far), 1), 'from the nearest group')
 
+    lists = {}
+    if used:
+        fix_cases(args, text, used, other, component, net, faults, lists, work)
+
     results = []
     for label, (bad, fragment) in faults.items():
         path = os.path.join(work, label + '.def')
-        with open(path, 'w') as handle:
-            handle.write(bad)
-        results.append(expect_failure(label, path, args, fragment, work))
-        if not args.keep:
+        if bad is None:
+            path = args.def_file
+        else:
+            with open(path, 'w') as handle:
+                handle.write(bad)
+        results.append(expect_failure(label, path, args, fragment, work, lists.get(label)))
+        if bad is not None and not args.keep:
             os.remove(path)
     if not all(results):
         fail(NAME, '%d of %d bad layouts passed the check' % (results.count(False), len(results)))
@@ -593,6 +788,7 @@ def main():
     parser.add_argument('--clocks', default=os.path.join(ROOT, 'build', 'place', 'spare_clocks.txt'))
     parser.add_argument('--kit', default=os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref'))
     parser.add_argument('--placed', action='store_true', help='the layout is before the clock tree')
+    parser.add_argument('--used', metavar='FILE', help="a fix's list of the spares it took (used_spares.csv)")
     parser.add_argument('--bad', metavar='WORK', help='run on bad copies of the layout in WORK, each of which must fail')
     parser.add_argument('--keep', action='store_true', help='keep the bad layouts')
     args = parser.parse_args()
