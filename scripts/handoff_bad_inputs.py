@@ -12,6 +12,11 @@ from check_layout_run import ROOT, fail
 
 NAME = 'handoff_bad'
 LINKED = ('amur_acq.odb', 'amur_acq.def', 'amur_acq.v', 'amur_acq.spef')
+VIEWS = {'gds': LINKED + ('amur_acq.gds',),
+         'lef': ('amur_acq.lef', 'amur_acq.def'),
+         'liberty': LINKED + ('amur_acq_slow.lib', 'amur_acq_fast.lib'),
+         'sdc': LINKED + ('constraints/amur_acq_func_slow.sdc',),
+         'spares': ('amur_acq_spares.csv',)}
 
 
 def fresh(folder, handoff, names=LINKED):
@@ -36,24 +41,11 @@ def expect_failure(label, command, fragment, work):
     return bool(failed)
 
 
-def main():
-    parser = argparse.ArgumentParser(description='Each hand-off check on a bad copy of its view, where it must fail.')
-    parser.add_argument('--handoff', default=os.path.join(ROOT, 'build', 'handoff'))
-    parser.add_argument('--gds', default=os.path.join(ROOT, 'build', 'gds', 'amur_acq.gds'))
-    parser.add_argument('--final', default=os.path.join(ROOT, 'build', 'final'))
-    parser.add_argument('--config', default=os.path.join(ROOT, 'signoff', 'amur_acq.toml'))
-    parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'handoff-bad'))
-    args = parser.parse_args()
-    handoff = os.path.abspath(args.handoff)
-    work = os.path.abspath(args.work)
-    for name in LINKED + ('amur_acq.gds', 'amur_acq.lef', 'amur_acq_slow.lib', 'amur_acq_fast.lib',
-                          'constraints/amur_acq_func_slow.sdc', 'amur_acq_spares.csv'):
-        if not os.path.exists(os.path.join(handoff, name)):
-            fail(NAME, 'no view %s in %s' % (name, handoff))
-    results = []
+# GDS
 
-    # GDS
+def bad_gds(args, handoff, work):
     # One SRAM left out of the merge: its cell is emptied.
+    results = []
     folder = fresh(os.path.join(work, 'gds'), handoff)
     layout = db.Layout()
     layout.read(os.path.join(handoff, 'amur_acq.gds'))
@@ -62,9 +54,14 @@ def main():
     results.append(expect_failure('gds_unmerged_sram', [
         'scripts/check_handoff_files.py', '--handoff', folder, '--gds', os.path.join(folder, 'amur_acq.gds'),
         '--final', args.final], "RM_IHPSG13_1P_64x64_c2_bm_bist differs from the kit's layout", work))
+    return results
 
-    # LEF
+
+# LEF
+
+def bad_lef(args, handoff, work):
     # The report valid pin moved 5 um north.
+    results = []
     folder = fresh(os.path.join(work, 'lef'), handoff, ())
     with open(os.path.join(handoff, 'amur_acq.lef')) as handle:
         text = handle.read()
@@ -83,10 +80,15 @@ def main():
         'scripts/check_handoff_lef.py', '--lef', os.path.join(folder, 'amur_acq.lef'),
         '--def', os.path.join(handoff, 'amur_acq.def'), '--config', args.config, '--work', folder],
         'pin rpt_valid:', work))
+    return results
 
-    # LIBERTY
+
+# LIBERTY
+
+def bad_liberty(handoff, work):
     # The fast view written with the slow delays, as happens with several
     # corners in one session, and the slow view with a setup arc on rst_n.
+    results = []
     folder = fresh(os.path.join(work, 'liberty'), handoff)
     with open(os.path.join(handoff, 'amur_acq_slow.lib')) as handle:
         slow = handle.read()
@@ -107,10 +109,15 @@ def main():
     results.append(expect_failure('liberty_arc_on_reset', [
         'scripts/check_handoff_liberty.py', '--handoff', folder, '--corners', 'slow', '--work', folder],
         'asynchronous or test pin rst_n has arcs', work))
+    return results
 
-    # CONSTRAINTS
+
+# CONSTRAINTS
+
+def bad_constraints(handoff, work):
     # The sign-off command's procedures sourced, a pin that does not exist,
     # and a main clock 5% slower, each in a file of its own.
+    results = []
     faults = {
         'source': ('source /opt/signoff/sdc.tcl\n', 'sources a file'),
         'unmatched': ('set_false_path -to [get_pins {u_no_such_register/D}]\n', 'not found'),
@@ -148,9 +155,14 @@ def main():
     results.append(expect_failure('sdc_spef_net_missing', [
         'scripts/check_handoff_sdc.py', '--handoff', folder, '--modes', 'func', '--corners', 'slow',
         '--work', folder], '1 drivers without parasitics', work))
+    return results
 
-    # SPARE MAP
+
+# SPARE MAP
+
+def bad_spares(args, handoff, work):
     # A spare flop one site west of its place, and a gate left out of the map.
+    results = []
     with open(os.path.join(handoff, 'amur_acq_spares.csv')) as handle:
         lines = handle.read().splitlines(True)
     flop = next(number for number, line in enumerate(lines) if ',sg13g2_sdfrbpq_' in line)
@@ -162,6 +174,25 @@ def main():
         'spares_missing_gate': (lines[:gate] + lines[gate + 1:],
                                 '%s is in the layout, not in the map' % lines[gate].split(',')[0]),
     }
+
+    # A used spare of the fix marked free, and the map without its use column.
+    if args.used:
+        with open(args.used) as handle:
+            taken = [line.split(',')[0] for line in handle.read().splitlines()[1:] if line.strip()]
+        if lines[1].rstrip('\n').split(',')[-1] != 'use':
+            fail(NAME, 'the spare map %s has no use column for the fix' % os.path.join(handoff, 'amur_acq_spares.csv'))
+        marked = next((number for number, line in enumerate(lines) if line.split(',')[0] in taken and ' as ' not in line),
+                      None)
+        if marked is None:
+            fail(NAME, 'no spare of %s in the spare map' % args.used)
+        spare = lines[marked].split(',')[0]
+        faults['spares_used_marked_free'] = (
+            lines[:marked] + [lines[marked].rstrip('\n').rsplit(',', 1)[0] + ',\n'] + lines[marked + 1:],
+            '%s is free in the map, but' % spare)
+        faults['spares_use_column_dropped'] = (
+            lines[:1] + [line.rstrip('\n').rsplit(',', 1)[0] + '\n' for line in lines[1:]],
+            '%s is free in the map, but' % spare)
+
     for label, (text, fragment) in faults.items():
         folder = fresh(os.path.join(work, label), handoff, ())
         with open(os.path.join(folder, 'amur_acq_spares.csv'), 'w') as handle:
@@ -169,6 +200,39 @@ def main():
         results.append(expect_failure(label, [
             'scripts/check_handoff_spares.py', '--map', os.path.join(folder, 'amur_acq_spares.csv'),
             '--def', os.path.join(args.final, 'amur_acq.def')], fragment, work))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Each hand-off check on a bad copy of its view, where it must fail.')
+    parser.add_argument('--handoff', default=os.path.join(ROOT, 'build', 'handoff'))
+    parser.add_argument('--gds', default=os.path.join(ROOT, 'build', 'gds', 'amur_acq.gds'))
+    parser.add_argument('--final', default=os.path.join(ROOT, 'build', 'final'))
+    parser.add_argument('--config', default=os.path.join(ROOT, 'signoff', 'amur_acq.toml'))
+    parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'handoff-bad'))
+    parser.add_argument('--only', action='append', choices=sorted(VIEWS), help='the checks to run, all by default')
+    parser.add_argument('--used', metavar='FILE', help="a fix's used_spares.csv: the spare map also fails with a used "
+                        'spare marked free and without its use column')
+    args = parser.parse_args()
+    handoff = os.path.abspath(args.handoff)
+    work = os.path.abspath(args.work)
+    checks = set(args.only or VIEWS)
+    if args.used and 'spares' not in checks:
+        fail(NAME, '--used needs the spare map among the checks')
+    for name in dict.fromkeys(name for check in VIEWS if check in checks for name in VIEWS[check]):
+        if not os.path.exists(os.path.join(handoff, name)):
+            fail(NAME, 'no view %s in %s' % (name, handoff))
+    results = []
+    if 'gds' in checks:
+        results += bad_gds(args, handoff, work)
+    if 'lef' in checks:
+        results += bad_lef(args, handoff, work)
+    if 'liberty' in checks:
+        results += bad_liberty(handoff, work)
+    if 'sdc' in checks:
+        results += bad_constraints(handoff, work)
+    if 'spares' in checks:
+        results += bad_spares(args, handoff, work)
 
     if not all(results):
         fail(NAME, '%d of %d bad inputs passed their check' % (results.count(False), len(results)))
