@@ -10,7 +10,7 @@ NAME = 'report_latency'
 BENCH = os.path.join(ROOT, 'tests', 'checks', 'report_latency_tb.sv')
 
 
-def sources(rtl):
+def sources(rtl, bench):
     kit = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref', 'sg13g2_stdcell', 'verilog')
     package = os.path.join(rtl, 'acq_pkg.sv')
     if not os.path.exists(package):
@@ -18,7 +18,7 @@ def sources(rtl):
     files = [package] + sorted(path for path in glob.glob(os.path.join(rtl, '*.sv')) if path != package)
     files += [os.path.join(kit, 'sg13g2_udp.v'), os.path.join(kit, 'sg13g2_stdcell.v')]
     files += [os.path.join(ROOT, 'tb', 'amur_acq_sram_model.sv')] + sorted(glob.glob(os.path.join(ROOT, 'tb', 'RM_IHPSG13_*.sv')))
-    files.append(BENCH)
+    files.append(bench)
     for path in files:
         if not os.path.exists(path):
             fail(NAME, 'missing source %s' % path)
@@ -28,6 +28,7 @@ def sources(rtl):
 def main():
     parser = argparse.ArgumentParser(description='Cycles from the last inverse-FFT output of a frame to its report, on the RTL.')
     parser.add_argument('--rtl', default=os.path.join(ROOT, 'rtl'))
+    parser.add_argument('--bench', default=BENCH)
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'checks', NAME))
     parser.add_argument('--simulator', default='verilator')
     args = parser.parse_args()
@@ -38,7 +39,7 @@ def main():
     objects = os.path.join(args.work, 'obj')
     command = [args.simulator, '--binary', '--timing', '-j', THREADS, '--top-module', 'report_latency_tb',
                '--timescale', '1ns/1ps', '+define+FUNCTIONAL', '-Wno-fatal', '-Wno-lint', '-Wno-style',
-               '--Mdir', objects, '-o', 'report_latency'] + sources(os.path.abspath(args.rtl))
+               '--Mdir', objects, '-o', 'report_latency'] + sources(os.path.abspath(args.rtl), os.path.abspath(args.bench))
     log = os.path.join(args.work, 'build.log')
     with open(log, 'w') as handle:
         status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
