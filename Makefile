@@ -258,14 +258,18 @@ scan-bad: $(BUILD)/place/scan_chains.txt $(BUILD)/final/scan_chains.txt
 # Every stage is built again from the committed files, the sign-off command
 # judges the result, and the project's own checks follow. OWN_CHECKS holds
 # commands separated by semicolons, run from the project's root. The target
-# fails if the sign-off command or any own check fails.
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+# fails if the sign-off command or any own check fails. make signoff judges
+# release 1.4, the fix on the rebuilt release 1.3 database (eco/eco.mk);
+# make signoff-1.3 judges release 1.3 alone.
+SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+SIGNOFF_CONFIG_1.3 := signoff/$(TOP).toml
 SIGNOFF_COMMAND := signoff run
 # --record on the run of record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SOURCES := Makefile tools rtl constraints flow scripts signoff tb tests model design.json
+SIGNOFF_SOURCES := Makefile tools rtl constraints flow scripts signoff tb tests model design.json eco
 BUILD_STAMPS := synth floorplan place cts route balance eco final gds
-OWN_CHECKS := make build/final/scan_chains.txt; make scan-sim-final; make four-state; \
+ECO_STAMPS := eco-sources eco-synth eco-plan eco-layout eco-final eco-gds
+OWN_CHECKS_1.3 := make build/final/scan_chains.txt; make scan-sim-final; make four-state; \
   python3 scripts/check_stagger.py --def build/final/$(TOP).def --work build/checks/stagger; \
   python3 scripts/check_clock_slew.py --def build/final/$(TOP).def --work build/checks/clock_slew; \
   python3 scripts/check_topmetal2.py --def build/final/$(TOP).def --gds build/gds/$(TOP).gds; \
@@ -274,20 +278,42 @@ OWN_CHECKS := make build/final/scan_chains.txt; make scan-sim-final; make four-s
   python3 scripts/check_report_latency.py --work build/checks/report_latency; \
   python3 scripts/check_spares.py --def build/final/$(TOP).def --spares build/floorplan/spares.json \
     --clocks build/place/spare_clocks.txt
+OWN_CHECKS := make build/eco1/final/scan_chains.txt; make eco-scan-sim; make eco-four-state; \
+  python3 scripts/check_stagger.py --def build/eco1/final/$(TOP).def --work build/checks/eco1/stagger; \
+  python3 scripts/check_clock_slew.py --def build/eco1/final/$(TOP).def --work build/checks/eco1/clock_slew; \
+  python3 scripts/check_topmetal2.py --def build/eco1/final/$(TOP).def --gds build/eco1/gds/$(TOP).gds; \
+  python3 scripts/check_utilization.py --def build/eco1/final/$(TOP).def; \
+  python3 scripts/check_ir_drop.py --def build/eco1/final/$(TOP).def --config signoff/$(TOP)_eco1.toml \
+    --work build/checks/eco1/ir_drop; \
+  python3 scripts/check_report_latency.py --rtl build/eco1/src/rtl \
+    --bench build/eco1/src/tests/checks/report_latency_tb.sv --work build/checks/eco1/report_latency; \
+  python3 scripts/check_spares.py --def build/eco1/final/$(TOP).def --spares build/floorplan/spares.json \
+    --clocks build/place/spare_clocks.txt --used build/eco1/plan/used_spares.csv; \
+  python3 scripts/compare_masks.py --reference build/gds/$(TOP).gds --revision build/eco1/gds/$(TOP).gds; \
+  python3 eco/rerouted.py build/final/$(TOP).def build/eco1/final/$(TOP).def
 
-signoff: export OWN_CHECKS := $(OWN_CHECKS)
-signoff:
+define signoff_run
 	@changed=$$(git status --porcelain --untracked-files=no -- $(SIGNOFF_SOURCES)); \
 	  if [ -n "$$changed" ]; then echo "$$changed"; \
 	    echo "sign-off builds from the committed files: commit these changes first"; exit 1; fi
-	rm -f $(foreach stage,$(BUILD_STAMPS),$(STAMPS)/$(stage).sha256)
-	$(MAKE) synth gds
-	@status=0; $(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	rm -f $(foreach stage,$(2),$(STAMPS)/$(stage).sha256)
+	$(MAKE) $(3)
+	@status=0; $(SIGNOFF_COMMAND) $(1) $(SIGNOFF_FLAGS) || status=1; \
 	  IFS=';' read -ra checks <<< "$$OWN_CHECKS"; \
 	  for check in "$${checks[@]}"; do \
 	    [ -n "$${check// /}" ] || continue; echo "own check:$$check"; \
 	    bash -c "$$check" || { echo "own check failed:$$check"; status=1; }; \
 	  done; exit $$status
+endef
+
+.PHONY: signoff-1.3
+signoff: export OWN_CHECKS := $(OWN_CHECKS)
+signoff:
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(BUILD_STAMPS) $(ECO_STAMPS),synth gds eco-synth eco-gds)
+
+signoff-1.3: export OWN_CHECKS := $(OWN_CHECKS_1.3)
+signoff-1.3:
+	$(call signoff_run,$(SIGNOFF_CONFIG_1.3),$(BUILD_STAMPS),synth gds)
 
 # CLOCK ACTIVITY
 # Flops clocked at the full rate whose output holds still in the search
@@ -330,23 +356,40 @@ timing-correlation-bad:
 
 # HAND-OFF
 # The views that chip integration takes, written from the final layout into
-# build/handoff. Each Liberty view and each constraint file is written in a
-# session of its own corner.
-HANDOFF := $(BUILD)/handoff
+# the hand-off folder. Each Liberty view and each constraint file is written
+# in a session of its own corner. By default they are release 1.4's, the fix
+# on the release 1.3 database, with the spares that it used marked in the
+# spare map, its mask list, and release 1.3's LEF beside the fix's, which the
+# frozen pins keep equal. HANDOFF_RELEASE=1.3 writes release 1.3's views.
+HANDOFF_RELEASE ?= 1.4
+ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF = $(BUILD)/handoff-1.3
+HANDOFF_FINAL = $(BUILD)/final
+HANDOFF_GDS = $(GDS)
+HANDOFF_CONFIG = $(SIGNOFF_CONFIG_1.3)
+HANDOFF_USED =
+else
+HANDOFF = $(BUILD)/handoff
+HANDOFF_FINAL = $(ECO)/final
+HANDOFF_GDS = $(ECO_GDS)
+HANDOFF_CONFIG = $(SIGNOFF_CONFIG)
+HANDOFF_USED = $(ECO)/plan/used_spares.csv
+endif
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_SOURCES := $(BUILD)/floorplan/power_sources.toml
 .PHONY: handoff handoff-check handoff-bad
-handoff: $(BUILD)/final/$(TOP).odb $(GDS)
+handoff: $(HANDOFF_FINAL)/$(TOP).odb $(HANDOFF_GDS) $(if $(HANDOFF_USED),$(ECO)/masks.txt)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/logs
-	cp $(GDS) $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v \
-	  $(BUILD)/final/$(TOP).spef $(HANDOFF)/
-	STAGE=handoff STAGE_INPUT=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF) HANDOFF_ABSTRACT=$(HANDOFF)/logs/abstract.lef \
+	cp $(HANDOFF_GDS) $(HANDOFF_FINAL)/$(TOP).odb $(HANDOFF_FINAL)/$(TOP).def $(HANDOFF_FINAL)/$(TOP).v \
+	  $(HANDOFF_FINAL)/$(TOP).spef $(HANDOFF)/
+	STAGE=handoff STAGE_INPUT=$(HANDOFF_FINAL)/$(TOP).odb STAGE_DIR=$(HANDOFF) HANDOFF_ABSTRACT=$(HANDOFF)/logs/abstract.lef \
 	  $(call layout_run,flow/handoff_lef.tcl,$(HANDOFF)/logs/lef.log)
 	python3 flow/handoff_lef.py $(HANDOFF)/logs/abstract.lef --sources $(HANDOFF_SOURCES) --tech-lef $(TECH_LEF) \
 	  --output $(HANDOFF)/$(TOP).lef
-	python3 flow/handoff_spares.py $(BUILD)/final/$(TOP).def --output $(HANDOFF)/$(TOP)_spares.csv
+	python3 flow/handoff_spares.py $(HANDOFF_FINAL)/$(TOP).def $(if $(HANDOFF_USED),--used $(HANDOFF_USED)) \
+	  --output $(HANDOFF)/$(TOP)_spares.csv
 	for corner in $(HANDOFF_CORNERS); do \
 	  STAGE=handoff STAGE_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
 	    $(call layout_run,flow/handoff_liberty.tcl,$(HANDOFF)/logs/liberty_$$corner.log) || exit 1; \
@@ -355,16 +398,25 @@ handoff: $(BUILD)/final/$(TOP).odb $(GDS)
 	      $(call layout_run,flow/handoff_sdc.tcl,$(HANDOFF)/logs/sdc_$${mode}_$$corner.log) || exit 1; \
 	  done; \
 	done
+ifneq ($(HANDOFF_USED),)
+	cp $(ECO)/masks.txt $(HANDOFF)/$(TOP)_masks.txt
+	STAGE=handoff STAGE_INPUT=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF)/logs HANDOFF_ABSTRACT=$(HANDOFF)/logs/abstract_1.3.lef \
+	  $(call layout_run,flow/handoff_lef.tcl,$(HANDOFF)/logs/lef_1.3.log)
+	python3 flow/handoff_lef.py $(HANDOFF)/logs/abstract_1.3.lef --sources $(HANDOFF_SOURCES) --tech-lef $(TECH_LEF) \
+	  --output $(HANDOFF)/logs/$(TOP)_1.3.lef
+endif
 	ls -l $(HANDOFF) $(HANDOFF)/constraints
 
 # Each view read back as a chip team would read it, against the final
 # layout and the sign-off constraints. The target fails if any check fails.
-HANDOFF_CHECKS := python3 scripts/check_handoff_files.py --handoff $(HANDOFF) --gds $(GDS) --final $(BUILD)/final; \
-  python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/$(TOP).lef --def $(HANDOFF)/$(TOP).def --config $(SIGNOFF_CONFIG) \
+HANDOFF_CHECKS = python3 scripts/check_handoff_files.py --handoff $(HANDOFF) --gds $(HANDOFF_GDS) --final $(HANDOFF_FINAL); \
+  python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/$(TOP).lef --def $(HANDOFF)/$(TOP).def --config $(HANDOFF_CONFIG) \
     --work $(BUILD)/checks/handoff_lef; \
   python3 scripts/check_handoff_liberty.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_liberty; \
   python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_sdc; \
-  python3 scripts/check_handoff_spares.py --map $(HANDOFF)/$(TOP)_spares.csv --def $(BUILD)/final/$(TOP).def
+  python3 scripts/check_handoff_spares.py --map $(HANDOFF)/$(TOP)_spares.csv --def $(HANDOFF_FINAL)/$(TOP).def \
+  $(if $(HANDOFF_USED),; cmp $(HANDOFF)/$(TOP).lef $(HANDOFF)/logs/$(TOP)_1.3.lef && echo "LEF equal to release 1.3's"; \
+    grep '^PASS compare_masks' $(HANDOFF)/$(TOP)_masks.txt)
 
 handoff-check: export HANDOFF_CHECKS := $(HANDOFF_CHECKS)
 handoff-check:
@@ -376,8 +428,8 @@ handoff-check:
 
 # Each check once more on a bad copy of its view, where it must fail.
 handoff-bad:
-	python3 scripts/handoff_bad_inputs.py --handoff $(HANDOFF) --gds $(GDS) --final $(BUILD)/final \
-	  --config $(SIGNOFF_CONFIG) --work $(BUILD)/handoff-bad
+	python3 scripts/handoff_bad_inputs.py --handoff $(HANDOFF) --gds $(HANDOFF_GDS) --final $(HANDOFF_FINAL) \
+	  --config $(HANDOFF_CONFIG) --work $(BUILD)/handoff-bad $(if $(HANDOFF_USED),--used $(HANDOFF_USED))
 
 # LAYOUT PICTURE
 # doc/amur_acq_layout.png, drawn from the final DEF.

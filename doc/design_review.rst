@@ -443,3 +443,86 @@ carries a delay cell for the fourth.
        or by a spare diode.
      - The sign-off antenna check on the final layout (signoff-07). The
        integration notes (Spare cells and metal-only fixes).
+
+Release 1.4 review
+------------------
+
+The metal-only fix of release 1.4 (RUN refused without a valid code, and
+cleared by a BIST) was reviewed before layout against the release 1.3
+netlist and layout. The reviewer found sound: the nets that the fix taps
+exist in the 1.3 netlist, about ten gates that groups g52 and g60 supply, 35
+to 45 nets to reroute against a bound of 60, no TopMetal1 wire on a net that
+the fix touches in the 1.3 build, and that a refusal and its clear cannot
+come in one cycle, since one access is taken a cycle. Not checked in that
+review: the final DEF, timing and hold of the new paths, the four-state
+run's ``CTRL`` write, antennas, IR drop and power. The layout has since
+answered them (run eco-01): no router, antenna or timing fault; 31 nets
+rerouted, of which one (``memories_invalid``) first took a TopMetal1 via
+until the fix's routing was held to Metal5; and the four-state bench loads a
+code word before it sets ``RUN``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R4-1
+     - high
+     - ``RUN`` clears only on ``rst_n`` or a ``CTRL`` write. With the code
+       loaded and ``RUN`` set, a BIST clears ``CODE_VALID``, but the engine
+       starts a capture as soon as ``engine_abort`` falls and searches
+       against the BIST background. No ``CTRL`` write comes, so the
+       refusal never fires, and the bench's BIST task clears ``RUN`` itself,
+       so no run shows it.
+     - A BIST clears ``RUN`` where it marks the memories invalid: a nor2 of
+       ``RUN``'s next-state gate and ``memories_invalid`` in place of its
+       inverter. The interface's BIST row says so.
+     - The peaks run with ``RUN`` held set through a BIST (``CTRL`` reads 0
+       after the test, no capture starts), which fails on the 1.3 RTL
+       (Own checks, Release 1.4 bench changes).
+   * - R4-2
+     - high
+     - Chain 7 is the only chain of 1,626 flops. A flag stitched into a
+       chain of 1,627 makes 1,628 against 1,626, two flops apart. The groups
+       in reach of the register unit are 414 and 574 um from chain 7's
+       nearest group-0 flop.
+     - The flag joins chain 7 always, at its nearest group-0 link, with long
+       scan nets driven by a spare ``buf_4``; no fallback.
+     - The chain check and the shift simulation on the fix's netlist
+       (8 chains of 1,627), and shift hold at sign-off (run eco-01).
+   * - R4-3
+     - medium
+     - The bench has twelve runs, the most that the sign-off command
+       accepts, in 35.2 s of 40 s. A thirteenth run for the refusal fails
+       the design check.
+     - The refusal is tested inside the registers run (after power-up and
+       after ``rst_n``) and the peaks run (``RUN`` through a BIST), and the
+       runs stay under 40 s with the added code loads.
+     - The design and bench checks of the fix's configuration, each new
+       check seen failing on the 1.3 RTL.
+   * - R4-4
+     - medium
+     - The locked pending list held only ``amur_acq:*``, which does not
+       cover another configuration's name, so no open item of a first layout
+       of the fix could be listed.
+     - The locked pending list now holds ``amur_acq_eco1:*``. The concern
+       that the lock wants a limits file of the new name does not hold: a
+       configuration named ``amur_acq_eco1`` that includes
+       ``amur_acq.limits.toml`` passes it.
+     - The lock check of the fix's configuration.
+   * - R4-5
+     - medium
+     - The scan-enable pin of ``code_refused`` is on a net of 8 loads, the
+       library's fanout limit. The flag's scan enable there makes 9 and
+       fails the electrical check. 832 leaf nets of the scan-enable tree
+       carry 8, and six of the list and control gates' leaves near the
+       register unit do too.
+     - Scan enable and reset are taken from nets with a free load near the
+       spare, and the plan fails on any net that the fix leaves above 8
+       loads. The flag stays on its list-gate leaf.
+     - The plan's fanout check and the electrical check of the fix's
+       configuration (run eco-01).

@@ -209,8 +209,10 @@ Test
 
 ``test_mode`` is static through a scan session. All 13,015 flops of the
 design are scan flops on eight chains from ``scan_in[k]`` to
-``scan_out[k]``, of 1,627 flops (chains 0 to 6) and 1,626 flops (chain 7).
-The 126 spare flops stay off the chains. A chain's length in shift
+``scan_out[k]``, of 1,627 flops (chains 0 to 6) and 1,626 flops (chain 7)
+in release 1.3. Release 1.4 stitches its new flag register into chain 7, so
+all 13,016 flops are on eight chains of 1,627. The other 125 spare flops
+stay off the chains. A chain's length in shift
 cycles is its number of flops.
 
 To spread the shift current, the flops are clocked in four groups whose
@@ -494,6 +496,9 @@ the column names, and every other line is one spare cell:
      - ``g00``, ``g01``, ...
    * - ``net``
      - clock net of a spare flop, tie net of a tie cell, empty otherwise
+   * - ``use``
+     - in the map of a fix: empty for a free spare, else the fix's use of
+       it, and the new name where the fix renamed it
 
 A fix takes the nearest group that has the cell it needs. The cell's inputs
 are moved from the tie net to the logic, and its output is wired to the
@@ -524,6 +529,44 @@ floorplan. Every group must be whole, every spare fixed at its place with its
 cell, its inputs on its own group's ties and its outputs and diodes open, and
 every spare flop on a leaf net of its recorded gate, in that gate's shift
 group. It also prints the largest distance from a standard cell to its
-nearest group and fails above 300 um. After a fix, the check fails on the
-spares that the fix used, which is expected, and any other fault it names is
-an error of the fix.
+nearest group and fails above 300 um. After a fix, the check is given the
+fix's list of used spares (``--used``): those are reported apart with their
+new use and must be connected, at their place and with their cell, and every
+other spare must pass as before.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only fix of release 1.3. From release 1.4 a ``CTRL``
+write that sets ``RUN`` while ``STATUS.CODE_VALID`` is low is acknowledged
+and not performed, and sets the new sticky ``STATUS.RUN_REFUSED`` (bit 11).
+A memory BIST clears ``RUN``. The host must therefore write the code
+spectrum after every ``rst_n`` and every BIST before it sets ``RUN``, which a
+host that runs against a valid code already does. The interface lists the
+outcomes.
+
+Every cell, its place and orientation, the fill cells and every layer below
+Metal1 are those of release 1.3, as are the pins, the outline, TopMetal1 and
+TopVia1. The masks that change are Metal2 to Metal5 and Via1 to Via4; Metal1
+changes only under cell pins, where the drawn mask is the same. The hand-off
+folder holds the comparison of the two GDS files (``amur_acq_masks.txt``)
+with each layer's area of difference (run eco-01).
+
+The fix uses eleven spares of groups g52 and g60, marked in the spare map's
+``use`` column. The flop ``spare_g60_sdfrbpq_0`` is now the register
+``u_regs.run_refused$_DFFE_PP0P_`` at the same place, and the netlist, DEF
+and SPEF name it so. The old inverter of ``RUN``'s next state
+(``_077573_``) stays in place with its output open.
+
+The LEF is equal to release 1.3's. The chip team times again with the new
+netlist and SPEF: the fix changes 31 nets around the register unit, one of
+which (``memories_invalid``) reaches the BIST sequencer and one
+(``u_ifft.g_stage[0].g_ram.u_delay.u_collar.compare_b``) a BIST collar of
+the inverse transform's delay memory. The Liberty views change in no arc,
+since the register port's paths are bounded by ``set_max_delay`` and the
+report port is untouched, but they are written again from the fix's
+netlist. The test program loads chains of 1,627 flops, and its chain file
+comes from the fix's database: chain 7 has the flag at position 119, after
+the collar flop ``compare_b`` (118) and ahead of ``fail``, which moves from
+119 to 120 with every later flop of the chain.
+

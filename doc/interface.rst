@@ -212,7 +212,8 @@ and ignores writes. All registers return to the default on ``rst_n``.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``RUN``: run snapshots continuously
+     - bit 0 ``RUN``: run snapshots continuously; from release 1.4 refused
+       while ``CODE_VALID`` is low, and cleared by a BIST
    * - 0x02
      - ``STATUS``
      - RO, W1C
@@ -301,6 +302,10 @@ and ignores writes. All registers return to the default on ``rst_n``.
    * - 10
      - ``CODE_REFUSED``
      - sticky: a ``CODE_HI`` write came while ``RUNNING`` and was not performed
+   * - 11
+     - ``RUN_REFUSED``
+     - sticky, from release 1.4: a ``CTRL`` write with ``RUN`` = 1 came while
+       ``CODE_VALID`` was low and was not performed; reads 0 in release 1.3
    * - 12
      - ``MBIST_DONE``
      - the latest BIST has finished
@@ -319,15 +324,23 @@ Operation
 The host loads the code spectrum (256 words through ``CODE_ADDR``,
 ``CODE_LO`` and ``CODE_HI``), writes the hypothesis list to ``HYP_SHADOW0``
 to ``9``, commits it through ``HYP_COMMIT``, and sets ``CTRL.RUN``. The
-engine then captures, transforms and searches snapshots back to back.
+engine then captures, transforms and searches snapshots back to back. From
+release 1.4 ``RUN`` is refused until a code word has been written since the
+last reset or BIST, so after either the host loads the code again before it
+sets ``RUN``.
 
 .. list-table::
    :header-rows: 1
 
    * - event
      - outcome
-   * - ``RUN`` set while idle
+   * - ``RUN`` set while idle, ``CODE_VALID`` high
      - the first capture starts within 8 cycles
+   * - ``RUN`` set while ``CODE_VALID`` is low (after ``rst_n`` or a BIST,
+       before a ``CODE_HI`` write)
+     - from release 1.4: acknowledged, not performed; ``RUN`` stays 0, no
+       capture starts, and ``RUN_REFUSED`` is set. Release 1.3 runs against
+       the code memory as it is
    * - ``RUN`` set while running
      - no effect
    * - ``RUN`` cleared
@@ -353,7 +366,10 @@ engine then captures, transforms and searches snapshots back to back.
      - no effect on them; the next capture waits for the sample domain
    * - ``mbist_en`` during a search or capture
      - engine aborted at once (no further report), BIST runs, memories
-       marked invalid (``BAND_VALID`` and ``CODE_VALID`` cleared)
+       marked invalid (``BAND_VALID`` and ``CODE_VALID`` cleared); from
+       release 1.4 ``RUN`` is cleared too, so the engine stays idle after the
+       test. Release 1.3 keeps ``RUN`` and starts a capture as soon as
+       ``mbist_en`` falls
 
 Report port
 -----------
@@ -388,7 +404,8 @@ Memory BIST
 
 ``mbist_en`` is synchronized into ``clk``. Its rise aborts the engine,
 clears ``STATUS.MBIST_DONE``, ``MBIST_FAIL``, ``BAND_VALID`` and
-``CODE_VALID``, and starts March C- on all 14 macros. ``mbist_done`` rises when the test ends and
+``CODE_VALID`` (from release 1.4 also ``CTRL.RUN``, at the start and at the
+end of the test), and starts March C- on all 14 macros. ``mbist_done`` rises when the test ends and
 stays high while ``mbist_en`` is high. ``mbist_fail`` is valid while
 ``mbist_done`` is high and 0 otherwise. Both fall within 6 cycles of the fall
 of ``mbist_en``. ``MBIST_MAP`` keeps the failing macros until the next BIST or

@@ -1291,3 +1291,177 @@ power: the power report of release 1.1's run of record (signoff-03) gave
 154.0 mW in the search window, and run power-01 found 4,522 flops clocked
 there that hold still (Amur-ACQ design review, Release 1.2 review). Run
 synth-03-gates records their synthesis. The outline of release 1.1 is kept.
+
+Release 1.4 adds a functional change after tape-out as a metal-only fix on
+the release 1.3 database (Release 1.4 fix, below). The project's RTL stays
+that of release 1.3, so that its database rebuilds exactly, and the change is
+a patch applied to a copy of the sources.
+
+Release 1.4 fix
+---------------
+
+In release 1.3 a ``CTRL`` write with ``RUN`` = 1 starts a capture and a search
+whatever the code memory holds. After power-up the code macro holds whatever
+it came up with, and after a memory BIST the March C- background. In both
+cases ``CODE_VALID`` is low, but the search correlates the band against a
+code spectrum that is not the host's and reports peaks that look valid. A
+BIST does not clear ``RUN`` either, so the engine starts a new capture as
+soon as ``mbist_en`` falls.
+
+From release 1.4 a ``CTRL`` write with ``RUN`` = 1 while ``CODE_VALID`` is low
+is acknowledged and not performed, and sets the sticky ``STATUS`` bit 11,
+``RUN_REFUSED``, which clears by writing 1 to it and on ``rst_n``. A write
+with ``RUN`` = 0 is always performed. The BIST's ``memories_invalid`` pulse,
+which already clears ``CODE_VALID`` at the start and the end of a test, clears
+``RUN`` too. The interface gives the outcomes of each case.
+
+RTL
+~~~
+
+The patch ``eco/run_refused.patch`` changes the register unit alone:
+
+* ``run`` takes ``reg_wdata[0] && code_valid`` under the ``CTRL`` write and
+  clears on ``memories_invalid``, which wins over a write in the same cycle.
+* The flag ``run_refused`` is set by a ``CTRL`` write with bit 0 set while
+  ``code_valid`` is low, and cleared by a ``STATUS`` write with bit 11 set.
+  It changes only in a host access, and every access has ``take`` high, so
+  it is clocked by ``list_clk`` (the list gate, shift group 0) as the
+  hypothesis and code words are.
+* ``status`` bit 11 reads the flag.
+
+The same patch carries the testbench changes, so that the top-level
+testbench, the internal bench and the four-state and report-latency benches
+load a code word before they set ``RUN`` and test the refusal (Own checks,
+Release 1.4 bench changes). ``make eco-synth`` synthesizes the patched copy
+with the frozen synthesis script, and that netlist is the reference of the
+fix's equivalence check.
+
+Gates
+~~~~~
+
+The fix is planned on the final netlist of release 1.3 by ``eco/plan.py``,
+which finds every gate and net that it taps by function: it evaluates the
+cells' Liberty functions on random vectors from the cone's registers and
+ports, with the handshake and address biased towards ``CTRL`` and ``STATUS``
+accesses, and compares them with the RTL's terms. Names of the 1.3 build are
+given below only as found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - found as
+     - in the 1.3 build
+   * - ``RUN``'s next state
+     - the gate whose complement, through one inverter, is the D input of
+       ``u_regs.run``, checked to be ``ctrl_write ? reg_wdata[0] : run``
+     - a22oi ``_077572_`` and inverter ``_077573_``
+   * - write data pin
+     - the input of that gate equal to ``reg_wdata[0]``
+     - pin B1, net ``net14290``
+   * - ``CTRL`` write select, complement
+     - an input of that gate equal to ``!ctrl_write``
+     - ``_034395_``
+   * - ``STATUS`` write select
+     - a net in the cone of ``code_refused`` equal to ``write && addr == 2``
+     - ``_033141_``
+   * - ``STATUS`` read select
+     - the net beside ``code_refused`` in ``reg_rdata[10]``'s read term,
+       equal to ``addr == 2`` under the read enable
+     - ``net16352``
+   * - read term of ``reg_rdata[11]``
+     - the NAND input in the cone of ``reg_rdata[11]`` whose AND with the new
+       term gives the new next state
+     - nand4 ``_082969_`` pin A
+   * - ``code_valid``, its complement, ``memories_invalid``,
+       ``reg_wdata[0]`` and ``reg_wdata[11]``
+     - the register output or port, or a buffered copy of the needed
+       polarity with a free load, nearest to the spare
+     - ``u_regs.code_valid``, ``_005192_``, ``u_mbist.memories_invalid``,
+       ``net14290``, ``net6520``
+
+Each edited next state (``run``, the flag and ``reg_rdata[11]``) is then
+evaluated on the edited netlist and compared with the RTL's before any edit
+is written, and the plan stops if one differs.
+
+Spares and connections
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fix takes eleven spares of groups g52 and g60, the two within 300 um of
+the register unit's control and status flops. ``spare_g60_inv_0`` is left
+out, since release 1.3's wiring shuts in its output pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - use
+     - inputs
+     - output
+   * - ``spare_g52_mux2``
+     - ``reg_wdata[0] && code_valid``
+     - S ``code_valid``, A1 ``reg_wdata[0]``, A0 stays on its tie
+     - RUN gate's write data pin
+   * - ``spare_g52_nor2_0``
+     - RUN's next state
+     - RUN gate, ``memories_invalid``
+     - ``u_regs.run`` D, in place of the 1.3 inverter, whose output is
+       left open
+   * - ``spare_g60_nand2_1``
+     - ``!(reg_wdata[0] && !code_valid)``
+     - ``reg_wdata[0]``, ``!code_valid``
+     - refusal set term
+   * - ``spare_g52_nor2_1``
+     - refusal set
+     - ``!ctrl_write``, the term above
+     - flag hold gate
+   * - ``spare_g60_nand2_0``
+     - ``!(status_write && reg_wdata[11])``
+     - ``STATUS`` write select, ``reg_wdata[11]``
+     - flag hold gate
+   * - ``spare_g60_a21oi``, ``spare_g60_inv_1``
+     - the flag's next state, ``set || (flag && !clear)``
+     - flag, clear term, set term
+     - flag D
+   * - ``spare_g52_nand2_0``
+     - ``!(status_read && flag)``
+     - ``STATUS`` read select, flag
+     - read join
+   * - ``spare_g60_mux2``
+     - AND of the new read term with the old one
+     - S the term above, A1 the nand4's old input, A0 stays on its tie
+     - nand4 ``_082969_`` pin A
+   * - ``spare_g60_sdfrbpq_0``
+     - the flag, renamed ``u_regs.run_refused$_DFFE_PP0P_``
+     - see below
+     - flag net ``eco1_run_refused``
+   * - ``spare_g60_buf``
+     - scan link driver
+     - flag
+     - SCD of the next flop of chain 7
+
+The flag is the spare flop renamed to the name that synthesis gives the RTL
+register, with its master and place unchanged, so that the equivalence check
+pairs the two. Its clock stays on the list gate's leaf that release 1.3 gave
+it. Its reset moves from the group's tie to a reset net of the register unit
+with a free load, and its scan enable to a leaf of the scan-enable tree with
+a free load. Every net that gains a pin stays within the library's fanout
+limit of 8, which the plan checks.
+
+The flag is stitched into chain 7, the only chain of 1,626 flops, between two
+group-0 flops at the link nearest to it: after
+``u_ifft.g_stage[0].g_ram.u_delay.u_collar.compare_b`` (574 um away) and
+ahead of ``...u_collar.fail`` (582 um away). The chains are then 8 of 1,627
+flops. The flop's output drives its far link through the spare ``buf_4``.
+
+Layout
+~~~~~~
+
+The edits are made on a copy of the final database of release 1.3, and every
+net that gains or loses a pin loses its wires. In a routing session read from
+that DEF every other net is written as special wiring, so that the router
+takes its wires as fixed shapes and routes the fix's nets alone, on Metal2 to
+Metal5. Their wires are put back into the edited DEF, and the final stage
+script of the flow, unchanged, checks, extracts and times the result.
+TopMetal1 and TopVia1 do not change. The layers that do, and the fix's
+figures, are in run eco-01.

@@ -27,16 +27,19 @@ $(ECO_SRC)/design.json: $(STAMPS)/eco-sources.sha256
 
 # SYNTHESIS OF THE PATCHED RTL
 # The frozen synthesis script on the patched copy; the result is the fix's
-# reference netlist for the equivalence check. The copy's file list holds on
-# for the stamps that this target needs.
+# reference netlist for the equivalence check. It runs in a make of its own
+# with the copy's file list, so that no stage of release 1.3 sees that list.
 ECO_NETLIST := $(ECO)/synth/$(TOP).v
 eco-synth: $(ECO_NETLIST)
 
 $(STAMPS)/eco-synth.sha256: $(ECO_SRC)/design.json FORCE
 	$(call hash_inputs,$(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,'$(SYNTH_PARAMETERS)' '$(THREADS)' $(SYNTH_SETTINGS))
 
-$(ECO_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_NETLIST): $(STAMPS)/eco-synth.sha256
+	$(MAKE) eco-synthesis RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-synthesis
+eco-synthesis:
 	$(call synthesize,$(ECO)/synth,$(SYNTH_PARAMETERS))
 
 # PLAN
@@ -112,3 +115,55 @@ $(ECO_GDS): $(STAMPS)/eco-gds.sha256
 	mkdir -p $(@D)
 	STAGE=gds STAGE_INPUT=$(ECO)/final/$(TOP).def STAGE_DIR=$(@D) \
 	  $(GDS_COMMAND) > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; exit 1; }
+
+# OWN CHECKS ON THE FIX
+# The shift simulation through every chain and the four-state run on the
+# fix's netlist, the latter with its patched bench.
+.PHONY: eco-scan-sim eco-four-state
+eco-scan-sim: $(ECO)/final/scan_chains.txt
+	$(MAKE) -C tests/scan BUILD=$(abspath $(ECO))/scan NETLIST=$(abspath $(ECO))/final/$(TOP).v \
+	  CHAIN_FILE=$(abspath $(ECO))/final/scan_chains.txt run mode
+
+eco-four-state: $(ECO_FINAL) $(ECO_SRC)/design.json
+	sed 's|^tests/checks/|$(ECO_SRC)/tests/checks/|' tests/checks/four_state.f > $(ECO)/four_state.f
+	$(call four_state,$(abspath $(ECO))/final/$(TOP).v,$(BUILD)/checks/eco1/four_state.log,$(ECO)/four_state.f)
+
+# PATHS OF THE FIX
+# The worst slack through every net of the fix, in each mode at slow and
+# fast, each in a session of its own as the final stage times them.
+.PHONY: eco-paths
+eco-paths: $(ECO_FINAL)
+	rm -rf $(ECO)/paths
+	mkdir -p $(ECO)/paths
+	printf 'mode\tcorner\tnet\tsetup_ns\thold_ns\n' > $(ECO)/paths/paths.tsv
+	for mode in func shift capture mbist; do for corner in slow fast; do \
+	  STAGE_INPUT=$(ECO_FINAL) STAGE_DIR=$(ECO)/paths ECO_NETS=$(ECO)/edit/touched.txt SIGNOFF_MODE=$$mode \
+	    SCENE_CORNER=$$corner SCENE_SPEF=$(ECO)/final/$(TOP)_$$corner.spef SCENE_OUTPUT=$(ECO)/paths/$${mode}_$$corner.tsv \
+	    $(call layout_run,eco/paths.tcl,$(ECO)/paths/$${mode}_$$corner.log) > /dev/null || exit 1; \
+	  cat $(ECO)/paths/$${mode}_$$corner.tsv >> $(ECO)/paths/paths.tsv; \
+	done; done
+	python3 eco/paths_summary.py $(ECO)/paths/paths.tsv
+
+# MASK LIST
+# The layers that the fix changes, from a comparison of the two GDS files;
+# it fails on any change below Metal1, on the top metal layers or in a cell.
+.PHONY: eco-masks
+eco-masks: $(ECO)/masks.txt
+
+$(ECO)/masks.txt: $(ECO_GDS) $(GDS) scripts/compare_masks.py
+	python3 scripts/compare_masks.py --reference $(GDS) --revision $(ECO_GDS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# EQUIVALENCE OF THE FIX
+# The fix's final netlist against the patched RTL, with the patched
+# synthesis as the guide, as the placement step's netlist is proved. The
+# proof runs in a make of its own with the copy's file list, which a
+# target-specific list would hand down to the stages of release 1.3.
+.PHONY: eco-equivalence eco-equivalence-proof
+eco-equivalence: $(ECO_FINAL) $(ECO_NETLIST)
+	$(MAKE) eco-equivalence-proof RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-equivalence-proof:
+	$(call prove_equivalence,$(ECO)/equivalence,$(ECO)/final/$(TOP).v,$(ECO)/synth/stages)
+	touch $(ECO)/equivalence/passed

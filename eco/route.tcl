@@ -20,7 +20,7 @@ foreach net [[ord::get_db_block] getNets] {
 puts "route: [llength $routed] nets to route"
 
 # ROUTING
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_routing_layers -signal $MIN_ROUTING_LAYER-Metal5
 foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -177,3 +177,58 @@ sources.VSS = [["TopMetal1", 634.040, 5.000], ["TopMetal1", 634.040, 1764.040], 
 # after more than 75 minutes (runs/drc-01.rst). The main and well rules run.
 [decks]
 extra_rules = false
+
+# FIX TARGETS
+# The fix reroutes only its own nets, and moves no release 1.3 figure of its
+# sign-off of record (signoff-07) by more than 0.05 ns of slack or 0.3 mW:
+# setup 0.732 (func, mbist), 7.403 (shift) and 17.229 ns (capture) at slow,
+# hold 0.116 ns in every mode at fast, 124.92 mW in the search window,
+# utilization 53.82% and drop 0.56%.
+[[goal]]
+figure = "nets_rerouted"
+max = 60
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.682
+
+[[goal]]
+figure = "setup_slack_mbist_slow_1p08V_125C_ns"
+min = 0.682
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 7.352
+
+[[goal]]
+figure = "setup_slack_capture_slow_1p08V_125C_ns"
+min = 17.179
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.065
+
+[[goal]]
+figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
+min = 0.065
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.065
+
+[[goal]]
+figure = "hold_slack_capture_fast_1p32V_m40C_ns"
+min = 0.065
+
+[[goal]]
+figure = "power_mw"
+min = 124.617
+max = 125.217
+
+[[goal]]
+figure = "utilisation_pct"
+max = 53.82
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.57
