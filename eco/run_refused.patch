@@ -224,3 +224,166 @@
  
      step = "phase0 snapshot";
      load_case("phase0");
+--- a/tests/internal/amur_acq_internal_tb.sv
++++ b/tests/internal/amur_acq_internal_tb.sv
+@@ -776,6 +776,13 @@
+     reg_transfer(1'b0, address, '0, value);
+   endtask
+ 
++  // RUN is refused after a reset or a memory test until a code word is
++  // written. The code's contents do not matter here, so one word of zeros
++  // is enough.
++  task automatic write_code_word();
++    reg_write(ADDR_CODE_HI, 32'h0);
++  endtask
++
+   // Waits for a low clk phase in which the delay 256 memory or band 0 is enabled
+   task automatic wait_enabled(bit band, int limit, string what);
+     for (int k = 0; k < limit; k++) begin
+@@ -1050,6 +1057,7 @@
+     // transform, with an empty list, a fast capture and the square wave
+     square_wave = 1'b1;
+     sample_period_ns = LATE_SAMPLE_PERIOD_NS;
++    write_code_word();
+     reg_write(ADDR_CTRL, 32'h1);
+     wait_register("u_fft.stage", TRANSFORM_STAGE, 200000);
+     reset_in("the transform",
+@@ -1062,6 +1070,7 @@
+     // started as well.
+     reg_write(ADDR_HYP_SHADOW, 32'h0000_0003);
+     reg_write(ADDR_HYP_COMMIT, 32'h0);
++    write_code_word();
+     reg_write(ADDR_CTRL, 32'h1);
+     for (int k = 0; k < 200000 && rpt_valid !== 1'b1; k++) @(negedge clk);
+     if (rpt_valid !== 1'b1) fail("no report within 200,000 cycles of RUN");
+@@ -1191,9 +1200,11 @@
+     mbist_en = 1'b0;
+     for (int k = 0; k < 2 * BIST_EXIT_CYCLES && mbist_done !== 1'b0; k++) @(negedge clk);
+ 
+-    // four hypotheses, then RUN once the abort after the test has passed
++    // four hypotheses and a code word, then RUN once the abort after the
++    // test has passed
+     reg_write(ADDR_HYP_SHADOW, 32'h0000_000f);
+     reg_write(ADDR_HYP_COMMIT, 32'h0);
++    write_code_word();
+     reg_write(ADDR_CTRL, 32'h1);
+     for (int k = 0; k < 8192 && search_enable; k++) @(negedge clk);
+     if (search_enable) fail("search gate still open after the memory test");
+@@ -1254,6 +1265,7 @@
+     // length and the report port are checked here.
+     empty_watch = 1'b1;
+     sample_period_ns = LATE_SAMPLE_PERIOD_NS;
++    write_code_word();
+     reg_write(ADDR_CTRL, 32'h1);
+     empty_armed = 1'b1;
+     wait_flag(empty_begun, 200000, "the search after the reset");
+--- a/tests/checks/four_state_tb.sv
++++ b/tests/checks/four_state_tb.sv
+@@ -130,7 +130,9 @@
+       errors++;
+     end
+ 
++    // a code word first, or RUN is refused
+     phase = "run";
++    transfer(1'b1, 8'h0A, 32'h0, value);
+     transfer(1'b1, 8'h01, 32'h1, value);
+     repeat (RUN_CYCLES) @(posedge clk);
+ 
+--- a/tests/checks/report_latency_tb.sv
++++ b/tests/checks/report_latency_tb.sv
+@@ -108,6 +108,7 @@
+ 
+     reg_write(8'h10, HYPOTHESES);
+     reg_write(8'h03, 32'h0);
++    reg_write(8'h0A, 32'h0);   // a code word, or RUN is refused
+     reg_write(8'h01, 32'h1);
+ 
+     // Past the last report, a drain frame's worth of cycles more, in which
+--- a/tests/unit/regs/tb_regs.sv
++++ b/tests/unit/regs/tb_regs.sv
+@@ -268,13 +268,18 @@
+     write_reg(8'h1F, 32'hffff_ffff);
+     expect_reg(8'h1F, 32'h0, "unlisted 0x1F");
+ 
+-    // CTRL
++    // CTRL WITHOUT A CODE
+     expect_reg(8'h01, 32'h0, "CTRL default");
+     write_reg(8'h01, 32'hffff_ffff);
+-    check(run, "RUN set");
+-    expect_reg(8'h01, 32'h1, "CTRL reads RUN only");
+-    write_reg(8'h01, 32'h0);
+-    check(!run, "RUN cleared");
++    check(!run, "RUN refused without a code");
++    expect_reg(8'h01, 32'h0, "CTRL after a refused RUN");
++    expect_reg(8'h02, 32'h0000_0800, "RUN_REFUSED set");
++    write_reg(8'h02, 32'hffff_f7ff);
++    expect_reg(8'h02, 32'h0000_0800, "RUN_REFUSED kept by a write to other bits");
++    write_reg(8'h02, 32'h0000_0800);
++    expect_reg(8'h02, 32'h0, "RUN_REFUSED cleared");
++    write_reg(8'h01, 32'hffff_fffe);
++    expect_reg(8'h02, 32'h0, "RUN = 0 not refused");
+ 
+     // STATUS LEVELS
+     running = 1'b1;
+@@ -342,6 +347,15 @@
+           "code word 255 written");
+     expect_reg(8'h08, 32'h0, "CODE_ADDR wraps at 256");
+     expect_reg(8'h02, 32'h0000_0020, "CODE_VALID set");
++
++    // CTRL WITH A CODE
++    write_reg(8'h01, 32'hffff_ffff);
++    check(run, "RUN set");
++    expect_reg(8'h01, 32'h1, "CTRL reads RUN only");
++    expect_reg(8'h02, 32'h0000_0020, "RUN with a code not refused");
++    write_reg(8'h01, 32'h0);
++    check(!run, "RUN cleared");
++
+     running = 1'b1;
+     write_reg(8'h0A, 32'h9999_9999);
+     check(code_writes == 2, "CODE_HI refused while running");
+@@ -381,6 +395,8 @@
+     expect_reg(8'h05, 32'hdead_0010, "SAMPLE0 read only");
+ 
+     // MEMORY BIST
++    write_reg(8'h01, 32'h1);
++    check(run, "RUN set before the memory test");
+     mbist_map = 14'h2081;
+     @(posedge clk);
+     #1;
+@@ -390,6 +406,7 @@
+     @(posedge clk);
+     #1;
+     memories_invalid = 1'b0;
++    check(!run, "RUN cleared by the memory test");
+     expect_reg(8'h07, 32'h0000_2081, "MBIST_MAP");
+     expect_reg(8'h02, 32'h0000_3000, "MBIST_DONE and MBIST_FAIL, CODE_VALID cleared");
+     mbist_done = 1'b0;
+@@ -399,6 +416,17 @@
+     expect_reg(8'h07, 32'h0000_2081, "MBIST_MAP read only");
+     mbist_map = '0;
+ 
++    // RUN AFTER THE MEMORY TEST
++    // RUN_REFUSED and RUN are left set for the resets below.
++    write_reg(8'h01, 32'h1);
++    check(!run, "RUN refused after the memory test");
++    expect_reg(8'h02, 32'h0000_3800, "RUN_REFUSED after the memory test");
++    write_reg(8'h08, 32'h0000_0010);
++    write_reg(8'h0A, 32'h0000_0001);
++    expect_reg(8'h02, 32'h0000_3820, "CODE_VALID after one code word, RUN_REFUSED kept");
++    write_reg(8'h01, 32'h1);
++    check(run, "RUN performed after one code word");
++
+     // RESET IN EACH HANDSHAKE PHASE
+     for (int phase = 1; phase <= 4; phase++) begin
+       reset_in_phase(phase);
+@@ -418,8 +446,8 @@
+     release_reset();
+     #(5 * 8.138 + 1);
+     write_reg(8'h01, 32'h1);
+-    check(run, "write 5 cycles after reset performed");
+-    expect_reg(8'h02, 32'h0, "no LOST for a later request");
++    check(!run, "RUN refused 5 cycles after reset");
++    expect_reg(8'h02, 32'h0000_0800, "write 5 cycles after reset performed: RUN_REFUSED and no LOST");
+ 
+     if (errors == 0) begin
+       $display("PASS tb_regs");
