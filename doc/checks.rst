@@ -579,3 +579,137 @@ internal bench stands in for the check on them. Its reset run, which the
 command cannot run, fails on copies of the RTL with each of the five lost
 resets (26, 91, 92, 94 and 99). Of the 14 misses, 6 is caught by the
 inverse pipeline's unit bench alone, and 1, which is equivalent, by none.
+
+Release 1.4 bench changes
+-------------------------
+
+Release 1.4 refuses a CTRL write of RUN while ``CODE_VALID`` is low. The
+write is acknowledged, RUN stays 0 and the sticky ``STATUS`` bit 11
+(``RUN_REFUSED``) is set, which a write of 1 to that bit or ``rst_n``
+clears. The memory test's ``memories_invalid`` pulse now clears RUN as well
+as ``CODE_VALID``. The benches of release 1.3 stay in ``tb/`` and ``tests/``,
+so every bench change is a hunk of ``eco/run_refused.patch`` and runs on the
+copy that ``make eco-sources`` writes to ``build/eco1/src``.
+
+We placed the new checks in three benches.
+
+* The registers run of the top-level testbench (seeds 6 and 7). In step
+  ``RUN refused after power-up`` a RUN write with random upper bits and no
+  code must leave CTRL at 0 and set ``RUN_REFUSED``, and ``RUNNING`` and
+  ``CAPTURING`` must stay clear in four ``STATUS`` reads 64 cycles apart.
+  ``STATUS`` must then read bit 11 alone, keep it through a write of every
+  other bit and clear it on a write of bit 11. A second refusal is cleared
+  by a write of all ones, and a CTRL write with RUN at 0 must not set the
+  flag. Step ``RUN refused after rst_n`` repeats the refusal after the reset
+  tests, when the code memory still holds a whole code, and ``rst_n`` must
+  clear the flag. In step ``RUN after one code word`` a single word and RUN
+  must give CTRL 1 and ``STATUS`` with ``RUNNING``, ``CAPTURING`` and
+  ``CODE_VALID`` alone.
+* The peaks run. The memory test in a search now leaves RUN set (the BIST
+  task's ``hold_run``). In step ``RUN held through BIST`` CTRL must read 0
+  after the test, the engine must stay idle after ``mbist_en`` falls and a
+  new RUN is refused. After one code word ``CODE_VALID`` must be set with
+  ``RUN_REFUSED`` kept, RUN must be performed and start a capture, and the
+  flag must survive a write of the other bits and clear on bit 11.
+* The register unit bench (``tests/unit/regs/tb_regs.sv``). It checks the
+  refusal before any code and the flag's set, keep and clear, that neither
+  RUN at 0 nor RUN with a code is refused, RUN cleared by a
+  ``memories_invalid`` pulse, refused after it and performed after one code
+  word, and the flag cleared by ``rst_n``. The write five cycles after a
+  reset, which shows that a late request is performed, is now a refusal.
+
+Elsewhere RUN was set after a reset or a memory test with no code load. Each
+such place now writes one code word first and gains no check: both RUN
+writes of the resets run's step ``rst_n early in a transform`` (word 0 of the
+case's code), four RUN writes of the internal bench (two in each run), and
+the four-state and report-latency benches. No other run of the top-level
+testbench sets RUN without a code, and no run was added.
+
+Every new check was seen to fail without the fix. ``eco/bench_on_release.py``
+applies the patch to a copy of the sources as ``make eco-sources`` does and
+puts the project's release 1.3 ``rtl/`` back. The registers and peaks runs
+and the unit bench must fail there on every new check that tests a changed
+behaviour, and on no older check. The new checks of behaviour that release
+1.3 shares (RUN at 0, RUN after a code word) or lacks (the flag's clear and
+reset) run on copies of the patched RTL with one planted fault each. Every
+case failed as it must (about 16 minutes).
+
+.. list-table:: New checks without the fix (``eco/bench_on_release.py``)
+   :header-rows: 1
+
+   * - RTL
+     - failed checks, registers (6, 7)
+     - peaks
+     - unit bench
+   * - release 1.3
+     - 13, 13, all in the new steps
+     - 8, all in ``RUN held through BIST``
+     - 10, all new
+   * - RUN_REFUSED never cleared
+     - 4, 4
+     - 1
+     - 16
+   * - RUN_REFUSED not reset
+     - 3, 2
+     - not run
+     - 3
+   * - RUN_REFUSED set by every CTRL write
+     - 2, 2
+     - not run
+     - 8
+   * - RUN only after a whole code
+     - 8, 8
+     - 2
+     - 2
+
+On release 1.3 the refused RUN starts a capture (``STATUS 0x00000003, the
+engine started``), and after the memory test with RUN held CTRL reads 1 and
+a capture runs against the test background (``STATUS 0x00011003``).
+
+All twelve runs of the top-level testbench pass on the patched RTL in the
+sign-off command's design and bench checks (run eco1-bench,
+``build/signoff/eco1-bench``). They take 34.1 s of simulation together
+(``rtl_simulation_s``), against the 35.2 s given under Mutants of release
+1.2 and the bench's time-out of 40 s. In run eco1-function
+(``build/signoff/eco1-function``), where coverage and mutants ran beside the
+bench check, the same runs took 41 s and the command noted it. That run
+passed its coverage and mutant checks with the internal bench as extra bench:
+
+.. list-table:: Function checks on the patched RTL (run eco1-function)
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - lines
+     - 98.7% (1,320 of 1,338)
+     - 90%
+   * - branches
+     - 98.3% (462 of 470)
+     - 90%
+   * - mutants, all
+     - 27 of 30
+     - 26
+   * - mutants, control
+     - 16 of 20 (2 more proved equivalent)
+     - 14
+
+The survivors (1, 6 and 26 of all, 91, 92, 94 and 99 of control) are all in
+the table under Mutants of release 1.2. The draw's mutant 3 lies in the new
+RUN term (``code_valid`` stuck at 1) and is caught by the registers run.
+
+The copy holds its own runners, whose root is the copy, so they need no
+option. ``python3 build/eco1/src/tests/internal/run_internal.py`` passes
+both internal runs (``internal`` in 8.6 s, ``reset_clears`` in 6.3 s) and,
+with ``--bad``, fails on all 14 bad inputs as it must, and
+``python3 build/eco1/src/tests/unit/run_units.py --only regs`` passes the
+unit bench. We built the copy's report-latency bench on the patched RTL as
+``scripts/check_report_latency.py`` builds it, and it gave its three reports
+6 cycles after their last inverse-FFT output. Release 1.3's bench gives no
+report on the patched RTL by its time-out. We ran the copy's four-state bench
+on the patched RTL only, and it passed. The four-state check on the fix's
+netlist was not run.
+
+The reset run of the internal bench does not watch the new flag, since its
+list of 326 registers is that of release 1.3, so the flag's reset is
+checked by the top-level and unit benches alone.
