@@ -1329,6 +1329,13 @@ The patch ``eco/run_refused.patch`` changes the register unit alone:
   hypothesis and code words are.
 * ``status`` bit 11 reads the flag.
 
+Two edge cases follow from ``memories_invalid`` winning. A ``CTRL`` write
+in the cycle of a ``memories_invalid`` pulse is dropped without setting
+``RUN_REFUSED``, since ``CODE_VALID`` is still high in that cycle. A
+``CODE_HI`` write during a BIST sets ``CODE_VALID``, so a ``RUN`` written
+after it during the test is performed and then cleared by the pulse at the
+test's end. A host that loads the code after the BIST meets neither.
+
 The same patch carries the testbench changes, so that the top-level
 testbench, the internal bench and the four-state and report-latency benches
 load a code word before they set ``RUN`` and test the refusal (Own checks,

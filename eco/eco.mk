@@ -167,3 +167,10 @@ eco-equivalence: $(ECO_FINAL) $(ECO_NETLIST)
 eco-equivalence-proof:
 	$(call prove_equivalence,$(ECO)/equivalence,$(ECO)/final/$(TOP).v,$(ECO)/synth/stages)
 	touch $(ECO)/equivalence/passed
+
+# BENCH CHANGES WITHOUT THE FIX
+# The patched benches on the release 1.3 RTL and on patched copies with one
+# fault each, where every new check must fail (about 16 minutes).
+.PHONY: eco-bench-bad
+eco-bench-bad:
+	python3 eco/bench_on_release.py --build $(ECO)/bench-bad --jobs 4
