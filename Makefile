@@ -355,6 +355,9 @@ timing-correlation: $(BUILD)/final/$(TOP).odb
 timing-correlation-bad:
 	python3 scripts/timing_correlation.py --signoff $(SIGNOFF_OUTPUT) --bad $(BUILD)/checks/timing_correlation_bad
 
+# RELEASE 1.4 FIX
+include eco/eco.mk
+
 # HAND-OFF
 # The views that chip integration takes, written from the final layout into
 # the hand-off folder. Each Liberty view and each constraint file is written
@@ -448,4 +451,3 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/sizes $(BUILD)/equivalence $(BUILD)/scan $(BUILD)/unit $(STAMPS) \
 	  $(foreach stage,$(LAYOUT_STAGES) gds,$(BUILD)/$(stage))
 
-include eco/eco.mk
