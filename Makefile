@@ -419,7 +419,7 @@ HANDOFF_CHECKS = python3 scripts/check_handoff_files.py --handoff $(HANDOFF) --g
   python3 scripts/check_handoff_liberty.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_liberty; \
   python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_sdc; \
   python3 scripts/check_handoff_spares.py --map $(HANDOFF)/$(TOP)_spares.csv --def $(HANDOFF_FINAL)/$(TOP).def \
-  $(if $(HANDOFF_USED),; cmp $(HANDOFF)/$(TOP).lef $(HANDOFF)/logs/$(TOP)_1.3.lef && echo "LEF equal to release 1.3's"; \
+  $(if $(HANDOFF_USED),; python3 scripts/compare_lef.py $(HANDOFF)/$(TOP).lef $(HANDOFF)/logs/$(TOP)_1.3.lef; \
     grep '^PASS compare_masks' $(HANDOFF)/$(TOP)_masks.txt)
 
 handoff-check: export HANDOFF_CHECKS := $(HANDOFF_CHECKS)
@@ -434,6 +434,7 @@ handoff-check:
 handoff-bad:
 	python3 scripts/handoff_bad_inputs.py --handoff $(HANDOFF) --gds $(HANDOFF_GDS) --final $(HANDOFF_FINAL) \
 	  --config $(HANDOFF_CONFIG) --work $(BUILD)/handoff-bad $(if $(HANDOFF_USED),--used $(HANDOFF_USED))
+	$(if $(HANDOFF_USED),python3 scripts/compare_lef.py $(HANDOFF)/$(TOP).lef --bad $(BUILD)/handoff-bad/lef_compare)
 
 # LAYOUT PICTURE
 # doc/amur_acq_layout.png, drawn from the final DEF.

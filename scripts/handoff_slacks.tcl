@@ -26,8 +26,9 @@ puts "SLACK setup [worst_slack max]"
 puts "SLACK hold [worst_slack min]"
 
 # PARASITICS
-# An output that drives no net, such as a spare cell's, has no parasitics to
-# carry, so it is counted apart from the unannotated drivers.
+# An output that drives no net, such as a spare cell's, or a net with no load,
+# such as a tie whose loads a fix took, has no parasitics to carry, so it is
+# counted apart from the unannotated drivers.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -35,7 +36,12 @@ if {[regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannota
   set open 0
   foreach pin [regexp -all -inline {\S+} $listed] {
     set net [get_nets -quiet -of_objects [get_pins $pin]]
-    if {$net eq "" || $net eq "NULL"} { incr open }
+    if {$net eq "" || $net eq "NULL"} {
+      incr open
+    } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+              && [llength [get_ports -quiet -of_objects $net]] == 0} {
+      incr open
+    }
   }
   puts "ANNOTATION [expr {$missing - $open}] $partial"
   puts "OPEN OUTPUTS $open"
