@@ -281,7 +281,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final layout into
-``build/handoff``. Each Liberty view and each constraint file is written in
+``build/handoff``, those of release 1.4 (the fix's final layout) unless
+``HANDOFF_RELEASE=1.3`` is given, which writes release 1.3's into
+``build/handoff-1.3``. Each Liberty view and each constraint file is written in
 a session with its corner alone, because with several corners loaded a
 generated clock and a timing model mix their delays, and the fast view then
 gets the slow clock-to-output.
@@ -316,7 +318,12 @@ gets the slow clock-to-output.
      - constraints of func, shift, capture and mbist at each corner
    * - spare map
      - ``amur_acq_spares.csv``
-     - every spare cell with its place, group and net, see Spare cells
+     - every spare cell with its place, group and net, and in release 1.4
+       the fix's use of each spare it took, see Spare cells
+   * - mask list
+     - ``amur_acq_masks.txt``
+     - release 1.4: the layers that differ from release 1.3's GDS, with their
+       areas of difference
 
 The database is the layout tool's own and OpenROAD does not read it, so a
 chip flow on OpenROAD takes the DEF.
@@ -420,7 +427,13 @@ Both take some minutes on a routed build (runs handoff-01 and release-02).
   and give the worst setup and hold slacks of the sign-off constraints,
   computed the same way, within 1%.
 * The spare map must list exactly the spare cells of the final DEF, each
-  with the DEF's cell, place, orientation and net.
+  with the DEF's cell, place, orientation and net. In release 1.4 the spares
+  marked used must be connected and every other one open.
+* Release 1.4 only: the LEF must equal release 1.3's, written from the 1.3
+  final database in the same run, pin by pin with its obstructions
+  (``scripts/compare_lef.py``, which fails on a moved or removed pin and a
+  changed obstruction), and the mask list must show no change outside Metal1
+  to Metal5 and Via1 to Via4.
 
 Spare cells and metal-only fixes
 --------------------------------

@@ -174,6 +174,17 @@ the others.
      - 394
      - 3
 
+The table gives release 1.3. Release 1.4 adds its flag register
+``u_regs.run_refused$_DFFE_PP0P_``, a spare flop of group 0 on the list
+gate's clock, to chain 7 at position 119, after the BIST collar flop
+``u_ifft.g_stage[0].g_ram.u_delay.u_collar.compare_b$_DFF_PP0_`` and ahead of
+``...u_collar.fail$_DFF_PP0_``. Every later flop of chain 7 moves one
+position on, and chain 7 then has 1,627 flops, 420 of them in group 0, like
+the others. The two links run 574 and 582 um to the flag, the second driven
+by a spare ``sg13g2_buf_4``; shift hold on them is +0.343 and +0.346 ns at the
+fast corner (run eco-01). The chain file of the fix comes from its own
+database (``build/eco1/final/scan_chains.txt``).
+
 Every chain starts in group 0 and ends in group 3. No chain ends on a
 synchronizer's first stage (``sync_stage1``): the stitch moves such a flop
 away from the end, and the chain report fails if one is there. The port
