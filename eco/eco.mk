@@ -174,3 +174,13 @@ eco-equivalence-proof:
 .PHONY: eco-bench-bad
 eco-bench-bad:
 	python3 eco/bench_on_release.py --build $(ECO)/bench-bad --jobs 4
+
+# INTERNAL BENCH ON THE PATCHED COPY
+# Its runner takes the copy's folder as the project's root, so it runs the
+# patched bench on the patched RTL; --bad adds its bad inputs.
+.PHONY: eco-internal eco-internal-bad
+eco-internal: $(ECO_SRC)/design.json
+	python3 $(ECO_SRC)/tests/internal/run_internal.py --build $(abspath $(ECO))/internal
+
+eco-internal-bad: $(ECO_SRC)/design.json
+	python3 $(ECO_SRC)/tests/internal/run_internal.py --build $(abspath $(ECO))/internal-bad --bad
