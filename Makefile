@@ -290,7 +290,8 @@ OWN_CHECKS := make build/eco1/final/scan_chains.txt; make eco-scan-sim; make eco
   python3 scripts/check_spares.py --def build/eco1/final/$(TOP).def --spares build/floorplan/spares.json \
     --clocks build/place/spare_clocks.txt --used build/eco1/plan/used_spares.csv; \
   python3 scripts/compare_masks.py --reference build/gds/$(TOP).gds --revision build/eco1/gds/$(TOP).gds; \
-  python3 eco/rerouted.py build/final/$(TOP).def build/eco1/final/$(TOP).def; \
+  python3 eco/rerouted.py build/final/$(TOP).def build/eco1/final/$(TOP).def --touched build/eco1/edit/touched.txt \
+    --edits build/eco1/plan/edits.txt --max 60 --bad; \
   make eco-equivalence
 
 define signoff_run
