@@ -694,7 +694,21 @@ copy fails and every good copy passes, each with its expected line.
 
 The changed cell fails although Metal1 may change in the top, because a
 placed cell must stay whole. Compared with itself, the release 1.3 GDS
-passes with no layer changed.
+passes with no layer changed. ``make eco-masks`` writes the fix's mask list
+with it, and it is one of the own checks of ``make signoff``.
+
+Held wiring
+-----------
+
+A metal-only fix must route its own nets and leave every other wire as it
+was. ``eco/rerouted.py`` compares the NETS sections of the release 1.3 final
+DEF and the fix's, net by net: pins (with the renamed spare flop mapped to
+its new name through the fix's edits) and wiring segments. It fails on a
+removed net, on any net outside the edit session's list of touched nets whose
+pins or wires changed, and on more than 60 changed nets. With ``--bad`` it
+also checks two copies of the result in memory, one with a wire of an
+untouched net moved and one with a pin of it dropped, and fails unless both
+fail. In the own checks of ``make signoff`` it runs with ``--bad``.
 
 Release 1.4 bench changes
 -------------------------

@@ -15,3 +15,19 @@ amur_acq,setup_slack_ns,0.732427
 amur_acq,synth_cells,56305
 amur_acq,timed_endpoints,101868
 amur_acq,wire_length_um,5.16084e+06
+amur_acq_eco1,bench_search_end_ns,4.96564e+06
+amur_acq_eco1,bench_search_start_ns,2.50705e+06
+amur_acq_eco1,bench_snapshot_cycles,358594
+amur_acq_eco1,cell_area_um2,1.44421e+06
+amur_acq_eco1,core_area_um2,6.19844e+06
+amur_acq_eco1,die_area_um2,6.25901e+06
+amur_acq_eco1,excepted_endpoints,14913
+amur_acq_eco1,exceptions,36
+amur_acq_eco1,hold_slack_ns,0.115576
+amur_acq_eco1,max_delays_ns,8
+amur_acq_eco1,period_ns,8.138
+amur_acq_eco1,power_mw,124.92
+amur_acq_eco1,setup_slack_ns,0.732427
+amur_acq_eco1,synth_cells,56424
+amur_acq_eco1,timed_endpoints,101879
+amur_acq_eco1,wire_length_um,5.16507e+06
