@@ -35,3 +35,4 @@ correlation-02,2026-12-26,502d9b2,timing,0.73,0.00,0.12,,,
 correlation-01,2026-12-26,30c2618,timing,0.72,0.00,0.11,,,
 release-05,2026-12-26,502d9b2,release,0.73,0.00,0.12,0,0,1444212
 eco-01,2026-12-26,4db7963,signoff,0.73,0.00,0.12,0,0,1444212
+release-06,2026-12-26,4db7963,release,0.73,0.00,0.12,0,0,1444212
