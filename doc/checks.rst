@@ -802,7 +802,8 @@ sign-off command's design and bench checks (run eco1-bench,
 (``rtl_simulation_s``), against the 35.2 s given under Mutants of release
 1.2 and the bench's time-out of 40 s. In run eco1-function
 (``build/signoff/eco1-function``), where coverage and mutants ran beside the
-bench check, the same runs took 41 s and the command noted it. That run
+bench check, the same runs took 41 s and the command noted it. In the run
+of record eco-01 they took 35.8 s. That run
 passed its coverage and mutant checks with the internal bench as extra bench:
 
 .. list-table:: Function checks on the patched RTL (run eco1-function)
@@ -837,8 +838,10 @@ unit bench. We built the copy's report-latency bench on the patched RTL as
 ``scripts/check_report_latency.py`` builds it, and it gave its three reports
 6 cycles after their last inverse-FFT output. Release 1.3's bench gives no
 report on the patched RTL by its time-out. We ran the copy's four-state bench
-on the patched RTL only, and it passed. The four-state check on the fix's
-netlist was not run.
+on the patched RTL, and it passed; the four-state check on the fix's
+netlist (``make eco-four-state``) passes in the run of record eco-01, as the
+report-latency check on the copy does. ``make eco-internal`` and ``make
+eco-internal-bad`` run the copy's internal bench.
 
 The reset run of the internal bench does not watch the new flag, since its
 list of 326 registers is that of release 1.3, so the flag's reset is
