@@ -64,7 +64,11 @@ the fix's own equivalence proof standing in.
 
 The release run of release 1.3 was tried again on the rebuilt 1.3 database
 (``signoff run signoff/amur_acq.toml --release``), to try its ``tool:`` row
-again: @RETRY@
+again. It ran after the fix's release run, alone on the machine (30 minutes;
+a first attempt beside two other sign-off runs was killed by the system
+before it ended), and ended as release-05 did: SIGNOFF FAIL, 29 passed,
+failed only the mutants check's control draw at 12 of 20, with the same
+eight mutants surviving.
 
 Hand-off
 --------
