@@ -2,7 +2,7 @@
 # The project's RTL, constraints, stage scripts and benches stay those of
 # release 1.3, so that the stages above rebuild its database. The fix's RTL
 # and bench changes are one patch, applied to a copy of the sources in
-# build/eco/src; the fix itself is a script on a copy of the final database.
+# build/eco1/src; the fix itself is a script on a copy of the final database.
 ECO := $(BUILD)/eco1
 ECO_PATCH := eco/run_refused.patch
 ECO_SRC := $(ECO)/src
