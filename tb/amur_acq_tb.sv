@@ -798,6 +798,35 @@ module amur_acq_tb;
     reg_write(ADDR_CTRL, {31'd0, run});
   endtask
 
+  // RUN is refused until a code word has been written after a reset or a
+  // BIST, and one word is enough.
+  task automatic load_code_word();
+    reg_write(ADDR_CODE_ADDR, 32'd0);
+    reg_write(ADDR_CODE_LO, code_memory[0][31:0]);
+    reg_write(ADDR_CODE_HI, code_memory[0][63:32]);
+  endtask
+
+  // The engine must stay idle for a while after a refused or cleared RUN
+  task automatic expect_idle(string what);
+    logic [31:0] status;
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(64);
+      read_status(status);
+      if (status[STATUS_RUNNING] !== 1'b0 || status[STATUS_CAPTURING] !== 1'b0) begin
+        report_error($sformatf("%s: STATUS 0x%08h, the engine started", what, status));
+        return;
+      end
+    end
+  endtask
+
+  // A RUN write without a valid code is acknowledged and not performed
+  task automatic refuse_run(string what);
+    reg_write(ADDR_CTRL, random_word() | 32'h1);
+    expect_register(ADDR_CTRL, 32'h0, '1, {"CTRL after a refused RUN ", what});
+    expect_status_bit(STATUS_RUN_REFUSED, 1'b1, {"RUN_REFUSED after a refused RUN ", what});
+    expect_idle({"refused RUN ", what});
+  endtask
+
   // Both resets start asserted; rst_n is released after its minimum length.
   task automatic power_up(bit release_sample);
     step = "power-up";
@@ -822,7 +851,8 @@ module amur_acq_tb;
       report_error($sformatf("MBIST_MAP reads 0x%04h, expected 0x%04h", value[13:0], expected_map));
   endtask
 
-  task automatic run_bist(logic [13:0] expected_map, bit stop_engine);
+  // With hold_run the host leaves RUN set, and the test must clear it.
+  task automatic run_bist(logic [13:0] expected_map, bit stop_engine, bit hold_run = 1'b0);
     longint start;
     longint length;
     logic [31:0] status;
@@ -832,7 +862,7 @@ module amur_acq_tb;
     start = cycle;
     if (stop_engine) begin
       abort_snapshots();
-      set_run(1'b0);
+      if (!hold_run) set_run(1'b0);
     end
     wait_cycles(200);
     read_status(status);
@@ -1126,6 +1156,19 @@ module amur_acq_tb;
     step = "defaults";
     check_defaults("default");
 
+    step = "RUN refused after power-up";
+    refuse_run("after power-up");
+    expect_register(ADDR_STATUS, 32'h1 << STATUS_RUN_REFUSED, '1, "STATUS after a refused RUN");
+    reg_write(ADDR_STATUS, ~(32'h1 << STATUS_RUN_REFUSED));
+    expect_status_bit(STATUS_RUN_REFUSED, 1'b1, "RUN_REFUSED after writing other ones");
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_RUN_REFUSED);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after writing 1 to RUN_REFUSED");
+    refuse_run("again");
+    reg_write(ADDR_STATUS, '1);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after writing ones over RUN_REFUSED");
+    reg_write(ADDR_CTRL, random_word() & ~32'h1);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after RUN = 0 without a code");
+
     step = "read and write";
     for (int pass = 0; pass < 3; pass++) begin
       for (int a = 0; a < 256; a++) begin
@@ -1226,6 +1269,23 @@ module amur_acq_tb;
     pulse_main_reset(RESET_MINIMUM_NS);
     wait_cycles(LOST_CYCLES + RESET_SYNC_CYCLES + 2);
     check_defaults("after the reset tests");
+
+    // The code memory still holds the words written before the resets
+    step = "RUN refused after rst_n";
+    refuse_run("after rst_n");
+    pulse_main_reset(RESET_MINIMUM_NS);
+    wait_cycles(LOST_CYCLES + RESET_SYNC_CYCLES + 2);
+    expect_register(ADDR_STATUS, 32'h0, '1, "STATUS after rst_n with RUN_REFUSED set");
+
+    step = "RUN after one code word";
+    reg_write(ADDR_CODE_LO, random_word());
+    reg_write(ADDR_CODE_HI, random_word());
+    set_run(1'b1);
+    expect_register(ADDR_CTRL, 32'h1, '1, "CTRL after RUN with one code word");
+    wait_cycles(RUN_START_CYCLES);
+    expect_register(ADDR_STATUS, (32'h1 << STATUS_RUNNING) | (32'h1 << STATUS_CAPTURING) | (32'h1 << STATUS_CODE_VALID),
+                    '1, "STATUS after RUN with one code word");
+    set_run(1'b0);
   endtask
 
   // TEST: RESETS
@@ -1428,10 +1488,12 @@ module amur_acq_tb;
     // A reset early in a transform, before its first stage has read the
     // capture buffers, must leave the engine free to capture again.
     step = "rst_n early in a transform";
+    load_code_word();
     set_run(1'b1);
     poll_snapshots(1, longint'(real'(SNAPSHOT_SAMPLES) * SAMPLE_PERIOD_NS / clk_period_ns) + 20000, status);
     pulse_main_reset(RESET_MINIMUM_NS);
     wait_cycles(LOST_CYCLES + RESET_SYNC_CYCLES + 2);
+    load_code_word();
     set_run(1'b1);
     poll_status(STATUS_CAPTURING, 1'b1, 64, "capture after rst_n early in a transform", status);
     set_run(1'b0);
@@ -1439,7 +1501,8 @@ module amur_acq_tb;
 
   // TEST: PEAKS AND MEMORY BIST
   // The design-review peak cases on their own code spectra, with BIST at
-  // idle, in a capture and in a search, and a clean start after each.
+  // idle, in a capture and in a search with RUN left set, and a clean start
+  // after each.
   task automatic start_case_snapshot(int entry, int ordinal);
     set_sample_reset(1'b0);
     load_code();
@@ -1477,7 +1540,26 @@ module amur_acq_tb;
     wait_reports(entry_size[0] - 2);
     step = "BIST in a search";
     #(random_real(10.0, 500.0) * clk_period_ns);
-    run_bist(14'd0, 1'b1);
+    run_bist(14'd0, 1'b1, 1'b1);
+
+    // The BIST clears RUN with the code, so the engine stays idle until a
+    // code word and a new RUN.
+    step = "RUN held through BIST";
+    expect_register(ADDR_CTRL, 32'h0, '1, "CTRL after BIST with RUN held");
+    expect_idle("after BIST with RUN held");
+    refuse_run("after BIST");
+    load_code_word();
+    expect_status_bit(STATUS_CODE_VALID, 1'b1, "CODE_VALID after a code word");
+    expect_status_bit(STATUS_RUN_REFUSED, 1'b1, "RUN_REFUSED after a code word");
+    set_run(1'b1);
+    expect_register(ADDR_CTRL, 32'h1, '1, "CTRL after RUN with a code word");
+    wait_cycles(RUN_START_CYCLES);
+    expect_status_bit(STATUS_CAPTURING, 1'b1, "capture after RUN with a code word");
+    reg_write(ADDR_STATUS, ~(32'h1 << STATUS_RUN_REFUSED));
+    expect_status_bit(STATUS_RUN_REFUSED, 1'b1, "RUN_REFUSED after writing other ones");
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_RUN_REFUSED);
+    expect_status_bit(STATUS_RUN_REFUSED, 1'b0, "RUN_REFUSED after writing 1");
+    set_run(1'b0);
 
     step = "phase0 snapshot";
     load_case("phase0");

@@ -28,6 +28,7 @@ package amur_acq_tb_pkg;
   localparam int STATUS_LOST            = 8;
   localparam int STATUS_CAPTURE_ABORTED = 9;
   localparam int STATUS_CODE_REFUSED    = 10;
+  localparam int STATUS_RUN_REFUSED     = 11;
   localparam int STATUS_MBIST_DONE      = 12;
   localparam int STATUS_MBIST_FAIL      = 13;
 

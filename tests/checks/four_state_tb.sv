@@ -130,7 +130,9 @@ module four_state_tb;
       errors++;
     end
 
+    // a code word first, or RUN is refused
     phase = "run";
+    transfer(1'b1, 8'h0A, 32'h0, value);
     transfer(1'b1, 8'h01, 32'h1, value);
     repeat (RUN_CYCLES) @(posedge clk);
 

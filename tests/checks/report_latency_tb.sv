@@ -108,6 +108,7 @@ module report_latency_tb;
 
     reg_write(8'h10, HYPOTHESES);
     reg_write(8'h03, 32'h0);
+    reg_write(8'h0A, 32'h0);   // a code word, or RUN is refused
     reg_write(8'h01, 32'h1);
 
     // Past the last report, a drain frame's worth of cycles more, in which

@@ -776,6 +776,13 @@ module amur_acq_internal_tb;
     reg_transfer(1'b0, address, '0, value);
   endtask
 
+  // RUN is refused after a reset or a memory test until a code word is
+  // written. The code's contents do not matter here, so one word of zeros
+  // is enough.
+  task automatic write_code_word();
+    reg_write(ADDR_CODE_HI, 32'h0);
+  endtask
+
   // Waits for a low clk phase in which the delay 256 memory or band 0 is enabled
   task automatic wait_enabled(bit band, int limit, string what);
     for (int k = 0; k < limit; k++) begin
@@ -1050,6 +1057,7 @@ module amur_acq_internal_tb;
     // transform, with an empty list, a fast capture and the square wave
     square_wave = 1'b1;
     sample_period_ns = LATE_SAMPLE_PERIOD_NS;
+    write_code_word();
     reg_write(ADDR_CTRL, 32'h1);
     wait_register("u_fft.stage", TRANSFORM_STAGE, 200000);
     reset_in("the transform",
@@ -1062,6 +1070,7 @@ module amur_acq_internal_tb;
     // started as well.
     reg_write(ADDR_HYP_SHADOW, 32'h0000_0003);
     reg_write(ADDR_HYP_COMMIT, 32'h0);
+    write_code_word();
     reg_write(ADDR_CTRL, 32'h1);
     for (int k = 0; k < 200000 && rpt_valid !== 1'b1; k++) @(negedge clk);
     if (rpt_valid !== 1'b1) fail("no report within 200,000 cycles of RUN");
@@ -1191,9 +1200,11 @@ module amur_acq_internal_tb;
     mbist_en = 1'b0;
     for (int k = 0; k < 2 * BIST_EXIT_CYCLES && mbist_done !== 1'b0; k++) @(negedge clk);
 
-    // four hypotheses, then RUN once the abort after the test has passed
+    // four hypotheses and a code word, then RUN once the abort after the
+    // test has passed
     reg_write(ADDR_HYP_SHADOW, 32'h0000_000f);
     reg_write(ADDR_HYP_COMMIT, 32'h0);
+    write_code_word();
     reg_write(ADDR_CTRL, 32'h1);
     for (int k = 0; k < 8192 && search_enable; k++) @(negedge clk);
     if (search_enable) fail("search gate still open after the memory test");
@@ -1254,6 +1265,7 @@ module amur_acq_internal_tb;
     // length and the report port are checked here.
     empty_watch = 1'b1;
     sample_period_ns = LATE_SAMPLE_PERIOD_NS;
+    write_code_word();
     reg_write(ADDR_CTRL, 32'h1);
     empty_armed = 1'b1;
     wait_flag(empty_begun, 200000, "the search after the reset");

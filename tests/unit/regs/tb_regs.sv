@@ -268,13 +268,18 @@ module tb_regs;
     write_reg(8'h1F, 32'hffff_ffff);
     expect_reg(8'h1F, 32'h0, "unlisted 0x1F");
 
-    // CTRL
+    // CTRL WITHOUT A CODE
     expect_reg(8'h01, 32'h0, "CTRL default");
     write_reg(8'h01, 32'hffff_ffff);
-    check(run, "RUN set");
-    expect_reg(8'h01, 32'h1, "CTRL reads RUN only");
-    write_reg(8'h01, 32'h0);
-    check(!run, "RUN cleared");
+    check(!run, "RUN refused without a code");
+    expect_reg(8'h01, 32'h0, "CTRL after a refused RUN");
+    expect_reg(8'h02, 32'h0000_0800, "RUN_REFUSED set");
+    write_reg(8'h02, 32'hffff_f7ff);
+    expect_reg(8'h02, 32'h0000_0800, "RUN_REFUSED kept by a write to other bits");
+    write_reg(8'h02, 32'h0000_0800);
+    expect_reg(8'h02, 32'h0, "RUN_REFUSED cleared");
+    write_reg(8'h01, 32'hffff_fffe);
+    expect_reg(8'h02, 32'h0, "RUN = 0 not refused");
 
     // STATUS LEVELS
     running = 1'b1;
@@ -342,6 +347,15 @@ module tb_regs;
           "code word 255 written");
     expect_reg(8'h08, 32'h0, "CODE_ADDR wraps at 256");
     expect_reg(8'h02, 32'h0000_0020, "CODE_VALID set");
+
+    // CTRL WITH A CODE
+    write_reg(8'h01, 32'hffff_ffff);
+    check(run, "RUN set");
+    expect_reg(8'h01, 32'h1, "CTRL reads RUN only");
+    expect_reg(8'h02, 32'h0000_0020, "RUN with a code not refused");
+    write_reg(8'h01, 32'h0);
+    check(!run, "RUN cleared");
+
     running = 1'b1;
     write_reg(8'h0A, 32'h9999_9999);
     check(code_writes == 2, "CODE_HI refused while running");
@@ -381,6 +395,8 @@ module tb_regs;
     expect_reg(8'h05, 32'hdead_0010, "SAMPLE0 read only");
 
     // MEMORY BIST
+    write_reg(8'h01, 32'h1);
+    check(run, "RUN set before the memory test");
     mbist_map = 14'h2081;
     @(posedge clk);
     #1;
@@ -390,6 +406,7 @@ module tb_regs;
     @(posedge clk);
     #1;
     memories_invalid = 1'b0;
+    check(!run, "RUN cleared by the memory test");
     expect_reg(8'h07, 32'h0000_2081, "MBIST_MAP");
     expect_reg(8'h02, 32'h0000_3000, "MBIST_DONE and MBIST_FAIL, CODE_VALID cleared");
     mbist_done = 1'b0;
@@ -398,6 +415,17 @@ module tb_regs;
     write_reg(8'h07, 32'h0);
     expect_reg(8'h07, 32'h0000_2081, "MBIST_MAP read only");
     mbist_map = '0;
+
+    // RUN AFTER THE MEMORY TEST
+    // RUN_REFUSED and RUN are left set for the resets below.
+    write_reg(8'h01, 32'h1);
+    check(!run, "RUN refused after the memory test");
+    expect_reg(8'h02, 32'h0000_3800, "RUN_REFUSED after the memory test");
+    write_reg(8'h08, 32'h0000_0010);
+    write_reg(8'h0A, 32'h0000_0001);
+    expect_reg(8'h02, 32'h0000_3820, "CODE_VALID after one code word, RUN_REFUSED kept");
+    write_reg(8'h01, 32'h1);
+    check(run, "RUN performed after one code word");
 
     // RESET IN EACH HANDSHAKE PHASE
     for (int phase = 1; phase <= 4; phase++) begin
@@ -418,8 +446,8 @@ module tb_regs;
     release_reset();
     #(5 * 8.138 + 1);
     write_reg(8'h01, 32'h1);
-    check(run, "write 5 cycles after reset performed");
-    expect_reg(8'h02, 32'h0, "no LOST for a later request");
+    check(!run, "RUN refused 5 cycles after reset");
+    expect_reg(8'h02, 32'h0000_0800, "write 5 cycles after reset performed: RUN_REFUSED and no LOST");
 
     if (errors == 0) begin
       $display("PASS tb_regs");
