@@ -258,64 +258,36 @@ scan-bad: $(BUILD)/place/scan_chains.txt $(BUILD)/final/scan_chains.txt
 # Every stage is built again from the committed files, the sign-off command
 # judges the result, and the project's own checks follow. OWN_CHECKS holds
 # commands separated by semicolons, run from the project's root. The target
-# fails if the sign-off command or any own check fails. make signoff judges
-# release 1.4, the fix on the rebuilt release 1.3 database (eco/eco.mk);
-# make signoff-1.3 judges release 1.3 alone.
-SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
-SIGNOFF_CONFIG_1.3 := signoff/$(TOP).toml
+# fails if the sign-off command or any own check fails.
+SIGNOFF_CONFIG := signoff/$(TOP)_compact.toml
 SIGNOFF_COMMAND := signoff run
 # --record on the run of record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SOURCES := Makefile tools rtl constraints flow scripts signoff tb tests model design.json eco
+SIGNOFF_SOURCES := Makefile tools rtl constraints flow scripts signoff tb tests model design.json
 BUILD_STAMPS := synth floorplan place cts route balance eco final gds
-ECO_STAMPS := eco-sources eco-synth eco-plan eco-layout eco-final eco-gds
-OWN_CHECKS_1.3 := make build/final/scan_chains.txt; make scan-sim-final; make four-state; \
+OWN_CHECKS := make build/final/scan_chains.txt; make scan-sim-final; make four-state; \
   python3 scripts/check_stagger.py --def build/final/$(TOP).def --work build/checks/stagger; \
   python3 scripts/check_clock_slew.py --def build/final/$(TOP).def --work build/checks/clock_slew; \
   python3 scripts/check_topmetal2.py --def build/final/$(TOP).def --gds build/gds/$(TOP).gds; \
   python3 scripts/check_utilization.py --def build/final/$(TOP).def; \
-  python3 scripts/check_ir_drop.py --def build/final/$(TOP).def --config signoff/$(TOP).toml --work build/checks/ir_drop; \
+  python3 scripts/check_ir_drop.py --def build/final/$(TOP).def --config $(SIGNOFF_CONFIG) --work build/checks/ir_drop; \
   python3 scripts/check_report_latency.py --work build/checks/report_latency; \
   python3 scripts/check_spares.py --def build/final/$(TOP).def --spares build/floorplan/spares.json \
     --clocks build/place/spare_clocks.txt
-OWN_CHECKS := make build/eco1/final/scan_chains.txt; make eco-scan-sim; make eco-four-state; \
-  python3 scripts/check_stagger.py --def build/eco1/final/$(TOP).def --work build/checks/eco1/stagger; \
-  python3 scripts/check_clock_slew.py --def build/eco1/final/$(TOP).def --work build/checks/eco1/clock_slew; \
-  python3 scripts/check_topmetal2.py --def build/eco1/final/$(TOP).def --gds build/eco1/gds/$(TOP).gds; \
-  python3 scripts/check_utilization.py --def build/eco1/final/$(TOP).def; \
-  python3 scripts/check_ir_drop.py --def build/eco1/final/$(TOP).def --config signoff/$(TOP)_eco1.toml \
-    --work build/checks/eco1/ir_drop; \
-  python3 scripts/check_report_latency.py --rtl build/eco1/src/rtl \
-    --bench build/eco1/src/tests/checks/report_latency_tb.sv --work build/checks/eco1/report_latency; \
-  python3 scripts/check_spares.py --def build/eco1/final/$(TOP).def --spares build/floorplan/spares.json \
-    --clocks build/place/spare_clocks.txt --used build/eco1/plan/used_spares.csv; \
-  python3 scripts/compare_masks.py --reference build/gds/$(TOP).gds --revision build/eco1/gds/$(TOP).gds; \
-  python3 eco/rerouted.py build/final/$(TOP).def build/eco1/final/$(TOP).def --touched build/eco1/edit/touched.txt \
-    --edits build/eco1/plan/edits.txt --max 60 --bad; \
-  make eco-equivalence
 
-define signoff_run
+signoff: export OWN_CHECKS := $(OWN_CHECKS)
+signoff:
 	@changed=$$(git status --porcelain --untracked-files=no -- $(SIGNOFF_SOURCES)); \
 	  if [ -n "$$changed" ]; then echo "$$changed"; \
 	    echo "sign-off builds from the committed files: commit these changes first"; exit 1; fi
-	rm -f $(foreach stage,$(2),$(STAMPS)/$(stage).sha256)
-	$(MAKE) $(3)
-	@status=0; $(SIGNOFF_COMMAND) $(1) $(SIGNOFF_FLAGS) || status=1; \
+	rm -f $(foreach stage,$(BUILD_STAMPS),$(STAMPS)/$(stage).sha256)
+	$(MAKE) synth gds
+	@status=0; $(SIGNOFF_COMMAND) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	  IFS=';' read -ra checks <<< "$$OWN_CHECKS"; \
 	  for check in "$${checks[@]}"; do \
 	    [ -n "$${check// /}" ] || continue; echo "own check:$$check"; \
 	    bash -c "$$check" || { echo "own check failed:$$check"; status=1; }; \
 	  done; exit $$status
-endef
-
-.PHONY: signoff-1.3
-signoff: export OWN_CHECKS := $(OWN_CHECKS)
-signoff:
-	$(call signoff_run,$(SIGNOFF_CONFIG),$(BUILD_STAMPS) $(ECO_STAMPS),synth gds eco-synth eco-gds)
-
-signoff-1.3: export OWN_CHECKS := $(OWN_CHECKS_1.3)
-signoff-1.3:
-	$(call signoff_run,$(SIGNOFF_CONFIG_1.3),$(BUILD_STAMPS),synth gds)
 
 # CLOCK ACTIVITY
 # Flops clocked at the full rate whose output holds still in the search
@@ -355,9 +327,6 @@ timing-correlation: $(BUILD)/final/$(TOP).odb
 
 timing-correlation-bad:
 	python3 scripts/timing_correlation.py --signoff $(SIGNOFF_OUTPUT) --bad $(BUILD)/checks/timing_correlation_bad
-
-# RELEASE 1.4 FIX
-include eco/eco.mk
 
 # HAND-OFF
 # The views that chip integration takes, written from the final layout into

@@ -5,23 +5,20 @@ cd "$(dirname "$0")/.."
 OUT=build/ci
 LOGS=$OUT/logs
 RESULTS=$OUT/results.txt
-SIGNOFF_CONFIG=signoff/amur_acq.toml
-FIX_CONFIG=signoff/amur_acq_eco1.toml
+SIGNOFF_CONFIG=signoff/amur_acq_compact.toml
 PLACED_DEF=build/place/amur_acq.def
 rm -rf "$LOGS" "$RESULTS"
 mkdir -p "$LOGS"
 : > "$RESULTS"
 
 # THREADS
-# Fourteen at most, within the machine's 15 cores: eight for the sign-off
+# Thirteen at most, within the machine's 15 cores: eight for the sign-off
 # command's function checks, whose mutants decide CI's time, four for the
-# flow, one for the model and unit benches, and one more for the fix's bench
-# runs beside them. Every count is fixed here and none follows the machine's
-# core count.
+# flow and one for the model and unit benches. Every count is fixed here and
+# none follows the machine's core count.
 FUNCTION_JOBS=8
 FLOW_THREADS=4
 BENCH_JOBS=1
-FIX_JOBS=2
 
 # STEPS
 record() {
@@ -108,18 +105,6 @@ bench_lane() {
   run_step internal-bench python3 tests/internal/run_internal.py --build "$OUT/internal" --jobs "$BENCH_JOBS"
   run_step internal-bad-inputs python3 tests/internal/run_internal.py --bad --build "$OUT/internal-bad" \
     --jobs "$BENCH_JOBS"
-  fix_steps
-}
-
-# RELEASE 1.4
-# The fix's patch applied to a copy of the sources, and the sign-off
-# command's design and bench checks on that copy.
-fix_steps() {
-  if ! run_step fix-sources make -j 1 eco-sources; then
-    skip_step fix-design-bench fix-sources
-    return
-  fi
-  run_step fix-design-bench signoff run "$FIX_CONFIG" --only design,bench --out build/signoff/ci-fix -j "$FIX_JOBS"
 }
 
 echo "function checks, flow and benches run side by side; each step logs to $LOGS/STEP.log"
@@ -132,8 +117,7 @@ wait
 # SUMMARY
 STEPS="function-checks place floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults
   spares spare-faults bench-bad-sources
-  model-tests bank-mapping unit-benches unit-bad-inputs internal-bench internal-bad-inputs
-  fix-sources fix-design-bench"
+  model-tests bank-mapping unit-benches unit-bad-inputs internal-bench internal-bad-inputs"
 echo
 echo "step                seconds  result"
 passed=0

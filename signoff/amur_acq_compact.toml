@@ -1,4 +1,4 @@
-include = "signoff/amur_acq.limits.toml"
+include = "signoff/amur_acq_compact.limits.toml"
 design = "design.json"
 patience = 4
 
@@ -155,8 +155,8 @@ reason = "lockup latches between shift groups, one where a chain passes from gro
 # Three TopMetal2 taps over each long edge feed each rail.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 584.040, 5.000], ["TopMetal1", 584.040, 1764.040], ["TopMetal1", 1784.040, 5.000], ["TopMetal1", 1784.040, 1764.040], ["TopMetal1", 2984.040, 5.000], ["TopMetal1", 2984.040, 1764.040]]
-sources.VSS = [["TopMetal1", 634.040, 5.000], ["TopMetal1", 634.040, 1764.040], ["TopMetal1", 1734.040, 5.000], ["TopMetal1", 1734.040, 1764.040], ["TopMetal1", 2934.040, 5.000], ["TopMetal1", 2934.040, 1764.040]]
+sources.VDD = [["TopMetal1", 576.600, 5.000], ["TopMetal1", 576.600, 1605.280], ["TopMetal1", 1576.600, 5.000], ["TopMetal1", 1576.600, 1605.280], ["TopMetal1", 2676.600, 5.000], ["TopMetal1", 2676.600, 1605.280]]
+sources.VSS = [["TopMetal1", 526.600, 5.000], ["TopMetal1", 526.600, 1605.280], ["TopMetal1", 1626.600, 5.000], ["TopMetal1", 1626.600, 1605.280], ["TopMetal1", 2726.600, 5.000], ["TopMetal1", 2726.600, 1605.280]]
 
 # DRC DECKS
 # The kit's extra rules are left out, as at a release of over 10,000 cells.

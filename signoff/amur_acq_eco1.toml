@@ -1,234 +1,0 @@
-include = "signoff/amur_acq.limits.toml"
-name = "amur_acq_eco1"
-design = "build/eco1/src/design.json"
-patience = 4
-
-# The patched copy of the sources, its synthesis and the fix's layout, all
-# written by make (eco/eco.mk).
-[files]
-synth = "build/eco1/synth/amur_acq.v"
-def = "build/eco1/final/amur_acq.def"
-gds = "build/eco1/gds/amur_acq.gds"
-
-# METAL-ONLY FIX
-# Every cell, place and fill cell of release 1.3 stays, and so do the pins,
-# the outline and the two top metal layers.
-[frozen]
-start = "build/final/amur_acq.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1"]
-reason = "release 1.4 changes Metal1 to Metal5 and their vias only, on the release 1.3 database"
-
-# MODES
-# One constraint file serves every mode; it reads the mode from SIGNOFF_MODE.
-[[mode]]
-name = "func"
-sdc = ["constraints/amur_acq.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/amur_acq.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/amur_acq.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/amur_acq.sdc"]
-
-# MACROS
-# The bench's models are the kit's behaviour with a stuck bit that a plusarg
-# can plant, so that the BIST run can show a detected fault.
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/amur_acq_sram_model.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/amur_acq_sram_model.sv", "tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/amur_acq_sram_model.sv", "tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/amur_acq_sram_model.sv", "tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/amur_acq_sram_model.sv", "tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
-
-# INTERNAL BENCH
-# Reaches into the design through binds on the kit's gating cell and the SRAM
-# model, which the top bench may not do.
-[[extra_bench]]
-top = "amur_acq_internal_tb"
-files = ["build/eco1/src/tb/amur_acq_tb_pkg.sv", "build/eco1/src/tests/internal/amur_acq_internal_tb.sv"]
-plusargs = ["+test=internal"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and lockup latches are put in by the layout scripts after the floorplan"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["reg_req"]
-to = ["u_regs.u_req_sync.sync_stage1"]
-reason = "the host's request, four-phase on the host's own clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["mbist_en"]
-to = ["u_mbist_en_sync.sync_stage1"]
-reason = "the test controller's BIST enable, a level on its own clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_capture.sample_side.write_gray"]
-reason = "the sample FIFO's write pointer in Gray code, one bit a step"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_capture.sample_side.fifo_word", "u_capture.sample_side.fifo_count"]
-reason = "FIFO entries, written a sample period before the pointer step that shows them and read only after it has passed the pointer's synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["reg_addr", "reg_wdata", "reg_wr"]
-reason = "address, data and direction are held while reg_req is high and are read only after the request has passed its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_main_reset_sync.sync_stage1", "u_main_reset_sync.sync_stage2"]
-modes = ["func", "mbist"]
-reason = "main reset, asserted without a clock and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["smp_rst_n"]
-to = ["u_smp_reset_sync.sync_stage1", "u_smp_reset_sync.sync_stage2"]
-modes = ["func", "mbist"]
-reason = "sample-domain reset, asserted without a clock and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_capture.main_reset_request", "u_capture.sample_side.reset_request"]
-modes = ["func", "mbist"]
-reason = "each domain's reset asks the other to clear its side of the sample FIFO through a synchronizer"
-
-# SHIFT OFFSETS
-# Design-review finding BU-3. In shift the four stagger groups are clocked
-# 3 to 21.5 ns apart on purpose, so the registers on port paths cannot lie
-# near one mean arrival: each chain starts in group 0 at its scan input and
-# ends in group 3 at its scan output, and the registers on the host, BIST and
-# report pins lie in groups 2 and 3, after the mean arrival that the tester
-# strobes at. The chain ends follow the stitch of the placed design
-# (build/final/scan_chains.txt).
-[[timing.offset]]
-name = [
-  "u_capture.sample_side.fifo_word[8]$_DFFE_PP_",
-  "u_ifft.g_stage[5].g_flops.u_delay.line[12][20]$_DFF_P_",
-  "u_capture.sample_side.fifo_count[47]$_DFFE_PP_",
-  "u_ifft.g_stage[5].g_flops.u_delay.line[13][20]$_DFF_P_",
-  "u_specmul.srch_rd_bin[4]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[8][31]$_DFF_P_",
-  "u_ctrl.abort_hold_count[8]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].u_stage.out_re[1]$_DFF_P_",
-  "u_specmul.band_bin[4]$_DFF_PP0_",
-  "u_ifft.g_stage[4].u_stage.out_im[3]$_DFF_P_",
-  "u_specmul.out_valid$_DFF_PP0_",
-  "u_ifft.g_stage[4].u_stage.out_re[3]$_DFF_P_",
-  "u_ifft.input_position[4]$_DFF_PP0_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[31][0]$_DFF_P_",
-  "u_ifft.output_position[7]$_DFF_PP0_",
-  "u_ifft.g_stage[9].g_flops.u_delay.line[0][14]$_DFF_P_",
-  "u_regs.reg_ack*",
-  "u_regs.reg_rdata*",
-  "mbist_done*",
-  "mbist_fail*",
-  "u_peak.rpt_*"
-]
-reason = "shift-group stagger: chain heads in group 0, chain tails and output-pin registers in groups 2 and 3, by design"
-
-# LOCKUP LATCHES
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between shift groups, one where a chain passes from group g to g + 1"
-
-# POWER
-# Three TopMetal2 taps over each long edge feed each rail.
-[power]
-mode = "func"
-sources.VDD = [["TopMetal1", 584.040, 5.000], ["TopMetal1", 584.040, 1764.040], ["TopMetal1", 1784.040, 5.000], ["TopMetal1", 1784.040, 1764.040], ["TopMetal1", 2984.040, 5.000], ["TopMetal1", 2984.040, 1764.040]]
-sources.VSS = [["TopMetal1", 634.040, 5.000], ["TopMetal1", 634.040, 1764.040], ["TopMetal1", 1734.040, 5.000], ["TopMetal1", 1734.040, 1764.040], ["TopMetal1", 2934.040, 5.000], ["TopMetal1", 2934.040, 1764.040]]
-
-# DRC DECKS
-# The kit's extra rules are left out, as at a release of over 10,000 cells.
-# In a dedicated run on the routed GDS, extra-rule parts 1, 2, 3 and 5 found
-# no marker in 9 to 26 minutes each, and parts 0 and 4 were still running
-# after more than 75 minutes (runs/drc-01.rst). The main and well rules run.
-[decks]
-extra_rules = false
-
-# FIX TARGETS
-# The fix reroutes only its own nets, and moves no release 1.3 figure of its
-# sign-off of record (signoff-07) by more than 0.05 ns of slack or 0.3 mW:
-# setup 0.732 (func, mbist), 7.403 (shift) and 17.229 ns (capture) at slow,
-# hold 0.116 ns in every mode at fast, 124.92 mW in the search window,
-# utilization 53.82% and drop 0.56%.
-[[goal]]
-figure = "nets_rerouted"
-max = 60
-
-[[goal]]
-figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.682
-
-[[goal]]
-figure = "setup_slack_mbist_slow_1p08V_125C_ns"
-min = 0.682
-
-[[goal]]
-figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min = 7.352
-
-[[goal]]
-figure = "setup_slack_capture_slow_1p08V_125C_ns"
-min = 17.179
-
-[[goal]]
-figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.065
-
-[[goal]]
-figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
-min = 0.065
-
-[[goal]]
-figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.065
-
-[[goal]]
-figure = "hold_slack_capture_fast_1p32V_m40C_ns"
-min = 0.065
-
-[[goal]]
-figure = "power_mw"
-min = 124.617
-max = 125.217
-
-[[goal]]
-figure = "utilisation_pct"
-max = 53.82
-
-[[goal]]
-figure = "ir_drop_pct"
-max = 0.57
