@@ -27,10 +27,10 @@ SLOTS = {
 for band in range(8):
     SLOTS['band%d' % band] = ('u_fft', 'RM_IHPSG13_1P_512x64_c2_bm_bist', band)
 
-NORTH_ROW = ['capture0', 'capture1', 'code', 'delay512']
+NORTH_ROW = ['code', 'delay512', 'delay256', 'delay128']
 BAND_ROW_A = ['band0', 'band1', 'band2', 'band3']
 BAND_ROW_B = ['band4', 'band5', 'band6', 'band7']
-SOUTH_ROW = ['delay256', 'delay128']
+SOUTH_ROW = ['capture0', 'capture1']
 
 SAMPLE_PINS = ['smp_clk', 'smp_rst_n', 'smp_i*', 'smp_q*']
 REPORT_PINS = ['rpt_*']
@@ -46,7 +46,7 @@ def read_settings(path):
     script = ('source {%s}\n'
               'foreach name [info vars] {\n'
               '  if {[string match tcl* $name] || [string match env $name] || [array exists $name]} continue\n'
-              '  puts "$name\\t[set $name]"\n'
+              '  puts "$name\\t[string map {\\n { }} [set $name]]"\n'
               '}\n') % path
     result = subprocess.run(['tclsh'], input=script, capture_output=True, text=True)
     if result.returncode != 0:
@@ -220,7 +220,7 @@ def plan(settings, lefs, macros, cell_area, planned_cells):
     # BAND ROWS
     band_width = sum(size(s)[0] for s in BAND_ROW_A)
     band_gap = (width - band_width) / 3
-    if band_gap < float(settings['BAND_GAP_MIN']):
+    if band_gap < float(settings['BAND_GAP_MIN']) - 1e-6:
         sys.exit('floorplan: core of %.1f um leaves band gaps of %.1f um; the floorplan needs redesign' % (width, band_gap))
     north_height = max(size(s)[1] for s in NORTH_ROW)
     south_height = max(size(s)[1] for s in SOUTH_ROW)
@@ -243,39 +243,49 @@ def plan(settings, lefs, macros, cell_area, planned_cells):
             x = x_placed + size(slot)[0] + band_gap
 
     # NORTH ROW
-    # Tops flush with the north edge, capture 0 flush west, and a gap at the centre
-    # of the edge that brings the register port down to the north channel.
+    # Tops flush with the north edge, pins facing the north channel, which
+    # holds the search: the code memory flush west, then the delay memories
+    # of the first three inverse stages in stage order, delay 128 flush east.
+    # The register port comes down through the gap at the centre of the row.
     gap = float(settings['MACRO_ROW_GAP'])
-    centre = (core_x0 + core_x1) / 2
-    x = aligned(core_x0, residue('capture0'), +1)
-    place['capture0'] = (x, snap(core_y1 - size('capture0')[1]), 'R0')
-    x = aligned(x + size('capture0')[0] + gap, residue('capture1'), +1)
-    place['capture1'] = (x, snap(core_y1 - size('capture1')[1]), 'R0')
-    west_of_centre = x + size('capture1')[0]
-    centre_gap = 2 * (centre - west_of_centre)
-    x = aligned(centre + centre_gap / 2, residue('code'), +1)
+    x = aligned(core_x0, residue('code'), +1)
     place['code'] = (x, snap(core_y1 - size('code')[1]), 'R0')
     x = aligned(x + size('code')[0] + gap, residue('delay512'), +1)
-    if x + size('delay512')[0] > core_x1:
-        sys.exit('floorplan: the north row does not fit the core')
     place['delay512'] = (x, snap(core_y1 - size('delay512')[1]), 'R0')
+    west_of_gap = x + size('delay512')[0]
+    x = aligned(core_x1 - size('delay128')[0], residue('delay128'), -1)
+    place['delay128'] = (x, snap(core_y1 - size('delay128')[1]), 'R0')
+    x = aligned(x - gap - size('delay256')[0], residue('delay256'), -1)
+    place['delay256'] = (x, snap(core_y1 - size('delay256')[1]), 'R0')
+    centre_gap = x - west_of_gap
+    if centre_gap < float(settings['REGISTER_GAP_MIN']):
+        sys.exit('floorplan: the north row leaves the register port %.1f um' % centre_gap)
+    east_of_gap = x
 
     # SOUTH ROW
-    x = aligned(core_x1 - size('delay128')[0], residue('delay128'), -1)
-    place['delay128'] = (x, core_y0, 'MX')
-    x = aligned(x - gap - size('delay256')[0], residue('delay256'), -1)
-    place['delay256'] = (x, core_y0, 'MX')
+    # The capture buffers from the west edge, where the samples enter, with
+    # their pins facing the south channel. The east end of the row is left to
+    # cells and the test pins.
+    x = core_x0
+    for slot in SOUTH_ROW:
+        x = aligned(x, residue(slot), +1)
+        place[slot] = (x, core_y0, 'MX')
+        x = x + size(slot)[0] + gap
+    east_of_south_row = x - gap
 
-    # PIN REGIONS
-    halo_y = float(settings['MACRO_HALO'].split()[1])
+    # PINS
+    # Each edge keeps the order of release 1.x, spread evenly over its region.
+    halo_x, halo_y = map(float, settings['MACRO_HALO'].split())
+    margin = float(settings['PIN_REGION_MARGIN'])
     north_channel = (row_a_y + band_height, core_y1 - north_height)
     south_channel = (core_y0 + south_height, row_b_y)
-    register_span = (west_of_centre, place['code'][0])
+    register_span = (west_of_gap + halo_x, east_of_gap - halo_x)
+    test_span = (east_of_south_row + halo_x, core_x1)
     pins = {
-        'left': (SAMPLE_PINS, north_channel[0] + halo_y, north_channel[1] - halo_y),
-        'right': (REPORT_PINS, south_channel[0] + halo_y, south_channel[1] - halo_y),
+        'left': (SAMPLE_PINS, south_channel[0] + margin, south_channel[1] - margin),
+        'right': (REPORT_PINS, north_channel[0] + margin, north_channel[1] - margin),
         'top': (REGISTER_PINS, register_span[0], register_span[1]),
-        'bottom': (TEST_PINS, core_x0 + 0.30 * width, core_x0 + 0.50 * width),
+        'bottom': (TEST_PINS, test_span[0] + margin, test_span[1] - margin),
     }
     return {
         'die': die, 'core': core, 'target_core_area': target, 'macro_area': macro_area,
@@ -285,6 +295,52 @@ def plan(settings, lefs, macros, cell_area, planned_cells):
         'central_channel': (row_b_y + band_height, row_a_y),
         'place': place, 'pins': pins, 'clock_pin': (snap((die[0] + die[2]) / 2), die[3]),
     }
+
+
+PIN_DEPTH = 0.72                    # pin shape across the edge, um
+HORIZONTAL_PITCH = 0.42             # Metal3 tracks, from the die origin
+
+
+def read_pin_order(path):
+    order = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith('#') or not line.strip():
+                continue
+            edge, *names = line.split()
+            order[edge] = names
+    if sorted(order) != ['east', 'north', 'south', 'west']:
+        sys.exit('floorplan: %s does not list the four edges' % path)
+    return order
+
+
+def place_pins(layout, order, settings):
+    """Each edge's pins in their order, spread evenly over the edge's region, on tracks."""
+    die_x0, die_y0, die_x1, die_y1 = layout['die']
+    vertical, horizontal = settings['IO_PLACER_V'], settings['IO_PLACER_H']
+    regions = {'north': 'top', 'south': 'bottom', 'west': 'left', 'east': 'right'}
+    places = []
+    for edge, names in order.items():
+        patterns, begin, end = layout['pins'][regions[edge]]
+        for name in names:
+            if not any(re.fullmatch(pattern.replace('*', '.*'), re.sub(r'\[\d+\]$', '', name)) or
+                       re.fullmatch(pattern.replace('*', '.*'), name) for pattern in patterns) and name != 'clk':
+                sys.exit('floorplan: pin %s of the %s edge is not in the region %s' % (name, edge, ' '.join(patterns)))
+        spread = [name for name in names if name != 'clk']
+        for index, name in enumerate(spread):
+            along = begin + (end - begin) * (index + 0.5) / len(spread)
+            if edge in ('north', 'south'):
+                x = snap(round(along / TRACK_PITCH) * TRACK_PITCH)
+                y = die_y1 - PIN_DEPTH / 2 if edge == 'north' else die_y0 + PIN_DEPTH / 2
+                places.append((name, vertical, x, snap(y)))
+            else:
+                y = snap(round(along / HORIZONTAL_PITCH) * HORIZONTAL_PITCH)
+                x = die_x1 - PIN_DEPTH / 2 if edge == 'east' else die_x0 + PIN_DEPTH / 2
+                places.append((name, horizontal, snap(x), y))
+        if 'clk' in names:
+            x = snap(round(layout['clock_pin'][0] / TRACK_PITCH) * TRACK_PITCH)
+            places.append(('clk', vertical, x, snap(die_y1 - PIN_DEPTH / 2)))
+    return places
 
 
 def write_tcl(path, layout, macros):
@@ -301,11 +357,10 @@ def write_tcl(path, layout, macros):
     lines.append('}')
     lines.append('')
     lines.append('# PINS')
-    lines.append('set PIN_REGIONS {')
-    for edge, (patterns, begin, end) in layout['pins'].items():
-        lines.append('  %s:%.2f-%.2f {%s}' % (edge, begin, end, ' '.join(patterns)))
+    lines.append('set PIN_PLACEMENT {')
+    for name, layer, x, y in layout['pin_places']:
+        lines.append('  %s %s %.3f %.3f' % (name, layer, x, y))
     lines.append('}')
-    lines.append('set CLOCK_PIN_LOCATION {%.3f %.3f}' % layout['clock_pin'])
     with open(path, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
 
@@ -365,11 +420,16 @@ def plan_spares(rows, summary, widths, radius, min_pitch):
     """Groups on the placed rows, so that every point of a row lies within the radius of a group centre."""
     import numpy as np
 
-    row_ys = sorted({y for y, _, _, _ in rows})
+    # Every row place from the lowest row to the highest, also where macros
+    # span the core and leave no row, so that row indices measure height.
+    present = sorted({y for y, _, _, _ in rows})
+    row_ys = [round(present[0] + k * ROW_HEIGHT, 3)
+              for k in range(int(round((present[-1] - present[0]) / ROW_HEIGHT)) + 1)]
     index = {y: k for k, y in enumerate(row_ys)}
-    for k in range(1, len(row_ys)):
-        if abs(row_ys[k] - row_ys[k - 1] - ROW_HEIGHT) > 1e-6:
-            sys.exit('floorplan: rows at %.3f and %.3f are not adjacent' % (row_ys[k - 1], row_ys[k]))
+    for y in present:
+        if round(y, 3) not in index:
+            sys.exit('floorplan: the row at %.3f is off the row grid' % y)
+    index.update({y: index[round(y, 3)] for y in present})
     segments = [[] for _ in row_ys]
     orients = [None] * len(row_ys)
     for y, x0, x1, orient in rows:
@@ -615,6 +675,7 @@ def main():
         basis = 'estimate'
 
     layout = plan(settings, lefs, macros, cell_area, planned)
+    layout['pin_places'] = place_pins(layout, read_pin_order(settings['PIN_ORDER']), settings)
     write_tcl(args.output, layout, macros)
 
     die = layout['die']
@@ -637,6 +698,9 @@ def main():
                         for edge, (patterns, begin, end) in layout['pins'].items()},
         'register_gap_um': round(layout['centre_gap'], 2),
         'channels_um': {name: round(value, 1) for name, value in layout['channels'].items()},
+        'channel_y_um': {'north': [round(v, 3) for v in layout['north_channel']],
+                         'central': [round(v, 3) for v in layout['central_channel']],
+                         'south': [round(v, 3) for v in layout['south_channel']]},
         'macros': {slot: {'name': macros[slot]['name'], 'master': macros[slot]['master'],
                           'x': place[0], 'y': place[1], 'orient': place[2]}
                    for slot, place in layout['place'].items()},

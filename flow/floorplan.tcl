@@ -89,11 +89,10 @@ source $flow/pdn.tcl
 
 # PINS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-foreach {region ports} $PIN_REGIONS {
-  set_io_pin_constraint -region $region -pin_names [get_ports $ports]
+foreach {name layer x y} $PIN_PLACEMENT {
+  if {$layer eq $IO_PLACER_V} { set size {0.2 0.72} } else { set size {0.72 0.2} }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
-place_pin -pin_name clk -layer $IO_PLACER_V -location $CLOCK_PIN_LOCATION -force_to_die_boundary
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance $PIN_MIN_DISTANCE -min_distance_in_tracks
 report_design_area > $stage_dir/area.rpt
 
 write_db $stage_dir/$top.odb

@@ -13,6 +13,44 @@ read_sdc $::env(SDC)
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
 
+# UNIT REGIONS
+# Every cell of the netlist is held to the channel of its unit during global
+# placement, since the placer sees no cost in a net that crosses a band row.
+set flow [file dirname [file normalize [info script]]]
+puts [exec python3 $flow/unit_regions.py $::env(NETLIST) --floorplan [file dirname $::env(STAGE_INPUT)]/floorplan.json \
+  --output $stage_dir/regions.tcl --summary $stage_dir/regions.json]
+source $stage_dir/regions.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set place_groups {}
+foreach {name box} $REGION_BOXES {
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach cell [dict get $REGION_CELLS $name] {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} { error "region $name names $cell, which the design does not hold" }
+    $group addInst $inst
+  }
+  lappend place_groups $group $region
+}
+
+# The spares are fixed in place and join the region that holds them.
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  foreach {group region} $place_groups {
+    set box [lindex [$region getBoundaries] 0]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+      break
+    }
+  }
+}
+
 # SCAN CHAINS
 # Stitched by location after a first, plain global placement, and ahead of
 # the checks, which would find every scan input open. The chain order
@@ -45,6 +83,10 @@ set options [list -density $PLACE_DENSITY]
 if {$GPL_TIMING_DRIVEN} { lappend options -timing_driven }
 if {$GPL_ROUTABILITY_DRIVEN} { lappend options -routability_driven }
 global_placement {*}$options
+foreach {group region} $place_groups {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 detailed_placement
 check_placement -verbose
 

@@ -21,16 +21,17 @@ set PLACE_SITE CoreSite
 set NUM_CORES 4
 
 # FLOORPLAN
-set CORE_UTILIZATION 52          ;# cells and macros over the core, percent
+set CORE_UTILIZATION 65          ;# cells and macros over the core, percent
 set UTILIZATION_TOLERANCE 2.0    ;# percentage points, as the final utilization check
 set DIE_ASPECT_RATIO 2.0         ;# width over height
-set DIE_SIZE {3538.08 1769.04}   ;# the outline of release 1.1, which release 1.2 keeps
+set DIE_SIZE {3223.20 1610.28}   ;# the compact outline of release 2.0, 6,715 sites by 426 rows
 set CORE_MARGIN {9.6 3.78}       ;# least die-to-core space, x y
 set CELL_AREA_ESTIMATE 900000    ;# um2 after scan and tree, used while the netlist has no cells
 set SCAN_FLOP_CELL sg13g2_sdfrbpq_1
 set CTS_AREA_ALLOWANCE 0.10      ;# tree and repair buffers over the synthesized cell area, 9.5% in release 1.0
-set CHANNEL_SHARES {north 0.27 central 0.46 south 0.27}
-set BAND_GAP_MIN 40.0
+set CHANNEL_SHARES {north 0.57 central 0.34 south 0.09}
+set BAND_GAP_MIN 20.0            ;# four band macros leave about 22 um a gap in the compact core
+set REGISTER_GAP_MIN 200.0       ;# north row, between delay 512 and delay 256
 set MACRO_ROW_GAP 20.0            ;# between neighbours in the north and south rows
 set MACRO_HALO {24.0 5.0}        ;# rows cut this far from every macro, x y; no rows in the band gaps
 
@@ -42,7 +43,8 @@ set SPARE_MIN_PITCH 300.0        ;# um, least pitch of groups along a channel li
 # PINS
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal4
-set PIN_MIN_DISTANCE 2           ;# tracks
+set PIN_ORDER [file join [file dirname [file normalize [info script]]] pin_order.txt]
+set PIN_REGION_MARGIN 20.0       ;# um inside the ends of each pin region
 
 # POWER GRID
 set PDN_RAIL_WIDTH 0.44
@@ -65,6 +67,15 @@ set TOP_ALLOWED_LAYER TopMetal1
 set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # PLACEMENT
+# Global placement keeps each unit in the channel of its pipeline, so that few
+# nets cross a band row; the regions are taken off before legalization.
+set PLACE_REGIONS {
+  north {u_regs* u_ctrl* u_specmul* u_ifft* u_peak* u_main_reset_sync* u_control_gate* u_specmul_gate*}
+  central {u_fft* u_mbist* u_stagger* u_port_gate*}
+  south {u_capture* u_smp_reset_sync* u_smp_clock_mux*}
+}
+set PLACE_REGION_DEFAULT central
+set PLACE_FREE_ROWS 2             ;# rows at the north edge outside every region
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set PLACE_DENSITY 0.55
 set GPL_TIMING_DRIVEN 1

@@ -276,14 +276,14 @@ def check_pins(design, settings, slots, macros, sizes, scale):
     if clock is None or clock['x'] is None or abs(clock['x'] - centre) > CLOCK_CENTRE_TOLERANCE * scale:
         problems.append('clk is not at the centre of the north edge')
 
-    # Samples enter beside the north channel.
+    # Samples enter beside the south channel, which the capture buffers face.
     scaled = {k: (w * scale, h * scale) for k, (w, h) in sizes.items()}
-    if all(slot in slots for slot in BAND_ROW_A + NORTH_ROW):
-        low = max(box(macros[slots[slot]], scaled)[3] for slot in BAND_ROW_A)
-        high = min(box(macros[slots[slot]], scaled)[1] for slot in NORTH_ROW)
+    if all(slot in slots for slot in BAND_ROW_B + SOUTH_ROW):
+        low = max(box(macros[slots[slot]], scaled)[3] for slot in SOUTH_ROW)
+        high = min(box(macros[slots[slot]], scaled)[1] for slot in BAND_ROW_B)
         for name, pin in design['pins'].items():
             if re.match(SAMPLE_PINS, name) and pin['y'] is not None and not low <= pin['y'] <= high:
-                problems.append('%s not beside the north channel' % name)
+                problems.append('%s not beside the south channel' % name)
     report('pin sides', not problems, '; '.join(problems[:6]) if problems else
            '%d pins: samples west, reports east, register port and clock north, test south' % counted)
 

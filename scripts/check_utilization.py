@@ -7,8 +7,9 @@ import re
 from check_layout_run import ROOT, fail
 
 NAME = 'utilization'
-TARGET_PCT = 52.0            # at RTL freeze
-TOLERANCE_PCT = 2.0          # percentage points either way
+TARGET_PCT = 65.0            # the compact outline of release 2.0
+MINIMUM_PCT = 64.0           # on the final layout
+TOLERANCE_PCT = 2.0          # percentage points above the target
 NOT_CELLS = r'sg13g2_(fill|decap)_'
 
 
@@ -90,9 +91,10 @@ def main():
         fail(NAME, '%d components are not placed' % counts['unplaced'])
 
     utilization = 100 * (cells + macros) / core_area
-    figure = ('%.2f%% (cells %.0f um2 in %d instances, macros %.0f um2 in %d, core %.0f um2), target %.0f%% +- %.1f'
-              % (utilization, cells, counts['cells'], macros, counts['macros'], core_area, TARGET_PCT, args.tolerance))
-    if abs(utilization - TARGET_PCT) > args.tolerance:
+    figure = ('%.2f%% (cells %.0f um2 in %d instances, macros %.0f um2 in %d, core %.0f um2), at least %.0f%%, '
+              'target %.0f%% + %.1f' % (utilization, cells, counts['cells'], macros, counts['macros'], core_area,
+                                        MINIMUM_PCT, TARGET_PCT, args.tolerance))
+    if utilization < MINIMUM_PCT or utilization > TARGET_PCT + args.tolerance:
         print('FAIL %s: %s' % (NAME, figure))
         raise SystemExit(1)
     print('PASS %s: %s' % (NAME, figure))

@@ -46,7 +46,7 @@ def row_under_macro(text):
 def sample_pin_east(text):
     die = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text)
     width = int(die.group(3))
-    return re.sub(r'(- smp_i\[0\] .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )\S+',
+    return re.sub(r'(- smp_i\[0\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )\S+',
                   lambda m: '%s%d %s%sW' % (m.group(1), width, m.group(3), m.group(4)), text, count=1, flags=re.S)
 
 
