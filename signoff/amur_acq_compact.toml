@@ -121,22 +121,22 @@ reason = "each domain's reset asks the other to clear its side of the sample FIF
 # (build/final/scan_chains.txt).
 [[timing.offset]]
 name = [
-  "u_capture.sample_side.fifo_word[8]$_DFFE_PP_",
-  "u_ifft.g_stage[5].g_flops.u_delay.line[12][20]$_DFF_P_",
-  "u_capture.sample_side.fifo_count[47]$_DFFE_PP_",
-  "u_ifft.g_stage[5].g_flops.u_delay.line[13][20]$_DFF_P_",
-  "u_specmul.srch_rd_bin[4]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[8][31]$_DFF_P_",
-  "u_ctrl.abort_hold_count[8]$_DFFE_PP0P_",
-  "u_ifft.g_stage[4].u_stage.out_re[1]$_DFF_P_",
-  "u_specmul.band_bin[4]$_DFF_PP0_",
-  "u_ifft.g_stage[4].u_stage.out_im[3]$_DFF_P_",
-  "u_specmul.out_valid$_DFF_PP0_",
-  "u_ifft.g_stage[4].u_stage.out_re[3]$_DFF_P_",
-  "u_ifft.input_position[4]$_DFF_PP0_",
-  "u_ifft.g_stage[4].g_flops.u_delay.line[31][0]$_DFF_P_",
-  "u_ifft.output_position[7]$_DFF_PP0_",
-  "u_ifft.g_stage[9].g_flops.u_delay.line[0][14]$_DFF_P_",
+  "u_capture.buffer0.collar.read_a[16]$_DFF_P_",
+  "u_mbist.state[1]$_DFFE_PP0P_",
+  "u_capture.buffer0.collar.read_a[12]$_DFF_P_",
+  "u_mbist.element[0]$_DFFE_PP0P_",
+  "u_capture.buffer0.rd_data[33]$_DFF_P_",
+  "u_ifft.g_stage[7].g_twiddle.u_twiddle.re_low_cos[11]$_DFF_P_",
+  "u_capture.buffer0.collar.read_a[48]$_DFF_P_",
+  "u_ifft.g_stage[7].g_twiddle.u_twiddle.out_re[4]$_DFF_P_",
+  "u_capture.buffer0.rd_data[41]$_DFF_P_",
+  "u_ifft.g_stage[8].u_stage.out_im[14]$_DFF_P_",
+  "u_capture.buffer1.collar.read_a[16]$_DFF_P_",
+  "u_ifft.g_stage[8].u_stage.out_re[15]$_DFF_P_",
+  "u_capture.sample_side.fifo_count[81]$_DFFE_PP_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[17][19]$_DFF_P_",
+  "u_capture.sample_side.fifo_word[170]$_DFFE_PP_",
+  "u_peak.list.entry_mag[65]$_DFFE_PP0P_",
   "u_regs.reg_ack*",
   "u_regs.reg_rdata*",
   "mbist_done*",
