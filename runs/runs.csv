@@ -36,3 +36,6 @@ correlation-01,2026-12-26,30c2618,timing,0.72,0.00,0.11,,,
 release-05,2026-12-26,502d9b2,release,0.73,0.00,0.12,0,0,1444212
 eco-01,2026-12-26,4db7963,signoff,0.73,0.00,0.12,0,0,1444212
 release-06,2026-12-26,4db7963,release,0.73,0.00,0.12,0,0,1444212
+place-compact-01-try1,2026-12-26,,place,,,,25169 tracks (11.7% of the die over 100%),,
+place-compact-01-try2,2026-12-26,,place,,,,11283 tracks (5.0% of the die over 100%),,
+place-compact-01,2026-12-26,4b7a27f,place,-111.90,-251580.55,,693 tracks (0.0% of the die over 100%),,1232635
