@@ -526,3 +526,69 @@ code word before it sets ``RUN``.
        loads. The flag stays on its list-gate leaf.
      - The plan's fanout check and the electrical check of the fix's
        configuration (run eco-01).
+
+Review of release 2.0
+---------------------
+
+Release 2.0 lays the RTL of release 1.4 out again in a 2:1 die of at most
+5,195,000 um², as the level ``amur_acq_compact``. The findings on its plan
+are entered below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R5-1
+     - high
+     - The north row of release 1.x (capture 0, capture 1, code, delay 512)
+       is 3,039 um of macros in a core 3,204 um wide. The register gap comes
+       to about 25 um for 77 pins, against 340 um in release 1.x.
+     - The north row is designed again. Delay 512 moves beside the inverse
+       stages that it feeds, and the register port and the test pins get
+       gaps sized from their pins' routes.
+     - The gap widths and pin routes in the floorplan record
+       (place-compact-01), and the global route overflow at the north edge.
+   * - R5-2
+     - high
+     - Band gaps of 22 um against 127 um. In release 1.x the capture read,
+       the inverse pipeline, delay 512 to stage 1 and 67 report bits cross
+       band rows. The floorplan generator stops at a band gap under 40 um,
+       a setting of release 1.x and not a rule.
+     - The floorplan is planned from a crossing count before the first
+       layout. Each pipeline stays on one side of a band row where it can,
+       and the report registers lie on the report pins' side. The outline
+       is never stretched to make room.
+     - The crossing count in the floorplan record, the global route
+       overflow by layer and by gap, and the crossbar and macro read paths
+       at placement.
+   * - R5-3
+     - medium
+     - A power bar of 125.0 mW would leave 0.08 mW over release 1.3's
+       124.92 mW.
+     - The locked bar is 127.0 mW, with about 125 mW expected. Spare flops
+       keep release 1.3's clock rule on the leaves of unit gates, and the
+       hand-off spare map names each flop's gate and the phases in which it
+       is open.
+     - The goal of the power check, and the spare map.
+   * - R5-4
+     - medium
+     - The lock holds the release 1.4 benches, so a sign-off at 502d9b2 or
+       4db7963 fails its lock check.
+     - The first commit of release 2.0 folds the fix into the RTL and the
+       benches. The README says that the 1.x commits rebuild with make and
+       that their sign-offs of record stand in their run records.
+     - The lock step of CI after the fold-in, and the README's release
+       section.
+   * - R5-5
+     - medium
+     - The derivative's views would carry the cell name ``amur_acq``, as
+       release 1.4's do, and a chip could take one for the other.
+     - The hand-off renames the cell ``amur_acq_compact`` in every view and
+       checks that nothing else differs. The integration notes say that it
+       is not a drop-in for release 1.x.
+     - The hand-off check and its bad inputs.

@@ -17,6 +17,11 @@ interface document (Amur-ACQ interface), which is the reference for
 verification. What the chip needs around the block is in the integration notes
 (Amur-ACQ integration notes).
 
+Release 2.0 lays the RTL of release 1.4 out again in a smaller outline, as a
+level of its own, ``amur_acq_compact``. Its floorplan, pins, supply taps and
+spares are given in Release 2.0 compact outline, at the end of this document.
+The other sections hold for both levels unless they say otherwise.
+
 Sizes and throughput
 --------------------
 
@@ -874,6 +879,12 @@ corrected to about 53,000 logic cells for release 1.1.
 Floorplan
 ---------
 
+This section gives the floorplan of releases 1.0 to 1.4. Release 2.0 keeps
+the macro orientations, the row cuts around the macros, the pin layers, the
+power grid's structure and the spare groups' cells. It changes the outline,
+the macro rows, the units in each channel, the pin places, the supply taps
+and the spare grid (Release 2.0 compact outline).
+
 Outline
 ~~~~~~~
 
@@ -1032,9 +1043,10 @@ Spare cells
 
 Release 1.3 carries spare gates over the standard-cell area, so that a
 functional fix after tape-out can be wired in the metal and via layers
-alone. The RTL does not change: the floorplan stage adds the spares as
-fixed instances before any logic is placed, and every later stage keeps
-them as placed.
+alone. The grid below is that of release 1.3's outline. Release 2.0 places
+the same groups by the same rules on its own rows. The RTL does not change:
+the floorplan stage adds the spares as fixed instances before any logic is
+placed, and every later stage keeps them as placed.
 
 Each group holds the cells that this design's likely fixes need:
 
@@ -1195,8 +1207,10 @@ nothing of the block.
 The chip feeds each rail through six TopMetal2 taps, three over the north
 edge and three over the south edge, 5 um inside the die. Each tap lands on
 the TopMetal1 strap of its net nearest to 1/6, 1/2 and 5/6 of the die width.
-The points are listed in ``[power]`` of ``signoff/amur_acq.toml`` and are the
-sources of every drop analysis.
+The points are listed in ``[power]`` of the sign-off configuration and are
+the sources of every drop analysis. The straps and taps here are those of
+releases 1.1 to 1.4. Release 2.0 has 64 straps and taps of its own (Release
+2.0 compact outline, Supply taps).
 
 .. list-table::
    :header-rows: 1
@@ -1293,9 +1307,14 @@ there that hold still (Amur-ACQ design review, Release 1.2 review). Run
 synth-03-gates records their synthesis. The outline of release 1.1 is kept.
 
 Release 1.4 adds a functional change after tape-out as a metal-only fix on
-the release 1.3 database (Release 1.4 fix, below). The project's RTL stays
-that of release 1.3, so that its database rebuilds exactly, and the change is
-a patch applied to a copy of the sources.
+the release 1.3 database (Release 1.4 fix, below). At release 1.4 the
+project's RTL stayed that of release 1.3, so that its database rebuilt
+exactly, and the change was a patch applied to a copy of the sources. From
+release 2.0 the change is part of the RTL and the benches.
+
+Release 2.0 changes no RTL beyond that. Its outline is a die of 3,223.20 by
+1,610.28 um (5,190,254 um²) around a core of 3,204.00 by 1,602.72 um
+(5,135,115 um²), derived in Release 2.0 compact outline.
 
 Release 1.4 fix
 ---------------
@@ -1318,7 +1337,9 @@ which already clears ``CODE_VALID`` at the start and the end of a test, clears
 RTL
 ~~~
 
-The patch ``eco/run_refused.patch`` changes the register unit alone:
+The change lies in the register unit alone. Release 1.4 carried it as a
+patch (``eco/run_refused.patch`` at commit 4db7963) applied to a copy of the
+sources. From release 2.0 it is part of ``rtl/acq_regs.sv``:
 
 * ``run`` takes ``reg_wdata[0] && code_valid`` under the ``CTRL`` write and
   clears on ``memories_invalid``, which wins over a write in the same cycle.
@@ -1336,12 +1357,19 @@ in the cycle of a ``memories_invalid`` pulse is dropped without setting
 after it during the test is performed and then cleared by the pulse at the
 test's end. A host that loads the code after the BIST meets neither.
 
-The same patch carries the testbench changes, so that the top-level
-testbench, the internal bench and the four-state and report-latency benches
-load a code word before they set ``RUN`` and test the refusal (Own checks,
-Release 1.4 bench changes). ``make eco-synth`` synthesizes the patched copy
-with the frozen synthesis script, and that netlist is the reference of the
-fix's equivalence check.
+The top-level testbench, the internal bench and the four-state and
+report-latency benches load a code word before they set ``RUN``, and they
+test the refusal (Own checks, Release 1.4 bench changes). At release 1.4
+these changes were in the same patch. From release 2.0 they are part of the
+benches, with the register unit's own bench, so that the project's benches
+equal the locked ones of release 1.4. At release 1.4 ``make eco-synth``
+synthesized the patched copy with the frozen synthesis script, and that
+netlist was the reference of the fix's equivalence check.
+
+The subsections below describe the metal-only fix of release 1.4 on the
+release 1.3 database. Release 2.0 synthesizes and lays out the change with
+the rest of the RTL and takes no spare for it. The fix's scripts stay at the
+release 1.4 commit.
 
 Gates
 ~~~~~
@@ -1472,3 +1500,350 @@ Metal5. Their wires are put back into the edited DEF, and the final stage
 script of the flow, unchanged, checks, extracts and times the result.
 TopMetal1 and TopVia1 do not change. The layers that do, and the fix's
 figures, are in run eco-01.
+
+Release 2.0 compact outline
+---------------------------
+
+Release 2.0 is a compact derivative of the block. It takes the RTL of release
+1.4 and lays it out again in a 2:1 die of at most 5,195,000 um², against the
+6,259,005 um² of releases 1.1 to 1.4. It is signed off as the level
+``amur_acq_compact``, with the limits of ``amur_acq`` and three of its own:
+the die area above, a search-window power of at most 127.0 mW, and a setup
+slack at the slow corner of at least +0.5 ns in func and mbist. The RTL top
+module stays ``amur_acq``. The hand-off renames the cell of every view to
+``amur_acq_compact`` (Amur-ACQ integration notes, Release 2.0).
+
+Outline
+~~~~~~~
+
+The outline is fixed in the flow settings and is no longer sized from a
+target utilization. A die of 427 rows at 2:1 would take 5,210,379 um², so
+426 rows is the most that the limit allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - synthesized cell area
+     - 1.0506 mm² (53,493 logic cells, 13,016 flops)
+   * - scan allowance, every flop to ``sg13g2_sdfrbpq_1``
+     - 0.1889 mm²
+   * - planned cell area, 10% for the tree and repairs
+     - (1.0506 + 0.1889) x 1.10 = 1.3635 mm²
+   * - macros
+     - 1.8916 mm², 36.8% of the core
+   * - die
+     - 3,223.20 by 1,610.28 um = 5,190,254 um² (6,715 sites by 426 rows),
+       4,746 um² under the limit, width over height 2.0016
+   * - core
+     - 3,204.00 by 1,602.72 um = 5,135,115 um² (424 rows of 6,675 sites)
+   * - core margins
+     - 9.6 um in x, 3.78 um in y
+   * - planned utilization
+     - (1.8916 + 1.3635) / 5.1351 = 63.4%
+
+The utilization check asks for at least 64% on the final layout, with 65% as
+the target and 67% as the ceiling.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The macros keep the orientations of release 1.x, R0 above a channel and MX
+below it, and the rows are cut around them as before. The rows and the units
+of each channel, north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row or channel
+     - content, west to east
+     - height, um
+   * - north row, R0, tops flush with the north edge
+     - code flush west, delay 512, the register gap, delay 256, delay 128
+       flush east
+     - 219.77 (delay 512)
+   * - north channel
+     - registers, control, spectral multiply, inverse pipeline, peak and
+       report registers
+     - 461.1
+   * - band row A, R0
+     - band 0 to 3
+     - 191.34
+   * - central channel
+     - forward transform with its crossbar, bank read registers and
+       butterflies, BIST controller, stagger roots
+     - 275.0
+   * - band row B, MX
+     - band 4 to 7
+     - 191.34
+   * - south channel and the free east end of the south row
+     - capture unit and sample side
+     - 72.8
+   * - south row, MX, flush with the south edge
+     - capture 0 flush west, capture 1, then 1,614 um of rows for cells and
+       the test pins
+     - 191.34
+
+The free height is 1,602.72 - 219.77 - 191.34 - 2 x 191.34 = 808.93 um, split
+57%, 34% and 9% into the north, central and south channels. The north channel
+takes the largest share, since the search holds about 64% of the cells
+(35,965 of 56,424 in the regions of run place-compact-01).
+
+Each band row spans the core with three inner gaps of
+(3,204.00 - 4 x 784.48) / 3 = 22.03 um, 22.4, 22.4 and 21.0 um after each
+macro is moved onto the Metal2 tracks. The rows are cut 24 um from a macro's
+ends, so the gaps hold no cell rows. A gap gives about 55 vertical tracks on
+Metal2 and Metal4 after the routing adjustments, against about 317 in the
+127 um gaps of release 1.x. The floorplan generator's least band gap is set
+to 20 um for this outline.
+
+In the north row the code macro is flush west and delay 128 flush east, with
+20 um between each macro and its neighbour. The 206.3 um left between delay
+512 and delay 256 (x = 1,499.6 to 1,705.9 um) is the register gap at the
+centre of the edge, which brings the register port and ``clk`` down to the
+north channel. Delay 512 lies beside the inverse stages that it feeds, and
+the code macro beside the spectral multiply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower-left corner, um
+   * - code
+     - R0
+     - 9.620, 1,487.720
+   * - delay 512
+     - R0
+     - 814.130, 1,386.730
+   * - delay 256
+     - R0
+     - 1,705.945, 1,469.530
+   * - delay 128
+     - R0
+     - 2,428.820, 1,542.140
+   * - band 0, 1, 2, 3
+     - R0
+     - x = 9.620, 816.500, 1,623.380, 2,428.820 at y = 734.300
+   * - band 4, 5, 6, 7
+     - MX
+     - x = 9.620, 816.500, 1,623.380, 2,428.820 at y = 267.925
+   * - capture 0
+     - MX
+     - 9.620, 3.780
+   * - capture 1
+     - MX
+     - 814.580, 3.780
+
+Crossings of the band rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A net that crosses a band row passes through a gap on Metal2 or Metal4 or
+over a macro on TopMetal1, the only layer there, which it shares with the
+20 um supply straps at 50 um. The crossing count
+(``scripts/crossing_count.py``) counts the nets with pins on both sides of
+each macro row of a placed DEF, and the tracks that the row leaves them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band row
+     - gap tracks, Metal2 and Metal4
+     - TopMetal1 tracks over the macros
+     - crossing nets, release 1.3 final layout
+   * - A, release 1.3 core
+     - 947
+     - 488
+     - 265
+   * - B, release 1.3 core
+     - 947
+     - 488
+     - 362
+   * - A or B, compact core
+     - 161
+     - 486
+     -
+
+The 1.3 crossings fit in that core's gaps. In the compact core the gaps take
+about a sixth as many, and the rest would have to climb to TopMetal1. The
+compact floorplan was therefore planned from the connections between units.
+The count of a pair below is the number of nets that
+join the two units in the release 1.3 netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - units
+     - nets
+   * - control, registers
+     - 694
+   * - inverse pipeline, peak selection
+     - 251
+   * - inverse pipeline, spectral multiply
+     - 216
+   * - control, spectral multiply
+     - 210
+   * - capture, forward transform
+     - 186
+   * - registers, spectral multiply
+     - 130
+   * - forward transform, BIST controller
+     - 120
+   * - capture, control
+     - 114
+   * - forward transform, spectral multiply
+     - 97
+   * - peak selection, registers
+     - 96
+   * - register port pins, registers
+     - 74
+   * - report pins, peak selection
+     - 67
+
+The count takes every net between two units, scan links and buffered test
+nets among them. The clock tree is left out of the table, and so are the
+forward transform and the inverse pipeline (486 nets), which share no port of
+the RTL but the BIST bus and the test and reset nets.
+
+The search (registers, control, spectral multiply, inverse pipeline and peak
+selection) is one group of tightly joined units, so it takes the north
+channel together with the code and delay memories that it reads. The forward
+transform stands alone between the band rows, which it reads and writes
+through its crossbar. The capture unit and its buffers take the south channel.
+The report registers lie in the north channel beside the report pins. Each
+pipeline then stays on one side of a band row, and the nets that still cross
+are the capture read of stage 0 (row B), the spectral multiply's band reads
+and the register unit's BIST and status nets (row A). Run place-compact-01
+records the three arrangements that were placed, with their crossings and
+global route overflow.
+
+Unit regions in global placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer counts no cost for a net that crosses a band row. Left free, it
+spreads a unit over two channels wherever that shortens its other nets. Every
+cell of the netlist is therefore held to its unit's channel during global
+placement, and the regions are removed before legalization.
+
+* The regions and the units in each are set in the flow settings, by
+  instance name (``PLACE_REGIONS``). Each region spans the core from one band
+  row to the next or to the core edge, so that the north and south regions
+  take in the free ends of their macro rows.
+* A cell whose name gives no unit (a buffer or gate of synthesis) takes the
+  region that most of its neighbours on nets of at most 40 pins have, over up
+  to twelve rounds. The few left over go to the central region.
+* The top two rows of the register gap lie outside every region, because the
+  placer needs some free rows.
+* The spares are fixed and join the region that holds them.
+
+Pins
+~~~~
+
+Signal pins keep the layers of release 1.x, Metal3 on the west and east
+edges and Metal4 on the north and south edges. Each edge keeps its release 1.x
+order, taken from the release 1.3 final DEF into ``flow/pin_order.txt``, and
+its pins are spread evenly on tracks over the edge's region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - region, um
+   * - north
+     - ``rst_n``, ``reg_*``
+     - 76
+     - x = 1,523.62 to 1,681.95, the register gap
+   * - north
+     - ``clk``
+     - 1
+     - x = 1,611.84, the track nearest the centre of the edge
+   * - east
+     - ``rpt_*``
+     - 67
+     - y = 945.64 to 1,366.73, beside the north channel
+   * - west
+     - ``smp_clk``, ``smp_rst_n``, ``smp_i``, ``smp_q``
+     - 6
+     - y = 215.12 to 247.93, beside the south channel
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+     - 21
+     - x = 1,643.06 to 3,193.60, beside the free east end of the south row
+
+Each region lies 20 um or more inside the span of its channel or gap. The
+sample pins have moved from beside the north channel to beside the south one,
+and the report pins from the south to the north, with the units that use
+them.
+
+Supply taps
+~~~~~~~~~~~
+
+The power grid keeps the structure of release 1.x (Power grid). TopMetal1
+carries 64 straps, 20 um wide, centred at x = 26.6 + 50 n um, with ``VSS``
+for even ``n`` and ``VDD`` for odd ``n``. The chip feeds each rail through
+six TopMetal2 taps, on the strap of its net nearest to 1/6, 1/2 and 5/6 of
+the die width, 5 um inside the north and south edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x, um
+     - y, um
+   * - ``VDD``
+     - 576.6, 1,576.6, 2,676.6
+     - 5.00 and 1,605.28
+   * - ``VSS``
+     - 526.6, 1,626.6, 2,726.6
+     - 5.00 and 1,605.28
+
+The points are listed in ``[power]`` of the compact level's sign-off
+configuration, which the drop analyses take as their sources.
+
+Spare cells
+~~~~~~~~~~~
+
+The floorplan generator places the spare groups of release 1.3 (Spare cells)
+on the rows of the compact outline, with the same cells, names, ties and
+rules. It makes 49 groups of 20 cells (980 cells), and every sampled row
+point lies within 289.8 um of a group centre, against the 300 um reach (the
+floorplan of run place-compact-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - count
+   * - north channel lines (y = 1,047.06 and 1,270.08 um)
+     - 9 + 9
+   * - central channel line (y = 597.24 um)
+     - 10
+   * - south channel line (y = 230.58 um)
+     - 6
+   * - register port, test pins, report port
+     - 3
+   * - greedy cover: the free east end of the south row, the rows under the
+       shorter north-row macros, and the channel ends
+     - 12
+   * - total
+     - 49
+
+Each spare flop keeps the clock rule of release 1.3 (R3-2). After the first
+placement it is joined to the output of the unit clock gate that clocks the
+nearest register, and the tree builder puts it on a leaf of that gate. A
+spare flop therefore clocks only while its gate is open. The hand-off spare
+map names each flop's gate and the phases of operation in which that gate is
+open (R5-3).
+
+Scan and shift groups
+~~~~~~~~~~~~~~~~~~~~~
+
+The shift groups keep their units, and with the ``RUN_REFUSED`` flag in group
+0 they hold 3,354, 3,304, 3,203 and 3,155 flops. The eight chains hold 1,627
+flops each. The regions of the groups change with the channels: group 0 has
+the capture unit in the south channel and the rest of its units in the north
+one, and the inverse stages and peak selection of groups 2 and 3 lie in the
+north channel.
