@@ -9,13 +9,15 @@ It is delivered as one flat hard block in IHP SG13G2 with 14 kit SRAMs. The
 ports, registers and report timing are specified in the interface document
 (Amur-ACQ interface), and the design behind them in the specification
 (Amur-ACQ specification). These notes give what the chip must provide around
-the block.
+the block. Release 2.0 (``amur_acq_compact``) has its own outline, pins and
+supply taps, which are given in Release 2.0 at the end.
 
 Outline and pins
 ----------------
 
-The die is 3,538.08 by 1,769.04 um (6.259 mm²), with its long side west to
-east and its origin at the lower-left corner. The block uses every routing
+This section and Supplies give releases 1.1 to 1.4. The die is 3,538.08 by
+1,769.04 um (6.259 mm²), with its long side west to east and its origin at
+the lower-left corner. The block uses every routing
 layer up to TopMetal1. TopMetal2 is left to the chip.
 
 .. list-table::
@@ -211,9 +213,9 @@ Test
 design are scan flops on eight chains from ``scan_in[k]`` to
 ``scan_out[k]``, of 1,627 flops (chains 0 to 6) and 1,626 flops (chain 7)
 in release 1.3. Release 1.4 stitches its new flag register into chain 7, so
-all 13,016 flops are on eight chains of 1,627. The other 125 spare flops
-stay off the chains. A chain's length in shift
-cycles is its number of flops.
+all 13,016 flops are on eight chains of 1,627, as they are in release 2.0.
+The other 125 spare flops of release 1.4 stay off the chains. A chain's
+length in shift cycles is its number of flops.
 
 To spread the shift current, the flops are clocked in four groups whose
 clocks are staggered by one delay step each (about 3.1 ns at the fast
@@ -280,11 +282,11 @@ Every input is driven by ``sg13g2_buf_4`` and every output is loaded with
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final layout into
-``build/handoff``, those of release 1.4 (the fix's final layout) unless
-``HANDOFF_RELEASE=1.3`` is given, which writes release 1.3's into
-``build/handoff-1.3``. Each Liberty view and each constraint file is written in
-a session with its corner alone, because with several corners loaded a
+At the release 1.4 commit, ``make handoff`` writes the views from the final
+layout into ``build/handoff``, those of release 1.4 (the fix's final layout)
+unless ``HANDOFF_RELEASE=1.3`` is given, which writes release 1.3's into
+``build/handoff-1.3``. Each Liberty view and each constraint file is written
+in a session with its corner alone, because with several corners loaded a
 generated clock and a timing model mix their delays, and the fast view then
 gets the slow clock-to-output.
 
@@ -342,7 +344,8 @@ the OpenROAD flow's ihp-sg13g2 platform (``rcx_patterns.rules``). The
 Liberty views of all three corners and the constraint files were made with
 it. Sign-off extracts again with maximum RC at the slow corner and minimum
 RC at the fast one, about 11% from nominal, so a chip team that needs those
-corners must extract from the DEF.
+corners must extract a release 1.x block from the DEF. Release 2.0 delivers
+those two extractions beside the nominal one.
 
 Abstract
 ~~~~~~~~
@@ -444,7 +447,7 @@ cells and the layers below Metal1 left as they are. The groups are spread so
 that every standard cell lies within 300 um (Manhattan) of the centre of a
 group. The final layout of release 1.3 (run signoff-07) has 63
 groups (1,260 cells), and its farthest standard cell lies 289.4 um from the
-nearest group centre.
+nearest group centre. Release 2.0 has 49 groups (980 cells) on its own rows.
 
 Each group ``gNN`` (numbered from south-west to north-east) spans two rows
 and contains the same 20 cells, named ``spare_gNN_CELL``:
@@ -583,3 +586,156 @@ comes from the fix's database: chain 7 has the flag at position 119, after
 the collar flop ``compare_b`` (118) and ahead of ``fail``, which moves from
 119 to 120 with every later flop of the chain.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is the block of release 1.4 laid out again in a smaller outline,
+as the cell ``amur_acq_compact``. Its ports, registers, report timing,
+clocks, resets, modes, port budgets and BIST are those of release 1.4 as
+given above, ``STATUS.RUN_REFUSED`` included. Its outline, pins, supply taps
+and parasitics are new, so it is not a drop-in for a release 1.x block. The
+chip must place, supply and time it again from its own views.
+
+Cell name
+~~~~~~~~~
+
+Every hand-off view names the cell ``amur_acq_compact``: the LEF macro, the
+Liberty cell, the GDS top cell and the netlist module. The RTL top module
+stays ``amur_acq``, and the hand-off renames the views. Its check compares
+each renamed view with the view before the rename and fails on any other
+difference.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 3,223.20 by 1,610.28 um (5.190 mm²), with its long side west to
+east and its origin at the lower-left corner. As before, the block uses every
+routing layer up to TopMetal1 and leaves TopMetal2 to the chip, under the
+rule TM2.bR of Supplies. Each edge keeps the pin order of release 1.x, with
+the pins spread over the span below, which gives their centres as placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - span, um
+   * - north
+     - Metal4
+     - ``rst_n``, ``reg_req``, ``reg_wr``, ``reg_addr[7:0]``,
+       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+     - x = 1,524.48 to 1,680.96
+   * - north
+     - Metal4
+     - ``clk``
+     - x = 1,611.84, the centre of the edge
+   * - east
+     - Metal3
+     - ``rpt_valid``, ``rpt_hyp``, ``rpt_best_mag``, ``rpt_best_phase``,
+       ``rpt_second_mag``, ``rpt_second_phase``, ``rpt_exp``
+     - y = 948.78 to 1,363.74
+   * - west
+     - Metal3
+     - ``smp_clk``, ``smp_rst_n``, ``smp_i[1:0]``, ``smp_q[1:0]``
+     - y = 217.98 to 245.28
+   * - south
+     - Metal4
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - x = 1,680.00 to 3,156.48
+   * - north to south
+     - TopMetal1
+     - ``VDD``, ``VSS``
+     - 64 straps, see Supplies of release 2.0
+
+The register port and ``clk`` still enter at the centre of the north edge,
+and the test pins on the south edge. The report pins now lie on the upper
+half of the east edge and the sample pins near the south end of the west
+edge.
+
+Supplies of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply network ends in 64 TopMetal1 straps, 20 um wide, from die edge to
+die edge, centred at x = 26.6 + 50 n um, with ``VSS`` for even ``n`` and
+``VDD`` for odd ``n``. The chip feeds each rail through six TopMetal2 taps,
+three over the north edge and three over the south edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tap centres x, um
+     - tap centres y, um
+   * - ``VDD``
+     - 576.6, 1,576.6, 2,676.6
+     - 5.00 and 1,605.28
+   * - ``VSS``
+     - 526.6, 1,626.6, 2,726.6
+     - 5.00 and 1,605.28
+
+The LEF's supply pins are the TopMetal1 shapes under these twelve taps, as in
+Abstract. The block's share of the static IR drop is that of Supplies.
+
+Changes from release 1.x
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.1 to 1.4
+     - release 2.0
+   * - cell name
+     - ``amur_acq``
+     - ``amur_acq_compact``
+   * - die, um
+     - 3,538.08 by 1,769.04
+     - 3,223.20 by 1,610.28
+   * - LEF
+     - outline, pins and supply pins of Outline and pins
+     - new outline, pins and supply pins
+   * - register port, x, um
+     - 1,599.06 to 1,939.22, ``clk`` at 1,769.04
+     - 1,524.48 to 1,680.96, ``clk`` at 1,611.84
+   * - report pins, y, um
+     - 145.75 to 411.70
+     - 948.78 to 1,363.74
+   * - sample pins, y, um
+     - 1,274.53 to 1,540.49
+     - 217.98 to 245.28
+   * - test pins, x, um
+     - 1,065.26 to 1,769.04
+     - 1,680.00 to 3,156.48
+   * - TopMetal1 straps
+     - 70, at x = 34.04 + 50 n um
+     - 64, at x = 26.6 + 50 n um
+   * - supply taps
+     - see Supplies
+     - see Supplies of release 2.0
+   * - parasitics
+     - one SPEF at nominal RC
+     - nominal SPEF, with SPEFs at maximum RC for the slow corner and
+       minimum RC for the fast corner beside it
+   * - spare groups
+     - 63 (1,260 cells)
+     - 49 (980 cells)
+   * - spare map
+     - place, group and net of each spare
+     - also each spare flop's clock gate and the phases of operation in
+       which that gate is open
+
+The ports and their directions and widths, the registers and their
+addresses, the clocks, the resets, the report timing in cycles, the four
+modes and the port budgets stay those of release 1.4. So do the eight scan
+chains of 1,627 flops and the chain file's format. Figures measured on a
+layout, such as the ``scan_out`` launch times, the IR drop and the power, are
+those of release 1.x in the sections above, and release 2.0 has its own from
+its layout.
+
+A spare flop of release 2.0 is clocked by a unit clock gate, as in release
+1.3, and so clocks only while that gate is open. A fix that uses one must
+check in the spare map that its gate is open in the phases where the fix
+needs the flop.
