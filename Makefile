@@ -317,6 +317,13 @@ spares-bad: $(BUILD)/final/$(TOP).odb
 	python3 scripts/check_spares.py --def $(BUILD)/final/$(TOP).def --spares $(BUILD)/floorplan/spares.json \
 	  --clocks $(BUILD)/place/spare_clocks.txt --bad $(BUILD)/checks/spares_bad
 
+# UTILIZATION
+# The check of the final layout once more on a copy without standard cells,
+# where it must fail.
+.PHONY: utilization-bad
+utilization-bad: $(BUILD)/final/$(TOP).odb
+	python3 scripts/check_utilization.py --def $(BUILD)/final/$(TOP).def --bad $(BUILD)/checks/utilization_bad
+
 # TIMING AGAINST SIGN-OFF
 # Worst slacks of every mode and corner and the macros' clock arrivals in the
 # ECO stage, the final stage and the sign-off run in SIGNOFF_OUTPUT. The bad

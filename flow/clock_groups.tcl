@@ -109,6 +109,16 @@ proc inverts {net} {
   expr {$driver ne "" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]}
 }
 
+# Sinks on a clock net, against the library's fanout limit of 8.
+set ::CLOCK_FANOUT_LIMIT 8
+proc clock_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+
 proc drop_idle_buffer {net} {
   if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} return
   set inst [[clock_driver $net] getInst]
@@ -149,7 +159,25 @@ proc advance_macro_clocks {advance registers cell buffer_delay} {
     set macro_pin [macro_clock_pin [[$inst findITerm GCLK] getNet]]
     if {$macro_pin ne ""} { lappend gates [list $inst $macro_pin] }
   }
+  # The macros whose read registers lead them least choose first, since the
+  # top nets of a unit gate's subtree have room for only a few taps.
+  set ranked {}
+  foreach gate $gates {
+    lassign $gate inst macro_pin
+    set macro [lindex [split $macro_pin /] 0]
+    set registers {}
+    foreach pin [get_fanout -from [get_pins -quiet "$macro/*_DOUT*"] -endpoints_only -flat] {
+      lappend registers "[string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]/CLK"
+    }
+    lassign [arrival_spread [lsort -unique $registers] slow] read_count read_low read_mean
+    set lead [expr {$read_count ? $read_mean - [clock_arrival $macro_pin slow] : 0.0}]
+    puts [format "sram read registers: %-58s %4d, %6.3f ns after the macro at slow" $macro_pin $read_count $lead]
+    lappend ranked [list $lead $gate]
+  }
+  set gates [lmap item [lsort -real -index 0 $ranked] { lindex $item 1 }]
+
   set moves {}
+  set added [dict create]
   foreach gate $gates {
     lassign $gate inst macro_pin
     set start [[$inst findITerm CLK] getNet]
@@ -168,18 +196,24 @@ proc advance_macro_clocks {advance registers cell buffer_delay} {
     # arrival from each candidate is that net's arrival plus this part.
     set before [clock_arrival $macro_pin slow]
     set below [expr {$before - [clock_arrival "[$inst getName]/CLK" slow]}]
+    # A net that would carry more sinks than the fanout limit with the
+    # taps already chosen for it is passed over: eight band macros under one
+    # gate once took the same net and left it with 11.
     set best $start
     set best_error [expr {abs($before - $target)}]
     foreach net [lrange $candidates 1 end] {
       set driver [clock_driver $net]
       set time [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
       if {$time eq ""} continue
+      set taken [expr {[dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0}]
+      if {[clock_sinks $net] + $taken + 1 > $::CLOCK_FANOUT_LIMIT} continue
       set error [expr {abs($time + $buffer_delay + $below - $target)}]
       if {$error < $best_error} {
         set best $net
         set best_error $error
       }
     }
+    if {$best ne $start} { dict incr added [$best getName] }
     lappend moves [list $inst $macro_pin $start $best [lsearch $candidates $best] $before]
   }
 
@@ -329,7 +363,7 @@ proc retap_macro_clocks {lead scene} {
       if {$net eq "" || $inverted} continue
       set driver [clock_driver $net]
       set time [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $scene]
-      if {$time eq ""} continue
+      if {$time eq "" || [clock_sinks $net] + 1 > $::CLOCK_FANOUT_LIMIT} continue
       set error [expr {abs($before - ($start_time - $time) - ($mean - $lead))}]
       if {$error < $best_error} {
         set best $net

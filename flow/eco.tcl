@@ -43,6 +43,36 @@ foreach {line pin cap} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+
     break
   }
 }
+
+# SLEW LIMITS
+# A few nets that cross a band row are routed longer than the repairs
+# estimated, and sign-off read 2.55 ns of slew on one driven by a nor2b_1,
+# against 2.507 ns. Each driver of a pin over 90% of that limit takes the
+# next strength up.
+set_max_transition [expr {0.9 * 2.507}] [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators}
+set_max_transition 1000.0 [current_design]
+set resized {}
+foreach {line pin slew} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text] {
+  if {[file dirname $pin] eq "."} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]]
+  if {$net eq ""} continue
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set name [string map {[ \\[ ] \\]} [file dirname [get_full_name $driver]]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $name in $resized || [$inst isDoNotTouch]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family strength]} continue
+  foreach larger {2 4 8 16} {
+    if {$larger <= $strength || [[ord::get_db] findMaster ${family}_$larger] eq "NULL"} continue
+    replace_cell $inst ${family}_$larger
+    puts "eco: $name from $master to ${family}_$larger, [format %.3f $slew] ns of slew at $pin"
+    lappend resized $name
+    break
+  }
+}
+
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $stage_dir/congestion.rpt

@@ -68,10 +68,12 @@ set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 To
 
 # PLACEMENT
 # Global placement keeps each unit in the channel of its pipeline, so that few
-# nets cross a band row; the regions are taken off before legalization.
+# nets cross a band row; the regions are taken off before legalization. The
+# main reset's synchronizer sits in the central channel, at the middle of the
+# reset net's loads.
 set PLACE_REGIONS {
-  north {u_regs* u_ctrl* u_specmul* u_ifft* u_peak* u_main_reset_sync* u_control_gate* u_specmul_gate*}
-  central {u_fft* u_mbist* u_stagger* u_port_gate*}
+  north {u_regs* u_ctrl* u_specmul* u_ifft* u_peak* u_control_gate* u_specmul_gate*}
+  central {u_fft* u_mbist* u_stagger* u_port_gate* u_main_reset_sync*}
   south {u_capture* u_smp_reset_sync* u_smp_clock_mux*}
 }
 set PLACE_REGION_DEFAULT central

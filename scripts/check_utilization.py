@@ -3,6 +3,8 @@ import argparse
 import glob
 import os
 import re
+import subprocess
+import sys
 
 from check_layout_run import ROOT, fail
 
@@ -39,7 +41,23 @@ def main():
     parser = argparse.ArgumentParser(description='Standard cells and macros of a placed layout over its core.')
     parser.add_argument('--def', dest='def_file', default=os.path.join(ROOT, 'build', 'final', 'amur_acq.def'))
     parser.add_argument('--tolerance', type=float, default=TOLERANCE_PCT)
+    parser.add_argument('--bad', metavar='FOLDER', help='run the check on a copy of the layout without its standard '
+                        'cells, where it must fail')
     args = parser.parse_args()
+
+    if args.bad:
+        os.makedirs(args.bad, exist_ok=True)
+        copy = os.path.join(args.bad, 'no_cells.def')
+        with open(args.def_file) as source, open(copy, 'w') as target:
+            for line in source:
+                if not re.match(r'\s*-\s+\S+\s+sg13g2_', line):
+                    target.write(line)
+        status = subprocess.call([sys.executable, os.path.abspath(__file__), '--def', copy])
+        if status == 0:
+            print('FAIL %s: the check passed a layout without standard cells' % NAME)
+            raise SystemExit(1)
+        print('PASS %s: the check fails on a layout without standard cells, as it must' % NAME)
+        return
 
     if not os.path.exists(args.def_file):
         fail(NAME, 'no layout at %s' % args.def_file)
