@@ -360,68 +360,57 @@ timing-correlation-bad:
 include eco/eco.mk
 
 # HAND-OFF
-# The views that chip integration takes, written from the final layout into
-# the hand-off folder. Each Liberty view and each constraint file is written
-# in a session of its own corner. By default they are release 1.4's, the fix
-# on the release 1.3 database, with the spares that it used marked in the
-# spare map, its mask list, and release 1.3's LEF beside the fix's, which the
-# frozen pins keep equal. HANDOFF_RELEASE=1.3 writes release 1.3's views.
-HANDOFF_RELEASE ?= 1.4
-ifeq ($(HANDOFF_RELEASE),1.3)
-HANDOFF = $(BUILD)/handoff-1.3
-HANDOFF_FINAL = $(BUILD)/final
-HANDOFF_GDS = $(GDS)
-HANDOFF_CONFIG = $(SIGNOFF_CONFIG_1.3)
-HANDOFF_USED =
-else
-HANDOFF = $(BUILD)/handoff
-HANDOFF_FINAL = $(ECO)/final
-HANDOFF_GDS = $(ECO_GDS)
+# The views that chip integration takes, those of the compact derivative
+# under its own cell name. They are written from the signed-off database
+# under the RTL top's name into HANDOFF_SIGNED, and then renamed into the
+# hand-off folder, where nothing else changes. Each Liberty view and each
+# constraint file is written in a session of its own corner.
+HANDOFF_CELL := $(TOP)_compact
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SIGNED := $(BUILD)/handoff-signed
+HANDOFF_FINAL := $(BUILD)/final
+HANDOFF_CHAINS := $(HANDOFF_FINAL)/scan_chains.txt
 HANDOFF_CONFIG = $(SIGNOFF_CONFIG)
-HANDOFF_USED = $(ECO)/plan/used_spares.csv
-endif
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_SOURCES := $(BUILD)/floorplan/power_sources.toml
+HANDOFF_CLOCKS := $(BUILD)/place/spare_clocks.txt
 .PHONY: handoff handoff-check handoff-bad
-handoff: $(HANDOFF_FINAL)/$(TOP).odb $(HANDOFF_GDS) $(if $(HANDOFF_USED),$(ECO)/masks.txt)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/logs
-	cp $(HANDOFF_GDS) $(HANDOFF_FINAL)/$(TOP).odb $(HANDOFF_FINAL)/$(TOP).def $(HANDOFF_FINAL)/$(TOP).v \
-	  $(HANDOFF_FINAL)/$(TOP).spef $(HANDOFF)/
-	STAGE=handoff STAGE_INPUT=$(HANDOFF_FINAL)/$(TOP).odb STAGE_DIR=$(HANDOFF) HANDOFF_ABSTRACT=$(HANDOFF)/logs/abstract.lef \
-	  $(call layout_run,flow/handoff_lef.tcl,$(HANDOFF)/logs/lef.log)
-	python3 flow/handoff_lef.py $(HANDOFF)/logs/abstract.lef --sources $(HANDOFF_SOURCES) --tech-lef $(TECH_LEF) \
-	  --output $(HANDOFF)/$(TOP).lef
-	python3 flow/handoff_spares.py $(HANDOFF_FINAL)/$(TOP).def $(if $(HANDOFF_USED),--used $(HANDOFF_USED)) \
-	  --output $(HANDOFF)/$(TOP)_spares.csv
+handoff: $(HANDOFF_FINAL)/$(TOP).odb $(GDS) $(HANDOFF_CHAINS)
+	rm -rf $(HANDOFF_SIGNED) $(HANDOFF)
+	mkdir -p $(HANDOFF_SIGNED)/constraints $(HANDOFF_SIGNED)/logs
+	STAGE=handoff STAGE_INPUT=$(HANDOFF_FINAL)/$(TOP).odb STAGE_DIR=$(HANDOFF_SIGNED) \
+	  HANDOFF_ABSTRACT=$(HANDOFF_SIGNED)/logs/abstract.lef \
+	  $(call layout_run,flow/handoff_lef.tcl,$(HANDOFF_SIGNED)/logs/lef.log)
+	python3 flow/handoff_lef.py $(HANDOFF_SIGNED)/logs/abstract.lef --sources $(HANDOFF_SOURCES) --tech-lef $(TECH_LEF) \
+	  --output $(HANDOFF_SIGNED)/$(TOP).lef
+	python3 flow/handoff_spares.py $(HANDOFF_FINAL)/$(TOP).def --clocks $(HANDOFF_CLOCKS) \
+	  --output $(HANDOFF_SIGNED)/$(TOP)_spares.csv
 	for corner in $(HANDOFF_CORNERS); do \
-	  STAGE=handoff STAGE_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
-	    $(call layout_run,flow/handoff_liberty.tcl,$(HANDOFF)/logs/liberty_$$corner.log) || exit 1; \
+	  STAGE=handoff STAGE_DIR=$(HANDOFF_SIGNED) HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_CORNER=$$corner \
+	    $(call layout_run,flow/handoff_liberty.tcl,$(HANDOFF_SIGNED)/logs/liberty_$$corner.log) || exit 1; \
 	  for mode in $(HANDOFF_MODES); do \
-	    STAGE=handoff STAGE_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
-	      $(call layout_run,flow/handoff_sdc.tcl,$(HANDOFF)/logs/sdc_$${mode}_$$corner.log) || exit 1; \
+	    STAGE=handoff STAGE_DIR=$(HANDOFF_SIGNED) HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_CORNER=$$corner \
+	      HANDOFF_MODE=$$mode $(call layout_run,flow/handoff_sdc.tcl,$(HANDOFF_SIGNED)/logs/sdc_$${mode}_$$corner.log) \
+	      || exit 1; \
 	  done; \
 	done
-ifneq ($(HANDOFF_USED),)
-	cp $(ECO)/masks.txt $(HANDOFF)/$(TOP)_masks.txt
-	STAGE=handoff STAGE_INPUT=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF)/logs HANDOFF_ABSTRACT=$(HANDOFF)/logs/abstract_1.3.lef \
-	  $(call layout_run,flow/handoff_lef.tcl,$(HANDOFF)/logs/lef_1.3.log)
-	python3 flow/handoff_lef.py $(HANDOFF)/logs/abstract_1.3.lef --sources $(HANDOFF_SOURCES) --tech-lef $(TECH_LEF) \
-	  --output $(HANDOFF)/logs/$(TOP)_1.3.lef
-endif
+	python3 flow/handoff_rename.py --signed $(HANDOFF_SIGNED) --final $(HANDOFF_FINAL) --gds $(GDS) \
+	  --chains $(HANDOFF_CHAINS) --source-top $(TOP) --top $(HANDOFF_CELL) --output $(HANDOFF)
 	ls -l $(HANDOFF) $(HANDOFF)/constraints
 
 # Each view read back as a chip team would read it, against the final
-# layout and the sign-off constraints. The target fails if any check fails.
-HANDOFF_CHECKS = python3 scripts/check_handoff_files.py --handoff $(HANDOFF) --gds $(HANDOFF_GDS) --final $(HANDOFF_FINAL); \
-  python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/$(TOP).lef --def $(HANDOFF)/$(TOP).def --config $(HANDOFF_CONFIG) \
-    --work $(BUILD)/checks/handoff_lef; \
-  python3 scripts/check_handoff_liberty.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_liberty; \
-  python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --work $(BUILD)/checks/handoff_sdc; \
-  python3 scripts/check_handoff_spares.py --map $(HANDOFF)/$(TOP)_spares.csv --def $(HANDOFF_FINAL)/$(TOP).def \
-  $(if $(HANDOFF_USED),; python3 scripts/compare_lef.py $(HANDOFF)/$(TOP).lef $(HANDOFF)/logs/$(TOP)_1.3.lef; \
-    grep '^PASS compare_masks' $(HANDOFF)/$(TOP)_masks.txt)
+# layout and the sign-off constraints, and each against the signed-off view
+# that it was renamed from. The target fails if any check fails.
+HANDOFF_CHECKS = python3 scripts/check_handoff_names.py --handoff $(HANDOFF) --signed $(HANDOFF_SIGNED) \
+    --final $(HANDOFF_FINAL) --gds $(GDS) --chains $(HANDOFF_CHAINS) --source-top $(TOP) --top $(HANDOFF_CELL); \
+  python3 scripts/check_handoff_files.py --handoff $(HANDOFF) --top $(HANDOFF_CELL); \
+  python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/$(HANDOFF_CELL).lef --def $(HANDOFF)/$(HANDOFF_CELL).def \
+    --config $(HANDOFF_CONFIG) --top $(HANDOFF_CELL) --work $(BUILD)/checks/handoff_lef; \
+  python3 scripts/check_handoff_liberty.py --handoff $(HANDOFF) --top $(HANDOFF_CELL) --work $(BUILD)/checks/handoff_liberty; \
+  python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --top $(HANDOFF_CELL) --work $(BUILD)/checks/handoff_sdc; \
+  python3 scripts/check_handoff_spares.py --map $(HANDOFF)/$(HANDOFF_CELL)_spares.csv --def $(HANDOFF)/$(HANDOFF_CELL).def \
+    --clocks $(HANDOFF_CLOCKS)
 
 handoff-check: export HANDOFF_CHECKS := $(HANDOFF_CHECKS)
 handoff-check:
@@ -433,9 +422,9 @@ handoff-check:
 
 # Each check once more on a bad copy of its view, where it must fail.
 handoff-bad:
-	python3 scripts/handoff_bad_inputs.py --handoff $(HANDOFF) --gds $(HANDOFF_GDS) --final $(HANDOFF_FINAL) \
-	  --config $(HANDOFF_CONFIG) --work $(BUILD)/handoff-bad $(if $(HANDOFF_USED),--used $(HANDOFF_USED))
-	$(if $(HANDOFF_USED),python3 scripts/compare_lef.py $(HANDOFF)/$(TOP).lef --bad $(BUILD)/handoff-bad/lef_compare)
+	python3 scripts/handoff_bad_inputs.py --handoff $(HANDOFF) --signed $(HANDOFF_SIGNED) --final $(HANDOFF_FINAL) \
+	  --gds $(GDS) --chains $(HANDOFF_CHAINS) --clocks $(HANDOFF_CLOCKS) --config $(HANDOFF_CONFIG) \
+	  --source-top $(TOP) --top $(HANDOFF_CELL) --work $(BUILD)/handoff-bad
 
 # LAYOUT PICTURE
 # doc/amur_acq_layout.png, drawn from the final DEF.

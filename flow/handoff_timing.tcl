@@ -20,6 +20,7 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 foreach lib $libraries { read_liberty $lib }
-read_verilog $handoff_dir/$top.v
+set final_dir $::env(HANDOFF_FINAL)
+read_verilog $final_dir/$top.v
 link_design $top
-read_spef $handoff_dir/$top.spef
+read_spef $final_dir/$top.spef

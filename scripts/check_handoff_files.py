@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import hashlib
 import os
 import re
 
@@ -10,20 +9,11 @@ import klayout.db as db
 from check_layout_run import ROOT, fail
 
 NAME = 'handoff_files'
-TOP = 'amur_acq'
 MACRO = re.compile(r'RM_IHPSG13_\w+')
 FLOP = re.compile(r'sg13g2_(s?df\w+)$')          # every flip-flop of the kit
 SCAN_FLOP = re.compile(r'sg13g2_sdf\w+$')
 LOCKUP = 'sg13g2_dllrq_1'
 TREE = re.compile(r'clk(buf|root|load)_')         # cells that the clock tree steps put in
-
-
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, 'rb') as handle:
-        for block in iter(lambda: handle.read(1 << 24), b''):
-            hasher.update(block)
-    return hasher.hexdigest()
 
 
 def def_summary(path):
@@ -94,38 +84,30 @@ def netlist_summary(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Hand-off layout, database, netlist and parasitics against the final build.')
+    parser = argparse.ArgumentParser(description='Hand-off layout, netlist and parasitics as a chip team reads them.')
     parser.add_argument('--handoff', default=os.path.join(ROOT, 'build', 'handoff'))
-    parser.add_argument('--gds', default=os.path.join(ROOT, 'build', 'gds', 'amur_acq.gds'))
-    parser.add_argument('--final', default=os.path.join(ROOT, 'build', 'final'))
+    parser.add_argument('--top', default='amur_acq_compact', help='cell name of the views')
     parser.add_argument('--kit', default=os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref'))
     args = parser.parse_args()
+    top_name = args.top
     problems = []
-
-    # SAME FILES
-    # The GDS is the one that DRC and LVS judge; database, DEF, netlist and
-    # parasitics are those of the final stage.
-    pairs = [('amur_acq.gds', args.gds)] + [('amur_acq.' + suffix, os.path.join(args.final, 'amur_acq.' + suffix))
-                                           for suffix in ('odb', 'def', 'v', 'spef')]
-    for name, source in pairs:
-        view = os.path.join(args.handoff, name)
-        for path in (view, source):
-            if not os.path.exists(path):
-                fail(NAME, 'no file %s' % path)
-        if digest(view) != digest(source):
-            problems.append('%s differs from %s' % (view, source))
+    paths = {suffix: os.path.join(args.handoff, top_name + suffix)
+             for suffix in ('.gds', '.def', '.v', '.spef', '_slow.spef', '_fast.spef')}
+    for path in paths.values():
+        if not os.path.exists(path):
+            fail(NAME, 'no file %s' % path)
 
     # GDS
     # One top cell over the die, and every kit SRAM merged with its own layout.
-    design, die, def_masters = def_summary(os.path.join(args.handoff, 'amur_acq.def'))
-    if design != TOP or die is None:
+    design, die, def_masters = def_summary(paths['.def'])
+    if design != top_name or die is None:
         fail(NAME, 'the DEF is of design %s with die %s' % (design, die))
     layout = db.Layout()
-    layout.read(os.path.join(args.handoff, 'amur_acq.gds'))
+    layout.read(paths['.gds'])
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != [TOP]:
-        problems.append('top cells %s, not %s' % (tops, TOP))
-    top = layout.cell(TOP)
+    if tops != [top_name]:
+        problems.append('top cells %s, not %s' % (tops, top_name))
+    top = layout.cell(top_name)
     if top is not None:
         box = top.dbbox()
         if any(abs(a - b) > 0.005 for a, b in zip((box.left, box.bottom, box.right, box.top), die)):
@@ -155,9 +137,9 @@ def main():
     # NETLIST
     # Scan and the clock tree are in: every flop is a scan flop, the lockup
     # latches are there, and the cells match the DEF's.
-    modules, masters, tree = netlist_summary(os.path.join(args.handoff, 'amur_acq.v'))
-    if modules != [TOP]:
-        problems.append('the netlist holds modules %s, not %s alone' % (modules, TOP))
+    modules, masters, tree = netlist_summary(paths['.v'])
+    if modules != [top_name]:
+        problems.append('the netlist holds modules %s, not %s alone' % (modules, top_name))
     flops = sum(count for name, count in masters.items() if FLOP.match(name))
     scan = sum(count for name, count in masters.items() if SCAN_FLOP.match(name))
     if not flops or scan != flops:
@@ -169,12 +151,13 @@ def main():
             problems.append('%d cells %s in the netlist, %d in the DEF' % (masters[name], name, def_masters[name]))
 
     # PARASITICS
-    with open(os.path.join(args.handoff, 'amur_acq.spef')) as handle:
-        head = handle.read(4096)
-    if '*DESIGN "%s"' % TOP not in head:
-        problems.append('the SPEF is not of design %s' % TOP)
+    for suffix in ('.spef', '_slow.spef', '_fast.spef'):
+        with open(paths[suffix]) as handle:
+            head = handle.read(4096)
+        if '*DESIGN "%s"' % top_name not in head:
+            problems.append('%s is not of design %s' % (paths[suffix], top_name))
 
-    summary = ('GDS, database, DEF, netlist and SPEF equal to the final build; %d SRAMs merged with the kit\'s geometry '
+    summary = ('%d SRAMs merged with the kit\'s geometry '
                '(%d labels more than the kit\'s own); %d scan flops, %d lockup latches, %d clock tree cells'
                % (macros, sum(extra_labels.values()), scan, masters[LOCKUP], tree))
     if problems:

@@ -95,9 +95,10 @@ def overlap(first, second):
 
 def main():
     parser = argparse.ArgumentParser(description='Abstract LEF against the final DEF, placed once in an empty die.')
-    parser.add_argument('--lef', default=os.path.join(ROOT, 'build', 'handoff', 'amur_acq.lef'))
-    parser.add_argument('--def', dest='def_file', default=os.path.join(ROOT, 'build', 'handoff', 'amur_acq.def'))
-    parser.add_argument('--config', default=os.path.join(ROOT, 'signoff', 'amur_acq.toml'))
+    parser.add_argument('--lef', default=os.path.join(ROOT, 'build', 'handoff', 'amur_acq_compact.lef'))
+    parser.add_argument('--def', dest='def_file', default=os.path.join(ROOT, 'build', 'handoff', 'amur_acq_compact.def'))
+    parser.add_argument('--top', default='amur_acq_compact', help='cell name of the LEF macro')
+    parser.add_argument('--config', default=os.path.join(ROOT, 'signoff', 'amur_acq_compact.toml'))
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'checks', NAME))
     parser.add_argument('--tool', default='openroad')
     args = parser.parse_args()
@@ -110,7 +111,7 @@ def main():
     if os.path.exists(report):
         os.remove(report)
     text = run_layout_script(NAME, args.tool, 'handoff_lef_place.tcl', os.path.join(args.work, 'place.log'),
-                             {'CHECK_LEF': os.path.abspath(args.lef), 'CHECK_OUTPUT': report})
+                             {'CHECK_LEF': os.path.abspath(args.lef), 'CHECK_OUTPUT': report, 'CHECK_CELL': args.top})
     reading = re.search(r'^LEF BEGIN$(.*?)^LEF END$', text, re.S | re.M)
     if not reading or not os.path.exists(report):
         fail(NAME, 'the LEF was not read to the end or the block not placed')

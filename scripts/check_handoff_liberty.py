@@ -120,12 +120,12 @@ def lookup(table, templates, point):
     return at(row_low) + row_share * (at(row_high) - at(row_low))
 
 
-def view_faults(library, corner, ports):
+def view_faults(library, corner, ports, top):
     """Cell, corner and the arcs of every port against the port classes."""
     faults = []
     cells = library.find('cell')
-    if len(cells) != 1 or cells[0].args != ['amur_acq']:
-        return ['the view holds %s, not the one cell amur_acq' % [cell.args for cell in cells]], {}
+    if len(cells) != 1 or cells[0].args != [top]:
+        return ['the view holds %s, not the one cell %s' % ([cell.args for cell in cells], top)], {}
     voltage, temperature = CORNERS[corner]
     if abs(float(library.attributes.get('nom_voltage', 0)) - voltage) > 1e-6 or \
             abs(float(library.attributes.get('nom_temperature', 999)) - temperature) > 1e-6:
@@ -181,13 +181,14 @@ def arc_figures(pins, templates, name, kind, edge):
 def main():
     parser = argparse.ArgumentParser(description='Liberty views of each corner: port classes, and arcs against the block\'s own port timing.')
     parser.add_argument('--handoff', default=os.path.join(ROOT, 'build', 'handoff'))
+    parser.add_argument('--top', default='amur_acq_compact', help='cell name of the views')
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'checks', NAME))
     parser.add_argument('--corners', default=' '.join(CORNERS))
     parser.add_argument('--tool', default='openroad')
     args = parser.parse_args()
     handoff = os.path.abspath(args.handoff)
 
-    netlist = os.path.join(handoff, 'amur_acq.v')
+    netlist = os.path.join(handoff, args.top + '.v')
     if not os.path.exists(netlist):
         fail(NAME, 'no netlist at %s' % netlist)
     with open(netlist) as handle:
@@ -204,11 +205,11 @@ def main():
     problems = []
     rows = []
     for corner in args.corners.split():
-        view = os.path.join(handoff, 'amur_acq_%s.lib' % corner)
+        view = os.path.join(handoff, '%s_%s.lib' % (args.top, corner))
         if not os.path.exists(view):
             fail(NAME, 'no Liberty view at %s' % view)
         library = parse_liberty(view)
-        faults, pins = view_faults(library, corner, ports)
+        faults, pins = view_faults(library, corner, ports, args.top)
         problems += ['%s: %s' % (corner, fault) for fault in faults]
         templates = {}
         for template in library.find('lu_table_template'):
@@ -220,7 +221,8 @@ def main():
             os.remove(table)
         text = run_layout_script(NAME, args.tool, 'handoff_ports.tcl', os.path.join(args.work, '%s.log' % corner), {
             'CHECK_CORNER': corner, 'CHECK_OUTPUT': table, 'CHECK_LIBERTY': view,
-            'CHECK_NETLIST': netlist, 'CHECK_SPEF': os.path.join(handoff, 'amur_acq.spef')})
+            'CHECK_NETLIST': netlist, 'CHECK_SPEF': os.path.join(handoff, args.top + '.spef'),
+            'CHECK_CELL': args.top})
         reading = re.search(r'^VIEW BEGIN$(.*?)^VIEW END$', text, re.S | re.M)
         if not reading or not os.path.exists(table):
             fail(NAME, '%s: the view was not read or the ports not timed' % corner)

@@ -31,10 +31,10 @@ def standalone_faults(path):
     return faults
 
 
-def session(work, label, corner, sdc, mode, handoff, tool):
+def session(work, label, corner, sdc, mode, handoff, top, tool):
     settings = {'CHECK_CORNER': corner, 'CHECK_SDC': os.path.abspath(sdc), 'SIGNOFF_MODE': mode or '',
-                'CHECK_NETLIST': os.path.join(handoff, 'amur_acq.v'),
-                'CHECK_SPEF': os.path.join(handoff, 'amur_acq.spef')}
+                'CHECK_NETLIST': os.path.join(handoff, top + '.v'), 'CHECK_SPEF': os.path.join(handoff, top + '.spef'),
+                'CHECK_CELL': top}
     text = run_layout_script(NAME, tool, 'handoff_slacks.tcl', os.path.join(work, '%s.log' % label), settings)
     reading = re.search(r'^CONSTRAINTS BEGIN$(.*?)^CONSTRAINTS END$', text, re.S | re.M)
     if not reading:
@@ -54,6 +54,7 @@ def session(work, label, corner, sdc, mode, handoff, tool):
 def main():
     parser = argparse.ArgumentParser(description='Hand-off constraints: standing alone, matching every name, and giving the sign-off slacks.')
     parser.add_argument('--handoff', default=os.path.join(ROOT, 'build', 'handoff'))
+    parser.add_argument('--top', default='amur_acq_compact', help='cell name of the views')
     parser.add_argument('--sdc', default=os.path.join(ROOT, 'constraints', 'amur_acq.sdc'))
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'checks', NAME))
     parser.add_argument('--modes', default=' '.join(MODES))
@@ -66,16 +67,16 @@ def main():
     rows = []
     for mode in args.modes.split():
         for corner in args.corners.split():
-            sdc = os.path.join(handoff, 'constraints', 'amur_acq_%s_%s.sdc' % (mode, corner))
+            sdc = os.path.join(handoff, 'constraints', '%s_%s_%s.sdc' % (args.top, mode, corner))
             if not os.path.exists(sdc):
                 fail(NAME, 'no constraints at %s' % sdc)
             label = '%s_%s' % (mode, corner)
             problems += ['%s: %s' % (label, fault) for fault in standalone_faults(sdc)]
 
             # HAND-OFF AGAINST SIGN-OFF
-            found, warnings = session(args.work, label, corner, sdc, None, handoff, args.tool)
+            found, warnings = session(args.work, label, corner, sdc, None, handoff, args.top, args.tool)
             problems += ['%s: %s' % (label, warning) for warning in warnings]
-            expected, _ = session(args.work, label + '_signoff', corner, args.sdc, mode, handoff, args.tool)
+            expected, _ = session(args.work, label + '_signoff', corner, args.sdc, mode, handoff, args.top, args.tool)
             for side in ('setup', 'hold'):
                 gap = abs(found[side] - expected[side])
                 rows.append('%-8s %-8s %-5s hand-off %9.4f  sign-off %9.4f  difference %.4f ns'

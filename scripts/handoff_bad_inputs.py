@@ -11,21 +11,31 @@ import klayout.db as db
 from check_layout_run import ROOT, fail
 
 NAME = 'handoff_bad'
-LINKED = ('amur_acq.odb', 'amur_acq.def', 'amur_acq.v', 'amur_acq.spef')
-VIEWS = {'gds': LINKED + ('amur_acq.gds',),
-         'lef': ('amur_acq.lef', 'amur_acq.def'),
-         'liberty': LINKED + ('amur_acq_slow.lib', 'amur_acq_fast.lib'),
-         'sdc': LINKED + ('constraints/amur_acq_func_slow.sdc',),
-         'spares': ('amur_acq_spares.csv',)}
+VIEWS = ('names', 'gds', 'lef', 'liberty', 'sdc', 'spares')
 
 
-def fresh(folder, handoff, names=LINKED):
+def fresh(folder, handoff, names=None):
     """A folder with links to the good views, so that only the bad one differs."""
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
-    for name in names:
+    for name in os.listdir(handoff) if names is None else names:
         os.symlink(os.path.join(handoff, name), os.path.join(folder, name))
     return folder
+
+
+def replace(folder, name, text):
+    """The view written in place of its link."""
+    path = os.path.join(folder, name)
+    if os.path.islink(path):
+        os.remove(path)
+    with open(path, 'w') as handle:
+        handle.write(text)
+    return path
+
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
 
 
 def expect_failure(label, command, fragment, work):
@@ -41,6 +51,77 @@ def expect_failure(label, command, fragment, work):
     return bool(failed)
 
 
+# NAMES
+
+def names_command(args, folder, kinds):
+    return ['scripts/check_handoff_names.py', '--handoff', folder, '--signed', args.signed, '--final', args.final,
+            '--gds', args.gds, '--chains', args.chains, '--source-top', args.source_top, '--top', args.top,
+            '--kinds', kinds]
+
+
+def bad_names(args, handoff, work):
+    # One shape of the top moved 0.1 um east in the renamed GDS, a pin moved
+    # in the renamed LEF, one cell master changed in the netlist, one
+    # capacitance changed in the SPEF, and views that keep the old name.
+    results = []
+    top = args.top
+
+    folder = fresh(os.path.join(work, 'names_gds_shape_moved'), handoff)
+    layout = db.Layout()
+    layout.read(os.path.join(handoff, top + '.gds'))
+    cell = layout.cell(top)
+    shape = next(shape for index in layout.layer_indexes() for shape in cell.shapes(index).each())
+    shape.transform(db.Trans(int(round(0.1 / layout.dbu)), 0))
+    os.remove(os.path.join(folder, top + '.gds'))
+    layout.write(os.path.join(folder, top + '.gds'))
+    results.append(expect_failure('names_gds_shape_moved', names_command(args, folder, 'gds'),
+                                  'only in %s (cell %s)' % (args.gds, args.source_top), work))
+
+    folder = fresh(os.path.join(work, 'names_gds_old_top'), handoff)
+    layout.cell(top).name = args.source_top
+    os.remove(os.path.join(folder, top + '.gds'))
+    layout.write(os.path.join(folder, top + '.gds'))
+    results.append(expect_failure('names_gds_old_top', names_command(args, folder, 'gds'),
+                                  "not %s alone" % top, work))
+
+    folder = fresh(os.path.join(work, 'names_lef_pin_moved'), handoff)
+    replace(folder, top + '.lef', moved_pin(read(os.path.join(handoff, top + '.lef')), 'rpt_valid'))
+    results.append(expect_failure('names_lef_pin_moved', names_command(args, folder, 'lef'),
+                                  'differs from %s.lef' % args.source_top, work))
+
+    folder = fresh(os.path.join(work, 'names_netlist_master'), handoff)
+    text = read(os.path.join(handoff, top + '.v'))
+    cell = re.search(r'^(\s*)sg13g2_nand2_1 ', text, re.M)
+    replace(folder, top + '.v', text[:cell.start()] + cell.group(1) + 'sg13g2_nand2_2 ' + text[cell.end():])
+    results.append(expect_failure('names_netlist_master', names_command(args, folder, 'v'), 'sg13g2_nand2_2', work))
+
+    folder = fresh(os.path.join(work, 'names_spef_capacitance'), handoff)
+    text = read(os.path.join(handoff, top + '_slow.spef'))
+    cap = re.search(r'^\*CAP\n\d+ \S+ ([\d.eE+-]+)$', text, re.M)
+    value = '%g' % (float(cap.group(1)) * 1.5)
+    replace(folder, top + '_slow.spef', text[:cap.start(1)] + value + text[cap.end(1):])
+    results.append(expect_failure('names_spef_capacitance', names_command(args, folder, 'spef'),
+                                  'differs from %s_slow.spef' % args.source_top, work))
+
+    folder = fresh(os.path.join(work, 'names_liberty_old_cell'), handoff)
+    text = read(os.path.join(handoff, top + '_fast.lib'))
+    replace(folder, top + '_fast.lib', text.replace('  cell ("%s") {' % top, '  cell ("%s") {' % args.source_top, 1))
+    results.append(expect_failure('names_liberty_old_cell', names_command(args, folder, 'lib'),
+                                  'still names %s' % args.source_top, work))
+
+    folder = fresh(os.path.join(work, 'names_sdc_old_design'), handoff, [name for name in os.listdir(handoff)
+                                                                        if name != 'constraints'])
+    os.makedirs(os.path.join(folder, 'constraints'))
+    for name in os.listdir(os.path.join(handoff, 'constraints')):
+        os.symlink(os.path.join(handoff, 'constraints', name), os.path.join(folder, 'constraints', name))
+    name = os.path.join('constraints', '%s_shift_fast.sdc' % top)
+    text = read(os.path.join(handoff, name))
+    replace(folder, name, text.replace('current_design %s\n' % top, 'current_design %s\n' % args.source_top, 1))
+    results.append(expect_failure('names_sdc_old_design', names_command(args, folder, 'sdc'),
+                                  'still names %s' % args.source_top, work))
+    return results
+
+
 # GDS
 
 def bad_gds(args, handoff, work):
@@ -48,112 +129,106 @@ def bad_gds(args, handoff, work):
     results = []
     folder = fresh(os.path.join(work, 'gds'), handoff)
     layout = db.Layout()
-    layout.read(os.path.join(handoff, 'amur_acq.gds'))
+    layout.read(os.path.join(handoff, args.top + '.gds'))
     layout.cell('RM_IHPSG13_1P_64x64_c2_bm_bist').clear()
-    layout.write(os.path.join(folder, 'amur_acq.gds'))
+    os.remove(os.path.join(folder, args.top + '.gds'))
+    layout.write(os.path.join(folder, args.top + '.gds'))
     results.append(expect_failure('gds_unmerged_sram', [
-        'scripts/check_handoff_files.py', '--handoff', folder, '--gds', os.path.join(folder, 'amur_acq.gds'),
-        '--final', args.final], "RM_IHPSG13_1P_64x64_c2_bm_bist differs from the kit's layout", work))
+        'scripts/check_handoff_files.py', '--handoff', folder, '--top', args.top],
+        "RM_IHPSG13_1P_64x64_c2_bm_bist differs from the kit's layout", work))
     return results
 
 
 # LEF
 
-def bad_lef(args, handoff, work):
-    # The report valid pin moved 5 um north.
-    results = []
-    folder = fresh(os.path.join(work, 'lef'), handoff, ())
-    with open(os.path.join(handoff, 'amur_acq.lef')) as handle:
-        text = handle.read()
-    start = text.index('  PIN rpt_valid\n')
-    end = text.index('  END rpt_valid\n')
+def moved_pin(text, pin):
+    """The LEF with every shape of the pin 5 um north."""
+    start = text.index('  PIN %s\n' % pin)
+    end = text.index('  END %s\n' % pin)
 
     def moved(match):
         values = [float(value) for value in match.group(1).split()]
         values[1] += 5.0
         values[3] += 5.0
         return 'RECT  %s ;' % ' '.join('%.3f' % value for value in values)
-    text = text[:start] + re.sub(r'RECT\s+([-\d. ]+?)\s*;', moved, text[start:end]) + text[end:]
-    with open(os.path.join(folder, 'amur_acq.lef'), 'w') as handle:
-        handle.write(text)
+    return text[:start] + re.sub(r'RECT\s+([-\d. ]+?)\s*;', moved, text[start:end]) + text[end:]
+
+
+def bad_lef(args, handoff, work):
+    # The report valid pin moved 5 um north.
+    results = []
+    folder = fresh(os.path.join(work, 'lef'), handoff, ())
+    lef = replace(folder, args.top + '.lef', moved_pin(read(os.path.join(handoff, args.top + '.lef')), 'rpt_valid'))
     results.append(expect_failure('lef_moved_pin', [
-        'scripts/check_handoff_lef.py', '--lef', os.path.join(folder, 'amur_acq.lef'),
-        '--def', os.path.join(handoff, 'amur_acq.def'), '--config', args.config, '--work', folder],
-        'pin rpt_valid:', work))
+        'scripts/check_handoff_lef.py', '--lef', lef, '--def', os.path.join(handoff, args.top + '.def'),
+        '--config', args.config, '--top', args.top, '--work', folder], 'pin rpt_valid:', work))
     return results
 
 
 # LIBERTY
 
-def bad_liberty(handoff, work):
+def bad_liberty(args, handoff, work):
     # The fast view written with the slow delays, as happens with several
     # corners in one session, and the slow view with a setup arc on rst_n.
     results = []
+    top = args.top
     folder = fresh(os.path.join(work, 'liberty'), handoff)
-    with open(os.path.join(handoff, 'amur_acq_slow.lib')) as handle:
-        slow = handle.read()
-    with open(os.path.join(handoff, 'amur_acq_fast.lib')) as handle:
-        fast = handle.read()
+    slow = read(os.path.join(handoff, top + '_slow.lib'))
+    fast = read(os.path.join(handoff, top + '_fast.lib'))
     header = fast[:fast.index('lu_table_template')]
-    with open(os.path.join(folder, 'amur_acq_fast.lib'), 'w') as handle:
-        handle.write(header + slow[slow.index('lu_table_template'):])
+    replace(folder, top + '_fast.lib', header + slow[slow.index('lu_table_template'):])
     arc = re.search(r'\n(\s*timing\(\) \{\s*related_pin : "smp_clk";\s*timing_type : setup_rising;.*?\n      \}\n)',
                     slow, re.S)
     reset = slow.index('pin("rst_n") {')
     body = slow.index('\n', slow.index('max_transition', reset))
-    with open(os.path.join(folder, 'amur_acq_slow.lib'), 'w') as handle:
-        handle.write(slow[:body + 1] + arc.group(1).replace('"smp_clk"', '"clk"') + slow[body + 1:])
+    replace(folder, top + '_slow.lib', slow[:body + 1] + arc.group(1).replace('"smp_clk"', '"clk"') + slow[body + 1:])
     results.append(expect_failure('liberty_slow_delays_in_fast_view', [
-        'scripts/check_handoff_liberty.py', '--handoff', folder, '--corners', 'fast', '--work', folder],
+        'scripts/check_handoff_liberty.py', '--handoff', folder, '--top', top, '--corners', 'fast', '--work', folder],
         'fast: rpt_', work))
     results.append(expect_failure('liberty_arc_on_reset', [
-        'scripts/check_handoff_liberty.py', '--handoff', folder, '--corners', 'slow', '--work', folder],
+        'scripts/check_handoff_liberty.py', '--handoff', folder, '--top', top, '--corners', 'slow', '--work', folder],
         'asynchronous or test pin rst_n has arcs', work))
     return results
 
 
 # CONSTRAINTS
 
-def bad_constraints(handoff, work):
+def bad_constraints(args, handoff, work):
     # The sign-off command's procedures sourced, a pin that does not exist,
     # and a main clock 5% slower, each in a file of its own.
     results = []
+    top = args.top
+    name = '%s_func_slow.sdc' % top
     faults = {
         'source': ('source /opt/signoff/sdc.tcl\n', 'sources a file'),
         'unmatched': ('set_false_path -to [get_pins {u_no_such_register/D}]\n', 'not found'),
         'period': (None, 'more than 1% apart'),
     }
-    with open(os.path.join(handoff, 'constraints', 'amur_acq_func_slow.sdc')) as handle:
-        good = handle.read()
+    good = read(os.path.join(handoff, 'constraints', name))
+    links = [view for view in os.listdir(handoff) if view != 'constraints']
     for label, (line, fragment) in faults.items():
-        folder = fresh(os.path.join(work, 'sdc_' + label), handoff)
+        folder = fresh(os.path.join(work, 'sdc_' + label), handoff, links)
         os.makedirs(os.path.join(folder, 'constraints'))
         if line:
             text = good + line
         else:
             text = re.sub(r'(create_clock -name clk -period )([\d.]+)',
                           lambda match: match.group(1) + '%.6f' % (float(match.group(2)) * 1.05), good)
-        with open(os.path.join(folder, 'constraints', 'amur_acq_func_slow.sdc'), 'w') as handle:
-            handle.write(text)
+        replace(folder, os.path.join('constraints', name), text)
         results.append(expect_failure('sdc_' + label, [
-            'scripts/check_handoff_sdc.py', '--handoff', folder, '--modes', 'func', '--corners', 'slow',
+            'scripts/check_handoff_sdc.py', '--handoff', folder, '--top', top, '--modes', 'func', '--corners', 'slow',
             '--work', folder], fragment, work))
 
     # PARASITICS
     # One driven net of the design left out of the hand-off SPEF. The spares'
     # open outputs have no net and are counted apart.
-    with open(os.path.join(handoff, 'amur_acq.spef')) as handle:
-        spef = handle.read()
-    blocks = spef.split('\n*D_NET ')
+    blocks = read(os.path.join(handoff, top + '.spef')).split('\n*D_NET ')
     victim = next(number for number, block in enumerate(blocks[1:], 1)
                   if re.search(r'^\S+ \S+ O ', block.split('*CONN', 1)[1].split('*CAP', 1)[0], re.M))
-    folder = fresh(os.path.join(work, 'sdc_spef_net_missing'), handoff,
-                   tuple(name for name in LINKED if name != 'amur_acq.spef'))
-    with open(os.path.join(folder, 'amur_acq.spef'), 'w') as handle:
-        handle.write('\n*D_NET '.join(blocks[:victim] + blocks[victim + 1:]))
-    os.symlink(os.path.join(handoff, 'constraints'), os.path.join(folder, 'constraints'))
+    folder = fresh(os.path.join(work, 'sdc_spef_net_missing'), handoff)
+    replace(folder, top + '.spef', '\n*D_NET '.join(blocks[:victim] + blocks[victim + 1:]))
     results.append(expect_failure('sdc_spef_net_missing', [
-        'scripts/check_handoff_sdc.py', '--handoff', folder, '--modes', 'func', '--corners', 'slow',
+        'scripts/check_handoff_sdc.py', '--handoff', folder, '--top', top, '--modes', 'func', '--corners', 'slow',
         '--work', folder], '1 drivers without parasitics', work))
     return results
 
@@ -161,76 +236,83 @@ def bad_constraints(handoff, work):
 # SPARE MAP
 
 def bad_spares(args, handoff, work):
-    # A spare flop one site west of its place, and a gate left out of the map.
+    # A spare flop one site west of its place, a gate left out of the map, a
+    # flop with another group's clock gate, a flop with a phase dropped, and a
+    # group clocked by a gate that the phase table does not know.
     results = []
-    with open(os.path.join(handoff, 'amur_acq_spares.csv')) as handle:
-        lines = handle.read().splitlines(True)
-    flop = next(number for number, line in enumerate(lines) if ',sg13g2_sdfrbpq_' in line)
-    fields = lines[flop].split(',')
-    fields[2] = '%.3f' % (float(fields[2]) - 0.48)
-    gate = next(number for number, line in enumerate(lines) if ',sg13g2_nand2_' in line)
+    name = args.top + '_spares.csv'
+    lines = read(os.path.join(handoff, name)).splitlines(True)
+    rows = [line.rstrip('\n').split(',') for line in lines]
+    cells = [row[1] if len(row) > 8 else '' for row in rows]
+    flop = next(number for number, cell in enumerate(cells) if cell.startswith('sg13g2_sdfrbpq_'))
+    other = next(number for number, cell in enumerate(cells) if cell.startswith('sg13g2_sdfrbpq_')
+                 and rows[number][7] != rows[flop][7])
+    gate = next(number for number, cell in enumerate(cells) if cell.startswith('sg13g2_nand2_'))
+
+    def changed(number, column, value):
+        row = list(rows[number])
+        row[column] = value
+        return lines[:number] + [','.join(row) + '\n'] + lines[number + 1:]
+
+    west = '%.3f' % (float(rows[flop][2]) - 0.48)
+    phases = rows[flop][8].split()
+    clocks = read(args.clocks)
+    unknown = 'u_fft.u_spare_gate.u_cell'
+    group = rows[flop][5]
     faults = {
-        'spares_moved_flop': (lines[:flop] + [','.join(fields)] + lines[flop + 1:], '%s: x_um' % fields[0]),
-        'spares_missing_gate': (lines[:gate] + lines[gate + 1:],
-                                '%s is in the layout, not in the map' % lines[gate].split(',')[0]),
+        'spares_moved_flop': (changed(flop, 2, west), None, '%s: x_um' % rows[flop][0]),
+        'spares_missing_gate': (lines[:gate] + lines[gate + 1:], None, '%s is in the layout, not in the map' % rows[gate][0]),
+        'spares_wrong_clock_gate': (changed(flop, 7, rows[other][7]), None, '%s: clock gate %s in the map'
+                                    % (rows[flop][0], rows[other][7])),
+        'spares_phase_dropped': (changed(flop, 8, ' '.join(phases[1:])), None, '%s: phases' % rows[flop][0]),
+        'spares_gate_without_phases': (
+            [line if line.split(',')[5:6] != [group] or not line.split(',')[7] else
+             ','.join(line.split(',')[:7] + [unknown, '']) + '\n' for line in lines],
+            re.sub(r'^(spare_%s) \S+' % group, r'\1 ' + unknown, clocks, flags=re.M),
+            'gate %s of %s has no phase entry' % (unknown, rows[flop][0])),
     }
-
-    # A used spare of the fix marked free, and the map without its use column.
-    if args.used:
-        with open(args.used) as handle:
-            taken = [line.split(',')[0] for line in handle.read().splitlines()[1:] if line.strip()]
-        if lines[1].rstrip('\n').split(',')[-1] != 'use':
-            fail(NAME, 'the spare map %s has no use column for the fix' % os.path.join(handoff, 'amur_acq_spares.csv'))
-        marked = next((number for number, line in enumerate(lines) if line.split(',')[0] in taken and ' as ' not in line),
-                      None)
-        if marked is None:
-            fail(NAME, 'no spare of %s in the spare map' % args.used)
-        spare = lines[marked].split(',')[0]
-        faults['spares_used_marked_free'] = (
-            lines[:marked] + [lines[marked].rstrip('\n').rsplit(',', 1)[0] + ',\n'] + lines[marked + 1:],
-            '%s is free in the map, but' % spare)
-        faults['spares_use_column_dropped'] = (
-            lines[:1] + [line.rstrip('\n').rsplit(',', 1)[0] + '\n' for line in lines[1:]],
-            '%s is free in the map, but' % spare)
-
-    for label, (text, fragment) in faults.items():
+    for label, (text, clock_text, fragment) in faults.items():
         folder = fresh(os.path.join(work, label), handoff, ())
-        with open(os.path.join(folder, 'amur_acq_spares.csv'), 'w') as handle:
-            handle.writelines(text)
+        path = replace(folder, name, ''.join(text))
+        clock_path = replace(folder, 'spare_clocks.txt', clock_text) if clock_text else args.clocks
         results.append(expect_failure(label, [
-            'scripts/check_handoff_spares.py', '--map', os.path.join(folder, 'amur_acq_spares.csv'),
-            '--def', os.path.join(args.final, 'amur_acq.def')], fragment, work))
+            'scripts/check_handoff_spares.py', '--map', path, '--def', os.path.join(handoff, args.top + '.def'),
+            '--clocks', clock_path], fragment, work))
     return results
 
 
 def main():
     parser = argparse.ArgumentParser(description='Each hand-off check on a bad copy of its view, where it must fail.')
     parser.add_argument('--handoff', default=os.path.join(ROOT, 'build', 'handoff'))
-    parser.add_argument('--gds', default=os.path.join(ROOT, 'build', 'gds', 'amur_acq.gds'))
+    parser.add_argument('--signed', default=os.path.join(ROOT, 'build', 'handoff-signed'))
     parser.add_argument('--final', default=os.path.join(ROOT, 'build', 'final'))
-    parser.add_argument('--config', default=os.path.join(ROOT, 'signoff', 'amur_acq.toml'))
+    parser.add_argument('--gds', default=os.path.join(ROOT, 'build', 'gds', 'amur_acq.gds'))
+    parser.add_argument('--chains', default=os.path.join(ROOT, 'build', 'final', 'scan_chains.txt'))
+    parser.add_argument('--clocks', default=os.path.join(ROOT, 'build', 'place', 'spare_clocks.txt'))
+    parser.add_argument('--config', default=os.path.join(ROOT, 'signoff', 'amur_acq_compact.toml'))
+    parser.add_argument('--source-top', default='amur_acq')
+    parser.add_argument('--top', default='amur_acq_compact')
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'handoff-bad'))
-    parser.add_argument('--only', action='append', choices=sorted(VIEWS), help='the checks to run, all by default')
-    parser.add_argument('--used', metavar='FILE', help="a fix's used_spares.csv: the spare map also fails with a used "
-                        'spare marked free and without its use column')
+    parser.add_argument('--only', action='append', choices=VIEWS, help='the checks to run, all by default')
     args = parser.parse_args()
     handoff = os.path.abspath(args.handoff)
     work = os.path.abspath(args.work)
+    for path in (handoff, args.signed, args.gds, args.chains, args.clocks, args.config):
+        if not os.path.exists(path):
+            fail(NAME, 'no %s' % path)
     checks = set(args.only or VIEWS)
-    if args.used and 'spares' not in checks:
-        fail(NAME, '--used needs the spare map among the checks')
-    for name in dict.fromkeys(name for check in VIEWS if check in checks for name in VIEWS[check]):
-        if not os.path.exists(os.path.join(handoff, name)):
-            fail(NAME, 'no view %s in %s' % (name, handoff))
+    os.makedirs(work, exist_ok=True)
     results = []
+    if 'names' in checks:
+        results += bad_names(args, handoff, work)
     if 'gds' in checks:
         results += bad_gds(args, handoff, work)
     if 'lef' in checks:
         results += bad_lef(args, handoff, work)
     if 'liberty' in checks:
-        results += bad_liberty(handoff, work)
+        results += bad_liberty(args, handoff, work)
     if 'sdc' in checks:
-        results += bad_constraints(handoff, work)
+        results += bad_constraints(args, handoff, work)
     if 'spares' in checks:
         results += bad_spares(args, handoff, work)
 

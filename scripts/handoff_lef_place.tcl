@@ -3,6 +3,7 @@ source [file join [file dirname [file normalize [info script]]] check_design.tcl
 set name handoff_lef
 set lef [check_env $name CHECK_LEF]
 set output [check_env $name CHECK_OUTPUT]
+set cell [check_env $name CHECK_CELL]
 if {![file exists $lef]} {
   check_abort $name "no LEF at $lef"
 }
@@ -13,9 +14,9 @@ puts "LEF END"
 
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
-set master [$db findMaster amur_acq]
+set master [$db findMaster $cell]
 if {$master eq "NULL"} {
-  check_abort $name "$lef holds no amur_acq"
+  check_abort $name "$lef holds no $cell"
 }
 
 # EMPTY DIE

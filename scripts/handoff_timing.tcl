@@ -22,7 +22,7 @@ proc load_handoff {name corner} {
     read_liberty $lib
   }
   read_verilog $netlist
-  link_design amur_acq
+  link_design [check_env $name CHECK_CELL]
   read_spef $spef
 }
 
