@@ -18,6 +18,19 @@ stage writes them.
 Every check was seen to fail on a bad input. These inputs are kept in
 ``tests/checks/`` or are made there from a good layout or from the RTL.
 
+From release 2.0 the checks judge the compact layout, the level
+``amur_acq_compact`` of ``signoff/amur_acq_compact.toml``, and ``make
+signoff`` runs them on it. Release 2.0 adds or changes the checks under
+Utilization, Floorplan, Crossing count and Hand-off views (the name check
+and the spare map). Their bad inputs are in place, but neither the
+sign-off of release 2.0 nor a run of those bad inputs on its final layout has
+been recorded yet, so no figure of the compact layout is given here.
+
+The checks of the release 1.4 metal-only fix ran at commit 4db7963 and left
+the main line with the fix's flow. Their sections (the used spares under
+Spare cells, and the three sections from Mask comparison on) keep their
+results as the record of that commit (runs eco-01 and release-06).
+
 Shift stagger
 -------------
 
@@ -92,12 +105,86 @@ Utilization
 
 ``scripts/check_utilization.py`` divides the LEF area of every placed
 standard cell and macro by the core, which is the bounding box of the rows.
-Fill and decap cells are left out. The outline was frozen for 52%, and the
-placed design must lie within 2 percentage points of that. The floorplan
-check holds the planned figure (with the scan and tree allowances) within
-1 point, and this one holds what was built.
+Fill and decap cells are left out. It runs on the final layout as an own
+check of ``make signoff``.
 
-Bad input: ``wide_rows.py`` copies a DEF with rows a fifth longer.
+The compact outline of release 2.0 is fixed in the flow settings and is no
+longer sized from a target, so the check now bounds what the fixed core
+holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - lowest
+     - target
+     - highest
+   * - 1.x
+     - 50%
+     - 52%, the outline frozen for it
+     - 54%
+   * - 2.0
+     - 64%
+     - 65%
+     - 67%
+
+The bounds of release 2.0 are those of the specification (Amur-ACQ
+specification, Release 2.0 compact outline). The floorplan check holds the
+planned figure, with the scan and tree allowances, within 2 points of the
+same 65% target (``CORE_UTILIZATION`` and ``UTILIZATION_TOLERANCE`` of the
+flow settings), and this one holds what was built.
+
+Bad input: ``make utilization-bad`` (``--bad FOLDER``) writes a copy of the
+final DEF without any kit standard cell and runs the check on it, and passes
+only when that run fails. Release 1.x used ``wide_rows.py``, which copies a
+DEF with rows a fifth longer, and it stays in ``tests/checks/``.
+
+Floorplan
+---------
+
+``scripts/check_floorplan.py`` holds a placed DEF to the floorplan: planned
+utilization, legal macros in their rows and orientations, keep-outs, pin
+sides, routing layers and, with ``--scan``, the chains. CI runs it on the
+placed design, and ``tests/floorplan/bad_inputs.py`` runs it on nine faulty
+copies of that DEF, each of which must fail on its own line. Release 2.0
+changes two things:
+
+* The sample pins (``smp_*``) must lie on the west edge beside the south
+  channel, between the top of the south row and the bottom of band row B,
+  since the capture buffers now sit in the south row and face that channel.
+  Release 1.x held them beside the north channel.
+* The floorplan now places every signal pin at a fixed point in the pin
+  order of release 1.x, and the DEF gives those pins as ``FIXED``. The check
+  read both ``PLACED`` and ``FIXED`` already, and the bad input that moves
+  ``smp_i[0]`` to the east edge now takes either status too.
+
+Crossing count
+--------------
+
+``scripts/crossing_count.py`` is a design aid and gives no verdict. It reads
+a placed or routed DEF with the macro LEFs (``--lef``, once a file), groups
+the macros into rows, and for each row prints its gaps, the tracks that the
+gaps leave on Metal2 and Metal4 and those that TopMetal1 leaves over the
+macros between the supply straps, and the count of nets with pins on both
+sides of the row. The nets are listed by the pair of units that they join,
+where the forward transform and the inverse pipeline are split by bank and
+stage and the capture unit by buffer. A cell whose name gives no unit takes
+the unit of most of its neighbours on nets of up to 40 cells. The script
+then counts each unit's cells in each channel and row, which shows a unit
+that has spread across a band row. ``--json`` writes the same figures to a
+file.
+
+The track counts take the flow's routing adjustments (0.65 on Metal2, 0.15
+on Metal4 and TopMetal1), copied into the script. The core margins (9.6 um
+in x and 3.78 um in y, the same in every release) are fixed in the script
+and must follow the floorplan if it ever changes them.
+
+The count judged the arrangements of the compact floorplan beside the global
+route (run place-compact-01). In the first arrangement it showed units
+spread across the band rows, which led to the placement regions of
+``flow/unit_regions.py``. These hold each unit's cells to its channel in
+global placement and are taken off before legalization. A DEF that does not
+parse, or holds no component or net, makes the script fail.
 
 Spare cells
 -----------
@@ -117,40 +204,201 @@ nearest group centre, which must be at most 300 um. With ``--placed`` it
 reads the placed design, where a spare flop sits on its gate's output
 itself.
 
-A metal-only fix takes some of the spares. Its plan lists them in
-``used_spares.csv`` (instance, master, group, use and the name in the fixed
-layout), and the check reads that list with ``--used``. The used spares are
-then printed apart, one line each with the name, cell, group and use, and
-with any inputs still on a tie. A used spare must stay fixed with its cell,
-place and orientation, under its new name where the fix renamed it, and
-every output must drive a net. None of its inputs may stay on a tie except ``A0`` of a
-mux, and a used flop must still be clocked from a leaf of its recorded gate.
-Every other spare is held to the rules above, so an unlisted spare that
-drives a net fails, and so does a listed spare that is missing or unused.
-On the layout of release 1.4 (``build/eco1/final/amur_acq.def``, with
-``--used build/eco1/plan/used_spares.csv``) the check passes with 11 used
-spares in groups g52 and g60, two muxes among them with ``A0`` on a tie.
+The used spares are release 1.4's. A metal-only fix takes some of the
+spares, and the fix's plan listed them in ``used_spares.csv`` (instance,
+master, group, use and the name in the fixed layout), which the check reads
+with ``--used``. The option stays in the script, but from release 2.0 no
+target passes it. The used spares are then printed apart, one line each with
+the name, cell, group and use, and with any inputs still on a tie. A used
+spare must stay fixed with its cell, place and orientation, under its new
+name where the fix renamed it, and every output must drive a net. None of
+its inputs may stay on a tie except ``A0`` of a mux, and a used flop must
+still be clocked from a leaf of its recorded gate. Every other spare is held
+to the rules above, so an unlisted spare that drives a net fails, and so
+does a listed spare that is missing or unused. At commit 4db7963, on the
+layout of release 1.4 (``build/eco1/final/amur_acq.def``, with ``--used
+build/eco1/plan/used_spares.csv``), the check passed with 11 used spares in
+groups g52 and g60, two muxes among them with ``A0`` on a tie.
 
 Bad inputs: ``make spares-bad`` writes six copies of the final DEF, each
 with one fault (a moved spare, a missing spare, an output on a design net,
-an input off its tie, a flop clocked from another gate, and a cell moved
-out of reach). CI runs the same on the placed design. With ``--used`` the
-six faults go into a group that the fix left alone, and six faults of the
-fix follow: a used spare moved one site, a listed gate put back on its ties
-with its output open, one input of a used gate back on a tie, a used gate
-left out of the list, the used flop on another gate's leaf, and the renamed
-flop under its old name.
+an input off its tie, a flop clocked from another gate, and a cell moved out
+of reach). CI runs the same on the placed design. At release 1.4, with
+``--used``, the six faults went into a group that the fix left alone, and
+six faults of the fix followed: a used spare moved one site, a listed gate
+put back on its ties with its output open, one input of a used gate back on
+a tie, a used gate left out of the list, the used flop on another gate's
+leaf, and the renamed flop under its old name.
+
+Hand-off views
+--------------
+
+From release 2.0 ``make handoff`` writes the views in two steps. They are
+written from the signed-off database under the RTL top's name into
+``build/handoff-signed``, and ``flow/handoff_rename.py`` then writes them into
+``build/handoff`` under the cell name ``amur_acq_compact`` (Amur-ACQ
+integration notes, Hand-off views). ``make handoff-check`` runs six checks on
+the hand-off folder, and ``make handoff-bad``
+(``scripts/handoff_bad_inputs.py``) runs each on bad copies of its view. It
+passes only when every copy fails with its expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - script
+     - bad inputs
+   * - names, only the cell name changed (R5-5)
+     - ``check_handoff_names.py``
+     - 7
+   * - GDS, netlist and SPEF files
+     - ``check_handoff_files.py``
+     - 1, an SRAM cell emptied
+   * - LEF
+     - ``check_handoff_lef.py``
+     - 1, ``rpt_valid`` moved 5 um north
+   * - Liberty
+     - ``check_handoff_liberty.py``
+     - 2, the fast view with the slow view's tables, and a setup arc on
+       ``rst_n``
+   * - constraints
+     - ``check_handoff_sdc.py``
+     - 4, a sourced file, an unknown pin, ``clk`` 5% slower and a driven
+       net missing from the SPEF
+   * - spare map
+     - ``check_handoff_spares.py``
+     - 5
+   * - every check
+     - ``handoff_bad_inputs.py``
+     - 20
+
+The release 1.4 comparisons of the LEF with release 1.3's and of the masks
+left with the fix's flow.
+
+Name check
+~~~~~~~~~~
+
+The rename changes the design's name on a fixed set of lines of each format
+and copies every other line as it is. It fails when a view holds another
+count of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - source
+     - name lines
+   * - LEF
+     - ``build/handoff-signed``
+     - ``MACRO``, ``FOREIGN`` and ``END``, exactly 3
+   * - Liberty, each corner
+     - ``build/handoff-signed``
+     - the library (which keeps its corner suffix) and the cell, exactly 2
+   * - constraints, each mode and corner
+     - ``build/handoff-signed/constraints``
+     - ``current_design``, at most 1
+   * - netlist
+     - ``build/final``
+     - the module, exactly 1
+   * - DEF
+     - ``build/final``
+     - ``DESIGN``, exactly 1
+   * - SPEF, nominal, slow and fast
+     - ``build/final``
+     - ``*DESIGN``, exactly 1
+   * - GDS
+     - ``build/gds``
+     - the top cell
+   * - spare map, chain file
+     - ``build/handoff-signed``, ``build/final``
+     - none, copied
+
+``scripts/check_handoff_names.py`` reads every view of the hand-off folder
+against its source. A text view must equal its source line by line, except
+that each name line must differ in the name alone. No other line may name
+``amur_acq`` as a word of its own (not inside a longer name or a path), the
+two files must end together, and the count of renamed lines must be that of
+the table. The GDS must hold one top cell, ``amur_acq_compact``, no cell
+``amur_acq`` and the same child cells as its source. Its top is then named
+back and the two layouts are compared shape by shape, with their labels and
+instances. The folder must hold these views and no other file, so that no
+stray copy under the old name goes out with them.
+
+Bad inputs, each run with ``--kinds`` on its own view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - expected line
+   * - ``names_gds_shape_moved``
+     - one shape of the top moved 0.1 um east in the renamed GDS
+     - a shape only in the signed-off GDS
+   * - ``names_gds_old_top``
+     - the renamed GDS with its top named ``amur_acq`` again
+     - not ``amur_acq_compact`` alone
+   * - ``names_lef_pin_moved``
+     - ``rpt_valid`` moved 5 um north in the renamed LEF
+     - a line that differs from ``amur_acq.lef``
+   * - ``names_netlist_master``
+     - one ``sg13g2_nand2_1`` made ``sg13g2_nand2_2`` in the netlist
+     - the line with ``sg13g2_nand2_2``
+   * - ``names_spef_capacitance``
+     - one capacitance of the slow SPEF 1.5 times larger
+     - a line that differs from ``amur_acq_slow.spef``
+   * - ``names_liberty_old_cell``
+     - the fast view's cell named ``amur_acq``
+     - still names ``amur_acq``
+   * - ``names_sdc_old_design``
+     - ``current_design amur_acq`` in the shift constraints at fast
+     - still names ``amur_acq``
+
+Spare map
+~~~~~~~~~
+
+From release 2.0 the map names the clock gate of each spare flop and the
+phases of operation in which that gate can open, in two new columns,
+``clock_gate`` and ``gate_phases``. The fix's ``use`` column of release 1.4
+is gone. ``flow/handoff_spares.py`` takes the gate of each group from the
+placement's record (``build/place/spare_clocks.txt``) and its phases from
+one table of the RTL's gates and their enables (Amur-ACQ integration notes,
+Spare cells and metal-only fixes). It fails on a flop whose gate is not in
+that table.
+
+``scripts/check_handoff_spares.py`` reads the map against the hand-off DEF:
+
+* The first line names the generator, the header is that of the generator,
+  every row parses (places to three decimals, phases from ``idle``,
+  ``capture``, ``transform``, ``search``, ``bist`` and ``shift``) and no spare
+  is listed twice.
+* The map lists exactly the spares of the DEF, each with the DEF's cell,
+  place, orientation, group and net.
+* The gate of each flop is both the one recorded for its group and the one
+  that its clock net traces back to in the layout, and its phases are
+  exactly those of the table for that gate. A spare that is no flop names
+  no gate and no phase.
+* Every output of a spare, tie cells aside, is open.
+
+It also prints how many flops are clocked in the search.
+
+Bad inputs: a flop 0.48 um (one site) west of its place, a ``nand2`` left
+out of the map, a flop with another group's gate, a flop with its first
+phase dropped, and a group that the map and the clock record both put on a
+gate that the table does not know (``u_fft.u_spare_gate.u_cell``). Each must
+fail on a line that names the spare or the gate.
 
 Shift IR drop
 -------------
 
 ``scripts/check_ir_drop.py`` takes the power sources of each rail from
-``[power]`` of ``signoff/amur_acq.toml`` (six taps a rail, three over each
-long edge) and runs ``analyze_power_grid`` on the layout at the typical
-corner in shift mode. Every flop output is given an activity of 0.5 on the
-40 ns shift clock, and so are the inputs. The clock network toggles at the
-clock's rate, and other nets take the rate that the timer propagates. The
-worst static drop of each rail must be at most 2% of 1.2 V (24 mV).
+``[power]`` of the sign-off configuration given with ``--config`` (six taps
+a rail, three over each long edge) and runs ``analyze_power_grid`` on the
+layout at the typical corner in shift mode. Every flop output is given an
+activity of 0.5 on the 40 ns shift clock, and so are the inputs. The clock
+network toggles at the clock's rate, and other nets take the rate that the
+timer propagates. The worst static drop of each rail must be at most 2% of
+1.2 V (24 mV).
 
 Each source is a 10 um square at its point, at 1.2 V on ``VDD`` and 0 V on
 ``VSS``. The SRAMs draw what their Liberty gives with their clocks stopped.
@@ -180,13 +428,14 @@ Four-state start
 ----------------
 
 ``four_state_tb.sv`` runs the netlist in the four-state simulator with the
-kit's cell models and the kit's SRAM models (``FUNCTIONAL``), without timing.
-Every flop starts unknown. Both resets are held for 500 ns from the start with
-the clocks running. From their release on, ``reg_ack``, ``rpt_valid``,
-``mbist_done`` and ``mbist_fail`` are sampled on every falling clock edge and
-must never be unknown. The bench writes a hypothesis register and reads it
-back, reads ``ID`` and ``STATUS``, sets ``RUN`` and runs 3,000 cycles more.
-The reads must give known and correct values. The file list is
+kit's cell models and the kit's SRAM models (``FUNCTIONAL``), without
+timing. Every flop starts unknown. Both resets are held for 500 ns from the
+start with the clocks running. From their release on, ``reg_ack``,
+``rpt_valid``, ``mbist_done`` and ``mbist_fail`` are sampled on every
+falling clock edge and must never be unknown. The bench writes a hypothesis
+register and reads it back, reads ``ID`` and ``STATUS``, writes one code
+word so that ``RUN`` is not refused, sets ``RUN`` and runs 3,000 cycles
+more. The reads must give known and correct values. The file list is
 ``four_state.f``, with the netlist added on the command line.
 
 ``scan_out`` is counted but not judged. Each chain ends on a delay-line flop
@@ -215,14 +464,14 @@ signal of the design for that reason: the search phase is taken from the enable 
 
 The bench resets the block, keeps the engine idle for about 400 cycles with
 register reads only, and runs one memory test. It then commits four
-hypotheses and sets ``RUN``. The sample clock runs at 36 ns, about 3.4 times
-its rate, only to shorten the capture. During the search the bench raises
-``test_mode`` for a capture and a shift session, and it asserts ``rst_n``
-when the next transform starts, while band 0 is accessed. After that reset
-it sets ``RUN`` again without committing a list, with the sample clock at
-12 ns for the capture. ``rst_n`` falls 0.5 ns into the run rather than
-starting low, so that a run from random flop values is reset at once. It
-checks these rules:
+hypotheses, writes one code word and sets ``RUN``. The sample clock runs at
+36 ns, about 3.4 times its rate, only to shorten the capture. During the
+search the bench raises ``test_mode`` for a capture and a shift session, and
+it asserts ``rst_n`` when the next transform starts, while band 0 is
+accessed. After that reset it writes a code word and sets ``RUN`` again
+without committing a list, with the sample clock at 12 ns for the capture.
+``rst_n`` falls 0.5 ns into the run rather than starting low, so that a run
+from random flop values is reset at once. It checks these rules:
 
 * While the engine is idle with ``scan_en`` low, no engine clock gate gives a
   rising edge. These are ``u_fft_gate`` and ``u_fft_east_gate``,
@@ -599,8 +848,13 @@ command cannot run, fails on copies of the RTL with each of the five lost
 resets (26, 91, 92, 94 and 99). Of the 14 misses, 6 is caught by the
 inverse pipeline's unit bench alone, and 1, which is equivalent, by none.
 
-Mask comparison
----------------
+Mask comparison, release 1.4
+----------------------------
+
+This section and the two that follow are release 1.4's, at commit 4db7963.
+Their scripts (``eco/`` and ``scripts/compare_masks.py``) and the ``make
+eco-*`` targets left the main line with the fix's flow, and a checkout of
+4db7963 has them.
 
 Release 1.4 is a metal-only change of the release 1.3 layout. Every placed
 cell, fill cells included, and every layer below Metal1 must stay as it was,
@@ -694,11 +948,12 @@ copy fails and every good copy passes, each with its expected line.
 
 The changed cell fails although Metal1 may change in the top, because a
 placed cell must stay whole. Compared with itself, the release 1.3 GDS
-passes with no layer changed. ``make eco-masks`` writes the fix's mask list
-with it, and it is one of the own checks of ``make signoff``.
+passes with no layer changed. At commit 4db7963 ``make eco-masks`` wrote the
+fix's mask list with it, and it was one of the own checks of ``make
+signoff``.
 
-Held wiring
------------
+Held wiring, release 1.4
+------------------------
 
 A metal-only fix must route its own nets and leave every other wire as it
 was. ``eco/rerouted.py`` compares the NETS sections of the release 1.3 final
@@ -708,7 +963,8 @@ removed net, on any net outside the edit session's list of touched nets whose
 pins or wires changed, and on more than 60 changed nets. With ``--bad`` it
 also checks two copies of the result in memory, one with a wire of an
 untouched net moved and one with a pin of it dropped, and fails unless both
-fail. In the own checks of ``make signoff`` it runs with ``--bad``.
+fail. In the own checks of ``make signoff`` at commit 4db7963 it ran with
+``--bad``.
 
 Release 1.4 bench changes
 -------------------------
@@ -717,9 +973,14 @@ Release 1.4 refuses a CTRL write of RUN while ``CODE_VALID`` is low. The
 write is acknowledged, RUN stays 0 and the sticky ``STATUS`` bit 11
 (``RUN_REFUSED``) is set, which a write of 1 to that bit or ``rst_n``
 clears. The memory test's ``memories_invalid`` pulse now clears RUN as well
-as ``CODE_VALID``. The benches of release 1.3 stay in ``tb/`` and ``tests/``,
-so every bench change is a hunk of ``eco/run_refused.patch`` and runs on the
-copy that ``make eco-sources`` writes to ``build/eco1/src``.
+as ``CODE_VALID``. At commit 4db7963 the benches of release 1.3 stayed in
+``tb/`` and ``tests/``, so every bench change was a hunk of
+``eco/run_refused.patch`` and ran on the copy that ``make eco-sources``
+wrote to ``build/eco1/src``. From release 2.0 the RTL hunk is in
+``rtl/acq_regs.sv`` and the bench hunks are in the top-level, internal,
+four-state, report-latency and register unit benches, so the checks below
+run in the ordinary runs of those benches, on the RTL that release 2.0 lays
+out. The figures of this section are those of release 1.4.
 
 We placed the new checks in three benches.
 
@@ -756,8 +1017,8 @@ the four-state and report-latency benches. No other run of the top-level
 testbench sets RUN without a code, and no run was added.
 
 Every new check was seen to fail without the fix. ``eco/bench_on_release.py``
-applies the patch to a copy of the sources as ``make eco-sources`` does and
-puts the project's release 1.3 ``rtl/`` back. The registers and peaks runs
+applied the patch to a copy of the sources as ``make eco-sources`` did and
+put the project's release 1.3 ``rtl/`` back. The registers and peaks runs
 and the unit bench must fail there on every new check that tests a changed
 behaviour, and on no older check. The new checks of behaviour that release
 1.3 shares (RUN at 0, RUN after a code word) or lacks (the flag's clear and
@@ -796,9 +1057,9 @@ On release 1.3 the refused RUN starts a capture (``STATUS 0x00000003, the
 engine started``), and after the memory test with RUN held CTRL reads 1 and
 a capture runs against the test background (``STATUS 0x00011003``).
 
-All twelve runs of the top-level testbench pass on the patched RTL in the
+All twelve runs of the top-level testbench passed on the patched RTL in the
 sign-off command's design and bench checks (run eco1-bench,
-``build/signoff/eco1-bench``). They take 34.1 s of simulation together
+``build/signoff/eco1-bench``). They took 34.1 s of simulation together
 (``rtl_simulation_s``), against the 35.2 s given under Mutants of release
 1.2 and the bench's time-out of 40 s. In run eco1-function
 (``build/signoff/eco1-function``), where coverage and mutants ran beside the
@@ -829,19 +1090,19 @@ The survivors (1, 6 and 26 of all, 91, 92, 94 and 99 of control) are all in
 the table under Mutants of release 1.2. The draw's mutant 3 lies in the new
 RUN term (``code_valid`` stuck at 1) and is caught by the registers run.
 
-The copy holds its own runners, whose root is the copy, so they need no
-option. ``python3 build/eco1/src/tests/internal/run_internal.py`` passes
+The copy held its own runners, whose root was the copy, so they needed no
+option. ``python3 build/eco1/src/tests/internal/run_internal.py`` passed
 both internal runs (``internal`` in 8.6 s, ``reset_clears`` in 6.3 s) and,
-with ``--bad``, fails on all 14 bad inputs as it must, and
-``python3 build/eco1/src/tests/unit/run_units.py --only regs`` passes the
+with ``--bad``, failed on all 14 bad inputs as it must, and
+``python3 build/eco1/src/tests/unit/run_units.py --only regs`` passed the
 unit bench. We built the copy's report-latency bench on the patched RTL as
 ``scripts/check_report_latency.py`` builds it, and it gave its three reports
-6 cycles after their last inverse-FFT output. Release 1.3's bench gives no
+6 cycles after their last inverse-FFT output. Release 1.3's bench gave no
 report on the patched RTL by its time-out. We ran the copy's four-state bench
 on the patched RTL, and it passed; the four-state check on the fix's
-netlist (``make eco-four-state``) passes in the run of record eco-01, as the
-report-latency check on the copy does. ``make eco-internal`` and ``make
-eco-internal-bad`` run the copy's internal bench.
+netlist (``make eco-four-state``) passed in the run of record eco-01, as the
+report-latency check on the copy did. ``make eco-internal`` and ``make
+eco-internal-bad`` ran the copy's internal bench.
 
 The reset run of the internal bench does not watch the new flag, since its
 list of 326 registers is that of release 1.3, so the flag's reset is
