@@ -167,7 +167,8 @@ proc advance_macro_clocks {advance registers cell buffer_delay} {
     set macro [lindex [split $macro_pin /] 0]
     set registers {}
     foreach pin [get_fanout -from [get_pins -quiet "$macro/*_DOUT*"] -endpoints_only -flat] {
-      lappend registers "[string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]/CLK"
+      set clock_pin "[string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]/CLK"
+      if {[llength [get_pins -quiet $clock_pin]]} { lappend registers $clock_pin }
     }
     lassign [arrival_spread [lsort -unique $registers] slow] read_count read_low read_mean
     set lead [expr {$read_count ? $read_mean - [clock_arrival $macro_pin slow] : 0.0}]
@@ -206,7 +207,11 @@ proc advance_macro_clocks {advance registers cell buffer_delay} {
       set time [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
       if {$time eq ""} continue
       set taken [expr {[dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0}]
-      if {[clock_sinks $net] + $taken + 1 > $::CLOCK_FANOUT_LIMIT} continue
+      set through_root [string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]
+      if {$through_root} {
+        if {$taken + 1 > $::CLOCK_FANOUT_LIMIT} continue
+        set time [expr {$time + $buffer_delay}]
+      } elseif {[clock_sinks $net] + $taken + 1 > $::CLOCK_FANOUT_LIMIT} continue
       set error [expr {abs($time + $buffer_delay + $below - $target)}]
       if {$error < $best_error} {
         set best $net
@@ -218,9 +223,29 @@ proc advance_macro_clocks {advance registers cell buffer_delay} {
   }
 
   set count 0
+  set roots [dict create]
   foreach move $moves {
     lassign $move inst macro_pin start best levels before
     if {$best eq $start} continue
+
+    # Taps taken from a unit gate's own output share one strong buffer there,
+    # since the gate (an slgcp_1) slowed from 0.19 to 0.56 ns with seven taps
+    # and their wires on its output.
+    if {[string match sg13g2_slgcp_* [[[[clock_driver $best] getInst] getMaster] getName]]} {
+      set gate_net [$best getName]
+      if {![dict exists $roots $gate_net]} {
+        set root [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "clksramroot_[dict size $roots]"]
+        lassign [[[clock_driver $best] getInst] getLocation] x y
+        $root setLocation $x $y
+        $root setPlacementStatus PLACED
+        [$root findITerm A] connect $best
+        set root_net [odb::dbNet_create $block "clksramroot_[dict size $roots]"]
+        $root_net setSigType CLOCK
+        [$root findITerm X] connect $root_net
+        dict set roots $gate_net $root_net
+      }
+      set best [dict get $roots $gate_net]
+    }
     set clock_pin [$inst findITerm CLK]
     $inst setDoNotTouch 0
     $clock_pin disconnect
@@ -343,8 +368,8 @@ proc retap_macro_clocks {lead scene} {
     set outputs [get_pins -quiet "[$macro getName]/*_DOUT*"]
     set registers {}
     foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
-      set cell [get_cells -of_objects $pin]
-      lappend registers "[string map {[ \\[ ] \\]} [get_full_name $cell]]/CLK"
+      set clock_pin "[string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]/CLK"
+      if {[llength [get_pins -quiet $clock_pin]]} { lappend registers $clock_pin }
     }
     lassign [arrival_spread [lsort -unique $registers] $scene] count low mean high
     set clock_pins [get_pins -quiet "[$macro getName]/*_CLK"]
@@ -364,6 +389,7 @@ proc retap_macro_clocks {lead scene} {
       set driver [clock_driver $net]
       set time [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $scene]
       if {$time eq "" || [clock_sinks $net] + 1 > $::CLOCK_FANOUT_LIMIT} continue
+      if {[string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} continue
       set error [expr {abs($before - ($start_time - $time) - ($mean - $lead))}]
       if {$error < $best_error} {
         set best $net

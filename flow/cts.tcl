@@ -35,13 +35,16 @@ report_cts -out_file $stage_dir/cts.rpt
 estimate_parasitics -placement
 
 # SRAM CLOCKS
-# The macro clock pins lead the registers around them by about 0.5 ns at the
-# slow corner. That is the read path's margin, and most of the hold that the
-# macro inputs ask for. The tap's buffer drives up to 1 mm of wire to the
-# macro's gate: a strong one keeps the edge at the gate sharp, where a
-# buf_4 gave a 0.36 ns slew and cost 0.7 ns with the gate behind it.
+# The macro clock pins are aimed 0.8 ns ahead of the registers around them at
+# the slow corner. That is the read path's margin, and most of the hold that
+# the macro inputs ask for. In the compact layout an aim of 0.5 ns left band
+# 5's macro launching 0.35 ns after its read registers once the late and
+# early derates of the two branches were counted, and the read at +0.38 ns.
+# The tap's buffer drives up to 1 mm of wire to the macro's gate: a strong
+# one keeps the edge at the gate sharp, where a buf_4 gave a 0.36 ns slew
+# and cost 0.7 ns with the gate behind it.
 set registers [concat {*}[lmap group {0 1 2 3} { group_registers $group }]]
-advance_macro_clocks 0.5 $registers sg13g2_buf_16 0.12
+advance_macro_clocks 0.8 $registers sg13g2_buf_16 0.12
 detailed_placement
 
 # SHIFT GROUP ROOTS

@@ -11,7 +11,7 @@ read_corner_parasitics [dict remove [extract_corners $stage_dir/eco] typical]
 
 # MACRO CLOCK TAPS
 source $flow/clock_groups.tcl
-puts "eco: [retap_macro_clocks 0.5 slow] macro clock taps moved"
+puts "eco: [retap_macro_clocks 0.8 slow] macro clock taps moved"
 
 # LOAD LIMITS
 # The sign-off extraction read some long wires up to 7% heavier than the

@@ -27,7 +27,7 @@ def read_sources(path):
 def main():
     parser = argparse.ArgumentParser(description='Static drop of each rail in shift, fed at the TopMetal2 taps.')
     parser.add_argument('--def', dest='def_file', default=os.path.join(ROOT, 'build', 'final', 'amur_acq.def'))
-    parser.add_argument('--config', default=os.path.join(ROOT, 'signoff', 'amur_acq.toml'))
+    parser.add_argument('--config', default=os.path.join(ROOT, 'signoff', 'amur_acq_compact.toml'))
     parser.add_argument('--spef', default='')
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'checks', NAME))
     parser.add_argument('--tool', default='openroad')
