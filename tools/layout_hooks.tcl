@@ -49,3 +49,11 @@ proc layout_extraction_engine {} {
 proc layout_scene_timing {} {
   set_joint_inputs 0
 }
+
+# TIE CELLS
+# Every load of a tie cell gets its own tie, those under dont_touch too (the
+# test enables of the SRAM wrappers' clock gates), which the plain repair
+# leaves on one tie across the die.
+proc layout_split_ties {} {
+  repair_tie_fanout -dont_touch_loads
+}
