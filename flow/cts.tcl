@@ -20,6 +20,11 @@ foreach port {scan_en test_mode} {
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name "${port}_buffer" -net_name "${port}_buffered"
 }
 
+# TIE CELLS
+# The test enables of the 14 SRAM clock gates sat on one tie-low cell, whose
+# net spans the die: sign-off read 2.89 ns of slew at slow against 2.507.
+layout_split_ties
+
 # PLACEMENT REPAIR
 # Slew, load and the fanout limit of 8, on scan_en and test_mode too.
 estimate_parasitics -placement

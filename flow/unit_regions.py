@@ -10,7 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from floorplan import ROW_HEIGHT, read_settings  # noqa: E402
 
 LARGE_NET = 40                      # nets with more pins carry no vote (clocks, resets, scan enable)
-ROUNDS = 12
+ROUNDS = 16                         # steps of logic between a cell and the registers it feeds
+STEP_WEIGHT = 0.9
+OUTPUT_PINS = {'Y', 'X', 'Q', 'Q_N', 'L_HI', 'L_LO', 'GCLK', 'CO', 'S', 'Z'}
 
 
 def parse_netlist(path):
@@ -22,8 +24,9 @@ def parse_netlist(path):
         master, name, body = found.groups()
         if master in ('module', 'input', 'output', 'inout', 'wire', 'assign'):
             continue
-        nets = [net.strip().lstrip('\\').strip() for net in re.findall(r'\.\w+\s*\(\s*(\\\S+\s|[^()]*?)\s*\)', body)]
-        instances[name.lstrip('\\')] = (master, [net for net in nets if net and not net.startswith("1'")])
+        pins = [(pin, net.strip().lstrip('\\').strip())
+                for pin, net in re.findall(r'\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)', body)]
+        instances[name.lstrip('\\')] = (master, [(pin, net) for pin, net in pins if net and not net.startswith("1'")])
     if not instances:
         sys.exit('unit_regions: no instances in %s' % path)
     return instances
@@ -58,25 +61,62 @@ def main():
             continue
         region[name] = named_region(name)
 
-    # Cells that the names do not place take the region that most of their
-    # neighbours on small nets have, or that the nets' own names give.
-    members = collections.defaultdict(list)
-    for name, (_, nets) in instances.items():
-        if name in region:
-            for net in nets:
-                members[net].append(name)
-    net_region = {net: named_region(net) for net in members}
+    # Logic goes with the registers that it feeds: a cell without a unit in its
+    # name takes the region of the named cells that its outputs reach through
+    # other such cells, each step counting less. A first vote by neighbours
+    # had put parts of the capture unit's next-state logic in the north
+    # channel, where one path crossed both band rows four times.
+    loads = collections.defaultdict(list)
+    outputs = collections.defaultdict(list)
+    for name, (master, pins) in instances.items():
+        if name not in region:
+            continue
+        for pin, net in pins:
+            if pin in OUTPUT_PINS:
+                outputs[name].append(net)
+            else:
+                loads[net].append(name)
+    reach = {name: collections.Counter({value: 1.0}) for name, value in region.items() if value}
     for _ in range(ROUNDS):
         updates = {}
         for name, value in region.items():
             if value is not None:
                 continue
             votes = collections.Counter()
-            for net in instances[name][1]:
+            for net in outputs[name]:
+                sinks = loads[net]
+                if len(sinks) > LARGE_NET:
+                    continue
+                for sink in sinks:
+                    for key, weight in reach.get(sink, {}).items():
+                        votes[key] += weight
+            total = sum(votes.values())
+            if total:
+                updates[name] = collections.Counter({key: STEP_WEIGHT * weight / total for key, weight in votes.items()})
+        if not updates:
+            break
+        reach.update(updates)
+    for name, value in region.items():
+        if value is None and name in reach:
+            votes = reach[name]
+            region[name] = max(sorted(votes), key=lambda key: votes[key])
+
+    # What reaches no named cell (drivers of output pins and of the large
+    # nets alone) takes the region that most of its neighbours have.
+    members = collections.defaultdict(list)
+    for name, (_, pins) in instances.items():
+        if name in region:
+            for _, net in pins:
+                members[net].append(name)
+    for _ in range(ROUNDS):
+        updates = {}
+        for name, value in region.items():
+            if value is not None:
+                continue
+            votes = collections.Counter()
+            for _, net in instances[name][1]:
                 if len(members[net]) > LARGE_NET:
                     continue
-                if net_region[net]:
-                    votes[net_region[net]] += 1
                 for other in members[net]:
                     if other != name and region.get(other):
                         votes[region[other]] += 1
