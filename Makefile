@@ -20,6 +20,8 @@ STAMPS := $(BUILD)/stamps
 
 # KIT
 PDK_ROOT ?= /opt/pdk
+# The platform folder of the open flow, whose RC settings the stages source.
+FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -130,7 +132,7 @@ LAYOUT_INPUT_final := $(BUILD)/eco/$(TOP).odb
 
 export TOP THREADS TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW CELL_LIB_TYPICAL CELL_LIB_FAST
 export MACRO_LIBS_SLOW MACRO_LIBS_TYPICAL MACRO_LIBS_FAST DONT_USE_CELLS WRAPPER_CELLS
-export NETLIST SDC SIGNOFF_SDC_DIR PDK_ROOT LAYOUT_HOOKS
+export NETLIST SDC SIGNOFF_SDC_DIR PDK_ROOT FLOW_HOME LAYOUT_HOOKS
 
 define layout_stage
 $(1): $(BUILD)/$(1)/$(TOP).odb
