@@ -111,7 +111,7 @@ $(BUILD)/sizes/b%/cells.txt: $(BUILD)/sizes/b%/$(TOP).v scripts/cell_count.py
 # the constraints and the flow scripts. The floorplan and placement read all
 # of flow/ but the scripts of the later stages, so an edit of those reruns
 # the stages from the clock tree on.
-FLOW_FILES := $(filter-out flow/handoff%,$(sort $(wildcard flow/*)))
+FLOW_FILES := $(filter-out flow/handoff%,$(sort $(wildcard flow/*.tcl flow/*.py flow/*.txt)))
 LATE_FLOW_FILES := flow/cts.tcl flow/route.tcl flow/balance.tcl flow/eco.tcl flow/final.tcl flow/gds.py flow/corners.tcl \
   flow/clock_groups.tcl flow/hold_margin.tcl
 LAYOUT_FLOW_floorplan := $(filter-out $(LATE_FLOW_FILES),$(FLOW_FILES))
@@ -275,7 +275,8 @@ OWN_CHECKS := make build/final/scan_chains.txt; make scan-sim-final; make four-s
   python3 scripts/check_ir_drop.py --def build/final/$(TOP).def --config $(SIGNOFF_CONFIG) --work build/checks/ir_drop; \
   python3 scripts/check_report_latency.py --work build/checks/report_latency; \
   python3 scripts/check_spares.py --def build/final/$(TOP).def --spares build/floorplan/spares.json \
-    --clocks build/place/spare_clocks.txt
+    --clocks build/place/spare_clocks.txt; \
+  make clock-activity
 
 signoff: export OWN_CHECKS := $(OWN_CHECKS)
 signoff:
@@ -295,11 +296,13 @@ signoff:
 # Flops clocked at the full rate whose output holds still in the search
 # window, by unit and by clock gate, from the sign-off command's power check.
 # SIGNOFF_OUTPUT may name the folder of another run.
-SIGNOFF_OUTPUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUTPUT ?= $(BUILD)/signoff/$(TOP)_compact
 STILL_CYCLES := 1024
+# Release 1.2's bar on the design's flops that take the clock in the search and hold still.
+STILL_LIMIT := 1000
 .PHONY: clock-activity clock-activity-bad
 clock-activity:
-	python3 scripts/clock_activity.py --signoff $(SIGNOFF_OUTPUT) --cycles $(STILL_CYCLES) \
+	python3 scripts/clock_activity.py --signoff $(SIGNOFF_OUTPUT) --cycles $(STILL_CYCLES) --limit $(STILL_LIMIT) \
 	  -o $(BUILD)/checks/clock_activity.txt
 	cat $(BUILD)/checks/clock_activity.txt
 

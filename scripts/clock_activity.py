@@ -222,8 +222,14 @@ def measure(args):
         sys.stdout.write(report)
     still, clocked, count, watts = groups['total']
     spare_still = sum(flop[3] for flop in flops if flop[0] == '(spare cells)')
-    print('%s: %d of %d flops clocked at the full rate hold still (%d flops in all), %.3f mW; '
-          '%d of the still flops are spare cells' % (NAME, still, clocked, count, watts * 1e3, spare_still))
+    summary = ('%d of %d flops clocked at the full rate hold still (%d flops in all), %.3f mW; '
+               '%d of the still flops are spare cells' % (still, clocked, count, watts * 1e3, spare_still))
+    if args.limit is not None:
+        if still - spare_still > args.limit:
+            fail('%s; %d of the design, over %d' % (summary, still - spare_still, args.limit))
+        print('PASS %s: %s; %d of the design, at most %d' % (NAME, summary, still - spare_still, args.limit))
+    else:
+        print('%s: %s' % (NAME, summary))
 
 
 def expect_failure(label, command, fragment, work):
@@ -278,6 +284,8 @@ def bad_inputs(args, work):
                                                          '--netlist', args.netlist], 'has no power', work))
     results.append(expect_failure('no_netlist', ['--activity', args.activity, '--power', args.power,
                                                  '--netlist', os.path.join(work, 'final.v')], 'no netlist', work))
+    results.append(expect_failure('limit_under_count', ['--activity', args.activity, '--power', args.power,
+                                                        '--netlist', args.netlist, '--limit', '0'], 'over 0', work))
     if not all(results):
         fail('%d of %d bad inputs were measured without a failure' % (results.count(False), len(results)))
     print('PASS %s: the measurement failed on each of its %d bad inputs' % (NAME, len(results)))
@@ -293,6 +301,7 @@ def main():
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--clock-rate', type=float, help='clock toggles per second (default: from the activity)')
     parser.add_argument('--cycles', type=int, default=1024, help='still means fewer Q changes than one in this many')
+    parser.add_argument('--limit', type=int, help="fail where more of the design's flops than this hold still")
     parser.add_argument('-o', '--output')
     parser.add_argument('--bad', metavar='WORK', help='run on bad copies of the inputs in WORK, each of which must fail')
     args = parser.parse_args()
