@@ -629,11 +629,14 @@ clock-activity``) from the sign-off command's power output: the workload's
 activity of every pin in the search window, the power of each instance, and
 the final netlist. A flop is still when its clock pin toggles at the rate of
 ``clk`` and its output changes less than once in 1,024 cycles. The script
-traces each flop to its clock gate and reports by unit and by gate. It is a
-measurement and has no bar of its own. Bad input: ``make
-clock-activity-bad`` runs it on six damaged copies of its inputs (activity
-cut mid-line and at a line boundary, a renamed flop, no clock line, a flop
-missing from the power table, no netlist), each of which must fail.
+traces each flop to its clock gate and reports by unit and by gate. From
+release 2.0 it is one of the own checks of ``make signoff`` and fails where
+more than 1,000 of the design's flops (spares apart) hold still, release
+1.2's bar (``--limit``). Bad input: ``make clock-activity-bad`` runs it on
+seven damaged copies of its inputs (activity cut mid-line and at a line
+boundary, a renamed flop, no clock line, a flop missing from the power
+table, no netlist, and a limit of 0 under the count), each of which must
+fail.
 
 Mutants of release 1.2
 ----------------------

@@ -364,10 +364,11 @@ resistance unchanged, as the final stage writes them. A chip team that times
 the block flat from its netlist reads the SPEF of each corner.
 
 The Liberty views of all three corners and the constraint files are still
-timed on the nominal SPEF. A trial that timed them on the corner SPEFs moved
-the worst shift setup slack at the slow corner 1.24% away from sign-off,
-outside the 1% that the constraint check allows, so the nominal SPEF was
-kept. That trial has no run record of its own.
+timed on the nominal SPEF. Timing them on the corner SPEFs was tried once
+during the hand-off work and moved the worst shift setup slack at the slow
+corner beyond the 1% of sign-off that the constraint check allows, so the
+nominal SPEF was kept. That trial has no run record, and the cause of the
+difference was not found.
 
 Abstract
 ~~~~~~~~

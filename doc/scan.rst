@@ -324,6 +324,48 @@ function under the mode's case analysis and on the shift simulation:
   effect on the gated clock; the same simulation checks that every flop
   behind every such gate shifts in every cycle.
 
+Release 2.0
+-----------
+
+The compact layout keeps the groups, the stitch and the chain rules. The
+register unit gained one flop with the ``RUN_REFUSED`` flag of release 1.4,
+which joins group 0 with the rest of the register file, so the design has
+13,016 scan flops in 8 chains of exactly 1,627, each with three lockup
+latches, and 98 spare flops off the chains (49 spare groups). The groups
+hold 3,354, 3,304, 3,203 and 3,155 flops (6.3% apart), as before.
+
+The floorplan moves the search to the north channel and the capture unit to
+the south, so the groups lie elsewhere than in release 1.x. In the final
+layout of run signoff-08 (north, central and south channel, west, middle
+and east thirds of the width, shares of 5% or more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - units
+     - where its flops lie
+   * - 0
+     - capture, register file, control, spectral multiply, inverse input
+     - north west 68%, south middle 15%, south east 9%
+   * - 1
+     - forward transform without bank 7's registers
+     - central middle 37%, central east 35%, central west 28%
+   * - 2
+     - inverse stages 1 to 3, bank 7's registers, host and BIST pin
+       registers
+     - north east 85%, central east 7%, north middle 7%
+   * - 3
+     - inverse stages 4 to 9, peak selection, BIST controller
+     - north middle 77%, north west 11%, north east 10%
+
+Group 0 is no longer in one region: the capture unit sits beside its
+buffers in the south channel, the rest of the group in the north-west. The
+stagger check holds the group's late arrivals within 0.15 ns at fast all
+the same (0.069 ns in run signoff-08), and the shift IR drop check covers
+the current of both parts. The chain ends that the sign-off configuration
+lists as deliberate shift offsets are those of this stitch.
+
 Chain file
 ----------
 
