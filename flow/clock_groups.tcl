@@ -239,7 +239,7 @@ proc advance_macro_clocks {advance registers cell buffer_delay} {
         $root setLocation $x $y
         $root setPlacementStatus PLACED
         [$root findITerm A] connect $best
-        set root_net [odb::dbNet_create $block "clksramroot_[dict size $roots]"]
+        set root_net [odb::dbNet_create $block "clksramroot_net_[dict size $roots]"]
         $root_net setSigType CLOCK
         [$root findITerm X] connect $root_net
         dict set roots $gate_net $root_net
