@@ -1730,9 +1730,14 @@ placement, and the regions are removed before legalization.
   instance name (``PLACE_REGIONS``). Each region spans the core from one band
   row to the next or to the core edge, so that the north and south regions
   take in the free ends of their macro rows.
-* A cell whose name gives no unit (a buffer or gate of synthesis) takes the
-  region that most of its neighbours on nets of at most 40 pins have, over up
-  to twelve rounds. The few left over go to the central region.
+* A cell whose name gives no unit (a gate of synthesis) goes with the
+  registers that it feeds: it takes the region of the named cells that its
+  outputs reach through other such cells, each step of logic counting 0.9 of
+  the one after it, over nets of at most 40 pins and up to sixteen steps.
+  What reaches no named cell takes the region of most of its neighbours, and
+  the few left over go to the central region. A first vote by neighbours
+  alone put parts of the capture unit's next-state logic in the north
+  channel (runs/close-20.rst).
 * The top two rows of the register gap lie outside every region, because the
   placer needs some free rows.
 * The spares are fixed and join the region that holds them.
