@@ -1,5 +1,5 @@
-Compact floorplan: three arrangements at placement
-==================================================
+Compact floorplan: arrangements at placement
+============================================
 
 Release 2.0 places the netlist of release 1.4 in a die of 3,223.20 by
 1,610.28 um, where the band gaps come to 22 um. We placed three arrangements
@@ -166,6 +166,37 @@ place from the congestion reports of try 3:
    * - total
      - 477
      - 1,250
+
+Try 4: logic with the registers it feeds
+----------------------------------------
+
+Try 3 kept its arrangement through the closure (runs/close-20.rst), where a
+capture path crossed both band rows four times: the regions' vote had given
+some of the capture unit's next-state logic, which reads control signals,
+the north channel. From commit b1a4497 a cell without a unit name takes the
+region of the named cells that its outputs reach, so logic goes with the
+register that it feeds. On the same arrangement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - try 3
+     - try 4
+   * - nets crossing the north row, band row A, band row B, the south row
+     - 66, 371, 233, 18
+     - 55, 198, 227, 19
+   * - placement's global route overflow (tracks)
+     - 693 (Metal2 435, TopMetal1 194)
+     - 77 (Metal2 20, Metal3 42, TopMetal1 15)
+   * - tightest area at placement
+     - 114%
+     - 105%
+   * - share of the die over 100%, routing stage's global route
+     - 0.7%
+     - 0.0%
+
+Try 4 is the floorplan of release 2.0.
 
 Not checked at this stage:
 
