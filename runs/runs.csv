@@ -39,3 +39,6 @@ release-06,2026-12-26,4db7963,release,0.73,0.00,0.12,0,0,1444212
 place-compact-01-try1,2026-12-26,,place,,,,25169 tracks (11.7% of the die over 100%),,
 place-compact-01-try2,2026-12-26,,place,,,,11283 tracks (5.0% of the die over 100%),,
 place-compact-01,2026-12-26,4b7a27f,place,-111.90,-251580.55,,693 tracks (0.0% of the die over 100%),,1232635
+place-compact-01-try4,2026-12-26,b1a4497,place,,,,77 tracks (0.0% of the die over 100%),,
+close-20,2026-12-26,b1a4497,final,0.65,0.00,0.13,0,0,1421684
+signoff-08,2026-12-26,4ca2f97,signoff,0.66,0.00,0.13,0,0,1421684
