@@ -22,9 +22,11 @@ From release 2.0 the checks judge the compact layout, the level
 ``amur_acq_compact`` of ``signoff/amur_acq_compact.toml``, and ``make
 signoff`` runs them on it. Release 2.0 adds or changes the checks under
 Utilization, Floorplan, Crossing count and Hand-off views (the name check
-and the spare map). Their bad inputs are in place, but neither the
-sign-off of release 2.0 nor a run of those bad inputs on its final layout has
-been recorded yet, so no figure of the compact layout is given here.
+and the spare map). On the build of the run of record signoff-08 every own
+check passed, ``make handoff-check`` passed its six checks, ``make
+handoff-bad`` saw each of them fail on its 20 bad inputs, ``make
+clock-activity-bad`` on its seven and ``make utilization-bad`` on its one
+(runs/release-07.rst).
 
 The checks of the release 1.4 metal-only fix ran at commit 4db7963 and left
 the main line with the fix's flow. Their sections (the used spares under
