@@ -551,8 +551,10 @@ are entered below with their fixes.
      - The north row is designed again. Delay 512 moves beside the inverse
        stages that it feeds, and the register port and the test pins get
        gaps sized from their pins' routes.
-     - The gap widths and pin routes in the floorplan record
-       (place-compact-01), and the global route overflow at the north edge.
+     - The gap widths and pin routes in the floorplan record, and the
+       global route overflow at the north edge (place-compact-01: 206.3 um
+       gap, 55 nets through it, no overflow in the north row; routed clean
+       in signoff-08).
    * - R5-2
      - high
      - Band gaps of 22 um against 127 um. In release 1.x the capture read,
@@ -563,9 +565,11 @@ are entered below with their fixes.
        layout. Each pipeline stays on one side of a band row where it can,
        and the report registers lie on the report pins' side. The outline
        is never stretched to make room.
-     - The crossing count in the floorplan record, the global route
-       overflow by layer and by gap, and the crossbar and macro read paths
-       at placement.
+     - The crossing count in the floorplan record and the global route
+       overflow by layer and by gap (place-compact-01, try 4: 198 and 227
+       nets across rows A and B, 77 tracks of overflow); the macro read
+       paths on the final layout (close-20, +0.658 ns at sign-off in
+       signoff-08). The crossbar's paths were not timed at placement.
    * - R5-3
      - medium
      - A power bar of 125.0 mW would leave 0.08 mW over release 1.3's
@@ -574,7 +578,8 @@ are entered below with their fixes.
        keep release 1.3's clock rule on the leaves of unit gates, and the
        hand-off spare map names each flop's gate and the phases in which it
        is open.
-     - The goal of the power check, and the spare map.
+     - The goal of the power check (120.63 mW in signoff-08), and the
+       spare map with its gate and phase columns (release-07).
    * - R5-4
      - medium
      - The lock holds the release 1.4 benches, so a sign-off at 502d9b2 or
@@ -582,8 +587,8 @@ are entered below with their fixes.
      - The first commit of release 2.0 folds the fix into the RTL and the
        benches. The README says that the 1.x commits rebuild with make and
        that their sign-offs of record stand in their run records.
-     - The lock step of CI after the fold-in, and the README's release
-       section.
+     - The lock step of CI after the fold-in (passing in CI and in
+       signoff-08), and the README's release section.
    * - R5-5
      - medium
      - The derivative's views would carry the cell name ``amur_acq``, as
@@ -591,4 +596,5 @@ are entered below with their fixes.
      - The hand-off renames the cell ``amur_acq_compact`` in every view and
        checks that nothing else differs. The integration notes say that it
        is not a drop-in for release 1.x.
-     - The hand-off check and its bad inputs.
+     - The hand-off check and its bad inputs (release-07: the name check
+       passes on 24 views and fails on its seven bad inputs).
