@@ -345,7 +345,11 @@ timing-correlation-bad:
 # under its own cell name. They are written from the signed-off database
 # under the RTL top's name into HANDOFF_SIGNED, and then renamed into the
 # hand-off folder, where nothing else changes. Each Liberty view and each
-# constraint file is written in a session of its own corner.
+# constraint file is written in a session of its own corner, on that corner's
+# SPEF: slow on maximum RC, fast on minimum RC, typical on nominal RC. The
+# layout tool writes the LEF and the Liberty views. The constraint files are
+# written in OpenROAD, the sign-off's timer, so that each names the reference
+# register that the sign-off's own procedure takes (flow/handoff_sdc.tcl).
 HANDOFF_CELL := $(TOP)_compact
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SIGNED := $(BUILD)/handoff-signed
@@ -356,6 +360,9 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_SOURCES := $(BUILD)/floorplan/power_sources.toml
 HANDOFF_CLOCKS := $(BUILD)/place/spare_clocks.txt
+HANDOFF_LAYOUT := runs/handoff-2.0-layout.sha256
+# $(call timer_run,SCRIPT,LOG): one script in OpenROAD, the sign-off's timer.
+timer_run = openroad -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 .PHONY: handoff handoff-check handoff-bad
 handoff: $(HANDOFF_FINAL)/$(TOP).odb $(GDS) $(HANDOFF_CHAINS)
 	rm -rf $(HANDOFF_SIGNED) $(HANDOFF)
@@ -372,7 +379,7 @@ handoff: $(HANDOFF_FINAL)/$(TOP).odb $(GDS) $(HANDOFF_CHAINS)
 	    $(call layout_run,flow/handoff_liberty.tcl,$(HANDOFF_SIGNED)/logs/liberty_$$corner.log) || exit 1; \
 	  for mode in $(HANDOFF_MODES); do \
 	    STAGE=handoff STAGE_DIR=$(HANDOFF_SIGNED) HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_CORNER=$$corner \
-	      HANDOFF_MODE=$$mode $(call layout_run,flow/handoff_sdc.tcl,$(HANDOFF_SIGNED)/logs/sdc_$${mode}_$$corner.log) \
+	      HANDOFF_MODE=$$mode $(call timer_run,flow/handoff_sdc.tcl,$(HANDOFF_SIGNED)/logs/sdc_$${mode}_$$corner.log) \
 	      || exit 1; \
 	  done; \
 	done
@@ -391,7 +398,8 @@ HANDOFF_CHECKS = python3 scripts/check_handoff_names.py --handoff $(HANDOFF) --s
   python3 scripts/check_handoff_liberty.py --handoff $(HANDOFF) --top $(HANDOFF_CELL) --work $(BUILD)/checks/handoff_liberty; \
   python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --top $(HANDOFF_CELL) --work $(BUILD)/checks/handoff_sdc; \
   python3 scripts/check_handoff_spares.py --map $(HANDOFF)/$(HANDOFF_CELL)_spares.csv --def $(HANDOFF)/$(HANDOFF_CELL).def \
-    --clocks $(HANDOFF_CLOCKS)
+    --clocks $(HANDOFF_CLOCKS); \
+  python3 scripts/check_handoff_layout.py --handoff $(HANDOFF) --top $(HANDOFF_CELL) --manifest $(HANDOFF_LAYOUT)
 
 handoff-check: export HANDOFF_CHECKS := $(HANDOFF_CHECKS)
 handoff-check:
@@ -401,11 +409,37 @@ handoff-check:
 	    bash -c "$$check" || { echo "hand-off check failed:$$check"; status=1; }; \
 	  done; exit $$status
 
-# Each check once more on a bad copy of its view, where it must fail.
+# Each check once more on a bad copy of its view, where it must fail. One bad
+# input is written here: the slow Liberty view written on the nominal SPEF, as
+# release 2.0 wrote it, from a folder whose slow SPEF is the nominal one.
+HANDOFF_NOMINAL := $(BUILD)/handoff-nominal
 handoff-bad:
+	rm -rf $(HANDOFF_NOMINAL)
+	mkdir -p $(HANDOFF_NOMINAL)/final $(HANDOFF_NOMINAL)/logs
+	ln -s $(abspath $(HANDOFF_FINAL))/$(TOP).v $(HANDOFF_NOMINAL)/final/$(TOP).v
+	ln -s $(abspath $(HANDOFF_FINAL))/$(TOP).spef $(HANDOFF_NOMINAL)/final/$(TOP)_slow.spef
+	STAGE=handoff STAGE_DIR=$(HANDOFF_NOMINAL) HANDOFF_FINAL=$(HANDOFF_NOMINAL)/final HANDOFF_CORNER=slow \
+	  $(call layout_run,flow/handoff_liberty.tcl,$(HANDOFF_NOMINAL)/logs/liberty_slow.log) > /dev/null
 	python3 scripts/handoff_bad_inputs.py --handoff $(HANDOFF) --signed $(HANDOFF_SIGNED) --final $(HANDOFF_FINAL) \
 	  --gds $(GDS) --chains $(HANDOFF_CHAINS) --clocks $(HANDOFF_CLOCKS) --config $(HANDOFF_CONFIG) \
+	  --nominal-slow $(HANDOFF_NOMINAL)/$(TOP)_slow.lib --manifest $(HANDOFF_LAYOUT) \
 	  --source-top $(TOP) --top $(HANDOFF_CELL) --work $(BUILD)/handoff-bad
+
+# Worst slacks of the constraint files for the run record; it judges
+# nothing. HANDOFF_READ names the folder of the files (the hand-off by
+# default). In the sign-off's timer on each corner's SPEF and on the nominal
+# one, and in the layout tool's timer, which reads a reference pin the
+# conservative way (early arrival for setup, late for hold, with
+# reconvergence credit), on each corner's SPEF.
+HANDOFF_READ ?= $(HANDOFF)
+.PHONY: handoff-readings
+handoff-readings:
+	python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF_READ) --top $(HANDOFF_CELL) --readings \
+	  --work $(BUILD)/checks/handoff_readings/timer_corner
+	python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF_READ) --top $(HANDOFF_CELL) --readings \
+	  --parasitics nominal --work $(BUILD)/checks/handoff_readings/timer_nominal
+	python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF_READ) --top $(HANDOFF_CELL) --readings \
+	  --tool $(LAYOUT_TOOL) --work $(BUILD)/checks/handoff_readings/layout_corner
 
 # LAYOUT PICTURE
 # doc/amur_acq_layout.png, drawn from the final DEF.

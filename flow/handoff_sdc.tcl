@@ -3,7 +3,15 @@ set mode $::env(HANDOFF_MODE)
 
 # SIGN-OFF CONSTRAINTS
 # Read as the sign-off reads them, after the parasitics, so that the register
-# taken for the mean clock arrival is found on the final wiring.
+# taken for the mean clock arrival is found on this corner's wiring. Only the
+# sign-off's timer (OpenSTA in OpenROAD) has the inner commands with which the
+# sign-off's procedure makes that choice; a timer without them falls back on a
+# copy that ranks the registers otherwise and can take another register, whose
+# arrival differs by more than the constraint check allows. So the files are
+# written in OpenROAD, and a session without those commands stops here.
+if {[info commands ::sta::set_input_delay_cmd] eq ""} {
+  error "handoff_sdc.tcl: this timer lacks the sign-off procedure's inner commands; write the constraints in OpenROAD"
+}
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(SDC)
@@ -27,10 +35,19 @@ foreach line $written {
 }
 
 set handle [open $output w]
+set rc [dict get {slow "maximum RC" typical "nominal RC" fast "minimum RC"} $corner]
 puts $handle "# Amur-ACQ constraints for chip integration, mode $mode at the $corner corner."
-puts $handle "# Written by flow/handoff_sdc.tcl from the final netlist and its parasitics."
-puts $handle "# Port budgets count from the clock arrival at the register nearest the mean"
-puts $handle "# (-reference_pin). At this corner that arrival is, early and late:"
+puts $handle "# Written by flow/handoff_sdc.tcl from the final netlist and the SPEF of this"
+puts $handle "# corner ($rc)."
+puts $handle "# Port budgets count from the clock arrival at one register (-reference_pin):"
+puts $handle "# the one that the sign-off constraints take as nearest the mean arrival,"
+puts $handle "# chosen in the sign-off's timer on these parasitics. That timer reads the"
+puts $handle "# register's late arrival for setup and its early arrival for hold, without"
+puts $handle "# reconvergence credit, and so reaches the sign-off figures. A timer that"
+puts $handle "# reads the early arrival for setup and the late one for hold, with credit"
+puts $handle "# for the clock path shared with the port's own register, reads less slack"
+puts $handle "# on these ports: the conservative reading. At this corner the register's"
+puts $handle "# arrival is, early and late:"
 dict for {clock pins} $references {
   dict for {pin unused} $pins {
     set early [get_property [get_pins $pin] arrival_min_rise]

@@ -11,6 +11,9 @@ CORNERS = {'slow': (1.08, 125.0), 'typical': (1.2, 25.0), 'fast': (1.32, -40.0)}
 LOAD_PF = 0.02               # the specification's load on every output
 TOLERANCE_NS = 0.03          # between an arc and the block's own timing
 TOLERANCE = 0.01             # of the block's figure, where that is larger
+# The parasitics of each corner, as sign-off times it: slow on maximum RC,
+# fast on minimum RC, typical on nominal RC.
+PARASITICS = {'slow': '_slow.spef', 'typical': '.spef', 'fast': '_fast.spef'}
 
 # PORT CLASSES
 # The arcs each port must have in the func view, and no others.
@@ -185,6 +188,9 @@ def main():
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'checks', NAME))
     parser.add_argument('--corners', default=' '.join(CORNERS))
     parser.add_argument('--tool', default='openroad')
+    parser.add_argument('--parasitics', choices=('corner', 'nominal'), default='corner',
+                        help='time the block on each corner\'s SPEF (the check) or on the nominal one (for comparison)')
+    parser.add_argument('--output', help='file for the table of every arc against the block')
     args = parser.parse_args()
     handoff = os.path.abspath(args.handoff)
 
@@ -216,12 +222,13 @@ def main():
             templates[template.args[0]] = template.attributes
 
         # BLOCK TIMING
+        spef = os.path.join(handoff, args.top + (PARASITICS[corner] if args.parasitics == 'corner' else '.spef'))
         table = os.path.join(args.work, 'ports_%s.txt' % corner)
         if os.path.exists(table):
             os.remove(table)
         text = run_layout_script(NAME, args.tool, 'handoff_ports.tcl', os.path.join(args.work, '%s.log' % corner), {
             'CHECK_CORNER': corner, 'CHECK_OUTPUT': table, 'CHECK_LIBERTY': view,
-            'CHECK_NETLIST': netlist, 'CHECK_SPEF': os.path.join(handoff, args.top + '.spef'),
+            'CHECK_NETLIST': netlist, 'CHECK_SPEF': spef,
             'CHECK_CELL': args.top})
         reading = re.search(r'^VIEW BEGIN$(.*?)^VIEW END$', text, re.S | re.M)
         if not reading or not os.path.exists(table):
@@ -252,7 +259,7 @@ def main():
                                     % (corner, port, edge, label, arc, block))
 
     os.makedirs(args.work, exist_ok=True)
-    with open(os.path.join(args.work, 'arcs.txt'), 'w') as handle:
+    with open(args.output or os.path.join(args.work, 'arcs.txt'), 'w') as handle:
         for row in rows:
             handle.write('%-8s %-22s %-5s %-22s view %8.4f  block %8.4f  difference %7.4f\n' % row)
     for corner in args.corners.split():

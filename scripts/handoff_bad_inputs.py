@@ -11,7 +11,7 @@ import klayout.db as db
 from check_layout_run import ROOT, fail
 
 NAME = 'handoff_bad'
-VIEWS = ('names', 'gds', 'lef', 'liberty', 'sdc', 'spares')
+VIEWS = ('names', 'gds', 'lef', 'liberty', 'sdc', 'spares', 'layout')
 
 
 def fresh(folder, handoff, names=None):
@@ -188,6 +188,21 @@ def bad_liberty(args, handoff, work):
     results.append(expect_failure('liberty_arc_on_reset', [
         'scripts/check_handoff_liberty.py', '--handoff', folder, '--top', top, '--corners', 'slow', '--work', folder],
         'asynchronous or test pin rst_n has arcs', work))
+
+    # The slow view written on the nominal SPEF, as release 2.0 wrote it,
+    # under the hand-off's cell name.
+    folder = fresh(os.path.join(work, 'liberty_slow_on_nominal_spef'), handoff)
+    nominal = read(args.nominal_slow)
+    nominal, count = re.subn(r'^(library \()%s(_slow\) \{)$|^(  cell \(")%s("\) \{)$'
+                             % (re.escape(args.source_top), re.escape(args.source_top)),
+                             lambda match: (match.group(1) or match.group(3)) + top + (match.group(2) or match.group(4)),
+                             nominal, flags=re.M)
+    if count != 2:
+        fail(NAME, '%s has %d name lines, 2 expected' % (args.nominal_slow, count))
+    replace(folder, top + '_slow.lib', nominal)
+    results.append(expect_failure('liberty_slow_on_nominal_spef', [
+        'scripts/check_handoff_liberty.py', '--handoff', folder, '--top', top, '--corners', 'slow', '--work', folder],
+        'slow: rpt_', work))
     return results
 
 
@@ -219,14 +234,32 @@ def bad_constraints(args, handoff, work):
             'scripts/check_handoff_sdc.py', '--handoff', folder, '--top', top, '--modes', 'func', '--corners', 'slow',
             '--work', folder], fragment, work))
 
+    # REFERENCE REGISTER
+    # The shift file at slow with its port budgets counted from another
+    # register of the same clock, the port's own launching register.
+    name = '%s_shift_slow.sdc' % top
+    good = read(os.path.join(handoff, 'constraints', name))
+    pins = set(re.findall(r'-clock \[get_clocks \{clk\}\].* -reference_pin \[get_pins \{([^}]+)\}\]', good))
+    if len(pins) != 1:
+        fail(NAME, '%s has %d reference registers of clk, 1 expected' % (name, len(pins)))
+    other = 'u_peak.rpt_valid$_DFF_PP0_/CLK'
+    folder = fresh(os.path.join(work, 'sdc_other_reference'), handoff, links)
+    os.makedirs(os.path.join(folder, 'constraints'))
+    replace(folder, os.path.join('constraints', name),
+            good.replace('[get_pins {%s}]' % pins.pop(), '[get_pins {%s}]' % other))
+    results.append(expect_failure('sdc_other_reference', [
+        'scripts/check_handoff_sdc.py', '--handoff', folder, '--top', top, '--modes', 'shift', '--corners', 'slow',
+        '--work', folder], 'reference register %s in the file' % other, work))
+
     # PARASITICS
-    # One driven net of the design left out of the hand-off SPEF. The spares'
-    # open outputs have no net and are counted apart.
-    blocks = read(os.path.join(handoff, top + '.spef')).split('\n*D_NET ')
+    # One driven net of the design left out of the slow corner's SPEF, which
+    # the func file at slow is timed on. The spares' open outputs have no net
+    # and are counted apart.
+    blocks = read(os.path.join(handoff, top + '_slow.spef')).split('\n*D_NET ')
     victim = next(number for number, block in enumerate(blocks[1:], 1)
                   if re.search(r'^\S+ \S+ O ', block.split('*CONN', 1)[1].split('*CAP', 1)[0], re.M))
     folder = fresh(os.path.join(work, 'sdc_spef_net_missing'), handoff)
-    replace(folder, top + '.spef', '\n*D_NET '.join(blocks[:victim] + blocks[victim + 1:]))
+    replace(folder, top + '_slow.spef', '\n*D_NET '.join(blocks[:victim] + blocks[victim + 1:]))
     results.append(expect_failure('sdc_spef_net_missing', [
         'scripts/check_handoff_sdc.py', '--handoff', folder, '--top', top, '--modes', 'func', '--corners', 'slow',
         '--work', folder], '1 drivers without parasitics', work))
@@ -281,6 +314,37 @@ def bad_spares(args, handoff, work):
     return results
 
 
+# LAYOUT VIEWS
+
+def bad_layout(args, handoff, work):
+    # One component of the DEF a site west of its place, and one shape of the
+    # GDS moved 0.1 um east: each must differ from release 2.0's manifest.
+    results = []
+    top = args.top
+    folder = fresh(os.path.join(work, 'layout_def_moved'), handoff)
+    text = read(os.path.join(handoff, top + '.def'))
+    start = text.index('\nCOMPONENTS ')
+    place = re.compile(r'\+ (PLACED|FIXED) \( (\d+) (\d+) \)').search(text, start)
+    text = text[:place.start(2)] + str(int(place.group(2)) - 480) + text[place.end(2):]
+    replace(folder, top + '.def', text)
+    results.append(expect_failure('layout_def_moved', [
+        'scripts/check_handoff_layout.py', '--handoff', folder, '--top', top, '--manifest', args.manifest],
+        '%s.def differs' % top, work))
+
+    folder = fresh(os.path.join(work, 'layout_gds_shape_moved'), handoff)
+    layout = db.Layout()
+    layout.read(os.path.join(handoff, top + '.gds'))
+    cell = layout.cell(top)
+    shape = next(shape for index in layout.layer_indexes() for shape in cell.shapes(index).each())
+    shape.transform(db.Trans(int(round(0.1 / layout.dbu)), 0))
+    os.remove(os.path.join(folder, top + '.gds'))
+    layout.write(os.path.join(folder, top + '.gds'))
+    results.append(expect_failure('layout_gds_shape_moved', [
+        'scripts/check_handoff_layout.py', '--handoff', folder, '--top', top, '--manifest', args.manifest],
+        '%s.gds differs' % top, work))
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser(description='Each hand-off check on a bad copy of its view, where it must fail.')
     parser.add_argument('--handoff', default=os.path.join(ROOT, 'build', 'handoff'))
@@ -293,11 +357,14 @@ def main():
     parser.add_argument('--source-top', default='amur_acq')
     parser.add_argument('--top', default='amur_acq_compact')
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'handoff-bad'))
+    parser.add_argument('--nominal-slow', default=os.path.join(ROOT, 'build', 'handoff-nominal', 'amur_acq_slow.lib'),
+                        help='the slow Liberty view written on the nominal SPEF, under the source top\'s name')
+    parser.add_argument('--manifest', default=os.path.join(ROOT, 'runs', 'handoff-2.0-layout.sha256'))
     parser.add_argument('--only', action='append', choices=VIEWS, help='the checks to run, all by default')
     args = parser.parse_args()
     handoff = os.path.abspath(args.handoff)
     work = os.path.abspath(args.work)
-    for path in (handoff, args.signed, args.gds, args.chains, args.clocks, args.config):
+    for path in (handoff, args.signed, args.gds, args.chains, args.clocks, args.config, args.nominal_slow, args.manifest):
         if not os.path.exists(path):
             fail(NAME, 'no %s' % path)
     checks = set(args.only or VIEWS)
@@ -315,6 +382,8 @@ def main():
         results += bad_constraints(args, handoff, work)
     if 'spares' in checks:
         results += bad_spares(args, handoff, work)
+    if 'layout' in checks:
+        results += bad_layout(args, handoff, work)
 
     if not all(results):
         fail(NAME, '%d of %d bad inputs passed their check' % (results.count(False), len(results)))

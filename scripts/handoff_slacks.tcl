@@ -22,6 +22,14 @@ if {$reference} {
   set_propagated_clock [all_clocks]
 }
 
+# The register that the sign-off's procedure took for each port budget's
+# reference, where the constraints call it.
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "REFERENCE [string map {, { }} $key]"
+  }
+}
+
 puts "SLACK setup [worst_slack max]"
 puts "SLACK hold [worst_slack min]"
 
