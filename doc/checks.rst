@@ -28,6 +28,14 @@ handoff-bad`` saw each of them fail on its 20 bad inputs, ``make
 clock-activity-bad`` on its seven and ``make utilization-bad`` on its one
 (runs/release-07.rst).
 
+Release 2.1 changes only the hand-off's timing views. The Liberty and
+constraint checks time each view on the SPEF of its corner, the constraint
+check also holds each file's reference registers to the sign-off
+constraints', and a seventh check holds the layout views to release 2.0's
+(Hand-off views). ``make handoff-check`` passes its seven checks and ``make
+handoff-bad`` sees them fail on 24 bad inputs (runs/handoff-02.rst and
+runs/release-08.rst).
+
 The checks of the release 1.4 metal-only fix ran at commit 4db7963 and left
 the main line with the fix's flow. Their sections (the used spares under
 Spare cells, and the three sections from Mask comparison on) keep their
@@ -239,8 +247,8 @@ From release 2.0 ``make handoff`` writes the views in two steps. They are
 written from the signed-off database under the RTL top's name into
 ``build/handoff-signed``, and ``flow/handoff_rename.py`` then writes them into
 ``build/handoff`` under the cell name ``amur_acq_compact`` (Amur-ACQ
-integration notes, Hand-off views). ``make handoff-check`` runs six checks on
-the hand-off folder, and ``make handoff-bad``
+integration notes, Hand-off views). ``make handoff-check`` runs seven checks
+on the hand-off folder, and ``make handoff-bad``
 (``scripts/handoff_bad_inputs.py``) runs each on bad copies of its view. It
 passes only when every copy fails with its expected line.
 
@@ -259,20 +267,25 @@ passes only when every copy fails with its expected line.
    * - LEF
      - ``check_handoff_lef.py``
      - 1, ``rpt_valid`` moved 5 um north
-   * - Liberty
+   * - Liberty, each view against the block on its corner's SPEF
      - ``check_handoff_liberty.py``
-     - 2, the fast view with the slow view's tables, and a setup arc on
-       ``rst_n``
-   * - constraints
+     - 3, the fast view with the slow view's tables, a setup arc on
+       ``rst_n``, and the slow view written on the nominal SPEF as release
+       2.0 wrote it
+   * - constraints, on each corner's SPEF
      - ``check_handoff_sdc.py``
-     - 4, a sourced file, an unknown pin, ``clk`` 5% slower and a driven
-       net missing from the SPEF
+     - 5, a sourced file, an unknown pin, ``clk`` 5% slower, a driven net
+       missing from the slow SPEF, and the shift file at slow counted from
+       another register of ``clk``
    * - spare map
      - ``check_handoff_spares.py``
      - 5
+   * - layout views equal to release 2.0's
+     - ``check_handoff_layout.py``
+     - 2, a DEF component a site west and a GDS shape 0.1 um east
    * - every check
      - ``handoff_bad_inputs.py``
-     - 20
+     - 24
 
 The release 1.4 comparisons of the LEF with release 1.3's and of the masks
 left with the fix's flow.
@@ -389,6 +402,41 @@ out of the map, a flop with another group's gate, a flop with its first
 phase dropped, and a group that the map and the clock record both put on a
 gate that the table does not know (``u_fft.u_spare_gate.u_cell``). Each must
 fail on a line that names the spare or the gate.
+
+Timing views on their corners' parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 the Liberty check times the block flat at each corner on
+that corner's hand-off SPEF (slow on ``amur_acq_compact_slow.spef``, fast on
+``amur_acq_compact_fast.spef``, typical on the nominal one), and holds each
+arc of the view to it within 30 ps or 1%. Its new bad input is the slow view
+written on the nominal SPEF, as release 2.0 wrote it: ``make handoff-bad``
+writes it with ``flow/handoff_liberty.tcl`` from a folder whose slow SPEF is
+a link to the nominal one, and the check must fail on a report output's arc.
+
+The constraint check reads each file and the sign-off constraints on the
+SPEF of the file's corner, in one fresh OpenROAD session each. Beside the
+worst slacks, it compares each clock's reference registers: the set of
+``-reference_pin`` registers of the file's port delays must equal the
+register that the sign-off's procedure took in the session of the sign-off
+constraints, or it fails naming both. Its new bad input is the shift file at
+slow with the reference moved to ``u_peak.rpt_valid$_DFF_PP0_/CLK``.
+``--parasitics nominal`` times both on the nominal SPEF and ``--readings``
+only prints the files' worst slacks and registers; ``make handoff-readings``
+uses both for the run record, and neither judges anything.
+
+Layout views
+~~~~~~~~~~~~
+
+``scripts/check_handoff_layout.py`` holds the GDS, DEF, netlist, LEF, the
+three SPEFs, the spare map and the chain file of the hand-off to the SHA-256
+of each in ``runs/handoff-2.0-layout.sha256``, which the same script wrote
+with ``--write`` from the hand-off of release 2.0's commit (run handoff-02).
+The GDS is hashed with the dates of its library and cell records set to
+zero, since the hand-off step writes the renamed GDS anew. A missing view, a
+view left out of the manifest, a record cut short or a manifest line that
+does not parse fails the check. Bad inputs: a DEF with one component 0.48 um
+west and a GDS with one shape 0.1 um east.
 
 Shift IR drop
 -------------

@@ -292,7 +292,8 @@ then writes them into ``build/handoff`` with the name changed and nothing
 else. Each Liberty view and each constraint file is written in a session
 with its corner alone, because with several corners loaded a generated clock
 and a timing model mix their delays, and the fast view then gets the slow
-clock-to-output.
+clock-to-output. From release 2.1 each is timed on its own corner's SPEF
+(Parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -363,12 +364,26 @@ capacitance scaled by 1.12 and 0.88 in the ``*C_UNIT`` line and its
 resistance unchanged, as the final stage writes them. A chip team that times
 the block flat from its netlist reads the SPEF of each corner.
 
-The Liberty views of all three corners and the constraint files are still
-timed on the nominal SPEF. Timing them on the corner SPEFs was tried once
-during the hand-off work and moved the worst shift setup slack at the slow
-corner beyond the 1% of sign-off that the constraint check allows, so the
-nominal SPEF was kept. That trial has no run record, and the cause of the
-difference was not found.
+From release 2.1 every timing view is timed on the SPEF of its corner, as
+sign-off times the corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - Liberty view and constraint files
+     - SPEF
+   * - slow (1.08 V, 125 C)
+     - ``amur_acq_compact_slow.lib``, ``constraints/*_slow.sdc``
+     - ``amur_acq_compact_slow.spef``, maximum RC
+   * - typical (1.2 V, 25 C)
+     - ``amur_acq_compact_typical.lib``, ``constraints/*_typical.sdc``
+     - ``amur_acq_compact.spef``, nominal RC
+   * - fast (1.32 V, -40 C)
+     - ``amur_acq_compact_fast.lib``, ``constraints/*_fast.sdc``
+     - ``amur_acq_compact_fast.spef``, minimum RC
+
+Release 2.0 timed all of them on the nominal SPEF (Release 2.1).
 
 Abstract
 ~~~~~~~~
@@ -388,8 +403,8 @@ block only at these twelve shapes.
 Timing model
 ~~~~~~~~~~~~
 
-The models are written in func mode from the netlist and its nominal
-parasitics, with no driving cell, derate or clock uncertainty, which the
+The models are written in func mode from the netlist and the parasitics of
+their corner, with no driving cell, derate or clock uncertainty, which the
 chip adds. A driving cell on ``clk`` would otherwise be counted into every
 arc.
 
@@ -419,24 +434,43 @@ Constraints
 ~~~~~~~~~~~
 
 Each constraint file is the sign-off constraints of one mode as the timer
-held them at one corner, written out with every object by name. It sources
-nothing and needs no procedure of the sign-off command. The port budgets
-keep ``-reference_pin`` on a register whose clock arrival is nearest the
-mean. The layout tool counts only edge-triggered registers for that mean, so
-in shift the register can differ from the one that sign-off takes, and the
-worst slacks still agree within 0.1%. The head of each file gives the
-register's early and late arrival at the corner, for a tool that takes no
-reference pin. Plain delays on the clock shifted by those figures are
-pessimistic, because they lose the credit for the clock path that the
-register shares with the port's own register (0.73 ns of hold on the shift
-outputs at the slow corner at release 1.0, run handoff-01).
+held them at one corner on that corner's SPEF, written out with every object
+by name. It sources nothing and needs no procedure of the sign-off command.
+The port budgets keep ``-reference_pin`` on the register that the sign-off
+constraints take as nearest the mean clock arrival. From release 2.1 the
+files are written in OpenROAD, the timer of sign-off, so that this is the
+register that sign-off's own procedure takes on the same parasitics; the
+files of release 2.0 named the register that the layout tool's copy of the
+procedure takes, another one in 10 of the 12 files (run handoff-02). The
+head of each file names the register and gives its early and late arrival
+at the corner.
+
+Timers read a reference pin in one of two ways, and the files do not
+decide it:
+
+* OpenSTA, the timer of sign-off and of OpenROAD, takes the register's late
+  arrival for setup and its early arrival for hold, with no credit for the
+  clock path that the register shares with the port's own register. It
+  reaches the sign-off constraints' figures exactly (Checks).
+* A timer that takes the early arrival for setup and the late one for hold,
+  and credits the shared clock path, as the layout tool does, reads less
+  slack on the ports. This is the conservative reading, and the one to take
+  where the two differ. On the 2.1 files it takes 0.41 ns of setup from the
+  shift outputs at the slow corner, the worst setup path of that mode
+  (5.600 against 6.007 ns). Every worst slack of every mode and corner stays
+  positive in both readings (run handoff-02).
+
+Plain delays on the clock shifted by the head's figures are pessimistic,
+because they lose the credit for the clock path that the register shares
+with the port's own register (0.73 ns of hold on the shift outputs at the
+slow corner at release 1.0, run handoff-01).
 
 Checks
 ~~~~~~
 
 ``make handoff-check`` reads every view back and fails on any miss, and
 ``make handoff-bad`` shows that each check fails on bad copies of its view,
-20 in all (Own checks, Hand-off views).
+24 in all (Own checks, Hand-off views).
 
 * Names: every view equals the signed-off view that it was renamed from,
   but for the cell name on the lines of its format that carry it, and the
@@ -453,15 +487,21 @@ Checks
   sign-off configuration.
 * Each Liberty view must read without warnings, hold every port in its class
   of the table above, and agree with the block's own port timing at its
-  corner within 30 ps or 1%.
+  corner, on that corner's SPEF, within 30 ps or 1%.
 * Each constraint file is read in a fresh OpenROAD session on the hand-off
-  netlist and nominal SPEF. It must name nothing outside itself, match every
-  object, and give the worst setup and hold slacks of the sign-off
-  constraints, computed the same way, within 1%.
+  netlist and the SPEF of its corner. It must name nothing outside itself,
+  match every object, count each clock's port budgets from the register that
+  the sign-off constraints take in the same session, and give the worst
+  setup and hold slacks of the sign-off constraints, computed the same way,
+  within 1%.
 * The spare map must list exactly the spare cells of the DEF, each with the
   DEF's cell, place, orientation and net. Each spare flop must name the clock
   gate that its clock net traces back to in the layout, and that gate's
   phases. Every output of a spare must be open.
+* Layout: the GDS, DEF, netlist, LEF, the three SPEFs, the spare map and the
+  chain file must equal release 2.0's, by the SHA-256 of each file in
+  ``runs/handoff-2.0-layout.sha256`` (the GDS with its date records set to
+  zero, since the hand-off step writes the renamed GDS anew).
 
 Release 1.4's hand-off also compared its LEF pin by pin with release 1.3's
 and checked the mask list for changes outside Metal1 to Metal5 and Via1 to
@@ -862,3 +902,55 @@ A spare flop of release 2.0 is clocked by a unit clock gate, as in release
 1.3, and so clocks only while that gate is open. A fix that uses one must
 check in the spare map that its gate is open in the phases where the fix
 needs the flop.
+
+Release 2.1
+-----------
+
+Release 2.1 corrects the timing views of release 2.0 and nothing else. The
+GDS, DEF, netlist, LEF, the three SPEFs, the spare map and the chain file
+are release 2.0's, byte for byte (the GDS but for its date records), and
+the hand-off check holds them to release 2.0's by their SHA-256
+(``runs/handoff-2.0-layout.sha256``). The RTL, the layout and the sign-off
+of record are release 2.0's (signoff-08).
+
+What changed in the views:
+
+* Each Liberty view is written from the final netlist and its own corner's
+  SPEF (Parasitics): slow on maximum RC, fast on minimum RC, typical on
+  nominal RC. Release 2.0 wrote all three on the nominal SPEF.
+* Each constraint file is held and written on its own corner's SPEF, in
+  OpenROAD, and names the reference register that the sign-off constraints
+  take there (Constraints). Release 2.0's were held on the nominal SPEF and
+  named the register of the layout tool's copy of the procedure, another
+  one in all four modes at the typical corner.
+
+A chip team that took release 2.0's views should take again all three
+Liberty views but the typical one, which is unchanged, and all twelve
+constraint files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - release 2.0 against release 2.1 (run handoff-02)
+   * - ``amur_acq_compact_slow.lib``
+     - clock-to-output of the report outputs up to 0.29 ns early (0.32 ns
+       anywhere in a table), clock insertion up to 0.16 ns short, sample
+       input setup 0.09 ns short: optimistic for setup
+   * - ``amur_acq_compact_fast.lib``
+     - clock-to-output up to 0.12 ns late (0.16 ns anywhere), sample input
+       hold 0.033 ns short: hides hold misses at the top
+   * - ``amur_acq_compact_typical.lib``
+     - unchanged
+   * - ``constraints/*_slow.sdc``, ``*_fast.sdc``
+     - other reference registers in the six files of func, capture and
+       mbist, the same in shift's two; worst slacks move by up to 0.25 ns of
+       setup (shift at slow, 6.260 on the nominal SPEF against 6.007 ns)
+       and 0.012 ns of hold
+   * - ``constraints/*_typical.sdc``
+     - other reference registers in all four; shift setup 0.018 ns apart
+
+The ports, pins, outline, supply taps, chains, spares and every figure of
+release 2.0's layout stand. A chip team that times the block flat from the
+netlist and the corner SPEFs, and not from the Liberty views, needs nothing
+new.
