@@ -441,7 +441,7 @@ constraints take as nearest the mean clock arrival. From release 2.1 the
 files are written in OpenROAD, the timer of sign-off, so that this is the
 register that sign-off's own procedure takes on the same parasitics; the
 files of release 2.0 named the register that the layout tool's copy of the
-procedure takes, another one in 10 of the 12 files (run handoff-02). The
+procedure takes, another one in all 12 files (run handoff-02). The
 head of each file names the register and gives its early and late arrival
 at the corner.
 
@@ -921,8 +921,9 @@ What changed in the views:
 * Each constraint file is held and written on its own corner's SPEF, in
   OpenROAD, and names the reference register that the sign-off constraints
   take there (Constraints). Release 2.0's were held on the nominal SPEF and
-  named the register of the layout tool's copy of the procedure, another
-  one in all four modes at the typical corner.
+  named the register of the layout tool's copy of the procedure, in each of
+  the twelve files another one than the sign-off constraints take on that
+  SPEF.
 
 A chip team that took release 2.0's views should take again all three
 Liberty views but the typical one, which is unchanged, and all twelve
@@ -943,12 +944,14 @@ constraint files:
    * - ``amur_acq_compact_typical.lib``
      - unchanged
    * - ``constraints/*_slow.sdc``, ``*_fast.sdc``
-     - other reference registers in the six files of func, capture and
-       mbist, the same in shift's two; worst slacks move by up to 0.25 ns of
+     - the six files of func, capture and mbist name other reference
+       registers, shift's two the same ones; worst slacks move by up to 0.25 ns of
        setup (shift at slow, 6.260 on the nominal SPEF against 6.007 ns)
        and 0.012 ns of hold
    * - ``constraints/*_typical.sdc``
-     - other reference registers in all four; shift setup 0.018 ns apart
+     - other reference registers in all four; shift setup 0.018 ns higher
+       in 2.1, since release 2.0's register was not the sign-off
+       constraints' one
 
 The ports, pins, outline, supply taps, chains, spares and every figure of
 release 2.0's layout stand. A chip team that times the block flat from the

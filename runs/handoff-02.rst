@@ -127,9 +127,11 @@ copy of the cell Liberty and its own extraction.
 At slow the corner SPEF takes 0.02 ns from func setup and 0.25 ns from shift
 setup, whose worst path, ``u_mbist.mbist[5]`` to ``scan_out[1]``, runs
 0.25 ns slower on maximum RC; at fast it gives 0.06 to 0.11 ns of setup
-back. Hold moves by 0.012 ns at most. Release 2.0's shift file at typical
-read 0.018 ns under the sign-off constraints: it named another reference
-register (below).
+back. Hold moves by 0.012 ns at most. Release 2.0's shift files at slow and
+typical read 0.024 and 0.018 ns under the sign-off constraints on the
+nominal SPEF (6.2595 against 6.2832, 12.6680 against 12.6856 ns): they named
+other reference registers (below). Within the check's 1%, release 2.0's
+check passed them.
 
 The sign-off command reads more slack than the chip timer in every row, by
 0.02 to 0.14 ns (the most on mbist hold at slow): it reads the flow platform's copy of the cell Liberty,
@@ -171,8 +173,9 @@ The layout tool runs the procedure in the variant for timers without
 OpenSTA's inner commands, which ranks the registers otherwise. Written in
 the layout tool on the corner SPEFs, 10 of the 12 files named another
 register of ``clk`` than the procedure takes in OpenROAD on the same SPEF
-(all but shift at slow and fast), and release 2.0's files, on the nominal
-SPEF, named another in all four modes at typical. Where the worst path
+(all but shift at slow and fast), and each of release 2.0's twelve files
+named another register than the procedure takes in OpenROAD on the nominal
+SPEF that they were written on. Where the worst path
 counts from the reference, as the shift outputs do, the two registers'
 arrivals enter the slack. From release 2.1 ``flow/handoff_sdc.tcl`` writes
 the files in OpenROAD, so each names the register that the sign-off
