@@ -43,3 +43,4 @@ place-compact-01-try4,2026-12-26,b1a4497,place,,,,77 tracks (0.0% of the die ove
 close-20,2026-12-26,b1a4497,final,0.65,0.00,0.13,0,0,1421684
 signoff-08,2026-12-26,4ca2f97,signoff,0.66,0.00,0.13,0,0,1421684
 release-07,2026-12-26,4ca2f97,release,0.66,0.00,0.13,0,0,1421684
+release-08,2026-12-26,610cca8,signoff,0.66,0.00,0.13,0,0,1421684
