@@ -10,7 +10,7 @@ The forward transform keeps the 4,096 band words in eight single-port
 Each bank then holds exactly 512 words, because ``w[2]`` follows from the
 parity and the other eleven bits. The two words of a butterfly pair differ in
 one bit, so one of them has even parity and lies in banks 0 to 3, and the
-other lies in banks 4 to 7. We call them the even and the odd word.
+other lies in banks 4 to 7. They are called the even and the odd word.
 
 Read order
 ----------
@@ -20,7 +20,7 @@ Every stage processes the 2,048 word pairs in the order of a pair count
 of a pair before the odd word. In stage ``s`` the partner bit is
 ``j = 11 - s`` (stages 12 and 13 pair lanes within a word, so they pair words
 on ``j = 0``). The pair index ``m`` is ``c``, except that with ``j`` at 0 or
-1 we replace ``m[1]`` by ``c[1] ^ c[0] ^ parity(c[10:2])``, which makes
+1 ``m[1]`` is replaced by ``c[1] ^ c[0] ^ parity(c[10:2])``, which makes
 ``parity(m) = c[1]``. The lower word of the pair is ``m`` with a zero inserted
 at bit ``j``, and the upper word has bit ``j`` set.
 

@@ -3,7 +3,7 @@ Own checks
 
 The sign-off command covers timing, the grid, DRC and LVS, but some targets
 of Amur-ACQ are not among its checks. Each of these has a short script of
-our own in ``scripts/``, which prints one ``PASS`` or ``FAIL`` line with its
+the project's own in ``scripts/``, which prints one ``PASS`` or ``FAIL`` line with its
 figure and exits non-zero on a fail. A script that cannot run (a missing
 layout, configuration or report, or a tool that stops early) also fails. The
 layout scripts read the DEF in OpenROAD at one corner a session, with four
@@ -97,7 +97,7 @@ pins on 134/2. The final DEF is read through that map, and every shape on a
 TopMetal2 or TopVia2 layer, in the DEF or in the GDS, fails the check. So
 does a DEF line outside its track statements that names either layer.
 
-We also measure the kit's recommended rule TM2.bR on the drawn TopMetal2 of
+The check also measures the kit's recommended rule TM2.bR on the drawn TopMetal2 of
 both layouts: two lines less than 5 um apart, where one is wider than 5 um
 and they face each other for more than 50 um. The wide parts are what is
 left after shrinking and growing by 2.5 um. A pair counts where one of its
@@ -919,11 +919,11 @@ differs with its removed and added shapes and the area of its XOR. The GDS
 layers of the metal stack are taken from the kit's KLayout layer map, and
 the layer names from its layer properties.
 
-Our GDS keeps the routing in the top cell, each via as a cell of its own, and
+The project's GDS keeps the routing in the top cell, each via as a cell of its own, and
 the standard cells and macros as cells filled from the kit's GDS. A child of
 the top that holds metal and via shapes alone (Metal1 to TopMetal2) and no
-instances is taken as a via cell, and every other child is a placed cell. We
-compare three parts:
+instances is taken as a via cell, and every other child is a placed cell. The
+comparison has three parts:
 
 * Placed cells. Each placed cell and every cell below it is compared with
   the cell of the same name on the other side, by a digest of its shapes and
@@ -938,8 +938,8 @@ compare three parts:
 
 Every shape of the flat layout lies in one of these parts, so the comparison
 is complete. With the placed cells and instances equal, the flat layouts can
-differ only where a left-over item lies. For each layer we take the flat
-layout of both sides inside the outline of those items and XOR them, which
+differ only where a left-over item lies. For each layer the check takes the
+flat layout of both sides inside the outline of those items and XOR them, which
 gives the area of the flat masks. A new wire over metal that was already
 there counts only its new part. A flat XOR of the whole die would have to
 merge the routing of every layer, which the item count avoids.
@@ -1035,7 +1035,7 @@ four-state, report-latency and register unit benches, so the checks below
 run in the ordinary runs of those benches, on the RTL that release 2.0 lays
 out. The figures of this section are those of release 1.4.
 
-We placed the new checks in three benches.
+The new checks are placed in three benches.
 
 * The registers run of the top-level testbench (seeds 6 and 7). In step
   ``RUN refused after power-up`` a RUN write with random upper bits and no
@@ -1148,10 +1148,10 @@ option. ``python3 build/eco1/src/tests/internal/run_internal.py`` passed
 both internal runs (``internal`` in 8.6 s, ``reset_clears`` in 6.3 s) and,
 with ``--bad``, failed on all 14 bad inputs as it must, and
 ``python3 build/eco1/src/tests/unit/run_units.py --only regs`` passed the
-unit bench. We built the copy's report-latency bench on the patched RTL as
+unit bench. The copy's report-latency bench was built on the patched RTL as
 ``scripts/check_report_latency.py`` builds it, and it gave its three reports
 6 cycles after their last inverse-FFT output. Release 1.3's bench gave no
-report on the patched RTL by its time-out. We ran the copy's four-state bench
+report on the patched RTL by its time-out. The copy's four-state bench ran
 on the patched RTL, and it passed; the four-state check on the fix's
 netlist (``make eco-four-state``) passed in the run of record eco-01, as the
 report-latency check on the copy did. ``make eco-internal`` and ``make

@@ -71,7 +71,7 @@ A ``Report`` holds ``h``, ``best_mag``, ``best_phase``, ``second_mag``,
 Case generator
 --------------
 
-We run the generator on a case folder that holds ``case.json``::
+The generator runs on a case folder that holds ``case.json``::
 
   python3 model/gen_case.py tests/cases/NAME
 

@@ -673,7 +673,7 @@ and the flow holds them within 0.15 ns of each other, which can take up to
 0.3 ns from a pair. Eleven cells would give a worst pair of about 2.24 to
 2.35 ns at fast, which such a rebuild can bring back to 2.0 ns. Twelve cells
 give 2.47 to 2.59 ns, which leaves 0.47 ns over the requirement, and about
-5.6 to 5.9 ns at slow. We use twelve. The measured figures of the final
+5.6 to 5.9 ns at slow. The design uses twelve. The measured figures of the final
 layout are in the scan note (Amur-ACQ scan, Shift timing).
 
 Scan enable window
@@ -702,7 +702,7 @@ Falling edges
 ^^^^^^^^^^^^^
 
 With twelve cells at slow, group 3 rises close to group 0's falling edge and
-falls close to group 0's next rising edge. We read the stagger requirement
+falls close to group 0's next rising edge. The stagger requirement is read
 as a spacing of rising edges only. In shift the flops, and the logic that
 their outputs drive, switch only on the rising edge, while a falling edge
 switches only a group's tree and the flops' clock pins. No step could meet
@@ -770,7 +770,7 @@ inverse pipeline gives a report.
 Sizing
 ------
 
-For release 1.0 we synthesized the whole design flat at the slow corner for
+For release 1.0 the whole design was synthesized flat at the slow corner for
 each accepted B, with registers kept (run synth-01-sizing). Logic cells
 exclude buffers and ties. The period is the search of 294 hypotheses plus the
 transform from start to done.

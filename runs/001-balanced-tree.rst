@@ -13,7 +13,7 @@ latency came out at 3.6 to 3.7 ns at the slow corner.
   group 1 slow registers  3531  min  3.629  mean  3.699  max  3.750
   group 1 slow macros       16  min  2.580  mean  2.696  max  2.793
 
-We want the SRAM lead set by the flow (about 0.5 ns, see the budgets of the
+The SRAM lead is to be set by the flow (about 0.5 ns, see the budgets of the
 architecture document), so the tree is now built balanced, with a skew limit
 of 0, which later repairs also keep. The SRAM wrapper gates are then moved up
 their unit's tree by the flow's own script.

@@ -4,7 +4,7 @@ correlation-01 Flow timing against sign-off
 The ECO and final stages timed every corner on one nominal SPEF, and the ECO
 stage timed func at slow only. Sign-off extracts once and reads the SPEF with
 its capacitance scaled to 1.12 at slow and 0.88 at fast, one mode and corner a
-session. We compared the stages with sign-off first on the layout of the
+session. The stages were compared with sign-off first on the layout of the
 release 1.2 build (commit f69bb74), and then on the layout that the changed
 flow made from it at commit 30c2618. The sign-off run on that layout is
 ``build/signoff/corr-1`` (``--only timing``).
@@ -12,9 +12,9 @@ flow made from it at commit 30c2618. The sign-off run on that layout is
 Causes
 ------
 
-We timed the release 1.2 layout in single sessions of the layout tool, one
-change at a time, and compared the clock and data paths stage by stage with
-sign-off's reports.
+The release 1.2 layout was timed in single sessions of the layout tool, one
+change at a time, and its clock and data paths were compared stage by stage
+with sign-off's reports.
 
 * Via resistance. The platform's ``setRC.tcl``, which every stage sources for
   its estimates, sets the via layers to 2 ohm (TopVia1 0.4, TopVia2 0.22), a
@@ -164,7 +164,7 @@ Open
 
 * The extraction engine and joint inputs can only be set by the layout
   tool's own commands, which belong in ``tools/``: the older engine (it read
-  func setup at slow 0.800 ns) and joint inputs off. We found no setting for
+  func setup at slow 0.800 ns) and joint inputs off. No setting was found for
   the reference-pin difference.
 * The Makefile's cell Liberty still names the kit's files. Synthesis and the
   stages up to balance time with them.

@@ -1,7 +1,7 @@
 Hand-off views and their checks
 ===============================
 
-We wrote the hand-off views from the routed build in the cache folder
+The hand-off views were written from the routed build in the cache folder
 ``build-handoff`` (final stage: 80,859 cells, no router, antenna or wiring
 fault) and read each one back with ``make handoff-check``. Every check
 passes. ``make handoff-bad`` shows each check failing on a bad copy of its

@@ -2,8 +2,8 @@ Unit proofs of the surviving mutants
 ====================================
 
 The mutants check on the release 1.2 RTL left ten mutants that the top-level
-testbench does not catch. We took each to the unit that holds it and asked the
-equivalence checker whether the mutated unit acts like the original at the
+testbench does not catch. Each was taken to the unit that holds it, and the
+equivalence checker was asked whether the mutated unit acts like the original at the
 unit's ports in functional operation. For each mutant the script copies the
 one RTL file with the change into the build folder, writes the reference of
 the original unit, synthesizes the mutated unit and compares the two with
@@ -39,8 +39,8 @@ Each unit with a reset runs under a wrapper built from its own port list:
 * For mutant 94 the BIST bus is 0 while the unit reset is low, because
   ``acq_mbist`` drives it from registers that the same reset clears.
 
-The shortest reset of the chip is 500 ns, 61 cycles of ``clk``. We ran two
-reset claims, and both allow every reset sequence that the chip can give:
+The shortest reset of the chip is 500 ns, 61 cycles of ``clk``. Two
+reset claims were run, and both allow every reset sequence that the chip can give:
 
 * held: ``rst_n`` is low for the first 61 ticks and free after. A later
   reset can then be as short as half a tick, even with no clock edge in it,
@@ -115,7 +115,7 @@ First differences of the refuted runs:
   clock, which the mutant runs while the unit is idle. The RTL notes that the
   capture buffers take the address only with ``cap_rd_en``.
 
-We ran 97 and 100 again with ``cap_rd_addr`` compared only while
+97 and 100 ran again with ``cap_rd_addr`` compared only while
 ``cap_rd_en`` is high (the rows marked qualified). Both ended without an
 answer at the 900 s budget. The checker found runs in which registers of
 the two designs differ but none that reached a port, and no proof.

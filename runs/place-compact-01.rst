@@ -2,8 +2,8 @@ Compact floorplan: arrangements at placement
 ============================================
 
 Release 2.0 places the netlist of release 1.4 in a die of 3,223.20 by
-1,610.28 um, where the band gaps come to 22 um. We placed three arrangements
-of the macros and units and judged each by the global route of the placement
+1,610.28 um, where the band gaps come to 22 um. Three arrangements
+of the macros and units were placed, and each was judged by the global route of the placement
 stage and by the crossing count on its placed DEF. The third is the floorplan
 of commit 4b7a27f. Tries 1 and 2 were not committed.
 
@@ -130,7 +130,7 @@ The north row is crossed by 66 nets, the register port's among them (28
 the register gap. No congested gcell edge lies in the band of the north row
 at the placement or the routing stage.
 
-We took try 3 through the clock tree and the routing stage at the same
+Try 3 was taken through the clock tree and the routing stage at the same
 commit. After the tree and the repairs, the routing stage's global route was
 1,895 tracks over (Metal2 834, Metal3 128, Metal4 101, Metal5 13, TopMetal1
 819), its tightest area 136% and 0.7% of the die over 100%. Detailed routing

@@ -1,7 +1,7 @@
 Still flops in the search window
 ================================
 
-We counted the flops of release 1.1 whose clock pin toggles at the full rate
+The flops of release 1.1 were counted whose clock pin toggles at the full rate
 of clk in the search window while their output changes less than once in
 1,024 cycles. The inputs are the sign-off output of the run of record
 (commit f4c9112): the activity that the power check annotated, taken from the

@@ -3,7 +3,7 @@ Synthesis of release 1.1: inverse twiddles from tables
 
 Release 1.1 takes the CORDIC out of each of the inverse pipeline's four
 twiddle multipliers and reads the twiddles from constant tables of the
-CORDIC's outputs (256, 64, 16 and 4 entries). We synthesized both releases
+CORDIC's outputs (256, 64, 16 and 4 entries). Both releases were synthesized
 flat at the slow corner with registers kept (``make synth``), release 1.0 at
 commit 2ac1d02 and release 1.1 at commit b92f861, before any layout. Logic
 cells exclude buffers and ties.
@@ -75,7 +75,7 @@ registers by name in the two netlists, each multiplier went from 505, 503,
 501 and 499 flops (stages 1, 3, 5 and 7) to 208, 204, 200 and 196: the
 CORDIC's 313 went, and the angle register (10, 8, 6 or 4 bits) and the
 20-bit cosine and sine register came in. The tables and the fold of
-quadrants 1 and 2 are new logic of their own, which we read as the rest of
+quadrants 1 and 2 are new logic of their own, read here as the rest of
 the difference from the plan. The saving is close enough to the plan that
 the netlist was not searched further.
 

@@ -3,9 +3,9 @@ Synthesis of release 1.2: search-phase clock gates
 
 Release 1.2 adds 34 clock gates inside the units, which stop the register
 groups that hold still in the search phase (Amur-ACQ specification,
-Search-phase clock gates). We synthesized release 1.1 (commit f4c9112, the
-build of run signoff-03) and release 1.2 (commit 80f6a3f) flat at the slow
-corner with registers kept (``make synth``), before any layout. Logic cells
+Search-phase clock gates). Release 1.1 (commit f4c9112, the
+build of run signoff-03) and release 1.2 (commit 80f6a3f) were synthesized
+flat at the slow corner with registers kept (``make synth``), before any layout. Logic cells
 exclude buffers and ties, and clock gates are the ``sg13g2_slgcp_1`` cells.
 
 .. list-table::
