@@ -69,3 +69,13 @@ define four_state
 	  > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 	grep '^PASS four_state' $(2)
 endef
+
+# BIST RESTART
+# $(call mbist_restart,SOURCES,LOG): the BIST restarted soon after a stop,
+# at the block's pins, on the RTL or a netlist. SOURCES are files or -f lists.
+define mbist_restart
+	mkdir -p $(dir $(2))
+	$(SIMULATOR) sim -f tests/checks/mbist_restart.f $(1) --top mbist_restart_tb --seed 1 -nospecify --threads 4 \
+	  > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+	grep '^PASS mbist_restart' $(2)
+endef
