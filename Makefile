@@ -251,6 +251,30 @@ scan-sim-final: $(BUILD)/final/scan_chains.txt
 four-state: $(BUILD)/final/$(TOP).odb
 	$(call four_state,$(abspath $(BUILD))/final/$(TOP).v,$(BUILD)/checks/four_state.log)
 
+# BIST RESTART
+# The memory BIST stopped in each of its phases and started again 1 to 10
+# cycles later, at the block's pins: on the RTL, on the final netlist, and on
+# an RTL copy that takes the start as a one-cycle pulse, where it must fail.
+.PHONY: mbist-restart mbist-restart-final mbist-restart-bad
+MBIST_RESTART_LOG := $(BUILD)/checks/mbist_restart/rtl.log
+mbist-restart:
+	$(call mbist_restart,$(RTL_FILES),$(MBIST_RESTART_LOG))
+
+mbist-restart-final: $(BUILD)/final/$(TOP).odb
+	$(call mbist_restart,$(abspath $(BUILD))/final/$(TOP).v,$(BUILD)/checks/mbist_restart/final.log)
+
+MBIST_RESTART_BAD := $(BUILD)/checks/mbist_restart/bad
+mbist-restart-bad:
+	mkdir -p $(MBIST_RESTART_BAD)
+	python3 tests/checks/mbist_pulse_start.py rtl/acq_mbist.sv -o $(MBIST_RESTART_BAD)/acq_mbist.sv
+	if $(MAKE) --no-print-directory mbist-restart BUILD=$(BUILD) \
+	    RTL_FILES="$(filter-out rtl/acq_mbist.sv,$(RTL_FILES)) $(MBIST_RESTART_BAD)/acq_mbist.sv" \
+	    MBIST_RESTART_LOG=$(MBIST_RESTART_BAD)/rtl.log > $(MBIST_RESTART_BAD)/make.log 2>&1; then \
+	  echo "pulse start: NOT CAUGHT"; exit 1; fi
+	grep -m 1 '^FAIL fall in the first cycles, rise 1 cycle later: no mbist_done' $(MBIST_RESTART_BAD)/rtl.log \
+	  || { tail -n 20 $(MBIST_RESTART_BAD)/make.log; echo "pulse start: failed, but not on a lost start"; exit 1; }
+	@echo "pulse start: failed as it must"
+
 scan-bad: $(BUILD)/place/scan_chains.txt $(BUILD)/final/scan_chains.txt
 	python3 tests/scan/bad_chains.py $(BUILD)/place/$(TOP).def
 	$(SCAN_SIM) bad
@@ -267,7 +291,7 @@ SIGNOFF_COMMAND := signoff run
 SIGNOFF_FLAGS ?=
 SIGNOFF_SOURCES := Makefile tools rtl constraints flow scripts signoff tb tests model design.json
 BUILD_STAMPS := synth floorplan place cts route balance eco final gds
-OWN_CHECKS := make build/final/scan_chains.txt; make scan-sim-final; make four-state; \
+OWN_CHECKS := make build/final/scan_chains.txt; make scan-sim-final; make four-state; make mbist-restart-final; \
   python3 scripts/check_stagger.py --def build/final/$(TOP).def --work build/checks/stagger; \
   python3 scripts/check_clock_slew.py --def build/final/$(TOP).def --work build/checks/clock_slew; \
   python3 scripts/check_topmetal2.py --def build/final/$(TOP).def --gds build/gds/$(TOP).gds; \

@@ -31,7 +31,6 @@ module acq_mbist (
   } state_t;
 
   state_t state;
-  logic mbist_en_last;
   logic start;
   logic stop;
   logic stopped;                     // the test was cut short
@@ -59,17 +58,18 @@ module acq_mbist (
   assign last_address = descending ? address == 9'd0 : address == 9'd511;
 
   // CONTROL
-  assign start = mbist_en && !mbist_en_last && !test_mode;
+  // IDLE starts a test whenever the enable is high, so an enable that rises
+  // again while a stopped test winds down starts the next test on the
+  // return to IDLE.
+  assign start = mbist_en && !test_mode;
   assign stop = !mbist_en || test_mode;
 
   // The invalid pulse falls on the edge after the one that enters IDLE, while
   // the sequencer gate is closed, so the pulse stays on the unit clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mbist_en_last <= 1'b0;
       memories_invalid <= 1'b0;
     end else begin
-      mbist_en_last <= mbist_en;
       memories_invalid <= (state == IDLE && start) || (state == SETTLE && wait_count == '0);
     end
   end
@@ -176,8 +176,10 @@ module acq_mbist (
         EXIT: begin
           // the functional enables stay blocked for two cycles after the
           // BIST enable falls, because the macros sample both one cycle
-          // behind the bus
+          // behind the bus; a stop here or in SETTLE ends the test without
+          // mbist_done, however soon the enable rises again
           mbist.en <= 1'b0;
+          if (stop) stopped <= 1'b1;
           if (wait_count != '0) begin
             wait_count <= wait_count - 3'd1;
           end else begin
@@ -189,6 +191,7 @@ module acq_mbist (
         end
 
         SETTLE: begin
+          if (stop) stopped <= 1'b1;
           if (wait_count != '0) begin
             wait_count <= wait_count - 3'd1;
           end else if (stopped || stop) begin

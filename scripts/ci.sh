@@ -105,6 +105,8 @@ bench_lane() {
   run_step internal-bench python3 tests/internal/run_internal.py --build "$OUT/internal" --jobs "$BENCH_JOBS"
   run_step internal-bad-inputs python3 tests/internal/run_internal.py --bad --build "$OUT/internal-bad" \
     --jobs "$BENCH_JOBS"
+  run_step mbist-restart make -j 1 mbist-restart
+  run_step mbist-restart-bad make -j 1 mbist-restart-bad
 }
 
 echo "function checks, flow and benches run side by side; each step logs to $LOGS/STEP.log"
@@ -117,7 +119,8 @@ wait
 # SUMMARY
 STEPS="function-checks place floorplan equivalence early-signoff floorplan-faults scan-chains scan-faults
   spares spare-faults bench-bad-sources
-  model-tests bank-mapping unit-benches unit-bad-inputs internal-bench internal-bad-inputs"
+  model-tests bank-mapping unit-benches unit-bad-inputs internal-bench internal-bad-inputs mbist-restart
+  mbist-restart-bad"
 echo
 echo "step                seconds  result"
 passed=0

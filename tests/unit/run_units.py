@@ -52,7 +52,20 @@ SEARCH_GATE_ENABLE = ".enable     (load || take || settle_count != '0 || gate_ho
 
 OUT_TAG_LOAD = "end else if (frame_begins && waiting_valid) begin"
 
+MBIST_START = "assign start = mbist_en && !test_mode;"
+MBIST_START_PULSE = ("logic mbist_en_last;\n"
+                     "  always_ff @(posedge clk or negedge rst_n)\n"
+                     "    if (!rst_n) mbist_en_last <= 1'b0; else mbist_en_last <= mbist_en;\n"
+                     "  assign start = mbist_en && !mbist_en_last && !test_mode;")
+MBIST_EXIT_STOP = "mbist.en <= 1'b0;\n          if (stop) stopped <= 1'b1;"
+
 BAD_SOURCES = {
+    "mbist": [
+        ("acq_mbist.sv", MBIST_START, MBIST_START_PULSE, [],
+         r"^FAIL restart \d+ cycles after a stop in ENTRY: no mbist_done within "),
+        ("acq_mbist.sv", MBIST_EXIT_STOP, "mbist.en <= 1'b0;", [],
+         r"^FAIL restart \d+ cycles after a stop in EXIT: mbist_done \d+ cycles after the second rise"),
+    ],
     "ifft": [
         ("acq_ifft.sv", OUT_TAG_LOAD, "end else if (!(frame_begins && waiting_valid)) begin", ["+vectors={vectors}"],
          r"out_tag [0-9a-f]+, expected [0-9a-f]+"),

@@ -233,19 +233,10 @@ module tb_mbist;
     check(!memories_invalid, $sformatf("%s: memories_invalid low", what));
   endtask
 
-  // Starts a test and stops it in the given phase. The sequencer gate closes
-  // on the edge that enters IDLE, so the pulse must fall without it.
-  task automatic stop_in(input string phase);
-    int rises_before = invalid_rises;
-    int cycles_before = invalid_cycles;
+  // Runs a started test into the given phase of the sequencer.
+  task automatic run_into(input string phase);
     int waited = 0;
 
-    check(!memories_invalid, $sformatf("stop in %s: memories_invalid low before the start", phase));
-    mbist_en = 1'b1;
-    cycles(1);
-    check(memories_invalid && engine_abort, $sformatf("stop in %s: memories_invalid at the start", phase));
-
-    // run into the phase
     case (phase)
       "ENTRY": begin
         check(mbist.block && !mbist.en, "stop in ENTRY: still in ENTRY");
@@ -277,6 +268,21 @@ module tb_mbist;
         check(1'b0, $sformatf("no phase %s", phase));
       end
     endcase
+  endtask
+
+  // Starts a test and stops it in the given phase. The sequencer gate closes
+  // on the edge that enters IDLE, so the pulse must fall without it.
+  task automatic stop_in(input string phase);
+    int rises_before = invalid_rises;
+    int cycles_before = invalid_cycles;
+    int waited;
+
+    check(!memories_invalid, $sformatf("stop in %s: memories_invalid low before the start", phase));
+    mbist_en = 1'b1;
+    cycles(1);
+    check(memories_invalid && engine_abort, $sformatf("stop in %s: memories_invalid at the start", phase));
+
+    run_into(phase);
     mbist_en = 1'b0;
 
     // end pulse on the edge that enters IDLE
@@ -296,6 +302,38 @@ module tb_mbist;
     check(invalid_rises - rises_before == 2 && invalid_cycles - cycles_before == 2,
           $sformatf("stop in %s: %0d memories_invalid pulses over %0d cycles, expected 2 over 2", phase,
                     invalid_rises - rises_before, invalid_cycles - cycles_before));
+  endtask
+
+  // Starts a test, stops it in the given phase and raises mbist_en again the
+  // given number of cycles later. The second rise must start a whole test,
+  // which ends with mbist_done and a clean map, whatever phase the sequencer
+  // was in when the enable fell.
+  localparam string PHASES[4] = '{"ENTRY", "MARCH", "EXIT", "SETTLE"};
+
+  task automatic restart_in(input string phase, input int gap);
+    string what = $sformatf("restart %0d cycles after a stop in %s", gap, phase);
+    int length = 0;
+
+    mbist_en = 1'b1;
+    cycles(1);
+    run_into(phase);
+    mbist_en = 1'b0;
+    cycles(gap);
+    check(!mbist_done, $sformatf("%s: no done after the stop", what));
+    mbist_en = 1'b1;
+    cycles(1);
+    while (!mbist_done && length < 25000) begin
+      cycles(1);
+      length++;
+    end
+    check(mbist_done, $sformatf("%s: no mbist_done within %0d cycles of the second rise", what, length + 1));
+    check(length > 10200 && length < 10420,
+          $sformatf("%s: mbist_done %0d cycles after the second rise, expected a whole test of about 10,300",
+                    what, length + 1));
+    check(engine_abort && !mbist_fail && map == '0, $sformatf("%s: engine held and a clean result", what));
+    mbist_en = 1'b0;
+    cycles(20);
+    check_sequencer_idle(what);
   endtask
 
   initial begin
@@ -383,6 +421,13 @@ module tb_mbist;
     stop_in("MARCH");
     stop_in("EXIT");
     stop_in("SETTLE");
+
+    // A RISE SOON AFTER A STOP STARTS A NEW TEST
+    foreach (PHASES[phase]) begin
+      for (int gap = 1; gap <= 10; gap++) begin
+        restart_in(PHASES[phase], gap);
+      end
+    end
 
     if (errors == 0) begin
       $display("PASS tb_mbist");
