@@ -6,6 +6,6 @@ source [file join [file dirname [info script]] clocks_mission.sdc]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The BIST enable is set behind its synchronizer, since the pin reaches only
-# the first stage and keeps its bound as an asynchronous input.
-set_case_analysis 1 [get_pins {u_mbist_en_sync.sync_stage2*/Q}]
+# The BIST enable is left free: the pin keeps its bound as an asynchronous
+# input, and the paths that its synchronizer launches into the BIST
+# controller are timed with the controller's entry and exit.

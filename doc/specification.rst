@@ -561,7 +561,7 @@ Modes and test
    * - func
      - 0
      - 0
-     - 0
+     - free
      - 8.138 ns
    * - shift
      - 1
@@ -576,8 +576,15 @@ Modes and test
    * - mbist
      - 0
      - 0
-     - 1
+     - free
      - 8.138 ns
+
+In func and mbist the constraints set no value on ``mbist_en`` or behind its
+synchronizer: the pin keeps its bound of 8 ns as an asynchronous input, and
+the paths that the synchronizer launches into the BIST controller (its
+state, counters, bus, flags, map and sequencer gate enable) are timed in both
+modes, with the test's entry and exit. The two modes' constraints are the
+same; mbist stays a mode of its own, since the requirements name it.
 
 Scan
 ~~~~
