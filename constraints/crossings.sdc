@@ -35,9 +35,11 @@ set_false_path -hold -to [get_pins {u_capture.main_reset_sync.sync_stage1*/D u_c
 set_max_delay 8.0 -ignore_clock_latency -to [get_pins {u_capture.gray_sync*.pointer_sync.sync_stage1*/D}]
 set_false_path -hold -to [get_pins {u_capture.gray_sync*.pointer_sync.sync_stage1*/D}]
 
-# A FIFO entry (word and sample count) is written a sample period before the
-# pointer step that shows it, and is read only after that step has passed the
-# synchronizer, so it is stable whenever the main domain reads it.
+# A FIFO entry (word and sample count) is written on the same smp_clk edge as
+# the pointer step that shows it. The step passes the two synchronizer flops
+# and then write_gray_late and write_gray_seen, and a pop loads the entry on
+# the clk edge after write_gray_seen: at least four clk periods after the
+# first edge that can take the step, against the entry's bound of 8 ns.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_capture.sample_side.fifo_word* u_capture.sample_side.fifo_count*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_capture.sample_side.fifo_word* u_capture.sample_side.fifo_count*}] -to [get_clocks clk]
 

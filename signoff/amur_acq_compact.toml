@@ -84,7 +84,7 @@ reason = "the sample FIFO's write pointer in Gray code, one bit a step"
 [[crossing]]
 scheme = "qualified"
 from = ["u_capture.sample_side.fifo_word", "u_capture.sample_side.fifo_count"]
-reason = "FIFO entries, written a sample period before the pointer step that shows them and read only after it has passed the pointer's synchronizer"
+reason = "FIFO entries, written on the same smp_clk edge as the pointer step that shows them; a pop loads an entry only after the step has passed the two synchronizer flops, write_gray_late and write_gray_seen, at least four clk periods after the first edge that can take it"
 
 [[crossing]]
 scheme = "qualified"
