@@ -31,6 +31,9 @@ module acq_mbist (
   } state_t;
 
   state_t state;
+  logic mbist_en_last;
+  logic rise;
+  logic start_request;               // a rise that came outside IDLE
   logic start;
   logic stop;
   logic stopped;                     // the test was cut short
@@ -58,18 +61,22 @@ module acq_mbist (
   assign last_address = descending ? address == 9'd0 : address == 9'd511;
 
   // CONTROL
-  // IDLE starts a test whenever the enable is high, so an enable that rises
-  // again while a stopped test winds down starts the next test on the
-  // return to IDLE.
-  assign start = mbist_en && !test_mode;
+  // Only IDLE takes a start, so a rise while a stopped test winds down is
+  // kept until the sequencer is back in IDLE. A stop clears it.
+  assign rise = mbist_en && !mbist_en_last;
+  assign start = (rise || start_request) && !test_mode;
   assign stop = !mbist_en || test_mode;
 
   // The invalid pulse falls on the edge after the one that enters IDLE, while
   // the sequencer gate is closed, so the pulse stays on the unit clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      mbist_en_last <= 1'b0;
+      start_request <= 1'b0;
       memories_invalid <= 1'b0;
     end else begin
+      mbist_en_last <= mbist_en;
+      start_request <= (rise || start_request) && !stop && state != IDLE;
       memories_invalid <= (state == IDLE && start) || (state == SETTLE && wait_count == '0);
     end
   end

@@ -484,6 +484,7 @@ bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.addr")) u_reset_mbist_addr (.
 bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.data")) u_reset_mbist_data (.value(mbist.data));
 bind acq_mbist amur_acq_reset_watch #(.NAME("mbist.clear")) u_reset_mbist_clear (.value(mbist.clear));
 bind acq_mbist amur_acq_reset_watch #(.NAME("engine_abort")) u_reset_engine_abort (.value(engine_abort));
+bind acq_mbist amur_acq_reset_watch #(.NAME("mbist_en_last")) u_reset_mbist_en_last (.value(mbist_en_last));
 bind acq_mbist amur_acq_reset_watch #(.NAME("memories_invalid")) u_reset_memories_invalid (.value(memories_invalid));
 
 // forward transform

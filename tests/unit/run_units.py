@@ -52,11 +52,8 @@ SEARCH_GATE_ENABLE = ".enable     (load || take || settle_count != '0 || gate_ho
 
 OUT_TAG_LOAD = "end else if (frame_begins && waiting_valid) begin"
 
-MBIST_START = "assign start = mbist_en && !test_mode;"
-MBIST_START_PULSE = ("logic mbist_en_last;\n"
-                     "  always_ff @(posedge clk or negedge rst_n)\n"
-                     "    if (!rst_n) mbist_en_last <= 1'b0; else mbist_en_last <= mbist_en;\n"
-                     "  assign start = mbist_en && !mbist_en_last && !test_mode;")
+MBIST_START = "assign start = (rise || start_request) && !test_mode;"
+MBIST_START_PULSE = "assign start = rise && !test_mode;"
 MBIST_EXIT_STOP = "mbist.en <= 1'b0;\n          if (stop) stopped <= 1'b1;"
 
 BAD_SOURCES = {
