@@ -334,6 +334,18 @@ clock-activity:
 clock-activity-bad:
 	python3 scripts/clock_activity.py --signoff $(SIGNOFF_OUTPUT) --bad $(BUILD)/checks/clock_activity_bad
 
+# SHIFT STAGGER
+# The stagger check on the final layout with an empty pending list, where its
+# listed rise-to-fall miss must make it fail.
+.PHONY: stagger-bad
+stagger-bad: $(BUILD)/final/$(TOP).odb
+	if python3 scripts/check_stagger.py --def $(BUILD)/final/$(TOP).def --work $(BUILD)/checks/stagger_bad \
+	    --pending /dev/null > $(BUILD)/checks/stagger_bad.log 2>&1; then \
+	  tail -n 1 $(BUILD)/checks/stagger_bad.log; echo "empty pending list: NOT CAUGHT"; exit 1; fi
+	grep '^FAIL stagger: slow rise-to-fall' $(BUILD)/checks/stagger_bad.log \
+	  || { tail -n 5 $(BUILD)/checks/stagger_bad.log; echo "empty pending list: failed, but not on the rise to fall"; exit 1; }
+	@echo "empty pending list: failed as it must"
+
 # SPARE CELLS
 # The spares of the final layout against the floorplan, and the check once
 # more on bad copies of the layout, where it must fail.
@@ -384,7 +396,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_SOURCES := $(BUILD)/floorplan/power_sources.toml
 HANDOFF_CLOCKS := $(BUILD)/place/spare_clocks.txt
-HANDOFF_LAYOUT := runs/handoff-2.0-layout.sha256
+HANDOFF_LAYOUT := runs/handoff-2.2-layout.sha256
 # $(call timer_run,SCRIPT,LOG): one script in OpenROAD, the sign-off's timer.
 timer_run = openroad -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 .PHONY: handoff handoff-check handoff-bad

@@ -59,19 +59,27 @@ clock pin, early and late.
   does for the common path of a launch and capture clock.
 * At the fast corner, the late arrivals within a group must lie within
   0.15 ns.
+* Every rising edge of one group must lie at least 2 ns from every falling
+  edge of another, at both corners, on the 40 ns shift period's circle. The
+  window of an edge runs from the group's earliest early arrival to its
+  latest late one. The common path carries a rising edge for one group and
+  a falling edge for the other, so no common-path credit is given.
 
 Latches and macros are left out. Group 3 against group 0 is not a
-neighbouring pair and is left to shift timing.
+neighbouring pair for the rising edges and is left to shift timing.
 
-The check also prints, as a figure and with no bar, the closest spacing
-between a rising edge of one group and a falling edge of another at each
-corner, on the 40 ns shift period's circle. The plan gives the reason that
-falling edges are held to no spacing.
+The rise-to-fall spacing is not met at the slow corner (Amur-ACQ
+specification, Falling edges). The miss stands in ``signoff/pending`` under
+the key ``stagger``. With that row listed and every other bar met, the
+check prints an ``OPEN`` line with its figures and exits 0. With the row
+listed and the spacing met it fails, so that the row is taken out.
 
-Bad input: ``short_delay_step.tcl`` copies a layout with the third delay step
-cut to three of its twelve cells. On the twelve-cell layout the mean offset
-from group 1 to group 2 then fell from 3.04 ns to 0.75 ns at the fast corner
-(worst pair 0.45 ns), and the check failed.
+Bad inputs: ``short_delay_step.tcl`` copies a layout with the third delay
+step cut to three of its twelve cells. On the twelve-cell layout the mean
+offset from group 1 to group 2 then fell from 3.04 ns to 0.75 ns at the fast
+corner (worst pair 0.45 ns), and the check failed. ``make stagger-bad`` runs
+the check on the final layout with an empty pending list, and it fails on
+the slow rise-to-fall spacing.
 
 Clock-path slew
 ---------------

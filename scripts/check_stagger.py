@@ -9,7 +9,9 @@ from check_layout_run import ROOT, fail, parasitics_note, run_layout_script
 NAME = 'stagger'
 GROUPS = 4
 MIN_OFFSET_NS = 2.0        # between neighbouring groups, both corners
+MIN_RISE_TO_FALL_NS = 2.0  # any rising and falling edge of two groups, both corners
 MAX_SPREAD_NS = 0.15       # within a group, fast corner
+PENDING_KEY = NAME
 
 
 def read_arrivals(path, corner):
@@ -46,32 +48,52 @@ def read_arrivals(path, corner):
     return groups, taps, falls, period
 
 
+def window_distance(low_a, high_a, low_b, high_b, period):
+    # Signed distance on the shift period's circle between two windows of
+    # arrival: negative where they overlap.
+    distance = None
+    for shift in (-period, 0.0, period):
+        low = low_b + shift
+        high = high_b + shift
+        if high < low_a:
+            here = low_a - high
+        elif low > high_a:
+            here = low - high_a
+        else:
+            here = -min(high - low_a, high_a - low)
+        distance = here if distance is None else min(distance, here)
+    return distance
+
+
 def closest_rise_to_fall(groups, falls, period):
-    # Distance, on the shift period's circle, between the rising-edge window
-    # of one group and the falling-edge window of another.
+    # The rising-edge window of one group (earliest early to latest late
+    # arrival) against the falling-edge window of another. The common path
+    # carries a rising edge for one and a falling edge for the other, so no
+    # reconvergence credit is given. The means are the groups' mean late
+    # arrivals of each edge.
     closest = None
     for rising in range(GROUPS):
         rise_low = min(early for early, late, pin in groups[rising])
         rise_high = max(late for early, late, pin in groups[rising])
+        rise_mean = statistics.mean(late for early, late, pin in groups[rising])
         for falling in range(GROUPS):
             if falling == rising:
                 continue
             fall_low = min(early for early, late in falls[falling])
             fall_high = max(late for early, late in falls[falling])
-            gap = None
-            for shift in (-period, 0.0, period):
-                low = fall_low + shift
-                high = fall_high + shift
-                if high < rise_low:
-                    distance = rise_low - high
-                elif low > rise_high:
-                    distance = low - rise_high
-                else:
-                    distance = 0.0
-                gap = distance if gap is None else min(gap, distance)
-            if closest is None or gap < closest[0]:
-                closest = (gap, rising, falling)
+            fall_mean = statistics.mean(late for early, late in falls[falling])
+            worst = window_distance(rise_low, rise_high, fall_low, fall_high, period)
+            means = window_distance(rise_mean, rise_mean, fall_mean, fall_mean, period)
+            if closest is None or worst < closest[0]:
+                closest = (worst, means, rising, falling)
     return closest
+
+
+def listed_in_pending(path):
+    if not os.path.exists(path):
+        fail(NAME, 'no pending list at %s' % path)
+    with open(path) as handle:
+        return any(line.split()[:1] == [PENDING_KEY] for line in handle)
 
 
 def main():
@@ -81,6 +103,7 @@ def main():
     parser.add_argument('--spef-fast', default='')
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'checks', NAME))
     parser.add_argument('--tool', default='openroad')
+    parser.add_argument('--pending', default=os.path.join(ROOT, 'signoff', 'pending'))
     args = parser.parse_args()
 
     # ARRIVALS
@@ -127,22 +150,37 @@ def main():
                 problems.append('%s groups %d-%d offset %.3f ns' % (corner, group, group + 1, min(mean_offset, worst_offset)))
 
     # RISE TO FALL
-    # A figure only: in shift the flops and the logic behind them switch on
-    # rising edges alone, so falling edges are held to no spacing.
+    # Every edge counts: a group's tree and its flops' clock pins switch on
+    # the falling edge as on the rising one.
+    rise_to_fall = []
     for corner, (groups, taps, falls, period) in results.items():
-        gap, rising, falling = closest_rise_to_fall(groups, falls, period)
-        print('%s closest rise to fall: %.3f ns (group %d rising, group %d falling, %.1f ns period)'
-              % (corner, gap, rising, falling, period))
-        figures.append('%s rise-to-fall %.3f' % (corner, gap))
+        worst, means, rising, falling = closest_rise_to_fall(groups, falls, period)
+        spacing = max(worst, 0.0)
+        print('%s closest rise to fall: worst pair %.3f ns%s, means %.3f ns (group %d rising, group %d falling, '
+              '%.1f ns period)' % (corner, spacing, ', windows overlap by %.3f ns' % -worst if worst < 0 else '',
+                                   means, rising, falling, period))
+        figures.append('%s rise-to-fall %.3f (means %.3f, groups %d-%d)' % (corner, spacing, means, rising, falling))
+        if spacing < MIN_RISE_TO_FALL_NS:
+            rise_to_fall.append('%s rise-to-fall %.3f ns' % (corner, spacing))
 
+    # VERDICT
+    # A rise-to-fall miss listed in the pending list under the check's name
+    # leaves the check open, as the sign-off command treats a listed item.
     summary = '; '.join(figures)
     basis = 'parasitics %s' % ', '.join(sorted(notes))
-    if problems:
-        print('FAIL %s: %s (limits: offset >= %.2f ns, fast spread <= %.2f ns; %s; %s)'
-              % (NAME, ', '.join(problems), MIN_OFFSET_NS, MAX_SPREAD_NS, summary, basis))
+    limits = 'limits: offset >= %.2f ns, rise to fall >= %.2f ns, fast spread <= %.2f ns' % (
+        MIN_OFFSET_NS, MIN_RISE_TO_FALL_NS, MAX_SPREAD_NS)
+    listed = listed_in_pending(args.pending)
+    if listed and not rise_to_fall:
+        problems.append('row %s listed in %s, but every rise-to-fall spacing is met' % (PENDING_KEY, args.pending))
+    if problems or (rise_to_fall and not listed):
+        print('FAIL %s: %s (%s; %s; %s)' % (NAME, ', '.join(problems + rise_to_fall), limits, summary, basis))
         raise SystemExit(1)
-    print('PASS %s: %s (limits: offset >= %.2f ns, fast spread <= %.2f ns; %s)'
-          % (NAME, summary, MIN_OFFSET_NS, MAX_SPREAD_NS, basis))
+    if rise_to_fall:
+        print('OPEN %s: %s, listed in %s (%s; %s; %s)'
+              % (NAME, ', '.join(rise_to_fall), args.pending, limits, summary, basis))
+        return
+    print('PASS %s: %s (%s; %s)' % (NAME, summary, limits, basis))
 
 
 if __name__ == '__main__':
