@@ -121,22 +121,22 @@ reason = "each domain's reset asks the other to clear its side of the sample FIF
 # (build/final/scan_chains.txt).
 [[timing.offset]]
 name = [
-  "u_specmul.code_collar.read_a[24]$_DFF_P_",
-  "u_mbist.port_b$_DFFE_PP0P_",
-  "u_capture.buffer0.collar.read_a[1]$_DFF_P_",
-  "u_mbist.mbist[5]$_DFFE_PP0P_",
-  "u_capture.buffer0.collar.read_a[39]$_DFF_P_",
-  "u_ifft.g_stage[7].g_twiddle.u_twiddle.im_low_sin[7]$_DFF_P_",
-  "u_capture.buffer0.collar.read_a[40]$_DFF_P_",
-  "u_ifft.g_stage[7].g_twiddle.u_twiddle.re_low_cos[12]$_DFF_P_",
-  "u_capture.buffer0.collar.read_a[57]$_DFF_P_",
-  "u_ifft.g_stage[7].g_twiddle.u_twiddle.out_re[9]$_DFF_P_",
-  "u_capture.buffer1.collar.read_a[16]$_DFF_P_",
-  "u_ifft.g_stage[8].u_stage.out_im[6]$_DFF_P_",
-  "u_capture.first_count[11]$_DFFE_PP0P_",
-  "u_peak.input_re[6]$_DFF_PP0_",
-  "u_capture.sample_side.fifo_word[163]$_DFFE_PP_",
-  "u_peak.rpt_second_phase[5]$_DFFE_PP0P_",
+  "u_specmul.code_collar.read_a[18]$_DFF_P_",
+  "u_mbist.mbist[13]$_DFF_PP0_",
+  "u_regs.code_wr_data[25]$_DFFE_PP0P_",
+  "u_ifft.g_stage[9].g_flops.u_delay.line[0][5]$_DFF_P_",
+  "u_regs.code_wr_data[27]$_DFFE_PP0P_",
+  "u_peak.absolute_re[8]$_DFF_PP0_",
+  "u_capture.buffer0.rd_data[19]$_DFF_P_",
+  "u_ifft.g_stage[5].g_flops.u_delay.line[7][12]$_DFF_P_",
+  "u_capture.buffer0.rd_data[61]$_DFF_P_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[11][30]$_DFF_P_",
+  "u_capture.buffer1.rd_data[28]$_DFF_P_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[22][28]$_DFF_P_",
+  "u_capture.write_data[18]$_DFFE_PP_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[18][26]$_DFF_P_",
+  "u_capture.sample_side.fifo_word[178]$_DFFE_PP_",
+  "u_ifft.g_stage[4].g_flops.u_delay.line[16][6]$_DFF_P_",
   "u_regs.reg_ack*",
   "u_regs.reg_rdata*",
   "mbist_done*",
