@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Layout views of the hand-off against a manifest of an earlier release.
+"""Layout views of the hand-off against the manifest of the released layout.
 
-A release that corrects only the timing views keeps its layout: the GDS, DEF,
-netlist, LEF, the three SPEFs, the spare map and the chain file must equal
-those of the release whose manifest is given. Each file is compared by its
-SHA-256. The GDS is hashed with the dates of its library and cell records set
-to zero, since the hand-off step writes the renamed GDS anew and its date
-records are the only bytes that change between two builds. With --write the
-manifest is made from the hand-off folder given.
+A rebuild from the release's commit must give the released layout: the GDS,
+DEF, netlist, LEF, the three SPEFs, the spare map and the chain file must
+equal those of the manifest, written from a clean clone's hand-off. Each
+file is compared by its SHA-256. The GDS is hashed with the dates of its
+library and cell records set to zero, since the hand-off step writes the
+renamed GDS anew and its date records are the only bytes that change between
+two builds. With --write the manifest is made from the hand-off folder given.
 """
 import argparse
 import hashlib
@@ -90,7 +90,7 @@ def main():
     parser = argparse.ArgumentParser(description='Hand-off layout views equal to those of the release in the manifest.')
     parser.add_argument('--handoff', default=os.path.join(ROOT, 'build', 'handoff'))
     parser.add_argument('--top', default='amur_acq_compact', help='cell name of the views')
-    parser.add_argument('--manifest', default=os.path.join(ROOT, 'runs', 'handoff-2.0-layout.sha256'))
+    parser.add_argument('--manifest', default=os.path.join(ROOT, 'runs', 'handoff-2.2-layout.sha256'))
     parser.add_argument('--write', metavar='HEADER', help='write the manifest, with this first comment line')
     args = parser.parse_args()
 

@@ -318,7 +318,7 @@ def bad_spares(args, handoff, work):
 
 def bad_layout(args, handoff, work):
     # One component of the DEF a site west of its place, and one shape of the
-    # GDS moved 0.1 um east: each must differ from release 2.0's manifest.
+    # GDS moved 0.1 um east: each must differ from the released layout's manifest.
     results = []
     top = args.top
     folder = fresh(os.path.join(work, 'layout_def_moved'), handoff)
@@ -359,7 +359,7 @@ def main():
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'handoff-bad'))
     parser.add_argument('--nominal-slow', default=os.path.join(ROOT, 'build', 'handoff-nominal', 'amur_acq_slow.lib'),
                         help='the slow Liberty view written on the nominal SPEF, under the source top\'s name')
-    parser.add_argument('--manifest', default=os.path.join(ROOT, 'runs', 'handoff-2.0-layout.sha256'))
+    parser.add_argument('--manifest', default=os.path.join(ROOT, 'runs', 'handoff-2.2-layout.sha256'))
     parser.add_argument('--only', action='append', choices=VIEWS, help='the checks to run, all by default')
     args = parser.parse_args()
     handoff = os.path.abspath(args.handoff)
