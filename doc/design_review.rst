@@ -221,12 +221,15 @@ constraints and the stagger check.
      - At slow, group 3 rises close to group 0's falling edge and falls close
        to group 0's next rise, and the stagger check compares rising edges
        only.
-     - Falling edges are held to no spacing, since in shift the flops and
-       their logic switch on rising edges only; no step meets both the fast
-       rising spacing and a 2 ns spacing of all edges at slow. Stated in the
-       plan and the scan note.
-     - Stagger check prints the closest rise-to-fall spacing at each corner
-       as a figure.
+     - The requirement counts every edge, since a group's tree and its
+       flops' clock pins switch on both. The stagger check holds every
+       rising edge of one group to 2 ns from every falling edge of another
+       at both corners. At slow it is not met (worst pair overlapping by
+       0.848 ns, means 2.075 ns apart, run signoff-09), and no trial
+       step met it (run stagger-02), so it stands as a listed miss in
+       ``signoff/pending``, stated so in the plan and the scan note.
+     - Stagger check at both corners, ``OPEN`` while the miss is listed;
+       ``make stagger-bad`` sees it fail without the row.
 
 Release 1.1 review
 ------------------

@@ -111,15 +111,16 @@ Clocks
      - func, mbist
      - main clock
    * - ``smp_clk``
-     - 8.192 MHz (122.07 ns)
+     - 8.192 MHz ±200 ppm (122.07 ns)
      - func, mbist
-     - asynchronous to ``clk``, no phase relation needed
+     - duty cycle 30% to 70%, any phase to ``clk``
    * - ``clk``
      - 25 MHz (40 ns, 50% duty cycle)
      - shift, capture
      - tester clock, ``smp_clk`` unused
 
-Both clocks must run while either reset is low.
+Both clocks must run while either reset is low. Outside resets ``smp_clk``
+may stop; a capture then waits for its remaining words.
 
 Resets
 ------
@@ -191,7 +192,7 @@ Test
    * - func
      - 0
      - 0
-     - 0
+     - free
      - 8.138 ns
    * - shift
      - 1
@@ -206,29 +207,31 @@ Test
    * - mbist
      - 0
      - 0
-     - 1
+     - free
      - 8.138 ns
 
-``test_mode`` is static through a scan session. All 13,015 flops of the
+In func and mbist ``mbist_en`` is an asynchronous input with its 8 ns bound,
+and the paths behind its synchronizer are timed.
+
+``test_mode`` is static through a scan session. All 13,017 flops of the
 design are scan flops on eight chains from ``scan_in[k]`` to
-``scan_out[k]``, of 1,627 flops (chains 0 to 6) and 1,626 flops (chain 7)
-in release 1.3. Release 1.4 stitches its new flag register into chain 7, so
-all 13,016 flops are on eight chains of 1,627, as they are in release 2.0.
-The other 125 spare flops of release 1.4 stay off the chains. A chain's
-length in shift cycles is its number of flops.
+``scan_out[k]``, of 1,628 flops (chain 0) and 1,627 flops (chains 1 to 7).
+The 98 spare flops stay off the chains. A chain's length in shift cycles is
+its number of flops.
 
 To spread the shift current, the flops are clocked in four groups whose
-clocks are staggered by one delay step each (about 3.1 ns at the fast
-corner and 7.2 ns at the slow corner) while ``scan_en`` is high. Every chain
+clocks are staggered by one delay step each (about 3.2 ns at the fast
+corner and 7.4 ns at the slow corner) while ``scan_en`` is high. Every chain
 starts in group 0 and ends in group 3, with a lockup latch at every change
-of group. ``scan_out`` is therefore launched 22.2 to 25.0 ns after the
-``clk`` edge at the slow corner and 9.6 to 10.9 ns at fast (run
-signoff-05).
+of group. ``scan_out`` is therefore launched 23.4 to 26.3 ns after the
+``clk`` edge at the slow corner and 10.2 to 11.4 ns at fast (run
+signoff-09). The groups' rising edges are at least 2 ns apart at both
+corners. At the slow corner group 3's rising edges overlap group 0's
+falling edges (Amur-ACQ scan, Shift timing).
 
 A tester that drives every input 20 ns after the rising edge of ``clk`` and
 strobes every output 42 ns after it meets the shift and capture budgets at
-both corners. The strobe is later than release 1.1's 38 ns because the
-outputs of the final layout are valid only from 38.75 ns at slow.
+both corners, since outputs are valid only from 39.17 ns at slow.
 ``scan_en`` may change only while ``clk`` is stopped low, at least 5 ns
 after the stopped period begins and at least 10 ns before the next rising
 edge. The stopped period begins where the rising edge that would follow the
@@ -246,10 +249,11 @@ Memory BIST
 -----------
 
 Raising ``mbist_en`` (asynchronous, with ``test_mode`` low and ``clk`` at
-122.88 MHz) aborts the engine and runs March C- on all 14 macros. The test
-takes about 10,300 cycles. ``mbist_done`` then rises and ``mbist_fail`` is
+122.88 MHz) aborts the engine and runs March C- on all 14 macros.
+``mbist_done`` rises 10,255 cycles after ``mbist_en``, with ``mbist_fail``
 valid, and both hold while ``mbist_en`` stays high. Both fall within 6 cycles
-of the fall of ``mbist_en``. Register ``MBIST_MAP`` gives the failing
+of the fall of ``mbist_en``. A new rise of ``mbist_en`` starts a new test
+however soon it follows a fall (Amur-ACQ interface, Memory BIST). Register ``MBIST_MAP`` gives the failing
 macros. The memories are left invalid, so the host must load the code
 spectrum again after a BIST.
 
@@ -957,3 +961,32 @@ The ports, pins, outline, supply taps, chains, spares and every figure of
 release 2.0's layout stand. A chip team that times the block flat from the
 netlist and the corner SPEFs, and not from the Liberty views, needs nothing
 new.
+
+Release 2.2
+-----------
+
+Release 2.2 changes the BIST controller and the func and mbist constraints,
+and lays the block out again from synthesis in release 2.0's floorplan and
+outline. Every view of the hand-off is new, so a chip team takes all of
+them again: GDS, DEF, netlist, LEF, the three SPEFs, the three Liberty
+views, the twelve constraint files, the spare map and the chain file. The
+hand-off check holds the layout views of a rebuild to release 2.2's by
+their SHA-256 (``runs/handoff-2.2-layout.sha256``). The sign-off of record
+is signoff-09.
+
+What changed for the chip:
+
+* A rise of ``mbist_en`` while a stopped test winds down, up to nine cycles
+  after the fall, starts a new test that ends with ``mbist_done``. Release
+  2.1 lost such a rise and then waited with ``mbist_en`` high. A fall in the
+  test's last cycles before ``mbist_done`` ends the test without it.
+* The func and mbist constraint files no longer hold the output of the BIST
+  enable's synchronizer at a constant, so a timer at the top times the
+  paths from it into the BIST controller in both modes. Release 2.1's
+  files left those paths untimed.
+* The pins, outline and supply taps are release 2.0's. The chain heads and
+  tails are new, and chain 0 has one flop more (1,628).
+* In shift the groups' rising edges stay at least 2 ns apart at both
+  corners. At slow, group 3's rising edges overlap group 0's falling edges
+  by 0.848 ns for the worst pair, which the requirement does not allow and
+  which stands as a listed miss (Amur-ACQ scan, Shift timing).

@@ -173,27 +173,30 @@ Register port
 
 The host drives ``reg_addr``, ``reg_wr`` and ``reg_wdata``, then raises
 ``reg_req``. The block synchronizes ``reg_req`` into ``clk``, performs the
-access once, and raises ``reg_ack``. For a read, ``reg_rdata`` holds the
-register's value from the rise of ``reg_ack`` until the next read's
-acknowledge. The host lowers ``reg_req`` after it sees ``reg_ack``, and the
+access once, and raises ``reg_ack``. For a read, ``reg_rdata`` takes the
+register's value one cycle before ``reg_ack`` rises and holds it until one
+cycle before the next read's acknowledge. The host lowers ``reg_req`` after it sees ``reg_ack``, and the
 block then lowers ``reg_ack``. The host raises ``reg_req`` again only after it
-sees ``reg_ack`` low. ``reg_ack`` rises within 6 ``clk`` cycles of ``reg_req``
-and falls within 6 cycles of its fall.
+sees ``reg_ack`` low. ``reg_ack`` rises within 6 ``clk`` cycles of ``reg_req``,
+or of the end of ``rst_n`` for a request that is already high then, and
+falls within 6 cycles of the fall of ``reg_req``.
 
 A read returns the value of the register in one ``clk`` cycle between the
 synchronized request and the acknowledge, so a field that changes during the
 transfer reads either its old or its new value, and the 32 bits are coherent.
 
 While ``rst_n`` is low, ``reg_ack`` stays low and no request is taken. A
-request that is already high when ``rst_n`` ends, or rises within 4 cycles of
-that, may be taken as lost: it is then acknowledged without being performed,
-and ``STATUS.LOST`` is set. A request that rises later is performed.
+request that is already high when ``rst_n`` ends is taken as lost: it is
+acknowledged without being performed, and ``STATUS.LOST`` is set. One that
+rises within 4 cycles of that may be lost in the same way or performed. A
+request that rises later is performed.
 
 Registers
 ---------
 
 Addresses are register numbers on ``reg_addr``. An unlisted address reads 0
-and ignores writes. All registers return to the default on ``rst_n``.
+and ignores writes. Bits that a register's row does not list read 0 and
+ignore writes. All registers return to the default on ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +280,10 @@ and ignores writes. All registers return to the default on ``rst_n``.
      - function
    * - 0
      - ``RUNNING``
-     - capture, transform, search or drain frame in progress
+     - capture, transform, search or drain frame in progress; at the end of
+       a search it falls when the drain state ends, 1,280 cycles after the
+       drain frame starts and 224 cycles after the last report, if no
+       capture or transform runs then
    * - 1
      - ``CAPTURING``
      - a capture is in progress
@@ -286,7 +292,8 @@ and ignores writes. All registers return to the default on ``rst_n``.
      - the forward transform is in progress
    * - 3
      - ``SEARCHING``
-     - a search (frames of hypotheses) is in progress
+     - a search (frames of hypotheses) is in progress; falls as the drain
+       frame starts, 1,056 cycles before the last report
    * - 4
      - ``BAND_VALID``
      - the band memory holds a finished transform
@@ -335,7 +342,9 @@ sets ``RUN``.
    * - event
      - outcome
    * - ``RUN`` set while idle, ``CODE_VALID`` high
-     - the first capture starts within 8 cycles
+     - the first capture starts within 8 cycles; while the sample domain is
+       in reset, the capture starts as it leaves reset, with sample 0 at
+       count 0; ``RUNNING`` and ``CAPTURING`` stay low until then
    * - ``RUN`` set while ``CODE_VALID`` is low (after ``rst_n`` or a BIST,
        before a ``CODE_HI`` write)
      - from release 1.4: acknowledged, not performed; ``RUN`` stays 0, no
@@ -361,7 +370,10 @@ sets ``RUN``.
    * - ``rst_n`` during a register transfer
      - see Register port; a transfer is never performed twice
    * - ``smp_rst_n`` during a capture
-     - capture aborted, ``CAPTURE_ABORTED`` set, capture started again
+     - capture aborted, ``CAPTURE_ABORTED`` set, capture started again;
+       while the sample domain is in reset, the capture starts as it leaves
+       reset, with sample 0 at count 0; ``RUNNING`` and ``CAPTURING`` stay
+       low until then
    * - ``smp_rst_n`` during a transform or search
      - no effect on them; the next capture waits for the sample domain
    * - ``mbist_en`` during a search or capture
@@ -379,21 +391,34 @@ their values until the next report and are 0 after ``rst_n``. Reports of one
 snapshot come in ascending ``h``, exactly 1,024 cycles apart, one for each
 hypothesis of the active list, each exactly 6 cycles after the last
 inverse-FFT output of its frame. The timing from the transform's start is
-fixed at a given B:
+fixed at a given B. In cycles after the transform starts:
 
 .. list-table::
    :header-rows: 1
 
-   * - event, B = 2
-     - cycles after the transform starts
+   * - event
+     - B = 1
+     - B = 2
+     - B = 4
    * - transform done
+     - 114,899
      - 57,527
+     - 28,841
    * - first frame of the search
+     - 114,908
      - 57,536
+     - 28,850
    * - first report (``FIRST_REPORT``)
-     - 59,616, that is 2,080 after the first frame
+     - 116,988
+     - 59,616
+     - 30,930
    * - report of the ``i``-th hypothesis
+     - 116,988 + 1,024 ``i``
      - 59,616 + 1,024 ``i``
+     - 30,930 + 1,024 ``i``
+
+At every B the first report leaves 2,080 cycles after the first frame and
+2,089 after the transform's done.
 
 No report leaves in BIST. In the test modes the report pins show what the
 scan load and the capture put into their registers, so ``rpt_valid`` high
@@ -405,10 +430,16 @@ Memory BIST
 ``mbist_en`` is synchronized into ``clk``. Its rise aborts the engine,
 clears ``STATUS.MBIST_DONE``, ``MBIST_FAIL``, ``BAND_VALID`` and
 ``CODE_VALID`` (from release 1.4 also ``CTRL.RUN``, at the start and at the
-end of the test), and starts March C- on all 14 macros. ``mbist_done`` rises when the test ends and
-stays high while ``mbist_en`` is high. ``mbist_fail`` is valid while
-``mbist_done`` is high and 0 otherwise. Both fall within 6 cycles of the fall
-of ``mbist_en``. ``MBIST_MAP`` keeps the failing macros until the next BIST or
-``rst_n``: bits 0 and 1 capture 0 and 1, bits 2 to 9 band 0 to 7, bit 10
-code, bits 11 to 13 delay 512, 256 and 128. The test takes about 10,300
-cycles.
+end of the test, an early stop included), and starts March C- on all 14
+macros. ``mbist_done`` rises when the test ends, 10,255 cycles after the rise
+of ``mbist_en``, and stays high while ``mbist_en`` is high. ``mbist_fail`` is
+valid while ``mbist_done`` is high and 0 otherwise. Both fall within 6 cycles
+of the fall of ``mbist_en``. A fall of ``mbist_en`` before ``mbist_done``
+stops the test without ``mbist_done``. ``MBIST_MAP`` keeps the failing
+macros until the next BIST or ``rst_n``: bits 0 and 1 capture 0 and 1, bits
+2 to 9 band 0 to 7, bit 10 code, bits 11 to 13 delay 512, 256 and 128.
+
+A stopped test winds down for up to nine cycles. A rise of ``mbist_en``
+during the wind-down is kept, and the next test starts as it ends, however
+short the low time of ``mbist_en`` was. ``rst_n`` stops a test; if
+``mbist_en`` is still high when ``rst_n`` ends, a new test starts.

@@ -1,7 +1,7 @@
 Amur-ACQ scan
 =============
 
-Every one of the 13,015 flops of ``amur_acq`` is a scan flop
+Every one of the 13,017 flops of ``amur_acq`` is a scan flop
 (``sg13g2_sdfrbpq_1``, 204 of them upsized to ``sg13g2_sdfrbpq_2`` by timing
 repair in release 1.3) on one of eight chains, from ``scan_in[k]`` to
 ``scan_out[k]``. The 126 flops of the spare groups (specification, Spare
@@ -47,10 +47,10 @@ their unit's group, so the flops behind them stay in that group.
      - share
    * - 0
      - capture with its sample domain (945), register file without its pin
-       registers (751), control (846), spectral multiply with code loading
+       registers (752), control (846), spectral multiply with code loading
        (427), inverse input, frame tracking and stage 0 (380), ``mbist_en``
        and reset synchronizers (4)
-     - 3,353
+     - 3,354
      - 25.8%
    * - 1
      - forward transform without the registers of bank 7
@@ -64,15 +64,11 @@ their unit's group, so the flops behind them stay in that group.
      - 3,203
      - 24.6%
    * - 3
-     - inverse stages 4 to 9 and peak selection (3,098); BIST controller (57)
-     - 3,155
+     - inverse stages 4 to 9 and peak selection (3,098); BIST controller (58)
+     - 3,156
      - 24.2%
 
 The largest group is 6.3% above the smallest, within the 10% allowed.
-Release 1.2 added five flops for the new gates' enables, the
-``read_issued`` flag of each capture buffer and the ``read_check_due`` flag
-of inverse stages 0, 1 and 2. They moved group 0 from 3,350 to 3,353 flops
-and group 2 from 3,201 to 3,203.
 
 The registers that drive output pins (``reg_ack``, ``reg_rdata``,
 ``mbist_done``, ``mbist_fail``) hang on a gate of their own on group 2, and
@@ -146,44 +142,33 @@ the others.
      - group 3
      - lockup latches
    * - 0
+     - 1,628
+     - 420
+     - 413
+     - 400
+     - 395
+     - 3
+   * - 1
      - 1,627
      - 420
      - 413
      - 400
      - 394
      - 3
-   * - 1 to 3
+   * - 2 to 4
      - 1,627
      - 419
      - 413
      - 401
      - 394
      - 3
-   * - 4 to 6
+   * - 5 to 7
      - 1,627
      - 419
      - 413
      - 400
      - 395
      - 3
-   * - 7
-     - 1,626
-     - 419
-     - 413
-     - 400
-     - 394
-     - 3
-
-The table gives release 1.3. Release 1.4 adds its flag register
-``u_regs.run_refused$_DFFE_PP0P_``, a spare flop of group 0 on the list
-gate's clock, to chain 7 at position 119, after the BIST collar flop
-``u_ifft.g_stage[0].g_ram.u_delay.u_collar.compare_b$_DFF_PP0_`` and ahead of
-``...u_collar.fail$_DFF_PP0_``. Every later flop of chain 7 moves one
-position on, and chain 7 then has 1,627 flops, 420 of them in group 0, like
-the others. The two links run 574 and 582 um to the flag, the second driven
-by a spare ``sg13g2_buf_4``; shift hold on them is +0.343 and +0.346 ns at the
-fast corner (run eco-01). The chain file of the fix comes from its own
-database (``build/eco1/final/scan_chains.txt``).
 
 Every chain starts in group 0 and ends in group 3. No chain ends on a
 synchronizer's first stage (``sync_stage1``): the stitch moves such a flop
@@ -203,8 +188,8 @@ so a chain's length in cycles is its number of flops.
 Shift timing
 ------------
 
-A step of the stagger is twelve delay cells, about 3.1 ns at the fast corner
-and 7.2 ns at the slow corner, so group 3 is 9.4 to 21.6 ns behind group 0 in
+A step of the stagger is twelve delay cells, about 3.2 ns at the fast corner
+and 7.4 ns at the slow corner, so group 3 is 9.6 to 22.2 ns behind group 0 in
 a 40 ns cycle that is high for the first 20 ns. The plan derives the step
 (Amur-ACQ specification, Staggered shift).
 
@@ -222,63 +207,73 @@ a 40 ns cycle that is high for the first 20 ns. The plan derives the step
 * ``scan_in`` enters group 0 and ``scan_out`` leaves group 3.
 
 The clock arrivals at the flops of the final layout (stagger check of run
-signoff-05, extracted wires, rising edge of ``clk`` at 0) are:
+signoff-09, extracted wires, rising edge of ``clk`` at 0, its falling edge
+at 20 ns) are:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - slow, earliest to latest
-     - slow, mean
-     - fast, earliest to latest
-     - fast, mean
+     - slow, rising, earliest to latest
+     - slow, rising, mean
+     - fast, rising, earliest to latest
+     - fast, rising, mean
+     - slow, falling, earliest to latest
    * - 0
-     - 2.85 to 3.43 ns
-     - 3.37 ns
-     - 1.22 to 1.48 ns
-     - 1.46 ns
+     - 3.34 to 4.11 ns
+     - 4.04 ns
+     - 1.45 to 1.80 ns
+     - 1.77 ns
+     - 23.39 to 24.23 ns
    * - 1
-     - 9.53 to 10.97 ns
-     - 10.80 ns
-     - 4.13 to 4.76 ns
-     - 4.69 ns
+     - 10.68 to 12.15 ns
+     - 12.09 ns
+     - 4.63 to 5.29 ns
+     - 5.26 ns
+     - 31.10 to 32.61 ns
    * - 2
-     - 15.92 to 17.93 ns
-     - 17.88 ns
-     - 6.89 to 7.80 ns
-     - 7.77 ns
+     - 16.94 to 19.23 ns
+     - 19.13 ns
+     - 7.39 to 8.37 ns
+     - 8.35 ns
+     - 37.72 to 40.11 ns
    * - 3
-     - 22.23 to 25.04 ns
-     - 24.94 ns
-     - 9.63 to 10.88 ns
-     - 10.83 ns
+     - 23.38 to 26.29 ns
+     - 26.20 ns
+     - 10.15 to 11.44 ns
+     - 11.40 ns
+     - 44.58 to 47.61 ns
 
-The worst pair of flops in neighbouring groups is 2.485 to 2.676 ns apart at
-fast and 5.735 to 6.172 ns at slow, against 2 ns. Within a group the late
-arrivals lie within 0.142 ns at fast. The closest rising edge of one group to
-a falling edge of another is 10.1 ns at fast and 0 ns at slow, where group 3
-rises while group 0 falls. Falling edges are held to no spacing, for the
-reason that the plan gives.
+The worst pair of flops in neighbouring groups is 2.487 to 2.874 ns apart at
+fast and 5.685 to 6.664 ns at slow, against 2 ns. Within a group the late
+arrivals lie within 0.098 ns at fast.
+
+The requirement counts falling edges too: every edge of one group must lie
+at least 2 ns from every edge of the other groups at both corners. At fast
+the closest rising edge of one group to a falling edge of another is
+9.783 ns away. At slow group 3's rising window (23.38 to 26.29 ns) and group
+0's falling window (23.39 to 24.23 ns) overlap by 0.848 ns, and their means
+are 2.075 ns apart, so the requirement is not met there. It is a listed
+miss, and no step of whole cells was found that meets it (Amur-ACQ
+specification, Falling edges; run stagger-02).
 
 Tester timing
 ~~~~~~~~~~~~~
 
 The port budgets of shift and capture count from the mean clock arrival of
-all flops, which the sign-off clocks check of run signoff-05 puts at
-14.75 ns after the ``clk`` edge at slow and 6.26 ns at fast. Inputs may
-change from that arrival to 16 ns after it, that is from 14.75 to 30.75 ns at
-slow and from 6.26 to 22.26 ns at fast. Outputs are valid from 16 ns before
-the next mean arrival to that arrival, that is from 38.75 to 54.75 ns at slow
-and from 30.26 to 46.26 ns at fast. Both corners therefore leave inputs free
-to change from 14.75 to 22.26 ns and outputs valid from 38.75 to 46.26 ns.
+all flops, which the stagger check of run signoff-09 puts at 15.17 ns after
+the ``clk`` edge at slow and 6.61 ns at fast (late arrivals). Inputs may
+change from that arrival to 16 ns after it, that is from 15.17 to 31.17 ns at
+slow and from 6.61 to 22.61 ns at fast. Outputs are valid from 16 ns before
+the next mean arrival to that arrival, that is from 39.17 to 55.17 ns at slow
+and from 30.61 to 46.61 ns at fast. Both corners therefore leave inputs free
+to change from 15.17 to 22.61 ns and outputs valid from 39.17 to 46.61 ns.
 
 A tester that drives every input 20 ns after the rising edge of ``clk`` and
-strobes every output 42 ns after it meets both corners, with at least 2.2 ns
-to spare on the drive and 3.2 ns on the strobe. Release 1.1 strobed at
-38 ns. The mean arrival at slow is now later, so the slow output window opens
-at 38.75 ns, and a strobe at 38 ns would come before it. The chain heads see
-the input in group 0, 2.9 to 3.4 ns after the edge at slow, and the chain
-tails launch ``scan_out`` from group 3, 22.2 to 25.0 ns after the edge at
+strobes every output 42 ns after it meets both corners, with at least 2.6 ns
+to spare on the drive and 2.8 ns on the strobe. The chain heads see
+the input in group 0, 3.3 to 4.1 ns after the edge at slow, and the chain
+tails launch ``scan_out`` from group 3, 23.4 to 26.3 ns after the edge at
 slow.
 
 Scan enable protocol
@@ -288,10 +283,13 @@ Scan enable protocol
 clock, so it may change only while ``clk`` is stopped low. A stopped low
 period begins where the rising edge that would follow the last pulse is left
 out, 40 ns after that pulse's rising edge. At slow with the late derate the
-delayed clock of group 3 falls 3.2 ns into that period, and ``scan_en``
-reaches the earliest root mux 2.3 ns after its pin, so it may move no
-earlier than 0.9 ns into the period. It reaches the last scan flop and
-clock gate enable 5.4 ns after its pin (run signoff-05).
+delayed clock of group 3 falls 5.4 ns into that period, and ``scan_en``
+reaches the earliest root mux 5.9 ns after its pin, so it may move from the
+start of the period. It reaches the last scan flop and clock gate enable
+11.3 ns after its pin at slow (4.2 ns at fast), and the next pulse reaches
+the earliest flop 3.3 ns after its ``clk`` edge, so a change 10 ns before
+that edge settles about 2 ns ahead of it (``scripts/scan_enable_window.tcl``
+on the layout of run signoff-09, each corner's SPEF).
 
 The tester changes ``scan_en`` at least 5 ns after the stopped period begins
 and at least 10 ns before the next rising edge of ``clk``. With one pulse
@@ -328,11 +326,13 @@ Release 2.0
 -----------
 
 The compact layout keeps the groups, the stitch and the chain rules. The
-register unit gained one flop with the ``RUN_REFUSED`` flag of release 1.4,
-which joins group 0 with the rest of the register file, so the design has
-13,016 scan flops in 8 chains of exactly 1,627, each with three lockup
-latches, and 98 spare flops off the chains (49 spare groups). The groups
-hold 3,354, 3,304, 3,203 and 3,155 flops (6.3% apart), as before.
+register unit has one flop more with the ``RUN_REFUSED`` flag of release
+1.4, in group 0 with the rest of the register file, and the BIST controller
+one more with the kept start of release 2.2 (``start_request``, group 3).
+The design has 13,017 scan flops in 8 chains, chain 0 of 1,628 flops and
+the others of 1,627, each with three lockup latches, and 98 spare flops off
+the chains (49 spare groups). The groups hold 3,354, 3,304, 3,203 and 3,156
+flops (6.3% apart).
 
 The floorplan moves the search to the north channel and the capture unit to
 the south, so the groups lie elsewhere than in release 1.x. In the final

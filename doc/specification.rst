@@ -81,7 +81,9 @@ Capture
 A capture fills capture buffer 0 with words 0 to 511 of the snapshot
 (samples 0 to 8,191) and capture buffer 1 with words 512 to 1,023. Sample 0
 of a snapshot is the first sample of the first word that completes after the
-capture starts. While no capture runs, the main domain pops and discards every
+capture starts. A word completes when the main domain pops it from the FIFO,
+one sample period and four to five ``clk`` cycles after the ``smp_clk`` edge
+that takes its last sample. While no capture runs, the main domain pops and discards every
 FIFO word. The sample count of sample 0 is kept with the snapshot and is
 readable (register ``SAMPLE0``) while the snapshot's reports leave, so the
 reported code phases have a time reference on the receiver's sample count.
@@ -589,7 +591,7 @@ same; mbist stays a mode of its own, since the requirements name it.
 Scan
 ~~~~
 
-Every one of the 13,015 flops is a scan flop (``sg13g2_sdfrbpq_1``, or
+Every one of the 13,017 flops is a scan flop (``sg13g2_sdfrbpq_1``, or
 ``sg13g2_sdfrbpq_2`` where timing repair upsized one). The
 layout flow puts the scan flops in after the floorplan, stitches eight chains
 by location after a first global placement, and then places the design
@@ -602,9 +604,9 @@ Staggered shift
 The flops form four shift-clock groups. The root of group ``g`` is a clock
 mux that selects ``clk`` delayed by ``g`` steps of twelve
 ``sg13g2_dlygate4sd3_1`` while ``scan_en`` is high, and ``clk`` itself
-otherwise. A step is about 3.1 ns at the fast corner and 7.2 ns at the slow
-corner, so group 3 runs 9.4 to 21.6 ns behind group 0 in the 40 ns shift
-cycle (run signoff-05). Unit clock gates hang on group roots, chosen so
+otherwise. A step is about 3.2 ns at the fast corner and 7.4 ns at the slow
+corner, so group 3 runs 9.6 to 22.2 ns behind group 0 in the 40 ns shift
+cycle (run signoff-09). Unit clock gates hang on group roots, chosen so
 that the groups hold equal shares of the flops within 10% and each lies in
 one region of the floorplan. The split follows where placement puts each
 unit's flops:
@@ -620,7 +622,7 @@ unit's flops:
      - capture with its sample domain, registers, control, spectral
        multiply, inverse input and stage 0, synchronizers
      - north channel
-     - 3,353
+     - 3,354
    * - 1
      - forward transform but bank 7
      - central channel, west and middle
@@ -634,7 +636,7 @@ unit's flops:
    * - 3
      - inverse stages 4 to 9, peak selection, BIST controller
      - south middle, central channel middle and east
-     - 3,155
+     - 3,156
 
 Each gate inside a unit (Search-phase clock gates) hangs on the root of its
 unit's group, so its flops are counted with the unit. The largest group is
@@ -655,7 +657,7 @@ of its own, because the other three groups then share 9,479 flops and the
 smallest holds at most 3,159. Bank 7 and the BIST controller were therefore
 moved as above.
 
-Chains 0 to 6 hold 1,627 flops and chain 7 holds 1,626 (13,015 in all).
+Chain 0 holds 1,628 flops and chains 1 to 7 hold 1,627 (13,017 in all).
 Each chain takes an eighth of every group, starts in group 0 and ends in
 group 3. It passes from one group to the next through a lockup latch
 (``sg13g2_dllrq_1``) clocked by the launching group, which makes 24 latches
@@ -694,12 +696,13 @@ groups; going from shift to capture, its last pulse would be cut.
 A stopped low period of ``clk`` begins where the rising edge that would
 follow the last pulse is left out, one shift period (40 ns) after that
 pulse's rising edge. With twelve cells the delayed clock of group 3 falls up
-to 43.2 ns after the last rising edge at slow with the late derate, so 3.2 ns
+to 45.4 ns after the last rising edge at slow with the late derate, so 5.4 ns
 into the stopped period, and ``scan_en`` reaches the earliest root mux
-2.3 ns after it leaves its pin. It must therefore move at least 0.9 ns into
-the stopped period. ``scan_en`` reaches the last scan flop or clock gate
-enable 5.4 ns after its pin at slow, and must be settled there before the
-next pulse reaches the flops (run signoff-05).
+5.9 ns after it leaves its pin, so it may move from the start of the stopped
+period. ``scan_en`` reaches the last scan flop or clock gate enable 11.3 ns
+after its pin at slow, and must be settled there before the next pulse
+reaches the flops, the earliest of them 3.3 ns after the ``clk`` edge (run
+signoff-09).
 
 The tester changes ``scan_en`` only while ``clk`` is stopped low, at least
 5 ns after the stopped period begins and at least 10 ns before the next
@@ -708,17 +711,24 @@ rising edge of ``clk``. With one pulse left out the window is 25 ns wide.
 Falling edges
 ^^^^^^^^^^^^^
 
-With twelve cells at slow, group 3 rises close to group 0's falling edge and
-falls close to group 0's next rising edge. The stagger requirement is read
-as a spacing of rising edges only. In shift the flops, and the logic that
-their outputs drive, switch only on the rising edge, while a falling edge
-switches only a group's tree and the flops' clock pins. No step could meet
-both the rising-edge spacing at fast and a 2 ns spacing of every rising and
-falling edge at slow in a 40 ns period of 50% duty, because the cells' delay
-moves by about 2.4 times between the corners: a step that keeps the worst
-pair at 2 ns at fast puts group 3's rising edge at slow within 2 ns of group
-0's falling edge. The stagger check prints the closest rise-to-fall spacing
-at each corner as a figure and holds it to no bar.
+The requirement counts every edge: a group's tree and the clock pins of its
+flops switch on the falling edge as on the rising one, so every rising and
+falling edge of one group must lie at least 2 ns from every edge of the
+other groups at both corners. Twelve cells a step meet this at the fast
+corner (closest rise to fall 9.783 ns) and for the rising edges at both
+corners, but not at the slow corner. There group 3's rising edges arrive
+while group 0's falling edges do: for the worst pair with OCV the two
+windows overlap by 0.848 ns, and the group means are 2.075 ns apart
+(run signoff-09). The miss is listed in ``signoff/pending``.
+
+No whole number of cells a step meets the requirement at slow without
+failing the rising spacing at fast. At slow the 5% derate widens a group's
+window in proportion to its delay (2.9 ns for group 3), and each cell
+stretches the high phase by about 0.03 ns, so the falling windows drift
+later than the rising ones. Trial layouts with 14 cells a step, and with
+17, 10 and 16 or 17, 10 and 15 cells, came to 0.70, 1.48 and 1.62 ns at
+slow for the worst pair, the last two with the fast rising step from group
+1 to group 2 down to 2.04 and 2.06 ns (run stagger-02).
 
 Shift constraints
 ~~~~~~~~~~~~~~~~~
@@ -764,13 +774,18 @@ after the BIST enable falls, because the macros allow no access in the cycle
 before or after that change. Addresses beyond a macro's depth are skipped by
 its collar.
 
-The test takes about 10,300 cycles (two passes of 5,120 accesses) and ends
-with ``mbist_done``, ``mbist_fail`` and the failing-macro map in
+The test takes 10,255 cycles from the rise of ``mbist_en`` (two passes of
+5,120 accesses) and ends with ``mbist_done``, ``mbist_fail`` and the failing-macro map in
 ``MBIST_MAP``. The memories are marked invalid again at the end, since
 March C- leaves them at zero. ``mbist_done`` and ``mbist_fail`` hold while
 ``mbist_en`` stays high. The fall of ``mbist_en`` releases the engine, and a
 fall before the end stops the test without ``mbist_done``. A rise of
-``test_mode`` stops the test in the same way. Reports stay suppressed for
+``test_mode`` stops the test in the same way. Only the idle state starts a
+test, and a stopped test takes up to nine cycles to return to it (three in
+EXIT, six in SETTLE). A rise of the synchronized ``mbist_en`` in that time
+is kept until idle takes it, and a stop clears it, so a new test starts
+however short the low time of ``mbist_en``. A stop in EXIT or SETTLE is kept
+too, so that a test cut short there never gives ``mbist_done``. Reports stay suppressed for
 4,095 cycles after the engine is released, so that no frame left in the
 inverse pipeline gives a report.
 
@@ -1854,8 +1869,9 @@ Scan and shift groups
 ~~~~~~~~~~~~~~~~~~~~~
 
 The shift groups keep their units, and with the ``RUN_REFUSED`` flag in group
-0 they hold 3,354, 3,304, 3,203 and 3,155 flops. The eight chains hold 1,627
-flops each. The regions of the groups change with the channels: group 0 has
+0 and the BIST controller's kept start (release 2.2) in group 3 they hold
+3,354, 3,304, 3,203 and 3,156 flops. Chain 0 holds 1,628 flops and the
+other chains 1,627. The regions of the groups change with the channels: group 0 has
 the capture unit in the south channel and the rest of its units in the north
 one, and the inverse stages and peak selection of groups 2 and 3 lie in the
 north channel.
