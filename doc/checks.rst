@@ -81,6 +81,29 @@ corner (worst pair 0.45 ns), and the check failed. ``make stagger-bad`` runs
 the check on the final layout with an empty pending list, and it fails on
 the slow rise-to-fall spacing.
 
+BIST restart
+------------
+
+``tests/checks/mbist_restart_tb.sv`` drives the block at its pins: a whole
+memory test, then tests whose ``mbist_en`` falls early in the test, in the
+March elements, and 11, 8, 4 and 1 cycles before ``mbist_done`` would rise,
+each followed by a rise 1 to 10 cycles later. Every second rise must start
+a whole test, whose ``mbist_done`` comes 10,200 to 10,420 cycles after it,
+and a ``mbist_done`` still high from the test before must fall first. It
+runs on the RTL (``make mbist-restart``, in CI) and on the final netlist
+with the kit's cell models (``make mbist-restart-final``, an own check of
+``make signoff``). With ``+quick`` it runs the whole test and two restarts,
+as a further bench of the sign-off command's function checks, so that its
+mutants check sees the kept start. The BIST unit bench stops a test in
+``ENTRY``, ``MARCH``, ``EXIT`` and ``SETTLE`` and raises the enable again 1
+to 10 cycles later in each.
+
+Bad inputs: ``make mbist-restart-bad`` runs the bench on an RTL copy whose
+controller takes a rise only in its own cycle (``start_request`` dropped),
+and it fails with no ``mbist_done`` after the first restart. ``make
+unit-bad`` builds the unit bench on that copy and on one whose ``EXIT``
+keeps no stop; each fails on its own line.
+
 Clock-path slew
 ---------------
 

@@ -56,6 +56,13 @@ top = "amur_acq_internal_tb"
 files = ["tb/amur_acq_tb_pkg.sv", "tests/internal/amur_acq_internal_tb.sv"]
 plusargs = ["+test=internal"]
 
+# The memory BIST stopped and started again while it winds down, at the
+# block's pins (make mbist-restart runs every case).
+[[extra_bench]]
+top = "mbist_restart_tb"
+files = ["tests/checks/mbist_restart_tb.sv"]
+plusargs = ["+quick"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -101,8 +101,11 @@ module mbist_restart_tb;
     end_test(what);
   endtask
 
+  // +quick runs the whole test and two restarts, for the sign-off command's
+  // mutants, which run every bench many times.
   initial begin
     int length;
+    bit quick = $test$plusargs("quick");
 
     cycles(RESET_CYCLES);
     rst_n = 1'b1;
@@ -123,18 +126,22 @@ module mbist_restart_tb;
     // cycles before mbist_done, where the controller winds down; each rise
     // comes 1 to 10 cycles after its fall.
     restart(3, 1, "fall in the first cycles, rise 1 cycle later");
-    restart(5, 6, "fall in the first cycles, rise 6 cycles later");
-    restart(5000, 3, "fall at cycle 5000, rise 3 cycles later");
-    restart(5000, 9, "fall at cycle 5000, rise 9 cycles later");
-    restart(length - 11, 5, "fall 11 cycles before mbist_done, rise 5 cycles later");
     restart(length - 8, 2, "fall 8 cycles before mbist_done, rise 2 cycles later");
-    restart(length - 4, 10, "fall 4 cycles before mbist_done, rise 10 cycles later");
-    restart(length - 1, 1, "fall 1 cycle before mbist_done, rise 1 cycle later");
+    if (!quick) begin
+      restart(5, 6, "fall in the first cycles, rise 6 cycles later");
+      restart(5000, 3, "fall at cycle 5000, rise 3 cycles later");
+      restart(5000, 9, "fall at cycle 5000, rise 9 cycles later");
+      restart(length - 11, 5, "fall 11 cycles before mbist_done, rise 5 cycles later");
+      restart(length - 4, 10, "fall 4 cycles before mbist_done, rise 10 cycles later");
+      restart(length - 1, 1, "fall 1 cycle before mbist_done, rise 1 cycle later");
+    end
 
     if (errors == 0) begin
       $display("PASS mbist_restart: every rise after a stop started a whole test that ended in mbist_done");
+      $display("BENCH PASS");
     end else begin
       $display("FAIL mbist_restart: %0d errors", errors);
+      $display("BENCH FAIL");
       $error("BIST restart run failed");
     end
     $finish;
