@@ -18,19 +18,19 @@ amur_acq,wire_length_um,5.16084e+06
 amur_acq_compact,bench_search_end_ns,4.96564e+06
 amur_acq_compact,bench_search_start_ns,2.50705e+06
 amur_acq_compact,bench_snapshot_cycles,358594
-amur_acq_compact,cell_area_um2,1.42168e+06
+amur_acq_compact,cell_area_um2,1.4287e+06
 amur_acq_compact,core_area_um2,5.13511e+06
 amur_acq_compact,die_area_um2,5.19025e+06
-amur_acq_compact,excepted_endpoints,14989
-amur_acq_compact,exceptions,36
-amur_acq_compact,hold_slack_ns,0.126052
+amur_acq_compact,excepted_endpoints,14961
+amur_acq_compact,exceptions,34
+amur_acq_compact,hold_slack_ns,0.122444
 amur_acq_compact,max_delays_ns,8
 amur_acq_compact,period_ns,8.138
-amur_acq_compact,power_mw,120.633
-amur_acq_compact,setup_slack_ns,0.657524
-amur_acq_compact,synth_cells,56424
-amur_acq_compact,timed_endpoints,101877
-amur_acq_compact,wire_length_um,5.20807e+06
+amur_acq_compact,power_mw,121.394
+amur_acq_compact,setup_slack_ns,0.639921
+amur_acq_compact,synth_cells,56181
+amur_acq_compact,timed_endpoints,101895
+amur_acq_compact,wire_length_um,4.89621e+06
 amur_acq_eco1,bench_search_end_ns,4.96564e+06
 amur_acq_eco1,bench_search_start_ns,2.50705e+06
 amur_acq_eco1,bench_snapshot_cycles,358594
