@@ -44,3 +44,7 @@ close-20,2026-12-26,b1a4497,final,0.65,0.00,0.13,0,0,1421684
 signoff-08,2026-12-26,4ca2f97,signoff,0.66,0.00,0.13,0,0,1421684
 release-07,2026-12-26,4ca2f97,release,0.66,0.00,0.13,0,0,1421684
 release-08,2026-12-26,610cca8,signoff,0.66,0.00,0.13,0,0,1421684
+stagger-02-14,2026-12-27,b8cde14,final,0.62,0.00,0.11,,,
+stagger-02-17-10-16,2026-12-27,b8cde14,final,0.69,0.00,0.11,,,
+stagger-02-17-10-15,2026-12-27,b8cde14,final,0.67,0.00,0.07,,,
+signoff-09,2026-12-27,ca3f5d2,signoff,0.64,0.00,0.12,0,0,1428697
