@@ -461,10 +461,11 @@ phase, none narrower than 19 ns (the cell model keeps the 20 ns high phase).
        and from capture to shift group 3 gets five edges for four pulses,
        one of 2.7 ns
 
-``tests/scan/bad_chains.py`` shows the chain report failing on six faulty
-copies of the placed DEF: a unit gate moved to another group, a flop moved
-from one chain to another, a chain that starts in group 1, one that ends in
-group 2, a bypassed lockup latch and a chain that ends on a synchronizer.
+``tests/scan/bad_chains.py`` shows the chain report failing on seven faulty
+copies of the placed DEF: a unit gate moved to another group, the last flop
+of a shortest chain moved to the end of a longest one, a chain that starts
+in group 1, one that ends in group 2, a bypassed lockup latch, a chain that
+ends on a synchronizer and a spare flop on a chain.
 
 The top-level testbench also runs a scan session at its ports (run
 ``test=scan``): shift for 2,000 cycles, one capture cycle and shift again at

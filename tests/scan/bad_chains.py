@@ -41,16 +41,20 @@ def fft_gate_on_group_0(text, design, chains):
 
 
 def flop_moved_to_next_chain(text, design, chains):
-    last = [element[1] for element in chains[0] if element[0] == 'flop'][-1]
-    end_net_0 = design.pins['scan_out[0]']
-    port_buffer_0 = design.driver[end_net_0][0]
-    port_buffer_1 = design.driver[design.pins['scan_out[1]']][0]
+    # The last flop of a shortest chain moves to the end of a longest one, so
+    # that the two end at least two flops apart whatever the good lengths.
+    lengths = [sum(1 for element in chain if element[0] == 'flop') for chain in chains]
+    source = min(range(len(chains)), key=lambda index: (lengths[index], index))
+    target = max((index for index in range(len(chains)) if index != source), key=lambda index: (lengths[index], -index))
+    last = [element[1] for element in chains[source] if element[0] == 'flop'][-1]
+    port_buffer_source = design.driver[design.pins['scan_out[%d]' % source]][0]
+    port_buffer_target = design.driver[design.pins['scan_out[%d]' % target]][0]
     last_in = design.net_of[(last, 'SCD')]
-    end_in_0 = design.net_of[(port_buffer_0, 'A')]
-    end_in_1 = design.net_of[(port_buffer_1, 'A')]
-    text = move_pin(text, port_buffer_0, 'A', last_in)
-    text = move_pin(text, last, 'SCD', end_in_1)
-    text = move_pin(text, port_buffer_1, 'A', end_in_0)
+    end_in_source = design.net_of[(port_buffer_source, 'A')]
+    end_in_target = design.net_of[(port_buffer_target, 'A')]
+    text = move_pin(text, port_buffer_source, 'A', last_in)
+    text = move_pin(text, last, 'SCD', end_in_target)
+    text = move_pin(text, port_buffer_target, 'A', end_in_source)
     return text, 'differ by more than 1'
 
 
