@@ -36,8 +36,16 @@ constraints', and a seventh check holds the layout views to release 2.0's
 handoff-bad`` sees them fail on 24 bad inputs (runs/handoff-02.rst and
 runs/release-08.rst).
 
+Release 2.2 adds the BIST restart bench (BIST restart), holds the
+stagger's rising edges against the falling ones, with the slow corner's
+miss listed (Shift stagger), and holds the layout views of a rebuild to
+release 2.2's manifest (Hand-off views). On the clean clones of run
+release-09 every own check passed but the stagger check, which is OPEN on
+its listed miss, ``make handoff-check`` passed its seven checks and ``make
+handoff-bad`` saw them fail on 24 bad inputs (runs/release-09.rst).
+
 The checks of the release 1.4 metal-only fix ran at commit 4db7963 and left
-the main line with the fix's flow. Their sections (the used spares under
+the main line with the fix's flow. Their scripts stay in ``eco/``. Their sections (the used spares under
 Spare cells, and the three sections from Mask comparison on) keep their
 results as the record of that commit (runs eco-01 and release-06).
 
@@ -461,8 +469,10 @@ Layout views
 
 ``scripts/check_handoff_layout.py`` holds the GDS, DEF, netlist, LEF, the
 three SPEFs, the spare map and the chain file of the hand-off to the SHA-256
-of each in ``runs/handoff-2.0-layout.sha256``, which the same script wrote
-with ``--write`` from the hand-off of release 2.0's commit (run handoff-02).
+of each in ``runs/handoff-2.2-layout.sha256``, which the same script wrote
+with ``--write`` from the hand-off of a clean clone of release 2.2 (run
+release-09). Release 2.1's check held the same views to release 2.0's
+manifest, ``runs/handoff-2.0-layout.sha256``, which stays as its record.
 The GDS is hashed with the dates of its library and cell records set to
 zero, since the hand-off step writes the renamed GDS anew. A missing view, a
 view left out of the manifest, a record cut short or a manifest line that

@@ -503,8 +503,8 @@ Checks
   gate that its clock net traces back to in the layout, and that gate's
   phases. Every output of a spare must be open.
 * Layout: the GDS, DEF, netlist, LEF, the three SPEFs, the spare map and the
-  chain file must equal release 2.0's, by the SHA-256 of each file in
-  ``runs/handoff-2.0-layout.sha256`` (the GDS with its date records set to
+  chain file must equal release 2.2's, by the SHA-256 of each file in
+  ``runs/handoff-2.2-layout.sha256`` (the GDS with its date records set to
   zero, since the hand-off step writes the renamed GDS anew).
 
 Release 1.4's hand-off also compared its LEF pin by pin with release 1.3's

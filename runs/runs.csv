@@ -48,3 +48,4 @@ stagger-02-14,2026-12-27,b8cde14,final,0.62,0.00,0.11,,,
 stagger-02-17-10-16,2026-12-27,b8cde14,final,0.69,0.00,0.11,,,
 stagger-02-17-10-15,2026-12-27,b8cde14,final,0.67,0.00,0.07,,,
 signoff-09,2026-12-27,ca3f5d2,signoff,0.64,0.00,0.12,0,0,1428697
+release-09,2026-12-27,25890e1,signoff,0.64,0.00,0.12,0,0,1428697
