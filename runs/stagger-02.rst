@@ -38,9 +38,10 @@ corner's rising step from group 1 to group 2.
 Trials
 ------
 
-``scripts/stagger_steps.py`` scales each window linearly with the cells in
-its path, from group 0 to group 3 of the twelve-cell layout, and searches
-every choice of 1 to 24 cells for each of the three steps. The best is 17,
+``scripts/stagger_steps.py``, a design aid that judges nothing, scales
+each window linearly with the cells in its path, from group 0 to group 3 of
+the twelve-cell layout, and searches every choice of 1 to 24 cells for each
+of the three steps. The best is 17,
 10 and 15 cells at 1.991 ns slow and 2.138 ns fast, under 2 ns. Three trials
 were laid out and measured:
 
