@@ -128,6 +128,9 @@ CI
 
 ``.ci/run`` on a clean clone at 3569ed6 with an empty HOME: 19 of 19 steps
 passed in 37 minutes (wall 2,225 s), beside the release run and clone B's
-own checks on the same machine. The function checks took 1,781 s and the
-internal bench's bad inputs 1,185 s. The first CI at 47cfc58 failed only
-``scan-faults`` (Bad inputs above).
+own checks on the same machine. The first CI at 47cfc58 failed only
+``scan-faults`` (Bad inputs above). Again at 7e4c7b6, alone on the machine:
+19 of 19 in 31 minutes (wall 1,842 s); function checks 1,343 s, the bench
+lane 1,842 s with the internal bench's bad inputs at 1,127 s, the
+longest step. CI is over its aim of 20 minutes; the cause of the internal
+bench's slower bad inputs (660 s at release 2.1) was not looked for.
