@@ -979,7 +979,8 @@ What changed for the chip:
 * A rise of ``mbist_en`` while a stopped test winds down, up to nine cycles
   after the fall, starts a new test that ends with ``mbist_done``. Release
   2.1 lost such a rise and then waited with ``mbist_en`` high. A fall in the
-  test's last cycles before ``mbist_done`` ends the test without it.
+  test's last cycles, more than three cycles before ``mbist_done``, ends the
+  test without it.
 * The func and mbist constraint files no longer hold the output of the BIST
   enable's synchronizer at a constant, so a timer at the top times the
   paths from it into the BIST controller in both modes. Release 2.1's

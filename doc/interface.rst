@@ -379,7 +379,7 @@ sets ``RUN``.
    * - ``mbist_en`` during a search or capture
      - engine aborted at once (no further report), BIST runs, memories
        marked invalid (``BAND_VALID`` and ``CODE_VALID`` cleared); from
-       release 1.4 ``RUN`` is cleared too, so the engine stays idle after the
+       release 1.4 ``RUN`` is cleared too, so no snapshot starts after the
        test. Release 1.3 keeps ``RUN`` and starts a capture as soon as
        ``mbist_en`` falls
 
@@ -434,12 +434,18 @@ end of the test, an early stop included), and starts March C- on all 14
 macros. ``mbist_done`` rises when the test ends, 10,255 cycles after the rise
 of ``mbist_en``, and stays high while ``mbist_en`` is high. ``mbist_fail`` is
 valid while ``mbist_done`` is high and 0 otherwise. Both fall within 6 cycles
-of the fall of ``mbist_en``. A fall of ``mbist_en`` before ``mbist_done``
-stops the test without ``mbist_done``. ``MBIST_MAP`` keeps the failing
-macros until the next BIST or ``rst_n``: bits 0 and 1 capture 0 and 1, bits
-2 to 9 band 0 to 7, bit 10 code, bits 11 to 13 delay 512, 256 and 128.
+of the fall of ``mbist_en``. A fall of ``mbist_en`` more than three cycles
+before ``mbist_done`` stops the test without ``mbist_done``. After a later
+fall ``mbist_done`` may still rise, and it falls within 6 cycles of the
+fall. ``MBIST_MAP`` keeps the failing macros until the next BIST or
+``rst_n``: bits 0 and 1 capture 0 and 1, bits 2 to 9 band 0 to 7, bit 10
+code, bits 11 to 13 delay 512, 256 and 128.
 
 A stopped test winds down for up to nine cycles. A rise of ``mbist_en``
 during the wind-down is kept, and the next test starts as it ends, however
 short the low time of ``mbist_en`` was. ``rst_n`` stops a test; if
 ``mbist_en`` is still high when ``rst_n`` ends, a new test starts.
+Where ``RUN`` was set during a test that is stopped early, the engine is
+released one cycle before ``RUN`` is cleared: a capture starts in that cycle
+and is abandoned in the next, and ``STATUS`` shows ``RUNNING`` and
+``CAPTURING`` for that cycle.

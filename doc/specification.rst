@@ -82,11 +82,12 @@ A capture fills capture buffer 0 with words 0 to 511 of the snapshot
 (samples 0 to 8,191) and capture buffer 1 with words 512 to 1,023. Sample 0
 of a snapshot is the first sample of the first word that completes after the
 capture starts. A word completes when the main domain pops it from the FIFO,
-one sample period and four to five ``clk`` cycles after the ``smp_clk`` edge
-that takes its last sample. While no capture runs, the main domain pops and discards every
-FIFO word. The sample count of sample 0 is kept with the snapshot and is
-readable (register ``SAMPLE0``) while the snapshot's reports leave, so the
-reported code phases have a time reference on the receiver's sample count.
+four to five ``clk`` cycles after the ``smp_clk`` edge that follows its last
+sample (one sample period after that sample while ``smp_clk`` runs). While
+no capture runs, the main domain pops and discards every FIFO word. The
+sample count of sample 0 is kept with the snapshot and is readable (register
+``SAMPLE0``) while the snapshot's reports leave, so the reported code phases
+have a time reference on the receiver's sample count.
 
 The words cross into ``clk`` through a four-word FIFO in flops, with Gray
 pointers through two-flop synchronizers. Each FIFO entry carries the 64-bit
@@ -775,19 +776,20 @@ before or after that change. Addresses beyond a macro's depth are skipped by
 its collar.
 
 The test takes 10,255 cycles from the rise of ``mbist_en`` (two passes of
-5,120 accesses) and ends with ``mbist_done``, ``mbist_fail`` and the failing-macro map in
-``MBIST_MAP``. The memories are marked invalid again at the end, since
-March C- leaves them at zero. ``mbist_done`` and ``mbist_fail`` hold while
-``mbist_en`` stays high. The fall of ``mbist_en`` releases the engine, and a
-fall before the end stops the test without ``mbist_done``. A rise of
-``test_mode`` stops the test in the same way. Only the idle state starts a
-test, and a stopped test takes up to nine cycles to return to it (three in
-EXIT, six in SETTLE). A rise of the synchronized ``mbist_en`` in that time
-is kept until idle takes it, and a stop clears it, so a new test starts
-however short the low time of ``mbist_en``. A stop in EXIT or SETTLE is kept
-too, so that a test cut short there never gives ``mbist_done``. Reports stay suppressed for
-4,095 cycles after the engine is released, so that no frame left in the
-inverse pipeline gives a report.
+5,120 accesses) and ends with ``mbist_done``, ``mbist_fail`` and the
+failing-macro map in ``MBIST_MAP``. The memories are marked invalid again at
+the end, since March C- leaves them at zero. ``mbist_done`` and
+``mbist_fail`` hold while ``mbist_en`` stays high. The fall of ``mbist_en``
+releases the engine, and a fall more than three cycles before ``mbist_done``
+stops the test without it. A rise of ``test_mode`` stops the test in the
+same way. Only the idle state starts a test, and a stopped test takes up to
+nine cycles to return to it (three in EXIT, six in SETTLE). A rise of the
+synchronized ``mbist_en`` in that time is kept until idle takes it, and a
+stop clears it, so a new test starts however short the low time of
+``mbist_en``. A stop in EXIT or SETTLE is kept too, so that a test cut short
+there never gives ``mbist_done``. Reports stay suppressed for 4,095 cycles
+after the engine is released, so that no frame left in the inverse pipeline
+gives a report.
 
 Sizing
 ------
