@@ -254,7 +254,8 @@ four-state: $(BUILD)/final/$(TOP).odb
 # BIST RESTART
 # The memory BIST stopped in each of its phases and started again 1 to 10
 # cycles later, at the block's pins: on the RTL, on the final netlist, and on
-# an RTL copy that takes the start as a one-cycle pulse, where it must fail.
+# two RTL copies where it must fail: one that takes the start as a one-cycle
+# pulse, and one whose entry phase lasts a cycle longer.
 .PHONY: mbist-restart mbist-restart-final mbist-restart-bad
 MBIST_RESTART_LOG := $(BUILD)/checks/mbist_restart/rtl.log
 mbist-restart:
@@ -274,6 +275,15 @@ mbist-restart-bad:
 	grep -m 1 '^FAIL fall in the first cycles, rise 1 cycle later: no mbist_done' $(MBIST_RESTART_BAD)/rtl.log \
 	  || { tail -n 20 $(MBIST_RESTART_BAD)/make.log; echo "pulse start: failed, but not on a lost start"; exit 1; }
 	@echo "pulse start: failed as it must"
+	mkdir -p $(MBIST_RESTART_BAD)/long_entry
+	python3 tests/checks/mbist_long_entry.py rtl/acq_mbist.sv -o $(MBIST_RESTART_BAD)/long_entry/acq_mbist.sv
+	if $(MAKE) --no-print-directory mbist-restart BUILD=$(BUILD) \
+	    RTL_FILES="$(filter-out rtl/acq_mbist.sv,$(RTL_FILES)) $(MBIST_RESTART_BAD)/long_entry/acq_mbist.sv" \
+	    MBIST_RESTART_LOG=$(MBIST_RESTART_BAD)/long_entry/rtl.log > $(MBIST_RESTART_BAD)/long_entry/make.log 2>&1; then \
+	  echo "long entry: NOT CAUGHT"; exit 1; fi
+	grep -m 1 '^FAIL whole test: mbist_done 10256 cycles after the rise' $(MBIST_RESTART_BAD)/long_entry/rtl.log \
+	  || { tail -n 20 $(MBIST_RESTART_BAD)/long_entry/make.log; echo "long entry: failed, but not on the test's length"; exit 1; }
+	@echo "long entry: failed as it must"
 
 scan-bad: $(BUILD)/place/scan_chains.txt $(BUILD)/final/scan_chains.txt
 	python3 tests/scan/bad_chains.py $(BUILD)/place/$(TOP).def

@@ -95,22 +95,30 @@ BIST restart
 ``tests/checks/mbist_restart_tb.sv`` drives the block at its pins: a whole
 memory test, then tests whose ``mbist_en`` falls early in the test, in the
 March elements, and 11, 8, 4 and 1 cycles before ``mbist_done`` would rise,
-each followed by a rise 1 to 10 cycles later. Every second rise must start
-a whole test, whose ``mbist_done`` comes 10,200 to 10,420 cycles after it,
-and a ``mbist_done`` still high from the test before must fall first. It
-runs on the RTL (``make mbist-restart``, in CI) and on the final netlist
-with the kit's cell models (``make mbist-restart-final``, an own check of
-``make signoff``). With ``+quick`` it runs the whole test and two restarts,
-as a further bench of the sign-off command's function checks, so that its
-mutants check sees the kept start. The BIST unit bench stops a test in
-``ENTRY``, ``MARCH``, ``EXIT`` and ``SETTLE`` and raises the enable again 1
-to 10 cycles later in each.
+each followed by a rise 1 to 10 cycles later. The whole test from idle must
+give ``mbist_done`` 10,255 cycles after the rise of ``mbist_en``, the figure
+of the interface's Memory BIST section, neither more nor less. Every second
+rise must start a whole test, whose ``mbist_done`` comes 10,255 to 10,264
+cycles after it (the stopped test's wind-down of up to nine cycles, then a
+whole test), and a ``mbist_done`` still high from the test before must fall
+first. It runs on the RTL (``make mbist-restart``, in CI) and on the final
+netlist with the kit's cell models (``make mbist-restart-final``, an own
+check of ``make signoff``). With ``+quick`` it runs the whole test and two
+restarts, as a further bench of the sign-off command's function checks, so
+that its mutants check sees the test's length and the kept start. The BIST
+unit bench stops a test in ``ENTRY``, ``MARCH``, ``EXIT`` and ``SETTLE``
+and raises the enable again 1 to 10 cycles later in each; it checks the
+length of a test only within a window (10,201 to 10,399 cycles for a
+test from idle).
 
-Bad inputs: ``make mbist-restart-bad`` runs the bench on an RTL copy whose
-controller takes a rise only in its own cycle (``start_request`` dropped),
-and it fails with no ``mbist_done`` after the first restart. ``make
-unit-bad`` builds the unit bench on that copy and on one whose ``EXIT``
-keeps no stop; each fails on its own line.
+Bad inputs: ``make mbist-restart-bad`` runs the bench on two RTL copies.
+On one the controller takes a rise only in its own cycle
+(``start_request`` dropped), and the bench fails with no ``mbist_done``
+after the first restart. On the other the entry phase lasts one cycle
+longer (``tests/checks/mbist_long_entry.py``), and the bench fails on the
+whole test, whose ``mbist_done`` comes 10,256 cycles after the rise.
+``make unit-bad`` builds the unit bench on the first of these copies and on
+one whose ``EXIT`` keeps no stop; each fails on its own line.
 
 Clock-path slew
 ---------------

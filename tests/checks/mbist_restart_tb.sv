@@ -1,6 +1,8 @@
 // Memory BIST restarted soon after a stop, at the block's pins: RTL or netlist.
-// Each second rise of mbist_en must start a whole test that ends in
-// mbist_done, whatever phase the controller was in when the enable fell.
+// A test from idle must end in mbist_done exactly as many cycles after the
+// rise of mbist_en as the interface states, and each second rise must start
+// a whole test that ends in mbist_done, whatever phase the controller was in
+// when the enable fell.
 `timescale 1ns/1ps
 module mbist_restart_tb;
 
@@ -8,8 +10,14 @@ module mbist_restart_tb;
   localparam real SAMPLE_PERIOD_NS = 122.07;
   localparam int RESET_CYCLES = 60;
   localparam int DONE_LIMIT = 25000;       // cycles watched after a rise
-  localparam int TEST_MIN = 10200;         // a whole test, rise to mbist_done
-  localparam int TEST_MAX = 10420;
+  // A whole test from idle, rise of mbist_en to rise of mbist_done, as the
+  // interface's Memory BIST section states it. A rise after a stop is kept
+  // while the stopped test winds down, for up to nine cycles, and the whole
+  // test starts as the wind-down ends.
+  localparam int TEST_CYCLES = 10255;
+  localparam int WIND_DOWN_MAX = 9;
+  localparam int TEST_MIN = TEST_CYCLES;
+  localparam int TEST_MAX = TEST_CYCLES + WIND_DOWN_MAX;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -95,7 +103,7 @@ module mbist_restart_tb;
     $display("%s: mbist_done %0d cycles after the second rise", what, length);
     check(mbist_done === 1'b1, $sformatf("%s: no mbist_done within %0d cycles of the second rise", what, length));
     check(length >= TEST_MIN && length <= TEST_MAX,
-          $sformatf("%s: mbist_done %0d cycles after the second rise, a whole test takes %0d to %0d",
+          $sformatf("%s: mbist_done %0d cycles after the second rise, a whole test after a wind-down takes %0d to %0d",
                     what, length, TEST_MIN, TEST_MAX));
     check(mbist_fail === 1'b0, $sformatf("%s: mbist_fail %b", what, mbist_fail));
     end_test(what);
@@ -117,8 +125,9 @@ module mbist_restart_tb;
     set_enable(1'b1);
     wait_done(length);
     $display("whole test: mbist_done %0d cycles after the rise", length);
-    check(mbist_done === 1'b1 && length >= TEST_MIN && length <= TEST_MAX,
-          $sformatf("whole test: mbist_done %0d cycles after the rise", length));
+    check(mbist_done === 1'b1 && length == TEST_CYCLES,
+          $sformatf("whole test: mbist_done %0d cycles after the rise, the interface states %0d",
+                    length, TEST_CYCLES));
     check(mbist_fail === 1'b0, "whole test: mbist_fail");
     end_test("whole test");
 
